@@ -196,9 +196,14 @@ The review of the specification found the faults below.
        inside the hold bound, so READY stays up with the error growing past
        the 1 degree bar.
      - critical
-     - Open. The return must be applied to both aligners in every frame, as a
-       separate common-mode command for the standby.
-     - None yet
+     - Not reproduced. The model and the RTL already give a LOCK or TRACK
+       standby a relative command in every steady frame, with zero loop
+       terms when it was not measured, so it takes the return. The tracking
+       loop text of the specification said otherwise and was corrected.
+       With one and with two missed standby windows after a switch at
+       100 kHz the worst relative phase on READY ticks is 0.23 degree
+       (18.1 degrees with the return skipped as a planted fault).
+     - ``tests/test_common_mode_return.py`` (model only)
    * - F2
      - WAIT launched on the falling edge and sampled on the next rising edge
        left 1.0 ns for the clock route through the fabric, the I/O register

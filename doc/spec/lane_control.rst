@@ -193,8 +193,10 @@ Tracking loop
 The roles of a frame are those at tick *b* - 1. The frame is steady when
 the lane is not LOST and the active does not change from *b* - 1 to the
 decision. In a steady frame the active always gets the return command,
-and a standby in LOCK or TRACK gets a loop command when both branches were
-measured and found. The relative errors are
+and a standby in LOCK or TRACK gets a relative command as well. Its loop
+terms are zero unless both branches were measured and found, so in a frame
+without a measurement the standby still takes the return. The relative
+errors are
 
     tau   = T_s - T_a,   tau = tau + (tau >>> 4) + (tau >>> 5)    (18 bits signed, Q15)
     phi   = phase_s - phase_a                                      (32 bits, wrapped)

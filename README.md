@@ -98,9 +98,6 @@ the tests, and still run.
    switch and the statistic reports FAIL. The quality estimate also
    scatters below its cap above the floor (a test marked as an expected
    failure).
-5. The common-mode return is applied to the standby only in frames in
-   which the standby was measured. After a missed measurement the relative
-   phase grows while READY stays up (review finding F1, critical).
 6. The start of output and the pairing of the branches' pilots depend on
    when a pilot is found, and the RTL finds it about 170 cycles after the
    model. The test cases keep pilot arrivals away from the deciding
