@@ -316,7 +316,7 @@ Module            Content
 ``lane_control``  tick schedule, pilot lists, start, set check, decision, loop, status
 ``lane_search``   two detectors and one refinement engine shared by the branches
 ``lane_ring``     512 x 18-bit store of one branch's search samples (one DP16KD)
-``lane_corr``     window sums and energy of one branch
+``lane_corr``     window sums and energy of both branches, one per cycle
 ``lane_measure``  CORDIC, divider and quality, one branch after the other
 ``lane_cordic``   16-step vectoring CORDIC
 ================= =====================================================================

@@ -334,25 +334,16 @@ module lane_control #(
   assign corr_step     = step1 && (window_run || at_window_start);
   assign corr_position = at_window_start ? 8'd0 : window_position;
 
-  for (genvar x = 0; x < 2; x++) begin : corr
-    lane_corr #(.REF_FILE(REF_FILE)) u_corr (
-      .clk, .rst,
-      .step         (corr_step),
-      .position     (corr_position),
-      .z_i          (cur_z_i[x]),
-      .z_q          (cur_z_q[x]),
-      .valid        (cur_valid[x]),
-      .early_re     (early_re[x]),
-      .early_im     (early_im[x]),
-      .half1_re     (half1_re[x]),
-      .half1_im     (half1_im[x]),
-      .half2_re     (half2_re[x]),
-      .half2_im     (half2_im[x]),
-      .late_re      (late_re[x]),
-      .late_im      (late_im[x]),
-      .energy       (energy[x]),
-      .window_valid (window_valid[x]));
-  end
+  lane_corr #(.REF_FILE(REF_FILE)) u_corr (
+    .clk, .rst,
+    .step     (corr_step),
+    .position (corr_position),
+    .z_i      (cur_z_i),
+    .z_q      (cur_z_q),
+    .valid    (cur_valid),
+    .early_re, .early_im, .half1_re, .half1_im, .half2_re, .half2_im, .late_re, .late_im,
+    .energy,
+    .window_valid);
 
   // ---- Measurement ----
 

@@ -1,6 +1,6 @@
 // ============================================================================
 // lane_corr.sv
-// Pilot window correlations and energy of one branch
+// Pilot window correlations and energy of both branches
 // ============================================================================
 
 module lane_corr #(
@@ -10,19 +10,19 @@ module lane_corr #(
   input  logic               rst,
   input  logic               step,
   input  logic [7:0]         position,
-  input  logic signed [11:0] z_i,
-  input  logic signed [11:0] z_q,
-  input  logic               valid,
-  output logic signed [20:0] early_re,
-  output logic signed [20:0] early_im,
-  output logic signed [20:0] half1_re,
-  output logic signed [20:0] half1_im,
-  output logic signed [20:0] half2_re,
-  output logic signed [20:0] half2_im,
-  output logic signed [20:0] late_re,
-  output logic signed [20:0] late_im,
-  output logic [31:0]        energy,
-  output logic               window_valid
+  input  logic signed [11:0] z_i          [2],
+  input  logic signed [11:0] z_q          [2],
+  input  logic [1:0]         valid,
+  output logic signed [20:0] early_re     [2],
+  output logic signed [20:0] early_im     [2],
+  output logic signed [20:0] half1_re     [2],
+  output logic signed [20:0] half1_im     [2],
+  output logic signed [20:0] half2_re     [2],
+  output logic signed [20:0] half2_im     [2],
+  output logic signed [20:0] late_re      [2],
+  output logic signed [20:0] late_im      [2],
+  output logic [31:0]        energy       [2],
+  output logic [1:0]         window_valid
 );
 
   // Window position w holds tick b - 1 + w. The early lag uses reference
@@ -31,125 +31,210 @@ module lane_corr #(
   localparam int ENERGY_FIRST = 5;
   localparam int ENERGY_LAST  = 124;
 
-  function automatic logic signed [13:0] term_re(logic signed [11:0] xi, logic signed [11:0] xq,
-                                                 logic [1:0] ci, logic [1:0] cq);
-    logic signed [13:0] a, b;
-    a = (ci == 2'b01) ? 14'(xi) : (ci == 2'b11) ? -14'(xi) : '0;
-    b = (cq == 2'b01) ? 14'(xq) : (cq == 2'b11) ? -14'(xq) : '0;
-    return a + b;
-  endfunction
+  // ---- Cycles of a step ----
 
-  function automatic logic signed [13:0] term_im(logic signed [11:0] xi, logic signed [11:0] xq,
-                                                 logic [1:0] ci, logic [1:0] cq);
-    logic signed [13:0] a, b;
-    a = (ci == 2'b01) ? 14'(xq) : (ci == 2'b11) ? -14'(xq) : '0;
-    b = (cq == 2'b01) ? 14'(xi) : (cq == 2'b11) ? -14'(xi) : '0;
-    return a - b;
-  endfunction
+  // Branch 0 is worked on in the step's cycle and branch 1 in the next.
+  // Steps are at least two cycles apart, so the third cycle can be the
+  // next step but never its second.
+  logic second, third, fourth;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second <= 1'b0;
+      third  <= 1'b0;
+      fourth <= 1'b0;
+    end else begin
+      second <= step;
+      third  <= second;
+      fourth <= third;
+    end
+  end
+
+  // Sample of the branch in work
   logic signed [11:0] zi, zq;
-  assign zi = z_i;
-  assign zq = z_q;
+  assign zi = second ? z_i[1] : z_i[0];
+  assign zq = second ? z_q[1] : z_q[0];
+
+  // ---- Reference codes ----
 
   logic [3:0] ref_rom [128];
   initial $readmemh(REF_FILE, ref_rom);
 
-  // The position holds still for at least a cycle before its step, so the
-  // codes are looked up every cycle and taken registered.
-  logic [3:0] code_early, code_prompt, code_late;
-  logic [6:0] prompt_at, late_at;
-
-  assign prompt_at = 7'(position - 8'd1);
-  assign late_at   = 7'(position - 8'd2);
+  // The prompt and late codes are the early code one and two steps back,
+  // which holds only because the position counts up by one per step from
+  // 0. They move in the second cycle, after branch 1 has used them.
+  logic [3:0] code [3];
 
   always_ff @(posedge clk) begin
-    code_early  <= (position <= 8'd127)                       ? ref_rom[position[6:0]] : 4'b0;
-    code_prompt <= (position >= 8'd1 && position <= 8'd128)  ? ref_rom[prompt_at]     : 4'b0;
-    code_late   <= (position >= 8'd2 && position <= 8'(LAST)) ? ref_rom[late_at]       : 4'b0;
+    code[0] <= position[7] ? 4'b0 : ref_rom[position[6:0]];
+    if (position == 8'd0) begin
+      code[1] <= 4'b0;
+      code[2] <= 4'b0;
+    end else if (second) begin
+      code[1] <= code[0];
+      code[2] <= code[1];
+    end
   end
 
-  // ---- Correlations ----
+  // ---- Terms ----
 
-  // The codes and the sample are registered at the step and summed in the
-  // cycle after, which ends before the next tick's values arrive.
-  logic               sum_due, sum_clear, sum_first_half, sum_valid;
-  logic signed [13:0] early_re_term, early_im_term, prompt_re_term, prompt_im_term;
-  logic signed [13:0] late_re_term, late_im_term;
+  // A code of 11 (-1) gives ~x and a carry of one. The first operand's
+  // carry enters the term and the second's the window sum.
+  function automatic logic signed [11:0] operand(logic signed [11:0] x, logic [1:0] select,
+                                                 logic invert);
+    return select[0] ? (((select == 2'b11) != invert) ? ~x : x) : 12'sd0;
+  endfunction
+
+  function automatic logic operand_carry(logic [1:0] select, logic invert);
+    return select[0] && ((select == 2'b11) != invert);
+  endfunction
+
+  // Lag n, real part 2n and imaginary part 2n + 1
+  logic signed [12:0] term [6];
+  logic [5:0]         term_carry;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 3; n++) begin
+      term[2*n]       <= 13'(operand(zi, code[n][3:2], 1'b0)) + 13'(operand(zq, code[n][1:0], 1'b0))
+                         + 13'(operand_carry(code[n][3:2], 1'b0));
+      term[2*n+1]     <= 13'(operand(zq, code[n][3:2], 1'b0)) + 13'(operand(zi, code[n][1:0], 1'b1))
+                         + 13'(operand_carry(code[n][3:2], 1'b0));
+      term_carry[2*n]   <= operand_carry(code[n][1:0], 1'b0);
+      term_carry[2*n+1] <= operand_carry(code[n][1:0], 1'b1);
+    end
+  end
+
+  // ---- Step flags ----
+
+  // Constant comparisons bit by bit, off the carry chains
+  function automatic logic at_least(logic [7:0] value, logic [7:0] bound);
+    logic reached;
+    reached = 1'b1;
+    for (int i = 0; i < 8; i++) reached = bound[i] ? (value[i] && reached) : (value[i] || reached);
+    return reached;
+  endfunction
+
+  logic       early_due, half1_due, half2_due, late_due, energy_due;
+  logic       clear;
+  logic [1:0] valid_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sum_due        <= 1'b0;
-      sum_clear      <= 1'b0;
-      sum_first_half <= 1'b0;
-      sum_valid      <= 1'b0;
-      early_re_term  <= '0; early_im_term  <= '0;
-      prompt_re_term <= '0; prompt_im_term <= '0;
-      late_re_term   <= '0; late_im_term   <= '0;
-    end else begin
-      sum_due <= step && position <= 8'(LAST);
-      if (step) begin
-        sum_clear      <= position == 8'd0;
-        sum_first_half <= position <= 8'd64;
-        sum_valid      <= valid;
-        early_re_term  <= term_re(zi, zq, code_early[3:2], code_early[1:0]);
-        early_im_term  <= term_im(zi, zq, code_early[3:2], code_early[1:0]);
-        prompt_re_term <= term_re(zi, zq, code_prompt[3:2], code_prompt[1:0]);
-        prompt_im_term <= term_im(zi, zq, code_prompt[3:2], code_prompt[1:0]);
-        late_re_term   <= term_re(zi, zq, code_late[3:2], code_late[1:0]);
-        late_im_term   <= term_im(zi, zq, code_late[3:2], code_late[1:0]);
+      early_due  <= 1'b0;
+      half1_due  <= 1'b0;
+      half2_due  <= 1'b0;
+      late_due   <= 1'b0;
+      energy_due <= 1'b0;
+      clear      <= 1'b0;
+      valid_seen <= '0;
+    end else if (step) begin
+      early_due  <= !position[7];
+      half1_due  <= !at_least(position, 8'd65);
+      half2_due  <= at_least(position, 8'd65) && !at_least(position, 8'd129);
+      late_due   <= !at_least(position, 8'(LAST + 1));
+      energy_due <= at_least(position, 8'(ENERGY_FIRST)) && !at_least(position, 8'(ENERGY_LAST + 1));
+      clear      <= position == 8'd0;
+      valid_seen <= valid;
+    end
+  end
+
+  // ---- Window sums ----
+
+  // One adder per pair reads the front register and writes the back one,
+  // while the back one moves to the front. Between the two moves of a step
+  // the branches are swapped. Each sum stops at its last position, so only
+  // the late sums move at the window's last step and settle three cycles
+  // after it.
+  localparam int SUMS = 8;
+  localparam int TERM_OF [SUMS] = '{0, 1, 2, 3, 2, 3, 4, 5};
+
+  logic signed [20:0] front [SUMS], back [SUMS];
+  logic [SUMS-1:0]    moving, restart, cleared;
+  logic               window_start;
+
+  assign moving = {SUMS{second || third}}
+                & {{2{late_due}}, {2{half2_due}}, {2{half1_due}}, {2{early_due}}};
+
+  // At position 0 the front register is cleared before each branch
+  // reaches the adder. The second half begins at position 65, so both of
+  // its registers are cleared at once.
+  assign window_start = (step && position == 8'd0) || (second && clear);
+  assign restart      = {SUMS{window_start}} & 8'b1100_1111;
+  assign cleared      = {SUMS{second && clear}} & 8'b0011_0000;
+
+  for (genvar k = 0; k < SUMS; k++) begin : sums
+    always_ff @(posedge clk) begin
+      if (rst || cleared[k]) begin
+        front[k] <= '0;
+        back[k]  <= '0;
+      end else begin
+        if (moving[k]) begin
+          front[k] <= back[k];
+          back[k]  <= front[k] + 21'(term[TERM_OF[k]]) + 21'(term_carry[TERM_OF[k]]);
+        end
+        if (restart[k]) front[k] <= '0;
       end
     end
   end
 
+  assign early_re = '{front[0], back[0]};
+  assign early_im = '{front[1], back[1]};
+  assign half1_re = '{front[2], back[2]};
+  assign half1_im = '{front[3], back[3]};
+  assign half2_re = '{front[4], back[4]};
+  assign half2_im = '{front[5], back[5]};
+  assign late_re  = '{front[6], back[6]};
+  assign late_im  = '{front[7], back[7]};
+
+  // ---- Window valid ----
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      early_re <= '0; early_im <= '0;
-      half1_re <= '0; half1_im <= '0;
-      half2_re <= '0; half2_im <= '0;
-      late_re  <= '0; late_im  <= '0;
-      window_valid <= 1'b0;
-    end else if (sum_due) begin
-      early_re <= (sum_clear ? 21'sd0 : early_re) + 21'(early_re_term);
-      early_im <= (sum_clear ? 21'sd0 : early_im) + 21'(early_im_term);
-      if (sum_first_half) begin
-        half1_re <= (sum_clear ? 21'sd0 : half1_re) + 21'(prompt_re_term);
-        half1_im <= (sum_clear ? 21'sd0 : half1_im) + 21'(prompt_im_term);
-      end else begin
-        half2_re <= half2_re + 21'(prompt_re_term);
-        half2_im <= half2_im + 21'(prompt_im_term);
-      end
-      if (sum_clear) begin
-        half2_re <= '0;
-        half2_im <= '0;
-      end
-      late_re <= (sum_clear ? 21'sd0 : late_re) + 21'(late_re_term);
-      late_im <= (sum_clear ? 21'sd0 : late_im) + 21'(late_im_term);
-      window_valid <= (sum_clear ? 1'b1 : window_valid) && sum_valid;
+    for (int x = 0; x < 2; x++) begin
+      if (rst)
+        window_valid[x] <= 1'b0;
+      else if (late_due && (x == 0 ? second : third))
+        window_valid[x] <= (clear || window_valid[x]) && valid_seen[x];
     end
   end
 
   // ---- Energy ----
 
-  // The squares are registered and summed a cycle later, which is still
-  // before the next tick's values arrive.
-  logic [23:0] square_i, square_q;
-  logic        square_due;
+  // The samples are registered to keep the branch multiplexer out of the
+  // multiplier path, so the energy moves a cycle after the window sums.
+  logic signed [11:0] square_in_i, square_in_q;
+  logic [23:0]        square_i, square_q, square_sum;
+  logic               energy_moving;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      square_i   <= '0;
-      square_q   <= '0;
-      square_due <= 1'b0;
-      energy     <= '0;
-    end else begin
-      square_due <= step && position >= 8'(ENERGY_FIRST) && position <= 8'(ENERGY_LAST);
-      if (step) begin
-        square_i <= 24'(24'(zi) * 24'(zi));
-        square_q <= 24'(24'(zq) * 24'(zq));
-      end
-      if (step && position == 8'd0) energy <= '0;
-      else if (square_due)          energy <= energy + 32'(square_i) + 32'(square_q);
+    square_in_i <= zi;
+    square_in_q <= zq;
+    square_i    <= 24'(24'(square_in_i) * 24'(square_in_i));
+    square_q    <= 24'(24'(square_in_q) * 24'(square_in_q));
+  end
+
+  assign square_sum = square_i + square_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      energy_moving <= 1'b0;
+    else if (second)
+      energy_moving <= energy_due;
+  end
+
+  // The clear in the second cycle of position 0 overrides the last move of
+  // the step before.
+  logic [31:0] energy_front, energy_back;
+
+  always_ff @(posedge clk) begin
+    if (rst || (second && clear)) begin
+      energy_front <= '0;
+      energy_back  <= '0;
+    end else if ((third || fourth) && energy_moving) begin
+      energy_front <= energy_back;
+      energy_back  <= energy_front + 32'(square_sum);
     end
   end
+
+  assign energy = '{energy_front, energy_back};
 
 endmodule
