@@ -81,7 +81,7 @@ after the trigger has been written, the search correlates the stored
 samples with the reference at the 17 starts from the coarse start - 8 to
 +8. The start with the first largest max + min/2 magnitude (18-bit sums)
 is the pilot index. No new trigger is taken until *F*/2 samples after the
-last one. The RTL finishes the refinement about 170 cycles after the
+last one. The RTL finishes the refinement about 205 cycles after the
 deciding sample, and the model at once.
 
 Pilot list and pairing
@@ -315,7 +315,7 @@ Module            Content
 ================= =====================================================================
 ``lane_control``  tick schedule, pilot lists, start, set check, decision, loop, status
 ``lane_search``   two detectors and one refinement engine shared by the branches
-``lane_ring``     512 x 18-bit store of one branch's search samples (one DP16KD)
+``lane_ring``     512 x 36-bit store of x[u] and x[u - 64] (one DP16KD, two per branch)
 ``lane_corr``     window sums and energy of both branches, one per cycle
 ``lane_measure``  CORDIC, divider and quality, one branch after the other
 ``lane_cordic``   16-step vectoring CORDIC
@@ -336,9 +336,15 @@ leave none. A scan takes the
 first entry in list order by searching the slots at or above the list's
 head first and the others after them, so the flags are never rotated.
 
-The refinement takes branch 0 first when both branches ask, about 170
-cycles each, and its magnitude comparison runs three cycles behind the
-accumulator read. After the measurement the loop candidates are formed in
+The detector works each sample two cycles after its write and forms the
+terms and magnitudes of the sample 64 and 128 earlier again from the
+stores, so it keeps no LUT RAM. The refinement takes branch 0 first when
+both branches ask, about 205 cycles each. The two halves of the reference
+differ only at tap 55, so the refinement correlates the sum of the halves'
+samples in 80 steps and corrects tap 55 in one step per lag, with I and Q
+codes in alternate cycles. Its accumulators and the detector's sums are
+carry chains whose cells also hold the sign, weight or gate of the
+operand, so that none of it takes a LUT. After the measurement the loop candidates are formed in
 about 12 cycles, one saturating sum per cycle, and the loop's outcome
 follows. Its state and counter changes are formed in three variants (no
 hole, hole with a clean window, hole in or after the window) and its
