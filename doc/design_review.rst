@@ -63,7 +63,7 @@ The findings of the first review are listed below.
        after the sequence.
      - ``tb/fe`` (framing loss with the clock running, clock stop and
        return, glitching clock); top-level cases ``framing_loss``,
-       ``glitch_clock``, ``clock_loss`` (fails after its switch, a known issue)
+       ``glitch_clock``, ``clock_loss``
    * - R4
      - A PLL unlock during a register write cleared the dp_clk acknowledge
        while the request was up, so the write was done twice, and a
@@ -76,8 +76,7 @@ The findings of the first review are listed below.
        halves.
      - ``formal/handshake.m``; ``tb/host`` (458 accesses swept against
        dp_rst and the board reset); top-level cases ``dp_reset_unlock``
-       (state words fail after the second reset, a known issue) and
-       ``dp_reset_host``
+       and ``dp_reset_host``
    * - R5
      - Shadows loading at every 433 ns frame while Go is 1 tore a two-write
        update a quarter to half of the time, and staging with Go at 0

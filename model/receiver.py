@@ -59,6 +59,10 @@ STOP_MARGIN      = 150e-9
 # A front-end reset command leaves the sequencer this long after the write.
 RESET_SYNC       = 3 * DP_PERIOD
 
+# The lane pops a published frame's header, works on it for four cycles and
+# then pops one sample a cycle.
+READ_OUT_CYCLES  = 5
+
 
 @dataclass
 class SentLink:
@@ -173,7 +177,32 @@ class FrontEnd:
                 self.down_since = stop
         if self.down_since is not None:
             result.down.append((self.down_since, None))
+        self._check_read_out(result)
         return result
+
+    def _check_read_out(self, result):
+        """Refuse a branch that goes down while the lane reads out a frame.
+
+        The rise of down clears the crossing FIFOs and drops the rest of the
+        frame, at a sample that depends on clock cycles the model does not
+        place. The end of the traffic is left out, because no expected sample
+        is taken from there.
+        """
+        if not result.published:
+            return
+        traffic_end = self.running[-1][1]
+        positions = np.array([position for position, _ in result.published])
+        publish = np.array([time for _, time in result.published])
+        size = self.frames.valid_count[positions].max(axis=1)
+        read_end = publish + (READ_OUT_CYCLES + size) * DP_PERIOD
+        for rise, _ in result.down:
+            if rise >= traffic_end:
+                continue
+            cut = np.flatnonzero((publish - EDGE_MARGIN < rise) & (rise < read_end + EDGE_MARGIN))
+            for f in cut:
+                result.notes.append(f"branch down at {rise * 1e6:.3f} us, "
+                                    f"{abs(read_end[f] - rise) * 1e9:.0f} ns from the end of the "
+                                    f"read-out of frame {positions[f]}")
 
     def _run_period(self, origin, stop, result):
         window = ACTIVITY_WINDOW * DP_PERIOD
@@ -334,7 +363,17 @@ class Recorder:
 
 
 class RecordingLane(Lane):
-    """Lane that keeps the aligner positions of every tick."""
+    """Lane that starts at its epoch and keeps the aligner positions of every tick."""
+
+    # Tick 0 falls one period after the datapath reset release, where the
+    # pacer restarts. The lane model alone starts at time 0, which puts the
+    # boundaries before the first start on a grid that the design never uses.
+    origin = 0.0
+
+    def _block(self, k0, k1):
+        if k0 == 0:
+            self.last_time = self.origin
+        return super()._block(k0, k1)
 
     def _advance(self, k0, k1):
         result = super()._advance(k0, k1)
@@ -475,6 +514,7 @@ class Receiver:
         commits = [Commit(time=t, cfg=c) for t, c in host.commits[carrier] if begin <= t < end]
         control = Recorder(LaneControl(self.case.carrier_frame))
         lane = RecordingLane(self.case.carrier_frame, control=control)
+        lane.origin = begin
         stop = min(end - CUT_BEFORE_RESET, self.cut)
         output = lane.run(list(inputs), commits, end_time=min(end, self.cut))
         run = dict(output=output, control=control, lane=lane, positions=positions,

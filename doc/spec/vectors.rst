@@ -184,6 +184,10 @@ arrival falls too close to the edge that decides it.
   stopped nothing is checked. A frame is published only if the clock runs on
   after its CRC word, so a case may not stop a clock within 150 ns after the
   end of a frame.
+* The restart clears the crossing FIFOs, so a branch may not go down within
+  40 ns of the lane's read-out of a published frame, which lasts from its
+  publication to five ``dp_clk`` cycles plus its sample count later. How
+  much of a cut frame is read cannot be predicted.
 * After a glitch, the glitch frame fails its CRC, the next two frames fail
   their sync check, and the frame after the new candidate is published, so
   four frames are lost.
@@ -195,6 +199,7 @@ arrival falls too close to the edge that decides it.
   starts 1 us after the lane issued the sample.
 * A Go must reach every lane whose settings it changes at least 256 ticks
   from that lane's frame boundaries.
+* The lane's ticks restart one period after each datapath reset release.
 * No expected sample is taken from the last 4 us of link traffic or from the
   3 us before a datapath reset, because the time at which the design issues
   a tick is known only to a few samples.
