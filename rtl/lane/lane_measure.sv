@@ -24,8 +24,10 @@ module lane_measure (
 );
 
   localparam logic [13:0] SIGNAL_GAIN   = 14'd10466;
+  localparam int          GAIN_BITS     = 14;
+  localparam logic [15:0] GAIN_PATTERN  = 16'(SIGNAL_GAIN);
   localparam int          SIGNAL_SHIFT  = 24;
-  // The quality's factor 771 = 2^9 + 2^8 + 2^1 + 1 is applied as shifts.
+  localparam int          QUALITY_MUL   = 771;
   localparam int          QUALITY_SHIFT = 12;
   localparam int          QUALITY_LIMIT = 80;
 
@@ -36,291 +38,371 @@ module lane_measure (
     6'd44, 6'd45, 6'd46, 6'd47, 6'd47, 6'd48, 6'd49, 6'd50, 6'd51, 6'd52, 6'd52, 6'd53, 6'd54,
     6'd55, 6'd56, 6'd56, 6'd57, 6'd58, 6'd59, 6'd60, 6'd60, 6'd61, 6'd62, 6'd63, 6'd63};
 
-  // ---- Sequence ----
+  // Vectors in order
+  localparam logic [2:0] EARLY  = 3'd0;
+  localparam logic [2:0] LATE   = 3'd1;
+  localparam logic [2:0] HALF1  = 3'd2;
+  localparam logic [2:0] HALF2  = 3'd3;
+  localparam logic [2:0] PROMPT = 3'd4;
 
-  typedef enum logic [3:0] {IDLE, VECTOR, SETUP, DIVIDE, RESULT, SCALE, SQUARE, PRODUCT, GAIN,
-                            NORMAL, DIFFERENCE, LOGS} state_t;
+  // ========================================================================
+  // ---- Vector sequence ----
+  // ========================================================================
 
-  state_t             state;
-  logic               branch;
+  logic               busy, launch;
+  logic               branch, final_vector;
   logic [2:0]         item;
-  logic               cordic_start, cordic_done;
-  logic signed [20:0] cordic_x, cordic_y;
+  logic               result_branch;
+  logic [2:0]         result_item;
+  logic               cordic_start, cordic_next, cordic_done;
   logic [22:0]        cordic_magnitude;
   logic [31:0]        cordic_angle;
-  logic [22:0]        magnitudes [5];
-  logic [31:0]        angles     [5];
-
-  // The operands are registered before the CORDIC takes them.
-  logic               cordic_go;
   logic signed [20:0] operand_x, operand_y;
+  logic               measure_end;
 
-  always_ff @(posedge clk) begin
-    cordic_go <= cordic_start && !rst;
-    operand_x <= cordic_x;
-    operand_y <= cordic_y;
-  end
+  assign cordic_start = launch || (cordic_done && !final_vector);
 
   lane_cordic u_cordic (
     .clk, .rst,
-    .start     (cordic_go),
-    .x_in      (operand_x),
-    .y_in      (operand_y),
-    .done      (cordic_done),
-    .magnitude (cordic_magnitude),
-    .angle     (cordic_angle));
+    .start       (cordic_start),
+    .keep        (item == HALF2),
+    .invert      (item == HALF1),
+    .x_in        (operand_x),
+    .y_in        (operand_y),
+    .nearly_done (cordic_next),
+    .done        (cordic_done),
+    .magnitude   (cordic_magnitude),
+    .angle       (cordic_angle));
 
-  // Items in order: early, late, prompt, first half, second half
+  // ---- Operand selection ----
+
+  // Each window sum is copied every cycle into a register that is cleared
+  // unless the sum belongs to the current vector. The selection is then an
+  // OR of four registers on each side of the operand adder, and the prompt
+  // takes one half from each side.
+  logic               pick_early [2], pick_late [2], pick_half1 [2], pick_half2 [2];
+  logic signed [20:0] early_x [2], early_y [2], late_x [2], late_y [2];
+  logic signed [20:0] half1_x [2], half1_y [2], half2_x [2], half2_y [2];
+
   always_comb begin
-    case (item)
-      3'd0:    begin cordic_x = early_re[branch]; cordic_y = early_im[branch]; end
-      3'd1:    begin cordic_x = late_re[branch];  cordic_y = late_im[branch];  end
-      3'd2:    begin cordic_x = half1_re[branch] + half2_re[branch];
-                     cordic_y = half1_im[branch] + half2_im[branch]; end
-      3'd3:    begin cordic_x = half1_re[branch]; cordic_y = half1_im[branch]; end
-      default: begin cordic_x = half2_re[branch]; cordic_y = half2_im[branch]; end
-    endcase
+    for (int b = 0; b < 2; b++) begin
+      pick_early[b] = branch == 1'(b) && item == EARLY;
+      pick_late[b]  = branch == 1'(b) && item == LATE;
+      pick_half1[b] = branch == 1'(b) && (item == HALF1 || item == PROMPT);
+      pick_half2[b] = branch == 1'(b) && (item == HALF2 || item == PROMPT);
+    end
   end
 
-  function automatic logic [4:0] bit_length(logic [22:0] v);
-    logic [4:0] length;
-    length = '0;
-    for (int b = 0; b < 23; b++) if (v[b]) length = 5'(b + 1);
-    return length;
-  endfunction
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      early_x[b] <= pick_early[b] ? early_re[b] : '0;
+      early_y[b] <= pick_early[b] ? early_im[b] : '0;
+      late_x[b]  <= pick_late[b]  ? late_re[b]  : '0;
+      late_y[b]  <= pick_late[b]  ? late_im[b]  : '0;
+      half1_x[b] <= pick_half1[b] ? half1_re[b] : '0;
+      half1_y[b] <= pick_half1[b] ? half1_im[b] : '0;
+      half2_x[b] <= pick_half2[b] ? half2_re[b] : '0;
+      half2_y[b] <= pick_half2[b] ? half2_im[b] : '0;
+    end
+  end
 
-  // Divider, scaling and logarithm registers. Shifts and constant products
-  // take one bit per cycle, which the time to the decision allows.
-  logic [23:0]        numerator, denominator, remainder;
-  logic               negative;
-  logic [14:0]        quotient;
-  logic [5:0]         count;
-  logic [4:0]         shift;
-  logic [22:0]        reduced [3];
-  logic [31:0]        total;
-  logic [2:0]         square_item;
-  logic [36:0]        weighted;
-  logic [50:0]        product, addend;
-  logic [32:0]        signal_value, noise_value;
-  logic [5:0]         signal_exponent, noise_exponent;
-  logic signed [22:0] scaled, difference;
-  logic               shift_known;
+  always_ff @(posedge clk) begin
+    if (cordic_start) begin
+      operand_x <= (early_x[0] | early_x[1] | half2_x[0] | half2_x[1])
+                 + (late_x[0]  | late_x[1]  | half1_x[0] | half1_x[1]);
+      operand_y <= (early_y[0] | early_y[1] | half2_y[0] | half2_y[1])
+                 + (late_y[0]  | late_y[1]  | half1_y[0] | half1_y[1]);
+    end
+  end
 
-  logic [22:0] largest, widest;
-  assign largest = (magnitudes[0] > magnitudes[1])
-                 ? ((magnitudes[0] > magnitudes[2]) ? magnitudes[0] : magnitudes[2])
-                 : ((magnitudes[1] > magnitudes[2]) ? magnitudes[1] : magnitudes[2]);
+  // ---- Sequence ----
 
-  logic [16:0] operand;
-  logic [33:0] square;
+  // The CORDIC starts one cycle after start, when the copies hold the
+  // first sums. Later vectors are selected two cycles before the CORDIC
+  // finishes, so that their copies and operands are ready as it restarts.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy          <= 1'b0;
+      launch        <= 1'b0;
+      branch        <= 1'b0;
+      item          <= EARLY;
+      final_vector  <= 1'b0;
+      result_branch <= 1'b0;
+      result_item   <= EARLY;
+    end else begin
+      launch <= start && !busy;
+      if (start && !busy) begin
+        busy         <= 1'b1;
+        final_vector <= 1'b0;
+      end
+      if (cordic_next) begin
+        result_branch <= branch;
+        result_item   <= item;
+        if (item == PROMPT) begin
+          item         <= EARLY;
+          branch       <= !branch;
+          final_vector <= branch;
+        end else begin
+          item <= item + 3'd1;
+        end
+      end
+      if (measure_end) busy <= 1'b0;
+    end
+  end
 
-  logic [11:0] signal_log, noise_log;
-  assign signal_log = {signal_exponent, 6'b0} + 12'(LOG_TABLE[signal_value[31:26]]);
-  assign noise_log  = {noise_exponent, 6'b0} + 12'(LOG_TABLE[noise_value[31:26]]);
+  // ---- Results of the CORDIC ----
+
+  logic [22:0] magnitudes [3];
+  logic [31:0] energy_copy [2];
+  logic        divide_start, quality_start, quality_take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state        <= IDLE;
-      branch       <= 1'b0;
-      item         <= '0;
-      cordic_start <= 1'b0;
-      done         <= 1'b0;
-      numerator    <= '0;
-      denominator  <= '0;
-      remainder    <= '0;
-      negative     <= 1'b0;
-      quotient     <= '0;
-      count        <= '0;
-      shift        <= '0;
-      total        <= '0;
-      square_item  <= '0;
-      operand      <= '0;
-      square       <= '0;
-      weighted     <= '0;
-      product      <= '0;
-      addend       <= '0;
-      signal_value <= '0;
-      noise_value  <= '0;
-      signal_exponent <= '0;
-      noise_exponent  <= '0;
-      scaled       <= '0;
-      difference   <= '0;
-      shift_known  <= 1'b0;
-      widest       <= '0;
+      divide_start  <= 1'b0;
+      quality_start <= 1'b0;
       for (int b = 0; b < 2; b++) begin
-        timing[b]  <= '0;
-        phase[b]   <= '0;
-        step[b]    <= '0;
-        quality[b] <= '0;
-      end
-      for (int n = 0; n < 3; n++) reduced[n] <= '0;
-      for (int n = 0; n < 5; n++) begin
-        magnitudes[n] <= '0;
-        angles[n]     <= '0;
+        phase[b] <= '0;
+        step[b]  <= '0;
       end
     end else begin
-      cordic_start <= 1'b0;
-      done         <= 1'b0;
-      case (state)
-        IDLE: if (start) begin
-          branch       <= 1'b0;
-          item         <= '0;
-          cordic_start <= 1'b1;
-          state        <= VECTOR;
+      divide_start  <= cordic_done && result_item == LATE;
+      quality_start <= cordic_done && result_item == PROMPT;
+      if (cordic_done) begin
+        case (result_item)
+          HALF2:  step[result_branch]  <= cordic_angle;
+          PROMPT: phase[result_branch] <= cordic_angle;
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // The energy is copied with the prompt's magnitude, cleared for the
+  // other branch, so that the quality loads it through an OR.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++)
+      energy_copy[b] <= (cordic_done && result_item == PROMPT && result_branch == 1'(b)) ? energy[b] : '0;
+  end
+
+  // The magnitudes queue up as early, late and prompt, with the newest
+  // first. The quality moves the queue on as it takes each one, and the
+  // next branch's early magnitude enters only the first place, which keeps
+  // the queue free of multiplexers. This holds because the quality takes
+  // the late magnitude within 12 cycles of the prompt, and the next late
+  // one arrives 36 cycles after it.
+  always_ff @(posedge clk) begin
+    if (cordic_done && (result_item == EARLY || result_item == LATE || result_item == PROMPT))
+      magnitudes[0] <= cordic_magnitude;
+    if ((cordic_done && (result_item == LATE || result_item == PROMPT)) || quality_take)
+      magnitudes[1] <= magnitudes[0];
+    if ((cordic_done && result_item == PROMPT) || quality_take)
+      magnitudes[2] <= magnitudes[1];
+  end
+
+  // ========================================================================
+  // ---- Timing discriminator ----
+  // ========================================================================
+
+  // Non-restoring division of |late - early| by late + early. The partial
+  // remainder is kept negated for late > early and one's-complemented for
+  // late <= early, so that both take the same step and a quotient bit is
+  // the sign of the remainder (or its being zero in the first case). A zero
+  // early or late magnitude gives all ones, the saturated 32767, unaided.
+  logic signed [23:0] offset;
+  logic               divide_branch, divide_negative;
+  logic [4:0]         divide_count;
+  logic signed [25:0] remainder;
+  logic [23:0]        divisor;
+  logic [14:0]        quotient;
+  logic               quotient_bit;
+
+  assign offset       = signed'(24'(magnitudes[0]) + ~24'(magnitudes[1]));
+  assign quotient_bit = remainder[25] || (!divide_negative && remainder == '0);
+
+  always_ff @(posedge clk) begin
+    if (divide_start) begin
+      divide_negative <= offset[23];
+      remainder       <= 26'(signed'(offset ^ {24{!offset[23]}}));
+      divisor         <= 24'(magnitudes[0]) + 24'(magnitudes[1]);
+      divide_branch   <= result_branch;
+    end else begin
+      remainder <= {remainder[24:0], divide_negative}
+                 + (26'(divisor) ^ {26{!quotient_bit}}) + 26'(!quotient_bit);
+    end
+    quotient <= {quotient[13:0], quotient_bit};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      divide_count <= '0;
+      for (int b = 0; b < 2; b++) timing[b] <= '0;
+    end else begin
+      if (divide_start)
+        divide_count <= 5'd1;
+      else if (divide_count != 5'd0)
+        divide_count <= divide_count + 5'd1;
+      if (divide_count == 5'd17) begin
+        divide_count <= '0;
+        if (divisor == '0) timing[divide_branch] <= '0;
+        else               timing[divide_branch] <= signed'(({1'b0, quotient} ^ {16{divide_negative}})
+                                                            + 16'(divide_negative));
+      end
+    end
+  end
+
+  // ========================================================================
+  // ---- Quality ----
+  // ========================================================================
+
+  typedef enum logic [3:0] {Q_IDLE, Q_SHIFT, Q_ADD, Q_GAIN, Q_REST, Q_NORMAL, Q_LOG,
+                            Q_DIFFERENCE, Q_SCALE, Q_WRITE} quality_state_t;
+
+  quality_state_t     quality_state;
+  logic               quality_branch;
+  logic [1:0]         operand;
+  logic [1:0]         additions;
+  logic [2:0]         shift, shift_count;
+  logic [3:0]         gain_index;
+  logic [22:0]        scaled;
+  logic [33:0]        square;
+  logic [36:0]        weighted, gated, accumulated;
+  logic [31:0]        total;
+  logic [32:0]        signal_value, noise_value;
+  logic signed [6:0]  exponent_difference;
+  logic [5:0]         log_signal, log_value;
+  logic signed [12:0] difference;
+  logic signed [22:0] product;
+
+  // magnitudes above 17 bits set the shift of all three
+  logic [5:0] high_bits;
+  logic [2:0] top_shift;
+
+  assign high_bits = magnitudes[0][22:17] | magnitudes[1][22:17] | magnitudes[2][22:17];
+
+  always_comb begin
+    top_shift = '0;
+    for (int b = 0; b < 6; b++) if (high_bits[b]) top_shift = 3'(b + 1);
+  end
+
+  // signal and noise energies before the logarithm
+  logic [26:0]        signal_energy;
+  logic signed [33:0] rest;
+
+  assign signal_energy = accumulated[36:SIGNAL_SHIFT - GAIN_BITS];
+  assign rest          = signed'(34'(total) - 34'(signal_energy));
+
+  assign measure_end  = quality_state == Q_WRITE && quality_branch;
+  assign quality_take = (quality_state == Q_IDLE && quality_start)
+                     || (quality_state == Q_ADD && additions == 2'd1 && operand == 2'd0);
+
+  assign log_value = LOG_TABLE[(quality_state == Q_LOG) ? signal_value[31:26] : noise_value[31:26]];
+
+  always_ff @(posedge clk) begin
+    square  <= scaled[16:0] * scaled[16:0];
+    product <= difference * signed'(11'(QUALITY_MUL));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quality_state <= Q_IDLE;
+      done          <= 1'b0;
+      for (int b = 0; b < 2; b++) quality[b] <= '0;
+    end else begin
+      done <= 1'b0;
+      case (quality_state)
+        Q_IDLE: if (quality_start) begin
+          quality_branch <= result_branch;
+          scaled         <= magnitudes[2];
+          shift          <= top_shift;
+          shift_count    <= top_shift;
+          total          <= energy_copy[0] | energy_copy[1];
+          weighted       <= '0;
+          operand        <= 2'd0;
+          quality_state  <= Q_SHIFT;
         end
 
-        VECTOR: if (cordic_done) begin
-          magnitudes[item] <= cordic_magnitude;
-          angles[item]     <= cordic_angle;
-          if (item == 3'd4) begin
-            state <= SETUP;
+        // the energy moves by twice the magnitude shift
+        Q_SHIFT: begin
+          if (shift_count != 3'd0) begin
+            scaled      <= scaled >> 1;
+            shift_count <= shift_count - 3'd1;
+            if (operand == 2'd0) total <= total >> 2;
           end else begin
-            item         <= item + 3'd1;
-            cordic_start <= 1'b1;
+            additions     <= (operand == 2'd2) ? 2'd1 : 2'd3;
+            quality_state <= Q_ADD;
           end
         end
 
-        // discriminator operands, angles and the quality's scale
-        SETUP: begin
-          negative      <= magnitudes[1] < magnitudes[0];
-          numerator     <= (magnitudes[1] < magnitudes[0]) ? 24'(magnitudes[0] - magnitudes[1])
-                                                           : 24'(magnitudes[1] - magnitudes[0]);
-          denominator   <= 24'(magnitudes[1]) + 24'(magnitudes[0]);
-          phase[branch] <= angles[2];
-          step[branch]  <= angles[4] - angles[3];
-          widest        <= largest;
-          reduced[0]    <= magnitudes[2];
-          reduced[1]    <= magnitudes[0];
-          reduced[2]    <= magnitudes[1];
-          total         <= energy[branch];
-          count         <= '0;
-          quotient      <= '0;
-          shift_known   <= 1'b0;
-          state         <= DIVIDE;
-        end
-
-        // remainder doubles and gives one quotient bit per cycle
-        DIVIDE: begin
-          if (!shift_known) begin
-            shift       <= (bit_length(widest) > 5'd17) ? bit_length(widest) - 5'd17 : 5'd0;
-            shift_known <= 1'b1;
-          end
-          if (denominator == 24'd0) begin
-            timing[branch] <= '0;
-            state          <= SCALE;
-          end else if (numerator >= denominator) begin
-            timing[branch] <= negative ? -16'sd32767 : 16'sd32767;
-            state          <= SCALE;
-          end else begin
-            logic [24:0] doubled;
-            doubled = {(count == 6'd0) ? numerator : remainder, 1'b0};
-            if (doubled >= 25'(denominator)) begin
-              remainder <= 24'(doubled - 25'(denominator));
-              quotient  <= {quotient[13:0], 1'b1};
+        // early and late squares are added three times, the prompt once
+        Q_ADD: begin
+          weighted  <= weighted + 37'(square);
+          additions <= additions - 2'd1;
+          if (additions == 2'd1) begin
+            if (operand == 2'd2) begin
+              gain_index    <= '0;
+              quality_state <= Q_GAIN;
             end else begin
-              remainder <= 24'(doubled);
-              quotient  <= {quotient[13:0], 1'b0};
+              scaled        <= magnitudes[2];
+              shift_count   <= shift;
+              operand       <= operand + 2'd1;
+              quality_state <= Q_SHIFT;
             end
-            count <= count + 6'd1;
-            if (count == 6'd14) state <= RESULT;
           end
         end
 
-        RESULT: begin
-          timing[branch] <= negative ? -16'(signed'({1'b0, quotient})) : 16'(signed'({1'b0, quotient}));
-          state          <= SCALE;
+        // product with the gain, one gain bit per cycle from the bottom.
+        // Halving every partial sum gives the floor that a single shift at
+        // the end would give, in a register 14 bits narrower.
+        Q_GAIN: begin
+          gated       <= GAIN_PATTERN[gain_index] ? weighted : '0;
+          accumulated <= (gain_index == 4'd0) ? '0 : 37'((38'(accumulated) + 38'(gated)) >> 1);
+          gain_index  <= gain_index + 4'd1;
+          if (gain_index == 4'(GAIN_BITS)) quality_state <= Q_REST;
         end
 
-        // magnitudes down by shift, energy down by twice that
-        SCALE: begin
-          if (!shift_known) begin
-            shift       <= (bit_length(widest) > 5'd17) ? bit_length(widest) - 5'd17 : 5'd0;
-            shift_known <= 1'b1;
-          end else if (shift != 5'd0) begin
-            for (int n = 0; n < 3; n++) reduced[n] <= reduced[n] >> 1;
-            total <= total >> 2;
-            shift <= shift - 5'd1;
+        Q_REST: begin
+          signal_value        <= (signal_energy != '0) ? 33'(signal_energy) : 33'd1;
+          noise_value         <= (!rest[33] && rest[32:1] != '0) ? 33'(rest) : 33'd1;
+          exponent_difference <= '0;
+          quality_state       <= Q_NORMAL;
+        end
+
+        // both values normalized until bit 32 is set
+        Q_NORMAL: begin
+          if (!signal_value[32] || !noise_value[32]) begin
+            if (!signal_value[32]) signal_value <= signal_value << 1;
+            if (!noise_value[32])  noise_value  <= noise_value << 1;
+            exponent_difference <= exponent_difference
+                                 + 7'(!noise_value[32]) - 7'(!signal_value[32]);
           end else begin
-            square_item <= '0;
-            state       <= SQUARE;
+            quality_state <= Q_LOG;
           end
         end
 
-        // the operand, its square and the sum each take a cycle
-        SQUARE: begin
-          if (square_item <= 3'd2) operand <= reduced[square_item[1:0]][16:0];
-          square <= operand * operand;
-          if (square_item == 3'd2)      weighted <= 37'(square);
-          else if (square_item >= 3'd3) weighted <= weighted + 37'(square) + 37'({square, 1'b0});
-          square_item <= square_item + 3'd1;
-          if (square_item == 3'd4) state <= PRODUCT;
+        Q_LOG: begin
+          log_signal    <= log_value;
+          quality_state <= Q_DIFFERENCE;
         end
 
-        PRODUCT: begin
-          count   <= '0;
-          product <= '0;
-          addend  <= 51'(weighted);
-          state   <= GAIN;
+        Q_DIFFERENCE: begin
+          difference    <= signed'({exponent_difference, log_signal}) - 13'(log_value);
+          quality_state <= Q_SCALE;
         end
 
-        GAIN: begin
-          if (SIGNAL_GAIN[count[3:0]]) product <= product + addend;
-          addend <= addend << 1;
-          count  <= count + 6'd1;
-          if (count == 6'd13) state <= NORMAL;
-        end
+        Q_SCALE: quality_state <= Q_WRITE;
 
-        // both values normalized until bit 32 is set, counting the shifts
-        NORMAL: begin
-          if (count == 6'd14) begin
-            logic [32:0]        s;
-            logic signed [33:0] rest;
-            s    = 33'(product >> SIGNAL_SHIFT);
-            rest = signed'(34'(total) - 34'(s));
-            signal_value    <= (|s[32:1]) ? s : 33'd1;
-            noise_value     <= (!rest[33] && |rest[32:1]) ? 33'(rest) : 33'd1;
-            signal_exponent <= 6'd32;
-            noise_exponent  <= 6'd32;
-            count           <= 6'd15;
-          end else if (!signal_value[32] || !noise_value[32]) begin
-            if (!signal_value[32]) begin
-              signal_value    <= signal_value << 1;
-              signal_exponent <= signal_exponent - 6'd1;
-            end
-            if (!noise_value[32]) begin
-              noise_value    <= noise_value << 1;
-              noise_exponent <= noise_exponent - 6'd1;
-            end
-          end else begin
-            difference <= 23'(signed'(13'(signal_log) - 13'(noise_log)));
-            state      <= DIFFERENCE;
-          end
-        end
-
-        DIFFERENCE: begin
-          scaled <= (difference <<< 9) + (difference <<< 8) + (difference <<< 1) + difference;
-          state  <= LOGS;
-        end
-
-        LOGS: begin
-          if (scaled < 0)
-            quality[branch] <= 8'd0;
-          else if ((scaled >>> QUALITY_SHIFT) > 23'(QUALITY_LIMIT))
-            quality[branch] <= 8'(QUALITY_LIMIT);
+        Q_WRITE: begin
+          if (product < 0)
+            quality[quality_branch] <= 8'd0;
+          else if (product[22:QUALITY_SHIFT] > 11'(QUALITY_LIMIT))
+            quality[quality_branch] <= 8'(QUALITY_LIMIT);
           else
-            quality[branch] <= 8'(scaled >>> QUALITY_SHIFT);
-          if (branch == 1'b0) begin
-            branch       <= 1'b1;
-            item         <= '0;
-            cordic_start <= 1'b1;
-            state        <= VECTOR;
-          end else begin
-            done  <= 1'b1;
-            state <= IDLE;
-          end
+            quality[quality_branch] <= 8'(product[22:QUALITY_SHIFT]);
+          done          <= quality_branch;
+          quality_state <= Q_IDLE;
         end
 
-        default: state <= IDLE;
+        default: quality_state <= Q_IDLE;
       endcase
     end
   end
