@@ -344,15 +344,24 @@ differ only at tap 55, so the refinement correlates the sum of the halves'
 samples in 80 steps and corrects tap 55 in one step per lag, with I and Q
 codes in alternate cycles. Its accumulators and the detector's sums are
 carry chains whose cells also hold the sign, weight or gate of the
-operand, so that none of it takes a LUT. After the measurement the loop candidates are formed in
-about 12 cycles, one saturating sum per cycle, and the loop's outcome
-follows. Its state and counter changes are formed in three variants (no
-hole, hole with a clean window, hole in or after the window) and its
-command values once, because a hole changes only the former. The
-decision only selects among them. Comparisons with constants are written
-bit by bit, so that they map to LUTs instead of carry chains, and a list
-offset is tested on the raw difference and its borrow rather than on the
-offset reduced modulo 79,872.
+operand, so that none of it takes a LUT.
+
+The correlator works branch 0 in the step's cycle and branch 1 in the
+next. The measurement runs the CORDIC on the early, late, prompt and half
+sums of one branch after the other, and the divider and the quality run
+beside it. After the measurement a loop sequence over one 34-bit shift
+register and one adder forms only the values that the frame's outcome can
+use, in at most 80 cycles (gear 4 with the alias term). The measurement
+and the sequence together take at most about 420 of the at least 486
+cycles between the window's end and the decision, and simulation stops
+if a decision ever comes before the sequence has ended. The outcome's
+state and counter changes are formed in three variants (no hole, hole
+with a clean window, hole in or after the window) and its command values
+once, because a hole changes only the former. The decision only selects
+among them. Comparisons with constants are written bit by bit, so that
+they map to LUTs instead of carry chains, and a list offset is tested on
+the raw difference and its borrow rather than on the offset reduced
+modulo 79,872.
 
 Resources
 ~~~~~~~~~

@@ -59,6 +59,7 @@ module lane_control #(
   localparam int          DEPTH        = 8;
   localparam int          START_WAIT   = 128;
   localparam int          TOLERANCE    = CARRIER_FRAME / 4;
+  localparam int          AHEAD_BITS   = $clog2(SET_CHECK + 2 + CARRIER_FRAME);
   localparam int          FRAME_SLIP   = 24576;
   localparam int          SLIP_LOW     = 32768 - FRAME_SLIP + 1;
   localparam int          SPAN         = 79872;
@@ -168,7 +169,7 @@ module lane_control #(
   logic [15:0] set3_tick;
   logic [2:0]  set3_slot;
   logic        resync3, resync4;
-  logic [2:0]  resync3_slot;
+  logic [7:0]  resync3_pick;
   logic [15:0] resync3_boundary, resync4_distance;
   logic [1:0]  ev_found, ev_epoch, take_found, take_epoch;
   logic [16:0] ev_index [2], ev_gap [2];
@@ -205,6 +206,22 @@ module lane_control #(
   logic        pilot_known [2][DEPTH];
   logic [2:0]  pilot_head  [2];
   logic [3:0]  pilot_count [2];
+
+  // A copy of each list's pilot indices sits in LUT RAM, because the set
+  // command reads a single entry and a multiplexer over both lists would
+  // be larger.
+  logic [16:0] pilot_copy [2];
+
+  for (genvar x = 0; x < 2; x++) begin : copy
+    logic [16:0] memory [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (!rst && take_found[x] && !take_epoch[x])
+        memory[pilot_head[x] + 3'(pilot_count[x])] <= ev_index[x];
+    end
+
+    assign pilot_copy[x] = memory[set3_slot];
+  end
 
   // ========================================================================
   // ---- Tick side ----
@@ -365,36 +382,33 @@ module lane_control #(
     .quality  (measured_quality));
 
   // ========================================================================
-  // ---- Loop candidates ----
+  // ---- Tracking loop ----
   // ========================================================================
 
-  // Every value that a frame decision can take is formed in the cycles
-  // after the measurement, with the roles of the window's first tick. The
-  // decision only selects among them. It uses them only when those roles
-  // held through the frame, and nothing else that they depend on changes
-  // in a steady frame.
-  logic [2:0]          prep;
+  // The loop's values for the frame are worked out after the measurement,
+  // with the roles of the window's first tick, by a short sequence over one
+  // shift register and one adder. The decision only picks among the three
+  // outcome variants. It uses them only when those roles held through the
+  // frame, and nothing else that they depend on changes in a steady frame.
   logic                sb, ab;
   logic signed [17:0]  rel_timing;
-  logic signed [31:0]  rel_phase, rel_step, frequency;
+  logic signed [31:0]  rel_phase, rel_step;
   logic [1:0]          found_flags;
   logic                slip_up, slip_down;
-  logic signed [56:0]  cand_p_gear, cand_p_stage;
-  logic signed [31:0]  cand_theta_gear, cand_theta_stage0, cand_theta_stage1;
-  logic signed [31:0]  cand_r_keep, cand_r_gear;
-  logic signed [31:0]  cand_w_keep, cand_w_stage0, cand_w_stage1, cand_w_gear, cand_w_alias;
-  logic signed [31:0]  act_r, act_w, shift_r, shift_w;
-  logic signed [31:0]  gear_r, gear_w;
-  logic signed [32:0]  average_next;
   logic                alias_hit, inside_lock, inside_hold;
-  logic [2:0]          sat_item, sat_last;
-  logic signed [33:0]  sat_sum, step_addend, freq_addend, alias_addend;
+
+  // Values of the frame's commands
+  logic signed [31:0]  next_r [2], next_w [2], loop_theta;
+  logic signed [32:0]  loop_average;
+  logic signed [56:21] loop_p;
+  logic [2:0]          loop_p_count;
 
   // ---- Loop outcome of a frame ----
 
-  // The outcome is formed three times once the candidates are ready: with
-  // no hole since the last decision, after a hole with a clean window, and
-  // with a hole in or after the window. The decision picks one.
+  // The outcome is formed three times: with no hole since the last
+  // decision, after a hole with a clean window, and with a hole in or after
+  // the window. A hole changes only state and counters, so the values are
+  // kept once.
   typedef struct packed {
     logic [1:0]         state;       // 0 keep, else SEARCH, LOCK or TRACK
     logic [1:0]         ready;       // 0 keep, 1 clear, 2 set
@@ -412,11 +426,6 @@ module lane_control #(
     logic [2:0]         miss;
     logic               recover_clear;
     logic               average_set;
-    logic signed [32:0] average;
-    logic signed [56:0] p;
-    logic signed [31:0] theta;
-    logic signed [31:0] r;
-    logic signed [31:0] w;
   } outcome_t;
 
   outcome_t outcome_clean, outcome_recover, outcome_dirty;
@@ -424,8 +433,6 @@ module lane_control #(
   function automatic outcome_t loop_outcome(logic hole, logic clean);
     outcome_t o;
     o = '0;
-    o.r = cand_r_keep;
-    o.w = cand_w_keep;
     if (!(window_valid[ab] && window_valid[sb])) begin
       // nothing measured
     end else if (!(found_flags[ab] && found_flags[sb])) begin
@@ -443,93 +450,79 @@ module lane_control #(
       if (stage[sb] == 2'd0) begin
         o.stage_set = 1'b1;
         o.stage     = 2'd1;
-        o.theta     = cand_theta_stage0;
-        o.w         = cand_w_stage0;
       end else if (stage[sb] == 2'd1) begin
         o.stage_set = 1'b1;
         o.stage     = 2'd2;
-        o.p         = cand_p_stage;
-        o.theta     = cand_theta_stage1;
-        o.w         = cand_w_stage1;
+      end else if (alias_hit) begin
+        // one pilot spacing off in frequency: back to the fine step
+        o.average_set   = 1'b1;
+        o.state         = LOCK;
+        o.stage_set     = 1'b1;
+        o.stage         = 2'd1;
+        o.gear_set      = 1'b1;
+        o.count_set     = 1'b1;
+        o.good_set      = 1'b1;
+        o.bad_set       = 1'b1;
+        o.recover_clear = 1'b1;
+        o.ready         = 2'd1;
       end else begin
-        o.p     = cand_p_gear;
-        o.theta = cand_theta_gear;
-        o.r     = cand_r_gear;
-        o.w     = cand_w_gear;
-        if (alias_hit) begin
-          // one pilot spacing off in frequency: back to the fine step
-          o.w             = cand_w_alias;
-          o.average_set   = 1'b1;
-          o.average       = '0;
-          o.state         = LOCK;
-          o.stage_set     = 1'b1;
-          o.stage         = 2'd1;
-          o.gear_set      = 1'b1;
-          o.count_set     = 1'b1;
-          o.good_set      = 1'b1;
-          o.bad_set       = 1'b1;
+        o.average_set = 1'b1;
+        if (hole && clean) begin
           o.recover_clear = 1'b1;
-          o.ready         = 2'd1;
-        end else begin
-          o.average_set = 1'b1;
-          o.average     = average_next;
-          if (hole && clean) begin
-            o.recover_clear = 1'b1;
-            if (inside_hold) begin
-              o.ready = (gear[sb] == 3'(READY_GEAR)) ? 2'd2 : 2'd1;
-            end else begin
-              o.state     = LOCK;
-              o.stage_set = 1'b1;
-              o.stage     = 2'd2;
-              o.gear_set  = 1'b1;
-              o.count_set = 1'b1;
-              o.good_set  = 1'b1;
-              o.bad_set   = 1'b1;
-              o.ready     = 2'd1;
-            end
-          end else if (hole) begin
-            // the hole is in or after the window
-          end else if (gear[sb] < 3'(LOCK_GEARS)) begin
-            logic [3:0] next_count;
-            logic [2:0] next_good;
-            next_count  = (count[sb] == 4'd15) ? count[sb] : count[sb] + 4'd1;
-            next_good   = !inside_lock ? 3'd0 : (good[sb] == 3'd7) ? good[sb] : good[sb] + 3'd1;
+          if (inside_hold) begin
+            o.ready = (gear[sb] == 3'(READY_GEAR)) ? 2'd2 : 2'd1;
+          end else begin
+            o.state     = LOCK;
+            o.stage_set = 1'b1;
+            o.stage     = 2'd2;
+            o.gear_set  = 1'b1;
             o.count_set = 1'b1;
-            o.count     = next_count;
             o.good_set  = 1'b1;
-            o.good      = next_good;
-            if (next_count >= 4'(GEAR_FRAMES[gear[sb]])
-                && (next_good >= 3'(READY_FRAMES) || gear[sb] != 3'(LOCK_GEARS - 1))) begin
+            o.bad_set   = 1'b1;
+            o.ready     = 2'd1;
+          end
+        end else if (hole) begin
+          // the hole is in or after the window
+        end else if (gear[sb] < 3'(LOCK_GEARS)) begin
+          logic [3:0] next_count;
+          logic [2:0] next_good;
+          next_count  = (count[sb] == 4'd15) ? count[sb] : count[sb] + 4'd1;
+          next_good   = !inside_lock ? 3'd0 : (good[sb] == 3'd7) ? good[sb] : good[sb] + 3'd1;
+          o.count_set = 1'b1;
+          o.count     = next_count;
+          o.good_set  = 1'b1;
+          o.good      = next_good;
+          if (next_count >= 4'(GEAR_FRAMES[gear[sb]])
+              && (next_good >= 3'(READY_FRAMES) || gear[sb] != 3'(LOCK_GEARS - 1))) begin
+            o.gear_set = 1'b1;
+            o.gear     = gear[sb] + 3'd1;
+            o.count    = '0;
+            o.state    = (gear[sb] + 3'd1 >= 3'(LOCK_GEARS)) ? TRACK : LOCK;
+            o.ready    = (gear[sb] + 3'd1 == 3'(READY_GEAR)) ? 2'd2 : 2'd1;
+          end
+        end else begin
+          logic [1:0] next_bad;
+          next_bad  = inside_hold ? 2'd0 : bad[sb] + 2'd1;
+          o.bad_set = 1'b1;
+          o.bad     = next_bad;
+          if (next_bad >= 2'(BAD_FRAMES)) begin
+            o.state     = LOCK;
+            o.stage_set = 1'b1;
+            o.stage     = 2'd2;
+            o.gear_set  = 1'b1;
+            o.count_set = 1'b1;
+            o.good_set  = 1'b1;
+            o.bad       = '0;
+            o.ready     = 2'd1;
+          end else if (gear[sb] < 3'(READY_GEAR)) begin
+            o.count_set = 1'b1;
+            o.count     = count[sb] + 4'd1;
+            if (count[sb] + 4'd1 >= 4'(GEAR_FRAMES[gear[sb]])) begin
               o.gear_set = 1'b1;
               o.gear     = gear[sb] + 3'd1;
               o.count    = '0;
-              o.state    = (gear[sb] + 3'd1 >= 3'(LOCK_GEARS)) ? TRACK : LOCK;
+              o.state    = TRACK;
               o.ready    = (gear[sb] + 3'd1 == 3'(READY_GEAR)) ? 2'd2 : 2'd1;
-            end
-          end else begin
-            logic [1:0] next_bad;
-            next_bad  = inside_hold ? 2'd0 : bad[sb] + 2'd1;
-            o.bad_set = 1'b1;
-            o.bad     = next_bad;
-            if (next_bad >= 2'(BAD_FRAMES)) begin
-              o.state     = LOCK;
-              o.stage_set = 1'b1;
-              o.stage     = 2'd2;
-              o.gear_set  = 1'b1;
-              o.count_set = 1'b1;
-              o.good_set  = 1'b1;
-              o.bad       = '0;
-              o.ready     = 2'd1;
-            end else if (gear[sb] < 3'(READY_GEAR)) begin
-              o.count_set = 1'b1;
-              o.count     = count[sb] + 4'd1;
-              if (count[sb] + 4'd1 >= 4'(GEAR_FRAMES[gear[sb]])) begin
-                o.gear_set = 1'b1;
-                o.gear     = gear[sb] + 3'd1;
-                o.count    = '0;
-                o.state    = TRACK;
-                o.ready    = (gear[sb] + 3'd1 == 3'(READY_GEAR)) ? 2'd2 : 2'd1;
-              end
             end
           end
         end
@@ -538,167 +531,408 @@ module lane_control #(
     return o;
   endfunction
 
-  // A hole changes only the state and counters of an outcome, so the
-  // values are kept once.
-  function automatic outcome_t control_part(outcome_t o);
-    outcome_t c;
-    c         = o;
-    c.average = '0;
-    c.p       = '0;
-    c.theta   = '0;
-    c.r       = '0;
-    c.w       = '0;
-    return c;
-  endfunction
+  // ---- Loop sequence ----
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      outcome_clean   <= '0;
-      outcome_recover <= '0;
-      outcome_dirty   <= '0;
-    end else if (prep == 3'd4) begin
-      outcome_clean   <= loop_outcome(1'b0, 1'b0);
-      outcome_recover <= control_part(loop_outcome(1'b1, 1'b1));
-      outcome_dirty   <= control_part(loop_outcome(1'b1, 1'b0));
+  // The rate pass and the frequency pass share their steps, and the pass
+  // bit selects R or OMEGA. Shifts move one bit per cycle. The longest
+  // sequence (gear 4 with the alias term) takes 80 cycles, which must fit
+  // between the end of the measurement and the decision.
+  typedef enum logic [4:0] {
+    LOOP_IDLE, LOOP_KIND,
+    AVERAGE_DELTA, AVERAGE_BASE, AVERAGE_DIFFERENCE, AVERAGE_TAKE, AVERAGE_SHIFT,
+    AVERAGE_OLD, AVERAGE_SUM, AVERAGE_STORE, LOOP_FLAGS,
+    MIRROR_LOAD, MIRROR_FIRST, MIRROR_SHIFT, MIRROR_RETURN, MIRROR_NEGATE, MIRROR_BASE,
+    TERM_SHIFT, TERM_ADD, ALIAS_SHIFT, ALIAS_SUBTRACT, PASS_STORE,
+    THETA_START, THETA_RIGHT, THETA_LEFT, THETA_SUBTRACT, THETA_GEAR, THETA_STORE,
+    LOOP_OUTCOME
+  } loop_step_t;
+
+  typedef enum logic [1:0] {KIND_KEEP, KIND_STAGE0, KIND_STAGE1, KIND_GEAR} loop_kind_t;
+
+  typedef enum logic [3:0] {
+    FROM_MIRROR_ACTIVE, FROM_MIRROR_STANDBY, FROM_AVERAGE, FROM_PHASE, FROM_STEP,
+    FROM_TIMING, FROM_ACCUMULATOR, FROM_LOOP_AVERAGE
+  } loop_source_t;
+
+  loop_step_t         loop_step, loop_next;
+  loop_kind_t         loop_kind;
+  logic               loop_pass;
+  logic [4:0]         loop_count, loop_count_next;
+  logic               loop_last, theta_late;
+  logic signed [33:0] loop_shift, loop_sum, loop_source;
+  loop_kind_t         kind_now;
+
+  // per-step controls
+  logic               shift_load, shift_right, shift_left;
+  loop_source_t       shift_source;
+  logic               sum_clear, sum_negate, sum_hold;
+  logic               store_active, store_pass, store_average, store_theta;
+  logic               count_load;
+
+  // Shifts of the gear terms: Gp, Gr + f and 25 - Gr - f
+  logic [4:0] gear_p_shift, gear_w_shift, gear_r_shift;
+
+  always_comb begin
+    gear_p_shift = '0;
+    gear_w_shift = '0;
+    gear_r_shift = '0;
+    for (int g = 0; g < 5; g++) begin
+      if (gear[sb] == 3'(g)) begin
+        gear_p_shift = 5'(GEAR_P[g]);
+        gear_w_shift = 5'(GEAR_R[g] + LOG2_FRAME);
+        gear_r_shift = 5'(25 - GEAR_R[g] - LOG2_FRAME);
+      end
     end
+  end
+
+  // The rate term is shifted in 34 bits. It equals the 32-bit term only
+  // while its shift is at most 14 bits.
+  if (25 - GEAR_R[0] - LOG2_FRAME > 14 || 25 - GEAR_R[4] - LOG2_FRAME < 0) begin : frame_check
+    $error("lane_control: the gear shifts need a carrier frame of 512 to 32768 samples");
+  end
+
+  assign loop_last = loop_count == 5'd1;
+
+  always_comb begin
+    shift_load      = 1'b0;
+    shift_right     = 1'b0;
+    shift_left      = 1'b0;
+    shift_source    = FROM_MIRROR_ACTIVE;
+    sum_clear       = 1'b0;
+    sum_negate      = 1'b0;
+    sum_hold        = 1'b1;
+    store_active    = 1'b0;
+    store_pass      = 1'b0;
+    store_average   = 1'b0;
+    store_theta     = 1'b0;
+    count_load      = 1'b0;
+    loop_count_next = 5'd0;
+    loop_next       = loop_step;
+
+    case (loop_step)
+      LOOP_IDLE: ;
+      LOOP_KIND: loop_next = (kind_now == KIND_GEAR) ? AVERAGE_DELTA : MIRROR_LOAD;
+
+      // A = A + ((delta - A) >>> 3)
+      AVERAGE_DELTA: begin
+        shift_load   = 1'b1;
+        shift_source = FROM_STEP;
+        loop_next    = AVERAGE_BASE;
+      end
+      AVERAGE_BASE: begin
+        sum_hold     = 1'b0;
+        sum_clear    = 1'b1;
+        shift_load   = 1'b1;
+        shift_source = FROM_AVERAGE;
+        loop_next    = AVERAGE_DIFFERENCE;
+      end
+      AVERAGE_DIFFERENCE: begin
+        sum_hold   = 1'b0;
+        sum_negate = 1'b1;
+        loop_next  = AVERAGE_TAKE;
+      end
+      AVERAGE_TAKE: begin
+        shift_load      = 1'b1;
+        shift_source    = FROM_ACCUMULATOR;
+        count_load      = 1'b1;
+        loop_count_next = 5'd3;
+        loop_next       = AVERAGE_SHIFT;
+      end
+      AVERAGE_SHIFT: begin
+        shift_right = 1'b1;
+        if (loop_last) loop_next = AVERAGE_OLD;
+      end
+      AVERAGE_OLD: begin
+        sum_hold     = 1'b0;
+        sum_clear    = 1'b1;
+        shift_load   = 1'b1;
+        shift_source = FROM_AVERAGE;
+        loop_next    = AVERAGE_SUM;
+      end
+      AVERAGE_SUM: begin
+        sum_hold  = 1'b0;
+        loop_next = AVERAGE_STORE;
+      end
+      AVERAGE_STORE: begin
+        store_average = 1'b1;
+        loop_next     = LOOP_FLAGS;
+      end
+      LOOP_FLAGS: loop_next = MIRROR_LOAD;
+
+      // mirror_s - (mirror_a >>> 8) + term, after mirror_a - (mirror_a >>> 8)
+      MIRROR_LOAD: begin
+        shift_load   = 1'b1;
+        shift_source = FROM_MIRROR_ACTIVE;
+        loop_next    = MIRROR_FIRST;
+      end
+      MIRROR_FIRST: begin
+        sum_hold        = 1'b0;
+        sum_clear       = 1'b1;
+        shift_right     = 1'b1;
+        count_load      = 1'b1;
+        loop_count_next = 5'(RETURN_SHIFT - 1);
+        loop_next       = MIRROR_SHIFT;
+      end
+      MIRROR_SHIFT: begin
+        shift_right = 1'b1;
+        if (loop_last) loop_next = MIRROR_RETURN;
+      end
+      MIRROR_RETURN: begin
+        sum_hold   = 1'b0;
+        sum_negate = 1'b1;
+        loop_next  = MIRROR_NEGATE;
+      end
+      MIRROR_NEGATE: begin
+        store_active = 1'b1;
+        sum_hold     = 1'b0;
+        sum_clear    = 1'b1;
+        sum_negate   = 1'b1;
+        shift_load   = 1'b1;
+        shift_source = FROM_MIRROR_STANDBY;
+        loop_next    = MIRROR_BASE;
+      end
+      MIRROR_BASE: begin
+        sum_hold = 1'b0;
+        if (!loop_pass) begin
+          shift_load      = 1'b1;
+          shift_source    = FROM_TIMING;
+          count_load      = 1'b1;
+          loop_count_next = gear_r_shift;
+          loop_next       = (loop_kind != KIND_GEAR) ? PASS_STORE
+                          : (gear_r_shift == 5'd0) ? TERM_ADD : TERM_SHIFT;
+        end else begin
+          shift_load      = 1'b1;
+          shift_source    = (loop_kind == KIND_STAGE0) ? FROM_STEP : FROM_PHASE;
+          count_load      = 1'b1;
+          loop_count_next = (loop_kind == KIND_STAGE0) ? 5'd6
+                          : (loop_kind == KIND_STAGE1) ? 5'(LOG2_FRAME) : gear_w_shift;
+          loop_next       = (loop_kind == KIND_KEEP) ? PASS_STORE : TERM_SHIFT;
+        end
+      end
+      TERM_SHIFT: begin
+        shift_right = loop_pass;
+        shift_left  = !loop_pass;
+        if (loop_last) loop_next = TERM_ADD;
+      end
+      TERM_ADD: begin
+        sum_hold        = 1'b0;
+        sum_negate      = loop_pass;
+        shift_load      = 1'b1;
+        shift_source    = FROM_LOOP_AVERAGE;
+        count_load      = 1'b1;
+        loop_count_next = 5'd6;
+        loop_next       = (loop_pass && loop_kind == KIND_GEAR && alias_hit) ? ALIAS_SHIFT
+                                                                              : PASS_STORE;
+      end
+      ALIAS_SHIFT: begin
+        shift_right = 1'b1;
+        if (loop_last) loop_next = ALIAS_SUBTRACT;
+      end
+      ALIAS_SUBTRACT: begin
+        sum_hold   = 1'b0;
+        sum_negate = 1'b1;
+        loop_next  = PASS_STORE;
+      end
+      PASS_STORE: begin
+        store_pass = 1'b1;
+        loop_next  = loop_pass ? ((loop_kind == KIND_KEEP) ? LOOP_OUTCOME : THETA_START)
+                               : MIRROR_LOAD;
+        shift_load   = loop_pass;
+        shift_source = FROM_PHASE;
+      end
+
+      // -(phi + 5 delta), -(phi + 320 (phi >>> f)) or -(phi >>> Gp)
+      THETA_START: begin
+        count_load = 1'b1;
+        case (loop_kind)
+          KIND_STAGE0: begin
+            sum_hold        = 1'b0;
+            sum_clear       = 1'b1;
+            sum_negate      = 1'b1;
+            shift_load      = 1'b1;
+            shift_source    = FROM_STEP;
+            loop_next       = THETA_SUBTRACT;
+          end
+          KIND_STAGE1: begin
+            sum_hold        = 1'b0;
+            sum_clear       = 1'b1;
+            sum_negate      = 1'b1;
+            loop_count_next = 5'(LOG2_FRAME);
+            loop_next       = THETA_RIGHT;
+          end
+          default: begin
+            loop_count_next = gear_p_shift;
+            loop_next       = (gear_p_shift == 5'd0) ? THETA_GEAR : THETA_RIGHT;
+          end
+        endcase
+      end
+      THETA_RIGHT: begin
+        shift_right = 1'b1;
+        if (loop_last) begin
+          count_load      = 1'b1;
+          loop_count_next = 5'd6;
+          loop_next       = (loop_kind == KIND_GEAR) ? THETA_GEAR : THETA_LEFT;
+        end
+      end
+      THETA_LEFT: begin
+        shift_left = 1'b1;
+        if (loop_last) loop_next = THETA_SUBTRACT;
+      end
+      THETA_SUBTRACT: begin
+        sum_hold        = 1'b0;
+        sum_negate      = 1'b1;
+        count_load      = 1'b1;
+        loop_count_next = 5'd2;
+        loop_next       = theta_late ? THETA_STORE : THETA_LEFT;
+      end
+      THETA_GEAR: begin
+        sum_hold   = 1'b0;
+        sum_clear  = 1'b1;
+        sum_negate = 1'b1;
+        loop_next  = THETA_STORE;
+      end
+      THETA_STORE: begin
+        store_theta = 1'b1;
+        loop_next   = LOOP_OUTCOME;
+      end
+      LOOP_OUTCOME: loop_next = LOOP_IDLE;
+      default:      loop_next = LOOP_IDLE;
+    endcase
+  end
+
+  // ---- Shift register and adder ----
+
+  always_comb begin
+    case (shift_source)
+      FROM_MIRROR_ACTIVE:  loop_source = 34'(loop_pass ? mirror_w[ab] : mirror_r[ab]);
+      FROM_MIRROR_STANDBY: loop_source = 34'(loop_pass ? mirror_w[sb] : mirror_r[sb]);
+      FROM_AVERAGE:        loop_source = 34'(step_average[sb]);
+      FROM_PHASE:          loop_source = 34'(rel_phase);
+      FROM_STEP:           loop_source = 34'(rel_step);
+      FROM_TIMING:         loop_source = 34'(rel_timing);
+      FROM_ACCUMULATOR:    loop_source = loop_sum;
+      default:             loop_source = 34'(loop_average);
+    endcase
+  end
+
+  always_comb begin
+    if (!(window_valid[ab] && window_valid[sb] && found_flags[ab] && found_flags[sb]))
+      kind_now = KIND_KEEP;
+    else if (stage[sb] == 2'd0)
+      kind_now = KIND_STAGE0;
+    else if (stage[sb] == 2'd1)
+      kind_now = KIND_STAGE1;
+    else
+      kind_now = KIND_GEAR;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      prep              <= '0;
-      sb                <= 1'b1;
-      ab                <= 1'b0;
-      rel_timing        <= '0;
-      rel_phase         <= '0;
-      rel_step          <= '0;
-      frequency         <= '0;
-      found_flags       <= '0;
-      slip_up           <= 1'b0;
-      slip_down         <= 1'b0;
-      cand_p_gear       <= '0;
-      cand_p_stage      <= '0;
-      cand_theta_gear   <= '0;
-      cand_theta_stage0 <= '0;
-      cand_theta_stage1 <= '0;
-      cand_r_keep       <= '0;
-      cand_r_gear       <= '0;
-      cand_w_keep       <= '0;
-      cand_w_stage0     <= '0;
-      cand_w_stage1     <= '0;
-      cand_w_gear       <= '0;
-      cand_w_alias      <= '0;
-      act_r             <= '0;
-      act_w             <= '0;
-      shift_r           <= '0;
-      shift_w           <= '0;
-      gear_r            <= '0;
-      gear_w            <= '0;
-      average_next      <= '0;
-      alias_hit         <= 1'b0;
-      inside_lock       <= 1'b0;
-      inside_hold       <= 1'b0;
-      sat_item          <= '0;
-      sat_last          <= 3'd7;
-      sat_sum           <= '0;
-      step_addend       <= '0;
-      freq_addend       <= '0;
-      alias_addend      <= '0;
+      loop_step    <= LOOP_IDLE;
+      loop_kind    <= KIND_KEEP;
+      loop_pass    <= 1'b0;
+      loop_count   <= '0;
+      theta_late   <= 1'b0;
+      loop_shift   <= '0;
+      loop_sum     <= '0;
+      next_r       <= '{default: '0};
+      next_w       <= '{default: '0};
+      loop_theta   <= '0;
+      loop_average <= '0;
+      loop_p       <= '0;
+      loop_p_count <= '0;
+      sb           <= 1'b1;
+      ab           <= 1'b0;
+      rel_timing   <= '0;
+      rel_phase    <= '0;
+      rel_step     <= '0;
+      found_flags  <= '0;
+      slip_up      <= 1'b0;
+      slip_down    <= 1'b0;
+      alias_hit    <= 1'b0;
+      inside_lock  <= 1'b0;
+      inside_hold  <= 1'b0;
+      outcome_clean   <= '0;
+      outcome_recover <= '0;
+      outcome_dirty   <= '0;
     end else begin
-      case (prep)
-        3'd0: if (measure_done) begin
-          logic signed [17:0] raw;
-          logic a;
-          a   = window_branch;
-          raw = 18'(timing[!a]) - 18'(timing[a]);
-          ab          <= a;
-          sb          <= !a;
-          // the discriminator's slope is near 0.92, hence 1 + 1/16 + 1/32
-          rel_timing  <= raw + (raw >>> 4) + (raw >>> 5);
-          rel_phase   <= phase[!a] - phase[a];
-          rel_step    <= step[!a] - step[a];
-          found_flags <= {|measured_quality[1][7:3], |measured_quality[0][7:3]};
-          slip_up     <= !timing[a][15] && at_least(40'(timing[a][14:0]), 40'(FRAME_SLIP));
-          slip_down   <= timing[a][15] && !at_least(40'(timing[a][14:0]), 40'(SLIP_LOW));
-          shift_r     <= mirror_r[a] >>> RETURN_SHIFT;
-          shift_w     <= mirror_w[a] >>> RETURN_SHIFT;
-          prep        <= 3'd1;
-        end
-        3'd1: begin
-          frequency    <= rel_phase >>> LOG2_FRAME;
-          average_next <= step_average[sb] + ((33'(rel_step) - step_average[sb]) >>> 3);
-          act_r        <= mirror_r[ab] - shift_r;
-          act_w        <= mirror_w[ab] - shift_w;
-          // the gear's shift is picked first, so each negation is built once
-          begin
-            logic signed [31:0] theta_shifted, w_shifted;
-            cand_p_gear   <= '0;
-            gear_r        <= '0;
-            theta_shifted = '0;
-            w_shifted     = '0;
-            for (int g = 0; g < 5; g++) begin
-              if (gear[sb] == 3'(g)) begin
-                cand_p_gear   <= 57'(rel_timing) <<< (25 - GEAR_P[g]);
-                gear_r        <= 32'(rel_timing) <<< (25 - GEAR_R[g] - LOG2_FRAME);
-                theta_shifted = rel_phase >>> GEAR_P[g];
-                w_shifted     = rel_phase >>> (GEAR_R[g] + LOG2_FRAME);
-              end
-            end
-            cand_theta_gear <= -theta_shifted;
-            gear_w          <= -w_shifted;
-          end
-          cand_p_stage      <= 57'(rel_timing) <<< 25;
-          cand_theta_stage0 <= -(rel_phase + (rel_step <<< 2) + rel_step);
-          prep              <= 3'd2;
-        end
-        3'd2: begin
-          cand_theta_stage1 <= -(rel_phase + (frequency <<< 8) + (frequency <<< 6));
-          alias_hit    <= size_at_least(33'(average_next), 37 - LOG2_FRAME);
-          inside_lock  <= size_at_most({{15{rel_timing[17]}}, rel_timing}, LOCK_TIMING_LOG2)
-                          && size_at_most(33'(rel_phase), LOCK_PHASE_LOG2)
-                          && !size_at_least(33'(average_next), 36 - LOG2_FRAME);
-          inside_hold  <= size_at_most({{15{rel_timing[17]}}, rel_timing}, HOLD_TIMING_LOG2)
-                          && size_at_most(33'(rel_phase), HOLD_PHASE_LOG2);
-          step_addend  <= -(34'(rel_step >>> 6));
-          freq_addend  <= -(34'(frequency));
-          alias_addend <= 34'(gear_w) - 34'(32'(average_next >>> 6));
-          sat_item     <= '0;
-          prep         <= 3'd3;
-        end
+      loop_step <= loop_next;
 
-        // one saturating sum per cycle, each clamped a cycle later
-        3'd3: begin
-          begin
-            logic               rate;
-            logic signed [33:0] addend;
-            rate = sat_item <= 3'd1;
-            case (sat_item)
-              3'd1:    addend = 34'(gear_r);
-              3'd3:    addend = step_addend;
-              3'd4:    addend = freq_addend;
-              3'd5:    addend = 34'(gear_w);
-              3'd6:    addend = alias_addend;
-              default: addend = '0;
-            endcase
-            sat_sum <= 34'(rate ? mirror_r[sb] : mirror_w[sb]) - 34'(rate ? shift_r : shift_w)
-                       + addend;
-          end
-          case (sat_last)
-            3'd0: cand_r_keep   <= saturate32(sat_sum);
-            3'd1: cand_r_gear   <= saturate32(sat_sum);
-            3'd2: cand_w_keep   <= saturate32(sat_sum);
-            3'd3: cand_w_stage0 <= saturate32(sat_sum);
-            3'd4: cand_w_stage1 <= saturate32(sat_sum);
-            3'd5: cand_w_gear   <= saturate32(sat_sum);
-            3'd6: cand_w_alias  <= saturate32(sat_sum);
-            default: ;
-          endcase
-          sat_last <= sat_item;
-          sat_item <= sat_item + 3'd1;
-          if (sat_item == 3'd7) prep <= 3'd4;
+      // measurement taken
+      if (loop_step == LOOP_IDLE && measure_done) begin
+        logic signed [17:0] raw;
+        logic a;
+        a   = window_branch;
+        raw = 18'(timing[!a]) - 18'(timing[a]);
+        ab          <= a;
+        sb          <= !a;
+        // the discriminator's slope is near 0.92, hence 1 + 1/16 + 1/32
+        rel_timing  <= raw + (raw >>> 4) + (raw >>> 5);
+        rel_phase   <= phase[!a] - phase[a];
+        rel_step    <= step[!a] - step[a];
+        found_flags <= {|measured_quality[1][7:3], |measured_quality[0][7:3]};
+        slip_up     <= !timing[a][15] && at_least(40'(timing[a][14:0]), 40'(FRAME_SLIP));
+        slip_down   <= timing[a][15] && !at_least(40'(timing[a][14:0]), 40'(SLIP_LOW));
+        loop_step   <= LOOP_KIND;
+      end
+
+      if (loop_step == LOOP_KIND) begin
+        loop_kind    <= kind_now;
+        loop_pass    <= 1'b0;
+        loop_theta   <= '0;
+        loop_p       <= (kind_now == KIND_STAGE1 || kind_now == KIND_GEAR)
+                        ? {{14{rel_timing[17]}}, rel_timing, 4'd0} : '0;
+        loop_p_count <= (kind_now == KIND_GEAR) ? gear[sb] : 3'd0;
+      end else if (loop_p_count != 3'd0) begin
+        loop_p       <= loop_p >>> 1;
+        loop_p_count <= loop_p_count - 3'd1;
+      end
+
+      // shift register
+      if (shift_load)       loop_shift <= loop_source;
+      else if (shift_right) loop_shift <= loop_shift >>> 1;
+      else if (shift_left)  loop_shift <= loop_shift <<< 1;
+
+      if (count_load)       loop_count <= loop_count_next;
+      else                  loop_count <= loop_count - 5'd1;
+
+      // adder
+      // The negation is an inverted operand and a carry into an extra low bit.
+      if (!sum_hold) begin
+        loop_sum <= 34'(({sum_clear ? 34'd0 : loop_sum, 1'b1}
+                         + {sum_negate ? ~loop_shift : loop_shift, sum_negate}) >> 1);
+      end
+
+      // results
+      // The active's value never needs the clamp, so both stores share it.
+      for (int x = 0; x < 2; x++) begin
+        if ((store_active && 1'(x) == ab) || (store_pass && 1'(x) == sb)) begin
+          if (loop_pass) next_w[x] <= saturate32(loop_sum);
+          else           next_r[x] <= saturate32(loop_sum);
         end
-        3'd4: prep <= 3'd0;
-        default: prep <= 3'd0;
-      endcase
+      end
+      if (store_pass) loop_pass <= 1'b1;
+      if (store_average) loop_average <= loop_sum[32:0];
+      if (store_theta)   loop_theta   <= loop_sum[31:0];
+
+      if (loop_step == THETA_START)    theta_late <= 1'b0;
+      if (loop_step == THETA_SUBTRACT) theta_late <= 1'b1;
+
+      if (loop_step == LOOP_FLAGS) begin
+        alias_hit   <= size_at_least(33'(loop_average), 37 - LOG2_FRAME);
+        inside_lock <= size_at_most({{15{rel_timing[17]}}, rel_timing}, LOCK_TIMING_LOG2)
+                       && size_at_most(33'(rel_phase), LOCK_PHASE_LOG2)
+                       && !size_at_least(33'(loop_average), 36 - LOG2_FRAME);
+        inside_hold <= size_at_most({{15{rel_timing[17]}}, rel_timing}, HOLD_TIMING_LOG2)
+                       && size_at_most(33'(rel_phase), HOLD_PHASE_LOG2);
+      end
+
+      if (loop_step == LOOP_OUTCOME) begin
+        outcome_clean   <= loop_outcome(1'b0, 1'b0);
+        outcome_recover <= loop_outcome(1'b1, 1'b1);
+        outcome_dirty   <= loop_outcome(1'b1, 1'b0);
+        if (alias_hit) loop_average <= '0;
+      end
     end
   end
 
@@ -708,6 +942,9 @@ module lane_control #(
 
   // Offsets against the expected index are taken modulo the index span,
   // d = (a - b) mod 79,872, so each test is a comparison with a constant.
+  // The set check's expected index lies SET_CHECK ahead of the read index.
+  // Its bounds are moved by SET_CHECK instead, which is exact because no
+  // moved interval crosses the wrap.
   logic [DEPTH-1:0] slot_stale, slot_within, slot_ahead, slot_borrow;
   logic [2:0]       scan_head;
   logic [DEPTH-1:0] scan_in_list, scan_upper;
@@ -726,8 +963,7 @@ module lane_control #(
         scan_a[j]     <= at_set_check ? pilot_other[!active][j] : pilot_index[active][j];
         scan_known[j] <= !at_set_check || pilot_known[!active][j];
       end
-      scan_b     <= at_set_check ? index_add(read_index[active], 17'(SET_CHECK))
-                                      : read_index[active];
+      scan_b     <= read_index[active];
       begin
         logic [2:0] head;
         logic [3:0] length;
@@ -747,10 +983,10 @@ module lane_control #(
         d = {1'b0, scan_a[j]} - {1'b0, scan_b};
         b = d[17];
         slot_stale[j]  <= !scan_known[j]
-                          || (offset_at_least(b, d[16:0], SPAN / 2)
-                              && !offset_at_least(b, d[16:0], SPAN - TOLERANCE));
-        slot_within[j] <= !offset_at_least(b, d[16:0], TOLERANCE + 1)
-                          || offset_at_least(b, d[16:0], SPAN - TOLERANCE);
+                          || (offset_at_least(b, d[16:0], SPAN / 2 + SET_CHECK)
+                              && !offset_at_least(b, d[16:0], SPAN - TOLERANCE + SET_CHECK));
+        slot_within[j] <= !offset_at_least(b, d[16:0], TOLERANCE + 1 + SET_CHECK)
+                          || offset_at_least(b, d[16:0], SPAN - TOLERANCE + SET_CHECK);
         slot_ahead[j]  <= offset_at_least(b, d[16:0], SET_CHECK + 2)
                           && !offset_at_least(b, d[16:0], SET_CHECK + 2 + CARRIER_FRAME);
         slot_borrow[j] <= b;
@@ -759,13 +995,28 @@ module lane_control #(
     end
   end
 
-  // First entry in list order that is not stale, and first that is ahead
-  logic [3:0]  set_first, resync_first;
-  logic [2:0]  set_slot, resync_slot;
+  // First entry in list order that is not stale, and first that is ahead.
+  // An entry ahead lies less than 2^AHEAD_BITS indices ahead, so the
+  // resynchronization keeps only that many bits of its offset.
+  logic [3:0]       set_first;
+  logic [2:0]       set_slot;
+  logic [DEPTH-1:0] resync_pick;
 
   // The list's head and count are the ones the flags were formed with. The
   // entries are searched in slot order, those at or above the head first,
   // so that no rotation of the flags sits in front of the set check.
+  function automatic logic [DEPTH-1:0] lowest_pick(logic [DEPTH-1:0] flags);
+    logic [DEPTH-1:0] pick;
+    logic             seen;
+    pick = '0;
+    seen = 1'b0;
+    for (int j = 0; j < DEPTH; j++) begin
+      pick[j] = flags[j] && !seen;
+      seen    = seen || flags[j];
+    end
+    return pick;
+  endfunction
+
   function automatic logic [2:0] lowest_slot(logic [DEPTH-1:0] flags);
     logic [2:0] slot;
     slot = '0;
@@ -778,21 +1029,20 @@ module lane_control #(
     usable      = scan_in_list & ~slot_stale;
     ahead       = scan_in_list & slot_ahead;
     set_slot    = lowest_slot(((usable & scan_upper) != '0) ? usable & scan_upper : usable);
-    resync_slot = lowest_slot(((ahead & scan_upper) != '0) ? ahead & scan_upper : ahead);
+    resync_pick = lowest_pick(((ahead & scan_upper) != '0) ? ahead & scan_upper : ahead);
     set_first    = (usable != '0) ? {1'b0, 3'(set_slot - scan_head)} : 4'(DEPTH);
-    resync_first = (ahead != '0) ? {1'b0, 3'(resync_slot - scan_head)} : 4'(DEPTH);
   end
 
   // ---- Commands and status, waiting for their ticks ----
 
-  logic [1:0]         cmd_pending;
+  logic [1:0]         cmd_pending, cmd_copy;
   logic [15:0]        cmd_tick [2];
   logic               set_pending;
   logic               set_branch;
   logic [16:0]        set_pilot, set_base;
   logic               set_base_due;
   logic signed [31:0] set_r;
-  logic        [56:0] set_negative_r;
+  logic        [32:0] set_negative_r;
   logic               set_r_positive;
   logic [15:0]        status_tick;
   logic               status_pending;
@@ -806,23 +1056,43 @@ module lane_control #(
     for (int x = 0; x < 2; x++) cmd_valid[x] = cmd_pending[x] && strobes == cmd_tick[x];
   end
 
+  // A command's R and OMEGA are those its mirror takes in the same cycle,
+  // so they are copied from the mirror a cycle later, ticks before the
+  // command is due.
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 2; x++) begin
+      if (rst) begin
+        cmd_r[x]     <= '0;
+        cmd_omega[x] <= '0;
+      end else if (cmd_copy[x]) begin
+        cmd_r[x]     <= mirror_r[x];
+        cmd_omega[x] <= mirror_w[x];
+      end
+    end
+  end
+
   assign frame_next  = boundary_zero || (next_known && strobes == next_boundary);
   assign start_valid = start_issued && !start_taken;
 
-  // Ticks one before each event of the current and the next frame. They
-  // follow the boundaries a cycle late, which never matters, because a new
-  // boundary is announced at least 17 ticks ahead.
-  logic [15:0] next_window_at, next_boundary_at, next_set_at, next_decide_at;
-  logic [15:0] decide_at, boundary_at;
+  // Offsets of tick t from the current and the next boundary, plus the tick
+  // lag, taken at the strobe. Each event of the next tick is then one
+  // comparison with a constant.
+  logic [15:0] frame_offset, next_offset;
 
   always_ff @(posedge clk) begin
-    next_window_at   <= next_boundary - 16'd2;
-    next_boundary_at <= next_boundary - 16'd1;
-    next_set_at      <= next_boundary - 16'(SET_CHECK + 1);
-    next_decide_at   <= next_boundary + 16'(DECIDE_TICK - 1);
-    decide_at        <= boundary + 16'(DECIDE_TICK - 1);
-    boundary_at      <= boundary - 16'd1;
+    if (rst) begin
+      frame_offset <= '0;
+      next_offset  <= '0;
+    end else if (tick) begin
+      frame_offset <= strobes - boundary;
+      next_offset  <= strobes - next_boundary;
+    end
   end
+
+  localparam logic [15:0] WINDOW_OFFSET   = 16'(TICK_LAG - 2);
+  localparam logic [15:0] BOUNDARY_OFFSET = 16'(TICK_LAG - 1);
+  localparam logic [15:0] SET_OFFSET      = 16'(TICK_LAG - SET_CHECK - 1);
+  localparam logic [15:0] DECIDE_OFFSET   = 16'(TICK_LAG + DECIDE_TICK - 1);
 
   // ========================================================================
   // ---- Control state machine ----
@@ -871,6 +1141,7 @@ module lane_control #(
       down_seen       <= '0;
       recover         <= '0;
       cmd_pending     <= '0;
+      cmd_copy        <= '0;
       set_pending     <= 1'b0;
       set3            <= 1'b0;
       pop3            <= 1'b0;
@@ -882,7 +1153,7 @@ module lane_control #(
       set_base_due    <= 1'b0;
       resync3         <= 1'b0;
       resync4         <= 1'b0;
-      resync3_slot    <= '0;
+      resync3_pick    <= '0;
       resync3_boundary <= '0;
       resync4_distance <= '0;
       set_branch      <= 1'b0;
@@ -918,9 +1189,7 @@ module lane_control #(
         cmd_tick[x]     <= '0;
         cmd_set[x]      <= 1'b0;
         cmd_p[x]        <= '0;
-        cmd_r[x]        <= '0;
         cmd_theta[x]    <= '0;
-        cmd_omega[x]    <= '0;
         status_state[x] <= DOWN;
         status_quality[x] <= '0;
         quality[x]      <= '0;
@@ -951,6 +1220,7 @@ module lane_control #(
 
       measure_start <= 1'b0;
       set_pending   <= 1'b0;
+      cmd_copy      <= '0;
       deciding      <= '0;
       if (tick) boundary_zero <= 1'b0;
 
@@ -962,14 +1232,14 @@ module lane_control #(
       set_base_due <= set_pending;
       if (set_pending) begin
         set_base       <= index_sub(set_pilot, 17'd1);
-        set_negative_r <= -57'(set_r);
+        set_negative_r <= -33'(set_r);
         set_r_positive <= !set_r[31] && set_r != '0;
       end
       if (set_base_due) begin
-        // The position wraps below zero. The fraction is -R alone, so only
-        // the index part needs an adder.
+        // The position wraps below zero. The fraction is -R alone, and -R
+        // fits in 33 bits, so the index part only takes its sign.
         cmd_p[set_branch] <= {17'((set_base == 17'd0 && set_r_positive) ? INDEX_SPAN : set_base)
-                                + set_negative_r[56:40], set_negative_r[39:0]};
+                                + {17{set_negative_r[32]}}, {7{set_negative_r[32]}}, set_negative_r};
       end
 
       // ---- status shows from its tick on ----
@@ -1004,8 +1274,17 @@ module lane_control #(
       resync3 <= 1'b0;
       resync4 <= resync3;
       if (resync3) begin
-        resync4_distance <= 16'(slot_borrow[resync3_slot] ? slot_raw[resync3_slot] - WRAP_BASE
-                                                          : slot_raw[resync3_slot]);
+        logic [16:0] raw;
+        logic        borrow;
+        raw    = '0;
+        borrow = 1'b0;
+        for (int j = 0; j < DEPTH; j++) begin
+          if (resync3_pick[j]) begin
+            raw    = raw | slot_raw[j];
+            borrow = borrow | slot_borrow[j];
+          end
+        end
+        resync4_distance <= 16'(AHEAD_BITS'(borrow ? raw - WRAP_BASE : raw));
         resync           <= 1'b0;
       end
       if (resync4) next_boundary <= resync3_boundary + resync4_distance;
@@ -1014,12 +1293,11 @@ module lane_control #(
         cmd_pending[set3_branch] <= 1'b1;
         cmd_tick[set3_branch]    <= set3_tick;
         cmd_set[set3_branch]     <= 1'b1;
-        cmd_r[set3_branch]       <= mirror_r[!set3_branch];
+        cmd_copy[set3_branch]    <= 1'b1;
         cmd_theta[set3_branch]   <= '0;
-        cmd_omega[set3_branch]   <= mirror_w[!set3_branch];
         set_pending              <= 1'b1;
         set_branch               <= set3_branch;
-        set_pilot                <= pilot_index[set3_branch][set3_slot];
+        set_pilot                <= pilot_copy[set3_branch];
         set_r                    <= mirror_r[!set3_branch];
         mirror_r[set3_branch]    <= mirror_r[!set3_branch];
         mirror_w[set3_branch]    <= mirror_w[!set3_branch];
@@ -1107,12 +1385,12 @@ module lane_control #(
           logic known, checked;
           known   = next_known && !at_boundary;
           checked = (set_checked || at_set_check) && !at_boundary;
-          pre_window_start <= known && t == next_window_at;
-          pre_boundary     <= known && t == next_boundary_at;
-          pre_set_check    <= known && !checked && t == next_set_at;
-          if (known && !checked && t == next_set_at) events_held <= 1'b1;
-          pre_decide       <= !known && t == (at_boundary ? next_decide_at : decide_at);
-          pre_on_boundary  <= t == (at_boundary ? next_boundary_at : boundary_at);
+          pre_window_start <= known && next_offset == WINDOW_OFFSET;
+          pre_boundary     <= known && next_offset == BOUNDARY_OFFSET;
+          pre_set_check    <= known && !checked && next_offset == SET_OFFSET;
+          if (known && !checked && next_offset == SET_OFFSET) events_held <= 1'b1;
+          pre_decide       <= !known && (at_boundary ? next_offset : frame_offset) == DECIDE_OFFSET;
+          pre_on_boundary  <= (at_boundary ? next_offset : frame_offset) == BOUNDARY_OFFSET;
         end
         if ((at_boundary || pre_on_boundary) && cur_lost && !v_want && !v_issued) v_want = 1'b1;
         if (at_set_check) set_checked <= 1'b1;
@@ -1173,12 +1451,14 @@ module lane_control #(
         logic        d_aligned, hole;
         logic [1:0]  d_state [2];
         logic [1:0]  hole_seen;
+        logic        loop_applies;
 
         frame_step = 16'(CARRIER_FRAME);
         d_aligned  = aligned && !dec_unready;
         d_state[0] = dec_state[0];
         d_state[1] = dec_state[1];
         hole_seen  = dec_hole;
+        loop_applies = 1'b0;
         down_seen <= '0;
         recover   <= recover | hole_seen;
 
@@ -1190,9 +1470,9 @@ module lane_control #(
         end
 
         // the boundary on the active's next pilot goes in two cycles later
-        resync3          <= resync && !cur_lost && resync_first != 4'(DEPTH);
+        resync3          <= resync && !cur_lost && resync_pick != '0;
         resync3_boundary <= t;
-        resync3_slot     <= resync_slot;
+        resync3_pick     <= resync_pick;
 
         if (steady && window_started) begin
           d_state[ab] = TRACK;
@@ -1201,34 +1481,16 @@ module lane_control #(
             else if (slip_down) frame_step = frame_step - 16'd1;
           end
 
-          if (deciding[2]) begin
-            mirror_r[ab] <= act_r;
-            mirror_w[ab] <= act_w;
-          end
-          if (deciding[1]) begin
-            cmd_pending[ab] <= 1'b1;
-            cmd_tick[ab]    <= boundary + 16'(COMMAND_TICK);
-            cmd_set[ab]     <= 1'b0;
-            cmd_p[ab]       <= '0;
-            cmd_r[ab]       <= act_r;
-            cmd_theta[ab]   <= '0;
-            cmd_omega[ab]   <= act_w;
-          end
-
           if (d_state[sb] == LOCK || d_state[sb] == TRACK) begin
             outcome_t o;
             hole = recover[sb] || hole_seen[sb];
             if (!hole)              o = outcome_clean;
             else if (dec_clean[sb]) o = outcome_recover;
             else                    o = outcome_dirty;
-            o.average = outcome_clean.average;
-            o.p       = outcome_clean.p;
-            o.theta   = outcome_clean.theta;
-            o.r       = outcome_clean.r;
-            o.w       = outcome_clean.w;
             if (o.state != 2'd0) d_state[sb] = o.state;
             if (o.ready == 2'd1) d_aligned = 1'b0;
             if (o.ready == 2'd2) d_aligned = 1'b1;
+            loop_applies = 1'b1;
             if (deciding[3]) begin
               if (o.stage_set)     stage[sb]        <= o.stage;
               if (o.gear_set)      gear[sb]         <= o.gear;
@@ -1236,21 +1498,26 @@ module lane_control #(
               if (o.good_set)      good[sb]         <= o.good;
               if (o.bad_set)       bad[sb]          <= o.bad;
               if (o.miss_set)      miss[sb]         <= o.miss;
-              if (o.average_set)   step_average[sb] <= o.average;
+              if (o.average_set)   step_average[sb] <= loop_average;
               if (o.recover_clear) recover[sb]      <= 1'b0;
             end
-            if (deciding[2]) begin
-              mirror_r[sb] <= o.r;
-              mirror_w[sb] <= o.w;
-            end
-            if (deciding[1]) begin
-              cmd_pending[sb] <= 1'b1;
-              cmd_tick[sb]    <= boundary + 16'(COMMAND_TICK);
-              cmd_set[sb]     <= 1'b0;
-              cmd_p[sb]       <= o.p;
-              cmd_r[sb]       <= o.r;
-              cmd_theta[sb]   <= o.theta;
-              cmd_omega[sb]   <= o.w;
+          end
+
+          // the active's return command, and the standby's loop command
+          for (int x = 0; x < 2; x++) begin
+            if (1'(x) == ab || loop_applies) begin
+              if (deciding[2]) begin
+                mirror_r[x] <= next_r[x];
+                mirror_w[x] <= next_w[x];
+              end
+              if (deciding[1]) begin
+                cmd_pending[x] <= 1'b1;
+                cmd_tick[x]    <= boundary + 16'(COMMAND_TICK);
+                cmd_set[x]     <= 1'b0;
+                cmd_copy[x]    <= 1'b1;
+                cmd_p[x]       <= (1'(x) == ab) ? '0 : {loop_p, 21'd0};
+                cmd_theta[x]   <= (1'(x) == ab) ? '0 : loop_theta;
+              end
             end
           end
         end
@@ -1330,5 +1597,23 @@ module lane_control #(
       start_index  <= v_start_index;
     end
   end
+
+`ifndef SYNTHESIS
+  // ---- Loop budget check ----
+
+  // The decision picks an outcome that the loop sequence formed after the
+  // measurement. If the measurement and the sequence ever outlast the
+  // ticks to the decision, the stale outcome of the last frame would be
+  // taken, so simulation stops.
+  logic loop_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst)                            loop_pending <= 1'b0;
+    else if (measure_start)             loop_pending <= 1'b1;
+    else if (loop_step == LOOP_OUTCOME) loop_pending <= 1'b0;
+    if (!rst && deciding[0] && loop_pending)
+      $fatal(1, "lane_control: frame decision before the loop sequence ended");
+  end
+`endif
 
 endmodule
