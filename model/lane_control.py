@@ -42,6 +42,10 @@ ENERGY_TICKS  = PILOT_LEN - 2 * ENERGY_FIRST
 SIDE_WEIGHT   = 3                # early and late weight in the signal energy
 SIGNAL_SHIFT  = 24
 SIGNAL_GAIN   = 10466            # window energy per weighted squared magnitude, 2^-24
+STEP_CENTRE   = 1 << 23          # near the step of a pilot without carrier offset, 2^32 a turn
+GAIN_SHIFT    = 23               # gain table bin, 2^-9 turn of step
+GAIN_ENTRIES  = 256              # bins over +-1/4 turn of step from STEP_CENTRE
+GAIN_LIMIT    = (1 << 14) - 1    # gains kept to 14 bits
 QUALITY_MUL   = 771              # 0.25 dB steps per 1/64 of log2, 2^-12
 QUALITY_SHIFT = 12
 FOUND_QUALITY = 8                # 2 dB
@@ -133,12 +137,19 @@ def log_fixed(value):
     return 64 * exponent + LOG_TABLE[mantissa]
 
 
-def quality_of(early, prompt, late, energy):
-    """Pilot SNR in 0.25 dB steps from the three CORDIC magnitudes and the energy."""
+def gain_index(step):
+    """Gain table bin of a half-to-half step, bin GAIN_ENTRIES / 2 just above STEP_CENTRE."""
+    half = GAIN_ENTRIES // 2
+    position = wrap32(int(step) - STEP_CENTRE) >> GAIN_SHIFT
+    return max(-half, min(half - 1, position)) + half
+
+
+def quality_of(early, prompt, late, energy, step):
+    """Pilot SNR in 0.25 dB steps from the three CORDIC magnitudes, the energy and the step."""
     shift = max(0, max(int(early), int(prompt), int(late)).bit_length() - 17)
     early, prompt, late = (int(v) >> shift for v in (early, prompt, late))
     weighted = prompt * prompt + SIDE_WEIGHT * (early * early + late * late)
-    signal_part = (weighted * SIGNAL_GAIN) >> SIGNAL_SHIFT
+    signal_part = (weighted * GAIN_TABLE[gain_index(step)]) >> SIGNAL_SHIFT
     total = int(energy) >> (2 * shift)
     noise_part = max(total - signal_part, 1)
     signal_part = max(signal_part, 1)
@@ -146,24 +157,39 @@ def quality_of(early, prompt, late, energy):
     return max(0, min(QUALITY_LIMIT, (difference * QUALITY_MUL) >> QUALITY_SHIFT))
 
 
-def _signal_gain():
-    """Window energy of the noiseless pilot per weighted squared magnitude.
+def _window_gain(turns):
+    """Window energy of the noiseless pilot per weighted squared magnitude, 2^-24.
 
-    The ratio is averaged over pilot positions a quarter sample apart from
-    -0.5 to +0.5 sample, where the weighted sum varies by less than 0.1 dB.
+    turns holds carrier offsets in turns per tick. The ratio is averaged
+    over pilot positions a quarter sample apart from -0.5 to +0.5 sample,
+    where the weighted sum varies by less than 0.1 dB. It depends on the
+    sign of the offset, because the correlation peak of a Zadoff-Chu pilot
+    moves with frequency.
     """
     symbols = signal.pilot_symbols()
     reference = REF_I - 1j * REF_Q
     gain = np.prod(np.sqrt(1.0 + 2.0 ** (-2 * np.arange(CORDIC_STEPS))))
+    ticks = np.arange(-1, PILOT_LEN + 1)
+    ramp = np.exp(2j * np.pi * np.asarray(turns, dtype=float)[:, None] * ticks[None, :])
     ratios = []
     for offset in (-0.5, -0.25, 0.0, 0.25, 0.5):
-        t = (np.arange(-1, PILOT_LEN + 1) + offset) / signal.SAMPLES_PER_SYMBOL
-        wave = signal.shaped_samples(symbols, t)
-        lags = [abs(np.sum(wave[lag:lag + PILOT_LEN] * reference)) * gain for lag in range(3)]
+        wave = ramp * signal.shaped_samples(symbols, (ticks + offset) / signal.SAMPLES_PER_SYMBOL)
+        lags = [np.abs(wave[:, lag:lag + PILOT_LEN] @ reference) * gain for lag in range(3)]
         weighted = lags[1] ** 2 + SIDE_WEIGHT * (lags[0] ** 2 + lags[2] ** 2)
-        energy = np.sum(np.abs(wave[1 + ENERGY_FIRST:1 + ENERGY_FIRST + ENERGY_TICKS]) ** 2)
+        energy = np.sum(np.abs(wave[:, 1 + ENERGY_FIRST:1 + ENERGY_FIRST + ENERGY_TICKS]) ** 2,
+                        axis=1)
         ratios.append(energy / weighted)
-    return int(round(np.mean(ratios) * 2 ** SIGNAL_SHIFT))
+    return np.round(np.mean(ratios, axis=0) * 2 ** SIGNAL_SHIFT).astype(np.int64)
+
+
+def _gain_table():
+    """Signal gain per step bin, taken at the offset of the bin centre."""
+    bins = np.arange(GAIN_ENTRIES) - GAIN_ENTRIES // 2 + 0.5
+    gains = _window_gain(bins * 2.0 ** (GAIN_SHIFT - 32) / HALF_LEN)
+    return [int(v) for v in np.minimum(gains, GAIN_LIMIT)]
+
+
+GAIN_TABLE = _gain_table()
 
 
 # ============================================================================
@@ -224,9 +250,10 @@ def measure_sums(early, half1, half2, late, energy):
     angle = [int(v) for v in angle]
 
     timing = divide_q15(magnitude[1] - magnitude[0], magnitude[1] + magnitude[0])
-    quality = quality_of(magnitude[0], magnitude[2], magnitude[1], energy)
+    step = wrap32(angle[4] - angle[3])
+    quality = quality_of(magnitude[0], magnitude[2], magnitude[1], energy, step)
     return Measurement(early=early, half1=half1, half2=half2, late=late, energy=energy,
-                       timing=timing, phase=angle[2], step=wrap32(angle[4] - angle[3]),
+                       timing=timing, phase=angle[2], step=step,
                        quality=quality, found=quality >= FOUND_QUALITY)
 
 
@@ -870,5 +897,6 @@ class LaneControl:
                     self._shift_gear(standby)
         return p, theta, delta_r, delta_w
 
-if _signal_gain() != SIGNAL_GAIN:
-    raise RuntimeError(f"SIGNAL_GAIN is {SIGNAL_GAIN}, the pilot waveform gives {_signal_gain()}")
+if _window_gain([0.0])[0] != SIGNAL_GAIN:
+    raise RuntimeError(f"SIGNAL_GAIN is {SIGNAL_GAIN}, "
+                       f"the pilot waveform gives {_window_gain([0.0])[0]}")

@@ -170,22 +170,74 @@ Timing is positive when the pilot lies late in the window and moves by
 about 0.92 per sample near zero.
 
 The quality weights the three magnitudes so that the signal estimate
-varies by less than 0.1 dB with the pilot's fraction of a sample. With
-*m* the largest magnitude, the magnitudes are shifted right by
+varies by less than 0.1 dB with the pilot's fraction of a sample, and
+scales them by a gain *G* that depends on the step. With *m* the largest
+magnitude, the magnitudes are shifted right by
 ``sh = max(0, bits(m) - 17)``, then
 
-    S = (p^2 + 3 (e^2 + l^2)) * 10466 >> 24
+    n = min(127, max(-128, (step - 2^23) >>> 23)) + 128
+    S = (p^2 + 3 (e^2 + l^2)) * G[n] >> 24
     N = max((energy >> 2 sh) - S, 1),  S = max(S, 1)
     quality = min(80, max(0, ((L(S) - L(N)) * 771) >> 12))
 
-where *L(v)* = 64 * floor(log2 v) plus round(64 log2(1 + m/64)) of the six
-bits *m* below the leading one. 10466 is the noiseless pilot's window
-energy per weighted square, times 2^24, and the model checks it at import.
-Over 28 pilots the estimate averages within 0.2 dB of the true pilot SNR
-at 5, 10 and 15 dB, with a spread of 1.0, 1.2 and 2.4 dB per pilot. Above
-20 dB the residue of the weighting (about 1% of the signal) scatters it,
-so it is limited to 80 (20 dB), the pilot SNR floor, and two branches
-above the floor are never told apart.
+where step - 2^23 wraps to 32 bits before the shift, and *L(v)* = 64 *
+floor(log2 v) plus round(64 log2(1 + m/64)) of the six bits *m* below the
+leading one.
+
+The window keeps the active's own carrier offset, and the standby is turned
+to the same frequency. At 100 kHz the pilot turns by 0.28 of a cycle across
+the window, and the coherent sums lose 1.2 dB against the window energy.
+With a fixed gain both branches would then read about 5 dB whatever their
+SNR. *G* [*n*] is the noiseless pilot's window energy per weighted square,
+times 2^24, averaged over pilot positions -0.5 to +0.5 sample, at the
+carrier offset whose step lies in the middle of bin *n*. A bin is 2^-9 turn
+of step wide. 2^23 is close to the step of a pilot without carrier offset,
+which is not zero because the two halves of the reference differ in I.
+
+The gains that verification relies on are listed below.
+
+=================== =========== ================
+Carrier offset      Bin *n*     *G* [*n*]
+=================== =========== ================
+0                   128         10,467
++50 kHz             164         11,227
+-50 kHz             91          11,130
++100 kHz            200         13,766
+-100 kHz            55          13,513
+=================== =========== ================
+
+The gain is not symmetric in the offset, because the correlation peak of a
+Zadoff-Chu pilot moves with frequency and the weighted sum follows it. It is
+limited to 16,383 (14 bits) beyond about 126 kHz. The model computes the 256
+gains at import and checks that a pilot without offset gives 10466
+(``SIGNAL_GAIN``). Bin 128 is taken half a bin above that and gives 10,467.
+The RTL holds the same values in a ROM of one DP16KD.
+
+The table below gives the estimate on windows from the channel model, with
+400 pilots a point and the pilot position uniform over one sample. Each
+entry is the mean and the standard deviation per pilot, in dB.
+
+======= ============== ============== ============== ============== ==============
+SNR     0 kHz          -50 kHz        +50 kHz        -100 kHz       +100 kHz
+(dB)
+======= ============== ============== ============== ============== ==============
+5       4.95 / 1.08    4.88 / 1.12    4.81 / 1.14    4.91 / 1.24    5.01 / 1.41
+10      9.93 / 1.55    10.04 / 1.78   10.04 / 1.82   10.00 / 2.14   10.24 / 2.41
+15      15.37 / 2.60   15.39 / 2.61   15.23 / 2.59   15.22 / 2.87   15.28 / 2.83
+20      18.61 / 1.76   18.48 / 1.91   18.36 / 1.93   17.93 / 2.23   18.00 / 2.17
+30      19.73 / 0.69   19.46 / 1.06   19.60 / 0.92   19.21 / 1.40   19.29 / 1.36
+======= ============== ============== ============== ============== ==============
+
+Up to 15 dB the mean is within 0.4 dB of the true pilot SNR at every
+offset. Above that the residue of the weighting, about 1% of the signal,
+scatters the estimate, so it is limited to 80 (20 dB), the pilot SNR floor.
+The residue comes mostly from the data next to the pilot and from the
+pilot position, and it grows with the offset. A single pilot at 30 dB can
+read as low as 12 dB at 100 kHz. The two branches of a lane share the data,
+the position and the offset, so most of the residue is common to both.
+Over 1,000 pilot pairs with both branches at 25 dB and 100 kHz, and the
+position uniform over 1.5 samples, the standby read at least 12 (the reset
+MARGIN) above the active on 3.3% of the pairs.
 
 Tracking loop
 ~~~~~~~~~~~~~

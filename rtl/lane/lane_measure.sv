@@ -23,9 +23,7 @@ module lane_measure (
   output logic [7:0]         quality   [2]
 );
 
-  localparam logic [13:0] SIGNAL_GAIN   = 14'd10466;
   localparam int          GAIN_BITS     = 14;
-  localparam logic [15:0] GAIN_PATTERN  = 16'(SIGNAL_GAIN);
   localparam int          SIGNAL_SHIFT  = 24;
   localparam int          QUALITY_MUL   = 771;
   localparam int          QUALITY_SHIFT = 12;
@@ -37,6 +35,58 @@ module lane_measure (
     6'd31, 6'd32, 6'd34, 6'd35, 6'd35, 6'd36, 6'd37, 6'd38, 6'd39, 6'd40, 6'd41, 6'd42, 6'd43,
     6'd44, 6'd45, 6'd46, 6'd47, 6'd47, 6'd48, 6'd49, 6'd50, 6'd51, 6'd52, 6'd52, 6'd53, 6'd54,
     6'd55, 6'd56, 6'd56, 6'd57, 6'd58, 6'd59, 6'd60, 6'd60, 6'd61, 6'd62, 6'd63, 6'd63};
+
+  // Signal gain by step bin, 2^-24
+  localparam logic [13:0] GAIN_TABLE [256] = '{
+    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
+    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
+    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
+    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
+    14'd16383, 14'd16342, 14'd16181, 14'd16023, 14'd15869, 14'd15718, 14'd15571, 14'd15427,
+    14'd15286, 14'd15148, 14'd15014, 14'd14882, 14'd14753, 14'd14627, 14'd14504, 14'd14384,
+    14'd14266, 14'd14151, 14'd14039, 14'd13929, 14'd13821, 14'd13716, 14'd13614, 14'd13513,
+    14'd13415, 14'd13319, 14'd13225, 14'd13134, 14'd13044, 14'd12957, 14'd12871, 14'd12788,
+    14'd12706, 14'd12627, 14'd12549, 14'd12473, 14'd12399, 14'd12326, 14'd12256, 14'd12187,
+    14'd12120, 14'd12054, 14'd11990, 14'd11928, 14'd11867, 14'd11808, 14'd11750, 14'd11694,
+    14'd11639, 14'd11586, 14'd11534, 14'd11484, 14'd11435, 14'd11387, 14'd11341, 14'd11296,
+    14'd11252, 14'd11210, 14'd11169, 14'd11130, 14'd11091, 14'd11054, 14'd11018, 14'd10984,
+    14'd10950, 14'd10918, 14'd10887, 14'd10857, 14'd10828, 14'd10801, 14'd10774, 14'd10749,
+    14'd10725, 14'd10702, 14'd10680, 14'd10659, 14'd10639, 14'd10620, 14'd10603, 14'd10586,
+    14'd10571, 14'd10557, 14'd10543, 14'd10531, 14'd10520, 14'd10510, 14'd10501, 14'd10493,
+    14'd10486, 14'd10480, 14'd10475, 14'd10471, 14'd10468, 14'd10466, 14'd10465, 14'd10465,
+    14'd10467, 14'd10469, 14'd10472, 14'd10476, 14'd10482, 14'd10488, 14'd10496, 14'd10504,
+    14'd10514, 14'd10524, 14'd10536, 14'd10548, 14'd10562, 14'd10577, 14'd10593, 14'd10610,
+    14'd10628, 14'd10647, 14'd10667, 14'd10688, 14'd10711, 14'd10734, 14'd10759, 14'd10784,
+    14'd10811, 14'd10839, 14'd10869, 14'd10899, 14'd10931, 14'd10963, 14'd10997, 14'd11033,
+    14'd11069, 14'd11107, 14'd11146, 14'd11186, 14'd11227, 14'd11270, 14'd11314, 14'd11360,
+    14'd11407, 14'd11455, 14'd11505, 14'd11556, 14'd11608, 14'd11662, 14'd11717, 14'd11774,
+    14'd11833, 14'd11893, 14'd11954, 14'd12017, 14'd12082, 14'd12149, 14'd12217, 14'd12287,
+    14'd12358, 14'd12431, 14'd12506, 14'd12583, 14'd12662, 14'd12743, 14'd12825, 14'd12910,
+    14'd12997, 14'd13085, 14'd13176, 14'd13269, 14'd13364, 14'd13461, 14'd13560, 14'd13662,
+    14'd13766, 14'd13872, 14'd13981, 14'd14093, 14'd14207, 14'd14323, 14'd14443, 14'd14565,
+    14'd14689, 14'd14817, 14'd14947, 14'd15081, 14'd15218, 14'd15357, 14'd15500, 14'd15646,
+    14'd15796, 14'd15949, 14'd16105, 14'd16265, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
+    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
+    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
+    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
+    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383};
+
+  // The ROM is addressed by the top nine bits of the step. The 2^23 offset
+  // and the limits to the table are folded into its 512 entries, which
+  // saves the subtractor and the clamp.
+  typedef logic [13:0] step_gain_t [512];
+
+  function automatic step_gain_t step_gains();
+    for (int k = 0; k < 512; k++) begin
+      int position;
+      position      = (k - 1) & 511;
+      position      = (position >= 256) ? position - 512 : position;
+      position      = (position < -128) ? -128 : (position > 127) ? 127 : position;
+      step_gains[k] = GAIN_TABLE[position + 128];
+    end
+  endfunction
+
+  localparam step_gain_t STEP_GAIN = step_gains();
 
   // Vectors in order
   localparam logic [2:0] EARLY  = 3'd0;
@@ -263,6 +313,8 @@ module lane_measure (
   logic [1:0]         additions;
   logic [2:0]         shift, shift_count;
   logic [3:0]         gain_index;
+  logic [13:0]        gain_read, signal_gain;
+  logic [15:0]        gain_pattern;
   logic [22:0]        scaled;
   logic [33:0]        square;
   logic [36:0]        weighted, gated, accumulated;
@@ -282,6 +334,19 @@ module lane_measure (
   always_comb begin
     top_shift = '0;
     for (int b = 0; b < 6; b++) if (high_bits[b]) top_shift = 3'(b + 1);
+  end
+
+  // ---- Gain of the step ----
+
+  // The step of this branch was written when its second half left the
+  // CORDIC, one vector before the prompt, so it is steady through the
+  // quality. The ROM is read through two registers, which places it in
+  // one DP16KD and keeps the block RAM output away from Q_GAIN.
+  assign gain_pattern = 16'(signal_gain);
+
+  always_ff @(posedge clk) begin
+    gain_read   <= STEP_GAIN[step[quality_branch][31:23]];
+    signal_gain <= gain_read;
   end
 
   // signal and noise energies before the logarithm
@@ -354,7 +419,7 @@ module lane_measure (
         // Halving every partial sum gives the floor that a single shift at
         // the end would give, in a register 14 bits narrower.
         Q_GAIN: begin
-          gated       <= GAIN_PATTERN[gain_index] ? weighted : '0;
+          gated       <= gain_pattern[gain_index] ? weighted : '0;
           accumulated <= (gain_index == 4'd0) ? '0 : 37'((38'(accumulated) + 38'(gated)) >> 1);
           gain_index  <= gain_index + 4'd1;
           if (gain_index == 4'(GAIN_BITS)) quality_state <= Q_REST;

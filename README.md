@@ -99,12 +99,13 @@ the tests, and still run.
    (at the shipping frame, any DELAY below about 2,327). Model and RTL
    agree on it, and the top-level case `dp_reset_unlock` expects it on
    lanes 0 and 2 after its second reset.
-4. Quality switching does not work in the lane: inside the lane both
-   branches' quality reads 4.5 to 7 dB while the true pilot SNR falls from
-   30 to 12 dB, so 76 of 189 quality scenarios of the switch statistic never
-   switch and the statistic reports FAIL. The quality estimate also
-   scatters below its cap above the floor (a test marked as an expected
-   failure).
+4. The quality estimate scatters. Its gain table is derived for pilot
+   positions within half a sample, while the lane allows about 0.8, so a
+   single 30 dB pilot at 100 kHz can read as low as 12 dB, and two aligned
+   branches at 25 dB read 12 dB or more apart on 3.3% of pilot pairs (a
+   model test of branches above the floor is marked as an expected
+   failure). Quality switches come near the bottom of a fade (median true
+   SNR 12.5 dB).
 6. The start of output and the pairing of the branches' pilots depend on
    when a pilot is found, and the RTL finds it about 170 cycles after the
    model. The test cases keep pilot arrivals away from the deciding

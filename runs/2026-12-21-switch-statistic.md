@@ -125,12 +125,56 @@ These misses and failures are common to the runs unless stated.
 - Scenario 724 started on branch 1, so forcing branch 1 changed nothing. It
   is listed as a scenario whose plan did not apply, not as a failure.
 
-## 4 Not checked
+## 4 Run 5: quality gain by frequency offset
+
+A pilot window keeps the active branch's own carrier offset, up to 100 kHz,
+and the standby is turned to the same frequency. At 100 kHz the pilot
+turns by 0.28 of a cycle across the window, so the three 128-sample
+coherent sums lose about 1.2 dB against the window energy. The quality
+used one fixed signal gain (10466), so the lost signal was counted as
+noise and both branches read about 5 dB at any SNR. The gain is now taken
+from a 256-entry table indexed by the half-to-half phase step that the
+measurement already forms (13,766 at +100 kHz and 13,513 at -100 kHz,
+10,466 at zero), in the model and in the RTL alike. Scenario 13 (-94 kHz)
+now reads 20 dB where it read 5.5 to 7 dB.
+
+Run 5 used the same command, seed and 1,000 scenarios as run 4, with the
+model files of SHA-256 `b3dea97d` (the lane control model with the gain
+table). It took 1,598 s. All 189 quality scenarios switched and the run
+passes.
+
+    switch events      1431, 1242 with both branches at or above the 20 dB floor
+    quality              189 switches, 0 misses
+    aligned switches   1240 of 1241 inside the bar (99.92%)
+    misses             2 at or above the floor, 0 below
+    within bar         99.84% of 1242 (bar 99%)
+    RESULT PASS
+
+| Figure | Run 4 | Run 5 |
+|---|---|---|
+| quality scenarios without a switch | 76 of 189 | 0 of 189 |
+| all switches inside the bar | 99.84% | 99.84% |
+| timing step p99, at or above the floor | 0.0207 sample | 0.0211 sample |
+| phase step p99, at or above the floor | 0.640 degree | 0.641 degree |
+| latency change, aligned switches | 0.049 sample | 0.049 sample |
+| result | FAIL | PASS |
+
+The misses are scenarios 480 and 678 as before. The quality switches come
+near the bottom of the fade (median true SNR 12.5 dB, highest 16.1 dB),
+because a single pilot's estimate scatters by 1.5 to 2.9 dB at 10 to 15 dB
+and HOLD asks for four frames in a row. The table is derived for pilot
+positions within half a sample, and the lane allows about 0.8 sample, so a
+single 30 dB pilot at 100 kHz can still read as low as 12 dB. With both
+aligned branches at 25 dB the standby read 12 dB (the reset MARGIN) or more
+above the active on 3.3% of 1,000 pilot pairs. No spurious switch appeared
+in the 1,000 scenarios, but long runs with both branches above the floor
+were not drawn.
+
+## 5 Not checked
 
 The statistic runs the lane model, not the RTL, and only carrier 0. The
 front end is modelled at frame level (a frame is published 60 ns after its
 CRC word, the branch goes down 1 us after a clock stop), so restart and
 rejoin timing is not exercised. Quality switches with both branches above
-the floor are not drawn, because the quality estimate could not be relied on
-to trigger them. The statistic has not been run on the short carrier frame
+the floor are not drawn. The statistic has not been run on the short carrier frame
 of the testbench cases.
