@@ -164,7 +164,8 @@ error *e* against the target, in 1/256 sample, the pacer sets
     step = base + 2^11 e
     base = base + 2^2 e
 
-two cycles after the measurement, both clamped, and the base holds while
+once the header's turn in the pacer's sequence comes, 15 to 40 cycles
+after the header, both clamped, and the base holds while
 the step is clamped, so a large error does not wind it up. One step LSB is
 1 / 2,100,799,221 of the rate, so one sample of error moves the step by
 2^19 LSB (250 ppm) at once and the base by 2^10 LSB (0.49 ppm) per header.
@@ -253,12 +254,12 @@ relative to DELAY, in samples).
 ========= ========================================== ============== ======= ============== ==============
 Case      Content                                    Error          Spread  Final mean     Opening mean
 ========= ========================================== ============== ======= ============== ==============
-fast      both branches +20 ppm                      -0.04 to 0.11  0.052   -0.800         -0.725
+fast      both branches +20 ppm                      -0.05 to 0.11  0.052   -0.800         -0.725
 slow      both branches -20 ppm                      -0.05 to 0.11  0.052   -0.276         -0.220
 drift     -20 ppm drifting at 50 ppm/s               -0.09 to 0.08  0.052   -0.245         -0.220
-switch    +20 and -20 ppm, fill offset 37.4, switch  -0.09 to 0.07  0.049   -0.766         -0.725
-rejoin    as switch, branch 1 realigned 6 later      -0.10 to 0.07  0.049   -0.765         -0.725
-coincide  equal rates, 4 cycles of jitter, switch    -0.12 to 0.15  0.083   -0.896         -0.727
+switch    +20 and -20 ppm, fill offset 37.4, switch  -0.09 to 0.07  0.056   -0.767         -0.725
+rejoin    as switch, branch 1 realigned 6 later      -0.10 to 0.07  0.059   -0.765         -0.725
+coincide  equal rates, 4 cycles of jitter, switch    -0.11 to 0.15  0.083   -0.897         -0.727
 ========= ========================================== ============== ======= ============== ==============
 
 The opening mean lies below zero because the start does not fall on a
@@ -268,11 +269,13 @@ that takes DELAY as the target of the start branch fails the opening check
 in the fast, switch, rejoin and coincide cases (final means 0.43 to 0.92
 sample from the opening mean).
 
-Timed alone at 122 MHz (seed 1, same flow as below) the pacer reaches
-166.4 MHz with 824 LUT4, 387 CCU2C and 542 flip-flops. The block average is
-registered before it is applied, so the three additions of an update are
-spread over two cycles. The opening mean is written to the target one
-cycle after its last addition for the same reason.
+Every frame-rate sum of the pacer (fill, smoothing, pair average, targets
+and steering) runs on one 36-bit adder with a 16-word register file in LUT
+RAM, by a short sequence per header. Headers are taken oldest first, and
+each branch holds one waiting header. Simulation stops if a header arrives
+while the last one of its branch still waits. Timed alone at 122 MHz
+(seeds 1 and 2) the pacer reaches 122.7 and 123.8 MHz with 643 LUT4, 56
+CCU2C, 500 flip-flops and 9 TRELLIS_DPR16X4.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~

@@ -41,7 +41,6 @@ module lane_aligner #(
 );
 
   localparam logic [16:0] INDEX_SPAN = 17'd79872;
-  localparam logic [56:0] P_SPAN     = {INDEX_SPAN, 40'd0};
   localparam int          STAGES     = 13;
 
   // ---- Pipeline strobes ----
@@ -60,27 +59,52 @@ module lane_aligner #(
   logic [56:0]        p_reg;
   logic signed [31:0] r_reg, omega_reg;
   logic [31:0]        theta_reg;
-  logic signed [57:0] p_step [3];
+  logic [39:0]        step_fraction;
+  logic [17:0]        step_whole [3];
   logic [31:0]        theta_step;
   logic [56:0]        p_load;
   logic [31:0]        theta_load;
   logic               load_pending, update_pending;
-  logic signed [57:0] p_sum  [3];
   logic               s2_underrun;
   logic               renewed, clear_now;
 
   assign cmd_ack  = tick && cmd_valid;
   assign position = p_reg;
 
-  // The step is kept in three copies offset by -1, 0 and +1 index spans,
-  // so the wrap of the single-cycle position loop is a choice between three
-  // parallel sums instead of an add after a compare.
-  localparam logic signed [57:0] ONE       = 58'sd1 <<< 40;
-  localparam logic signed [57:0] SPAN      = $signed({1'b0, P_SPAN});
-  localparam logic signed [57:0] OFFSET [3] = '{ONE, ONE - SPAN, ONE + SPAN};
+  // ---- Step for the advance ----
+
+  // 2^40 + R needs no adder, because R is a 32-bit deviation. The whole
+  // part of the step is kept in three copies offset by 0, -1 and +1 index
+  // spans, so the wrap of the position loop is a choice between three short
+  // sums instead of an add after a compare.
+  localparam logic [17:0] WHOLE_SPAN    = 18'(INDEX_SPAN);
+  localparam logic [17:0] WHOLE_OFFSET [3] = '{18'd0, -WHOLE_SPAN, WHOLE_SPAN};
+
+  function automatic logic [57:0] unit_step(logic [31:0] r);
+    return {17'd0, ~r[31], {8{r[31]}}, r};
+  endfunction
+
+  logic [31:0] r_next;
+  logic [56:0] p_next;
+  logic [57:0] step_next;
+
+  assign r_next    = cmd_valid ? cmd_r : r_reg;
+  assign p_next    = cmd_valid ? cmd_p : 57'd0;
+  assign step_next = unit_step(r_next) + 58'(signed'(p_next));
+
+  // ---- Advance ----
+
+  logic [40:0] fraction_sum;
+  logic [18:0] whole_sum [3];
+  logic [16:0] whole_next;
 
   always_comb begin
-    for (int n = 0; n < 3; n++) p_sum[n] = $signed({1'b0, p_reg}) + p_step[n];
+    fraction_sum = {1'b0, p_reg[39:0]} + {1'b0, step_fraction};
+    for (int n = 0; n < 3; n++)
+      whole_sum[n] = {1'b0, p_reg[56:40], 1'b1} + {step_whole[n], fraction_sum[40]};
+    if (whole_sum[0][18])       whole_next = whole_sum[2][17:1];
+    else if (!whole_sum[1][18]) whole_next = whole_sum[1][17:1];
+    else                        whole_next = whole_sum[0][17:1];
   end
 
   // An underrun seen at stage 2 belongs to a tick before any alignment
@@ -98,7 +122,8 @@ module lane_aligner #(
       r_reg          <= '0;
       theta_reg      <= '0;
       omega_reg      <= '0;
-      p_step         <= OFFSET;
+      step_fraction  <= '0;
+      step_whole     <= '{18'd1, 18'd1 - WHOLE_SPAN, 18'd1 + WHOLE_SPAN};
       theta_step     <= '0;
       p_load         <= '0;
       theta_load     <= '0;
@@ -112,17 +137,15 @@ module lane_aligner #(
       if (tick) begin
         update_pending <= 1'b1;
         load_pending   <= cmd_valid && cmd_set;
+        step_fraction  <= step_next[39:0];
+        for (int n = 0; n < 3; n++) step_whole[n] <= step_next[57:40] + WHOLE_OFFSET[n];
         if (cmd_valid) begin
           r_reg      <= cmd_r;
           omega_reg  <= cmd_omega;
           p_load     <= cmd_p;
           theta_load <= cmd_theta;
-          for (int n = 0; n < 3; n++)
-            p_step[n] <= OFFSET[n] + 58'(signed'(cmd_r)) + 58'(signed'(cmd_p));
           theta_step <= cmd_omega + cmd_theta;
         end else begin
-          for (int n = 0; n < 3; n++)
-            p_step[n] <= OFFSET[n] + 58'(signed'(r_reg));
           theta_step <= omega_reg;
         end
       end
@@ -134,26 +157,25 @@ module lane_aligner #(
           theta_reg <= theta_load;
           aligned   <= 1'b1;
         end else begin
-          if (p_sum[0][57])       p_reg <= 57'(p_sum[2]);
-          else if (!p_sum[1][57]) p_reg <= 57'(p_sum[1]);
-          else                    p_reg <= 57'(p_sum[0]);
+          p_reg     <= {whole_next, fraction_sum[39:0]};
           theta_reg <= theta_reg + theta_step;
         end
       end
 
       // Start takes the place of the advance
       if (start_load) begin
-        p_reg      <= {start_index, 40'd0};
-        r_reg      <= '0;
-        omega_reg  <= '0;
-        theta_reg  <= '0;
-        p_step     <= OFFSET;
-        theta_step <= '0;
-        aligned    <= 1'b1;
+        p_reg         <= {start_index, 40'd0};
+        r_reg         <= '0;
+        omega_reg     <= '0;
+        theta_reg     <= '0;
+        step_fraction <= '0;
+        step_whole    <= '{18'd1, 18'd1 - WHOLE_SPAN, 18'd1 + WHOLE_SPAN};
+        theta_step    <= '0;
+        aligned       <= 1'b1;
       end else if (drop_alignment) begin
-        aligned    <= 1'b0;
+        aligned       <= 1'b0;
       end else if (clear_now) begin
-        aligned    <= 1'b0;
+        aligned       <= 1'b0;
       end
     end
   end

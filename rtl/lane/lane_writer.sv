@@ -51,10 +51,11 @@ module lane_writer
   logic [16:0] header_start;
   logic [11:0] header_address;
   logic [11:0] header_skip;
-  logic [16:0] index_high, index_low;
+  logic [16:0] index_part;
 
   logic [8:0]  chunk_row;
-  logic signed [8:0] chunk_offset;
+  logic [8:0]  chunk_rest;
+  logic        chunk_first;
   logic [7:0]  hole_length;
 
   // Index bits 16:10 modulo 3, as a table because a divider is slow
@@ -70,38 +71,27 @@ module lane_writer
     return {THIRDS[2*index[16:10] +: 2], index[9:0]};
   endfunction
 
-  function automatic logic [16:0] index_add(logic [16:0] index, logic [16:0] amount);
-    logic [17:0] sum;
-    sum = 18'(index) + 18'(amount);
-    return (sum >= 18'(INDEX_SPAN)) ? 17'(sum - 18'(INDEX_SPAN)) : 17'(sum);
-  endfunction
-
-  function automatic logic [16:0] index_sub(logic [16:0] a, logic [16:0] b);
-    return (a >= b) ? a - b : 17'(18'(a) + 18'(INDEX_SPAN) - 18'(b));
-  endfunction
-
-
   // ---- Entry decode ----
 
   logic        is_header;
   logic        take_sample;
-  logic [16:0] gap;
 
   assign is_header   = fifo_data[35];
   assign fifo_pop    = !fifo_empty && step == TAKE;
   assign take_sample = fifo_pop && !is_header && writing && !branch_down;
-  assign gap         = index_sub(header_start, lim);
 
   // ---- Hole chunk ----
 
+  // The index span is a multiple of 512, so the hole length and the words
+  // left from the row of lim follow from the low index bits alone.
+  // chunk_rest holds the words left from bank 0 of the row, less one.
   logic [7:0]  chunk_hit;
   logic        chunk_last;
 
   always_comb begin
+    chunk_last = chunk_rest[8:3] == 6'd0;
     for (int b = 0; b < 8; b++)
-      chunk_hit[b] = chunk_offset + $signed(9'(b)) >= 0
-                  && chunk_offset + $signed(9'(b)) < $signed({1'b0, hole_length});
-    chunk_last = chunk_offset + 9'sd8 >= $signed({1'b0, hole_length});
+      chunk_hit[b] = (!chunk_first || 3'(b) >= lim[2:0]) && (!chunk_last || chunk_rest[2:0] >= 3'(b));
   end
 
   // ---- Writes ----
@@ -145,11 +135,11 @@ module lane_writer
       header_start <= '0;
       header_address <= '0;
       header_skip  <= '0;
-      index_high   <= '0;
-      index_low    <= '0;
+      index_part   <= '0;
       sample_address <= '0;
       chunk_row    <= '0;
-      chunk_offset <= '0;
+      chunk_rest   <= '0;
+      chunk_first  <= 1'b0;
       hole_length  <= '0;
       header_seen  <= 1'b0;
       header_index <= '0;
@@ -164,7 +154,7 @@ module lane_writer
             header_count <= fifo_data[23:12];
             step         <= HEAD;
           end else if (take_sample) begin
-            lim          <= index_add(lim, 17'd1);
+            lim          <= (lim == 17'(INDEX_SPAN - 1)) ? 17'd0 : lim + 17'd1;
             sample_address <= (sample_address == 12'd3071) ? 12'd0 : sample_address + 12'd1;
             count        <= (count == 12'd3072) ? count : count + 12'd1;
             restart_next <= 1'b0;
@@ -172,17 +162,15 @@ module lane_writer
           end
         end
 
-        // S(f) = 39 * (f >> 1) + 20 * f[0] in two halves
+        // S(f) = 39 * (f >> 1) + 20 * f[0] = 20 f - (f >> 1)
         HEAD: begin
-          index_high  <= (17'(header_count[11:1]) << 5) + (17'(header_count[11:1]) << 2);
-          index_low   <= (17'(header_count[11:1]) << 1) + 17'(header_count[11:1])
-                       + (header_count[0] ? 17'd20 : 17'd0);
+          index_part  <= (17'(header_count) << 4) + (17'(header_count) << 2);
           header_skip <= header_count - expected;
           step        <= SUM;
         end
 
         SUM: begin
-          header_start <= index_high + index_low;
+          header_start <= index_part - 17'(header_count[11:1]);
           step         <= DECIDE;
         end
 
@@ -196,9 +184,10 @@ module lane_writer
             header_index <= header_start;
             header_odd   <= header_count[0];
             if (header_skip != 0) begin
-              hole_length  <= 8'(gap);
+              hole_length  <= header_start[7:0] - lim[7:0];
               chunk_row    <= sample_address[11:3];
-              chunk_offset <= -$signed({6'd0, lim[2:0]});
+              chunk_rest   <= header_start[8:0] + {~lim[8:3], 3'b111};
+              chunk_first  <= 1'b1;
               hole_next    <= 1'b1;
               step         <= CLEAR;
             end
@@ -223,7 +212,8 @@ module lane_writer
 
         CLEAR: begin
           chunk_row    <= (chunk_row == 9'd383) ? 9'd0 : chunk_row + 9'd1;
-          chunk_offset <= chunk_offset + 9'sd8;
+          chunk_rest   <= {chunk_rest[8:3] - 6'd1, chunk_rest[2:0]};
+          chunk_first  <= 1'b0;
           if (chunk_last) begin
             step  <= TAKE;
             lim   <= header_start;
@@ -244,6 +234,6 @@ module lane_writer
 
   // Valid count and the low address bits are implied by the index
   logic unused;
-  assign unused = ^{fifo_data[34:24], gap[16:8], sample_address[2:0]};
+  assign unused = ^{fifo_data[34:24], sample_address[2:0]};
 
 endmodule
