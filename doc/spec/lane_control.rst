@@ -404,8 +404,8 @@ sums of one branch after the other, and the divider and the quality run
 beside it. After the measurement a loop sequence over one 34-bit shift
 register and one adder forms only the values that the frame's outcome can
 use, in at most 80 cycles (gear 4 with the alias term). The measurement
-and the sequence together take at most about 420 of the at least 486
-cycles between the window's end and the decision, and simulation stops
+and the sequence together take at most 338 of the at least 486 cycles
+between the window's end and the decision, and simulation stops
 if a decision ever comes before the sequence has ended. The outcome's
 state and counter changes are formed in three variants (no hole, hole
 with a clean window, hole in or after the window) and its command values
@@ -418,29 +418,30 @@ modulo 79,872.
 Resources
 ~~~~~~~~~
 
-The correlators use adders only. The window energy takes one MULT18X18D
-per component and branch, and the quality's squares share one more, five in
-all. The measurement sequence for both branches takes at most about 350
-cycles of the 243 ticks (at least 486 cycles) between the window's end and
-the decision.
+The correlators use adders only. The window energy takes two MULT18X18D
+shared by the branches, and the measurement takes two more (the quality's
+squares and its factor 771), four in all. The measurement sequence for both
+branches takes at most 258 cycles, and the loop sequence at most 80, of
+the 243 ticks (at least 486 cycles) between the window's end and the
+decision.
 
-Synthesized alone (``synth_ecp5 -nowidelut``), one lane's control takes the
-figures below.
+Synthesized alone (``synth_ecp5 -nowidelut``, Yosys 0.69) and packed by
+nextpnr-ecp5, one lane's control takes the figures below, at commit
+f858748.
 
-=============== ========
-Cell            Count
-=============== ========
-LUT4            9,433
-CCU2C           2,068
-TRELLIS_FF      6,665
-DP16KD          2
-TRELLIS_DPR16X4 96
-MULT18X18D      5
-=============== ========
+================ ========
+Cell             Count
+================ ========
+LUT4             5,171
+CCU2C            1,507
+TRELLIS_COMB     8,963
+TRELLIS_FF       6,573
+DP16KD           5
+TRELLIS_DPR16X4  10
+MULT18X18D       4
+================ ========
 
-This is more than twice a lane's share of the pilot cross-correlator
-in the requirements' unit estimates (16,000 LUTs for four lanes), so four
-lanes do not fit beside the rest of the design. The refinement engine (17
-accumulators) and the measurement sequencer are the largest parts, and both
-are idle most of the frame, so one engine of each can serve all four lanes,
-whose pilots arrive at different times.
+That is about 2.2 times a lane's share of the pilot cross-correlator in the
+requirements' unit estimates (16,000 LUTs for four lanes). The detector
+stores (four DP16KD) and the quality's gain table (one) take the block
+RAMs.
