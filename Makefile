@@ -110,7 +110,9 @@ $(PACK_DIR)/clocks.log: $(NETLIST) $(LPF) tools/check_clocks.py doc/specificatio
 # over a kept build folder reruns only what changed.
 
 FULL_DIR     := $(BUILD)/full
-PNR_OPTIONS  := $(DEVICE) --lpf $(LPF) --placer static --freq $(UNCONSTRAINED_MHZ)
+# router1 stalled at about 290,000 unrouted arcs on the whole design, so
+# the negotiated-congestion router is used.
+PNR_OPTIONS  := $(DEVICE) --lpf $(LPF) --placer static --router router2 --freq $(UNCONSTRAINED_MHZ)
 
 full: $(PACK_DIR)/clocks.log $(FULL_DIR)/seed$(SEED)/summary.md
 	@cat $(FULL_DIR)/seed$(SEED)/summary.md
