@@ -792,11 +792,20 @@ class LaneControl:
     def _resync_step(self, k, a):
         branch = self.branches[a]
         read = int(self._at("hist_read", k)[a])
+        nearest = SET_CHECK + 2
         for entry in branch.pilots:
             ahead = signed_difference(entry.index, read)
-            if SET_CHECK + 2 <= ahead < SET_CHECK + 2 + self.carrier_frame:
+            if nearest <= ahead < nearest + self.carrier_frame:
                 self.resync = False
                 return k - self.boundary + ahead
+
+        # The next pilot is often found only after this decision when DELAY is
+        # short, and the boundaries would then keep that phase for good. The
+        # newest pilot is carried forward by whole frames instead.
+        if branch.pilots:
+            ahead = signed_difference(branch.pilots[-1].index, read)
+            self.resync = False
+            return k - self.boundary + (ahead - nearest) % self.carrier_frame + nearest
         return self.carrier_frame
 
     # ---- tracking loop ----

@@ -304,12 +304,22 @@ Frame boundary
 
 In a steady frame in which the active was found, the next boundary moves
 one tick later when its timing is at least 24576 (0.75 sample) and one tick
-earlier when it is at most -24576. After a start, and after a switch to a
-standby that was not READY, the boundaries are resynchronized at the next
-decision that is not LOST: the first entry of the active's pilot list whose
-index lies 17 to *F* + 16 indices ahead of the active's read index *r* at
-the decision is placed on a boundary, at tick *k* + (*p* - *r*). Until such
-a pilot is found the boundaries keep the period *F*.
+earlier when it is at most -24576.
+
+After a start, and after a switch to a standby that was not READY, the
+boundaries are resynchronized at the next decision that is not LOST. The
+first entry of the active's pilot list whose index *p* lies 17 to *F* +
+16 indices ahead of the active's read index *r* at the decision is placed
+on a boundary, at tick *k* + (*p* - *r*). If no entry lies there, the
+newest entry is carried forward by whole frames. The boundary is then
+placed at tick *k* + *d*, where *d* is the value from 17 to *F* + 16 that
+equals *p* - *r* modulo *F* (*F* divides 79,872). A pilot is found about
+262 samples after it is written, which is DELAY - 262 ticks before it is
+read, so with DELAY below *F* + 279 the next pilot is often not listed
+yet at the decision. Both rules give the same tick for the same pilot
+train, so the result does not depend on when that pilot arrives. Only a
+decision with an empty list keeps the period *F*, and the next decision
+tries again.
 
 Common-mode return
 ~~~~~~~~~~~~~~~~~~

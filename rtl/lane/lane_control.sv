@@ -59,7 +59,6 @@ module lane_control #(
   localparam int          DEPTH        = 8;
   localparam int          START_WAIT   = 128;
   localparam int          TOLERANCE    = CARRIER_FRAME / 4;
-  localparam int          AHEAD_BITS   = $clog2(SET_CHECK + 2 + CARRIER_FRAME);
   localparam int          FRAME_SLIP   = 24576;
   localparam int          SLIP_LOW     = 32768 - FRAME_SLIP + 1;
   localparam int          SPAN         = 79872;
@@ -168,8 +167,8 @@ module lane_control #(
   logic [3:0]  set3_pops;
   logic [15:0] set3_tick;
   logic [2:0]  set3_slot;
-  logic        resync3, resync4;
-  logic [7:0]  resync3_pick;
+  logic        resync3, resync4, resync3_ahead;
+  logic [7:0]  resync3_pick, resync3_newest;
   logic [15:0] resync3_boundary, resync4_distance;
   logic [1:0]  ev_found, ev_epoch, take_found, take_epoch;
   logic [16:0] ev_index [2], ev_gap [2];
@@ -945,10 +944,10 @@ module lane_control #(
   // The set check's expected index lies SET_CHECK ahead of the read index.
   // Its bounds are moved by SET_CHECK instead, which is exact because no
   // moved interval crosses the wrap.
-  logic [DEPTH-1:0] slot_stale, slot_within, slot_ahead, slot_borrow;
-  logic [2:0]       scan_head;
-  logic [DEPTH-1:0] scan_in_list, scan_upper;
-  logic [16:0]      slot_raw [DEPTH];
+  logic [DEPTH-1:0]      slot_stale, slot_within, slot_ahead;
+  logic [2:0]            scan_head;
+  logic [DEPTH-1:0]      scan_in_list, scan_upper;
+  logic [LOG2_FRAME-1:0] slot_phase [DEPTH];
 
   // One set of subtractors serves both scans, because the set check and
   // the decision never fall on the same tick. The operands are picked at
@@ -989,18 +988,24 @@ module lane_control #(
                           || offset_at_least(b, d[16:0], SPAN - TOLERANCE + SET_CHECK);
         slot_ahead[j]  <= offset_at_least(b, d[16:0], SET_CHECK + 2)
                           && !offset_at_least(b, d[16:0], SET_CHECK + 2 + CARRIER_FRAME);
-        slot_borrow[j] <= b;
-        slot_raw[j]    <= d[16:0];
+        slot_phase[j]  <= d[LOG2_FRAME-1:0];
       end
     end
   end
 
   // First entry in list order that is not stale, and first that is ahead.
-  // An entry ahead lies less than 2^AHEAD_BITS indices ahead, so the
-  // resynchronization keeps only that many bits of its offset.
+  // Without an entry ahead the resynchronization takes the newest entry,
+  // carried forward by whole frames. Its distance depends only on the
+  // offset modulo F, and the low bits of the raw difference are exactly
+  // that, because F divides the index span and the wrap base alike.
   logic [3:0]       set_first;
   logic [2:0]       set_slot;
-  logic [DEPTH-1:0] resync_pick;
+  logic [DEPTH-1:0] resync_pick, resync_newest;
+  logic             resync_ahead;
+
+  if (SPAN % CARRIER_FRAME != 0 || (131072 - SPAN) % CARRIER_FRAME != 0) begin : span_check
+    $error("lane_control: the carrier frame must divide the index span");
+  end
 
   // The list's head and count are the ones the flags were formed with. The
   // entries are searched in slot order, those at or above the head first,
@@ -1030,6 +1035,10 @@ module lane_control #(
     ahead       = scan_in_list & slot_ahead;
     set_slot    = lowest_slot(((usable & scan_upper) != '0) ? usable & scan_upper : usable);
     resync_pick = lowest_pick(((ahead & scan_upper) != '0) ? ahead & scan_upper : ahead);
+    resync_ahead = ahead != '0;
+    for (int j = 0; j < DEPTH; j++)
+      resync_newest[j] = scan_in_list[j]
+                         && (!scan_in_list[(j + 1) % DEPTH] || 3'((j + 1) % DEPTH) == scan_head);
     set_first    = (usable != '0) ? {1'b0, 3'(set_slot - scan_head)} : 4'(DEPTH);
   end
 
@@ -1154,6 +1163,8 @@ module lane_control #(
       resync3         <= 1'b0;
       resync4         <= 1'b0;
       resync3_pick    <= '0;
+      resync3_newest  <= '0;
+      resync3_ahead   <= 1'b0;
       resync3_boundary <= '0;
       resync4_distance <= '0;
       set_branch      <= 1'b0;
@@ -1274,17 +1285,13 @@ module lane_control #(
       resync3 <= 1'b0;
       resync4 <= resync3;
       if (resync3) begin
-        logic [16:0] raw;
-        logic        borrow;
-        raw    = '0;
-        borrow = 1'b0;
-        for (int j = 0; j < DEPTH; j++) begin
-          if (resync3_pick[j]) begin
-            raw    = raw | slot_raw[j];
-            borrow = borrow | slot_borrow[j];
-          end
-        end
-        resync4_distance <= 16'(AHEAD_BITS'(borrow ? raw - WRAP_BASE : raw));
+        logic [LOG2_FRAME-1:0] offset;
+        logic [DEPTH-1:0]      pick;
+        pick   = resync3_ahead ? resync3_pick : resync3_newest;
+        offset = '0;
+        for (int j = 0; j < DEPTH; j++)
+          if (pick[j]) offset = offset | slot_phase[j];
+        resync4_distance <= 16'({!at_least(40'(offset), 40'(SET_CHECK + 2)), offset});
         resync           <= 1'b0;
       end
       if (resync4) next_boundary <= resync3_boundary + resync4_distance;
@@ -1470,9 +1477,11 @@ module lane_control #(
         end
 
         // the boundary on the active's next pilot goes in two cycles later
-        resync3          <= resync && !cur_lost && resync_pick != '0;
+        resync3          <= resync && !cur_lost && scan_in_list != '0;
         resync3_boundary <= t;
         resync3_pick     <= resync_pick;
+        resync3_newest   <= resync_newest;
+        resync3_ahead    <= resync_ahead;
 
         if (steady && window_started) begin
           d_state[ab] = TRACK;

@@ -61,20 +61,27 @@ CASES = {
                                      failures=[("clock_stop", 0.25e-3, 0.2e-3, 1)]),
                                 dict(delay=11.2, cfo=40e3, ppm=-6, phase=45)],
                       switches=[]),
+    # the first decision after the start comes before the next pilot is found
+    "resync": dict(frame=2048, duration=0.5e-3, snr=25.0, delay=1536, offset=512,
+                   branches=[dict(delay=5.2, cfo=35e3, ppm=7, phase=20),
+                             dict(delay=12.6, cfo=-55e3, ppm=-9, phase=-120)],
+                   switches=[]),
 }
 
 
 def build(name):
     case = CASES[name]
     config = channel_model.ChannelConfig(duration=case["duration"], carriers=(0,),
-                                         carrier_frame=case["frame"])
+                                         carrier_frame=case["frame"],
+                                         frame_offset=(case.get("offset", 0), 518, 1034, 1552))
     for x in range(2):
         settings = dict(case["branches"][x])
         failures = [channel_model.Failure(kind, time, duration, count)
                     for kind, time, duration, count in settings.pop("failures", [])]
         config.branches[x] = channel_model.BranchConfig(snr_db=case["snr"], failures=failures,
                                                         **settings)
-    return run_lane(config, delay=1024, switches=case["switches"], record=False)
+    return run_lane(config, delay=case.get("delay", 1024), switches=case["switches"],
+                    record=False)
 
 
 def write_case(name, directory):

@@ -89,16 +89,6 @@ the tests, and still run.
    at 851f9bf (115 to 119 MHz on four seeds before the search-event fix),
    against 122 MHz (dp_clk itself is 92 MHz). Its worst paths are the set
    check's pilot-list priority and routing.
-3. The standby can stay unaligned for good after a start. Until the
-   active's first pilot is found 17 to *F* + 16 indices ahead of the read
-   index the frame period stays *F*, and a pilot is found about 262
-   samples after it is written. If the frame decision falls between 16
-   ticks before and about 262 ticks after the read of a pilot, no pilot
-   ever qualifies, because boundaries and reads advance together. The dead
-   zone is *F* + 279 - DELAY ticks per frame whenever DELAY < *F* + 279
-   (at the shipping frame, any DELAY below about 2,327). Model and RTL
-   agree on it, and the top-level case `dp_reset_unlock` expects it on
-   lanes 0 and 2 after its second reset.
 4. The quality estimate scatters. Its gain table is derived for pilot
    positions within half a sample, while the lane allows about 0.8, so a
    single 30 dB pilot at 100 kHz can read as low as 12 dB, and two aligned
