@@ -286,3 +286,14 @@ The review of the specification found the faults below.
      - Corrected in the Go description.
      - Interface specification
 
+   * - F12
+     - After a start, boundaries were resynchronized only on an active pilot
+       17 to *F* + 16 indices ahead of the read index. For DELAY below
+       *F* + 279 a frame decision could fall where no pilot ever qualified,
+       so the standby was never set (27% of start phases at *F* = DELAY =
+       1,024).
+     - major
+     - Fixed. When no pilot qualifies, the newest listed pilot is carried
+       forward by whole frames.
+     - ``tests/test_resync.py``; ``tb/lane_control`` case ``resync``;
+       top-level case ``dp_reset_unlock``
