@@ -563,7 +563,7 @@ module lane_control #(
 
   // per-step controls
   logic               shift_load, shift_right, shift_left;
-  loop_source_t       shift_source;
+  loop_source_t       source_ahead;
   logic               sum_clear, sum_negate, sum_hold;
   logic               store_active, store_pass, store_average, store_theta;
   logic               count_load;
@@ -596,7 +596,6 @@ module lane_control #(
     shift_load      = 1'b0;
     shift_right     = 1'b0;
     shift_left      = 1'b0;
-    shift_source    = FROM_MIRROR_ACTIVE;
     sum_clear       = 1'b0;
     sum_negate      = 1'b0;
     sum_hold        = 1'b1;
@@ -615,14 +614,12 @@ module lane_control #(
       // A = A + ((delta - A) >>> 3)
       AVERAGE_DELTA: begin
         shift_load   = 1'b1;
-        shift_source = FROM_STEP;
         loop_next    = AVERAGE_BASE;
       end
       AVERAGE_BASE: begin
         sum_hold     = 1'b0;
         sum_clear    = 1'b1;
         shift_load   = 1'b1;
-        shift_source = FROM_AVERAGE;
         loop_next    = AVERAGE_DIFFERENCE;
       end
       AVERAGE_DIFFERENCE: begin
@@ -632,7 +629,6 @@ module lane_control #(
       end
       AVERAGE_TAKE: begin
         shift_load      = 1'b1;
-        shift_source    = FROM_ACCUMULATOR;
         count_load      = 1'b1;
         loop_count_next = 5'd3;
         loop_next       = AVERAGE_SHIFT;
@@ -645,7 +641,6 @@ module lane_control #(
         sum_hold     = 1'b0;
         sum_clear    = 1'b1;
         shift_load   = 1'b1;
-        shift_source = FROM_AVERAGE;
         loop_next    = AVERAGE_SUM;
       end
       AVERAGE_SUM: begin
@@ -661,7 +656,6 @@ module lane_control #(
       // mirror_s - (mirror_a >>> 8) + term, after mirror_a - (mirror_a >>> 8)
       MIRROR_LOAD: begin
         shift_load   = 1'b1;
-        shift_source = FROM_MIRROR_ACTIVE;
         loop_next    = MIRROR_FIRST;
       end
       MIRROR_FIRST: begin
@@ -687,21 +681,18 @@ module lane_control #(
         sum_clear    = 1'b1;
         sum_negate   = 1'b1;
         shift_load   = 1'b1;
-        shift_source = FROM_MIRROR_STANDBY;
         loop_next    = MIRROR_BASE;
       end
       MIRROR_BASE: begin
         sum_hold = 1'b0;
         if (!loop_pass) begin
           shift_load      = 1'b1;
-          shift_source    = FROM_TIMING;
           count_load      = 1'b1;
           loop_count_next = gear_r_shift;
           loop_next       = (loop_kind != KIND_GEAR) ? PASS_STORE
                           : (gear_r_shift == 5'd0) ? TERM_ADD : TERM_SHIFT;
         end else begin
           shift_load      = 1'b1;
-          shift_source    = (loop_kind == KIND_STAGE0) ? FROM_STEP : FROM_PHASE;
           count_load      = 1'b1;
           loop_count_next = (loop_kind == KIND_STAGE0) ? 5'd6
                           : (loop_kind == KIND_STAGE1) ? 5'(LOG2_FRAME) : gear_w_shift;
@@ -717,7 +708,6 @@ module lane_control #(
         sum_hold        = 1'b0;
         sum_negate      = loop_pass;
         shift_load      = 1'b1;
-        shift_source    = FROM_LOOP_AVERAGE;
         count_load      = 1'b1;
         loop_count_next = 5'd6;
         loop_next       = (loop_pass && loop_kind == KIND_GEAR && alias_hit) ? ALIAS_SHIFT
@@ -737,7 +727,6 @@ module lane_control #(
         loop_next  = loop_pass ? ((loop_kind == KIND_KEEP) ? LOOP_OUTCOME : THETA_START)
                                : MIRROR_LOAD;
         shift_load   = loop_pass;
-        shift_source = FROM_PHASE;
       end
 
       // -(phi + 5 delta), -(phi + 320 (phi >>> f)) or -(phi >>> Gp)
@@ -749,7 +738,6 @@ module lane_control #(
             sum_clear       = 1'b1;
             sum_negate      = 1'b1;
             shift_load      = 1'b1;
-            shift_source    = FROM_STEP;
             loop_next       = THETA_SUBTRACT;
           end
           KIND_STAGE1: begin
@@ -802,7 +790,7 @@ module lane_control #(
   // ---- Shift register and adder ----
 
   always_comb begin
-    case (shift_source)
+    case (source_ahead)
       FROM_MIRROR_ACTIVE:  loop_source = 34'(loop_pass ? mirror_w[ab] : mirror_r[ab]);
       FROM_MIRROR_STANDBY: loop_source = 34'(loop_pass ? mirror_w[sb] : mirror_r[sb]);
       FROM_AVERAGE:        loop_source = 34'(step_average[sb]);
@@ -813,6 +801,28 @@ module lane_control #(
       default:             loop_source = 34'(loop_average);
     endcase
   end
+
+  // The shift register's source is registered a step ahead, from the step
+  // that leads to each loading step, so the step decoder stays out of its
+  // 34-bit multiplexer. Every loading step is reached from the steps listed
+  // here only.
+  function automatic loop_source_t source_after(loop_step_t now, logic pass, loop_kind_t kind,
+                                                logic gear_next);
+    case (now)
+      LOOP_KIND:          return gear_next ? FROM_STEP : FROM_MIRROR_ACTIVE;
+      AVERAGE_DELTA:      return FROM_AVERAGE;
+      AVERAGE_DIFFERENCE: return FROM_ACCUMULATOR;
+      AVERAGE_SHIFT:      return FROM_AVERAGE;
+      MIRROR_RETURN:      return FROM_MIRROR_STANDBY;
+      MIRROR_NEGATE:      return !pass ? FROM_TIMING : (kind == KIND_STAGE0) ? FROM_STEP : FROM_PHASE;
+      MIRROR_BASE:        return pass ? FROM_PHASE : FROM_LOOP_AVERAGE;
+      TERM_SHIFT:         return FROM_LOOP_AVERAGE;
+      TERM_ADD:           return FROM_PHASE;
+      ALIAS_SUBTRACT:     return FROM_PHASE;
+      PASS_STORE:         return pass ? FROM_STEP : FROM_MIRROR_ACTIVE;
+      default:            return FROM_MIRROR_ACTIVE;
+    endcase
+  endfunction
 
   always_comb begin
     if (!(window_valid[ab] && window_valid[sb] && found_flags[ab] && found_flags[sb]))
@@ -828,6 +838,7 @@ module lane_control #(
   always_ff @(posedge clk) begin
     if (rst) begin
       loop_step    <= LOOP_IDLE;
+      source_ahead <= FROM_MIRROR_ACTIVE;
       loop_kind    <= KIND_KEEP;
       loop_pass    <= 1'b0;
       loop_count   <= '0;
@@ -855,7 +866,8 @@ module lane_control #(
       outcome_recover <= '0;
       outcome_dirty   <= '0;
     end else begin
-      loop_step <= loop_next;
+      loop_step    <= loop_next;
+      source_ahead <= source_after(loop_step, loop_pass, loop_kind, kind_now == KIND_GEAR);
 
       // measurement taken
       if (loop_step == LOOP_IDLE && measure_done) begin
@@ -944,25 +956,25 @@ module lane_control #(
   // The set check's expected index lies SET_CHECK ahead of the read index.
   // Its bounds are moved by SET_CHECK instead, which is exact because no
   // moved interval crosses the wrap.
-  logic [DEPTH-1:0]      slot_stale, slot_within, slot_ahead;
+  logic [DEPTH-1:0]      slot_usable, slot_within, slot_ahead;
+  logic [3:0]            slot_pops [DEPTH];
   logic [2:0]            scan_head;
   logic [DEPTH-1:0]      scan_in_list, scan_upper;
   logic [LOG2_FRAME-1:0] slot_phase [DEPTH];
 
   // One set of subtractors serves both scans, because the set check and
-  // the decision never fall on the same tick. The operands are picked at
-  // the strobe and subtracted in the tick's first cycle.
-  logic [16:0]      scan_a [DEPTH];
-  logic [16:0]      scan_b;
+  // the decision never fall on the same tick. The operands are picked and
+  // subtracted at the strobe, so the tick's first cycle only tests bounds.
+  logic [17:0]      scan_d [DEPTH];
   logic [DEPTH-1:0] scan_known;
 
   always_ff @(posedge clk) begin
     if (tick) begin
       for (int j = 0; j < DEPTH; j++) begin
-        scan_a[j]     <= at_set_check ? pilot_other[!active][j] : pilot_index[active][j];
+        scan_d[j]     <= {1'b0, at_set_check ? pilot_other[!active][j] : pilot_index[active][j]}
+                         - {1'b0, read_index[active]};
         scan_known[j] <= !at_set_check || pilot_known[!active][j];
       end
-      scan_b     <= read_index[active];
       begin
         logic [2:0] head;
         logic [3:0] length;
@@ -978,14 +990,16 @@ module lane_control #(
     if (step1) begin
       for (int j = 0; j < DEPTH; j++) begin
         logic [17:0] d;
-        logic        b;
-        d = {1'b0, scan_a[j]} - {1'b0, scan_b};
+        logic        b, close;
+        d = scan_d[j];
         b = d[17];
-        slot_stale[j]  <= !scan_known[j]
-                          || (offset_at_least(b, d[16:0], SPAN / 2 + SET_CHECK)
-                              && !offset_at_least(b, d[16:0], SPAN - TOLERANCE + SET_CHECK));
-        slot_within[j] <= !offset_at_least(b, d[16:0], TOLERANCE + 1 + SET_CHECK)
-                          || offset_at_least(b, d[16:0], SPAN - TOLERANCE + SET_CHECK);
+        close = !offset_at_least(b, d[16:0], TOLERANCE + 1 + SET_CHECK)
+                || offset_at_least(b, d[16:0], SPAN - TOLERANCE + SET_CHECK);
+        slot_usable[j] <= scan_in_list[j] && scan_known[j]
+                          && !(offset_at_least(b, d[16:0], SPAN / 2 + SET_CHECK)
+                               && !offset_at_least(b, d[16:0], SPAN - TOLERANCE + SET_CHECK));
+        slot_within[j] <= close;
+        slot_pops[j]   <= {1'b0, 3'(3'(j) - scan_head)} + 4'(close);
         slot_ahead[j]  <= offset_at_least(b, d[16:0], SET_CHECK + 2)
                           && !offset_at_least(b, d[16:0], SET_CHECK + 2 + CARRIER_FRAME);
         slot_phase[j]  <= d[LOG2_FRAME-1:0];
@@ -998,8 +1012,9 @@ module lane_control #(
   // carried forward by whole frames. Its distance depends only on the
   // offset modulo F, and the low bits of the raw difference are exactly
   // that, because F divides the index span and the wrap base alike.
-  logic [3:0]       set_first;
   logic [2:0]       set_slot;
+  logic [3:0]       set_pops;
+  logic             set_hit;
   logic [DEPTH-1:0] resync_pick, resync_newest;
   logic             resync_ahead;
 
@@ -1030,16 +1045,23 @@ module lane_control #(
   endfunction
 
   always_comb begin
-    logic [DEPTH-1:0] usable, ahead;
-    usable      = scan_in_list & ~slot_stale;
+    logic [DEPTH-1:0] usable, ahead, set_pick;
+    usable      = slot_usable;
     ahead       = scan_in_list & slot_ahead;
-    set_slot    = lowest_slot(((usable & scan_upper) != '0) ? usable & scan_upper : usable);
+    set_pick    = lowest_pick(((usable & scan_upper) != '0) ? usable & scan_upper : usable);
+    set_slot    = lowest_slot(set_pick);
     resync_pick = lowest_pick(((ahead & scan_upper) != '0) ? ahead & scan_upper : ahead);
     resync_ahead = ahead != '0;
     for (int j = 0; j < DEPTH; j++)
       resync_newest[j] = scan_in_list[j]
                          && (!scan_in_list[(j + 1) % DEPTH] || 3'((j + 1) % DEPTH) == scan_head);
-    set_first    = (usable != '0) ? {1'b0, 3'(set_slot - scan_head)} : 4'(DEPTH);
+
+    // The pops of each entry, its place in the list plus one if it is
+    // used, were formed in the tick's first cycle.
+    set_hit  = (set_pick & slot_within) != '0;
+    set_pops = (usable == '0) ? 4'(DEPTH) : '0;
+    for (int j = 0; j < DEPTH; j++)
+      if (set_pick[j]) set_pops = set_pops | slot_pops[j];
   end
 
   // ---- Commands and status, waiting for their ticks ----
@@ -1274,12 +1296,8 @@ module lane_control #(
         set3_branch <= !cur_active;
         set3_tick   <= t + 16'(SET_CHECK - SET_LEAD);
         set3_slot   <= set_slot;
-        if (set_first != 4'(DEPTH) && slot_within[set_slot]) begin
-          set3      <= 1'b1;
-          set3_pops <= set_first + 4'd1;
-        end else begin
-          set3_pops <= set_first;
-        end
+        set3        <= set_hit;
+        set3_pops   <= set_pops;
       end
 
       resync3 <= 1'b0;

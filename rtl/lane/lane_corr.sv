@@ -33,9 +33,11 @@ module lane_corr #(
 
   // ---- Cycles of a step ----
 
-  // Branch 0 is worked on in the step's cycle and branch 1 in the next.
-  // Steps are at least two cycles apart, so the third cycle can be the
-  // next step but never its second.
+  // The samples are registered first, branch 0 in the step's cycle and
+  // branch 1 in the next. Terms follow a cycle later and the sums another
+  // cycle later, so every enable of the sums comes from a register. Steps
+  // are at least two cycles apart, so the third cycle can be the next step
+  // but never its second.
   logic second, third, fourth;
 
   always_ff @(posedge clk) begin
@@ -51,9 +53,14 @@ module lane_corr #(
   end
 
   // Sample of the branch in work
-  logic signed [11:0] zi, zq;
+  logic signed [11:0] zi, zq, sample_i, sample_q;
   assign zi = second ? z_i[1] : z_i[0];
   assign zq = second ? z_q[1] : z_q[0];
+
+  always_ff @(posedge clk) begin
+    sample_i <= zi;
+    sample_q <= zq;
+  end
 
   // ---- Reference codes ----
 
@@ -62,15 +69,16 @@ module lane_corr #(
 
   // The prompt and late codes are the early code one and two steps back,
   // which holds only because the position counts up by one per step from
-  // 0. They move in the second cycle, after branch 1 has used them.
+  // 0. They move in the third cycle, after branch 1 has used them, and a
+  // step at position 0 clears them.
   logic [3:0] code [3];
 
   always_ff @(posedge clk) begin
-    code[0] <= position[7] ? 4'b0 : ref_rom[position[6:0]];
-    if (position == 8'd0) begin
+    if (step) code[0] <= position[7] ? 4'b0 : ref_rom[position[6:0]];
+    if (step && position == 8'd0) begin
       code[1] <= 4'b0;
       code[2] <= 4'b0;
-    end else if (second) begin
+    end else if (third) begin
       code[1] <= code[0];
       code[2] <= code[1];
     end
@@ -95,9 +103,11 @@ module lane_corr #(
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 3; n++) begin
-      term[2*n]       <= 13'(operand(zi, code[n][3:2], 1'b0)) + 13'(operand(zq, code[n][1:0], 1'b0))
+      term[2*n]       <= 13'(operand(sample_i, code[n][3:2], 1'b0))
+                         + 13'(operand(sample_q, code[n][1:0], 1'b0))
                          + 13'(operand_carry(code[n][3:2], 1'b0));
-      term[2*n+1]     <= 13'(operand(zq, code[n][3:2], 1'b0)) + 13'(operand(zi, code[n][1:0], 1'b1))
+      term[2*n+1]     <= 13'(operand(sample_q, code[n][3:2], 1'b0))
+                         + 13'(operand(sample_i, code[n][1:0], 1'b1))
                          + 13'(operand_carry(code[n][3:2], 1'b0));
       term_carry[2*n]   <= operand_carry(code[n][1:0], 1'b0);
       term_carry[2*n+1] <= operand_carry(code[n][1:0], 1'b1);
@@ -148,19 +158,27 @@ module lane_corr #(
   localparam int SUMS = 8;
   localparam int TERM_OF [SUMS] = '{0, 1, 2, 3, 2, 3, 4, 5};
 
-  logic signed [20:0] front [SUMS], back [SUMS];
-  logic [SUMS-1:0]    moving, restart, cleared;
-  logic               window_start;
-
-  assign moving = {SUMS{second || third}}
-                & {{2{late_due}}, {2{half2_due}}, {2{half1_due}}, {2{early_due}}};
-
   // At position 0 the front register is cleared before each branch
   // reaches the adder. The second half begins at position 65, so both of
-  // its registers are cleared at once.
-  assign window_start = (step && position == 8'd0) || (second && clear);
-  assign restart      = {SUMS{window_start}} & 8'b1100_1111;
-  assign cleared      = {SUMS{second && clear}} & 8'b0011_0000;
+  // its registers are cleared at once. Every sum has its own copy of the
+  // enables to keep their fan-out short.
+  logic signed [20:0] front [SUMS], back [SUMS];
+  logic [SUMS-1:0]    moving, restart, cleared;
+  logic [SUMS-1:0]    due;
+
+  assign due = {{2{late_due}}, {2{half2_due}}, {2{half1_due}}, {2{early_due}}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      moving  <= '0;
+      restart <= '0;
+      cleared <= '0;
+    end else begin
+      moving  <= {SUMS{second || third}} & due;
+      restart <= {SUMS{(step && position == 8'd0) || (second && clear)}} & 8'b1100_1111;
+      cleared <= {SUMS{step && position == 8'd0}} & 8'b0011_0000;
+    end
+  end
 
   for (genvar k = 0; k < SUMS; k++) begin : sums
     always_ff @(posedge clk) begin
@@ -199,17 +217,13 @@ module lane_corr #(
 
   // ---- Energy ----
 
-  // The samples are registered to keep the branch multiplexer out of the
-  // multiplier path, so the energy moves a cycle after the window sums.
-  logic signed [11:0] square_in_i, square_in_q;
-  logic [23:0]        square_i, square_q, square_sum;
-  logic               energy_moving;
+  // The energy moves in the same cycles as the window sums.
+  logic [23:0] square_i, square_q, square_sum;
+  logic        energy_moving;
 
   always_ff @(posedge clk) begin
-    square_in_i <= zi;
-    square_in_q <= zq;
-    square_i    <= 24'(24'(square_in_i) * 24'(square_in_i));
-    square_q    <= 24'(24'(square_in_q) * 24'(square_in_q));
+    square_i <= 24'(24'(sample_i) * 24'(sample_i));
+    square_q <= 24'(24'(sample_q) * 24'(sample_q));
   end
 
   assign square_sum = square_i + square_q;

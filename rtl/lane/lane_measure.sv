@@ -353,8 +353,14 @@ module lane_measure (
   logic [26:0]        signal_energy;
   logic signed [33:0] rest;
 
+  // A rest of 0 or 1 gives a noise of 1. The zero case is found by an
+  // equality of the operands beside the subtractor rather than by a test
+  // of its result, which would follow the carry chain.
+  logic rest_zero;
+
   assign signal_energy = accumulated[36:SIGNAL_SHIFT - GAIN_BITS];
   assign rest          = signed'(34'(total) - 34'(signal_energy));
+  assign rest_zero     = total == 32'(signal_energy);
 
   assign measure_end  = quality_state == Q_WRITE && quality_branch;
   assign quality_take = (quality_state == Q_IDLE && quality_start)
@@ -427,7 +433,7 @@ module lane_measure (
 
         Q_REST: begin
           signal_value        <= (signal_energy != '0) ? 33'(signal_energy) : 33'd1;
-          noise_value         <= (!rest[33] && rest[32:1] != '0) ? 33'(rest) : 33'd1;
+          noise_value         <= (rest[33] || rest_zero) ? 33'd1 : 33'(rest);
           exponent_difference <= '0;
           quality_state       <= Q_NORMAL;
         end

@@ -363,9 +363,36 @@ module lane_search #(
       end
     end
 
-    // trigger when 16 |C| >= 6 A
-    logic triggered;
-    assign triggered = (D+4)'({metric, 4'b0}) >= (D+4)'(metric_gain);
+    // The trigger and peak comparisons get a stage of their own. A sample
+    // right behind one that moves the peak is compared with that sample's
+    // metric, because the peak register is loaded in the same cycle.
+    logic [D-1:0] judged;
+    logic        judged_valid, judged_ready, judged_first;
+    logic        triggered, above_peak, peak_load;
+    logic [16:0] judged_index;
+    logic [D-1:0] peak;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        judged       <= '0;
+        judged_valid <= 1'b0;
+        judged_ready <= 1'b0;
+        judged_first <= 1'b0;
+        judged_index <= '0;
+        triggered    <= 1'b0;
+        above_peak   <= 1'b0;
+      end else begin
+        judged_valid <= metric_valid;
+        judged_first <= metric_first;
+        if (metric_valid) begin
+          judged       <= metric;
+          judged_ready <= metric_ready;
+          judged_index <= metric_index;
+          triggered    <= (D+4)'({metric, 4'b0}) >= (D+4)'(metric_gain);
+          above_peak   <= peak_load ? metric > judged : metric > peak;
+        end
+      end
+    end
 
     // ---- trigger and peak ----
 
@@ -375,7 +402,11 @@ module lane_search #(
     logic [11:0] since;
     logic        holding;
     logic        stale;
-    logic [D-1:0] peak;
+    logic        counting;
+
+    assign counting  = judged_valid && !judged_first && !stale;
+    assign peak_load = counting && ((mode == IDLE && judged_ready && !holding && triggered)
+                                 || (mode == TRACK && above_peak));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -395,35 +426,31 @@ module lane_search #(
           stale      <= 1'b1;
           request[x] <= 1'b0;
         end
-        if (metric_first) begin
+        if (peak_load) begin
+          peak            <= judged;
+          request_peak[x] <= judged_index;
+        end
+        if (judged_first) begin
           mode       <= IDLE;
           holding    <= 1'b0;
           stale      <= first;
           request[x] <= 1'b0;
-        end else if (metric_valid && !stale) begin
+        end else if (counting) begin
           if (holding || mode != IDLE) begin
             since <= since + 12'd1;
             if (since == 12'(HOLD - 1)) holding <= 1'b0;
           end
           case (mode)
-            IDLE: if (metric_ready && !holding && triggered) begin
-              mode            <= TRACK;
-              since           <= 12'd1;
-              holding         <= 1'b1;
-              peak            <= metric;
-              request_peak[x] <= metric_index;
+            IDLE: if (judged_ready && !holding && triggered) begin
+              mode    <= TRACK;
+              since   <= 12'd1;
+              holding <= 1'b1;
             end
-            TRACK: begin
-              if (metric > peak) begin
-                peak            <= metric;
-                request_peak[x] <= metric_index;
-              end
-              if (since == 12'(PEAK - 1)) mode <= WAIT;
-            end
+            TRACK: if (since == 12'(PEAK - 1)) mode <= WAIT;
             WAIT: if (since == 12'(DECIDE)) begin
               mode               <= REFINE;
               request[x]         <= 1'b1;
-              request_decided[x] <= metric_index;
+              request_decided[x] <= judged_index;
             end
             default: ;
           endcase
@@ -483,13 +510,28 @@ module lane_search #(
 
   assign read_address = run_base + word_offset;
 
+  // The tap code is read from a counter that runs one step ahead, so the
+  // ROM hangs off a register and not off the next step's logic. The
+  // counter is zero whenever no step is fed, which gives tap 0 for the
+  // first step after a take.
+  logic [6:0] tap;
   logic [3:0] tap_code;
-  assign tap_code = ref_rom[{1'b0, step[5:0]}];
+  logic       tap_low, tap_fold;
+
+  always_ff @(posedge clk) begin
+    if (rst || !feeding || (epoch_start[branch] && busy_for[branch]))
+      tap <= '0;
+    else if (!phase)
+      tap <= tap + 7'd1;
+    tap_code <= ref_rom[{1'b0, tap[5:0]}];
+    tap_low  <= tap < 7'(HALF);
+    tap_fold <= tap == 7'(FOLD);
+  end
 
   always_comb begin
-    if (step < 7'(HALF))
+    if (tap_low)
       step_weight = {weight_of(value_of(tap_code[3:2])), weight_of(value_of(tap_code[1:0]))};
-    else if (step == 7'(FOLD))
+    else if (tap_fold)
       step_weight = tail_weight;
     else
       step_weight = 4'b0000;
@@ -522,6 +564,19 @@ module lane_search #(
 
   always_ff @(posedge clk) begin
     run_word <= run_read[branch];
+  end
+
+  // A word is asked for in the first cycle of every fed step. The take of a
+  // request needs no term here, because nothing is fed while no branch is
+  // served. The flags and weight only count with the valid bit.
+  always_ff @(posedge clk) begin
+    if (rst)
+      tag_read.valid <= 1'b0;
+    else
+      tag_read.valid <= feeding && !phase && !epoch_start[branch];
+    tag_read.fold   <= step < 7'(FOLD);
+    tag_read.tail   <= step == 7'(FOLD);
+    tag_read.weight <= step_weight;
   end
 
   // ---- Lag accumulators ----
@@ -594,7 +649,6 @@ module lane_search #(
       word_offset <= '0;
       run_first   <= '0;
       run_decided <= '0;
-      tag_read    <= '0;
       tag_wait    <= '0;
       tag_word    <= '0;
       sum_i       <= '0;
@@ -625,7 +679,6 @@ module lane_search #(
     end else begin
       found    <= '0;
       served   <= '0;
-      tag_read <= '0;
       tag_wait <= tag_read;
       tag_word <= tag_wait;
 
@@ -663,12 +716,7 @@ module lane_search #(
       end else begin
         if (feeding) begin
           phase <= !phase;
-          if (!phase) begin
-            tag_read.valid  <= 1'b1;
-            tag_read.fold   <= step < 7'(FOLD);
-            tag_read.tail   <= step == 7'(FOLD);
-            tag_read.weight <= step_weight;
-          end else begin
+          if (phase) begin
             step        <= step + 7'd1;
             word_offset <= (step == 7'(FOLD - 1)) ? 9'(TAIL) : word_offset + 9'd1;
             if (step == 7'(STEPS - 1)) feeding <= 1'b0;
@@ -727,7 +775,6 @@ module lane_search #(
       // cannot reach the scan of the next request.
       if (epoch_start[branch] && busy_for[branch]) begin
         feeding         <= 1'b0;
-        tag_read        <= '0;
         tag_wait        <= '0;
         tag_word        <= '0;
         tail_q          <= 1'b0;
