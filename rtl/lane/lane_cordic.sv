@@ -30,6 +30,8 @@ module lane_cordic (
   logic [31:0]        sum;
   logic               flip, inverted;
   logic [3:0]         i;
+  logic               fine;
+  logic [7:0]         coarse;
   logic               load, busy, last;
 
   assign last        = busy && i == 4'(STEPS - 1);
@@ -39,21 +41,38 @@ module lane_cordic (
 
   // ---- Rotation ----
 
-  // x and y are cleared on start, so the load cycle is an ordinary step
-  // from zero with the operands in place of the shifted terms. Its
-  // direction follows x_in, which gives the half-turn for a negative x_in.
-  // Each sum is one adder with an inverted term and a carry in, because a
-  // choice between a sum and a difference is built as two adders.
-  logic signed [22:0] x_term, y_term;
-  logic               down, x_subtract, y_subtract, angle_subtract;
+  // The shift by i is a mux on fine (i[0]) and an AND-OR over the one-hot
+  // coarse (i / 2), so that no decode of the step count lies ahead of the
+  // adders. A subtraction inverts the term before the shift, since
+  // (~a) >>> n equals ~(a >>> n), and adds a carry.
+  // coarse is zero in the load cycle, which clears both terms. The operands
+  // then enter beside x and y, which start has cleared, and are negated
+  // there for a negative x_in. x_in and y_in must be zero outside the load
+  // cycle.
+  logic [22:0] x_fine, y_fine, x_term, y_term, x_base, y_base;
+  logic        negative, x_carry, y_carry, angle_subtract;
 
   always_comb begin
-    x_term         = load ? 23'(x_in) : (y >>> i);
-    y_term         = load ? 23'(y_in) : (x >>> i);
-    down           = load ? !x_in[20] : !y[22];
-    x_subtract     = !down;
-    y_subtract     = down ^ load;
-    angle_subtract = !(down ^ inverted);
+    for (int k = 0; k < 23; k++) begin
+      x_fine[k] = (fine ? y[(k < 22) ? k + 1 : 22] : y[k]) ^ y[22];
+      y_fine[k] = (fine ? x[(k < 22) ? k + 1 : 22] : x[k]) ^ !y[22];
+    end
+
+    for (int k = 0; k < 23; k++) begin
+      x_term[k] = 1'b0;
+      y_term[k] = 1'b0;
+      for (int m = 0; m < 8; m++) begin
+        x_term[k] = x_term[k] | (coarse[m] && x_fine[(k + 2 * m < 22) ? k + 2 * m : 22]);
+        y_term[k] = y_term[k] | (coarse[m] && y_fine[(k + 2 * m < 22) ? k + 2 * m : 22]);
+      end
+    end
+
+    negative       = x_in[20];
+    x_base         = x | (23'(x_in) ^ {23{negative}});
+    y_base         = y | (23'(y_in) ^ {23{negative}});
+    x_carry        = load ? negative : y[22];
+    y_carry        = load ? negative : !y[22];
+    angle_subtract = y[22] ^ inverted;
   end
 
   always_ff @(posedge clk) begin
@@ -61,8 +80,8 @@ module lane_cordic (
       x <= '0;
       y <= '0;
     end else if (load || busy) begin
-      x <= x + (x_term ^ {23{x_subtract}}) + 23'(x_subtract);
-      y <= y + (y_term ^ {23{y_subtract}}) + 23'(y_subtract);
+      x <= x_base + x_term + 23'(x_carry);
+      y <= y_base + y_term + 23'(y_carry);
     end
   end
 
@@ -85,23 +104,39 @@ module lane_cordic (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      i    <= '0;
-      load <= 1'b0;
-      busy <= 1'b0;
-      done <= 1'b0;
+      i      <= '0;
+      fine   <= 1'b0;
+      coarse <= '0;
+      load   <= 1'b0;
+      busy   <= 1'b0;
+      done   <= 1'b0;
     end else begin
       load <= start;
       done <= last;
       if (start) begin
-        i    <= '0;
-        busy <= 1'b0;
+        i      <= '0;
+        fine   <= 1'b0;
+        coarse <= '0;
+        busy   <= 1'b0;
       end else if (load) begin
-        busy <= 1'b1;
+        coarse <= 8'd1;
+        busy   <= 1'b1;
       end else if (busy) begin
-        i <= i + 4'd1;
+        i    <= i + 4'd1;
+        fine <= !fine;
+        if (fine) coarse <= coarse << 1;
         if (last) busy <= 1'b0;
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // ---- Operand check ----
+
+  always_ff @(posedge clk) begin
+    if (!rst && busy && !load && !start && (x_in != '0 || y_in != '0))
+      $fatal(1, "lane_cordic: operands not cleared after the load cycle");
+  end
+`endif
 
 endmodule

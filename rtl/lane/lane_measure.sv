@@ -156,12 +156,17 @@ module lane_measure (
     end
   end
 
+  // The CORDIC ORs its operands into x and y, so they are held for its
+  // load cycle only and cleared after it.
   always_ff @(posedge clk) begin
     if (cordic_start) begin
       operand_x <= (early_x[0] | early_x[1] | half2_x[0] | half2_x[1])
                  + (late_x[0]  | late_x[1]  | half1_x[0] | half1_x[1]);
       operand_y <= (early_y[0] | early_y[1] | half2_y[0] | half2_y[1])
                  + (late_y[0]  | late_y[1]  | half1_y[0] | half1_y[1]);
+    end else begin
+      operand_x <= '0;
+      operand_y <= '0;
     end
   end
 
