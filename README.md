@@ -53,23 +53,24 @@ inputs changes.
 
 ## Status
 
-The figures below come from the runs named with them. The design is at
-commit 851f9bf unless a figure says otherwise.
+The figures below come from the runs named with them, and each names the
+commit of the design it was made on.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Residual step at a switch | 1/32 sample and 1 degree on 99% of events at or above the floor | 99.84% of 1,242 switches inside the bar, p99 0.0207 sample and 0.640 degree; the run still reports FAIL (quality switches, see known issues) | `runs/2026-12-21-switch-statistic.md`, runs 2 to 4 |
+| Residual step at a switch | 1/32 sample and 1 degree on 99% of events at or above the floor | 99.84% of 1,242 switches inside the bar, p99 0.0211 sample and 0.641 degree, all 189 quality scenarios switch, result PASS (model of f858748) | `runs/2026-12-21-switch-statistic.md`, run 5 |
 | Pilot SNR floor | fixed in the model first | 20 dB Es/N0 on each branch | specification, Pilot SNR floor |
-| Latency | under 80 us, constant within one sample | 58.27 us to the output tick at the shipping DELAY in the model; latency window spreads of 0.06 to 0.62 sample in the top-level cases, across switches | statistic; `runs/2026-12-21-latency-drift.md` |
-| Output matches the model | sample for sample | 12 of 12 top-level cases pass, every sample and state word on all four carriers and the latency check | `tb/top/run.sh all`, `runs/2026-12-21-latency-drift.md` |
-| Lane RTL against the lane model | word for word | 10 of 10 co-simulation cases, up to 118,770 words each | `tb/lane/run.sh` on e78a901 and 851f9bf |
-| Lane control RTL against its model | command for command | 7 of 7 recorded cases | `tb/lane_control/run.sh` on e78a901 |
+| Latency | under 80 us, constant within one sample | 58.28 us to the output tick at the shipping DELAY in the model; latency window spreads of 0.06 to 0.62 sample in the top-level cases, across switches | statistic run 5; `runs/2026-12-21-latency-drift.md` |
+| Output matches the model | sample for sample | 12 of 12 top-level cases pass, every sample and state word on all four carriers and the latency check (3d19d46) | `tb/top/run.sh all` |
+| Lane RTL against the lane model | word for word | 11 of 11 co-simulation cases, up to 118,770 words each (c15c53d) | `tb/lane/run.sh` |
+| Lane control RTL against its model | command for command | 8 of 8 recorded cases and 927 measurement vectors, 0 mismatches (c15c53d) | `tb/lane_control/run.sh` |
 | Unit testbenches | pass | front end, FIFO, transmitter, host (974 checks), pacer all pass | `tb/*/run.sh` |
 | Host register handshake | model-checked | 1,019,329 states, no error | `make model` |
-| Out-of-context timing, a third above each clock | 122 MHz on dp_clk, 200 MHz on fe_sclk and tx_sclk, 133 MHz on host_clk | met by fe_core, tx_core, host_bus, host_regs (seed 1 on a51876f) and the lane datapath units; missed by lane_control (120.9 MHz, seed 1 on 851f9bf) | `runs/2026-12-21-tx-ooc.md`, `runs/2026-12-21-lane-datapath-ooc.md`, `runs/2026-12-21-lane-control.md` |
-| Full-size place and route | every clock met with real I/O | not reached: the pack step reports 96,877 of 83,640 combinational cells (115%) | `runs/2026-12-21-full-seed1.md`, second pack |
+| Out-of-context timing, a third above each clock | 122 MHz on dp_clk, 200 MHz on fe_sclk and tx_sclk, 133 MHz on host_clk | met by fe_core, tx_core, host_bus, host_regs (seed 1 on a51876f), the lane datapath units (pacer 122.7 and 123.8 MHz on c8bd69a) and lane_control (137.8 to 144.8 MHz on seeds 1 to 4, c15c53d) | `runs/2026-12-21-tx-ooc.md`, `runs/2026-12-21-lane-datapath-ooc.md`, `runs/2026-12-21-area.md` |
+| Fit | the whole design on the LFE5U-85F | pack 66,681 of 83,640 combinational cells (79.7%), 136 of 208 DP16KD, 96 of 156 MULT18X18D (c8bd69a) | `runs/2026-12-21-area.md` |
+| Full-size place and route | every clock met with real I/O | placed on seed 1 (dp_clk estimate 43.5 MHz, host_clk 78.4 MHz, the 150 and 300 MHz clocks pass); routing has not converged on any attempt (c8bd69a) | `runs/2026-12-21-full-size.md` |
 | Pins | every port on its pin and standard | 52 port bits placed by the pin plan, checked by `flow/check_pins.py` | `make test` |
-| CI | green, about 20 minutes | 21 passed, 0 failed, 2 known misses; 770 s of checks (synthesis 744 s) on a clean clone of 4580bbe with an empty HOME | `.ci/run` |
+| CI | green, about 20 minutes | 23 passed, 0 failed, no known misses; 647 s of checks on a clean clone of 40a8766 with an empty HOME | `.ci/run` |
 
 ## Known issues
 
@@ -77,44 +78,49 @@ Each item is open, with its reason. The checks that fail because of them
 are listed in `tests/known_failures.txt` or marked as expected failures in
 the tests, and still run.
 
-1. The design does not fit the device. At e78a901 synthesis gives 88,743
-   LUT positions (a CCU2C counting two), and the pack step reports 96,877
-   of 83,640 combinational cells (115%). The four lane controls took 58,449
-   positions before a first reduction of 8%, about 3.5 times their share
-   of the correlator estimate. Sharing the pilot refinement and measurement engines
-   across the four lanes is the next step. Until then no full-size place
-   and route, clock timing, hold figure, placement picture, bitstream or
-   seed comparison exists, and the floorplan is untested.
-2. The lane control misses its out-of-context target: 120.9 MHz on seed 1
-   at 851f9bf (115 to 119 MHz on four seeds before the search-event fix),
-   against 122 MHz (dp_clk itself is 92 MHz). Its worst paths are the set
-   check's pilot-list priority and routing.
-4. The quality estimate scatters. Its gain table is derived for pilot
+1. The full-size design does not route yet. It fits (79.7% of the
+   combinational cells), but the placer spreads each lane over the die,
+   and every router attempt of `runs/2026-12-21-full-size.md` diverged or
+   stalled, with the overuse concentrated where the lanes interleave. No
+   routed Fmax, hold slack, bitstream or seed comparison exists. The
+   placement estimate of dp_clk is 43.5 MHz against 92 MHz and of
+   host_clk 78.4 MHz against 100 MHz. The planned fix is a floorplan with
+   one vertical band per lane.
+2. The quality estimate scatters. Its gain table is derived for pilot
    positions within half a sample, while the lane allows about 0.8, so a
    single 30 dB pilot at 100 kHz can read as low as 12 dB, and two aligned
    branches at 25 dB read 12 dB or more apart on 3.3% of pilot pairs (a
    model test of branches above the floor is marked as an expected
    failure). Quality switches come near the bottom of a fade (median true
    SNR 12.5 dB).
-6. The start of output and the pairing of the branches' pilots depend on
-   when a pilot is found, and the RTL finds it about 170 cycles after the
-   model. The test cases keep pilot arrivals away from the deciding
+3. The start of output and the pairing of the branches' pilots depend on
+   when a pilot is found, and the RTL finds it about 210 to 245 cycles
+   after the model. The test cases keep pilot arrivals away from the deciding
    boundaries and use 1,024-sample carrier frames (review finding F4).
-7. In one statistic scenario (678) the standby never becomes READY, and a
+4. In one statistic scenario (678) the standby never becomes READY, and a
    hard failure switches unaligned with a 5.72-sample step.
-8. READY rises one carrier frame later than the specification's tick after
+5. READY rises one carrier frame later than the specification's tick after
    a set (a test marked as an expected failure). Acquisition takes about 39
    carrier frames (1.8 ms), more than the 16 that were planned.
-9. Not built yet: the branch quality monitors, the switch-event capture,
+6. Not built yet: the branch quality monitors, the switch-event capture,
     the DMA engine and its read-ahead FIFO, and the combining mode. The DMA
     window reads 0 and flags an error.
-10. The host bus pin budgets (WAIT and read data) are written from assumed
+7. The host bus pin budgets (WAIT and read data) are written from assumed
     host figures and have not been checked against routed delays. WAIT may
     not close without a faster clock path.
-11. Release checks not yet run: full-length Verilator runs, four seeds,
+8. Release checks not yet run: full-length Verilator runs, four seeds,
     the gate-level smoke test, the four-state Icarus run and line coverage.
-12. Weak spots of the checks: the lane control's recorded cases do not
+9. Weak spots of the checks: the lane control's recorded cases do not
     reach a timing error between its two lock bounds, nor a wrap constant
-    off by one (covered only by a SAT proof in the run record), and no
-    top-level case drives quality, manual or lockout switching, the
-    interrupt pin or 2,048-sample frames.
+    off by one (covered only by a SAT proof in the run record), nor the
+    loop's alias step, and they do not notice a wrong number of list pops.
+    The search's carry chains are instantiated cells, proved equal to the
+    plain sums only against the tool's own cell model, and the simulations
+    run the plain sums. The lane control harness does not clear the
+    samples of a skipped frame, so a CRC hole after the first wrap of the
+    index space would read stale samples as valid. No top-level case
+    drives quality, manual or lockout switching, the interrupt pin or
+    2,048-sample frames.
+10. Thin margins: the pacer meets 122 MHz out of context by 0.6% and 1.5%
+    only, and the measurement ends at most 258 cycles after its start,
+    with no room left to pipeline the CORDIC further.
