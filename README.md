@@ -70,7 +70,7 @@ commit of the design it was made on.
 | Fit | the whole design on the LFE5U-85F | pack 66,681 of 83,640 combinational cells (79.7%), 136 of 208 DP16KD, 96 of 156 MULT18X18D (c8bd69a) | `runs/2026-12-21-area.md` |
 | Full-size place and route | every clock met with real I/O | placed on seed 1 (dp_clk estimate 43.5 MHz, host_clk 78.4 MHz, the 150 and 300 MHz clocks pass); routing has not converged on any attempt (c8bd69a) | `runs/2026-12-21-full-size.md` |
 | Pins | every port on its pin and standard | 52 port bits placed by the pin plan, checked by `flow/check_pins.py` | `make test` |
-| CI | green, about 20 minutes | 23 passed, 0 failed, no known misses; 647 s of checks on a clean clone of 40a8766 with an empty HOME | `.ci/run` |
+| CI | green, about 20 minutes | 23 passed, 0 failed, no known misses; 590 s of checks on a clean clone of c15c53d with an empty HOME | `.ci/run` |
 
 ## Known issues
 
