@@ -198,32 +198,32 @@ Share of the device                               74%    77%    92%
 
 The device has 83,640 LUTs, 208 EBRs of 18 kbit and 156 MULT18X18D. The
 design columns above are the plan's figures. The synthesis of the whole
-design (yosys ``synth_ecp5 -nowidelut``, recorded with the first full-size
-run) gives the figures below, in which a LUT4 counts as one LUT position and
-a CCU2C carry cell as two. The quality monitors, the capture and the DMA
-engine are not built yet.
+design at commit c8bd69a (yosys ``synth_ecp5 -nowidelut``, recorded with the
+full-size run) gives the figures below, in which a LUT4 counts as one LUT
+position and a CCU2C carry cell as two. The quality monitors, the capture
+and the DMA engine are not built yet.
 
 ============================================ ========= ========== ===== ====
 Unit (all instances)                         LUT       Flip-flops EBR   MULT
                                              positions
 ============================================ ========= ========== ===== ====
-Lane control, 4 lanes                        58,449    25,828     24    20
-Branch aligners with their buffers, 8        19,660    17,215     104   80
-Lane writer, pacer and switch, 4 lanes       8,878     4,817      0     0
-Modem link transmitter                       1,549     1,405      0     0
-Front-end receivers, 2                       2,908     2,481      8     0
-Host interface                               456       642        0     0
-Clocks, resets and top                       96        30         0     0
-Total                                        91,996    52,418     136   100
+Lane control, 4 lanes                        33,185    26,292     20    16
+Branch aligners with their buffers, 8        12,807    14,788     104   80
+Lane writer, pacer and switch, 4 lanes       9,188     6,608      0     0
+Modem link transmitter                       1,544     1,405      4     0
+Front-end receivers, 2                       3,047     2,496      8     0
+Host interface                               485       646        0     0
+Clocks, resets and top                       51        31         0     0
+Total                                        60,307    52,266     136   96
 ============================================ ========= ========== ===== ====
 
-The total is 110% of the device's LUTs, and the pack step reports 121%
-(101,194 of 83,640 combinational cells), so the design does not fit. The
-lane control is 3.7 times its share of the correlator estimate. The
-coefficient table of an aligner is 512 x 144 bits, addressed by the
-sample's bank and the phase, in four EBRs, with one more for the sine
-table. Moving the coefficient table to LUTs would cost about 4,600 LUT4 an
-aligner (73,728 bits before minimization), so it stays in EBR.
+The total is 72% of the device's LUTs, and the pack step reports 79.7%
+(66,681 of 83,640 combinational cells, LUT RAM and the carry cells'
+halves included). The lane control is still about twice its share of the
+correlator estimate. The coefficient table of an aligner is 512 x 144 bits,
+addressed by the sample's bank and the phase, in four EBRs, with one more
+for the sine table. Moving the coefficient table to LUTs would cost about
+4,600 LUT4 an aligner (73,728 bits before minimization), so it stays in EBR.
 
 The combining mode adds at most a tenth to the correlator, aligner, monitor
 and switch units, about 4,000 LUTs and 8 multipliers. The design then needs
