@@ -56,7 +56,9 @@ router (router2).
 | seeds 1 to 4 | static | router2, timing-driven | diverged: seed 1 fell to 2,410 overused wires at iteration 19 and rose to 15,046 at iteration 40; seeds 2 to 4 never went below 14,540 |
 | seed 1 | static, same placement | router2 without timing weights | diverged: 1,687 at best, 9,228 at iteration 35 |
 | seed 1 | heap | router2, timing-driven | diverged: 34,437 at best, 42,070 at iteration 11 |
-| seed 1 | static | router2 with its alternate weights | converging slowly: 2,398 at iteration 143, still running at the time of this record |
+| seed 1 | static | router2 with its alternate weights | converging slowly: 2,398 at iteration 143, 1,540 at iteration 270 after about 110 minutes of routing, the last reading before the session ended |
+| seed 1 | heap, lanes in bands | not reached | the analytical placer made no progress for 16 minutes and was stopped |
+| seed 1 | static, lanes in bands | not reached | after 15 minutes the placer's penalty was still rising (iteration 1,994), with a wirelength estimate 3.3 times that of the free placement |
 
 The router's congestion map (`--router2-heatmap`, seed 1, iteration 21)
 puts the overuse on the general routing wires (H02, V02, H06, V06, H01,
@@ -72,11 +74,16 @@ the wires there. The timing-driven router makes it worse, because with
 dp_clk at half its target nearly every net is critical and the router
 prefers the short, congested path. The fix that follows is the floorplan
 of the specification: each lane constrained to a vertical band about a
-quarter of the die wide (columns 8 to 36, 37 to 65, 66 to 94 and 95 to
-121), which holds its multipliers and block RAMs in the rows it crosses, the
-front ends at the left edge and the transmitter at the right. A first run
-with these bands (a pre-place script with the heap placer) was started
-after this record was written.
+quarter of the die wide, which holds its multipliers and block RAMs in the
+rows it crosses, the front ends at the left edge and the transmitter at the
+right. A pre-place script that constrained each lane's cells to columns 8
+to 36, 37 to 65, 66 to 94 and 95 to 121 did not place in either placer
+within the session (table above), because every lane's samples must still
+cross the other bands between the front ends and the transmitter, and hard
+bands at about 80% fill leave the placer no slack. The next attempt gives
+the bands slack (overlapping bands, or only the aligners, buffers and lane
+control constrained) and lets router2 with its alternate weights run to
+convergence, which it approached at about four wires an iteration.
 
 ## 5 Not checked
 
