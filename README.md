@@ -84,8 +84,9 @@ the tests, and still run.
    stalled, with the overuse concentrated where the lanes interleave. No
    routed Fmax, hold slack, bitstream or seed comparison exists. The
    placement estimate of dp_clk is 43.5 MHz against 92 MHz and of
-   host_clk 78.4 MHz against 100 MHz. The planned fix is a floorplan with
-   one vertical band per lane.
+   host_clk 78.4 MHz against 100 MHz. Hard bands of one lane each did not
+   place within the session, so the next attempt gives the bands slack and
+   lets router2 with its alternate weights run to convergence.
 2. The quality estimate scatters. Its gain table is derived for pilot
    positions within half a sample, while the lane allows about 0.8, so a
    single 30 dB pilot at 100 kHz can read as low as 12 dB, and two aligned
