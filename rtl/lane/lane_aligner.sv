@@ -84,13 +84,21 @@ module lane_aligner #(
     return {17'd0, ~r[31], {8{r[31]}}, r};
   endfunction
 
-  logic [31:0] r_next;
-  logic [56:0] p_next;
-  logic [57:0] step_next;
+  // A command's step is summed from its registered operands alone, so
+  // cmd_valid, which the lane control decodes late in the cycle, only picks
+  // one of two finished steps. Without a command the step is 2^40 + R.
+  logic [57:0] step_free, step_cmd;
+  logic [17:0] whole_free [3], whole_cmd [3];
 
-  assign r_next    = cmd_valid ? cmd_r : r_reg;
-  assign p_next    = cmd_valid ? cmd_p : 57'd0;
-  assign step_next = unit_step(r_next) + 58'(signed'(p_next));
+  assign step_free = unit_step(r_reg);
+  assign step_cmd  = unit_step(cmd_r) + 58'(signed'(cmd_p));
+
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      whole_free[n] = step_free[57:40] + WHOLE_OFFSET[n];
+      whole_cmd[n]  = step_cmd[57:40] + WHOLE_OFFSET[n];
+    end
+  end
 
   // ---- Advance ----
 
@@ -137,8 +145,8 @@ module lane_aligner #(
       if (tick) begin
         update_pending <= 1'b1;
         load_pending   <= cmd_valid && cmd_set;
-        step_fraction  <= step_next[39:0];
-        for (int n = 0; n < 3; n++) step_whole[n] <= step_next[57:40] + WHOLE_OFFSET[n];
+        step_fraction  <= cmd_valid ? step_cmd[39:0] : step_free[39:0];
+        for (int n = 0; n < 3; n++) step_whole[n] <= cmd_valid ? whole_cmd[n] : whole_free[n];
         if (cmd_valid) begin
           r_reg      <= cmd_r;
           omega_reg  <= cmd_omega;
