@@ -181,6 +181,20 @@ def test_clocks_accept_a_buffered_copy_at_its_port_figure(tmp_path):
     assert clocks(tmp_path, GOOD_LPF + 'FREQUENCY NET "slow" 50 MHz;\n', data) == 1
 
 
+def test_clocks_take_a_reset_buffer_as_no_clock(tmp_path):
+    data = netlist()
+    module = data["modules"]["hbs_top"]
+    module["cells"]["reset_buffer"] = {"type": "DCCA", "connections": {"CLKI": [5], "CLKO": [10]},
+                                       "port_directions": {"CLKI": "input", "CLKO": "output"}}
+    module["cells"]["cleared"] = {"type": "TRELLIS_FF", "connections": {"CLK": [4], "LSR": [10], "Q": [11]},
+                                  "port_directions": {"CLK": "input", "LSR": "input", "Q": "output"}}
+    assert clocks(tmp_path, GOOD_LPF, data) == 0
+    # The same buffer driving a clock pin is a fabric clock again
+    module["cells"]["clocked"] = {"type": "TRELLIS_FF", "connections": {"CLK": [10], "Q": [12]},
+                                  "port_directions": {"CLK": "input", "Q": "output"}}
+    assert clocks(tmp_path, GOOD_LPF, data) == 1
+
+
 def test_specification_clock_table_is_read():
     figures = check_clocks.spec_clocks(SPEC)
     assert figures["dp_clk"] == 92.0 and figures["fe0_eclk"] == 300.0

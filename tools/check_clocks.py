@@ -131,6 +131,22 @@ class Netlist:
                     if isinstance(bit, int):
                         self.sinks.append((bit, name, pin))
         self.names = {}
+        # A DCCA whose output reaches no clock pin carries a high-fanout net
+        # such as a reset on a primary clock network, so its input is no clock
+        # pin. Chains of DCCAs are followed back from the clock pins.
+        outputs = {name: cell["connections"].get("CLKO", [None])[0]
+                   for name, cell in module["cells"].items() if cell["type"] == "DCCA"}
+        clocking = {bit for bit, cell, _ in self.sinks if cell not in outputs}
+        changed = True
+        while changed:
+            changed = False
+            for cell, out in outputs.items():
+                inputs = {bit for bit, sink, _ in self.sinks if sink == cell}
+                if out in clocking and not inputs <= clocking:
+                    clocking |= inputs
+                    changed = True
+        self.data_buffers = sorted(cell for cell, out in outputs.items() if out not in clocking)
+        self.sinks = [sink for sink in self.sinks if sink[1] not in self.data_buffers]
         for name, net in module["netnames"].items():
             for bit in net["bits"]:
                 if isinstance(bit, int):
@@ -224,6 +240,9 @@ def main():
         print(f"| {label:<44} | {text:<24} | {len(pins):>10} |")
     if not sources:
         faults.append("netlist: no clock pin found")
+    for cell in netlist.data_buffers:
+        print(f"check_clocks: {cell} reaches no clock pin and is taken as the global buffer "
+              f"of a non-clock net")
 
     for port, clock in PORT_CLOCKS.items():
         if ("PORT", port) not in constraints and any(

@@ -30,6 +30,12 @@ while they restart. The sequencer that restarts them runs in ``dp_clk``
 and is reset only by ``rst_n`` and its own RESET bit, so a datapath reset
 does not restart a front end.
 
+The datapath reset leaves its synchronizer through a DCCA onto a primary
+clock network, which reaches the set and reset input of every slice,
+because it goes to about 18,000 flip-flops over the whole die. Its release
+therefore arrives at every flip-flop within the network's skew, and it uses
+no general routing. The DCCA's enable is tied high.
+
 Gearing start
 -------------
 

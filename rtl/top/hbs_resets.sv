@@ -31,12 +31,23 @@ module hbs_resets (
 
   // ---- Datapath ----
 
+  logic dp_rst_sync;
+
   reset_sync #(
     .STAGES (3)
   ) u_dp_rst (
     .clk  (dp_clk),
     .arst (board_rst || !dp_lock || dp_rst_req),
-    .rst  (dp_rst)
+    .rst  (dp_rst_sync)
+  );
+
+  // The datapath reset reaches about 18,000 flip-flops over the whole die.
+  // It is carried on a primary clock network, which reaches the set and
+  // reset input of every slice, so it takes no general routing.
+  DCCA u_dp_rst_buffer (
+    .CLKI (dp_rst_sync),
+    .CE   (1'b1),
+    .CLKO (dp_rst)
   );
 
   // ---- Modem link ----
