@@ -31,6 +31,6 @@ if {[info exists ::env(ELABORATE_ONLY)]} {
 }
 
 # ---- Synthesize ----
-synth_ecp5 -nowidelut -top $top -json $output
+synth_ecp5 -nowidelut -cmp2softlogic -top $top -json $output
 
 tee -o [file rootname $output].stat stat
