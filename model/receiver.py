@@ -59,8 +59,12 @@ STOP_MARGIN      = 150e-9
 # A front-end reset command leaves the sequencer this long after the write.
 RESET_SYNC       = 3 * DP_PERIOD
 
-# The lane pops a published frame's header, works on it for four cycles and
-# then pops one sample a cycle.
+# The lane's intake shows a published word to the writer three cycles after
+# it is published, and a branch's down two cycles after it rises. The writer
+# takes a frame's header, works on it for four cycles and then takes one
+# sample a cycle.
+INTAKE_CYCLES    = 3
+DOWN_CYCLES      = 2
 READ_OUT_CYCLES  = 5
 
 
@@ -194,14 +198,16 @@ class FrontEnd:
         positions = np.array([position for position, _ in result.published])
         publish = np.array([time for _, time in result.published])
         size = self.frames.valid_count[positions].max(axis=1)
-        read_end = publish + (READ_OUT_CYCLES + size) * DP_PERIOD
+        read_start = publish + INTAKE_CYCLES * DP_PERIOD
+        read_end = read_start + (READ_OUT_CYCLES + size) * DP_PERIOD
         for rise, _ in result.down:
             if rise >= traffic_end:
                 continue
-            cut = np.flatnonzero((publish - EDGE_MARGIN < rise) & (rise < read_end + EDGE_MARGIN))
+            seen = rise + DOWN_CYCLES * DP_PERIOD
+            cut = np.flatnonzero((read_start - EDGE_MARGIN < seen) & (seen < read_end + EDGE_MARGIN))
             for f in cut:
                 result.notes.append(f"branch down at {rise * 1e6:.3f} us, "
-                                    f"{abs(read_end[f] - rise) * 1e9:.0f} ns from the end of the "
+                                    f"{abs(read_end[f] - seen) * 1e9:.0f} ns from the end of the "
                                     f"read-out of frame {positions[f]}")
 
     def _run_period(self, origin, stop, result):

@@ -19,6 +19,30 @@ carrier frame boundary of the lane:
 The test scenarios keep every such arrival at least 256 ticks from the
 boundary that decides it.
 
+Intake
+------
+
+The words of each branch reach the lane's writer through an intake, because
+the front-end FIFOs sit at the left edge of the die and the lanes in bands
+across it. The intake pops the front-end FIFO while the FIFO shows a word
+and the intake holds a credit, carries the word through two registers, and
+writes it into a queue of eight words beside the writer. It holds one credit
+for each queue entry and spends one on each pop. A pop from the queue in
+cycle *p* returns its credit through two registers, so the FIFO can be
+popped with it again from cycle *p* + 3, and the queue never overflows. The queue is
+show-ahead like the FIFO: its head word is shown while it is not empty, and
+the writer takes it by a pop in the same cycle.
+
+A word popped from the FIFO in cycle *t* is in the queue, and can be taken by
+the writer, from cycle *t* + 3. The round trip from a pop to the return of
+its credit is six cycles, shorter than the queue, so a writer that pops on
+every cycle is never starved by the credits. The branch's down signal from
+the front end reaches the writer through the same two registers as the
+words. Bit 35 and bits 23 to 0 of a FIFO word are carried, and bits 34 to 24 are
+not, because the lane does not use them. Words, their order and the writer's results are those of a
+writer that pops the FIFO itself; only the cycles on which the writer sees
+them are later.
+
 Delay buffers
 -------------
 

@@ -78,12 +78,27 @@ module lane
   // ---- Branches ----
 
   for (genvar x = 0; x < 2; x++) begin : branch
+    // Bits 34 to 24 of a FIFO word are not used by the lane.
+    logic [24:0] entry;
+    logic        entry_empty, entry_pop, entry_down;
+
+    lane_intake #(.WIDTH(25)) u_intake (
+      .clk, .rst,
+      .fifo_data     ({fifo_data[x][35], fifo_data[x][23:0]}),
+      .fifo_empty    (fifo_empty[x]),
+      .fifo_pop      (fifo_pop[x]),
+      .branch_down   (branch_down[x]),
+      .q_data        (entry),
+      .q_empty       (entry_empty),
+      .q_pop         (entry_pop),
+      .q_branch_down (entry_down));
+
     lane_writer u_writer (
       .clk, .rst,
-      .fifo_data    (fifo_data[x]),
-      .fifo_empty   (fifo_empty[x]),
-      .fifo_pop     (fifo_pop[x]),
-      .branch_down  (branch_down[x]),
+      .fifo_data    ({entry[24], 11'd0, entry[23:0]}),
+      .fifo_empty   (entry_empty),
+      .fifo_pop     (entry_pop),
+      .branch_down  (entry_down),
       .aligned      (aligned[x]),
       .wr_en        (wr_en[x]),
       .wr_row       (wr_row[x]),
