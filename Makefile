@@ -111,8 +111,12 @@ $(PACK_DIR)/clocks.log: $(NETLIST) $(LPF) tools/check_clocks.py doc/specificatio
 
 FULL_DIR     := $(BUILD)/full
 # router1 stalled at about 290,000 unrouted arcs on the whole design, so
-# the negotiated-congestion router is used.
-PNR_OPTIONS  := $(DEVICE) --lpf $(LPF) --placer static --router router2 --freq $(UNCONSTRAINED_MHZ)
+# the negotiated-congestion router is used, with its alternate weights,
+# which were the only ones to converge. The floorplan script fixes each
+# lane's block RAMs and multipliers in the lane's band.
+FLOORPLAN    := flow/floorplan.py
+PNR_OPTIONS  := $(DEVICE) --lpf $(LPF) --placer static --pre-place $(FLOORPLAN) \
+                --router router2 --router2-alt-weights --freq $(UNCONSTRAINED_MHZ)
 
 full: $(PACK_DIR)/clocks.log $(FULL_DIR)/seed$(SEED)/summary.md
 	@cat $(FULL_DIR)/seed$(SEED)/summary.md
@@ -130,7 +134,7 @@ seeds: $(PACK_DIR)/clocks.log
 # where the placer would spend hours on it.
 $(FULL_DIR)/seed%/inputs.sha: $(SYNTH_DIR)/check.log $(PACK_DIR)/pack.log FORCE
 	@flow/stamp.sh $@ "text:$(NEXTPNR_VERSION)" "text:$(ECPPACK_VERSION)" \
-	    "text:$(PNR_OPTIONS) --seed $*" $(NETLIST) $(LPF)
+	    "text:$(PNR_OPTIONS) --seed $*" $(NETLIST) $(LPF) $(FLOORPLAN)
 
 # A timing failure makes nextpnr exit non-zero after it has written the
 # routed design and the report, so its status is kept for the verdict and
@@ -140,7 +144,8 @@ $(FULL_DIR)/seed%/routed.json: $(FULL_DIR)/seed%/inputs.sha
 	code=0; nextpnr-ecp5 $(PNR_OPTIONS) --seed $* --json $(NETLIST) \
 	    --write $@.tmp --textcfg $(@D)/$(TOP).config \
 	    --report $(@D)/report.json --detailed-timing-report \
-	    -l $(@D)/pnr.log > /dev/null 2>&1 || code=$$?; echo $$code > $(@D)/pnr.status
+	    -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1 || code=$$?; echo $$code > $(@D)/pnr.status
+	@grep '^floorplan' $(@D)/pnr.out || true
 	@grep -E '^ERROR' $(@D)/pnr.log || true
 	@test -f $@.tmp || { echo "nextpnr wrote no routed design, see $(@D)/pnr.log"; exit 1; }
 	@mv $@.tmp $@

@@ -212,6 +212,11 @@ Pilot SNR floor
 
 .. include:: spec/snr_floor.rst
 
+Floorplan
+=========
+
+.. include:: spec/floorplan.rst
+
 Budgets
 =======
 

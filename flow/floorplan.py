@@ -1,0 +1,153 @@
+# ============================================================================
+# floorplan.py
+# Pre-place script fixing block RAMs and multipliers in bands
+# ============================================================================
+#
+# Run by nextpnr-ecp5 through --pre-place, with `ctx` given. Each lane's block
+# RAMs and multipliers are fixed in the lane's vertical band, and the crossing
+# FIFOs of the front ends and of the transmitter at the edge of the die that
+# their pins are on. All logic is left to the placer, which draws it to the
+# blocks that it connects to.
+#
+# The script raises, and nextpnr stops, if a block has no site left where its
+# rule puts it, or if a lane block belongs to no unit of the rules.
+
+import re
+
+# First and last tile column of each band. Each band holds 13 multiplier
+# sites and 13 block RAM sites in every row of them.
+BANDS = [(0, 31), (32, 61), (62, 91), (92, 126)]
+
+MULT_ROWS = [10, 34, 58]
+EBR_ROWS = [22, 46, 70, 82]
+
+# ---- Rules ----
+
+# Cell name pattern, band, multiplier row, block RAM row (indices into the
+# lists above) and where in the row: spread evenly, or packed from the left
+# or the right edge. The edge rules come first, so that the lanes spread
+# over the sites left to them.
+RULES = [
+    (r"^u_fe0\.",                              0, None, 2, "left"),
+    (r"^u_fe1\.",                              0, None, 3, "left"),
+    (r"^u_tx\.",                               3, None, 3, "right"),
+]
+for lane in range(4):
+    RULES += [
+        (rf"^g_lane\[{lane}\]\.u_lane\.branch\[0\]\.", lane, 0, 0, "spread"),
+        (rf"^g_lane\[{lane}\]\.u_lane\.branch\[1\]\.", lane, 1, 1, "spread"),
+        (rf"^g_lane\[{lane}\]\.u_lane\.u_control\.",   lane, 2, 2, "spread"),
+    ]
+
+LANE_CELL = re.compile(r"^g_lane\[\d\]\.")
+
+
+def free_sites(bel_type):
+    """Free sites of one type, by (band, row), each list sorted by column."""
+    rows = MULT_ROWS if bel_type == "MULT18X18D" else EBR_ROWS
+    sites = {}
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) != bel_type or not ctx.checkBelAvail(bel):
+            continue
+        loc = ctx.getBelLocation(bel)
+        if loc.y not in rows:
+            continue
+        for band, (x0, x1) in enumerate(BANDS):
+            if x0 <= loc.x <= x1:
+                sites.setdefault((band, rows.index(loc.y)), []).append((loc.x, loc.z, bel))
+    for key in sites:
+        sites[key].sort(key=lambda site: (site[0], site[1]))
+    return sites
+
+
+def unplaced(bel_type):
+    cells = []
+    for name, cell in ctx.cells:
+        if str(cell.type) == bel_type and cell.bel is None:
+            cells.append((name, cell))
+    cells.sort(key=lambda entry: entry[0])
+    return cells
+
+
+def place_type(bel_type):
+    sites = free_sites(bel_type)
+    cells = unplaced(bel_type)
+    taken_cells = set()
+    placed = 0
+    for pattern, band, mult_row, ebr_row, where in RULES:
+        row = mult_row if bel_type == "MULT18X18D" else ebr_row
+        matching = [entry for entry in cells
+                    if entry[0] not in taken_cells and re.match(pattern, entry[0])]
+        if not matching:
+            continue
+        if row is None:
+            raise RuntimeError(f"floorplan: {matching[0][0]} matches {pattern}, "
+                               f"which has no {bel_type} row")
+        spare = sites.get((band, row), [])
+        if len(matching) > len(spare):
+            raise RuntimeError(
+                f"floorplan: {pattern} needs {len(matching)} {bel_type} sites in row {row} "
+                f"of columns {BANDS[band][0]} to {BANDS[band][1]}, {len(spare)} are free")
+        if where == "left":
+            chosen = spare[:len(matching)]
+        elif where == "right":
+            chosen = spare[len(spare) - len(matching):]
+        else:
+            step = len(spare) / len(matching)
+            chosen = [spare[int(k * step)] for k in range(len(matching))]
+        for (name, cell), (_, _, bel) in zip(matching, chosen):
+            ctx.bindBel(bel, cell, STRENGTH_USER)
+            taken_cells.add(name)
+            placed += 1
+        chosen_ids = {id(site) for site in chosen}
+        sites[(band, row)] = [site for site in spare if id(site) not in chosen_ids]
+        print(f"floorplan: {len(matching):3d} {bel_type:10s} of {pattern} in row {row} "
+              f"of columns {BANDS[band][0]} to {BANDS[band][1]}")
+    for name, _ in cells:
+        if name not in taken_cells and LANE_CELL.match(name):
+            raise RuntimeError(f"floorplan: lane block {name} matches no rule")
+    return placed
+
+
+# ---- Reset networks ----
+
+CLOCK_PORTS = {"CLK", "WCK", "CLKA", "CLKB", "CLKW", "CLKR", "CLK0", "CLK1", "CLK2", "CLK3",
+               "SCLK", "ECLK", "CLKI", "ECLKI"}
+
+
+def keep_logic_off_reset_networks():
+    """Logic inputs of a reset carried on a primary clock network are moved
+    to the net ahead of its DCCA.
+
+    The global router reaches such an input through general wires that it
+    locks, and router2 then finds other arcs into the same slice unroutable.
+    Set and reset inputs stay on the network."""
+    buffers = []
+    for name, cell in ctx.cells:
+        if str(cell.type) == "DCCA":
+            buffers.append((name, cell))
+    for name, cell in buffers:
+        source = cell.ports["CLKI"].net
+        network = cell.ports["CLKO"].net
+        if source is None or network is None:
+            continue
+        users = []
+        for user in network.users:
+            users.append((user.cell.name, str(user.port)))
+        if any(port in CLOCK_PORTS for _, port in users):
+            continue
+        moved = [(cell_name, port) for cell_name, port in users if port != "LSR"]
+        for cell_name, port in moved:
+            ctx.disconnectPort(cell_name, port)
+            ctx.connectPort(source.name, cell_name, port)
+        print(f"floorplan: {name} keeps {len(users) - len(moved)} set and reset inputs, "
+              f"{len(moved)} logic inputs moved to {source.name}")
+
+
+# ---- Run ----
+
+total = place_type("DP16KD") + place_type("MULT18X18D")
+if total == 0:
+    raise RuntimeError("floorplan: no block found, the cell names do not match")
+print(f"floorplan: {total} blocks fixed")
+keep_logic_off_reset_networks()
