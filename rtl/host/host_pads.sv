@@ -35,8 +35,12 @@ module host_pads (
 
   // ---- Inputs ----
 
-  (* syn_useioff *) logic        cs_in, adv_in, oe_in, we_in;
+  // The WE pin (AD3) sits in a bottom I/O tile whose I/O register has no
+  // configuration in the bitstream database, so ecppack refuses it there.
+  // That one register is therefore left in the fabric beside the pin.
+  (* syn_useioff *) logic        cs_in, adv_in, oe_in;
   (* syn_useioff *) logic [15:0] ad_in;
+  logic                          we_in;
   logic [15:0]                   ad_pin;
 
   always_ff @(posedge host_clk or posedge arst) begin
