@@ -115,13 +115,22 @@ CLOCK_PORTS = {"CLK", "WCK", "CLKA", "CLKB", "CLKW", "CLKR", "CLK0", "CLK1", "CL
                "SCLK", "ECLK", "CLKI", "ECLKI"}
 
 
+# Copies of the reset's last stage, one for each lane's logic inputs
+RESET_COPY = "u_resets.dp_rst_stage"
+LANE_INDEX = re.compile(r"^g_lane\[(\d)\]\.")
+
+
 def keep_logic_off_reset_networks():
     """Logic inputs of a reset carried on a primary clock network are moved
-    to the net ahead of its DCCA.
+    off the network, those of lane n to copy n of the reset's last stage
+    and the others to the net ahead of the DCCA.
 
     The global router reaches such an input through general wires that it
     locks, and router2 then finds other arcs into the same slice unroutable.
     Set and reset inputs stay on the network."""
+    nets = set()
+    for name, _ in ctx.nets:
+        nets.add(name)
     buffers = []
     for name, cell in ctx.cells:
         if str(cell.type) == "DCCA":
@@ -137,11 +146,20 @@ def keep_logic_off_reset_networks():
         if any(port in CLOCK_PORTS for _, port in users):
             continue
         moved = [(cell_name, port) for cell_name, port in users if port != "LSR"]
+        targets = {}
         for cell_name, port in moved:
+            target = source.name
+            lane = LANE_INDEX.match(cell_name)
+            if lane is not None:
+                target = f"{RESET_COPY}[{lane.group(1)}]"
+                if target not in nets:
+                    raise RuntimeError(f"floorplan: no net {target} for {cell_name}.{port}")
             ctx.disconnectPort(cell_name, port)
-            ctx.connectPort(source.name, cell_name, port)
-        print(f"floorplan: {name} keeps {len(users) - len(moved)} set and reset inputs, "
-              f"{len(moved)} logic inputs moved to {source.name}")
+            ctx.connectPort(target, cell_name, port)
+            targets[target] = targets.get(target, 0) + 1
+        print(f"floorplan: {name} keeps {len(users) - len(moved)} set and reset inputs")
+        for target, count in sorted(targets.items()):
+            print(f"floorplan: {count:4d} logic inputs of the reset moved to {target}")
 
 
 # ---- Run ----

@@ -31,6 +31,12 @@ if {[info exists ::env(ELABORATE_ONLY)]} {
 }
 
 # ---- Synthesize ----
+
+# The copies of the datapath reset's last stage are identical registers,
+# which would be merged into one.
+yosys proc
+setattr -set keep 1 w:*dp_rst_stage* %ci1 c:* %i
+
 synth_ecp5 -nowidelut -cmp2softlogic -top $top -json $output
 
 tee -o [file rootname $output].stat stat

@@ -31,15 +31,31 @@ module hbs_resets (
 
   // ---- Datapath ----
 
-  logic dp_rst_sync;
+  logic       dp_arst;
+  logic       dp_rst_early;
+  logic       dp_rst_sync;
+
+  assign dp_arst = board_rst || !dp_lock || dp_rst_req;
 
   reset_sync #(
-    .STAGES (3)
+    .STAGES (2)
   ) u_dp_rst (
     .clk  (dp_clk),
-    .arst (board_rst || !dp_lock || dp_rst_req),
-    .rst  (dp_rst_sync)
+    .arst (dp_arst),
+    .rst  (dp_rst_early)
   );
+
+  // The last stage is kept in five copies that change on the same edge.
+  // Copy 4 drives the primary clock network below, and the floorplan script
+  // gives the logic inputs of the reset in lane n the copy n, because one
+  // register cannot sit near all of them.
+  (* keep *) logic [4:0] dp_rst_stage;
+
+  always_ff @(posedge dp_clk or posedge dp_arst)
+    if (dp_arst) dp_rst_stage <= '1;
+    else         dp_rst_stage <= {5{dp_rst_early}};
+
+  assign dp_rst_sync = dp_rst_stage[4];
 
   // The datapath reset reaches about 18,000 flip-flops over the whole die.
   // It is carried on a primary clock network, which reaches the set and
@@ -49,6 +65,9 @@ module hbs_resets (
     .CE   (1'b1),
     .CLKO (dp_rst)
   );
+
+  logic unused;
+  assign unused = ^dp_rst_stage[3:0];
 
   // ---- Modem link ----
 
