@@ -62,6 +62,16 @@ module dc_fifo #(
 
   // ---- Write side ----
 
+  // Every fourth bit, to add the parities of four bits into a whole suffix
+  function automatic logic [N:0] part_taps();
+    logic [N:0] taps;
+    taps = '0;
+    for (int i = 0; i <= N; i += 4) taps[i] = 1'b1;
+    return taps;
+  endfunction
+
+  localparam logic [N:0] PART_TAPS = part_taps();
+
   logic [N:0] rd_bin_at_wr;
   logic       spoiled;
   logic       accept;
@@ -71,17 +81,29 @@ module dc_fifo #(
     if (wr_clear) {rd_gray_at_wr, rd_gray_meta} <= '0;
     else          {rd_gray_at_wr, rd_gray_meta} <= {rd_gray_meta, rd_gray};
 
+  // The read pointer is turned to binary in two registered steps, parities
+  // of four gray bits and then parities of those, because synthesis made a
+  // single parity chain of the whole conversion, which missed fe_sclk. The
+  // older pointer only makes full more cautious.
+  logic [N:0] rd_part_at_wr;
+
+  always_ff @(posedge wr_clk or posedge wr_clear)
+    if (wr_clear) begin
+      rd_part_at_wr <= '0;
+      rd_bin_at_wr  <= '0;
+    end else begin
+      for (int i = 0; i <= N; i++) begin
+        rd_part_at_wr[i] <= ^(rd_gray_at_wr[N:0] >> i & (N+1)'(4'hF));
+        rd_bin_at_wr[i]  <= ^(rd_part_at_wr >> i & PART_TAPS);
+      end
+    end
+
   // Full is registered from the pointers of the cycle before, so it is set
   // one entry early. The last entry or two of the memory stay unused, and
   // no compare sits in front of the write enable.
   always_ff @(posedge wr_clk or posedge wr_clear)
-    if (wr_clear) begin
-      rd_bin_at_wr <= '0;
-      wr_full      <= 1'b1;
-    end else begin
-      rd_bin_at_wr <= from_gray(rd_gray_at_wr);
-      wr_full      <= work_bin - rd_bin_at_wr >= (N+1)'(2**N - 1);
-    end
+    if (wr_clear) wr_full <= 1'b1;
+    else          wr_full <= work_bin - rd_bin_at_wr >= (N+1)'(2**N - 1);
 
   assign accept  = wr_en && !wr_full;
   assign close   = COMMIT && (wr_commit || wr_rollback);
