@@ -51,9 +51,11 @@ module hbs_resets (
   // register cannot sit near all of them.
   (* keep *) logic [4:0] dp_rst_stage;
 
-  always_ff @(posedge dp_clk or posedge dp_arst)
-    if (dp_arst) dp_rst_stage <= '1;
-    else         dp_rst_stage <= {5{dp_rst_early}};
+  for (genvar n = 0; n < 5; n++) begin : g_dp_rst_copy
+    always_ff @(posedge dp_clk or posedge dp_arst)
+      if (dp_arst) dp_rst_stage[n] <= 1'b1;
+      else         dp_rst_stage[n] <= dp_rst_early;
+  end
 
   assign dp_rst_sync = dp_rst_stage[4];
 
