@@ -162,6 +162,30 @@ def keep_logic_off_reset_networks():
             print(f"floorplan: {count:4d} logic inputs of the reset moved to {target}")
 
 
+# ---- Reset registers ----
+
+# Net driven by a register, and the tile columns and rows that the register
+# is kept in. Each copy of the datapath reset's last stage sits in the middle
+# of its lane's band, and the link reset beside the transmitter, because the
+# placer left them near their sources at the bottom of the die.
+REGISTERS = [(f"{RESET_COPY}[{lane}]", BANDS[lane], (40, 55)) for lane in range(4)]
+REGISTERS += [("tx_rst", (100, 126), (72, 94))]
+
+
+def place_registers():
+    nets = {}
+    for name, net in ctx.nets:
+        nets[name] = net
+    for index, (name, (x0, x1), (y0, y1)) in enumerate(REGISTERS):
+        net = nets.get(name)
+        if net is None or net.driver.cell is None or str(net.driver.cell.type) != "TRELLIS_FF":
+            raise RuntimeError(f"floorplan: no register drives {name}")
+        region = f"register{index}"
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        ctx.constrainCellToRegion(net.driver.cell.name, region)
+        print(f"floorplan: register of {name} kept in columns {x0} to {x1}, rows {y0} to {y1}")
+
+
 # ---- Run ----
 
 total = place_type("DP16KD") + place_type("MULT18X18D")
@@ -169,3 +193,4 @@ if total == 0:
     raise RuntimeError("floorplan: no block found, the cell names do not match")
 print(f"floorplan: {total} blocks fixed")
 keep_logic_off_reset_networks()
+place_registers()
