@@ -32,10 +32,12 @@ if {[info exists ::env(ELABORATE_ONLY)]} {
 
 # ---- Synthesize ----
 
-# The copies of the datapath reset's last stage are identical registers,
-# which would be merged into one.
+# A register whose wire carries keep stays on its own. Identical copies,
+# such as those of the datapath reset's last stage or the down flags that
+# every lane registers from one front end, would otherwise be merged into
+# one register that cannot sit near all its loads.
 yosys proc
-setattr -set keep 1 w:*dp_rst_stage* %ci1 c:* %i
+setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
 
 synth_ecp5 -nowidelut -cmp2softlogic -top $top -json $output
 

@@ -38,6 +38,7 @@ module lane_intake #(
   logic [CREDITS-1:0] credit;
   logic               s1_valid, s2_valid;
   logic [WIDTH-1:0]   s1_data, s2_data;
+  (* keep *)
   logic               s1_down, s2_down;
   logic               return1, return2;
 
