@@ -114,8 +114,9 @@ The findings of the first review are listed below.
      - Horizontal lane bands could not each own a multiplier row, because
        the multipliers lie in tile rows 10, 34 and 58 only.
      - minor
-     - Vertical lane bands of about a quarter of the die.
-     - Full-size place and route (runs)
+     - Vertical lane bands of about a quarter of the die, each lane's
+       block RAMs and multipliers fixed in its band by ``flow/floorplan.py``.
+     - ``runs/2026-12-21-floorplan.md`` (routed on three of four seeds)
 
 Later findings on the plan
 ==========================

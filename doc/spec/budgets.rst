@@ -219,7 +219,14 @@ Total                                        60,307    52,266     136   96
 
 The total is 72% of the device's LUTs, and the pack step reports 79.7%
 (66,681 of 83,640 combinational cells, LUT RAM and the carry cells'
-halves included). The lane control is still about twice its share of the
+halves included). About 5,100 of those cells are the feed-in and feed-out
+cells that nextpnr adds to the 2,550 carry chains, one at the start of a
+chain whose carry-in is a net (a constant included) and one at the end of a
+chain whose carry-out feeds logic. At commit e2af501, with the delay
+buffers' collision bypass removed, constant comparisons in soft logic and
+the lane intakes added, the pack step reports 65,210 combinational cells
+(78.0%), 52,805 flip-flops, 268 LUT RAM write ports, 136 DP16KD and 96
+MULT18X18D. The lane control is still about twice its share of the
 correlator estimate. The coefficient table of an aligner is 512 x 144 bits,
 addressed by the sample's bank and the phase, in four EBRs, with one more
 for the sine table. Moving the coefficient table to LUTs would cost about

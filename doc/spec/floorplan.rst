@@ -35,4 +35,8 @@ The lane's intake pops the FIFO from registers beside it and carries the
 words through two register stages to its queue, so no path of ``dp_clk``
 runs from a FIFO at the left edge into a lane's logic. The datapath reset
 reaches about 18,000 flip-flops and is carried on a primary clock network
-(see Resets), so it takes no general routing.
+(see Resets), so it takes no general routing. Its logic inputs are moved
+off the network by the same script before placement, those of lane *n* to
+copy *n* of the reset's last stage and the others to copy 4, because the
+global router reaches a logic input through general wires that it locks,
+and router2 then fails other arcs into the same slice.

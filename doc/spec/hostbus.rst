@@ -205,8 +205,11 @@ The clock reaches the FPGA's I/O registers ``t_clk`` after its own pin,
 through the input buffer, general routing to a global buffer and the clock
 tree. ``t_in`` is the path from a pin to its input register, and ``t_out``
 the clock-to-output of an output register through its LVCMOS33 buffer.
-These three are taken from the routed design. The allowances that they
-must meet are listed below, with the host figures of H7 to H9 marked (A).
+These three are taken from the routed design. The register of the WE
+input sits in the fabric beside its pin, because the I/O register of that
+pin's tile (AD3) has no configuration in the bitstream database, so its
+``t_in`` includes a route. The allowances that they must meet are listed
+below, with the host figures of H7 to H9 marked (A).
 
 =================== ====================================== ======================================
 Path                Setup                                  Hold

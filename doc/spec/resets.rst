@@ -34,7 +34,12 @@ The datapath reset leaves its synchronizer through a DCCA onto a primary
 clock network, which reaches the set and reset input of every slice,
 because it goes to about 18,000 flip-flops over the whole die. Its release
 therefore arrives at every flip-flop within the network's skew, and it uses
-no general routing. The DCCA's enable is tied high.
+no general routing. The DCCA's enable is tied high. About 580 inputs of
+the reset are logic inputs rather than set and reset inputs, and these are
+kept off the network (see Floorplan). The synchronizer's last stage is
+therefore kept in five copies loaded on the same edge: copy 4 drives the
+DCCA, and copy *n* drives the logic inputs of the reset in lane *n*, so
+that no single register has to reach all of them.
 
 Gearing start
 -------------
