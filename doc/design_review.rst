@@ -116,7 +116,7 @@ The findings of the first review are listed below.
      - minor
      - Vertical lane bands of about a quarter of the die, each lane's
        block RAMs and multipliers fixed in its band by ``flow/floorplan.py``.
-     - ``runs/2026-12-21-floorplan.md`` (routed on three of four seeds)
+     - ``runs/2026-12-21-floorplan.md`` (routed on the committed seed)
 
 Later findings on the plan
 ==========================

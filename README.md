@@ -64,11 +64,11 @@ commit of the design it was made on.
 | Output matches the model | sample for sample | 12 of 12 top-level cases pass, every sample and state word on all four carriers and the latency check (3d19d46) | `tb/top/run.sh all` |
 | Lane RTL against the lane model | word for word | 11 of 11 co-simulation cases, up to 118,770 words each (c15c53d) | `tb/lane/run.sh` |
 | Lane control RTL against its model | command for command | 8 of 8 recorded cases and 927 measurement vectors, 0 mismatches (c15c53d) | `tb/lane_control/run.sh` |
-| Unit testbenches | pass | front end, FIFO, transmitter, host (974 checks), pacer all pass | `tb/*/run.sh` |
+| Unit testbenches | pass | front end, FIFO, transmitter, host (974 checks), pacer, intake (four seeds of 100,000 words, three broken copies caught) all pass | `tb/*/run.sh` |
 | Host register handshake | model-checked | 1,019,329 states, no error | `make model` |
-| Out-of-context timing, a third above each clock | 122 MHz on dp_clk, 200 MHz on fe_sclk and tx_sclk, 133 MHz on host_clk | met by fe_core, tx_core, host_bus, host_regs (seed 1 on a51876f), the lane datapath units (pacer 122.7 and 123.8 MHz on c8bd69a) and lane_control (137.8 to 144.8 MHz on seeds 1 to 4, c15c53d) | `runs/2026-12-21-tx-ooc.md`, `runs/2026-12-21-lane-datapath-ooc.md`, `runs/2026-12-21-area.md` |
-| Fit | the whole design on the LFE5U-85F | pack 66,681 of 83,640 combinational cells (79.7%), 136 of 208 DP16KD, 96 of 156 MULT18X18D (c8bd69a) | `runs/2026-12-21-area.md` |
-| Full-size place and route | every clock met with real I/O | placed on seed 1 (dp_clk estimate 43.5 MHz, host_clk 78.4 MHz, the 150 and 300 MHz clocks pass); routing has not converged on any attempt (c8bd69a) | `runs/2026-12-21-full-size.md` |
+| Out-of-context timing, a third above each clock | 122 MHz on dp_clk, 200 MHz on fe_sclk and tx_sclk, 133 MHz on host_clk | met by fe_core, tx_core, host_bus, host_regs (seed 1 on a51876f), the lane datapath units (pacer 122.7 and 123.8 MHz on c8bd69a), lane_control (137.8 to 144.8 MHz on seeds 1 to 4, c15c53d), lane_aligner (142.7 and 141.4 MHz, e91a72b) and lane_intake (350.6 MHz, 501a322) | `runs/2026-12-21-tx-ooc.md`, `runs/2026-12-21-lane-datapath-ooc.md`, `runs/2026-12-21-area.md`, `runs/2026-12-21-floorplan.md` |
+| Fit | the whole design on the LFE5U-85F | pack 65,210 of 83,640 combinational cells (78.0%), 52,805 flip-flops, 136 of 208 DP16KD, 96 of 156 MULT18X18D (e2af501) | `runs/2026-12-21-floorplan.md` |
+| Full-size place and route | every clock met with real I/O | routed and packed into a bitstream on the committed seed of e2af501: dp_clk 87.29 MHz (FAIL), host_clk 100.02, tx_sclk 146.89 (FAIL), fe0_sclk 174.61, fe1_sclk 192.12, the 300 MHz edge clocks and ref_fabric pass, no hold violation; 13b1081 routed on three of four seeds (dp_clk 80.0 to 85.4 MHz) | `runs/2026-12-21-floorplan.md` |
 | Pins | every port on its pin and standard | 52 port bits placed by the pin plan, checked by `flow/check_pins.py` | `make test` |
 | CI | green, about 20 minutes | 23 passed, 0 failed, no known misses; 590 s of checks on a clean clone of c15c53d with an empty HOME | `.ci/run` |
 
@@ -78,15 +78,22 @@ Each item is open, with its reason. The checks that fail because of them
 are listed in `tests/known_failures.txt` or marked as expected failures in
 the tests, and still run.
 
-1. The full-size design does not route yet. It fits (79.7% of the
-   combinational cells), but the placer spreads each lane over the die,
-   and every router attempt of `runs/2026-12-21-full-size.md` diverged or
-   stalled, with the overuse concentrated where the lanes interleave. No
-   routed Fmax, hold slack, bitstream or seed comparison exists. The
-   placement estimate of dp_clk is 43.5 MHz against 92 MHz and of
-   host_clk 78.4 MHz against 100 MHz. Hard bands of one lane each did not
-   place within the session, so the next attempt gives the bands slack and
-   lets router2 with its alternate weights run to convergence.
+1. dp_clk misses 92 MHz at full size. The whole design routes and packs
+   into a bitstream, and dp_clk reaches 87.3 MHz on the committed seed of
+   e2af501 (`runs/2026-12-21-floorplan.md`). The attempts recorded there
+   are the free placement of c8bd69a (43.5 MHz estimated, never routed),
+   the floorplan with the aligner, intake and reset changes (75.6 to
+   81.1 MHz on three seeds of 4519c45), the reset copies and the FIFO
+   conversion (71.9 to 84.0 MHz on three seeds of 0495184 and 80.0 to
+   85.4 MHz on three seeds of 13b1081), and registers kept apart across
+   lanes (87.3 MHz on e2af501). The worst path is now the switch's
+   selection, from an aligner's valid flag through seven LUT levels to the
+   chosen sample. Each unit meets 122 MHz out of context, but in the full
+   device a lane spreads over a band of about 30 by 95 tiles, and most of
+   each worst path (62 to 95%) is routing. Next: registers on the unit
+   boundaries inside a lane (the aligners' flags to the switch, the
+   correlator to the control), the aligner's position loop over two
+   cycles, and regions for the units inside each band.
 2. The quality estimate scatters. Its gain table is derived for pilot
    positions within half a sample, while the lane allows about 0.8, so a
    single 30 dB pilot at 100 kHz can read as low as 12 dB, and two aligned
@@ -108,9 +115,17 @@ the tests, and still run.
     window reads 0 and flags an error.
 7. The host bus pin budgets (WAIT and read data) are written from assumed
     host figures and have not been checked against routed delays. WAIT may
-    not close without a faster clock path.
-8. Release checks not yet run: full-length Verilator runs, four seeds,
-    the gate-level smoke test, the four-state Icarus run and line coverage.
+    not close without a faster clock path. nextpnr times the bus's output
+    and enable registers in the I/O cells on the rising edge, although the
+    configuration clocks them on the falling edge (CLKOMUX INV), so the
+    fabric-to-I/O paths, which have a whole cycle, are reported against
+    half a cycle. host_clk's reported figure (97.6 to 107.1 MHz over the
+    routed seeds) comes from such a path; the timing check still takes
+    the reported figure.
+8. Release checks not yet run: full-length Verilator runs, the gate-level
+    smoke test, the four-state Icarus run and line coverage. Four seeds
+    have been run, but no clock crossing has been bounded in the routed
+    delays yet.
 9. Weak spots of the checks: the lane control's recorded cases do not
     reach a timing error between its two lock bounds, nor a wrap constant
     off by one (covered only by a SAT proof in the run record), nor the
@@ -121,7 +136,22 @@ the tests, and still run.
     samples of a skipped frame, so a CRC hole after the first wrap of the
     index space would read stale samples as valid. No top-level case
     drives quality, manual or lockout switching, the interrupt pin or
-    2,048-sample frames.
+    2,048-sample frames. The floorplan script edits the netlist before
+    placement (the reset's logic inputs moved to per-lane copies of its
+    last stage), which no simulation sees; the copies load on the same
+    edge, but that equality rests on the RTL and the script, not on a
+    check of the placed netlist. The pilot search's sample stores still
+    carry their collision bypass, because an assertion probe found a read
+    and a write meeting at address 0 after reset.
 10. Thin margins: the pacer meets 122 MHz out of context by 0.6% and 1.5%
     only, and the measurement ends at most 258 cycles after its start,
     with no room left to pipeline the CORDIC further.
+11. tx_sclk misses 150 MHz on some seeds (146.9 MHz on the committed seed
+    of e2af501, 139.6 and 144.8 MHz on two seeds of 13b1081). The worst
+    path runs from the framer's group register to its stage LUT RAM, with
+    4.5 to 5.1 ns of routing over 13 to 15 tiles in the transmitter's
+    corner. host_clk passes on the committed seed by 0.02 MHz.
+12. router2 converges slowly and not on every seed: 267 to 763 iterations
+    (16 to 40 minutes of router2) where it converged, and seed 3 of
+    0495184 and seed 4 of 13b1081 were stopped at iterations 906 and 846
+    with 57 and 35 overused wires.
