@@ -61,16 +61,16 @@ commit of the design it was made on.
 | Residual step at a switch | 1/32 sample and 1 degree on 99% of events at or above the floor | 99.84% of 1,242 switches inside the bar, p99 0.0211 sample and 0.641 degree, all 189 quality scenarios switch, result PASS (model of f858748) | `runs/2026-12-21-switch-statistic.md`, run 5 |
 | Pilot SNR floor | fixed in the model first | 20 dB Es/N0 on each branch | specification, Pilot SNR floor |
 | Latency | under 80 us, constant within one sample | 58.28 us to the output tick at the shipping DELAY in the model; latency window spreads of 0.06 to 0.62 sample in the top-level cases, across switches | statistic run 5; `runs/2026-12-21-latency-drift.md` |
-| Output matches the model | sample for sample | 12 of 12 top-level cases pass, every sample and state word on all four carriers and the latency check (3d19d46) | `tb/top/run.sh all` |
-| Lane RTL against the lane model | word for word | 11 of 11 co-simulation cases, up to 118,770 words each (c15c53d) | `tb/lane/run.sh` |
-| Lane control RTL against its model | command for command | 8 of 8 recorded cases and 927 measurement vectors, 0 mismatches (c15c53d) | `tb/lane_control/run.sh` |
+| Output matches the model | sample for sample | 12 of 12 top-level cases pass, every sample and state word on all four carriers and the latency check (46ca346) | `tb/top/run.sh all` |
+| Lane RTL against the lane model | word for word | 11 of 11 co-simulation cases, up to 118,770 words each (46ca346) | `tb/lane/run.sh` |
+| Lane control RTL against its model | command for command | 8 of 8 recorded cases and 927 measurement vectors, 0 mismatches (46ca346) | `tb/lane_control/run.sh` |
 | Unit testbenches | pass | front end, FIFO, transmitter, host (974 checks), pacer, intake (four seeds of 100,000 words, three broken copies caught) all pass | `tb/*/run.sh` |
 | Host register handshake | model-checked | 1,019,329 states, no error | `make model` |
 | Out-of-context timing, a third above each clock | 122 MHz on dp_clk, 200 MHz on fe_sclk and tx_sclk, 133 MHz on host_clk | met by fe_core, tx_core, host_bus, host_regs (seed 1 on a51876f), the lane datapath units (pacer 122.7 and 123.8 MHz on c8bd69a), lane_control (137.8 to 144.8 MHz on seeds 1 to 4, c15c53d), lane_aligner (142.7 and 141.4 MHz, e91a72b) and lane_intake (350.6 MHz, 501a322) | `runs/2026-12-21-tx-ooc.md`, `runs/2026-12-21-lane-datapath-ooc.md`, `runs/2026-12-21-area.md`, `runs/2026-12-21-floorplan.md` |
 | Fit | the whole design on the LFE5U-85F | pack 65,210 of 83,640 combinational cells (78.0%), 52,805 flip-flops, 136 of 208 DP16KD, 96 of 156 MULT18X18D (e2af501) | `runs/2026-12-21-floorplan.md` |
 | Full-size place and route | every clock met with real I/O | routed and packed into a bitstream on the committed seed of e2af501: dp_clk 87.29 MHz (FAIL), host_clk 100.02, tx_sclk 146.89 (FAIL), fe0_sclk 174.61, fe1_sclk 192.12, the 300 MHz edge clocks and ref_fabric pass, no hold violation; 13b1081 routed on three of four seeds (dp_clk 80.0 to 85.4 MHz) | `runs/2026-12-21-floorplan.md` |
 | Pins | every port on its pin and standard | 52 port bits placed by the pin plan, checked by `flow/check_pins.py` | `make test` |
-| CI | green, about 20 minutes | 23 passed, 0 failed, no known misses; 590 s of checks on a clean clone of c15c53d with an empty HOME | `.ci/run` |
+| CI | green, about 20 minutes | 24 passed, 0 failed, no known misses; 616 s on a clean clone of 46ca346 with an empty HOME (model tests 242 passed and 2 expected failures) | `.ci/run` |
 
 ## Known issues
 
