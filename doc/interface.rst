@@ -28,14 +28,19 @@ listed below.
 Range           Content
 =============== =================================================================
 0x0000 - 0x3FFF registers, where every address not listed below is unmapped
-0x4000 - 0x7FFF reserved for the posted-write buffer and direct capture access,
-                which are not built, and unmapped
-0x8000 - 0xFFFF DMA window, read only, not built
+0x4000 - 0x4FFF monitor history, 1,024 words per lane at ``0x4000 + 0x400*c``,
+                read only
+0x5000 - 0x6FFF unmapped
+0x7000 - 0x7FFF direct capture access, one stream chosen by CAPTURE_PAGE, read
+                only
+0x8000 - 0xFFFF DMA window, read only, 16-beat bursts
 =============== =================================================================
 
 A read of an unmapped address returns 0. A write to an unmapped address or
 to a read-only register is ignored. Both are carried out as normal
-accesses and leave BUS_STATUS bit 0 clear.
+accesses and leave BUS_STATUS bit 0 clear. A write to the history, to the
+direct capture range or to the DMA window is ignored in the same way, and
+so is any access to the DMA window that is not a read burst of 16 beats.
 
 Bus-side registers
 ------------------
@@ -52,6 +57,7 @@ Address Name           Type Reset   Content
 0x0005  BUS_STATUS     RC   0       bit 0 an access was not carried out (refused by ``dp_rst``, or
                                     to the DMA window), cleared by a read. Bit 1 ``dp_rst``
                                     asserted and bit 2 ``tx_rst`` asserted, both live.
+0x0006  CAPTURE_PAGE   RW   0       bits 2:0 stream read by direct capture access
 ======= ============== ==== ======= ===============================================================
 
 Control registers
@@ -66,8 +72,8 @@ Address Name           Type Reset   Content
 0x0000  GO             RW   0       bit 0 Go. Writing 1 commits every shadow register. Reads 1 until every lane has loaded the committed set.
 0x0001  STATUS         RO   0       bit 0 Status, 1 while every lane runs on the committed set and none waits to load
 0x0002  ID             RO   0x4842  identification
-0x0003  VERSION        RO   0x0100  register map version
-0x0008  IRQ_STATUS     W1C  0       bit c: lane c switched; bit 4+c: lane c hit; bit 8: front end 0 lost; bit 9: front end 1 lost
+0x0003  VERSION        RO   0x0200  register map version
+0x0008  IRQ_STATUS     W1C  0       bit c: lane c switched; bit 4+c: lane c hit; bit 8: front end 0 lost; bit 9: front end 1 lost; bit 10+c: a monitor alarm of lane c raised; bit 14: capture frozen
 0x0009  IRQ_ENABLE     RW   0       one enable per IRQ_STATUS bit, taking effect at once
 ======= ============== ==== ======= ====================================================
 
@@ -87,6 +93,66 @@ Offset Name           Type Reset   Content
 ====== ============== ==== ======= ===========================================================
 
 A configuration register reads back its shadow value.
+
+Monitor registers
+-----------------
+
+The monitor thresholds below are shared by the eight monitors. They are
+shadow registers and load at a Go commit.
+
+======= ============== ==== ======= ===========================================================
+Address Name           Type Reset   Content
+======= ============== ==== ======= ===========================================================
+0x0020  SNR_LOW        RW   80      SNR low threshold, 0.25 dB, bits 7:0
+0x0021  SNR_HYST       RW   8       SNR hysteresis, 0.25 dB, bits 7:0
+0x0022  POWER_LOW      RW   64      power low threshold, POWER units
+0x0023  POWER_HIGH     RW   16384   power high threshold, POWER units
+0x0024  POWER_HYST     RW   16      power hysteresis, POWER units
+0x0025  CLIP_LIMIT     RW   8       clipped samples per block, bits 11:0
+0x0026  CLIP_HYST      RW   4       clipping hysteresis, bits 11:0
+======= ============== ==== ======= ===========================================================
+
+Monitor *m* (branch *x* of lane *c*, m = 2c + x) has nine registers at
+``0x0200 + 0x10*m``. They read the latest values, and a write to them is
+ignored.
+
+====== ============== ==== ======= ===========================================================
+Offset Name           Type Reset   Content
+====== ============== ==== ======= ===========================================================
+0x0    SNR            RO   0       SNR figure of the latest update, 0.25 dB
+0x1    POWER          RO   0       POWER of the latest block
+0x2    CLIP           RO   0       CLIP of the latest block
+0x3    SAMPLES        RO   0       SAMPLES of the latest block
+0x4    ERRORS         RO   0       holes seen by the branch's writer, wrapping
+0x5    LOSSES         RO   0       window losses of the branch, wrapping
+0x6    ALARM          RO   0       bit 0 SNR low, bit 1 power low, bit 2 power high, bit 3
+                                   clipping, all live
+0x7    BLOCKS         RO   0       block records written, wrapping
+0x8    UPDATES        RO   0       SNR records written, wrapping
+====== ============== ==== ======= ===========================================================
+
+Capture registers
+-----------------
+
+The capture registers below sit in ``dp_clk``. CAPTURE_CONTROL acts at
+once, because the capture belongs to no lane and has no frame boundary.
+
+======= ================ ==== ======= ===========================================================
+Address Name             Type Reset   Content
+======= ================ ==== ======= ===========================================================
+0x0030  CAPTURE_CONTROL  WO           bit 0 arm, bit 1 host trigger, both acting on a write of 1
+0x0031  CAPTURE_STATUS   RO   0       bits 1:0 state (0 IDLE, 1 ARMED, 2 TRIGGERED, 3 FROZEN),
+                                      bit 3 short pre-trigger
+0x0032  CAPTURE_PRE      RW   1024    pre-trigger entries, bits 10:0, read at the arm
+0x0033  CAPTURE_TRIGGERS RW   0       enables of trigger sources 0 to 3
+0x0034  CAPTURE_CAUSE    RO   0       bits 4:0 sources seen in the trigger cycle, bits 11:8
+                                      lanes whose SWITCH or HIT was among them
+0x0038  TRIGGER_TICK     RO   0       lane *c* at ``0x0038 + 2*c``: bits 15:0 of its trigger
+                                      tick, and bits 31:16 at the next address
+======= ================ ==== ======= ===========================================================
+
+TRIGGER_TICK changes only at a trigger, so its two halves belong together
+when both are read while the capture is FROZEN.
 
 Front-end and transmitter status
 --------------------------------

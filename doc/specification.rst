@@ -189,6 +189,16 @@ last sample of that carrier in the frame, with HIT and SWITCH ORed over all
 of that carrier's samples in the frame. A frame with no sample of a carrier
 repeats that carrier's previous state word.
 
+Branch quality monitors
+=======================
+
+.. include:: spec/monitor.rst
+
+Switch-event capture
+====================
+
+.. include:: spec/capture.rst
+
 Modem link transmitter
 ======================
 

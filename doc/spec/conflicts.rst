@@ -99,12 +99,56 @@ Manual request and quality switch at one   The quality switch is taken. The manu
 boundary                                   is consumed by that switch.
 ========================================== =================================================
 
+Monitors
+--------
+
+The cases on the monitors are listed below.
+
+========================================== =================================================
+Case                                       Outcome
+========================================== =================================================
+Threshold write while a block closes       The shadow changes only. The monitor applies the
+                                           loaded thresholds, which change at a Go commit.
+Go commit in the cycle of a block close or The evaluation uses the thresholds loaded before
+an SNR update                              that cycle. The new ones act from the next one.
+Read of a reading register in the cycle    The value before the update. Each register is
+its block closes                           one 16-bit register.
+Read of a history word being written       The old or the new word, never a mix.
+Several records due in one cycle           Written one word per cycle in a fixed order
+                                           within 16 cycles, none lost.
+Alarm rise in the cycle of a write that    The IRQ_STATUS bit stays set.
+clears its IRQ_STATUS bit
+========================================== =================================================
+
 Capture and DMA
 ---------------
 
-The capture and the DMA window are not built yet. The rule that they will
-follow is this one. A capture re-arm that arrives while the DMA engine
-still reads the frozen capture is held until the engine has read its last
-word. The capture then restarts, and the window returns data of the new
-capture only once it is frozen again. A DMA read that starts while the
-capture is being written is refused, with BUS_STATUS bit 0 set.
+The cases on the capture and the DMA window are listed below.
+
+========================================== =================================================
+Case                                       Outcome
+========================================== =================================================
+Two trigger sources in the same cycle      One trigger. CAPTURE_CAUSE shows both.
+Trigger while TRIGGERED or FROZEN          Ignored.
+Arm while ARMED or TRIGGERED               The capture restarts in ARMED, with the entry
+                                           counts from the new arm.
+Arm and host trigger in one write          Armed and triggered at once, short pre-trigger.
+Arm while the read-ahead FIFO holds words  The bus side empties the FIFO when it sees the
+of the frozen capture                      capture leave FROZEN, before the next access.
+DMA burst or direct read while the         Refused. The burst completes its 16 beats with
+capture is not FROZEN                      zeros and BUS_STATUS bit 0 is set.
+Capture freezes during a refused burst     The burst stays refused. The next one is served.
+DMA burst at an address other than the     The FIFO is emptied and filled from that address.
+FIFO's head                                WAIT is held until 16 words are in.
+Direct read while the FIFO is being filled The direct read is served first, and the fill
+                                           resumes without loss.
+Burst ended by the host before its 16th    The 16 words are still popped.
+beat
+Write to the history, the direct range or  Ignored, carried out as a normal access.
+the DMA window
+``dp_rst`` while FROZEN                    The capture returns to IDLE and is no longer
+                                           readable. Its entries are kept in RAM.
+``dp_rst`` during a burst                  The burst completes from the FIFO if it was
+                                           served. The next one is refused.
+Bus-side reset                             The FIFO is emptied. The capture is unchanged.
+========================================== =================================================

@@ -106,8 +106,10 @@ The bus-side registers RESET and BUS_STATUS are served at E3 without a
 transfer, so their beat completes at E6. They work while ``dp_clk`` is in
 reset or stopped.
 
-The DMA window is not built yet. An access to it is served like a bus-side
-register, reads return 0, and BUS_STATUS bit 0 is set.
+Direct capture access (``0x7000`` to ``0x7FFF``) and CAPTURE_PAGE are
+also served on the bus side, without a transfer. A direct read takes its
+word from the capture RAM's second port and completes two edges after a
+bus-side register read.
 
 DMA bursts
 ----------

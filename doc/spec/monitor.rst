@@ -1,0 +1,142 @@
+Each branch of each lane has a quality monitor, eight in all. Monitor *m*
+belongs to branch *x* of lane *c*, with m = 2c + x. A monitor reads the
+branch's samples as the lane's writer stores them, the lane's pilot SNR
+figure for that branch, and the writer's window events. It keeps its
+latest readings in registers, a history of them in block RAM, and four
+alarms with hysteresis.
+
+The monitors of one lane form the unit ``lane_monitor``, which sits beside
+the lane in ``dp_clk``. Its readings are defined in the branch index
+domain or per lane decision, never by ``dp_clk`` cycles, so the model gives
+every reading and every history word exactly.
+
+Inputs
+------
+
+The lane gives each monitor the signals below.
+
+=============== ====================================================================
+Signal          Content
+=============== ====================================================================
+``wr_valid``    a sample is written, with ``wr_index`` (17 bits) and ``wr_sample``
+                (I in bits 23:12, Q in bits 11:0, two's complement)
+``wr_hole``     set with the first sample written after a hole of 1 to 8 frames
+``up``          the writer's window is up
+``snr_update``  one-cycle strobe at the status tick of each decision
+``snr``         the pilot SNR figure of the branch, 0.25 dB, valid at ``snr_update``
+``quality``     the per-pilot quality of the branch, 0.25 dB, valid at ``snr_update``
+=============== ====================================================================
+
+The SNR figure is the averaged quality that the lane's switch uses for
+quality switching. It is formed in the lane (``lane_snr``) beside the
+switch, and its derivation is given with the quality.
+
+Block readings
+--------------
+
+A block is a run of ``CARRIER_FRAME`` consecutive indices of the branch
+index space, block *b* holding indices b F to b F + F - 1 with F =
+``CARRIER_FRAME``. Because 79,872 is 39 times 2,048, the blocks tile the
+index space for F of 512, 1,024 and 2,048. Blocks are not aligned with the
+pilot.
+
+For every sample written into the open block the monitor adds I^2 + Q^2
+to a power sum, counts the sample, and counts it as clipped when I or Q is
+-2,048 or 2,047. The open block closes when a sample of another block is
+written, and that sample opens the new block. A block into which no sample
+was written gives no reading. The readings of a closed block are listed
+below.
+
+========= ================================================== ==========
+Reading   Value                                              Width
+========= ================================================== ==========
+POWER     power sum >> (log2 F + 8), mean of I^2 + Q^2 in     16 bits
+          units of 256 LSB^2, with samples that were not
+          written counted as zero
+CLIP      clipped samples of the block                       12 bits
+SAMPLES   samples written into the block                     12 bits
+BLOCK     block number *b*                                   8 bits
+========= ================================================== ==========
+
+A full-scale sample gives at most 2 x 2,048^2, so POWER never exceeds
+32,768 and needs no saturation.
+
+Event counts
+------------
+
+Two counts follow the branch's link as its own writer sees it. ERRORS adds
+one for each hole, that is each time the writer marks 1 to 8 skipped frames
+(``wr_hole`` with a written sample), and LOSSES adds one each time ``up``
+falls, that is each time the writer takes the branch down (a skip of more
+than 8 frames, 64 frame periods without a frame, or the front end's down
+signal). Both are 16 bits, wrap, and are cleared by ``dp_rst`` only. The
+front end's own counts (FE0_CRC_ERRORS and the others) count every failed
+frame of the front end, in the front end's own clock, and can differ.
+
+SNR readings
+------------
+
+At every ``snr_update`` the monitor takes the SNR figure and the per-pilot
+quality of its branch. A branch that was not measured at the decision reads
+0 in both.
+
+Alarms
+------
+
+Each monitor has four alarms. An alarm is raised when its reading crosses
+the threshold and lowered only when the reading has come back by the
+hysteresis, so a reading that scatters near the threshold does not raise it
+again and again. The power and clipping alarms are evaluated only at the
+close of a full block (SAMPLES equal to F), because a block with a hole
+reads low for a reason that ERRORS already reports. The SNR alarm is
+evaluated at every ``snr_update``.
+
+========== ========================= ====================================
+Alarm      Raised when               Lowered when
+========== ========================= ====================================
+SNR low    SNR < SNR_LOW             SNR >= SNR_LOW + SNR_HYST
+Power low  POWER < POWER_LOW         POWER >= POWER_LOW + POWER_HYST
+Power high POWER > POWER_HIGH        POWER <= POWER_HIGH - POWER_HYST
+Clipping   CLIP > CLIP_LIMIT         CLIP <= CLIP_LIMIT - CLIP_HYST
+========== ========================= ====================================
+
+The sums are formed one bit wider than the operands, so no comparison
+wraps. A difference below zero compares as below every reading. After
+``dp_rst`` every alarm is lowered. The rise of any alarm of either monitor
+of lane *c* sets IRQ_STATUS bit 10 + *c* and is a capture trigger.
+
+The thresholds are shared by all eight monitors. They are shadow registers
+and load with every other shadow at a Go commit. A monitor applies the
+loaded values at its next evaluation, which is the next block close or SNR
+update of its own branch.
+
+History
+-------
+
+Each lane has one history RAM of 1,024 words of 16 bits (one DP16KD) for
+its two monitors. Each monitor has two rings of 64 records of four words,
+one for block readings and one for SNR readings. The word address inside
+the lane's RAM is ``{x, ring, record[5:0], word[1:0]}``.
+
+==== =========================== ===============================
+Word Block ring (ring 0)         SNR ring (ring 1)
+==== =========================== ===============================
+0    POWER                       SNR figure
+1    CLIP                        per-pilot quality
+2    SAMPLES                     update number, bits 15:0
+3    BLOCK                       0
+==== =========================== ===============================
+
+The records of a ring are written in order at record number *n* mod 64,
+where *n* counts the records written to that ring since ``dp_rst``. BLOCKS
+and UPDATES read *n* of the block ring and of the SNR ring, wrapping at
+16 bits, so the newest record is at (*n* - 1) mod 64. The update number of
+an SNR record is *n* itself. The RAM is not cleared by ``dp_rst``, and a
+record slot that was never written since then reads as whatever it held.
+
+Up to four records of one lane can become due in the same cycle. They are
+written one word per cycle, in the order branch 0 block, branch 0 SNR,
+branch 1 block, branch 1 SNR, at most 16 cycles after they became due.
+Records are at least 512 samples apart in each ring, so none is lost. A
+host read of a record that is being written returns either the old or the
+new word, never a mix inside one word.
