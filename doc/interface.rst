@@ -98,18 +98,19 @@ Monitor registers
 -----------------
 
 The monitor thresholds below are shared by the eight monitors. They are
-shadow registers and load at a Go commit.
+shadow registers and load at a Go commit. They sit after the monitor
+registers, because 0x0020 to 0x0027 belong to lane 1.
 
 ======= ============== ==== ======= ===========================================================
 Address Name           Type Reset   Content
 ======= ============== ==== ======= ===========================================================
-0x0020  SNR_LOW        RW   80      SNR low threshold, 0.25 dB, bits 7:0
-0x0021  SNR_HYST       RW   8       SNR hysteresis, 0.25 dB, bits 7:0
-0x0022  POWER_LOW      RW   64      power low threshold, POWER units
-0x0023  POWER_HIGH     RW   16384   power high threshold, POWER units
-0x0024  POWER_HYST     RW   16      power hysteresis, POWER units
-0x0025  CLIP_LIMIT     RW   8       clipped samples per block, bits 11:0
-0x0026  CLIP_HYST      RW   4       clipping hysteresis, bits 11:0
+0x0280  SNR_LOW        RW   80      SNR low threshold, 0.25 dB, bits 7:0
+0x0281  SNR_HYST       RW   8       SNR hysteresis, 0.25 dB, bits 7:0
+0x0282  POWER_LOW      RW   64      power low threshold, POWER units
+0x0283  POWER_HIGH     RW   16384   power high threshold, POWER units
+0x0284  POWER_HYST     RW   16      power hysteresis, POWER units
+0x0285  CLIP_LIMIT     RW   8       clipped samples per block, bits 11:0
+0x0286  CLIP_HYST      RW   4       clipping hysteresis, bits 11:0
 ======= ============== ==== ======= ===========================================================
 
 Monitor *m* (branch *x* of lane *c*, m = 2c + x) has nine registers at
@@ -120,14 +121,14 @@ ignored.
 Offset Name           Type Reset   Content
 ====== ============== ==== ======= ===========================================================
 0x0    SNR            RO   0       SNR figure of the latest update, 0.25 dB
-0x1    POWER          RO   0       POWER of the latest block
-0x2    CLIP           RO   0       CLIP of the latest block
-0x3    SAMPLES        RO   0       SAMPLES of the latest block
+0x1    POWER          RO   0       POWER of the latest full block
+0x2    CLIP           RO   0       CLIP of the latest full block
+0x3    SAMPLES        RO   0       SAMPLES of the latest closed block, full or not
 0x4    ERRORS         RO   0       holes seen by the branch's writer, wrapping
 0x5    LOSSES         RO   0       window losses of the branch, wrapping
 0x6    ALARM          RO   0       bit 0 SNR low, bit 1 power low, bit 2 power high, bit 3
                                    clipping, all live
-0x7    BLOCKS         RO   0       block records written, wrapping
+0x7    BLOCKS         RO   0       full-block records written, wrapping
 0x8    UPDATES        RO   0       SNR records written, wrapping
 ====== ============== ==== ======= ===========================================================
 

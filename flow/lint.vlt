@@ -23,6 +23,7 @@ lint_off -rule PINCONNECTEMPTY
 // ---- Datapath reset ----
 // dp_rst leaves its synchronizer asserted asynchronously and released on
 // dp_clk. The crossing FIFOs clear their read side on it asynchronously, so
-// that they read empty while the lanes are in reset, and the lanes use it
-// as a synchronous reset. Both uses are intended.
+// that they read empty while the lanes are in reset, and the lanes and the
+// monitors use it as a synchronous reset. Both uses are intended.
 lint_off -rule SYNCASYNCNET -file "*rtl/fe/fe_core.sv" -match "*dp_rst*"
+lint_off -rule SYNCASYNCNET -file "*rtl/hbs_top.sv" -match "*dp_rst*"

@@ -134,9 +134,23 @@ module hbs_top
   logic [15:0]         hit_count    [CARRIERS];
   logic [15:0]         fill         [CARRIERS];
 
+  logic                unit_access, unit_write;
+  logic [14:0]         unit_addr;
+  logic [15:0]         unit_wdata;
+  logic [CARRIERS-1:0] unit_hit;
+  logic [15:0]         unit_rdata   [CARRIERS];
+  logic [CARRIERS-1:0] alarm_rise;
+
   for (genvar c = 0; c < CARRIERS; c++) begin : g_lane
     logic [35:0] branch_data [2];
     logic [1:0]  branch_pop;
+
+    logic [1:0]  monitor_valid, monitor_restart, monitor_hole, monitor_up;
+    logic [16:0] monitor_index   [2];
+    logic [23:0] monitor_sample  [2];
+    logic        monitor_update;
+    logic [7:0]  monitor_snr     [2];
+    logic [7:0]  monitor_quality [2];
 
     assign branch_data[0]    = fe_fifo_data[0][c];
     assign branch_data[1]    = fe_fifo_data[1][c];
@@ -164,7 +178,44 @@ module hbs_top
       .hit_pulse    (hit_pulse[c]),
       .switch_count (switch_count[c]),
       .hit_count    (hit_count[c]),
-      .fill         (fill[c])
+      .fill         (fill[c]),
+      .monitor_valid   (monitor_valid),
+      .monitor_index   (monitor_index),
+      .monitor_sample  (monitor_sample),
+      .monitor_restart (monitor_restart),
+      .monitor_hole    (monitor_hole),
+      .monitor_up      (monitor_up),
+      .monitor_update  (monitor_update),
+      .monitor_snr     (monitor_snr),
+      .monitor_quality (monitor_quality)
+    );
+
+    // ---- Monitors ----
+
+    lane_monitor #(
+      .CARRIER_FRAME (CARRIER_FRAME),
+      .LANE          (c)
+    ) u_monitor (
+      .clk         (dp_clk),
+      .rst         (dp_rst),
+      .wr_valid    (monitor_valid),
+      .wr_index    (monitor_index),
+      .wr_sample   (monitor_sample),
+      .wr_restart  (monitor_restart),
+      .wr_hole     (monitor_hole),
+      .up          (monitor_up),
+      .snr_update  (monitor_update),
+      .snr         (monitor_snr),
+      .quality     (monitor_quality),
+      .commit      (commit),
+      .unit_access (unit_access),
+      .unit_write  (unit_write),
+      .unit_addr   (unit_addr),
+      .unit_wdata  (unit_wdata),
+      .unit_hit    (unit_hit[c]),
+      .unit_rdata  (unit_rdata[c]),
+      .alarm       (),
+      .alarm_rise  (alarm_rise[c])
     );
   end
 
@@ -217,6 +268,13 @@ module hbs_top
     .fe_crc_error  (fe_crc_error),
     .fe_alarm      ({fe_alarm[1], fe_alarm[0]}),
     .tx_drop_count (tx_drop_count),
+    .unit_access   (unit_access),
+    .unit_write    (unit_write),
+    .unit_addr     (unit_addr),
+    .unit_wdata    (unit_wdata),
+    .unit_hit      (unit_hit),
+    .unit_rdata    (unit_rdata),
+    .alarm_rise    (alarm_rise),
     .fe_rst_req    (fe_rst_req),
     .dp_rst_req    (dp_rst_req),
     .tx_rst_req    (tx_rst_req)

@@ -109,13 +109,16 @@ Case                                       Outcome
 ========================================== =================================================
 Threshold write while a block closes       The shadow changes only. The monitor applies the
                                            loaded thresholds, which change at a Go commit.
-Go commit in the cycle of a block close or The evaluation uses the thresholds loaded before
-an SNR update                              that cycle. The new ones act from the next one.
+Go commit less than 24 cycles after the    The order is free. The alarms of that block or
+write that closes a block, or after an     update are evaluated with the old or the new
+SNR update                                 thresholds, each with one whole set.
 Read of a reading register in the cycle    The value before the update. Each register is
 its block closes                           one 16-bit register.
 Read of a history word being written       The old or the new word, never a mix.
 Several records due in one cycle           Written one word per cycle in a fixed order
-                                           within 16 cycles, none lost.
+                                           within 40 cycles, none lost.
+Host read while alarms or records are      The read is served in its cycle, and the work
+worked through                             waits a cycle.
 Alarm rise in the cycle of a write that    The IRQ_STATUS bit stays set.
 clears its IRQ_STATUS bit
 ========================================== =================================================

@@ -20,6 +20,7 @@ Signal          Content
 =============== ====================================================================
 ``wr_valid``    a sample is written, with ``wr_index`` (17 bits) and ``wr_sample``
                 (I in bits 23:12, Q in bits 11:0, two's complement)
+``wr_restart``  set with the first sample written after the writer restarts its window
 ``wr_hole``     set with the first sample written after a hole of 1 to 8 frames
 ``up``          the writer's window is up
 ``snr_update``  one-cycle strobe at the status tick of each decision
@@ -43,9 +44,12 @@ pilot.
 For every sample written into the open block the monitor adds I^2 + Q^2
 to a power sum, counts the sample, and counts it as clipped when I or Q is
 -2,048 or 2,047. The open block closes when a sample of another block is
-written, and that sample opens the new block. A block into which no sample
-was written gives no reading. The readings of a closed block are listed
-below.
+written, or the first sample after a restart (``wr_restart``), even one in
+the same block. That sample opens the new block. The open block stays open
+while the window is down, and ``dp_rst`` drops it without a reading. A
+block into which no sample was written gives no reading. Within one block
+the indices written therefore never repeat, and a block holds at most F
+samples. The readings of a closed block are listed below.
 
 ========= ================================================== ==========
 Reading   Value                                              Width
@@ -60,6 +64,12 @@ BLOCK     block number *b*                                   8 bits
 
 A full-scale sample gives at most 2 x 2,048^2, so POWER never exceeds
 32,768 and needs no saturation.
+
+A block is full when SAMPLES equals F. SAMPLES follows every closed block,
+and POWER, CLIP and the block ring of the history follow full blocks only.
+A block with a hole or a restart in it reads low for a reason that ERRORS
+and LOSSES already report, and it can close a single sample after the one
+before it, which would leave no time to record it.
 
 Event counts
 ------------
@@ -86,10 +96,8 @@ Alarms
 Each monitor has four alarms. An alarm is raised when its reading crosses
 the threshold and lowered only when the reading has come back by the
 hysteresis, so a reading that scatters near the threshold does not raise it
-again and again. The power and clipping alarms are evaluated only at the
-close of a full block (SAMPLES equal to F), because a block with a hole
-reads low for a reason that ERRORS already reports. The SNR alarm is
-evaluated at every ``snr_update``.
+again and again. The power and clipping alarms are evaluated at the close
+of every full block, and the SNR alarm at every ``snr_update``.
 
 ========== ========================= ====================================
 Alarm      Raised when               Lowered when
@@ -106,37 +114,59 @@ wraps. A difference below zero compares as below every reading. After
 of lane *c* sets IRQ_STATUS bit 10 + *c* and is a capture trigger.
 
 The thresholds are shared by all eight monitors. They are shadow registers
-and load with every other shadow at a Go commit. A monitor applies the
-loaded values at its next evaluation, which is the next block close or SNR
-update of its own branch.
+and load with every other shadow at a Go commit, in the cycle of its commit
+pulse. A Go that is held back because a lane has not yet loaded a manual
+request commits later, and the thresholds then load from the shadows of
+that later cycle. The monitors evaluate their alarms one at a time, each
+within 24 cycles of the write that closed its block or of the SNR update,
+with the thresholds loaded at that time. An alarm whose block closed or
+whose SNR update came less than 24 cycles before a commit may therefore be
+evaluated with the old or the new thresholds, and every later one uses the
+new. Each evaluation uses one threshold and its own hysteresis from the
+same commit.
 
 History
 -------
 
 Each lane has one history RAM of 1,024 words of 16 bits (one DP16KD) for
 its two monitors. Each monitor has two rings of 64 records of four words,
-one for block readings and one for SNR readings. The word address inside
-the lane's RAM is ``{x, ring, record[5:0], word[1:0]}``.
+one for full blocks and one for SNR readings. The word address inside the
+lane's RAM is ``{x, ring, record[5:0], word[1:0]}``, and the records'
+words are listed below.
 
 ==== =========================== ===============================
 Word Block ring (ring 0)         SNR ring (ring 1)
 ==== =========================== ===============================
 0    POWER                       SNR figure
 1    CLIP                        per-pilot quality
-2    SAMPLES                     update number, bits 15:0
+2    record number, bits 15:0    record number, bits 15:0
 3    BLOCK                       0
 ==== =========================== ===============================
 
 The records of a ring are written in order at record number *n* mod 64,
 where *n* counts the records written to that ring since ``dp_rst``. BLOCKS
 and UPDATES read *n* of the block ring and of the SNR ring, wrapping at
-16 bits, so the newest record is at (*n* - 1) mod 64. The update number of
-an SNR record is *n* itself. The RAM is not cleared by ``dp_rst``, and a
-record slot that was never written since then reads as whatever it held.
+16 bits, so the newest record is at (*n* - 1) mod 64. The record number in
+word 2 is *n* itself. The RAM is not cleared by ``dp_rst``, and a record
+slot that was never written since then reads as whatever it held.
 
 Up to four records of one lane can become due in the same cycle. They are
 written one word per cycle, in the order branch 0 block, branch 0 SNR,
-branch 1 block, branch 1 SNR, at most 16 cycles after they became due.
-Records are at least 512 samples apart in each ring, so none is lost. A
-host read of a record that is being written returns either the old or the
-new word, never a mix inside one word.
+branch 1 block, branch 1 SNR, after the alarms that are due, and every
+record is written within 40 cycles after it became due. BLOCKS or UPDATES
+advances in the cycle in which the record's last word is written, so a read
+of the count followed by a read of the newest record always finds it
+whole. Full blocks are at least F writes apart and SNR updates a decision
+apart, so no record is lost. A host read of a record word that is being
+written returns the old or the new word, never a mix.
+
+Register reads
+--------------
+
+A monitor register read returns the value in the cycle of the access, so a
+read in the cycle of an update returns the value before it. The alarms and
+the records wait for a cycle in which the host reads, because they share
+the register select with it. The history is read from the request address
+a cycle ahead of the access, which holds because the bus side sets the
+address a host clock before it raises the request and the request takes two
+``dp_clk`` cycles to cross.

@@ -5,7 +5,9 @@
 
 module host_if
   import hbs_pkg::*;
-(
+#(
+  parameter int UNITS = 4
+) (
   input  logic        host_clk,
   input  logic        host_cs_n,
   input  logic        host_adv_n,
@@ -35,6 +37,14 @@ module host_if
   input  logic [1:0]  fe_crc_error,
   input  logic [3:0]  fe_alarm,
   input  logic [15:0] tx_drop_count,
+
+  output logic        unit_access,
+  output logic        unit_write,
+  output logic [14:0] unit_addr,
+  output logic [15:0] unit_wdata,
+  input  logic [UNITS-1:0] unit_hit,
+  input  logic [15:0] unit_rdata   [UNITS],
+  input  logic [3:0]  alarm_rise,
 
   output logic [1:0]  fe_rst_req,
   output logic        dp_rst_req,
@@ -149,7 +159,9 @@ module host_if
 
   // ---- Register file ----
 
-  host_regs u_regs (
+  host_regs #(
+    .UNITS (UNITS)
+  ) u_regs (
     .clk           (dp_clk),
     .rst           (dp_rst),
     .board_rst     (board_dp_rst),
@@ -176,6 +188,13 @@ module host_if
     .fe_crc_error  (fe_crc_error),
     .fe_alarm      (fe_alarm),
     .tx_drop_count (tx_drop_count),
+    .unit_access   (unit_access),
+    .unit_write    (unit_write),
+    .unit_addr     (unit_addr),
+    .unit_wdata    (unit_wdata),
+    .unit_hit      (unit_hit),
+    .unit_rdata    (unit_rdata),
+    .alarm_rise    (alarm_rise),
     .irq           (irq)
   );
 

@@ -5,7 +5,9 @@
 
 module host_regs
   import hbs_pkg::*;
-(
+#(
+  parameter int UNITS = 4
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        board_rst,
@@ -36,11 +38,19 @@ module host_regs
   input  logic [3:0]  fe_alarm,
   input  logic [15:0] tx_drop_count,
 
+  output logic        unit_access,
+  output logic        unit_write,
+  output logic [14:0] unit_addr,
+  output logic [15:0] unit_wdata,
+  input  logic [UNITS-1:0] unit_hit,
+  input  logic [15:0] unit_rdata   [UNITS],
+  input  logic [3:0]  alarm_rise,
+
   output logic        irq
 );
 
   localparam logic [15:0] ID_VALUE      = 16'h4842;
-  localparam logic [15:0] VERSION_VALUE = 16'h0100;
+  localparam logic [15:0] VERSION_VALUE = 16'h0200;
   localparam logic [11:0] DELAY_MIN     = 12'd512;
   localparam logic [11:0] DELAY_MAX     = 12'd2900;
 
@@ -90,6 +100,15 @@ module host_regs
       else        ack_ok  <= 1'b1;
     end
   end
+
+  // ---- Units ----
+
+  // A unit decodes its own addresses from the held request and answers in
+  // the cycle of the access.
+  assign unit_access = access;
+  assign unit_write  = req_write;
+  assign unit_addr   = req_addr;
+  assign unit_wdata  = req_wdata;
 
   // ---- Address decode ----
 
@@ -246,11 +265,13 @@ module host_regs
 
   // ---- Interrupts ----
 
-  logic [9:0] irq_status;
-  logic [9:0] irq_enable;
-  logic [9:0] events;
+  localparam int IRQS = 14;
 
-  assign events = {fe_lost, hit_pulse, switch_pulse};
+  logic [IRQS-1:0] irq_status;
+  logic [IRQS-1:0] irq_enable;
+  logic [IRQS-1:0] events;
+
+  assign events = {alarm_rise, fe_lost, hit_pulse, switch_pulse};
 
   // An event in the same cycle as its clearing write stays set.
   always_ff @(posedge clk or posedge rst) begin
@@ -258,8 +279,8 @@ module host_regs
       irq_status <= '0;
       irq_enable <= '0;
     end else begin
-      irq_status <= (write_irq_status ? irq_status & ~req_wdata[9:0] : irq_status) | events;
-      if (write_irq_enable) irq_enable <= req_wdata[9:0];
+      irq_status <= (write_irq_status ? irq_status & ~req_wdata[IRQS-1:0] : irq_status) | events;
+      if (write_irq_enable) irq_enable <= req_wdata[IRQS-1:0];
     end
   end
 
@@ -312,8 +333,8 @@ module host_regs
         15'h0001: read_value = {15'h0000, committed && !go_busy};
         15'h0002: read_value = ID_VALUE;
         15'h0003: read_value = VERSION_VALUE;
-        15'h0008: read_value = {6'h00, irq_status};
-        15'h0009: read_value = {6'h00, irq_enable};
+        15'h0008: read_value = 16'(irq_status);
+        15'h0009: read_value = 16'(irq_enable);
         15'h0100: read_value = {13'h0000, fe_alarm[1:0], fe_down[0]};
         15'h0101: read_value = crc_errors[0];
         15'h0102: read_value = losses[0];
@@ -321,7 +342,9 @@ module host_regs
         15'h0111: read_value = crc_errors[1];
         15'h0112: read_value = losses[1];
         15'h0120: read_value = tx_drop_count;
-        default:  read_value = '0;
+        default:
+          for (int u = 0; u < UNITS; u++)
+            if (unit_hit[u]) read_value = unit_rdata[u];
       endcase
     end
   end

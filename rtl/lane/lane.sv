@@ -26,7 +26,17 @@ module lane
   output logic        hit_pulse,
   output logic [15:0] switch_count,
   output logic [15:0] hit_count,
-  output logic [15:0] fill
+  output logic [15:0] fill,
+
+  output logic [1:0]  monitor_valid,
+  output logic [16:0] monitor_index   [2],
+  output logic [23:0] monitor_sample  [2],
+  output logic [1:0]  monitor_restart,
+  output logic [1:0]  monitor_hole,
+  output logic [1:0]  monitor_up,
+  output logic        monitor_update,
+  output logic [7:0]  monitor_snr     [2],
+  output logic [7:0]  monitor_quality [2]
 );
 
   localparam int          TICK_LAG   = 8;
@@ -349,5 +359,49 @@ module lane
     .ready,
     .acq_state,
     .quality);
+
+  // ---- Monitor taps ----
+
+  // The SNR figure is the control's quality until the lane forms its own.
+  // The control shows a decision's quality from its status tick on, which
+  // is COMMAND_TICK + 1 ticks after the boundary that frame_next marks, so
+  // the update strobe is counted from there and falls in the cycle after
+  // that tick's first cycle.
+  localparam int STATUS_TICK = 385;
+
+  logic       boundary_q;
+  logic       status_wait;
+  logic [8:0] status_count;
+  logic       status_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      boundary_q     <= 1'b0;
+      status_wait    <= 1'b0;
+      status_count   <= '0;
+      status_seen    <= 1'b0;
+      monitor_update <= 1'b0;
+    end else begin
+      boundary_q <= frame_next;
+      if (frame_next && !boundary_q) begin
+        status_wait  <= 1'b1;
+        status_count <= 9'(tick);
+      end else if (tick && status_wait) begin
+        status_count <= status_count + 9'd1;
+      end
+      status_seen    <= status_wait && tick && status_count == 9'(STATUS_TICK - 1);
+      if (status_seen) status_wait <= 1'b0;
+      monitor_update <= status_seen;
+    end
+  end
+
+  assign monitor_valid   = wr_valid;
+  assign monitor_index   = wr_index;
+  assign monitor_sample  = wr_sample;
+  assign monitor_restart = wr_restart;
+  assign monitor_hole    = wr_hole;
+  assign monitor_up      = up;
+  assign monitor_snr     = quality;
+  assign monitor_quality = quality;
 
 endmodule

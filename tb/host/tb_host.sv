@@ -81,6 +81,13 @@ module tb_host;
   logic [1:0]  fe_alarm     [2];
   logic [15:0] tx_drop_count;
 
+  logic        unit_access, unit_write;
+  logic [14:0] unit_addr;
+  logic [15:0] unit_wdata;
+  logic [3:0]  unit_hit;
+  logic [15:0] unit_rdata   [4];
+  logic [3:0]  alarm_rise;
+
   host_if u_dut (
     .host_clk      (host_clk),
     .host_cs_n     (host_cs_n),
@@ -109,6 +116,13 @@ module tb_host;
     .fe_crc_error  (fe_crc_error),
     .fe_alarm      ({fe_alarm[1], fe_alarm[0]}),
     .tx_drop_count (tx_drop_count),
+    .unit_access   (unit_access),
+    .unit_write    (unit_write),
+    .unit_addr     (unit_addr),
+    .unit_wdata    (unit_wdata),
+    .unit_hit      (unit_hit),
+    .unit_rdata    (unit_rdata),
+    .alarm_rise    (alarm_rise),
     .fe_rst_req    (fe_rst_req),
     .dp_rst_req    (dp_rst_req),
     .tx_rst_req    (tx_rst_req)
@@ -258,6 +272,40 @@ module tb_host;
     end
   end
 
+  // ---- Unit stand-ins ----
+
+  // Unit u answers 0x0200 + 0x20*u to 0x021F + 0x20*u with a pattern of the
+  // address and keeps its last write. Every unit reads its history a cycle
+  // ahead of the access, so the address must hold for two cycles before it.
+  logic [14:0] unit_addr_q [2];
+  logic [14:0] unit_write_addr;
+  logic [15:0] unit_write_data;
+  int          unit_accesses;
+
+  initial unit_accesses = 0;
+
+  always_comb
+    for (int u = 0; u < 4; u++) begin
+      unit_hit[u]   = unit_addr[14:7] == 8'h04 && unit_addr[6:5] == 2'(u);
+      unit_rdata[u] = unit_hit[u] ? 16'(unit_addr) ^ 16'hA5A5 : 16'h0000;
+    end
+
+  always @(posedge dp_clk) begin
+    unit_addr_q[0] <= unit_addr;
+    unit_addr_q[1] <= unit_addr_q[0];
+    if (unit_access) begin
+      unit_accesses++;
+      if (unit_addr != unit_addr_q[0] || unit_addr != unit_addr_q[1]) begin
+        $error("unit_addr changed in the two cycles before an access");
+        errors++;
+      end
+      if (unit_write) begin
+        unit_write_addr <= unit_addr;
+        unit_write_data <= unit_wdata;
+      end
+    end
+  end
+
   // ---- Go against the lanes ----
 
   // Go reads 0 only when no lane still waits to load.
@@ -341,7 +389,7 @@ module tb_host;
     u_host.read16(ID, value);
     expect_equal("ID", value, 16'h4842);
     u_host.read16(VERSION, value);
-    expect_equal("VERSION", value, 16'h0100);
+    expect_equal("VERSION", value, 16'h0200);
     $display("       register read: %0d cycles, %0d with WAIT", u_host.last_cycles,
              u_host.last_waits);
     u_host.read16(BUS_STATUS, value);
@@ -621,6 +669,38 @@ module tb_host;
     expect_equal("IRQ_STATUS after the clear", value, 16'h0120);
     u_host.write16(IRQ_STATUS, 16'h03FF);
     u_host.write16(IRQ_ENABLE, 16'h0000);
+
+    @(posedge dp_clk);
+    alarm_rise = 4'b1001;
+    @(posedge dp_clk);
+    alarm_rise = 4'b0000;
+    u_host.read16(IRQ_STATUS, value);
+    expect_equal("IRQ_STATUS after alarms of lanes 0 and 3", value, 16'h2400);
+    u_host.write16(IRQ_ENABLE, 16'h2000);
+    dp_cycles(3);
+    expect_true("IRQ high with the lane 3 alarm enabled", host_irq);
+    u_host.write16(IRQ_STATUS, 16'h3C00);
+    dp_cycles(3);
+    expect_true("IRQ low once the alarms are cleared", !host_irq);
+    u_host.read16(IRQ_ENABLE, value);
+    expect_equal("IRQ_ENABLE reads back", value, 16'h2000);
+    u_host.write16(IRQ_ENABLE, 16'h0000);
+  endtask
+
+  task automatic test_units();
+    logic [15:0] value;
+    $display("[test] unit reads and writes");
+    for (int u = 0; u < 4; u++) begin
+      u_host.read16(16'(16'h0203 + 16'h0020 * u), value);
+      expect_equal("unit read", value, 16'(16'h0203 + 16'h0020 * u) ^ 16'hA5A5);
+    end
+    u_host.read16(16'h0280, value);
+    expect_equal("read outside every unit", value, 16'h0000);
+    u_host.write16(16'h0231, 16'hBEEF);
+    expect_equal("unit write address", 16'(unit_write_addr), 16'h0231);
+    expect_equal("unit write data", unit_write_data, 16'hBEEF);
+    u_host.read16(VERSION, value);
+    expect_equal("register read beside the units", value, 16'h0200);
   endtask
 
   task automatic test_reset_commands();
@@ -711,7 +791,7 @@ module tb_host;
     read_error_flag(flag);
     refused = flag;
     checks++;
-    if (!flag && value !== 16'h0100) begin
+    if (!flag && value !== 16'h0200) begin
       $error("read at %0d ps returned %04h without an error", offset_ps, value);
       errors++;
     end else if (flag && value !== 16'h0000) begin
@@ -839,7 +919,7 @@ module tb_host;
         $error("Go answered before a reset at +%0d ps: %0d commits", delay, commits - start_commits);
         errors++;
       end
-      if (!flag && value !== 16'h0100) begin
+      if (!flag && value !== 16'h0200) begin
         $error("read after the reset returned %04h without an error", value);
         errors++;
       end
@@ -921,7 +1001,7 @@ module tb_host;
         errors++;
       end
       u_host.read16(VERSION, value);
-      expect_equal("access after host_rst", value, 16'h0100);
+      expect_equal("access after host_rst", value, 16'h0200);
       wait_go_clear();
     end
 
@@ -1061,6 +1141,7 @@ module tb_host;
     fe_crc_error  = '0;
     fe_alarm      = '{2'b00, 2'b00};
     tx_drop_count = '0;
+    alarm_rise    = '0;
     #(100_000);
 
     test_power_up();
@@ -1075,6 +1156,7 @@ module tb_host;
     test_dma_window();
     test_status_registers();
     test_irq();
+    test_units();
     test_reset_commands();
     test_dp_reset_mid_access();
     test_first_cycle_after_dp_reset();
@@ -1086,6 +1168,7 @@ module tb_host;
     errors += u_host.errors;
     $display("       %0d requests refused by the dp side, %0d left pending", refusals, left_pending);
     $display("       %0d WAIT changes and %0d Go samples checked", wait_changes, go_samples);
+    $display("       %0d unit accesses checked for a held address", unit_accesses);
     $display("[done] %0d checks, %0d errors", checks, errors);
     if (errors != 0) $fatal(1, "tb_host failed");
     $finish;
