@@ -133,6 +133,8 @@ module hbs_top
   logic [15:0]         switch_count [CARRIERS];
   logic [15:0]         hit_count    [CARRIERS];
   logic [15:0]         fill         [CARRIERS];
+  logic [CARRIERS-1:0] cap_valid;
+  logic [31:0]         cap_word     [CARRIERS][2];
 
   for (genvar c = 0; c < CARRIERS; c++) begin : g_lane
     logic [35:0] branch_data [2];
@@ -164,7 +166,9 @@ module hbs_top
       .hit_pulse    (hit_pulse[c]),
       .switch_count (switch_count[c]),
       .hit_count    (hit_count[c]),
-      .fill         (fill[c])
+      .fill         (fill[c]),
+      .cap_valid    (cap_valid[c]),
+      .cap_word     (cap_word[c])
     );
   end
 
@@ -185,6 +189,49 @@ module hbs_top
     .tx_rst      (tx_rst),
     .pad_clk     (tx_clk),
     .pad_data    (tx_data)
+  );
+
+  // ---- Capture ----
+
+  // The monitors' alarm rises are not built yet.
+  logic [CARRIERS-1:0] alarm_rise;
+  logic                unit_access, unit_write;
+  logic [14:0]         unit_addr;
+  logic [15:0]         unit_wdata;
+  logic [0:0]          unit_hit;
+  logic [15:0]         unit_rdata   [1];
+  logic                capture_frozen, frozen;
+  logic [10:0]         capture_start [CARRIERS];
+  logic                ram_read;
+  logic [3:0]          ram_sel;
+  logic [10:0]         ram_addr;
+  logic [15:0]         ram_data;
+
+  assign alarm_rise = '0;
+
+  hbs_capture u_capture (
+    .clk          (dp_clk),
+    .rst          (dp_rst),
+    .cap_valid    (cap_valid),
+    .cap_word     (cap_word),
+    .switch_pulse (switch_pulse),
+    .hit_pulse    (hit_pulse),
+    .fe_lost      (fe_lost),
+    .alarm_rise   (alarm_rise),
+    .unit_access  (unit_access),
+    .unit_write   (unit_write),
+    .unit_addr    (unit_addr),
+    .unit_wdata   (unit_wdata),
+    .unit_hit     (unit_hit[0]),
+    .unit_rdata   (unit_rdata[0]),
+    .frozen_event (capture_frozen),
+    .frozen       (frozen),
+    .start        (capture_start),
+    .host_clk     (host_clk),
+    .ram_read     (ram_read),
+    .ram_sel      (ram_sel),
+    .ram_addr     (ram_addr),
+    .ram_data     (ram_data)
   );
 
   // ---- Host bus ----
@@ -219,7 +266,20 @@ module hbs_top
     .tx_drop_count (tx_drop_count),
     .fe_rst_req    (fe_rst_req),
     .dp_rst_req    (dp_rst_req),
-    .tx_rst_req    (tx_rst_req)
+    .tx_rst_req    (tx_rst_req),
+    .unit_access   (unit_access),
+    .unit_write    (unit_write),
+    .unit_addr     (unit_addr),
+    .unit_wdata    (unit_wdata),
+    .unit_hit      (unit_hit),
+    .unit_rdata    (unit_rdata),
+    .capture_frozen (capture_frozen),
+    .frozen        (frozen),
+    .start         (capture_start),
+    .ram_read      (ram_read),
+    .ram_sel       (ram_sel),
+    .ram_addr      (ram_addr),
+    .ram_data      (ram_data)
   );
 
 endmodule

@@ -5,7 +5,9 @@
 
 module host_if
   import hbs_pkg::*;
-(
+#(
+  parameter int UNITS = 1
+) (
   input  logic        host_clk,
   input  logic        host_cs_n,
   input  logic        host_adv_n,
@@ -38,7 +40,22 @@ module host_if
 
   output logic [1:0]  fe_rst_req,
   output logic        dp_rst_req,
-  output logic        tx_rst_req
+  output logic        tx_rst_req,
+
+  output logic        unit_access,
+  output logic        unit_write,
+  output logic [14:0] unit_addr,
+  output logic [15:0] unit_wdata,
+  input  logic [UNITS-1:0] unit_hit,
+  input  logic [15:0] unit_rdata   [UNITS],
+
+  input  logic        capture_frozen,
+  input  logic        frozen,
+  input  logic [10:0] start        [CARRIERS],
+  output logic        ram_read,
+  output logic [3:0]  ram_sel,
+  output logic [10:0] ram_addr,
+  input  logic [15:0] ram_data
 );
 
   // ---- Resets ----
@@ -120,6 +137,13 @@ module host_if
   logic [15:0] ack_rdata;
   logic [3:0]  reset_bits;
 
+  logic        seen_frozen, ready, pop, restart, busy;
+  logic [14:0] head, restart_addr;
+  logic [15:0] head_word;
+  logic        direct_request, direct_valid;
+  logic [2:0]  direct_stream;
+  logic [11:0] direct_word;
+
   host_bus u_bus (
     .host_clk   (host_clk),
     .rst        (bus_rst),
@@ -140,7 +164,45 @@ module host_if
     .ack_rdata  (ack_rdata),
     .dp_busy    (link_rst),
     .tx_rst     (tx_rst),
-    .reset_bits (reset_bits)
+    .reset_bits (reset_bits),
+    .seen_frozen    (seen_frozen),
+    .ready          (ready),
+    .head           (head),
+    .head_word      (head_word),
+    .pop            (pop),
+    .restart        (restart),
+    .restart_addr   (restart_addr),
+    .busy           (busy),
+    .direct_request (direct_request),
+    .direct_stream  (direct_stream),
+    .direct_word    (direct_word),
+    .direct_valid   (direct_valid),
+    .direct_data    (ram_data)
+  );
+
+  // ---- DMA engine ----
+
+  host_dma u_dma (
+    .clk            (host_clk),
+    .rst            (bus_rst),
+    .frozen         (frozen),
+    .start          (start),
+    .seen_frozen    (seen_frozen),
+    .ready          (ready),
+    .head           (head),
+    .head_word      (head_word),
+    .pop            (pop),
+    .restart        (restart),
+    .restart_addr   (restart_addr),
+    .busy           (busy),
+    .direct_request (direct_request),
+    .direct_stream  (direct_stream),
+    .direct_word    (direct_word),
+    .direct_valid   (direct_valid),
+    .ram_read       (ram_read),
+    .ram_sel        (ram_sel),
+    .ram_addr       (ram_addr),
+    .ram_data       (ram_data)
   );
 
   assign fe_rst_req = reset_bits[1:0];
@@ -149,7 +211,9 @@ module host_if
 
   // ---- Register file ----
 
-  host_regs u_regs (
+  host_regs #(
+    .UNITS (UNITS)
+  ) u_regs (
     .clk           (dp_clk),
     .rst           (dp_rst),
     .board_rst     (board_dp_rst),
@@ -176,6 +240,13 @@ module host_if
     .fe_crc_error  (fe_crc_error),
     .fe_alarm      (fe_alarm),
     .tx_drop_count (tx_drop_count),
+    .capture_frozen (capture_frozen),
+    .unit_access   (unit_access),
+    .unit_write    (unit_write),
+    .unit_addr     (unit_addr),
+    .unit_wdata    (unit_wdata),
+    .unit_hit      (unit_hit),
+    .unit_rdata    (unit_rdata),
     .irq           (irq)
   );
 

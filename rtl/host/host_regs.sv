@@ -5,7 +5,9 @@
 
 module host_regs
   import hbs_pkg::*;
-(
+#(
+  parameter int UNITS = 1
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        board_rst,
@@ -35,6 +37,14 @@ module host_regs
   input  logic [1:0]  fe_crc_error,
   input  logic [3:0]  fe_alarm,
   input  logic [15:0] tx_drop_count,
+  input  logic        capture_frozen,
+
+  output logic        unit_access,
+  output logic        unit_write,
+  output logic [14:0] unit_addr,
+  output logic [15:0] unit_wdata,
+  input  logic [UNITS-1:0] unit_hit,
+  input  logic [15:0] unit_rdata [UNITS],
 
   output logic        irq
 );
@@ -244,13 +254,30 @@ module host_regs
     end
   end
 
+  // ---- Units ----
+
+  // A unit decodes its own addresses from the request fields, which are
+  // held for the whole request, and acts in the access cycle.
+  logic [15:0] unit_value;
+
+  assign unit_access = access;
+  assign unit_write  = req_write;
+  assign unit_addr   = req_addr;
+  assign unit_wdata  = req_wdata;
+
+  always_comb begin
+    unit_value = '0;
+    for (int u = 0; u < UNITS; u++)
+      if (unit_hit[u]) unit_value = unit_value | unit_rdata[u];
+  end
+
   // ---- Interrupts ----
 
-  logic [9:0] irq_status;
-  logic [9:0] irq_enable;
-  logic [9:0] events;
+  logic [14:0] irq_status;
+  logic [14:0] irq_enable;
+  logic [14:0] events;
 
-  assign events = {fe_lost, hit_pulse, switch_pulse};
+  assign events = {capture_frozen, 4'h0, fe_lost, hit_pulse, switch_pulse};
 
   // An event in the same cycle as its clearing write stays set.
   always_ff @(posedge clk or posedge rst) begin
@@ -258,8 +285,8 @@ module host_regs
       irq_status <= '0;
       irq_enable <= '0;
     end else begin
-      irq_status <= (write_irq_status ? irq_status & ~req_wdata[9:0] : irq_status) | events;
-      if (write_irq_enable) irq_enable <= req_wdata[9:0];
+      irq_status <= (write_irq_status ? irq_status & ~req_wdata[14:0] : irq_status) | events;
+      if (write_irq_enable) irq_enable <= req_wdata[14:0];
     end
   end
 
@@ -312,8 +339,8 @@ module host_regs
         15'h0001: read_value = {15'h0000, committed && !go_busy};
         15'h0002: read_value = ID_VALUE;
         15'h0003: read_value = VERSION_VALUE;
-        15'h0008: read_value = {6'h00, irq_status};
-        15'h0009: read_value = {6'h00, irq_enable};
+        15'h0008: read_value = {1'b0, irq_status};
+        15'h0009: read_value = {1'b0, irq_enable};
         15'h0100: read_value = {13'h0000, fe_alarm[1:0], fe_down[0]};
         15'h0101: read_value = crc_errors[0];
         15'h0102: read_value = losses[0];
@@ -328,6 +355,6 @@ module host_regs
 
   // Read data is held until the next request, so it needs no reset.
   always_ff @(posedge clk)
-    if (access && !req_write) ack_rdata <= read_value;
+    if (access && !req_write) ack_rdata <= |unit_hit ? unit_value : read_value;
 
 endmodule

@@ -26,7 +26,9 @@ module lane
   output logic        hit_pulse,
   output logic [15:0] switch_count,
   output logic [15:0] hit_count,
-  output logic [15:0] fill
+  output logic [15:0] fill,
+  output logic        cap_valid,
+  output logic [31:0] cap_word [2]
 );
 
   localparam int          TICK_LAG   = 8;
@@ -247,7 +249,9 @@ module lane
     .switch_pulse,
     .hit_pulse,
     .switch_count,
-    .hit_count);
+    .hit_count,
+    .cap_valid,
+    .cap_word);
 
   // ---- Pacer ----
 

@@ -35,7 +35,9 @@ module lane_switch
   output logic               switch_pulse,
   output logic               hit_pulse,
   output logic [15:0]        switch_count,
-  output logic [15:0]        hit_count
+  output logic [15:0]        hit_count,
+  output logic               cap_valid,
+  output logic [31:0]        cap_word [2]
 );
 
   localparam lane_cfg_t CFG_RESET = '{enable: 1'b1, force_branch: 2'd0, lockout: 2'd0,
@@ -214,5 +216,22 @@ module lane_switch
     if (rst) done_last <= 1'b0;
     else     done_last <= done;
   end
+
+  // ---- Capture entries ----
+
+  // Both branches are presented beside the state word in the cycle after
+  // the decision, together with switch_pulse and hit_pulse.
+  logic [11:0] cap_i [2], cap_q [2];
+
+  always_ff @(posedge clk)
+    if (done)
+      for (int x = 0; x < 2; x++) begin
+        cap_i[x] <= to_output(z_i[x]);
+        cap_q[x] <= to_output(z_q[x]);
+      end
+
+  assign cap_valid   = done_last;
+  assign cap_word[0] = {state, cap_i[0], cap_q[0]};
+  assign cap_word[1] = {state, cap_i[1], cap_q[1]};
 
 endmodule

@@ -7,7 +7,8 @@
 
 module host_bfm #(
   parameter int PERIOD_PS  = 10_000,
-  parameter int WAIT_LIMIT = 4_096
+  parameter int WAIT_LIMIT = 4_096,
+  parameter int RETURN_PS  = 7_000
 ) (
   output logic        host_clk,
   output logic        host_cs_n,
@@ -34,6 +35,16 @@ module host_bfm #(
   int          last_cycles;
 
   assign host_ad = driving ? drive_value : 16'hzzzz;
+
+  // The interface's outputs reach the host's pins RETURN_PS after the host's
+  // clock edge (clock flight, clock route, output register and buffer, and
+  // flight back). A DMA beat is on AD for one cycle only and is sampled one
+  // and a half cycles after its launch, so it needs this delay.
+  logic        wait_seen;
+  logic [15:0] ad_seen;
+
+  assign #(RETURN_PS) wait_seen = host_wait;
+  assign #(RETURN_PS) ad_seen   = host_ad;
 
   initial begin
     host_clk    = 1'b0;
@@ -70,7 +81,7 @@ module host_bfm #(
   // ---- Access ----
 
   task automatic access(logic is_write, logic [15:0] addr, int beats,
-                        ref logic [15:0] data [16]);
+                        ref logic [15:0] data [16], input int turnaround = 2);
     logic ready;
     logic done_now;
     logic sampled_wait;
@@ -103,8 +114,8 @@ module host_bfm #(
     held   = 0;
     while (beat < beats) begin
       #(HALF_PS);
-      sampled_wait = host_wait;
-      sampled_ad   = host_ad;
+      sampled_wait = wait_seen;
+      sampled_ad   = ad_seen;
       host_clk     = 1'b1;
       edges++;
       cycles++;
@@ -142,7 +153,7 @@ module host_bfm #(
     host_oe_n = 1'b1;
     host_we_n = 1'b1;
     driving   = 1'b0;
-    idle_cycles(2);
+    idle_cycles(turnaround);
 
     last_cycles = cycles;
     last_waits  = held;
@@ -169,6 +180,15 @@ module host_bfm #(
   task automatic read_burst(logic [15:0] addr, int beats, output logic [15:0] values [16]);
     logic [15:0] data [16];
     access(1'b0, addr, beats, data);
+    values = data;
+  endtask
+
+  // A DMA burst is followed by one edge with CSn high (assumed host setting
+  // H6), so back-to-back bursts start every 21 cycles at best.
+  task automatic dma_burst(logic [15:0] addr, output logic [15:0] values [16],
+                           input int beats = 16);
+    logic [15:0] data [16];
+    access(1'b0, addr, beats, data, 1);
     values = data;
   endtask
 

@@ -19,6 +19,11 @@ module tb_host;
   localparam logic [15:0] IRQ_STATUS = 16'h0008;
   localparam logic [15:0] IRQ_ENABLE = 16'h0009;
   localparam logic [15:0] TX_DROPS   = 16'h0120;
+  localparam logic [15:0] CAPTURE_PAGE     = 16'h0006;
+  localparam logic [15:0] CAPTURE_CONTROL  = 16'h0080;
+  localparam logic [15:0] CAPTURE_STATUS   = 16'h0081;
+  localparam logic [15:0] CAPTURE_PRE      = 16'h0082;
+  localparam logic [15:0] TRIGGER_TICK     = 16'h0088;
 
   function automatic logic [15:0] lane_reg(int lane, int offset);
     return 16'(16'h0010 + 16'h0010 * lane + offset);
@@ -81,6 +86,20 @@ module tb_host;
   logic [1:0]  fe_alarm     [2];
   logic [15:0] tx_drop_count;
 
+  logic        unit_access, unit_write;
+  logic [14:0] unit_addr;
+  logic [15:0] unit_wdata;
+  logic [0:0]  unit_hit;
+  logic [15:0] unit_rdata [1];
+  logic        capture_frozen, frozen;
+  logic [10:0] capture_start [CARRIERS];
+  logic        ram_read;
+  logic [3:0]  ram_sel;
+  logic [10:0] ram_addr;
+  logic [15:0] ram_data;
+  logic [3:0]  cap_valid;
+  logic [31:0] cap_word [CARRIERS][2];
+
   host_if u_dut (
     .host_clk      (host_clk),
     .host_cs_n     (host_cs_n),
@@ -111,7 +130,78 @@ module tb_host;
     .tx_drop_count (tx_drop_count),
     .fe_rst_req    (fe_rst_req),
     .dp_rst_req    (dp_rst_req),
-    .tx_rst_req    (tx_rst_req)
+    .tx_rst_req    (tx_rst_req),
+    .unit_access   (unit_access),
+    .unit_write    (unit_write),
+    .unit_addr     (unit_addr),
+    .unit_wdata    (unit_wdata),
+    .unit_hit      (unit_hit),
+    .unit_rdata    (unit_rdata),
+    .capture_frozen (capture_frozen),
+    .frozen        (frozen),
+    .start         (capture_start),
+    .ram_read      (ram_read),
+    .ram_sel       (ram_sel),
+    .ram_addr      (ram_addr),
+    .ram_data      (ram_data)
+  );
+
+  // ---- Capture ----
+
+  // Lane c offers an entry every 2 or 3 dp_clk cycles. Entry k of stream s
+  // is {s, 0xA, k[23:0]}, so that every word of the window names its stream
+  // and tick.
+  int cap_tick [CARRIERS];
+  int cap_wait [CARRIERS];
+
+  function automatic logic [31:0] entry_of(int stream, int k);
+    return {4'(stream), 4'hA, 24'(k)};
+  endfunction
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_entries
+    always_ff @(posedge dp_clk or posedge dp_rst) begin
+      if (dp_rst) begin
+        cap_valid[c] <= 1'b0;
+        cap_tick[c]  <= 0;
+        cap_wait[c]  <= c;
+      end else begin
+        cap_valid[c] <= 1'b0;
+        if (cap_wait[c] == 0) begin
+          cap_valid[c]    <= 1'b1;
+          cap_word[c][0]  <= entry_of(2 * c, cap_tick[c]);
+          cap_word[c][1]  <= entry_of(2 * c + 1, cap_tick[c]);
+          cap_tick[c]     <= cap_tick[c] + 1;
+          cap_wait[c]     <= 1 + (c & 1);
+        end else begin
+          cap_wait[c] <= cap_wait[c] - 1;
+        end
+      end
+    end
+  end
+
+  hbs_capture u_capture (
+    .clk          (dp_clk),
+    .rst          (dp_rst),
+    .cap_valid    (cap_valid),
+    .cap_word     (cap_word),
+    .switch_pulse (switch_pulse),
+    .hit_pulse    (hit_pulse),
+    .fe_lost      (fe_lost),
+    .alarm_rise   (4'h0),
+    .unit_access  (unit_access),
+    .unit_write   (unit_write),
+    .unit_addr    (unit_addr),
+    .unit_wdata   (unit_wdata),
+    .unit_hit     (unit_hit[0]),
+    .unit_rdata   (unit_rdata[0]),
+    .frozen_event (capture_frozen),
+    .frozen       (frozen),
+    .start        (capture_start),
+    .host_clk     (host_clk),
+    .ram_read     (ram_read),
+    .ram_sel      (ram_sel),
+    .ram_addr     (ram_addr),
+    .ram_data     (ram_data)
   );
 
   host_bfm u_host (
@@ -232,11 +322,26 @@ module tb_host;
 
   // ---- Bus contention ----
 
+  // A write to the DMA window is the one access in which the interface is
+  // expected to drive AD for one cycle against the host, so those samples
+  // are counted apart.
+  logic window_write_test;
+  int   window_clashes;
+
+  initial begin
+    window_write_test = 1'b0;
+    window_clashes    = 0;
+  end
+
   always @(host_clk) begin
     #1;
     if (!(&u_dut.u_pads.release_q) && u_host.driving) begin
-      $error("AD driven by the host and the interface at once");
-      errors++;
+      if (window_write_test) begin
+        window_clashes++;
+      end else begin
+        $error("AD driven by the host and the interface at once");
+        errors++;
+      end
     end
   end
 
@@ -474,16 +579,264 @@ module tb_host;
     wait_go_clear();
   endtask
 
-  task automatic test_dma_window();
+  // ---- Capture and DMA window ----
+
+  int   trigger_ticks [CARRIERS];
+  int   capture_pre;
+  logic capture_short;
+
+  function automatic logic [15:0] expected_word(int word);
+    int          stream;
+    logic [31:0] entry;
+    stream = word >> 12;
+    entry  = entry_of(stream, trigger_ticks[stream >> 1] - capture_pre + ((word >> 1) & 2047));
+    return word[0] ? entry[31:16] : entry[15:0];
+  endfunction
+
+  task automatic wait_frozen();
     logic [15:0] value;
-    logic        flag;
-    $display("[test] DMA window, not built");
-    u_host.read16(16'h8123, value);
-    expect_equal("DMA window read", value, 16'h0000);
+    int          polls;
+    polls = 0;
+    do begin
+      u_host.read16(CAPTURE_STATUS, value);
+      polls++;
+    end while (value[1:0] != 2'd3 && polls < 2000);
+    expect_true("capture freezes", value[1:0] == 2'd3);
+    capture_short = value[3];
+    for (int c = 0; c < CARRIERS; c++) begin
+      logic [15:0] low, high;
+      u_host.read16(16'(TRIGGER_TICK + 2 * c), low);
+      u_host.read16(16'(TRIGGER_TICK + 2 * c + 1), high);
+      trigger_ticks[c] = int'({high, low});
+    end
+  endtask
+
+  task automatic check_frozen_irq();
+    logic [15:0] value;
+    u_host.read16(IRQ_STATUS, value);
+    expect_equal("IRQ_STATUS after the freeze", value & 16'h4000, 16'h4000);
+    u_host.write16(IRQ_ENABLE, 16'h4000);
+    dp_cycles(3);
+    expect_true("IRQ high for a frozen capture", host_irq);
+    u_host.write16(IRQ_STATUS, 16'h4000);
+    dp_cycles(3);
+    expect_true("IRQ low once bit 14 is cleared", !host_irq);
+    u_host.write16(IRQ_ENABLE, 16'h0000);
+  endtask
+
+  // Arm, let every lane write more than PRE entries, and trigger by the host
+  task automatic take_capture(int pre);
+    capture_pre = pre;
+    u_host.write16(CAPTURE_PRE, 16'(pre));
+    u_host.write16(CAPTURE_CONTROL, 16'h0001);
+    dp_cycles(3 * pre + 40);
+    u_host.write16(CAPTURE_CONTROL, 16'h0002);
+    wait_frozen();
+    expect_true("no short pre-trigger", !capture_short);
+  endtask
+
+  // One burst, checked word by word. Returns its cycles, address edge to the
+  // edge at which the next address phase may come.
+  task automatic checked_burst(int word, output int cycles, input string what);
+    logic [15:0] got [16];
+    int          first_edge;
+    int          wrong;
+    first_edge = u_host.edges;
+    u_host.dma_burst(16'(16'h8000 + word), got);
+    cycles = u_host.edges - first_edge;
+    wrong  = 0;
+    for (int i = 0; i < 16; i++)
+      if (got[i] !== expected_word((word + i) & 16'h7FFF)) begin
+        if (wrong == 0)
+          $error("%s: window word %04h read %04h, expected %04h", what, (word + i) & 16'h7FFF,
+                 got[i], expected_word((word + i) & 16'h7FFF));
+        wrong++;
+      end
+    checks++;
+    errors += wrong;
+  endtask
+
+  task automatic test_dma_refused();
+    logic [15:0] got [16];
+    logic [15:0] value;
+    int          first_edge;
+    int          zeros;
+    $display("[test] DMA burst and direct read before a capture");
     u_host.read16(BUS_STATUS, value);
-    expect_equal("BUS_STATUS after a DMA read", value, 16'h0001);
-    read_error_flag(flag);
-    expect_true("BUS_STATUS error flag clears on read", !flag);
+    first_edge = u_host.edges;
+    u_host.dma_burst(16'h8120, got);
+    zeros = 0;
+    for (int i = 0; i < 16; i++) zeros += int'(got[i] == 16'h0000);
+    expect_true("refused burst reads 16 zeros", zeros == 16);
+    expect_true("refused burst takes 21 cycles", u_host.edges - first_edge == 21);
+    u_host.read16(BUS_STATUS, value);
+    expect_equal("BUS_STATUS after a refused burst", value, 16'h0001);
+    u_host.read16(16'h7123, value);
+    expect_equal("refused direct read", value, 16'h0000);
+    u_host.read16(BUS_STATUS, value);
+    expect_equal("BUS_STATUS after a refused direct read", value, 16'h0001);
+    u_host.write16(CAPTURE_PAGE, 16'h0005);
+    u_host.read16(CAPTURE_PAGE, value);
+    expect_equal("CAPTURE_PAGE", value, 16'h0005);
+    u_host.write16(CAPTURE_PAGE, 16'hFFF2);
+    u_host.read16(CAPTURE_PAGE, value);
+    expect_equal("CAPTURE_PAGE keeps bits 2:0", value, 16'h0002);
+  endtask
+
+  task automatic test_dma_sequential();
+    int    cycles, first, fastest, slowest;
+    longint total;
+    real   steady, whole;
+    $display("[test] back-to-back DMA bursts over a whole capture");
+    take_capture(1024);
+    check_frozen_irq();
+    total   = 0;
+    fastest = 1000;
+    slowest = 0;
+    for (int b = 0; b < 2048; b++) begin
+      checked_burst(16 * b, cycles, "sequential burst");
+      total += cycles;
+      if (b == 0) begin
+        first = cycles;
+      end else begin
+        fastest = cycles < fastest ? cycles : fastest;
+        slowest = cycles > slowest ? cycles : slowest;
+      end
+    end
+    steady = 32.0 / (real'(slowest) * 10.0e-9) / 1.0e6;
+    whole  = 32.0 * 2048.0 / (real'(total) * 10.0e-9) / 1.0e6;
+    $display("       2048 bursts, 32768 words compared: first burst %0d cycles, then %0d to %0d",
+             first, fastest, slowest);
+    $display("       %.1f MB/s back to back, %.1f MB/s over the whole capture, against 150 MB/s",
+             steady, whole);
+    expect_true("every burst after the first takes 21 cycles", fastest == 21 && slowest == 21);
+    expect_true("back-to-back throughput reaches 150 MB/s", steady >= 150.0);
+  endtask
+
+  task automatic test_dma_random();
+    int cycles, restarted, word;
+    $display("[test] non-sequential DMA bursts");
+    restarted = 0;
+    for (int b = 0; b < 64; b++) begin
+      word = $urandom_range(0, 32767);
+      checked_burst(word, cycles, "non-sequential burst");
+      restarted += int'(cycles > 21);
+      checked_burst((word + 16) & 32767, cycles, "burst after a non-sequential one");
+      expect_true("sequential burst after a restart takes 21 cycles", cycles == 21);
+    end
+    $display("       64 restarts, %0d of them held by WAIT", restarted);
+    expect_true("every restart is held until the FIFO refills", restarted == 64);
+  endtask
+
+  task automatic test_direct();
+    logic [15:0] value;
+    int          cycles, word;
+    $display("[test] direct capture access");
+    for (int stream = 0; stream < 8; stream++) begin
+      u_host.write16(CAPTURE_PAGE, 16'(stream));
+      for (int i = 0; i < 6; i++) begin
+        word = i < 2 ? i : (i < 4 ? 4094 + i - 2 : $urandom_range(0, 4095));
+        u_host.read16(16'(16'h7000 + word), value);
+        expect_equal("direct read", value, expected_word(stream * 4096 + word));
+      end
+    end
+    $display("       direct read: %0d cycles", u_host.last_cycles);
+    u_host.write16(16'h7010, 16'hDEAD);
+    u_host.read16(BUS_STATUS, value);
+    expect_equal("write to the direct range is ignored", value, 16'h0000);
+
+    // direct reads between bursts leave the read-ahead in place
+    checked_burst(16'h2340, cycles, "burst before direct reads");
+    u_host.write16(CAPTURE_PAGE, 16'h0003);
+    u_host.read16(16'h7222, value);
+    expect_equal("direct read between bursts", value, expected_word(3 * 4096 + 16'h222));
+    checked_burst(16'h2350, cycles, "burst after direct reads");
+    expect_true("burst after direct reads is served from the FIFO", cycles == 21);
+  endtask
+
+  task automatic test_dma_cut_short();
+    logic [15:0] got [16];
+    int          cycles;
+    $display("[test] burst ended by the host after 8 beats");
+    checked_burst(16'h4000, cycles, "burst before the short one");
+    u_host.dma_burst(16'h8000 + 16'h4010, got, 8);
+    for (int i = 0; i < 8; i++)
+      expect_equal("short burst", got[i], expected_word(16'h4010 + i));
+    u_host.idle_cycles(20);
+    checked_burst(16'h4020, cycles, "burst after the short one");
+    expect_true("the short burst popped 16 words", cycles == 21);
+  endtask
+
+  task automatic test_window_write();
+    logic [15:0] value;
+    int          cycles;
+    $display("[test] write to the DMA window");
+    checked_burst(16'h5000, cycles, "burst before the write");
+    window_write_test = 1'b1;
+    u_host.write16(16'h8000 + 16'h5010, 16'h1234);
+    window_write_test = 1'b0;
+    u_host.read16(BUS_STATUS, value);
+    expect_equal("write to the window leaves BUS_STATUS clear", value, 16'h0000);
+    $display("       AD driven against the host at %0d edges", window_clashes);
+    expect_true("AD clash of one cycle at most", window_clashes <= 2);
+    checked_burst(16'h5020, cycles, "burst after the write");
+  endtask
+
+  task automatic test_rearm();
+    logic [15:0] got [16];
+    logic [15:0] value;
+    int          cycles, zeros;
+    $display("[test] arm while the FIFO holds words, then dp_rst while FROZEN");
+    checked_burst(16'h0100, cycles, "burst before the arm");
+    expect_true("FIFO filled before the arm", u_dut.u_dma.count >= 6'd16);
+    u_host.write16(CAPTURE_CONTROL, 16'h0001);
+    expect_true("FIFO emptied when the arm is seen", u_dut.u_dma.count == 6'd0);
+    u_host.dma_burst(16'h8110, got);
+    zeros = 0;
+    for (int i = 0; i < 16; i++) zeros += int'(got[i] == 16'h0000);
+    expect_true("burst after the arm is refused", zeros == 16);
+    u_host.read16(BUS_STATUS, value);
+    expect_equal("BUS_STATUS after a refused burst", value, 16'h0001);
+
+    // a second capture, read from its start
+    dp_cycles(3 * 1024 + 40);
+    u_host.write16(CAPTURE_CONTROL, 16'h0002);
+    wait_frozen();
+    for (int b = 0; b < 64; b++) checked_burst(16 * b, cycles, "burst of the second capture");
+
+    // dp_rst while FROZEN
+    u_host.write16(RESET, 16'h0004);
+    u_host.write16(RESET, 16'h0000);
+    settle_after_reset();
+    u_host.read16(CAPTURE_STATUS, value);
+    expect_equal("capture IDLE after dp_rst", value, 16'h0000);
+    u_host.dma_burst(16'h8400, got);
+    zeros = 0;
+    for (int i = 0; i < 16; i++) zeros += int'(got[i] == 16'h0000);
+    expect_true("burst after dp_rst is refused", zeros == 16);
+    u_host.read16(BUS_STATUS, value);
+    expect_equal("BUS_STATUS after a refused burst", value, 16'h0001);
+  endtask
+
+  task automatic test_dma_bus_reset();
+    logic [15:0] value;
+    int          cycles;
+    $display("[test] bus-side reset while the FIFO holds words");
+    take_capture(700);
+    for (int b = 0; b < 4; b++) checked_burst(16 * b, cycles, "burst before the reset");
+    expect_true("FIFO filled before the reset", u_dut.u_dma.count >= 6'd16);
+    bus_only_rst = 1'b1;
+    #(20_000);
+    expect_true("FIFO emptied at once by the bus-side reset", u_dut.u_dma.count == 6'd0);
+    bus_only_rst = 1'b0;
+    #(50_000);
+    u_host.read16(CAPTURE_STATUS, value);
+    expect_equal("capture kept across the bus-side reset", value[1:0], 16'h0003);
+    checked_burst(16 * 4, cycles, "burst after the reset");
+    expect_true("burst after the reset refills the FIFO", cycles > 21);
+    for (int b = 5; b < 40; b++) checked_burst(16 * b, cycles, "burst after the reset");
+    expect_true("later bursts are served from the FIFO", cycles == 21);
+    u_host.write16(IRQ_STATUS, 16'h4000);
   endtask
 
   // Event pulses per dp_clk cycle, bit 0 first, for each front end
@@ -1072,7 +1425,14 @@ module tb_host;
     test_read_only_write();
     test_loaded_after_pulse();
     test_manual_across_go();
-    test_dma_window();
+    test_dma_refused();
+    test_dma_sequential();
+    test_dma_random();
+    test_direct();
+    test_dma_cut_short();
+    test_window_write();
+    test_rearm();
+    test_dma_bus_reset();
     test_status_registers();
     test_irq();
     test_reset_commands();
