@@ -38,9 +38,10 @@ Range           Content
 
 A read of an unmapped address returns 0. A write to an unmapped address or
 to a read-only register is ignored. Both are carried out as normal
-accesses and leave BUS_STATUS bit 0 clear. A write to the history, to the
-direct capture range or to the DMA window is ignored in the same way, and
-so is any access to the DMA window that is not a read burst of 16 beats.
+accesses and leave BUS_STATUS bit 0 clear. A write to the history or to
+the direct capture range is ignored in the same way. The DMA window takes
+only read bursts of 16 beats, as the host bus section describes, and the
+host must not write to it.
 
 Bus-side registers
 ------------------
@@ -135,19 +136,21 @@ Capture registers
 -----------------
 
 The capture registers below sit in ``dp_clk``. CAPTURE_CONTROL acts at
-once, because the capture belongs to no lane and has no frame boundary.
+once, because the capture belongs to no lane and has no frame boundary. The
+capture decodes the whole block ``0x0080`` to ``0x008F``, and an address of
+it that is not listed reads 0.
 
 ======= ================ ==== ======= ===========================================================
 Address Name             Type Reset   Content
 ======= ================ ==== ======= ===========================================================
-0x0030  CAPTURE_CONTROL  WO           bit 0 arm, bit 1 host trigger, both acting on a write of 1
-0x0031  CAPTURE_STATUS   RO   0       bits 1:0 state (0 IDLE, 1 ARMED, 2 TRIGGERED, 3 FROZEN),
+0x0080  CAPTURE_CONTROL  WO           bit 0 arm, bit 1 host trigger, both acting on a write of 1
+0x0081  CAPTURE_STATUS   RO   0       bits 1:0 state (0 IDLE, 1 ARMED, 2 TRIGGERED, 3 FROZEN),
                                       bit 3 short pre-trigger
-0x0032  CAPTURE_PRE      RW   1024    pre-trigger entries, bits 10:0, read at the arm
-0x0033  CAPTURE_TRIGGERS RW   0       enables of trigger sources 0 to 3
-0x0034  CAPTURE_CAUSE    RO   0       bits 4:0 sources seen in the trigger cycle, bits 11:8
-                                      lanes whose SWITCH or HIT was among them
-0x0038  TRIGGER_TICK     RO   0       lane *c* at ``0x0038 + 2*c``: bits 15:0 of its trigger
+0x0082  CAPTURE_PRE      RW   1024    pre-trigger entries, bits 10:0, read at the arm
+0x0083  CAPTURE_TRIGGERS RW   0       enables of trigger sources 0 to 3
+0x0084  CAPTURE_CAUSE    RO   0       bits 4:0 enabled sources seen in the trigger cycle, bits
+                                      11:8 lanes whose SWITCH or HIT was among them
+0x0088  TRIGGER_TICK     RO   0       lane *c* at ``0x0088 + 2*c``: bits 15:0 of its trigger
                                       tick, and bits 31:16 at the next address
 ======= ================ ==== ======= ===========================================================
 

@@ -30,6 +30,11 @@ all).
 Each lane also counts its ticks from the release of ``dp_rst``, in 32 bits.
 The first tick after the release is tick 0, as in the model.
 
+The lane presents both entries of a tick, with a strobe, in the cycle after
+its decision, which is the cycle in which it forms the output word. Its
+switch and HIT pulses of that tick come in the same cycle, so the capture
+sees a switching tick and its trigger together.
+
 States
 ------
 
@@ -46,7 +51,9 @@ FROZEN    the capture is complete and can be read                 no
 
 A write of CAPTURE_CONTROL with bit 0 set arms the capture from any state.
 The write pointers are not reset, and each lane counts the entries it
-writes from the arm on, up to 2,048. In ARMED the capture takes the first
+writes from the arm on, up to 2,048. An entry that reaches the capture in
+the cycle of the arm is still written under the earlier state and belongs
+to the earlier capture. In ARMED the capture takes the first
 trigger. For each lane *c* the trigger entry is the first entry that the
 lane writes in or after the cycle in which the trigger reaches the capture,
 and its tick number is kept in TRIGGER_TICK. A switch or HIT of lane *c*
@@ -65,8 +72,10 @@ Triggers
 --------
 
 The trigger sources are listed below. Each can be enabled in
-CAPTURE_TRIGGERS, except the host trigger, which is always on. The sources
-seen in the trigger cycle are kept in CAPTURE_CAUSE.
+CAPTURE_TRIGGERS, except the host trigger, which is always on. The enabled
+sources seen in the trigger cycle are kept in CAPTURE_CAUSE, and a disabled
+source is neither acted on nor recorded. CAPTURE_CAUSE and TRIGGER_TICK
+change only at a trigger, so an arm leaves them as they were.
 
 ====== ================================= ======================================
 Bit    Source                            Event
@@ -81,7 +90,12 @@ Bit    Source                            Event
 A host trigger while the capture is IDLE, TRIGGERED or FROZEN is ignored.
 An arm and a host trigger in the same write arm the capture and trigger it
 at once, so the capture holds PRE entries at most from before the write,
-with CAPTURE_STATUS bit 3 set.
+with CAPTURE_STATUS bit 3 set when PRE is not 0. Other sources in the cycle
+of an arm are ignored, so CAPTURE_CAUSE then shows the host trigger alone.
+
+``dp_rst`` returns the capture to IDLE, sets every write pointer and tick
+count to 0 and CAPTURE_PRE and CAPTURE_TRIGGERS to their reset values. The
+entries stay in the RAMs.
 
 Reading
 -------
@@ -97,11 +111,13 @@ to ``dp_clk``. Both read only while the capture is FROZEN. At any other
 time a DMA burst or a direct read is refused: it completes with zeros and
 sets BUS_STATUS bit 0.
 
-The state of the capture crosses to ``host_clk`` through a two-flop
-synchronizer. The per-lane start addresses that the bus side needs to order
-the entries are held in ``dp_clk`` from the freeze until the next arm or
-``dp_rst``, so they travel unsynchronized beside the state, like the fields
-of the register handshake.
+The state of the capture crosses to ``host_clk`` as one flag, FROZEN,
+through a two-flop synchronizer. The flag stays low for at least four
+``dp_clk`` cycles after an arm, so the bus side sees every new capture as a
+fall and a rise. The per-lane start addresses that the bus side needs to
+order the entries are held in ``dp_clk`` from the freeze until the next arm
+or ``dp_rst``, so they travel unsynchronized beside the flag, like the
+fields of the register handshake.
 
 DMA engine
 ----------
@@ -120,4 +136,55 @@ Because the host bus carries one access at a time, a register write that
 arms the capture can never meet a burst. The bus clock runs for at least
 five edges after the register file has carried out the arm (assumed host
 setting H6 and the access cycles), which is enough for the bus side to see
-the capture leave FROZEN before the next access begins.
+the capture leave FROZEN before the next access begins. A ``dp_rst`` that
+comes from the PLL while the bus clock is stopped is seen only two edges
+into the next access. A burst decided at E1 of that access
+is still served from the FIFO, with words of the frozen capture, which the
+RAMs keep. A ``dp_rst`` through the RESET register is seen before the next
+access, because the clock runs on after the write.
+
+Capture implementation
+----------------------
+
+The capture is ``hbs_capture`` in ``dp_clk``, with sixteen ``capture_ram``
+memories of 2,048 x 16, each written in ``dp_clk`` and read in
+``host_clk`` (one DP16KD pair per memory, 32 DP16KD in all). Stream *s*
+keeps the low half of its entries in memory 2s and the high half in memory
+2s + 1. The DMA engine is ``host_dma`` in ``host_clk``, in the host bridge.
+
+The lane inputs, triggers included, are registered once on entry, so every
+source reaches the state logic one cycle after the lane presents it and
+keeps its cycle relation to the entries. A register access acts in the
+cycle in which the register file carries it out. Each lane has a write
+pointer, a tick count, a count of the entries written since the arm, a
+count of the entries left after its trigger entry, and its TRIGGER_TICK.
+
+The read port is shared by the FIFO fill and by direct reads, which take
+it first. A memory that is not read holds its output at 0 through its
+output register's reset, so the sixteen outputs are joined by OR, in two
+registered steps. A word is in the FIFO four ``host_clk`` edges after its
+read is issued. The crossings of the capture are listed below.
+
+============================= =========== =========== ===============================
+Signal                        From        To          Method
+============================= =========== =========== ===============================
+FROZEN                        dp_clk      host_clk    two-flop synchronizer
+start addresses, 4 x 11 bits  dp_clk      host_clk    held while FROZEN
+entries                       dp_clk      host_clk    dual-clock block RAM, read only
+                                                      while FROZEN is seen
+============================= =========== =========== ===============================
+
+The resources and out-of-context timing of the two units are given below,
+from commit 25d9b88 (``make ooc``, seeds 1 and 2). ``hbs_capture`` was timed
+with 122 MHz on ``dp_clk`` and 133 MHz on ``host_clk``.
+
+============ ============ =========== ========== ====== ============================
+Unit         TRELLIS_COMB TRELLIS_FF  DP16KD     Clock  Achieved, seeds 1 and 2
+============ ============ =========== ========== ====== ============================
+hbs_capture  860          796         32         dp     161.7, 176.2 MHz
+                                                 host   170.9, 155.3 MHz
+host_dma     298          78          0          host   227.4, 225.7 MHz
+============ ============ =========== ========== ====== ============================
+
+The FIFO of ``host_dma`` takes 8 TRELLIS_RAMW of distributed RAM besides the
+cells above. No hold violation was reported.

@@ -144,11 +144,15 @@ Direct read while the FIFO is being filled The direct read is served first, and 
                                            resumes without loss.
 Burst ended by the host before its 16th    The 16 words are still popped.
 beat
-Write to the history, the direct range or  Ignored, carried out as a normal access.
-the DMA window
+Write to the history or the direct range   Ignored, carried out as a normal access.
+Write to the DMA window                    Not allowed. One beat, ignored, with AD driven
+                                           against the host for one cycle.
 ``dp_rst`` while FROZEN                    The capture returns to IDLE and is no longer
                                            readable. Its entries are kept in RAM.
 ``dp_rst`` during a burst                  The burst completes from the FIFO if it was
                                            served. The next one is refused.
+``dp_rst`` from the PLL while the bus      The next burst may still be served from the
+clock is stopped                           FIFO with words of the frozen capture. The one
+                                           after it is refused.
 Bus-side reset                             The FIFO is emptied. The capture is unchanged.
 ========================================== =================================================

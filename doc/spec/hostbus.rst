@@ -107,9 +107,12 @@ transfer, so their beat completes at E6. They work while ``dp_clk`` is in
 reset or stopped.
 
 Direct capture access (``0x7000`` to ``0x7FFF``) and CAPTURE_PAGE are
-also served on the bus side, without a transfer. A direct read takes its
-word from the capture RAM's second port and completes two edges after a
-bus-side register read.
+also served on the bus side, without a transfer. A direct read is decoded
+at E3 like a bus-side register and takes its word from the capture RAM's
+second port, four edges later, so its beat is served at E8 and completes
+at E11, five edges after a bus-side register read. A direct read that the
+capture cannot serve because it is not FROZEN is refused at E3, with its
+beat complete at E6.
 
 DMA bursts
 ----------
@@ -149,7 +152,22 @@ address is served from the FIFO. A burst at any other address of the window
 empties the FIFO and restarts the prefetch at that address. WAIT is held at
 1 until 16 words are in the FIFO, so it never rises inside a burst, and a
 non-sequential burst or one that finds the FIFO short starts later than E4.
-A burst that the host ends before its 16th beat still pops 16 words.
+A burst that the host ends before its 16th beat still pops 16 words, and
+the interface still drives its beats, so the host must not begin another
+access before E21.
+
+A beat of a burst is on ``host_ad`` for one cycle only and is sampled one
+and a half cycles after its falling-edge launch. The next beat must
+therefore arrive after the host's hold time, which needs ``t_clk + t_out``
+of at least 5.0 ns (5.0 + 1.0 (A) - 0.5 (A) - 0.5 (A)), besides the
+11.0 ns at most that a register read allows. The unit testbench's host model
+sees the outputs 7.0 ns after its clock edge, flights included.
+
+The direction of an access is known only from E2, a cycle after a window
+access has registered its first beat. A write to the window is therefore
+answered as one beat that completes at E4 and is ignored, but ``host_ad``
+is driven against the host from E2.5 to E3.5 and one word leaves the FIFO.
+The host must never write to the window.
 
 The DMA path decodes the address at E1, before a bus-side reset that
 waits for the bus clock has been released. The first access after the

@@ -714,17 +714,19 @@ module tb_host;
   endtask
 
   task automatic test_dma_random();
-    int cycles, restarted, word;
+    int cycles, restarted, word, longest;
     $display("[test] non-sequential DMA bursts");
     restarted = 0;
+    longest   = 0;
     for (int b = 0; b < 64; b++) begin
       word = $urandom_range(0, 32767);
       checked_burst(word, cycles, "non-sequential burst");
       restarted += int'(cycles > 21);
+      longest    = cycles > longest ? cycles : longest;
       checked_burst((word + 16) & 32767, cycles, "burst after a non-sequential one");
       expect_true("sequential burst after a restart takes 21 cycles", cycles == 21);
     end
-    $display("       64 restarts, %0d of them held by WAIT", restarted);
+    $display("       64 restarts, %0d of them held by WAIT, %0d cycles at most", restarted, longest);
     expect_true("every restart is held until the FIFO refills", restarted == 64);
   endtask
 
