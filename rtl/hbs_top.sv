@@ -133,12 +133,14 @@ module hbs_top
   logic [15:0]         switch_count [CARRIERS];
   logic [15:0]         hit_count    [CARRIERS];
   logic [15:0]         fill         [CARRIERS];
+  logic [CARRIERS-1:0] cap_valid;
+  logic [31:0]         cap_word     [CARRIERS][2];
 
   logic                unit_access, unit_write;
   logic [14:0]         unit_addr;
   logic [15:0]         unit_wdata;
-  logic [CARRIERS-1:0] unit_hit;
-  logic [15:0]         unit_rdata   [CARRIERS];
+  logic [CARRIERS:0]   unit_hit;
+  logic [15:0]         unit_rdata   [CARRIERS+1];
   logic [CARRIERS-1:0] alarm_rise;
 
   for (genvar c = 0; c < CARRIERS; c++) begin : g_lane
@@ -187,7 +189,9 @@ module hbs_top
       .monitor_up      (monitor_up),
       .monitor_update  (monitor_update),
       .monitor_snr     (monitor_snr),
-      .monitor_quality (monitor_quality)
+      .monitor_quality (monitor_quality),
+      .cap_valid    (cap_valid[c]),
+      .cap_word     (cap_word[c])
     );
 
     // ---- Monitors ----
@@ -238,6 +242,40 @@ module hbs_top
     .pad_data    (tx_data)
   );
 
+  // ---- Capture ----
+
+  logic                capture_frozen, frozen;
+  logic [10:0]         capture_start [CARRIERS];
+  logic                ram_read;
+  logic [3:0]          ram_sel;
+  logic [10:0]         ram_addr;
+  logic [15:0]         ram_data;
+
+  hbs_capture u_capture (
+    .clk          (dp_clk),
+    .rst          (dp_rst),
+    .cap_valid    (cap_valid),
+    .cap_word     (cap_word),
+    .switch_pulse (switch_pulse),
+    .hit_pulse    (hit_pulse),
+    .fe_lost      (fe_lost),
+    .alarm_rise   (alarm_rise),
+    .unit_access  (unit_access),
+    .unit_write   (unit_write),
+    .unit_addr    (unit_addr),
+    .unit_wdata   (unit_wdata),
+    .unit_hit     (unit_hit[CARRIERS]),
+    .unit_rdata   (unit_rdata[CARRIERS]),
+    .frozen_event (capture_frozen),
+    .frozen       (frozen),
+    .start        (capture_start),
+    .host_clk     (host_clk),
+    .ram_read     (ram_read),
+    .ram_sel      (ram_sel),
+    .ram_addr     (ram_addr),
+    .ram_data     (ram_data)
+  );
+
   // ---- Host bus ----
 
   host_if u_host (
@@ -277,7 +315,14 @@ module hbs_top
     .alarm_rise    (alarm_rise),
     .fe_rst_req    (fe_rst_req),
     .dp_rst_req    (dp_rst_req),
-    .tx_rst_req    (tx_rst_req)
+    .tx_rst_req    (tx_rst_req),
+    .capture_frozen (capture_frozen),
+    .frozen        (frozen),
+    .start         (capture_start),
+    .ram_read      (ram_read),
+    .ram_sel       (ram_sel),
+    .ram_addr      (ram_addr),
+    .ram_data      (ram_data)
   );
 
 endmodule

@@ -6,7 +6,7 @@
 module host_if
   import hbs_pkg::*;
 #(
-  parameter int UNITS = 4
+  parameter int UNITS = 5
 ) (
   input  logic        host_clk,
   input  logic        host_cs_n,
@@ -48,7 +48,15 @@ module host_if
 
   output logic [1:0]  fe_rst_req,
   output logic        dp_rst_req,
-  output logic        tx_rst_req
+  output logic        tx_rst_req,
+
+  input  logic        capture_frozen,
+  input  logic        frozen,
+  input  logic [10:0] start        [CARRIERS],
+  output logic        ram_read,
+  output logic [3:0]  ram_sel,
+  output logic [10:0] ram_addr,
+  input  logic [15:0] ram_data
 );
 
   // ---- Resets ----
@@ -130,6 +138,13 @@ module host_if
   logic [15:0] ack_rdata;
   logic [3:0]  reset_bits;
 
+  logic        seen_frozen, ready, pop, restart, busy;
+  logic [14:0] head, restart_addr;
+  logic [15:0] head_word;
+  logic        direct_request, direct_valid;
+  logic [2:0]  direct_stream;
+  logic [11:0] direct_word;
+
   host_bus u_bus (
     .host_clk   (host_clk),
     .rst        (bus_rst),
@@ -150,7 +165,45 @@ module host_if
     .ack_rdata  (ack_rdata),
     .dp_busy    (link_rst),
     .tx_rst     (tx_rst),
-    .reset_bits (reset_bits)
+    .reset_bits (reset_bits),
+    .seen_frozen    (seen_frozen),
+    .ready          (ready),
+    .head           (head),
+    .head_word      (head_word),
+    .pop            (pop),
+    .restart        (restart),
+    .restart_addr   (restart_addr),
+    .busy           (busy),
+    .direct_request (direct_request),
+    .direct_stream  (direct_stream),
+    .direct_word    (direct_word),
+    .direct_valid   (direct_valid),
+    .direct_data    (ram_data)
+  );
+
+  // ---- DMA engine ----
+
+  host_dma u_dma (
+    .clk            (host_clk),
+    .rst            (bus_rst),
+    .frozen         (frozen),
+    .start          (start),
+    .seen_frozen    (seen_frozen),
+    .ready          (ready),
+    .head           (head),
+    .head_word      (head_word),
+    .pop            (pop),
+    .restart        (restart),
+    .restart_addr   (restart_addr),
+    .busy           (busy),
+    .direct_request (direct_request),
+    .direct_stream  (direct_stream),
+    .direct_word    (direct_word),
+    .direct_valid   (direct_valid),
+    .ram_read       (ram_read),
+    .ram_sel        (ram_sel),
+    .ram_addr       (ram_addr),
+    .ram_data       (ram_data)
   );
 
   assign fe_rst_req = reset_bits[1:0];
@@ -188,6 +241,7 @@ module host_if
     .fe_crc_error  (fe_crc_error),
     .fe_alarm      (fe_alarm),
     .tx_drop_count (tx_drop_count),
+    .capture_frozen (capture_frozen),
     .unit_access   (unit_access),
     .unit_write    (unit_write),
     .unit_addr     (unit_addr),

@@ -6,7 +6,7 @@
 module host_regs
   import hbs_pkg::*;
 #(
-  parameter int UNITS = 4
+  parameter int UNITS = 5
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -37,6 +37,7 @@ module host_regs
   input  logic [1:0]  fe_crc_error,
   input  logic [3:0]  fe_alarm,
   input  logic [15:0] tx_drop_count,
+  input  logic        capture_frozen,
 
   output logic        unit_access,
   output logic        unit_write,
@@ -265,13 +266,13 @@ module host_regs
 
   // ---- Interrupts ----
 
-  localparam int IRQS = 14;
+  localparam int IRQS = 15;
 
   logic [IRQS-1:0] irq_status;
   logic [IRQS-1:0] irq_enable;
   logic [IRQS-1:0] events;
 
-  assign events = {alarm_rise, fe_lost, hit_pulse, switch_pulse};
+  assign events = {capture_frozen, alarm_rise, fe_lost, hit_pulse, switch_pulse};
 
   // An event in the same cycle as its clearing write stays set.
   always_ff @(posedge clk or posedge rst) begin

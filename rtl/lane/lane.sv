@@ -36,7 +36,9 @@ module lane
   output logic [1:0]  monitor_up,
   output logic        monitor_update,
   output logic [7:0]  monitor_snr     [2],
-  output logic [7:0]  monitor_quality [2]
+  output logic [7:0]  monitor_quality [2],
+  output logic        cap_valid,
+  output logic [31:0] cap_word [2]
 );
 
   localparam int          TICK_LAG   = 8;
@@ -257,7 +259,9 @@ module lane
     .switch_pulse,
     .hit_pulse,
     .switch_count,
-    .hit_count);
+    .hit_count,
+    .cap_valid,
+    .cap_word);
 
   // ---- Pacer ----
 
