@@ -26,17 +26,22 @@ EBR_ROWS = [22, 46, 70, 82]
 # Cell name pattern, band, multiplier row, block RAM row (indices into the
 # lists above) and where in the row: spread evenly, or packed from the left
 # or the right edge. The edge rules come first, so that the lanes spread
-# over the sites left to them.
+# over the sites left to them. The capture memories of a lane's two streams
+# sit in the bottom row of its band, between the lane that writes them and
+# the host bus pins on the bottom edge.
 RULES = [
     (r"^u_fe0\.",                              0, None, 2, "left"),
     (r"^u_fe1\.",                              0, None, 3, "left"),
     (r"^u_tx\.",                               3, None, 3, "right"),
 ]
 for lane in range(4):
+    memories = "|".join(str(lane * 4 + k) for k in range(4))
     RULES += [
         (rf"^g_lane\[{lane}\]\.u_lane\.branch\[0\]\.", lane, 0, 0, "spread"),
         (rf"^g_lane\[{lane}\]\.u_lane\.branch\[1\]\.", lane, 1, 1, "spread"),
         (rf"^g_lane\[{lane}\]\.u_lane\.u_control\.",   lane, 2, 2, "spread"),
+        (rf"^g_lane\[{lane}\]\.u_monitor\.",            lane, 2, 2, "spread"),
+        (rf"^u_capture\.g_memory\[({memories})\]\.",     lane, None, 3, "spread"),
     ]
 
 LANE_CELL = re.compile(r"^g_lane\[\d\]\.")
