@@ -93,6 +93,11 @@ def base_checks():
                        "&& " + PYTHON + " tools/check_utilization.py "
                        "build/flow/test/nextpnr_pack.log"],
               after=["synth"], timeout=900),
+        # The room target of the combinational cells, apart from the device's
+        # own capacity above, so that a miss of it is reported on its own.
+        Check("room", [PYTHON, "tools/check_utilization.py", "--limit", "80",
+                       "--resource", "TRELLIS_COMB", "build/flow/test/nextpnr_pack.log"],
+              after=["pack"]),
         Check("clocks", [PYTHON, "tools/check_clocks.py", "--netlist", netlist,
                          "--lpf", "constraints/hbs.lpf", "--spec", "doc/specification.rst"],
               after=["synth"]),

@@ -223,6 +223,20 @@ def test_utilization_fails_over_the_device(tmp_path):
     assert utilization(tmp_path, UTILIZATION.format(comb=100228, share=119)) == 1
 
 
+def test_utilization_limit_holds_only_the_named_resource(tmp_path):
+    text = UTILIZATION.format(comb=70000, share=84)
+    sys.argv = ["check_utilization.py", str(tmp_path / "p.log"), "--limit", "80",
+                "--resource", "TRELLIS_COMB"]
+    (tmp_path / "p.log").write_text(text)
+    assert check_utilization.main() == 1
+    sys.argv = ["check_utilization.py", str(tmp_path / "p.log"), "--limit", "80",
+                "--resource", "TRELLIS_FF"]
+    assert check_utilization.main() == 0
+    sys.argv = ["check_utilization.py", str(tmp_path / "p.log"), "--limit", "80",
+                "--resource", "TRELLIS_SLICE"]
+    assert check_utilization.main() == 1
+
+
 def test_utilization_fails_without_a_table(tmp_path):
     assert utilization(tmp_path, "Info: Packing IOs..\n") == 1
 

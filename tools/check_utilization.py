@@ -33,12 +33,19 @@ def main():
     parser.add_argument("log", help="nextpnr log")
     parser.add_argument("--limit", type=float, default=100.0,
                         help="largest share of any resource, in percent")
+    parser.add_argument("--resource", action="append", default=[],
+                        help="hold only this resource to the limit (repeatable)")
     args = parser.parse_args()
 
     with open(args.log, errors="replace") as handle:
         figures = parse(handle.read())
     if not figures:
         print("check_utilization: no device utilisation table in the log")
+        print("check_utilization: FAIL")
+        return 1
+    missing = [resource for resource in args.resource if resource not in figures]
+    if missing:
+        print(f"check_utilization: no figure for {', '.join(missing)} in the log")
         print("check_utilization: FAIL")
         return 1
 
@@ -49,7 +56,7 @@ def main():
         share = 100.0 * used / available if available else (0.0 if not used else float("inf"))
         if used:
             print(f"| {resource:<16} | {used:>8,} | {available:>9,} | {share:>5.1f}% |")
-        if share > args.limit:
+        if share > args.limit and (not args.resource or resource in args.resource):
             faults.append(f"{resource}: {used:,} used of {available:,} ({share:.1f}%)")
     for fault in faults:
         print(f"check_utilization: {fault}")
