@@ -797,13 +797,18 @@ endmodule
 // of its own. A cell takes its carry generate from the low four bits of
 // its function, which every function below keeps equal to A. The position
 // below bit 0 carries in the one that completes a negation. In the weight
-// mode c and d are never high together. Simulation uses the plain
-// expressions.
+// mode c and d are never high together. A simulation that reads the
+// tool's cell models defines CARRY_CELLS to run the cells as well, and
+// one without them runs the plain expressions.
 //
 //   mode       sum                                    cell   below bit 0
 //   weight     a + b if c, a - b if d, else a         596A   00FF
 //   subtract   a - b if c, else a + b, a if not d     96AA   0F11
 //   gate       a if c, else a + b, a if not d         A6AA   0000
+
+`ifdef SYNTHESIS
+`define CARRY_CELLS
+`endif
 
 /* verilator lint_off DECLFILENAME */
 module lane_search_chain #(
@@ -818,7 +823,7 @@ module lane_search_chain #(
   output logic [WIDTH-1:0] sum
 );
 
-`ifdef SYNTHESIS
+`ifdef CARRY_CELLS
   localparam logic [15:0] BODY  = (MODE == "weight") ? 16'h596A : (MODE == "gate") ? 16'hA6AA : 16'h96AA;
   localparam logic [15:0] FIRST = (MODE == "weight") ? 16'h00FF : (MODE == "gate") ? 16'h0000 : 16'h0F11;
   localparam int          CELLS = (WIDTH + 2) / 2;

@@ -34,12 +34,18 @@ control=$(ls "$root"/rtl/lane/*.sv | grep -v -e /lane.sv -e lane_buffer -e lane_
   -e lane_aligner -e lane_switch -e lane_pacer)
 options="--binary --timing -j 8 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module tb_lane"
 
+# The pilot search's carry chains run as the synthesized CCU2C cells, from
+# the simulation models installed with yosys.
+models=$(yosys-config --datdir)/ecp5 || { echo "run.sh: yosys-config not found"; exit 1; }
+[ -f "$models/cells_sim.v" ] || { echo "run.sh: no cell models at $models/cells_sim.v"; exit 1; }
+cells="+define+CARRY_CELLS +define+NO_INCLUDES -I$models $models/cells_sim.v"
+
 build() {
   verilator $options -Mdir "$work/$1" -o tb_lane $2 > "$work/$1.log" 2>&1 \
     || { cat "$work/$1.log"; exit 1; }
 }
 [ -z "$stub_cases" ] || build obj_replay "-DREPLAY $datapath $root/tb/lane/lane_control_replay.sv $root/tb/lane/tb_lane.sv"
-[ -z "$modelled_cases" ] || build obj_control "-GCARRIER_FRAME=2048 $datapath $control $root/tb/lane/tb_lane.sv"
+[ -z "$modelled_cases" ] || build obj_control "-GCARRIER_FRAME=2048 $cells $datapath $control $root/tb/lane/tb_lane.sv"
 
 # ---- Run ----
 
