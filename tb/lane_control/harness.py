@@ -135,6 +135,13 @@ def run_lane(config, carrier=0, delay=1024, ticks=None, tick_ppm=0.0, switches=(
             _, branch, index, values, first, tick, hole = writes[w]
             if first:
                 arrival[branch, :] = NEVER
+            elif hole:
+                # The skipped frames' indices may hold samples from the
+                # previous pass through the index space.
+                skipped = (int(index[0]) - lims[branch] - 1) % INDEX_MOD
+                cleared = (lims[branch] + 1 + np.arange(skipped)) % INDEX_MOD
+                samples[branch, cleared] = 0
+                arrival[branch, cleared] = NEVER
             samples[branch, index] = values
             arrival[branch, index] = tick
             lims[branch] = int(index[-1])

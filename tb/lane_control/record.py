@@ -66,6 +66,31 @@ CASES = {
                    branches=[dict(delay=5.2, cfo=35e3, ppm=7, phase=20),
                              dict(delay=12.6, cfo=-55e3, ppm=-9, phase=-120)],
                    switches=[]),
+    # relative timing between the lock bound and the hold bound, in gear 1
+    # and in TRACK
+    "bounds": dict(frame=512, duration=1.0e-3, snr=13.0,
+                   branches=[dict(delay=2.6, cfo=-20e3, ppm=5, phase=0),
+                             dict(delay=11.3, cfo=60e3, ppm=-9, phase=80)],
+                   switches=[]),
+    # the step average reaches the alias limit, and the standby relocks
+    "alias": dict(frame=2048, duration=0.8e-3, snr=5.0,
+                  branches=[dict(delay=7.7, cfo=50e3, ppm=5, phase=0),
+                            dict(delay=3.1, cfo=-10e3, ppm=-9, phase=80)],
+                  switches=[]),
+    # start just before the wrap of the index space and the standby set on
+    # the pilot at index 0, then CRC errors after one whole pass
+    "wrap": dict(frame=512, duration=1.95e-3, snr=25.0, offset=116,
+                 branches=[dict(delay=3.3, cfo=25e3, ppm=6, phase=10, first_frame=4062,
+                                failures=[("crc_error", 1.86e-3, 0.0, 1)]),
+                           dict(delay=10.1, cfo=-35e3, ppm=-7, phase=-60, first_frame=4062,
+                                failures=[("crc_error", 1.9e-3, 0.0, 2)])],
+                 switches=[]),
+    # the standby's pilot found two indices after the wrap
+    "wrap_pilot": dict(frame=512, duration=0.5e-3, snr=25.0, offset=116,
+                       branches=[dict(delay=3.3, cfo=25e3, ppm=6, phase=10, first_frame=4062),
+                                 dict(delay=12.1, cfo=-35e3, ppm=-7, phase=-60,
+                                      first_frame=4062)],
+                       switches=[]),
 }
 
 

@@ -10,49 +10,191 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${CHECK_DIR:-$root/build/lane_ctl/check}
 mkdir -p "$work"
 
-# ---- Model runs ----
+# ---- Broken copies ----
 
-python3 "$root/tb/lane_control/record.py" --out "$work/cases" "$@"
+# name            file           lines  cases that must catch it
+copies="
+lock_bound        lane_control   1      bounds
+hold_bound        lane_control   1      bounds
+alias_limit       lane_control   1      alias
+control_span      lane_control   1      wrap
+search_span       lane_search    1      wrap_pilot
+carry_cell        lane_search    1      clean
+"
 
-# ---- Measurement sequencer on random window sums ----
+# Timing lock bound raised to the hold bound's 1/8 sample
+break_lock_bound() {
+  sed -e 's/\(LOCK_TIMING_LOG2 *= *\)10;/\112;/' "$1"
+}
 
-cd "$root"
-python3 "$root/tb/lane_control/measure_vectors.py" --out "$work/measure.txt"
-obj=$work/obj_measure
-verilator --binary --timing -Wall -Wno-fatal -Wno-DECLFILENAME --top-module tb_measure \
-  -Mdir "$obj" -o tb_measure rtl/lane/lane_cordic.sv rtl/lane/lane_measure.sv \
-  tb/lane_control/tb_measure.sv > "$obj.log" 2>&1 || { cat "$obj.log"; exit 1; }
-status=0
-"$obj/tb_measure" +vectors="$work/measure.txt" || status=1
+# Timing hold bound lowered to the lock bound's 1/32 sample
+break_hold_bound() {
+  sed -e 's/\(HOLD_TIMING_LOG2 *= *\)12;/\110;/' "$1"
+}
 
-# ---- One simulator per carrier frame ----
+# Alias limit doubled, so the step average never reaches it
+break_alias_limit() {
+  sed -e 's/(loop_average), 37 - LOG2_FRAME)/(loop_average), 38 - LOG2_FRAME)/' "$1"
+}
+
+# Index span one too large in the control's index arithmetic
+break_control_span() {
+  sed -e "s/\(INDEX_SPAN *= *17'd\)79872;/\179873;/" "$1"
+}
+
+# Index span one too large in the search's index arithmetic
+break_search_span() {
+  sed -e "s/\(INDEX_SPAN *= *17'd\)79872;/\179873;/" "$1"
+}
+
+# Subtracting carry cell with one wrong LUT entry
+break_carry_cell() {
+  sed -e "s/: 16'h96AA;/: 16'h96AB;/" "$1"
+}
+
+# ---- Arguments ----
+
+# No argument runs every case and the broken copies, case names run those
+# cases alone, and selftest runs the broken copies alone.
+case "$*" in
+  "")       wanted=""; selftest=1 ;;
+  selftest) wanted=$(echo "$copies" | awk 'NF {print $4}' | sort -u | tr '\n' ' '); selftest=1; only=1 ;;
+  *)        wanted=$*; selftest="" ;;
+esac
 
 # The pilot search's carry chains run as the synthesized CCU2C cells, from
-# the simulation models installed with yosys. A build made with other
-# options is made again.
+# the simulation models installed with yosys.
 models=$(yosys-config --datdir)/ecp5 || { echo "run.sh: yosys-config not found"; exit 1; }
 [ -f "$models/cells_sim.v" ] || { echo "run.sh: no cell models at $models/cells_sim.v"; exit 1; }
 cells="+define+CARRY_CELLS +define+NO_INCLUDES -I$models $models/cells_sim.v"
 
+# ---- Model runs ----
+
+rm -rf "$work/cases"
+python3 "$root/tb/lane_control/record.py" --out "$work/cases" $wanted
+
+cd "$root"
+status=0
+
+# ---- Measurement sequencer on random window sums ----
+
+if [ -z "$only" ]; then
+  python3 "$root/tb/lane_control/measure_vectors.py" --out "$work/measure.txt"
+  obj=$work/obj_measure
+  verilator --binary --timing -Wall -Wno-fatal -Wno-DECLFILENAME --top-module tb_measure \
+    -Mdir "$obj" -o tb_measure rtl/lane/lane_cordic.sv rtl/lane/lane_measure.sv \
+    tb/lane_control/tb_measure.sv > "$obj.log" 2>&1 || { cat "$obj.log"; exit 1; }
+  "$obj/tb_measure" +vectors="$work/measure.txt" || status=1
+fi
+
+# ---- Build ----
+
+units="lane_ring lane_cordic lane_measure lane_corr lane_search lane_control"
+
+# build <folder of the units> <frame> <object folder> <make jobs>
+build() {
+  sources=""
+  for unit in $units; do sources="$sources $1/$unit.sv"; done
+  verilator --binary --timing -j "$4" -Wall -Wno-fatal -Wno-DECLFILENAME \
+    -DFRAME="$2" --top-module tb_lane_control -Mdir "$3" -o tb_lane_control $cells \
+    $sources tb/lane_control/tb_lane_control.sv > "$3.log" 2>&1
+}
+
+frame_of() {
+  head -n 1 "$work/cases/$1.txt" | awk '{print $2}'
+}
+
+# A build made with other options is made again.
+if [ -z "$only" ]; then
+  for case in "$work"/cases/*.txt; do
+    [ -f "$case" ] || { echo "run.sh: no recorded cases in $work/cases"; exit 1; }
+    frame=$(head -n 1 "$case" | awk '{print $2}')
+    obj=$work/obj$frame
+    if [ ! -x "$obj/tb_lane_control" ] || [ "$(cat "$obj/options" 2>/dev/null)" != "$cells" ] \
+        || [ -n "$(find rtl/lane tb/lane_control "$models/cells_sim.v" -newer "$obj/tb_lane_control" \
+                    \( -name '*.sv' -o -name '*.v' \))" ]; then
+      rm -f "$obj/options"
+      build rtl/lane "$frame" "$obj" 8 || { cat "$obj.log"; exit 1; }
+      echo "$cells" > "$obj/options"
+    fi
+  done
+fi
+
+# The copies build three at a time.
+if [ -n "$selftest" ]; then
+  pids=""
+  count=0
+  while read -r copy file lines expected; do
+    [ -n "$copy" ] || continue
+    directory=$work/copies/$copy
+    rm -rf "$directory"
+    mkdir -p "$directory"
+    for unit in $units; do cp "rtl/lane/$unit.sv" "$directory/"; done
+    "break_$copy" "rtl/lane/$file.sv" > "$directory/$file.sv"
+    changed=$(diff "rtl/lane/$file.sv" "$directory/$file.sv" | grep -c '^>' || true)
+    if [ "$changed" -ne "$lines" ]; then
+      echo "run.sh: $copy changed $changed lines of rtl/lane/$file.sv, not $lines"
+      exit 1
+    fi
+    for frame in $(for name in $expected; do frame_of "$name"; done | sort -u); do
+      build "$directory" "$frame" "$directory/obj$frame" 1 &
+      pids="$pids $!:$directory/obj$frame"
+      count=$((count + 1))
+      if [ $((count % 3)) -eq 0 ]; then
+        for entry in $pids; do
+          wait "${entry%%:*}" || { cat "${entry#*:}.log"; echo "run.sh: build of ${entry#*:} failed"; exit 1; }
+        done
+        pids=""
+      fi
+    done
+  done <<END
+$copies
+END
+  for entry in $pids; do
+    wait "${entry%%:*}" || { cat "${entry#*:}.log"; echo "run.sh: build of ${entry#*:} failed"; exit 1; }
+  done
+fi
+
+# ---- Run ----
+
 ran=0
-for case in "$work"/cases/*.txt; do
-  [ -f "$case" ] || { echo "no recorded cases in $work/cases"; exit 1; }
-  name=$(basename "$case" .txt)
-  if [ $# -gt 0 ] && ! echo " $* " | grep -q " $name "; then continue; fi
-  frame=$(head -n 1 "$case" | awk '{print $2}')
-  obj=$work/obj$frame
-  if [ ! -x "$obj/tb_lane_control" ] || [ "$(cat "$obj/options" 2>/dev/null)" != "$cells" ] \
-      || [ -n "$(find rtl/lane tb/lane_control "$models/cells_sim.v" -newer "$obj/tb_lane_control" -name '*.sv' -o -newer "$obj/tb_lane_control" -name '*.v')" ]; then
-    rm -f "$obj/options"
-    verilator --binary --timing -j 8 -Wall -Wno-fatal -Wno-DECLFILENAME \
-      -DFRAME="$frame" --top-module tb_lane_control -Mdir "$obj" -o tb_lane_control $cells \
-      rtl/lane/lane_ring.sv rtl/lane/lane_cordic.sv rtl/lane/lane_measure.sv rtl/lane/lane_corr.sv \
-      rtl/lane/lane_search.sv rtl/lane/lane_control.sv \
-      tb/lane_control/tb_lane_control.sv > "$obj.log" 2>&1 || { cat "$obj.log"; exit 1; }
-    echo "$cells" > "$obj/options"
+if [ -z "$only" ]; then
+  for case in "$work"/cases/*.txt; do
+    frame=$(head -n 1 "$case" | awk '{print $2}')
+    "$work/obj$frame/tb_lane_control" +case="$case" || status=1
+    ran=$((ran + 1))
+  done
+  [ "$ran" -gt 0 ] || { echo "run.sh: no case ran"; exit 1; }
+fi
+
+# ---- Self-test ----
+
+# Every broken copy must differ from the model in each of its cases.
+if [ -n "$selftest" ]; then
+  missed=0
+  while read -r copy file lines expected; do
+    [ -n "$copy" ] || continue
+    for name in $expected; do
+      frame=$(frame_of "$name")
+      result=$("$work/copies/$copy/obj$frame/tb_lane_control" +case="$work/cases/$name.txt" 2>&1) || true
+      summary=$(echo "$result" | grep ' mismatches$' | sed 's/.*: //')
+      case "$summary" in
+        *" 0 mismatches"|"")
+          printf '%-14s passed %s: %s\n' "$copy" "$name" "${summary:-no result}"
+          missed=$((missed + 1)) ;;
+        *)
+          printf '%-14s caught by %s: %s\n' "$copy" "$name" "$summary" ;;
+      esac
+    done
+  done <<END
+$copies
+END
+  if [ "$missed" -ne 0 ]; then
+    echo "run.sh: $missed broken copies passed"
+    status=1
+  else
+    echo "run.sh: every broken copy caught"
   fi
-  "$obj/tb_lane_control" +case="$case" || status=1
-  ran=$((ran + 1))
-done
-[ "$ran" -gt 0 ] || { echo "no case ran"; exit 1; }
+fi
+
 exit $status
