@@ -86,15 +86,26 @@ $(SYNTH_DIR)/check.log: $(NETLIST) tools/check_netlist.py
 
 PACK_DIR     := $(BUILD)/pack
 
-pack: $(PACK_DIR)/pack.log $(PACK_DIR)/clocks.log
+pack: $(PACK_DIR)/pack.log $(PACK_DIR)/clocks.log $(PACK_DIR)/resets.log
 
 $(PACK_DIR)/inputs.sha: $(NETLIST) FORCE
 	@flow/stamp.sh $@ "text:$(NEXTPNR_VERSION)" $(NETLIST) $(LPF)
 
 $(PACK_DIR)/pack.log: $(PACK_DIR)/inputs.sha tools/check_utilization.py
-	nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --pack-only -l $@.tmp > /dev/null 2>&1 \
-	    || { grep -E '^ERROR|^Error' $@.tmp; exit 1; }
+	nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --pack-only --write $(PACK_DIR)/packed.json \
+	    -l $@.tmp > /dev/null 2>&1 || { grep -E '^ERROR|^Error' $@.tmp; exit 1; }
 	$(PYTHON) tools/check_utilization.py $@.tmp
+	@mv $@.tmp $@
+
+# The floorplan script moves the reset's logic inputs before placement. The
+# netlist that it leaves to the placer is written without placing, and
+# compared with the packed one.
+$(PACK_DIR)/resets.log: $(PACK_DIR)/pack.log flow/floorplan.py flow/floorplan_pack.py tools/check_resets.py
+	nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --run flow/floorplan_pack.py \
+	    --write $(PACK_DIR)/floorplanned.json -l $(PACK_DIR)/floorplan.log > $(PACK_DIR)/floorplan.out 2>&1 \
+	    || { grep -E '^ERROR|Error|^floorplan: ' $(PACK_DIR)/floorplan.out | tail -n 5; exit 1; }
+	$(PYTHON) tools/check_resets.py --packed $(PACK_DIR)/packed.json \
+	    --floorplanned $(PACK_DIR)/floorplanned.json | tee $@.tmp
 	@mv $@.tmp $@
 
 $(PACK_DIR)/clocks.log: $(NETLIST) $(LPF) tools/check_clocks.py doc/specification.rst

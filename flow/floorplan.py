@@ -10,7 +10,8 @@
 # blocks that it connects to.
 #
 # The script raises, and nextpnr stops, if a block has no site left where its
-# rule puts it, or if a lane block belongs to no unit of the rules.
+# rule puts it, if a lane block belongs to no unit of the rules, or if a copy
+# of the reset's last stage would not load what the reset network carries.
 
 import re
 
@@ -119,6 +120,30 @@ CLOCK_PORTS = {"CLK", "WCK", "CLKA", "CLKB", "CLKW", "CLKR", "CLK0", "CLK1", "CL
 RESET_COPY = "u_resets.dp_rst_stage"
 LANE_INDEX = re.compile(r"^g_lane\[(\d)\]\.")
 
+# Constant one of the packer
+HIGH = "$PACKER_VCC_NET"
+
+
+def port_net(cell, port):
+    try:
+        net = cell.ports[port].net
+    except KeyError:
+        return None
+    return None if net is None else net.name
+
+
+def register_inputs(cell):
+    """Settings and input nets of a register. SD only picks the data pin, so
+    the data net is taken from the pin it picks."""
+    settings = {}
+    for item in cell.params:
+        if str(item.first) != "SD":
+            settings[str(item.first)] = str(item.second)
+    select = str(cell.params["SD"]).strip() if "SD" in cell.params else "1"
+    nets = {port: port_net(cell, port) for port in ("CLK", "LSR", "CE")}
+    nets["data"] = port_net(cell, "M" if set(select) == {"0"} else "DI")
+    return str(cell.type), settings, nets
+
 
 def keep_logic_off_reset_networks():
     """Logic inputs of a reset carried on a primary clock network are moved
@@ -127,10 +152,14 @@ def keep_logic_off_reset_networks():
 
     The global router reaches such an input through general wires that it
     locks, and router2 then finds other arcs into the same slice unroutable.
-    Set and reset inputs stay on the network."""
-    nets = set()
-    for name, _ in ctx.nets:
-        nets.add(name)
+    Set and reset inputs stay on the network.
+
+    A move keeps the logic only if the DCCA passes its input unchanged and
+    each copy loads what the DCCA's source loads on the same edge, so both
+    are checked first and the run stops if either fails."""
+    nets = {}
+    for name, net in ctx.nets:
+        nets[name] = net
     buffers = []
     for name, cell in ctx.cells:
         if str(cell.type) == "DCCA":
@@ -145,6 +174,17 @@ def keep_logic_off_reset_networks():
             users.append((user.cell.name, str(user.port)))
         if any(port in CLOCK_PORTS for _, port in users):
             continue
+
+        # Source and copies
+        if port_net(cell, "CE") != HIGH:
+            raise RuntimeError(f"floorplan: {name} has its enable on {port_net(cell, 'CE')}, "
+                               f"not tied high")
+        driver = source.driver.cell
+        if driver is None or str(driver.type) != "TRELLIS_FF":
+            raise RuntimeError(f"floorplan: {source.name} ahead of {name} is not driven by a register")
+        reference = register_inputs(driver)
+        checked = {source.name}
+
         moved = [(cell_name, port) for cell_name, port in users if port != "LSR"]
         targets = {}
         for cell_name, port in moved:
@@ -152,14 +192,28 @@ def keep_logic_off_reset_networks():
             lane = LANE_INDEX.match(cell_name)
             if lane is not None:
                 target = f"{RESET_COPY}[{lane.group(1)}]"
-                if target not in nets:
+            if target not in checked:
+                copy = nets.get(target)
+                if copy is None or copy.driver.cell is None:
                     raise RuntimeError(f"floorplan: no net {target} for {cell_name}.{port}")
+                if register_inputs(copy.driver.cell) != reference:
+                    raise RuntimeError(f"floorplan: {copy.driver.cell.name} on {target} differs "
+                                       f"from {driver.name} ahead of {name}")
+                checked.add(target)
             ctx.disconnectPort(cell_name, port)
             ctx.connectPort(target, cell_name, port)
             targets[target] = targets.get(target, 0) + 1
+
+        left = []
+        for user in network.users:
+            if str(user.port) != "LSR":
+                left.append(f"{user.cell.name}.{user.port}")
+        if left:
+            raise RuntimeError(f"floorplan: {left[0]} is still on {network.name}")
         print(f"floorplan: {name} keeps {len(users) - len(moved)} set and reset inputs")
         for target, count in sorted(targets.items()):
             print(f"floorplan: {count:4d} logic inputs of the reset moved to {target}")
+        print(f"floorplan: {len(checked) - 1} copies load the same inputs as {driver.name}")
 
 
 # ---- Reset registers ----

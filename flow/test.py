@@ -93,6 +93,7 @@ def base_checks():
                        "&& " + PYTHON + " tools/check_utilization.py "
                        "build/flow/test/nextpnr_pack.log"],
               after=["synth"], timeout=900),
+        Check("resets", make + ["build/flow/pack/resets.log"], after=["synth"], timeout=900),
         Check("clocks", [PYTHON, "tools/check_clocks.py", "--netlist", netlist,
                          "--lpf", "constraints/hbs.lpf", "--spec", "doc/specification.rst"],
               after=["synth"]),

@@ -15,6 +15,7 @@ sys.path.insert(0, str(ROOT / "tools"))
 
 import check_clocks  # noqa: E402
 import check_netlist  # noqa: E402
+import check_resets  # noqa: E402
 import check_timing  # noqa: E402
 import check_utilization  # noqa: E402
 import mutate  # noqa: E402
@@ -193,6 +194,98 @@ def test_clocks_take_a_reset_buffer_as_no_clock(tmp_path):
     module["cells"]["clocked"] = {"type": "TRELLIS_FF", "connections": {"CLK": [10], "Q": [12]},
                                   "port_directions": {"CLK": "input", "Q": "output"}}
     assert clocks(tmp_path, GOOD_LPF, data) == 1
+
+
+# ---- Reset copies ----
+
+FF_SETTINGS = {"GSR": "DISABLED", "REGSET": "SET", "SRMODE": "ASYNC", "CEMUX": "1"}
+
+
+def register(data, arst, q, select="1", **settings):
+    pin = "M" if select == "0" else "DI"
+    return {"type": "TRELLIS_FF", "parameters": {**FF_SETTINGS, "SD": select, **settings},
+            "connections": {"CLK": [2], pin: [data], "LSR": [arst], "Q": [q]},
+            "port_directions": {"CLK": "input", pin: "input", "LSR": "input", "Q": "output"}}
+
+
+def reset_netlist():
+    """Source register 20, its copies 21 (equal, data on M) and 22 (one
+    cycle early), the DCCA onto 30, a register reset by 30 and a LUT
+    reading it."""
+    cells = {
+        "source": register(10, 11, 20),
+        "copy": register(10, 11, 21, select="0"),
+        "early": register(12, 11, 22),
+        "buffer": {"type": "DCCA", "parameters": {},
+                   "connections": {"CLKI": [20], "CE": [3], "CLKO": [30]},
+                   "port_directions": {"CLKI": "input", "CE": "input", "CLKO": "output"}},
+        "cleared": {"type": "TRELLIS_FF", "parameters": dict(FF_SETTINGS),
+                    "connections": {"CLK": [2], "LSR": [30], "DI": [40], "Q": [41]},
+                    "port_directions": {"CLK": "input", "LSR": "input", "DI": "input",
+                                        "Q": "output"}},
+        "logic": {"type": "TRELLIS_COMB", "parameters": {"INITVAL": "0x5555"},
+                  "connections": {"A": [30], "B": [41], "F": [40]},
+                  "port_directions": {"A": "input", "B": "input", "F": "output"}},
+    }
+    names = {"dp_clk": 2, "$PACKER_VCC_NET": 3, "early": 10, "arst": 11, "earlier": 12,
+             "stage[4]": 20, "stage[0]": 21, "stage_early": 22, "dp_rst": 30, "d": 40, "q": 41}
+    return {"modules": {"hbs_top": {"cells": cells,
+                                    "netnames": {name: {"bits": [bit]} for name, bit in names.items()}}}}
+
+
+def resets(tmp_path, after):
+    (tmp_path / "p.json").write_text(json.dumps(reset_netlist()))
+    (tmp_path / "f.json").write_text(json.dumps(after))
+    sys.argv = ["check_resets.py", "--packed", str(tmp_path / "p.json"),
+                "--floorplanned", str(tmp_path / "f.json")]
+    return check_resets.main()
+
+
+def moved(net, cell="logic", pin="A"):
+    data = reset_netlist()
+    data["modules"]["hbs_top"]["cells"][cell]["connections"][pin] = [net]
+    return data
+
+
+def test_resets_pass_when_logic_moves_to_an_equal_copy(tmp_path, capsys):
+    assert resets(tmp_path, moved(21)) == 0
+    assert "1 logic inputs moved to stage[0]" in capsys.readouterr().out
+    assert resets(tmp_path, moved(20)) == 0
+
+
+def test_resets_fail_on_a_copy_that_loads_other_data(tmp_path):
+    assert resets(tmp_path, moved(22)) == 1
+
+
+def test_resets_fail_on_a_logic_input_left_on_the_network(tmp_path):
+    assert resets(tmp_path, reset_netlist()) == 1
+
+
+def test_resets_fail_on_a_moved_set_or_reset_input(tmp_path):
+    data = moved(21)
+    data["modules"]["hbs_top"]["cells"]["cleared"]["connections"]["LSR"] = [21]
+    assert resets(tmp_path, data) == 1
+
+
+def test_resets_fail_on_any_other_change(tmp_path):
+    data = moved(21)
+    data["modules"]["hbs_top"]["cells"]["logic"]["connections"]["B"] = [40]
+    assert resets(tmp_path, data) == 1
+    data = moved(21)
+    data["modules"]["hbs_top"]["cells"]["logic"]["parameters"]["INITVAL"] = "0x5556"
+    assert resets(tmp_path, data) == 1
+
+
+def test_resets_fail_on_a_buffer_that_can_stop(tmp_path):
+    data = moved(21)
+    packed = reset_netlist()
+    for netlist_data in (data, packed):
+        netlist_data["modules"]["hbs_top"]["cells"]["buffer"]["connections"]["CE"] = [41]
+    (tmp_path / "p.json").write_text(json.dumps(packed))
+    (tmp_path / "f.json").write_text(json.dumps(data))
+    sys.argv = ["check_resets.py", "--packed", str(tmp_path / "p.json"),
+                "--floorplanned", str(tmp_path / "f.json")]
+    assert check_resets.main() == 1
 
 
 def test_specification_clock_table_is_read():

@@ -40,3 +40,15 @@ off the network by the same script before placement, those of lane *n* to
 copy *n* of the reset's last stage and the others to copy 4, because the
 global router reaches a logic input through general wires that it locks,
 and router2 then fails other arcs into the same slice.
+
+A move keeps the logic only if the DCCA passes its input unchanged and
+every copy loads the same value on the same edge as copy 4. Before it
+moves an input, the script therefore checks that the DCCA's enable is tied
+high and that each copy has the type, settings, clock, set and reset,
+enable and data nets of copy 4, and it stops the run otherwise. Once the
+inputs are moved, no input other than a set and reset input may be left
+on the network. The pack stage (``make pack``) runs the script after
+packing without placement, writes the netlist that it leaves to the
+placer, and compares it with the packed netlist (``tools/check_resets.py``).
+The two must agree in every cell and connection except logic inputs moved
+from the reset network to a register that loads what copy 4 loads.
