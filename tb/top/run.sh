@@ -39,6 +39,12 @@ design_sources() {
   find tb/ecp5 -name '*.v' | sort
 }
 
+# The pilot search's carry chains run as the synthesized CCU2C cells, from
+# the simulation models installed with yosys.
+models=$(yosys-config --datdir)/ecp5 || { echo "run.sh: yosys-config not found"; exit 1; }
+[ -f "$models/cells_sim.v" ] || { echo "run.sh: no cell models at $models/cells_sim.v"; exit 1; }
+cells=(+define+CARRY_CELLS +define+NO_INCLUDES "-I$models" "$models/cells_sim.v")
+
 # Paths into the design, used only for reset triggers and PLL unlock
 paths=(
   +define+TB_FE0_RST=dut.fe0_rst
@@ -134,7 +140,7 @@ build_all() {
   for frame in $frames; do
     local dir=$build/obj_cf$frame
     mkdir -p "$dir"
-    if verilate "$dir" -GCARRIER_FRAME="$frame" "${paths[@]}" \
+    if verilate "$dir" -GCARRIER_FRAME="$frame" "${paths[@]}" "${cells[@]}" \
          "${design[@]}" "${tb_sources[@]}"; then
       touch "$build/cf$frame.built"
     fi
