@@ -98,6 +98,7 @@ def base_checks():
         Check("room", [PYTHON, "tools/check_utilization.py", "--limit", "80",
                        "--resource", "TRELLIS_COMB", "build/flow/test/nextpnr_pack.log"],
               after=["pack"]),
+        Check("resets", make + ["build/flow/pack/resets.log"], after=["synth"], timeout=900),
         Check("clocks", [PYTHON, "tools/check_clocks.py", "--netlist", netlist,
                          "--lpf", "constraints/hbs.lpf", "--spec", "doc/specification.rst"],
               after=["synth"]),
