@@ -220,14 +220,20 @@ module lane_switch
   // ---- Capture entries ----
 
   // Both branches are presented beside the state word in the cycle after
-  // the decision, together with switch_pulse and hit_pulse.
+  // the decision, together with switch_pulse and hit_pulse. The rounding is
+  // that of to_output in fewer cells, because only 2047 with bit 3 set can
+  // pass the limit, so the carry is dropped there.
   logic [11:0] cap_i [2], cap_q [2];
+
+  function automatic logic [11:0] to_capture(logic [15:3] value);
+    return value[15:4] + 12'(value[3] && value[15:4] != 12'h7FF);
+  endfunction
 
   always_ff @(posedge clk)
     if (done)
       for (int x = 0; x < 2; x++) begin
-        cap_i[x] <= to_output(z_i[x]);
-        cap_q[x] <= to_output(z_q[x]);
+        cap_i[x] <= to_capture(z_i[x][15:3]);
+        cap_q[x] <= to_capture(z_q[x][15:3]);
       end
 
   assign cap_valid   = done_last;

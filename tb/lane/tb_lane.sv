@@ -21,10 +21,13 @@ module tb_lane;
   logic [3:0]  acq_state;
   logic [15:0] switch_count, hit_count, fill;
 
+  logic        cap_valid;
+  logic [31:0] cap_word [2];
+
   lane #(.CARRIER_FRAME(CARRIER_FRAME)) dut (
     .clk, .rst, .fifo_data, .fifo_empty, .fifo_pop, .branch_down, .cfg_commit, .commit,
     .loaded, .out_valid, .out_word, .out_full(1'b0), .state, .acq_state, .switch_pulse,
-    .hit_pulse, .switch_count, .hit_count, .fill);
+    .hit_pulse, .switch_count, .hit_count, .fill, .cap_valid, .cap_word);
 
   always #5 clk = ~clk;
 
@@ -139,6 +142,19 @@ module tb_lane;
 
   int  compared = 0, errors = 0;
   bit  running = 0;
+
+  // The capture entry of the active branch is the output sample of its
+  // tick, which follows it by a cycle, except while the tick is LOST.
+  logic [31:0] cap_active;
+
+  always @(posedge clk) begin
+    if (!rst && out_valid && !out_word[30] && out_word !== cap_active) begin
+      errors++;
+      if (errors <= 10)
+        $display("capture entry %08h, output word %08h (cycle %0d)", cap_active, out_word, cycle);
+    end
+    if (cap_valid) cap_active = cap_word[cap_word[0][24]];
+  end
 
   always @(posedge clk) begin
     if (!rst && out_valid && (running || !out_word[30])) begin
