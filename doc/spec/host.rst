@@ -1,7 +1,8 @@
 The host bridge is split between the bus clock and ``dp_clk``. The bus side
-decodes each access, serves RESET, BUS_STATUS and the DMA window itself,
-and passes every other register access to the register file in ``dp_clk``
-through a request and answer handshake. The register file holds the
+decodes each access, serves RESET, BUS_STATUS, CAPTURE_PAGE, direct
+capture access and the DMA window itself, and passes every other register
+access to the register file in ``dp_clk`` through a request and answer
+handshake. The register file holds the
 shadows, the committed lane settings, the interrupt registers and the
 readout of lane status.
 
@@ -16,12 +17,15 @@ File           Clock        Content
 host_if.sv     both         top of the bridge, resets of the handshake
 host_pads.sv   both         I/O registers of every bus pin and of the interrupt
 BB.sv          none         bidirectional buffer primitive
-host_bus.sv    host_clk     access sequencer, RESET, BUS_STATUS, requests
-host_regs.sv   dp_clk       answers, register file, Go and Status, interrupts
+host_bus.sv    host_clk     access sequencer, RESET, BUS_STATUS, CAPTURE_PAGE,
+                            requests, DMA bursts and direct reads
+host_dma.sv    host_clk     read-ahead FIFO and reads of the capture RAMs
+host_regs.sv   dp_clk       answers, register file, Go and Status, interrupts,
+                            unit port
 ============== ============ ==================================================
 
-The bus side and the register file are timed alone out of context as
-``host_bus`` and ``host_regs``. ``host_pads`` holds registers that must sit
+The bus side, the DMA engine and the register file are timed alone out of
+context as ``host_bus``, ``host_dma`` and ``host_regs``. ``host_pads`` holds registers that must sit
 in I/O cells, and an out-of-context run has no I/O cells to put them in.
 
 Handshake
@@ -72,13 +76,65 @@ State     Action
 IDLE      waits for an address phase, and ends an access found running after
           its own reset
 COMMAND   takes the direction from ``host_we_n`` and ``host_oe_n``, serves a
-          bus-side register or the DMA window, or prepares a request
+          bus-side register, refuses or starts a direct read, or prepares a
+          request
 ISSUE     settles a request left raised, refuses the access while
           ``link_rst`` is seen, and raises the request
 WAIT_ACK  waits for an answer, or refuses the access when ``link_rst`` is seen
 HOLD      keeps WAIT low for one edge and AD driven for two, then decides on
           the next beat or the end of the access six edges after the beat
+FILL      holds a window access while the FIFO is short, ends a write to the
+          window as one beat, and refuses the burst if FROZEN is lost
+BURST     registers beats 1 to 15, raises WAIT and releases AD, and waits
+          for CSn high before the next address
+DIRECT    waits for the word of a direct read
 ========= ====================================================================
+
+IDLE also decides a window access at E1, from the pads' own registers. It
+starts the burst at once when FROZEN is seen and 16 words wait at the
+requested address, refuses it at once when FROZEN is not seen, and goes to
+FILL otherwise, restarting the fill at the requested address when it is
+not the FIFO's head.
+
+Register units
+--------------
+
+Units outside the register file decode their own addresses on its unit
+port. The port carries the access pulse of the carried-out request and its
+fields, which are held for the whole request, and takes back one hit flag
+and one read word per unit. A read of an address that a unit claims
+returns the OR of the claiming units' words. The capture is unit 0, with
+the block ``0x0080`` to ``0x008F``.
+
+========== ========= =========================================================
+Signal     Direction Content
+========== ========= =========================================================
+unit_access out      the register file carries out a request in this cycle
+unit_write out       field, write or read
+unit_addr  out       field, word address, 15 bits
+unit_wdata out       field, write data
+unit_hit   in        per unit, the address is the unit's own
+unit_rdata in        per unit, read data of the address, valid in the cycle
+========== ========= =========================================================
+
+DMA engine
+----------
+
+The DMA engine keeps the read-ahead FIFO, 32 words of distributed RAM, and
+its head address, the window word of the oldest word. It issues one read
+of the capture RAMs per edge while FROZEN is seen and the FIFO with the
+reads in flight holds fewer than 32 words, from the window word after the
+last one issued. A read gives its word to the FIFO four edges later. The
+RAM address is the lane's start address plus the sample number, modulo
+2,048.
+
+The FIFO is emptied, and the fill restarts, in three cases: at a window
+access whose address is not the head, from that address; while FROZEN is
+not seen and no burst runs, from word 0; and at the bus-side reset, at
+once. A direct read takes the RAM port for one edge, and the fill issues
+its next read an edge later. A burst pops one word per edge from E1 to E16.
+With the FIFO full at E1 and one read issued per edge, the FIFO never runs
+short inside a burst, and back-to-back bursts find 16 words waiting.
 
 Commit logic
 ------------
@@ -114,7 +170,7 @@ The resets of the bridge are listed below.
 Reset         Source, release                  Clears
 ============= ================================ =================================
 bus reset     board reset, two ``host_clk``    sequencer, request, RESET,
-              edges                            BUS_STATUS
+              edges                            BUS_STATUS, CAPTURE_PAGE, FIFO
 pad reset     board reset, no release          I/O registers to idle and AD
               synchronizer                     released
 board_dp_rst  board reset, two ``dp_clk``      answers of the handshake
@@ -144,6 +200,9 @@ req_write, req_addr, req_wdata   host_clk    dp_clk      held while req is raise
 ack_ok, ack_nak                  dp_clk      host_clk    two-flop synchronizer
 ack_rdata                        dp_clk      host_clk    held until the next request
 link_rst                         dp_clk      host_clk    two-flop synchronizer
+capture FROZEN                   dp_clk      host_clk    two-flop synchronizer
+capture start addresses          dp_clk      host_clk    held while FROZEN
+capture entries                  dp_clk      host_clk    dual-clock block RAM
 tx_rst                           tx_sclk     host_clk    two-flop synchronizer
 RESET bits                       host_clk    all         asynchronous reset sources
 board reset                      pin         all         reset synchronizers
@@ -151,7 +210,8 @@ board reset                      pin         all         reset synchronizers
 
 Every synchronizer on the bus side has been clocked by the first two edges
 of an access before the sequencer reads it at E3, so no value from before
-the bus clock stopped is ever used.
+the bus clock stopped is ever used there. The DMA path reads FROZEN at E1,
+after one edge, and the capture section gives what this allows.
 
 Model checking
 --------------
@@ -244,8 +304,12 @@ The unit testbench (``tb/host``) runs in Verilator with ``--timing``. It
 drives the bridge through the bus functional model of the host, with its
 gated clock and the assumed host settings, and four lane stand-ins that
 load committed sets at boundaries every 97, 131, 173 and 211 ``dp_clk``
-cycles. It counts every Go that the register file carries out, and it
-checks that the interface never drives AD while the host does.
+cycles. The model sees the interface's outputs 7.0 ns after its clock edge.
+The bridge reads a real ``hbs_capture``, whose lanes offer an entry every 2
+or 3 ``dp_clk`` cycles, entry *k* of stream *s* being ``{s, 0xA, k}``, so
+that every word of the window names its stream and tick. The testbench
+counts every Go that the register file carries out, and it checks that the
+interface never drives AD while the host does.
 
 The tests and their results are listed below.
 
@@ -264,7 +328,22 @@ writes to read-only and unmapped addresses      ignored, BUS_STATUS bit 0 clear
 cycle after the pulse, on every lane            loaded, then clears
 manual request across a second Go, 12 rounds    each request loaded exactly once, also with a
 at swept phases                                 third Go over a staged one
-DMA window                                      reads 0, BUS_STATUS bit 0 set and cleared on read
+DMA burst, direct read before a capture         16 zeros in 21 cycles, direct read 0, BUS_STATUS
+                                                bit 0 set, CAPTURE_PAGE bits 2:0 read back
+back-to-back bursts over a whole capture        2,048 bursts, all 32,768 words as captured, every
+                                                burst 21 cycles, 152.4 MB/s, IRQ_STATUS bit 14
+non-sequential bursts, 64 random addresses      every one held by WAIT until the FIFO refills, the
+                                                next sequential burst 21 cycles, all words right
+direct reads, 8 streams and between bursts      48 words right, write ignored, the burst after
+                                                direct reads served from the FIFO in 21 cycles
+burst ended by the host after 8 beats           the next burst served from the FIFO, 16 popped
+write to the DMA window                         ignored, BUS_STATUS clear, AD driven against the
+                                                host at 2 sampled edges
+arm while the FIFO holds words                  FIFO emptied before the next access, next burst
+                                                refused, second capture read right
+``dp_rst`` while FROZEN                         capture IDLE, next burst refused
+bus-side reset while the FIFO holds words       FIFO emptied at once, capture still FROZEN, next
+                                                burst refills and is right
 front-end and transmitter status                counts, wrap, clear by ``dp_rst``
 interrupts                                      IRQ_STATUS, enable, clear and ``host_irq``
 RESET commands                                  dp, tx and front-end bits, refused access while
@@ -284,7 +363,7 @@ only at a rising edge of the bus clock (5,424 changes). The other checks in
 every ``dp_clk`` cycle that Go reads 0 only while no lane waits to load
 (87,517 cycles).
 
-All 974 checks pass. The register file refused 72 requests, and the bus
+All 3,414 checks pass. The register file refused 72 requests, and the bus
 side left 55 requests raised. A single register read takes 13 cycles from
 the address edge to the data, and a read of a bus-side register takes 7.
 
@@ -320,6 +399,24 @@ host_regs   122 MHz  182, 173, 190, 194 MHz 795        539
 No hold violation was reported. Before the changes, ``host_regs`` used 634
 LUT4 and 394 flip-flops and reached 186.7 MHz on seed 1.
 
+The DMA window added the DMA engine and grew the bus side by the window's
+states, CAPTURE_PAGE and the E1 decision. Both were placed and routed again
+out of context on two seeds, at commit 25d9b88, with the results below
+(TRELLIS_COMB in the LUT4 column).
+
+=========== ======== ====================== ========== ===========
+Unit        Target   Achieved, seeds 1 and 2 LUT4      Flip-flops
+=========== ======== ====================== ========== ===========
+host_bus    133 MHz  139.0, 142.3 MHz       387        139
+host_dma    133 MHz  227.4, 225.7 MHz       298        78
+=========== ======== ====================== ========== ===========
+
+On both seeds the worst path of ``host_bus`` is the decision on the next
+beat of a register burst, from the address register through its increment
+and the decode of the next address, which now includes the direct range and
+CAPTURE_PAGE, to the enable of the data register. No hold violation was
+reported.
+
 The whole bridge was also placed, on seed 1, with the host bus pins of the
 pin plan and the wrapper's own test pins left to the tool. All 22 bus and
 interrupt pins got their registers in I/O cells, ``host_wait`` included.
@@ -330,7 +427,7 @@ the output buffers, so the pin budgets are not taken from this run.
 Not built
 ---------
 
-The DMA window, the read-ahead FIFO, the DMA engine and the capture are not
-built. A read of the window returns 0 and sets BUS_STATUS bit 0. The pin
-budgets are written in the host bus section of the interface, and the
-routed delays that they need are not taken yet.
+The pin budgets are written in the host bus section of the interface, and
+the routed delays that they need are not taken yet. This includes the
+lower bound of 5.0 ns on ``t_clk + t_out`` that the one-cycle beats of a
+DMA burst need. The monitors are not yet on the unit port.
