@@ -116,7 +116,6 @@ module hbs_capture
   logic [31:0] tick         [CARRIERS];
   logic [31:0] trigger_tick [CARRIERS];
   logic [10:0] write_addr   [CARRIERS];
-  logic [10:0] written      [CARRIERS];
   logic [10:0] left         [CARRIERS];
   logic [3:0]  pending, triggered, stopped;
   logic [3:0]  write_en;
@@ -137,7 +136,6 @@ module hbs_capture
         tick[c]         <= '0;
         trigger_tick[c] <= '0;
         write_addr[c]   <= '0;
-        written[c]      <= '0;
         left[c]         <= '0;
       end
     end else begin
@@ -146,14 +144,16 @@ module hbs_capture
         if (write_en[c])    write_addr[c] <= write_addr[c] + 11'd1;
       end
 
-      // An entry in the arm cycle still belongs to the earlier capture.
+      // An entry in the arm cycle still belongs to the earlier capture. One
+      // count per lane gives the entries still missing to PRE up to the
+      // trigger entry, and the entries left to write after it.
       if (arm) begin
         pre       <= pre_setting;
         pending   <= {4{host_trigger}};
         triggered <= '0;
         stopped   <= '0;
         short_pre <= 1'b0;
-        for (int c = 0; c < CARRIERS; c++) written[c] <= '0;
+        for (int c = 0; c < CARRIERS; c++) left[c] <= pre_setting;
       end else begin
         for (int c = 0; c < CARRIERS; c++) begin
           if (write_en[c] && !triggered[c] && (fire || pending[c])) begin
@@ -162,12 +162,10 @@ module hbs_capture
             triggered[c]    <= 1'b1;
             pending[c]      <= 1'b0;
             if (pre == LAST_ENTRY) stopped[c] <= 1'b1;
-            if (written[c] < pre)  short_pre  <= 1'b1;
-          end else if (write_en[c] && triggered[c]) begin
+            if (left[c] != '0)     short_pre  <= 1'b1;
+          end else if (write_en[c] && (triggered[c] || left[c] != '0)) begin
             left[c] <= left[c] - 11'd1;
-            if (left[c] == 11'd1) stopped[c] <= 1'b1;
-          end else if (write_en[c]) begin
-            if (written[c] != LAST_ENTRY) written[c] <= written[c] + 11'd1;
+            if (triggered[c] && left[c] == 11'd1) stopped[c] <= 1'b1;
           end else if (fire) begin
             pending[c] <= 1'b1;
           end

@@ -50,7 +50,7 @@ module host_regs
 );
 
   localparam logic [15:0] ID_VALUE      = 16'h4842;
-  localparam logic [15:0] VERSION_VALUE = 16'h0100;
+  localparam logic [15:0] VERSION_VALUE = 16'h0200;
   localparam logic [11:0] DELAY_MIN     = 12'd512;
   localparam logic [11:0] DELAY_MAX     = 12'd2900;
 

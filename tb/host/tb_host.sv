@@ -446,7 +446,7 @@ module tb_host;
     u_host.read16(ID, value);
     expect_equal("ID", value, 16'h4842);
     u_host.read16(VERSION, value);
-    expect_equal("VERSION", value, 16'h0100);
+    expect_equal("VERSION", value, 16'h0200);
     $display("       register read: %0d cycles, %0d with WAIT", u_host.last_cycles,
              u_host.last_waits);
     u_host.read16(BUS_STATUS, value);
@@ -1066,7 +1066,7 @@ module tb_host;
     read_error_flag(flag);
     refused = flag;
     checks++;
-    if (!flag && value !== 16'h0100) begin
+    if (!flag && value !== 16'h0200) begin
       $error("read at %0d ps returned %04h without an error", offset_ps, value);
       errors++;
     end else if (flag && value !== 16'h0000) begin
@@ -1194,7 +1194,7 @@ module tb_host;
         $error("Go answered before a reset at +%0d ps: %0d commits", delay, commits - start_commits);
         errors++;
       end
-      if (!flag && value !== 16'h0100) begin
+      if (!flag && value !== 16'h0200) begin
         $error("read after the reset returned %04h without an error", value);
         errors++;
       end
@@ -1276,7 +1276,7 @@ module tb_host;
         errors++;
       end
       u_host.read16(VERSION, value);
-      expect_equal("access after host_rst", value, 16'h0100);
+      expect_equal("access after host_rst", value, 16'h0200);
       wait_go_clear();
     end
 
