@@ -127,7 +127,6 @@ module host_bus (
       page       <= '0;
       beat       <= '0;
       refused    <= 1'b0;
-      direct_request <= 1'b0;
       req        <= 1'b0;
       orphan     <= 1'b0;
       aged       <= 1'b0;
@@ -136,6 +135,7 @@ module host_bus (
       reset_bits <= '0;
       wait_out   <= 1'b1;
       drive      <= 1'b0;
+      direct_request <= 1'b0;
     end else begin
       direct_request <= 1'b0;
 
@@ -219,6 +219,7 @@ module host_bus (
           if (cs_q) begin
             state <= IDLE;
           end else if (!we_q) begin
+            write <= 1'b1;
             serve(16'h0000, 1'b0);
           end else if (served_now || !seen_frozen) begin
             burst(!served_now);

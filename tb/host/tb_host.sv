@@ -782,6 +782,22 @@ module tb_host;
     $display("       AD driven against the host at %0d edges", window_clashes);
     expect_true("AD clash of one cycle at most", window_clashes <= 2);
     checked_burst(16'h5020, cycles, "burst after the write");
+
+    // a write burst away from the FIFO's head waits in FILL and drives nothing
+    begin
+      logic [15:0] values [16];
+      int          clashes;
+      clashes   = window_clashes;
+      values[0] = 16'h1111;
+      values[1] = 16'h2222;
+      window_write_test = 1'b1;
+      u_host.write_burst(16'h8000 + 16'h6000, 2, values);
+      window_write_test = 1'b0;
+      expect_true("write burst away from the head drives nothing", window_clashes == clashes);
+      u_host.read16(BUS_STATUS, value);
+      expect_equal("write burst to the window leaves BUS_STATUS clear", value, 16'h0000);
+      checked_burst(16'h5030, cycles, "burst after the write burst");
+    end
   endtask
 
   task automatic test_rearm();
