@@ -41,14 +41,16 @@ ref_clk        board reference, LRC_GPLL0 input                 100 MHz       PL
 tx_eclk        lower-right PLL, ECLKSYNCB in bank 3             300 MHz       ODDRX2F data
 tx_fwd_eclk    same PLL, 90 degrees behind tx_eclk              300 MHz       ODDRX2F forwarded clock
 tx_sclk        CLKDIVF of tx_eclk                               150 MHz       framer, CRC, FIFO read
-dp_clk         second PLL from ref_clk                          92 MHz        lanes, registers, DMA, capture, interrupt
-host_clk       host bus clock pin in bank 8, global buffer      100 MHz       bus I/O registers, DMA FIFO read
+dp_clk         second PLL from ref_clk                          92 MHz        lanes, registers, capture write, interrupt
+host_clk       host bus clock pin in bank 8, global buffer      100 MHz       bus interface, DMA engine, capture read
 ============== ================================================ ============= ==========================================
 
 The host bus clock runs only during an access, because the host's memory
 controller drives it only then. It therefore feeds no PLL and clocks only
-the bus interface itself. The register file, the DMA engine, the interrupt
-and the reset control run on ``dp_clk`` or ``ref_clk``, which always run.
+the bus interface itself, with the DMA engine and the read port of the
+capture RAMs, which fill the read-ahead FIFO only while the host's clock
+runs. The register file, the capture's write side, the interrupt and the
+reset control run on ``dp_clk`` or ``ref_clk``, which always run.
 
 Resets
 ======

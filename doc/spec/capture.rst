@@ -174,17 +174,53 @@ entries                       dp_clk      host_clk    dual-clock block RAM, read
                                                       while FROZEN is seen
 ============================= =========== =========== ===============================
 
-The resources and out-of-context timing of the two units are given below,
-from commit 25d9b88 (``make ooc``, seeds 1 and 2). ``hbs_capture`` was timed
-with 122 MHz on ``dp_clk`` and 133 MHz on ``host_clk``.
+The resources and out-of-context timing of the two units are given below
+(``make ooc``, seeds 1 and 2), for ``hbs_capture`` at commit bcbb17d and for
+``host_dma`` at commit 25d9b88, which has the same ``host_dma``.
+``hbs_capture`` was timed with 122 MHz on ``dp_clk`` and 133 MHz on
+``host_clk``.
 
 ============ ============ =========== ========== ====== ============================
 Unit         TRELLIS_COMB TRELLIS_FF  DP16KD     Clock  Achieved, seeds 1 and 2
 ============ ============ =========== ========== ====== ============================
-hbs_capture  860          796         32         dp     161.7, 176.2 MHz
-                                                 host   170.9, 155.3 MHz
+hbs_capture  728          752         32         dp     154.3, 157.2 MHz
+                                                 host   166.1, 172.4 MHz
 host_dma     298          78          0          host   227.4, 225.7 MHz
 ============ ============ =========== ========== ====== ============================
 
 The FIFO of ``host_dma`` takes 8 TRELLIS_RAMW of distributed RAM besides the
-cells above. No hold violation was reported.
+cells above. No hold violation was reported. In the whole design, packed at
+commit bcbb17d, the capture, the DMA engine, the larger bus side and the
+lanes' entries add 1,579 TRELLIS_COMB, 1,023 TRELLIS_FF and 32 DP16KD to the
+pack of e2af501, for 66,789 TRELLIS_COMB (79.9%) and 168 DP16KD in all.
+
+The unit testbench (``tb/capture``) drives ``hbs_capture`` alone with four
+lane stand-ins that offer an entry every 2 or 3 ``dp_clk`` cycles at
+random, with the switch, HIT, front-end loss and alarm inputs, and carries
+out register accesses on the unit port. It keeps the cycle of every entry,
+derives the trigger entry of each lane from the rules above, and reads all
+eight streams in sample order through the second port after every freeze.
+Its tests are listed below, and all 181 checks pass at commit bcbb17d.
+
+============================================== =================================================
+Test                                           Result
+============================================== =================================================
+reset values, host trigger while IDLE          registers at reset, capture stays IDLE
+switch of lane 2, PRE 1,024                    disabled source ignored, CAUSE 0x0401, lane 2 on
+                                               its switching tick, one frozen interrupt, all
+                                               eight streams right, later triggers ignored
+HIT of lane 0, PRE 0                           CAUSE 0x0102, lane 0 on its HIT tick, streams right
+front-end loss and alarm together, PRE 2,047   CAUSE 0x000C, streams right
+arm while ARMED, host trigger 700 entries on   short pre-trigger, STATUS 0x000B, the entries
+                                               after the second arm right
+arm while TRIGGERED                            ARMED again, short flag cleared
+arm and host trigger in one write, PRE 300     TRIGGERED at once, CAUSE 0x0010, short flag,
+                                               streams right
+``dp_rst`` while FROZEN                        IDLE, flag dropped, CAPTURE_PRE at reset, 64
+                                               entries unchanged, ticks counted from 0 again
+============================================== =================================================
+
+The testbench was seen to fail with the trigger entry taken only from a
+pending trigger (the capture never froze, 43,764 errors), with the short
+pre-trigger flag inverted (7 errors), and with the CAPTURE_PRE write decode
+inverted (planted fault F012, 93,294 errors).

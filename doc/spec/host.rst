@@ -106,16 +106,16 @@ and one read word per unit. A read of an address that a unit claims
 returns the OR of the claiming units' words. The capture is unit 0, with
 the block ``0x0080`` to ``0x008F``.
 
-========== ========= =========================================================
-Signal     Direction Content
-========== ========= =========================================================
-unit_access out      the register file carries out a request in this cycle
-unit_write out       field, write or read
-unit_addr  out       field, word address, 15 bits
-unit_wdata out       field, write data
-unit_hit   in        per unit, the address is the unit's own
-unit_rdata in        per unit, read data of the address, valid in the cycle
-========== ========= =========================================================
+=========== ========= ========================================================
+Signal      Direction Content
+=========== ========= ========================================================
+unit_access out       the register file carries out a request in this cycle
+unit_write  out       field, write or read
+unit_addr   out       field, word address, 15 bits
+unit_wdata  out       field, write data
+unit_hit    in        per unit, the address is the unit's own
+unit_rdata  in        per unit, read data of the address, valid in the cycle
+=========== ========= ========================================================
 
 DMA engine
 ----------
@@ -332,13 +332,15 @@ DMA burst, direct read before a capture         16 zeros in 21 cycles, direct re
                                                 bit 0 set, CAPTURE_PAGE bits 2:0 read back
 back-to-back bursts over a whole capture        2,048 bursts, all 32,768 words as captured, every
                                                 burst 21 cycles, 152.4 MB/s, IRQ_STATUS bit 14
-non-sequential bursts, 64 random addresses      every one held by WAIT until the FIFO refills, the
-                                                next sequential burst 21 cycles, all words right
+non-sequential bursts, 64 random addresses      every one held by WAIT until the FIFO refills (42
+                                                cycles at most), the next sequential burst 21
+                                                cycles, all words right
 direct reads, 8 streams and between bursts      48 words right, write ignored, the burst after
                                                 direct reads served from the FIFO in 21 cycles
 burst ended by the host after 8 beats           the next burst served from the FIFO, 16 popped
-write to the DMA window                         ignored, BUS_STATUS clear, AD driven against the
+write to the DMA window at the FIFO's head      ignored, BUS_STATUS clear, AD driven against the
                                                 host at 2 sampled edges
+write burst of 2 beats away from the head       ignored, BUS_STATUS clear, AD never driven
 arm while the FIFO holds words                  FIFO emptied before the next access, next burst
                                                 refused, second capture read right
 ``dp_rst`` while FROZEN                         capture IDLE, next burst refused
@@ -359,13 +361,15 @@ host_rst alone                                  first access served, dp register
 =============================================== ==================================================
 
 Two monitors run through every test. One checks that ``host_wait`` changes
-only at a rising edge of the bus clock (5,424 changes). The other checks in
+only at a rising edge of the bus clock (11,692 changes). The other checks in
 every ``dp_clk`` cycle that Go reads 0 only while no lane waits to load
-(87,517 cycles).
+(153,135 cycles).
 
-All 3,414 checks pass. The register file refused 72 requests, and the bus
-side left 55 requests raised. A single register read takes 13 cycles from
-the address edge to the data, and a read of a bus-side register takes 7.
+All 3,417 checks pass, at commit 5e6755c. The register file refused 72
+requests, and the bus side left 55 requests raised. A single register read
+takes 13 cycles from the address edge to the data, a read of a bus-side
+register takes 7 and a direct capture read 12. A DMA burst takes 21 cycles
+from its address edge to the next, which gives 152.4 MB/s back to back.
 
 The testbench was seen to fail on faulty RTL, as the table of removed rules
 shows. Each later rule was also removed alone from a copy of the RTL, with
@@ -380,6 +384,11 @@ MARGIN of 0 written as 1                      1 error, MARGIN read back 0
 ``loaded`` ignored in the pulse cycle         20 errors, Go cleared while every lane waited
 Go staged behind an unloaded manual request   6 errors, requests lost or repeated in 4 of 12
                                               rounds
+15 pops per burst instead of 16               70 errors, every later burst restarted the fill,
+                                              throughput below 150 MB/s
+FIFO ready with 16 words or fewer (F013)      bursts served from an empty FIFO or held by WAIT
+                                              for 4,096 cycles
+direction not kept for a window write in FILL 1 error, AD driven against a 2-beat write burst
 ============================================= ====================================================
 
 Timing and resources
@@ -404,12 +413,12 @@ states, CAPTURE_PAGE and the E1 decision. Both were placed and routed again
 out of context on two seeds, at commit 25d9b88, with the results below
 (TRELLIS_COMB in the LUT4 column).
 
-=========== ======== ====================== ========== ===========
-Unit        Target   Achieved, seeds 1 and 2 LUT4      Flip-flops
-=========== ======== ====================== ========== ===========
-host_bus    133 MHz  139.0, 142.3 MHz       387        139
-host_dma    133 MHz  227.4, 225.7 MHz       298        78
-=========== ======== ====================== ========== ===========
+=========== ======== ======================= ========== ===========
+Unit        Target   Achieved, seeds 1 and 2 LUT4       Flip-flops
+=========== ======== ======================= ========== ===========
+host_bus    133 MHz  139.0, 142.3 MHz        387        139
+host_dma    133 MHz  227.4, 225.7 MHz        298        78
+=========== ======== ======================= ========== ===========
 
 On both seeds the worst path of ``host_bus`` is the decision on the next
 beat of a register burst, from the address register through its increment

@@ -109,8 +109,8 @@ reset or stopped.
 Direct capture access (``0x7000`` to ``0x7FFF``) and CAPTURE_PAGE are
 also served on the bus side, without a transfer. A direct read is decoded
 at E3 like a bus-side register and takes its word from the capture RAM's
-second port, four edges later, so its beat is served at E8 and completes
-at E11, five edges after a bus-side register read. A direct read that the
+second port. Its beat is served at E8 and completes at E11, five edges
+after a bus-side register read. A direct read that the
 capture cannot serve because it is not FROZEN is refused at E3, with its
 beat complete at E6.
 
