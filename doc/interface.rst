@@ -56,8 +56,9 @@ Address Name           Type Reset   Content
 0x0004  RESET          RW   0       bit 0 fe0, bit 1 fe1, bit 2 dp, bit 3 tx. A 1 holds that domain
                                     in reset until it is written 0.
 0x0005  BUS_STATUS     RC   0       bit 0 an access was not carried out (refused by ``dp_rst``, or
-                                    to the DMA window), cleared by a read. Bit 1 ``dp_rst``
-                                    asserted and bit 2 ``tx_rst`` asserted, both live.
+                                    a DMA burst or direct read while the capture was not seen
+                                    FROZEN), cleared by a read. Bit 1 ``dp_rst`` asserted and
+                                    bit 2 ``tx_rst`` asserted, both live.
 0x0006  CAPTURE_PAGE   RW   0       bits 2:0 stream read by direct capture access
 ======= ============== ==== ======= ===============================================================
 
