@@ -23,6 +23,7 @@ module tb_host;
   localparam logic [15:0] CAPTURE_CONTROL  = 16'h0080;
   localparam logic [15:0] CAPTURE_STATUS   = 16'h0081;
   localparam logic [15:0] CAPTURE_PRE      = 16'h0082;
+  localparam logic [15:0] CAPTURE_TRIGGERS = 16'h0083;
   localparam logic [15:0] TRIGGER_TICK     = 16'h0088;
 
   function automatic logic [15:0] lane_reg(int lane, int offset);
@@ -857,6 +858,56 @@ module tb_host;
     u_host.write16(IRQ_STATUS, 16'h4000);
   endtask
 
+  task automatic test_burst_against_capture();
+    logic [15:0] got [16];
+    logic [15:0] value;
+    int          cycles, zeros;
+    $display("[test] dp_rst during a burst, freeze during a refused burst");
+    u_host.read16(BUS_STATUS, value);
+    fork
+      checked_burst(16 * 40, cycles, "burst cut by dp_rst");
+      begin
+        #(60_000);
+        pulse_dp_reset(40_000, 1'b0);
+      end
+    join
+    u_host.read16(BUS_STATUS, value);
+    expect_equal("burst served across dp_rst", value[0], 16'h0000);
+    settle_after_reset();
+    u_host.dma_burst(16'h8000 + 16 * 41, got);
+    zeros = 0;
+    for (int i = 0; i < 16; i++) zeros += int'(got[i] == 16'h0000);
+    expect_true("burst after dp_rst is refused", zeros == 16);
+    u_host.read16(BUS_STATUS, value);
+    expect_equal("BUS_STATUS after the refused burst", value, 16'h0001);
+
+    // freeze by a switch while a refused burst runs
+    capture_pre = 2047;
+    u_host.write16(CAPTURE_PRE, 16'd2047);
+    u_host.write16(CAPTURE_TRIGGERS, 16'h0001);
+    u_host.write16(CAPTURE_CONTROL, 16'h0001);
+    dp_cycles(3 * 2047 + 40);
+    fork
+      u_host.dma_burst(16'h8000, got);
+      begin
+        #(50_000);
+        @(posedge dp_clk);
+        switch_pulse = 4'b0001;
+        @(posedge dp_clk);
+        switch_pulse = '0;
+      end
+    join
+    zeros = 0;
+    for (int i = 0; i < 16; i++) zeros += int'(got[i] == 16'h0000);
+    expect_true("burst stays refused when the capture freezes during it", zeros == 16);
+    u_host.read16(BUS_STATUS, value);
+    expect_equal("BUS_STATUS after the refused burst", value, 16'h0001);
+    wait_frozen();
+    for (int b = 0; b < 8; b++) checked_burst(16 * b, cycles, "burst after the freeze");
+    u_host.write16(CAPTURE_TRIGGERS, 16'h0000);
+    u_host.write16(IRQ_STATUS, 16'h4001);
+  endtask
+
   // Event pulses per dp_clk cycle, bit 0 first, for each front end
   localparam logic [11:0] CRC_PATTERN  [2] = '{12'b0000_0100_0101, 12'b0000_0111_0011};
   localparam logic [11:0] LOST_PATTERN [2] = '{12'b0001_0000_0100, 12'b0100_0100_0001};
@@ -1451,6 +1502,7 @@ module tb_host;
     test_window_write();
     test_rearm();
     test_dma_bus_reset();
+    test_burst_against_capture();
     test_status_registers();
     test_irq();
     test_reset_commands();
