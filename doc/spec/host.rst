@@ -346,6 +346,10 @@ arm while the FIFO holds words                  FIFO emptied before the next acc
 ``dp_rst`` while FROZEN                         capture IDLE, next burst refused
 bus-side reset while the FIFO holds words       FIFO emptied at once, capture still FROZEN, next
                                                 burst refills and is right
+``dp_rst`` in the middle of a burst             the burst served right from the FIFO, the next
+                                                one refused
+capture frozen by a switch during a refused     the burst stays refused, the next ones are right
+burst
 front-end and transmitter status                counts, wrap, clear by ``dp_rst``
 interrupts                                      IRQ_STATUS, enable, clear and ``host_irq``
 RESET commands                                  dp, tx and front-end bits, refused access while
@@ -361,11 +365,11 @@ host_rst alone                                  first access served, dp register
 =============================================== ==================================================
 
 Two monitors run through every test. One checks that ``host_wait`` changes
-only at a rising edge of the bus clock (11,692 changes). The other checks in
+only at a rising edge of the bus clock (11,750 changes). The other checks in
 every ``dp_clk`` cycle that Go reads 0 only while no lane waits to load
-(153,135 cycles).
+(159,757 cycles).
 
-All 3,417 checks pass, at commit 5e6755c. The register file refused 72
+All 3,432 checks pass, at commit 2d66fa7. The register file refused 72
 requests, and the bus side left 55 requests raised. A single register read
 takes 13 cycles from the address edge to the data, a read of a bus-side
 register takes 7 and a direct capture read 12. A DMA burst takes 21 cycles
@@ -389,6 +393,8 @@ Go staged behind an unloaded manual request   6 errors, requests lost or repeate
 FIFO ready with 16 words or fewer (F013)      bursts served from an empty FIFO or held by WAIT
                                               for 4,096 cycles
 direction not kept for a window write in FILL 1 error, AD driven against a 2-beat write burst
+FIFO emptied inside a burst when FROZEN falls  8 errors, the burst cut by ``dp_rst`` read wrong
+                                              words
 ============================================= ====================================================
 
 Timing and resources

@@ -3,7 +3,7 @@
 ## 1 Run
 
 The host bridge's unit testbench (`bash tb/host/run.sh`, Verilator 5.046,
-commit 5e6755c) read a whole capture of a real `hbs_capture` through DMA
+commit 2d66fa7) read a whole capture of a real `hbs_capture` through DMA
 bursts. The capture's lane stand-ins offer an entry every 2 or 3 `dp_clk`
 cycles (92 MHz), and entry *k* of stream *s* is `{s, 0xA, k}`, so every
 word read names its stream and tick and is compared with the word expected
@@ -36,7 +36,7 @@ The testbench printed the lines below.
        64 restarts, 64 of them held by WAIT, 42 cycles at most
 [test] direct capture access
        direct read: 12 cycles
-[done] 3417 checks, 0 errors
+[done] 3432 checks, 0 errors
 ```
 
 | Access | Cycles, address edge to next address | Throughput |
