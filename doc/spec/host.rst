@@ -393,7 +393,7 @@ Go staged behind an unloaded manual request   6 errors, requests lost or repeate
 FIFO ready with 16 words or fewer (F013)      bursts served from an empty FIFO or held by WAIT
                                               for 4,096 cycles
 direction not kept for a window write in FILL 1 error, AD driven against a 2-beat write burst
-FIFO emptied inside a burst when FROZEN falls  8 errors, the burst cut by ``dp_rst`` read wrong
+FIFO emptied in a burst when FROZEN falls     8 errors, the burst cut by ``dp_rst`` read wrong
                                               words
 ============================================= ====================================================
 
