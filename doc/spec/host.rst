@@ -416,20 +416,22 @@ LUT4 and 394 flip-flops and reached 186.7 MHz on seed 1.
 
 The DMA window added the DMA engine and grew the bus side by the window's
 states, CAPTURE_PAGE and the E1 decision. Both were placed and routed again
-out of context on two seeds, at commit 25d9b88, with the results below
-(TRELLIS_COMB in the LUT4 column).
+out of context on two seeds, ``host_bus`` at commit 37ddd86 and
+``host_dma`` at commit 25d9b88, which has the same ``host_dma``, with the
+results below (TRELLIS_COMB in the LUT4 column).
 
 =========== ======== ======================= ========== ===========
 Unit        Target   Achieved, seeds 1 and 2 LUT4       Flip-flops
 =========== ======== ======================= ========== ===========
-host_bus    133 MHz  139.0, 142.3 MHz        387        139
+host_bus    133 MHz  149.0, 156.7 MHz        385        139
 host_dma    133 MHz  227.4, 225.7 MHz        298        78
 =========== ======== ======================= ========== ===========
 
 On both seeds the worst path of ``host_bus`` is the decision on the next
 beat of a register burst, from the address register through its increment
 and the decode of the next address, which now includes the direct range and
-CAPTURE_PAGE, to the enable of the data register. No hold violation was
+CAPTURE_PAGE, to the enable of the request's data register. At commit
+25d9b88 the same unit reached 139.0 and 142.3 MHz. No hold violation was
 reported.
 
 The whole bridge was also placed, on seed 1, with the host bus pins of the
