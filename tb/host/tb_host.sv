@@ -23,6 +23,7 @@ module tb_host;
   localparam logic [15:0] CAPTURE_CONTROL  = 16'h0080;
   localparam logic [15:0] CAPTURE_STATUS   = 16'h0081;
   localparam logic [15:0] CAPTURE_PRE      = 16'h0082;
+  localparam logic [15:0] CAPTURE_TRIGGERS = 16'h0083;
   localparam logic [15:0] TRIGGER_TICK     = 16'h0088;
 
   function automatic logic [15:0] lane_reg(int lane, int offset);
@@ -818,6 +819,22 @@ module tb_host;
     $display("       AD driven against the host at %0d edges", window_clashes);
     expect_true("AD clash of one cycle at most", window_clashes <= 2);
     checked_burst(16'h5020, cycles, "burst after the write");
+
+    // a write burst away from the FIFO's head waits in FILL and drives nothing
+    begin
+      logic [15:0] values [16];
+      int          clashes;
+      clashes   = window_clashes;
+      values[0] = 16'h1111;
+      values[1] = 16'h2222;
+      window_write_test = 1'b1;
+      u_host.write_burst(16'h8000 + 16'h6000, 2, values);
+      window_write_test = 1'b0;
+      expect_true("write burst away from the head drives nothing", window_clashes == clashes);
+      u_host.read16(BUS_STATUS, value);
+      expect_equal("write burst to the window leaves BUS_STATUS clear", value, 16'h0000);
+      checked_burst(16'h5030, cycles, "burst after the write burst");
+    end
   endtask
 
   task automatic test_rearm();
@@ -875,6 +892,56 @@ module tb_host;
     for (int b = 5; b < 40; b++) checked_burst(16 * b, cycles, "burst after the reset");
     expect_true("later bursts are served from the FIFO", cycles == 21);
     u_host.write16(IRQ_STATUS, 16'h4000);
+  endtask
+
+  task automatic test_burst_against_capture();
+    logic [15:0] got [16];
+    logic [15:0] value;
+    int          cycles, zeros;
+    $display("[test] dp_rst during a burst, freeze during a refused burst");
+    u_host.read16(BUS_STATUS, value);
+    fork
+      checked_burst(16 * 40, cycles, "burst cut by dp_rst");
+      begin
+        #(60_000);
+        pulse_dp_reset(40_000, 1'b0);
+      end
+    join
+    u_host.read16(BUS_STATUS, value);
+    expect_equal("burst served across dp_rst", value[0], 16'h0000);
+    settle_after_reset();
+    u_host.dma_burst(16'h8000 + 16 * 41, got);
+    zeros = 0;
+    for (int i = 0; i < 16; i++) zeros += int'(got[i] == 16'h0000);
+    expect_true("burst after dp_rst is refused", zeros == 16);
+    u_host.read16(BUS_STATUS, value);
+    expect_equal("BUS_STATUS after the refused burst", value, 16'h0001);
+
+    // freeze by a switch while a refused burst runs
+    capture_pre = 2047;
+    u_host.write16(CAPTURE_PRE, 16'd2047);
+    u_host.write16(CAPTURE_TRIGGERS, 16'h0001);
+    u_host.write16(CAPTURE_CONTROL, 16'h0001);
+    dp_cycles(3 * 2047 + 40);
+    fork
+      u_host.dma_burst(16'h8000, got);
+      begin
+        #(50_000);
+        @(posedge dp_clk);
+        switch_pulse = 4'b0001;
+        @(posedge dp_clk);
+        switch_pulse = '0;
+      end
+    join
+    zeros = 0;
+    for (int i = 0; i < 16; i++) zeros += int'(got[i] == 16'h0000);
+    expect_true("burst stays refused when the capture freezes during it", zeros == 16);
+    u_host.read16(BUS_STATUS, value);
+    expect_equal("BUS_STATUS after the refused burst", value, 16'h0001);
+    wait_frozen();
+    for (int b = 0; b < 8; b++) checked_burst(16 * b, cycles, "burst after the freeze");
+    u_host.write16(CAPTURE_TRIGGERS, 16'h0000);
+    u_host.write16(IRQ_STATUS, 16'h4001);
   endtask
 
   // Event pulses per dp_clk cycle, bit 0 first, for each front end
@@ -1504,6 +1571,7 @@ module tb_host;
     test_window_write();
     test_rearm();
     test_dma_bus_reset();
+    test_burst_against_capture();
     test_status_registers();
     test_irq();
     test_units();
