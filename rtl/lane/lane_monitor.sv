@@ -213,11 +213,9 @@ module lane_monitor #(
   end
 
   // ==========================================================================
-  // ---- Event counts and SNR ----
+  // ---- SNR and events ----
   // ==========================================================================
 
-  logic [15:0] errors        [2];
-  logic [15:0] losses        [2];
   logic [1:0]  up_q;
   logic [7:0]  snr_value     [2];
   logic [7:0]  quality_value [2];
@@ -225,15 +223,11 @@ module lane_monitor #(
   always_ff @(posedge clk) begin
     for (int x = 0; x < 2; x++) begin
       if (rst) begin
-        errors[x]        <= '0;
-        losses[x]        <= '0;
         up_q[x]          <= 1'b0;
         snr_value[x]     <= '0;
         quality_value[x] <= '0;
       end else begin
         up_q[x] <= up[x];
-        if (wr_valid[x] && wr_hole[x]) errors[x] <= errors[x] + 16'd1;
-        if (up_q[x] && !up[x])         losses[x] <= losses[x] + 16'd1;
         if (snr_update) begin
           snr_value[x]     <= snr[x];
           quality_value[x] <= quality[x];
@@ -246,35 +240,109 @@ module lane_monitor #(
   // ---- Value select ----
   // ==========================================================================
 
-  // One select serves the host's reads, the alarms and the record words. A
-  // host access takes it in its own cycle, and the work below waits a cycle.
-  // Values 0 to 8 are the registers of the monitor, 9 the number of the
-  // latest full block, 10 the per-pilot quality and the rest zero.
+  // One select serves the host's reads, the counts, the alarms and the
+  // record words, in that order of priority. A host access takes it in its
+  // own cycle, and the work waits a cycle. Values 0 to 8 are the registers
+  // of the monitor, 9 the number of the latest full block, 10 the per-pilot
+  // quality and the rest zero.
   localparam logic [3:0] V_SNR = 4'd0, V_POWER = 4'd1, V_CLIP = 4'd2, V_BLOCKS = 4'd7,
                          V_UPDATES = 4'd8, V_BLOCK = 4'd9, V_QUALITY = 4'd10, V_ZERO = 4'd11;
 
-  logic [15:0] ring_count [4];
+  // ERRORS, LOSSES, BLOCKS and UPDATES of both branches sit in LUT RAM at
+  // {kind, x}, kind being 0 to 3 in that order, and are incremented one at
+  // a time through the select. A count reads 0 until its first increment
+  // after dp_rst, because the RAM itself is not cleared.
+  logic [15:0] counts [8];
+  logic [7:0]  count_set;
+  logic [7:0]  count_due;
+  logic        count_valid;
+  logic [2:0]  count_index;
+  logic [2:0]  count_address;
+  logic [15:0] count_read;
+  logic        count_take;
+
+  function automatic logic [3:0] count_offset(logic [1:0] kind);
+    unique case (kind)
+      2'd0:    return 4'd4;
+      2'd1:    return 4'd5;
+      2'd2:    return 4'd7;
+      default: return 4'd8;
+    endcase
+  endfunction
+
   logic [4:0]  item_select;
   logic [4:0]  select;
   logic [15:0] value;
 
-  assign select = unit_access ? unit_addr[4:0] : item_select;
+  assign select = unit_access ? unit_addr[4:0]
+                : count_valid ? {count_index[0], count_offset(count_index[2:1])}
+                : item_select;
 
   always_comb begin
+    unique case (select[3:0])
+      4'd5:    count_address = {2'd1, select[4]};
+      4'd7:    count_address = {2'd2, select[4]};
+      4'd8:    count_address = {2'd3, select[4]};
+      default: count_address = {2'd0, select[4]};
+    endcase
+    count_read = count_set[count_address] ? counts[count_address] : 16'd0;
+
     unique case (select[3:0])
       4'd0:    value = 16'(snr_value[select[4]]);
       4'd1:    value = power_value[select[4]];
       4'd2:    value = 16'(clip_value[select[4]]);
       4'd3:    value = 16'(samples_value[select[4]]);
-      4'd4:    value = errors[select[4]];
-      4'd5:    value = losses[select[4]];
+      4'd4, 4'd5, 4'd7, 4'd8:
+               value = count_read;
       4'd6:    value = 16'(alarm[select[4]]);
-      4'd7:    value = ring_count[{select[4], 1'b0}];
-      4'd8:    value = ring_count[{select[4], 1'b1}];
       4'd9:    value = 16'(block_value[select[4]]);
       4'd10:   value = 16'(quality_value[select[4]]);
       default: value = 16'h0000;
     endcase
+  end
+
+  // ---- Increments ----
+
+  logic [7:0] count_events;
+  logic       record_done;
+  logic [1:0] record_done_ring;
+
+  always_comb begin
+    count_events = '0;
+    for (int x = 0; x < 2; x++) begin
+      count_events[x]     = wr_valid[x] && wr_hole[x];
+      count_events[2 + x] = up_q[x] && !up[x];
+    end
+    if (record_done) count_events[{1'b1, record_done_ring[0], record_done_ring[1]}] = 1'b1;
+  end
+
+  function automatic logic [2:0] lowest(logic [7:0] bits);
+    for (int j = 0; j < 8; j++)
+      if (bits[j]) return 3'(j);
+    return 3'd0;
+  endfunction
+
+  assign count_take = count_valid && !unit_access;
+
+  always_ff @(posedge clk) begin
+    if (count_take) counts[count_address] <= count_read + 16'd1;
+
+    if (rst) begin
+      count_set   <= '0;
+      count_due   <= '0;
+      count_valid <= 1'b0;
+      count_index <= '0;
+    end else begin
+      logic [7:0] due;
+      due = count_due | count_events;
+      if (count_take) count_set[count_address] <= 1'b1;
+      if (!count_valid || count_take) begin
+        count_valid <= due != '0;
+        count_index <= lowest(due);
+        if (due != '0) due[lowest(due)] = 1'b0;
+      end
+      count_due <= due;
+    end
   end
 
   // ==========================================================================
@@ -283,15 +351,19 @@ module lane_monitor #(
 
   // Alarm job 4x + k is alarm k of branch x, k being its bit in ALARM: 0 SNR
   // low, 1 power low, 2 power high, 3 clipping. Record r = {x, ring} is
-  // written one word a cycle. Alarm jobs go first, then records, lowest
+  // written one word a cycle, word 2 first because it reads n, whose low
+  // bits place the other three. Alarm jobs go first, then records, lowest
   // first. An item is picked in one cycle, its value is taken in the next,
   // and it is compared or written in the third.
   logic [7:0] alarm_due;
   logic [3:0] record_due;
   logic       item_valid, item_alarm;
   logic [2:0] item_job;
-  logic [1:0] item_word;
+  logic [1:0] item_step;
+  logic [5:0] record_slot;
   logic       take, item_done;
+
+  localparam logic [1:0] STEP_WORD [4] = '{2'd2, 2'd0, 2'd1, 2'd3};
 
   function automatic logic [3:0] alarm_value(logic [1:0] kind);
     return kind == 2'd0 ? V_SNR : kind == 2'd3 ? V_CLIP : V_POWER;
@@ -310,8 +382,8 @@ module lane_monitor #(
     endcase
   endfunction
 
-  assign take      = item_valid && !unit_access;
-  assign item_done = take && (item_alarm || item_word == 2'd3);
+  assign take      = item_valid && !unit_access && !count_valid;
+  assign item_done = take && (item_alarm || item_step == 2'd3);
 
   logic       alarm_pending;
   logic [2:0] alarm_next;
@@ -319,12 +391,8 @@ module lane_monitor #(
 
   always_comb begin
     alarm_pending = alarm_due != '0;
-    alarm_next    = '0;
-    record_next   = '0;
-    for (int j = 7; j >= 0; j--)
-      if (alarm_due[j]) alarm_next = 3'(j);
-    for (int r = 3; r >= 0; r--)
-      if (record_due[r]) record_next = 2'(r);
+    alarm_next    = lowest(alarm_due);
+    record_next   = 2'(lowest({4'd0, record_due}));
   end
 
   always_ff @(posedge clk) begin
@@ -334,17 +402,21 @@ module lane_monitor #(
       item_valid  <= 1'b0;
       item_alarm  <= 1'b0;
       item_job    <= '0;
-      item_word   <= '0;
+      item_step   <= '0;
       item_select <= '0;
+      record_done <= 1'b0;
     end else begin
       logic [7:0] alarms;
       logic [3:0] records;
       alarms  = alarm_due;
       records = record_due;
 
+      record_done      <= take && !item_alarm && item_step == 2'd3;
+      record_done_ring <= item_job[1:0];
+
       if (take && !item_done) begin
-        item_word   <= item_word + 2'd1;
-        item_select <= {item_job[1], record_value(item_job[0], item_word + 2'd1)};
+        item_step   <= item_step + 2'd1;
+        item_select <= {item_job[1], record_value(item_job[0], STEP_WORD[item_step + 2'd1])};
       end else if (!item_valid || item_done) begin
         item_valid <= 1'b0;
         if (alarm_pending) begin
@@ -357,8 +429,8 @@ module lane_monitor #(
           item_valid          <= 1'b1;
           item_alarm          <= 1'b0;
           item_job            <= {1'b0, record_next};
-          item_word           <= 2'd0;
-          item_select         <= {record_next[1], record_value(record_next[0], 2'd0)};
+          item_step           <= 2'd0;
+          item_select         <= {record_next[1], record_value(record_next[0], STEP_WORD[0])};
           records[record_next] = 1'b0;
         end
       end
@@ -403,22 +475,17 @@ module lane_monitor #(
   logic [15:0]        use_value;
   logic signed [17:0] use_operand;
   logic [9:0]         use_address;
-  logic [15:0]        count_next;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      use_valid <= 1'b0;
-      for (int r = 0; r < 4; r++) ring_count[r] <= '0;
-    end else begin
-      use_valid <= take;
-      if (take && !item_alarm && item_word == 2'd2) count_next <= value + 16'd1;
-      if (take && !item_alarm && item_word == 2'd3) ring_count[item_job[1:0]] <= count_next;
-    end
+    if (rst) use_valid <= 1'b0;
+    else     use_valid <= take;
+    if (take && !item_alarm && item_step == 2'd0) record_slot <= value[5:0];
     use_alarm   <= item_alarm;
     use_job     <= item_job;
     use_value   <= value;
     use_operand <= operand_sum[18:1];
-    use_address <= {item_job[1:0], ring_count[item_job[1:0]][5:0], item_word};
+    use_address <= {item_job[1:0], item_step == 2'd0 ? value[5:0] : record_slot,
+                    STEP_WORD[item_step]};
   end
 
   // ---- Comparison ----
@@ -542,13 +609,28 @@ module lane_monitor #(
     end
   end
 
+  // A count event comes at least a few cycles after the last of its kind,
+  // and the counts are taken first, so none is due twice.
+  always_ff @(posedge clk)
+    if (!rst && (count_events & count_due) != '0)
+      $fatal(1, "lane_monitor %0d: count event %b before the last one was counted", LANE, count_events);
+
   // Full blocks are at least CARRIER_FRAME writes apart and SNR updates a
-  // decision apart, so a record or an alarm is never due twice.
+  // decision apart, so a ring's next record never comes before the last one
+  // is written and counted, nor an alarm before its last evaluation.
+  function automatic logic ring_busy(logic [1:0] r);
+    logic [2:0] count;
+    count = {1'b1, r[0], r[1]};
+    return record_due[r] || (item_valid && !item_alarm && item_job[1:0] == r)
+        || (record_done && record_done_ring == r)
+        || count_due[count] || (count_valid && count_index == count);
+  endfunction
+
   always_ff @(posedge clk)
     for (int x = 0; x < 2; x++) begin
-      if (!rst && full_close[x] && (record_due[2*x] || alarm_due[4*x + 1 +: 3] != '0))
+      if (!rst && full_close[x] && (ring_busy(2'(2*x)) || alarm_due[4*x + 1 +: 3] != '0))
         $fatal(1, "lane_monitor %0d: full block of branch %0d before the last one was done", LANE, x);
-      if (!rst && snr_update && (record_due[2*x + 1] || alarm_due[4*x]))
+      if (!rst && snr_update && (ring_busy(2'(2*x + 1)) || alarm_due[4*x]))
         $fatal(1, "lane_monitor %0d: SNR update of branch %0d before the last one was done", LANE, x);
     end
 `endif

@@ -123,6 +123,7 @@ def generate(seed, frame, lane, cycles, aligned):
     next_pause = r.randint(2000, 12000)
     marks = 0
     last_up = -1
+    last_update = 0
 
     def access_lines(checked):
         for branch in range(2):
@@ -171,7 +172,8 @@ def generate(seed, frame, lane, cycles, aligned):
             valid, index, _, flags = fields[0]
             writers[1].up = writers[0].up
             fields[1] = (valid, index, writers[1].sample_word() if valid else 0, flags)
-            if valid and index % frame == 0 and cycle >= next_update - 2000 and r.random() < 0.5:
+            if (valid and index % frame == 0 and cycle >= max(next_update - 2000, last_update + 300)
+                    and r.random() < 0.5):
                 next_update = cycle
         update = 0
         snr = [0, 0]
@@ -180,6 +182,7 @@ def generate(seed, frame, lane, cycles, aligned):
             update = 1
             snr = [r.choice((0, r.randrange(256))) for _ in range(2)]
             quality = [r.choice((0, r.randrange(256))) for _ in range(2)]
+            last_update = cycle
             next_update = cycle + r.randint(300, 3000)
 
         # Host traffic that is not checked, so that the work in flight is

@@ -125,7 +125,9 @@ module tb_monitor #(
         if (rst || bus_busy || u_dut.record_due == '0 || $urandom_range(3) != 0) continue;
         bus_busy = 1'b1;
         for (int r = 3; r >= 0; r--)
-          if (u_dut.record_due[r]) target = {2'(r), u_dut.ring_count[r][5:0], 2'd3};
+          if (u_dut.record_due[r])
+            target = {2'(r), u_dut.count_set[{1'b1, r[0], r[1]}] ? u_dut.counts[{1'b1, r[0], r[1]}][5:0]
+                                                                : 6'd0, 2'd3};
         delay = $urandom_range(12, 3);
         unit_addr  = {3'b100, 2'(LANE), target};
         unit_write = 1'b0;
