@@ -240,9 +240,10 @@ module lane_monitor #(
   // ---- Value select ----
   // ==========================================================================
 
-  // One select serves the host's reads, the counts, the alarms and the
-  // record words, in that order of priority. A host access takes it in its
-  // own cycle, and the work waits a cycle. Values 0 to 8 are the registers
+  // One select serves the host's reads, the alarms and the record words,
+  // and the count RAM's read port serves the host, the increments and the
+  // records, each in that order of priority. A host access takes them in
+  // its own cycle, and the work waits a cycle. Values 0 to 8 are the registers
   // of the monitor, 9 the number of the latest full block, 10 the per-pilot
   // quality and the rest zero.
   localparam logic [3:0] V_SNR = 4'd0, V_POWER = 4'd1, V_CLIP = 4'd2, V_BLOCKS = 4'd7,
@@ -250,8 +251,8 @@ module lane_monitor #(
 
   // ERRORS, LOSSES, BLOCKS and UPDATES of both branches sit in LUT RAM at
   // {kind, x}, kind being 0 to 3 in that order, and are incremented one at
-  // a time through the select. A count reads 0 until its first increment
-  // after dp_rst, because the RAM itself is not cleared.
+  // a time. A count reads 0 until its first increment after dp_rst, because
+  // the RAM itself is not cleared.
   logic [15:0] counts [8];
   logic [7:0]  count_set;
   logic [7:0]  count_due;
@@ -261,32 +262,26 @@ module lane_monitor #(
   logic [15:0] count_read;
   logic        count_take;
 
-  function automatic logic [3:0] count_offset(logic [1:0] kind);
-    unique case (kind)
-      2'd0:    return 4'd4;
-      2'd1:    return 4'd5;
-      2'd2:    return 4'd7;
-      default: return 4'd8;
-    endcase
-  endfunction
-
   logic [4:0]  item_select;
   logic [4:0]  select;
   logic [15:0] value;
+  logic [2:0]  item_count;
 
-  assign select = unit_access ? unit_addr[4:0]
-                : count_valid ? {count_index[0], count_offset(count_index[2:1])}
-                : item_select;
+  function automatic logic [2:0] host_count(logic [4:0] register);
+    unique case (register[3:0])
+      4'd5:    return {2'd1, register[4]};
+      4'd7:    return {2'd2, register[4]};
+      4'd8:    return {2'd3, register[4]};
+      default: return {2'd0, register[4]};
+    endcase
+  endfunction
+
+  assign select        = unit_access ? unit_addr[4:0] : item_select;
+  assign count_address = unit_access ? host_count(unit_addr[4:0])
+                       : count_valid ? count_index : item_count;
+  assign count_read    = count_set[count_address] ? counts[count_address] : 16'd0;
 
   always_comb begin
-    unique case (select[3:0])
-      4'd5:    count_address = {2'd1, select[4]};
-      4'd7:    count_address = {2'd2, select[4]};
-      4'd8:    count_address = {2'd3, select[4]};
-      default: count_address = {2'd0, select[4]};
-    endcase
-    count_read = count_set[count_address] ? counts[count_address] : 16'd0;
-
     unique case (select[3:0])
       4'd0:    value = 16'(snr_value[select[4]]);
       4'd1:    value = power_value[select[4]];
@@ -303,9 +298,14 @@ module lane_monitor #(
 
   // ---- Increments ----
 
-  logic [7:0] count_events;
-  logic       record_done;
-  logic [1:0] record_done_ring;
+  // A count is read in the cycle it is taken and written back one higher in
+  // the next, so it is not taken again in that next cycle.
+  logic [7:0]  count_events;
+  logic        record_done;
+  logic [1:0]  record_done_ring;
+  logic        increment;
+  logic [2:0]  increment_index;
+  logic [15:0] increment_base;
 
   always_comb begin
     count_events = '0;
@@ -322,20 +322,24 @@ module lane_monitor #(
     return 3'd0;
   endfunction
 
-  assign count_take = count_valid && !unit_access;
+  assign count_take = count_valid && !unit_access && !(increment && increment_index == count_index);
 
   always_ff @(posedge clk) begin
-    if (count_take) counts[count_address] <= count_read + 16'd1;
+    if (increment) counts[increment_index] <= increment_base + 16'd1;
+    increment_index <= count_index;
+    increment_base  <= count_read;
 
     if (rst) begin
       count_set   <= '0;
       count_due   <= '0;
       count_valid <= 1'b0;
       count_index <= '0;
+      increment   <= 1'b0;
     end else begin
       logic [7:0] due;
       due = count_due | count_events;
-      if (count_take) count_set[count_address] <= 1'b1;
+      increment <= count_take;
+      if (increment) count_set[increment_index] <= 1'b1;
       if (!count_valid || count_take) begin
         count_valid <= due != '0;
         count_index <= lowest(due);
@@ -431,6 +435,7 @@ module lane_monitor #(
           item_job            <= {1'b0, record_next};
           item_step           <= 2'd0;
           item_select         <= {record_next[1], record_value(record_next[0], STEP_WORD[0])};
+          item_count          <= {1'b1, record_next[0], record_next[1]};
           records[record_next] = 1'b0;
         end
       end
@@ -589,12 +594,20 @@ module lane_monitor #(
   end
 
   // An alarm is taken at most 22 cycles after the write that closed its
-  // block, and a record's last word is written at most 40 cycles after it
-  // became due.
+  // block, a record's last word is written at most 40 cycles after it
+  // became due, and a count is incremented at most 16 cycles after its
+  // event.
   int alarm_age  [8];
   int record_age [4];
+  int count_age  [8];
 
   always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      count_age[j] <= (!rst && (count_due[j] || (count_valid && count_index == 3'(j))))
+                      ? count_age[j] + 1 : 0;
+      if (count_age[j] > 14)
+        $fatal(1, "lane_monitor %0d: count %0d waited %0d cycles", LANE, j, count_age[j]);
+    end
     for (int j = 0; j < 8; j++) begin
       alarm_age[j] <= (!rst && alarm_due[j]) ? alarm_age[j] + 1 : 0;
       if (alarm_age[j] > 16)
