@@ -133,6 +133,14 @@ module lane_monitor #(
 
   // ---- Squares ----
 
+  // -2,048 and 2,047 are the values whose bits all differ from 0x7FF or all
+  // equal it
+  function automatic logic extreme(logic [11:0] component);
+    logic [11:0] flipped;
+    flipped = component ^ 12'h7FF;
+    return &flipped || ~|flipped;
+  endfunction
+
   logic signed [23:0] product_i [2], product_q [2];
 
   always_comb
@@ -145,8 +153,7 @@ module lane_monitor #(
     for (int x = 0; x < 2; x++) begin
       s2_valid[x]    <= s1_valid[x] && !rst;
       s2_first[x]    <= s1_first[x];
-      s2_clip[x]     <= s1_i[x] == 12'sh800 || s1_i[x] == 12'sh7FF
-                     || s1_q[x] == 12'sh800 || s1_q[x] == 12'sh7FF;
+      s2_clip[x]     <= extreme(s1_i[x]) || extreme(s1_q[x]);
       s2_square_i[x] <= product_i[x][22:0];
       s2_square_q[x] <= product_q[x][22:0];
       s2_block[x]    <= s1_block[x];
