@@ -67,9 +67,9 @@ A full-scale sample gives at most 2 x 2,048^2, so POWER never exceeds
 
 A block is full when SAMPLES equals F. SAMPLES follows every closed block,
 and POWER, CLIP and the block ring of the history follow full blocks only.
-A block with a hole or a restart in it reads low for a reason that ERRORS
-and LOSSES already report, and it can close a single sample after the one
-before it, which would leave no time to record it.
+A block cut short by a hole, a restart or a loss reads low for a reason
+that ERRORS and LOSSES already report, and it can close a single sample
+after the block before it, which would leave no time to record it.
 
 Event counts
 ------------
@@ -171,3 +171,72 @@ they share the register select with it. The history is read from the request add
 a cycle ahead of the access, which holds because the bus side sets the
 address a host clock before it raises the request and the request takes two
 ``dp_clk`` cycles to cross.
+
+Implementation
+--------------
+
+The monitors of lane *c* are the unit ``lane_monitor`` (parameters
+``CARRIER_FRAME`` and ``LANE``), which ``hbs_top`` places beside each lane
+on ``dp_clk`` and ``dp_rst``. Its parts are listed below.
+
+===================== ====================================================================
+Part                  Content
+===================== ====================================================================
+sample path           per branch, the block number and first-sample test, I^2 and Q^2 on
+                      two MULT18X18D, their sum, and the block sums in carry chains whose
+                      cells also drop the old sum at a block's first sample
+readings              POWER, CLIP, SAMPLES, block number, SNR and quality in flip-flops
+counts                ERRORS, LOSSES, BLOCKS and UPDATES of both branches in an 8 x 16
+                      LUT RAM, read and written back one higher over two cycles
+work sequencer        alarm jobs first, then record words, one per cycle, through the
+                      value select that also serves the host's register reads
+alarm comparator      threshold plus or minus the hysteresis in one adder, then one
+                      comparison, on the thresholds loaded at the last commit
+history RAM           1,024 x 16 in one DP16KD, written from the value select and read
+                      at ``unit_addr`` a cycle ahead of the access
+register decode       readings, history and, in lane 0 only, the threshold shadows
+===================== ====================================================================
+
+Every lane keeps its own shadow and loaded thresholds, so that no
+threshold bus crosses the die. The block RAM gives an undefined word to a
+read of the address written in the same cycle, so such a read is answered
+with the word read a cycle earlier. The RAM's simulation returns a wrong
+word for such a read, so a read that used it fails the testbench.
+
+The register file carries out each access in one cycle and passes it to
+the units on a generic port (``unit_access``, ``unit_write``,
+``unit_addr``, ``unit_wdata``). Each unit answers with ``unit_hit`` and
+``unit_rdata``, and the register file takes the read value of the unit
+that hits. The rise of any alarm of lane *c* (``alarm_rise``) sets
+IRQ_STATUS bit 10 + *c* and is brought to the top level for the capture.
+
+The lane gives the monitors its writers' ``wr_valid``, ``wr_index``,
+``wr_sample``, ``wr_restart``, ``wr_hole`` and ``up``. Until the lane
+forms its own SNR figure, it gives the control's per-pilot quality as both
+``snr`` and ``quality``, and raises ``snr_update`` in the cycle after the
+first cycle of the control's status tick, counted as 385 ticks from the
+rise of ``frame_next``, because the control keeps no strobe of its own for
+the tick.
+
+The unit testbench (``tb/monitor``) plays random streams with holes,
+restarts, downs, bursts, SNR updates, threshold writes, Go commits and
+``dp_rst`` into ``lane_monitor`` and compares every register, every
+history word written and the count of alarm rises with a reference written
+from this section (``tb/monitor/monitor_model.py``) at quiet points. Reads
+of the history while records are being written, some placed to meet a
+write, are compared with a copy of the RAM. Three cases run, with F of 512
+and 2,048 and with the branches writing in the same cycles.
+
+The resources of the unit out of context (yosys ``synth_ecp5 -nowidelut``
+and nextpnr-ecp5 ``--pack-only``, commit 57af245) are listed below. Lanes
+1 to 3 have no threshold read-back.
+
+================ ============ ========== ====== ==========
+Unit             TRELLIS_COMB TRELLIS_FF DP16KD MULT18X18D
+================ ============ ========== ====== ==========
+lane 0           918          838        1      4
+lanes 1 to 3     852          838        1      4
+================ ============ ========== ====== ==========
+
+Placed and routed alone at 122 MHz, the unit reaches 160.8 MHz on seed 1
+and 167.9 MHz on seed 2 (commit 57af245).
