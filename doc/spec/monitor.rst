@@ -240,3 +240,21 @@ lanes 1 to 3     852          838        1      4
 
 Placed and routed alone at 122 MHz, the unit reaches 160.8 MHz on seed 1
 and 167.9 MHz on seed 2 (commit 57af245).
+
+The pack step of the whole design (``make synth pack``) gives the figures
+below before and after the monitors.
+
+======= ======================= ================ ========== ====== ==========
+Commit  Content                 TRELLIS_COMB     TRELLIS_FF DP16KD MULT18X18D
+======= ======================= ================ ========== ====== ==========
+d72a4a4 before                  65,210 (78.0%)   52,805     136    96
+550a255 first monitors          69,085 (82.6%)   55,989     140    112
+57af245 counts in LUT RAM       68,670 (82.1%)   55,617     140    112
+======= ======================= ================ ========== ====== ==========
+
+The four units add 3,460 combinational cells, so the design exceeds 80% of
+the device's combinational cells (66,912) by 1,758. In each unit the
+sample path's carry chains (the sum of the squares and the block sums of
+both branches, 90 carry cells) take 180 cells, and the value select, the
+alarm comparator, the sequencers and the register decode take most of the
+rest.
