@@ -38,9 +38,10 @@ LEVELS = (0, 10, 84, 90, 96, 120, 300, 1400, 1440, 1460, 1500, 2000, None)
 class Writer:
     """One branch's writer: window, index, holes and restarts."""
 
-    def __init__(self, generator, frame):
+    def __init__(self, generator, frame, rate):
         self.random = generator
         self.frame = frame
+        self.rate = rate
         self.up = False
         self.index = 0
         self.restart = False
@@ -79,14 +80,14 @@ class Writer:
                 self.restart, self.hole = True, False
             return 0, 0, 0, 0
         event = r.random()
-        if event < 1 / 9000:
+        if event < self.rate / 9000:
             self.up = False
             self.down_until = cycle + r.randint(20, 2500)
             return 0, 0, 0, 0
-        if event < 1 / 4500:
+        if event < self.rate / 4500:
             self.index = self.landing()
             self.restart, self.hole = True, False
-        elif event < 1 / 1500:
+        elif event < self.rate / 1500:
             self.index = (self.index + r.randint(19, 160)) % INDEX_SPAN
             self.hole = not self.restart
         if cycle >= self.burst_until and r.random() < 1 / 2000:
@@ -113,9 +114,9 @@ def random_limits(r):
     ]
 
 
-def generate(seed, frame, lane, cycles, aligned):
+def generate(seed, frame, lane, cycles, aligned, events):
     r = random.Random(seed)
-    writers = [Writer(r, frame), Writer(r, frame)]
+    writers = [Writer(r, frame, events), Writer(r, frame, events)]
     lines = []
     cycle = 0
     idle = 0
@@ -301,6 +302,8 @@ def main():
     make.add_argument("--cycles", type=int, required=True)
     make.add_argument("--aligned", action="store_true",
                       help="branch 1 writes the indices of branch 0 in the same cycles")
+    make.add_argument("--events", type=float, default=1.0,
+                      help="scale of the rates of holes, restarts and downs")
     test = commands.add_parser("check")
     test.add_argument("stimulus")
     test.add_argument("log")
@@ -309,7 +312,7 @@ def main():
     args = parser.parse_args()
 
     if args.command == "generate":
-        lines = generate(args.seed, args.frame, args.lane, args.cycles, args.aligned)
+        lines = generate(args.seed, args.frame, args.lane, args.cycles, args.aligned, args.events)
         Path(args.output).write_text("\n".join(lines) + "\n")
         return 0
     return check(args.stimulus, args.log, args.frame, args.lane)

@@ -14,7 +14,7 @@ mkdir -p "$work"
 # name       seed  frame  lane  cycles  generator options
 cases="
 frame512     1     512    0     600000
-frame2048    2     2048   3     900000
+frame2048    2     2048   3     900000  --events 0.25
 aligned      3     512    1     600000  --aligned
 "
 
