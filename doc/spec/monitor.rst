@@ -155,9 +155,10 @@ written one word per cycle, in the order branch 0 block, branch 0 SNR,
 branch 1 block, branch 1 SNR, after the alarms that are due, and every
 record is written within 40 cycles after it became due. BLOCKS or UPDATES
 advances a few cycles after the record's last word is written, so a read of
-the count followed by a read of the newest record always finds it whole. Full blocks are at least F writes apart and SNR updates a decision
-apart, so no record is lost. A host read of a record word that is being
-written returns the old or the new word, never a mix.
+the count followed by a read of the newest record always finds it whole.
+Full blocks are at least F writes apart and SNR updates a decision apart,
+so no record is lost. A host read of a record word that is being written
+returns the old or the new word, never a mix.
 
 Register reads
 --------------
@@ -167,10 +168,10 @@ read in the cycle of an update returns the value before it. ERRORS, LOSSES,
 BLOCKS and UPDATES are incremented one at a time, each within 16 cycles of
 its event, so a read in those cycles may still miss it. The counts, the
 alarms and the records wait for any cycle in which the host reads, because
-they share the register select with it. The history is read from the request address
-a cycle ahead of the access, which holds because the bus side sets the
-address a host clock before it raises the request and the request takes two
-``dp_clk`` cycles to cross.
+they share the register select with it. The history is read from the
+request address a cycle ahead of the access, which holds because the bus
+side sets the address a host clock before it raises the request and the
+request takes two ``dp_clk`` cycles to cross.
 
 Implementation
 --------------
