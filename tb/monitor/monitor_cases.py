@@ -38,9 +38,10 @@ LEVELS = (0, 10, 84, 90, 96, 120, 300, 1400, 1440, 1460, 1500, 2000, None)
 class Writer:
     """One branch's writer: window, index, holes and restarts."""
 
-    def __init__(self, generator, frame):
+    def __init__(self, generator, frame, rate):
         self.random = generator
         self.frame = frame
+        self.rate = rate
         self.up = False
         self.index = 0
         self.restart = False
@@ -79,14 +80,14 @@ class Writer:
                 self.restart, self.hole = True, False
             return 0, 0, 0, 0
         event = r.random()
-        if event < 1 / 9000:
+        if event < self.rate / 9000:
             self.up = False
             self.down_until = cycle + r.randint(20, 2500)
             return 0, 0, 0, 0
-        if event < 1 / 4500:
+        if event < self.rate / 4500:
             self.index = self.landing()
             self.restart, self.hole = True, False
-        elif event < 1 / 1500:
+        elif event < self.rate / 1500:
             self.index = (self.index + r.randint(19, 160)) % INDEX_SPAN
             self.hole = not self.restart
         if cycle >= self.burst_until and r.random() < 1 / 2000:
@@ -113,9 +114,9 @@ def random_limits(r):
     ]
 
 
-def generate(seed, frame, lane, cycles, aligned):
+def generate(seed, frame, lane, cycles, aligned, events):
     r = random.Random(seed)
-    writers = [Writer(r, frame), Writer(r, frame)]
+    writers = [Writer(r, frame, events), Writer(r, frame, events)]
     lines = []
     cycle = 0
     idle = 0
@@ -123,6 +124,7 @@ def generate(seed, frame, lane, cycles, aligned):
     next_pause = r.randint(2000, 12000)
     marks = 0
     last_up = -1
+    last_update = 0
 
     def access_lines(checked):
         for branch in range(2):
@@ -171,7 +173,8 @@ def generate(seed, frame, lane, cycles, aligned):
             valid, index, _, flags = fields[0]
             writers[1].up = writers[0].up
             fields[1] = (valid, index, writers[1].sample_word() if valid else 0, flags)
-            if valid and index % frame == 0 and cycle >= next_update - 2000 and r.random() < 0.5:
+            if (valid and index % frame == 0 and cycle >= max(next_update - 2000, last_update + 300)
+                    and r.random() < 0.5):
                 next_update = cycle
         update = 0
         snr = [0, 0]
@@ -180,6 +183,7 @@ def generate(seed, frame, lane, cycles, aligned):
             update = 1
             snr = [r.choice((0, r.randrange(256))) for _ in range(2)]
             quality = [r.choice((0, r.randrange(256))) for _ in range(2)]
+            last_update = cycle
             next_update = cycle + r.randint(300, 3000)
 
         # Host traffic that is not checked, so that the work in flight is
@@ -298,6 +302,8 @@ def main():
     make.add_argument("--cycles", type=int, required=True)
     make.add_argument("--aligned", action="store_true",
                       help="branch 1 writes the indices of branch 0 in the same cycles")
+    make.add_argument("--events", type=float, default=1.0,
+                      help="scale of the rates of holes, restarts and downs")
     test = commands.add_parser("check")
     test.add_argument("stimulus")
     test.add_argument("log")
@@ -306,7 +312,7 @@ def main():
     args = parser.parse_args()
 
     if args.command == "generate":
-        lines = generate(args.seed, args.frame, args.lane, args.cycles, args.aligned)
+        lines = generate(args.seed, args.frame, args.lane, args.cycles, args.aligned, args.events)
         Path(args.output).write_text("\n".join(lines) + "\n")
         return 0
     return check(args.stimulus, args.log, args.frame, args.lane)
