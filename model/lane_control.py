@@ -8,6 +8,7 @@ from dataclasses import dataclass
 import numpy as np
 
 from model import signal
+from model.snr import ENERGY_FIRST, ENERGY_TICKS, QUALITY_LIMIT, log_fixed, quality_of
 from model.lane_if import (INDEX_MOD, FRAC_BITS, P_MOD, PILOT_LEN, TICK_LAG, Command,
                            Start, Track)
 
@@ -36,20 +37,7 @@ WINDOW_SHIFT  = 4                # the correlator works on 12-bit samples
 CORDIC_STEPS  = 16
 CORDIC_ATAN   = [int(round(np.arctan(2.0 ** -i) / (2 * np.pi) * 2 ** 32))
                  for i in range(CORDIC_STEPS)]
-LOG_TABLE     = [int(round(64 * np.log2(1 + m / 64))) for m in range(64)]
-ENERGY_FIRST  = 4                # window energy over prompt ticks 4 to 123
-ENERGY_TICKS  = PILOT_LEN - 2 * ENERGY_FIRST
-SIDE_WEIGHT   = 3                # early and late weight in the signal energy
-SIGNAL_SHIFT  = 24
-SIGNAL_GAIN   = 10466            # window energy per weighted squared magnitude, 2^-24
-STEP_CENTRE   = 1 << 23          # near the step of a pilot without carrier offset, 2^32 a turn
-GAIN_SHIFT    = 23               # gain table bin, 2^-9 turn of step
-GAIN_ENTRIES  = 256              # bins over +-1/4 turn of step from STEP_CENTRE
-GAIN_LIMIT    = (1 << 14) - 1    # gains kept to 14 bits
-QUALITY_MUL   = 771              # 0.25 dB steps per 1/64 of log2, 2^-12
-QUALITY_SHIFT = 12
 FOUND_QUALITY = 8                # 2 dB
-QUALITY_LIMIT = 80               # 20 dB, above which the estimate scatters
 
 # ---- Loop ----
 
@@ -130,68 +118,6 @@ def divide_q15(numerator, denominator):
     return -quotient if numerator < 0 else quotient
 
 
-def log_fixed(value):
-    """64 * log2(value) for value >= 1, with a 6-bit mantissa table."""
-    exponent = int(value).bit_length() - 1
-    mantissa = ((int(value) << 6) >> exponent) & 63
-    return 64 * exponent + LOG_TABLE[mantissa]
-
-
-def gain_index(step):
-    """Gain table bin of a half-to-half step, bin GAIN_ENTRIES / 2 just above STEP_CENTRE."""
-    half = GAIN_ENTRIES // 2
-    position = wrap32(int(step) - STEP_CENTRE) >> GAIN_SHIFT
-    return max(-half, min(half - 1, position)) + half
-
-
-def quality_of(early, prompt, late, energy, step):
-    """Pilot SNR in 0.25 dB steps from the three CORDIC magnitudes, the energy and the step."""
-    shift = max(0, max(int(early), int(prompt), int(late)).bit_length() - 17)
-    early, prompt, late = (int(v) >> shift for v in (early, prompt, late))
-    weighted = prompt * prompt + SIDE_WEIGHT * (early * early + late * late)
-    signal_part = (weighted * GAIN_TABLE[gain_index(step)]) >> SIGNAL_SHIFT
-    total = int(energy) >> (2 * shift)
-    noise_part = max(total - signal_part, 1)
-    signal_part = max(signal_part, 1)
-    difference = log_fixed(signal_part) - log_fixed(noise_part)
-    return max(0, min(QUALITY_LIMIT, (difference * QUALITY_MUL) >> QUALITY_SHIFT))
-
-
-def _window_gain(turns):
-    """Window energy of the noiseless pilot per weighted squared magnitude, 2^-24.
-
-    turns holds carrier offsets in turns per tick. The ratio is averaged
-    over pilot positions a quarter sample apart from -0.5 to +0.5 sample,
-    where the weighted sum varies by less than 0.1 dB. It depends on the
-    sign of the offset, because the correlation peak of a Zadoff-Chu pilot
-    moves with frequency.
-    """
-    symbols = signal.pilot_symbols()
-    reference = REF_I - 1j * REF_Q
-    gain = np.prod(np.sqrt(1.0 + 2.0 ** (-2 * np.arange(CORDIC_STEPS))))
-    ticks = np.arange(-1, PILOT_LEN + 1)
-    ramp = np.exp(2j * np.pi * np.asarray(turns, dtype=float)[:, None] * ticks[None, :])
-    ratios = []
-    for offset in (-0.5, -0.25, 0.0, 0.25, 0.5):
-        wave = ramp * signal.shaped_samples(symbols, (ticks + offset) / signal.SAMPLES_PER_SYMBOL)
-        lags = [np.abs(wave[:, lag:lag + PILOT_LEN] @ reference) * gain for lag in range(3)]
-        weighted = lags[1] ** 2 + SIDE_WEIGHT * (lags[0] ** 2 + lags[2] ** 2)
-        energy = np.sum(np.abs(wave[:, 1 + ENERGY_FIRST:1 + ENERGY_FIRST + ENERGY_TICKS]) ** 2,
-                        axis=1)
-        ratios.append(energy / weighted)
-    return np.round(np.mean(ratios, axis=0) * 2 ** SIGNAL_SHIFT).astype(np.int64)
-
-
-def _gain_table():
-    """Signal gain per step bin, taken at the offset of the bin centre."""
-    bins = np.arange(GAIN_ENTRIES) - GAIN_ENTRIES // 2 + 0.5
-    gains = _window_gain(bins * 2.0 ** (GAIN_SHIFT - 32) / HALF_LEN)
-    return [int(v) for v in np.minimum(gains, GAIN_LIMIT)]
-
-
-GAIN_TABLE = _gain_table()
-
-
 # ============================================================================
 # ---- Output-side pilot measurement ----
 # ============================================================================
@@ -251,7 +177,7 @@ def measure_sums(early, half1, half2, late, energy):
 
     timing = divide_q15(magnitude[1] - magnitude[0], magnitude[1] + magnitude[0])
     step = wrap32(angle[4] - angle[3])
-    quality = quality_of(magnitude[0], magnitude[2], magnitude[1], energy, step)
+    quality = quality_of(magnitude[0], magnitude[2], magnitude[1], energy, step, timing)
     return Measurement(early=early, half1=half1, half2=half2, late=late, energy=energy,
                        timing=timing, phase=angle[2], step=step,
                        quality=quality, found=quality >= FOUND_QUALITY)
@@ -905,7 +831,3 @@ class LaneControl:
                 if standby.count >= GEARS[standby.gear][4]:
                     self._shift_gear(standby)
         return p, theta, delta_r, delta_w
-
-if _window_gain([0.0])[0] != SIGNAL_GAIN:
-    raise RuntimeError(f"SIGNAL_GAIN is {SIGNAL_GAIN}, "
-                       f"the pilot waveform gives {_window_gain([0.0])[0]}")

@@ -129,54 +129,6 @@ def test_log_definition():
         assert lc.log_fixed(value) == expected
 
 
-def reference_gain(step):
-    position = (((step - (1 << 23)) + (1 << 31)) % TURN - (1 << 31)) >> 23
-    return lc.GAIN_TABLE[min(127, max(-128, position)) + 128]
-
-
-def reference_quality(early, prompt, late, energy, step):
-    shift = max(0, max(early, prompt, late).bit_length() - 17)
-    e, p, l = early >> shift, prompt >> shift, late >> shift
-    s = ((p * p + 3 * (e * e + l * l)) * reference_gain(step)) >> 24
-    n = max((energy >> (2 * shift)) - s, 1)
-    s = max(s, 1)
-    return min(80, max(0, ((lc.log_fixed(s) - lc.log_fixed(n)) * 771) >> 12))
-
-
-def test_quality_formula():
-    rng = np.random.default_rng(6)
-    for _ in range(3000):
-        bits = int(rng.integers(4, 21))
-        early, prompt, late = (int(v) for v in rng.integers(0, 1 << bits, 3))
-        energy = int(rng.integers(0, 1 << 32))
-        step = wrap32(int(rng.integers(0, TURN)))
-        assert lc.quality_of(early, prompt, late, energy, step) == reference_quality(
-            early, prompt, late, energy, step)
-
-
-def test_signal_gain_constant():
-    assert lc.SIGNAL_GAIN == 10466
-
-
-def rtl_gain_table():
-    text = (ROOT / "rtl" / "lane" / "lane_measure.sv").read_text()
-    body = text.split("GAIN_TABLE [256] = '{", 1)[1].split("};", 1)[0]
-    return [int(item.strip().split("'d")[1]) for item in body.split(",")]
-
-
-def test_gain_table_matches_rtl():
-    assert rtl_gain_table() == lc.GAIN_TABLE
-
-
-def test_gain_table_bins():
-    # Bins of 2^-9 turn around the step of a pilot without carrier offset,
-    # limited to 14 bits beyond about 126 kHz
-    assert lc.gain_index(1 << 23) == 128 and lc.gain_index((1 << 23) - 1) == 127
-    assert lc.gain_index(1 << 30) == 255 and lc.gain_index(-(1 << 30)) == 0
-    assert lc.GAIN_TABLE[128] in (lc.SIGNAL_GAIN - 1, lc.SIGNAL_GAIN, lc.SIGNAL_GAIN + 1)
-    assert max(lc.GAIN_TABLE) == (1 << 14) - 1
-
-
 # ---- Pilot measurement ----
 
 def test_window_sums():

@@ -3,7 +3,9 @@
 // Timing, phase, step and quality from one pilot window
 // ============================================================================
 
-module lane_measure (
+module lane_measure #(
+  parameter string GAIN_FILE = "rtl/lane/quality_gain.hex"
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               start,
@@ -23,7 +25,8 @@ module lane_measure (
   output logic [7:0]         quality   [2]
 );
 
-  localparam int          GAIN_BITS     = 14;
+  localparam int          GAIN_BITS     = 15;
+  localparam int          GAIN_WORDS    = 800;
   localparam int          SIGNAL_SHIFT  = 24;
   localparam int          QUALITY_MUL   = 771;
   localparam int          QUALITY_SHIFT = 12;
@@ -35,58 +38,6 @@ module lane_measure (
     6'd31, 6'd32, 6'd34, 6'd35, 6'd35, 6'd36, 6'd37, 6'd38, 6'd39, 6'd40, 6'd41, 6'd42, 6'd43,
     6'd44, 6'd45, 6'd46, 6'd47, 6'd47, 6'd48, 6'd49, 6'd50, 6'd51, 6'd52, 6'd52, 6'd53, 6'd54,
     6'd55, 6'd56, 6'd56, 6'd57, 6'd58, 6'd59, 6'd60, 6'd60, 6'd61, 6'd62, 6'd63, 6'd63};
-
-  // Signal gain by step bin, 2^-24
-  localparam logic [13:0] GAIN_TABLE [256] = '{
-    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
-    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
-    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
-    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
-    14'd16383, 14'd16342, 14'd16181, 14'd16023, 14'd15869, 14'd15718, 14'd15571, 14'd15427,
-    14'd15286, 14'd15148, 14'd15014, 14'd14882, 14'd14753, 14'd14627, 14'd14504, 14'd14384,
-    14'd14266, 14'd14151, 14'd14039, 14'd13929, 14'd13821, 14'd13716, 14'd13614, 14'd13513,
-    14'd13415, 14'd13319, 14'd13225, 14'd13134, 14'd13044, 14'd12957, 14'd12871, 14'd12788,
-    14'd12706, 14'd12627, 14'd12549, 14'd12473, 14'd12399, 14'd12326, 14'd12256, 14'd12187,
-    14'd12120, 14'd12054, 14'd11990, 14'd11928, 14'd11867, 14'd11808, 14'd11750, 14'd11694,
-    14'd11639, 14'd11586, 14'd11534, 14'd11484, 14'd11435, 14'd11387, 14'd11341, 14'd11296,
-    14'd11252, 14'd11210, 14'd11169, 14'd11130, 14'd11091, 14'd11054, 14'd11018, 14'd10984,
-    14'd10950, 14'd10918, 14'd10887, 14'd10857, 14'd10828, 14'd10801, 14'd10774, 14'd10749,
-    14'd10725, 14'd10702, 14'd10680, 14'd10659, 14'd10639, 14'd10620, 14'd10603, 14'd10586,
-    14'd10571, 14'd10557, 14'd10543, 14'd10531, 14'd10520, 14'd10510, 14'd10501, 14'd10493,
-    14'd10486, 14'd10480, 14'd10475, 14'd10471, 14'd10468, 14'd10466, 14'd10465, 14'd10465,
-    14'd10467, 14'd10469, 14'd10472, 14'd10476, 14'd10482, 14'd10488, 14'd10496, 14'd10504,
-    14'd10514, 14'd10524, 14'd10536, 14'd10548, 14'd10562, 14'd10577, 14'd10593, 14'd10610,
-    14'd10628, 14'd10647, 14'd10667, 14'd10688, 14'd10711, 14'd10734, 14'd10759, 14'd10784,
-    14'd10811, 14'd10839, 14'd10869, 14'd10899, 14'd10931, 14'd10963, 14'd10997, 14'd11033,
-    14'd11069, 14'd11107, 14'd11146, 14'd11186, 14'd11227, 14'd11270, 14'd11314, 14'd11360,
-    14'd11407, 14'd11455, 14'd11505, 14'd11556, 14'd11608, 14'd11662, 14'd11717, 14'd11774,
-    14'd11833, 14'd11893, 14'd11954, 14'd12017, 14'd12082, 14'd12149, 14'd12217, 14'd12287,
-    14'd12358, 14'd12431, 14'd12506, 14'd12583, 14'd12662, 14'd12743, 14'd12825, 14'd12910,
-    14'd12997, 14'd13085, 14'd13176, 14'd13269, 14'd13364, 14'd13461, 14'd13560, 14'd13662,
-    14'd13766, 14'd13872, 14'd13981, 14'd14093, 14'd14207, 14'd14323, 14'd14443, 14'd14565,
-    14'd14689, 14'd14817, 14'd14947, 14'd15081, 14'd15218, 14'd15357, 14'd15500, 14'd15646,
-    14'd15796, 14'd15949, 14'd16105, 14'd16265, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
-    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
-    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
-    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383,
-    14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383, 14'd16383};
-
-  // The ROM is addressed by the top nine bits of the step. The 2^23 offset
-  // and the limits to the table are folded into its 512 entries, which
-  // saves the subtractor and the clamp.
-  typedef logic [13:0] step_gain_t [512];
-
-  function automatic step_gain_t step_gains();
-    for (int k = 0; k < 512; k++) begin
-      int position;
-      position      = (k - 1) & 511;
-      position      = (position >= 256) ? position - 512 : position;
-      position      = (position < -128) ? -128 : (position > 127) ? 127 : position;
-      step_gains[k] = GAIN_TABLE[position + 128];
-    end
-  endfunction
-
-  localparam step_gain_t STEP_GAIN = step_gains();
 
   // Vectors in order
   localparam logic [2:0] EARLY  = 3'd0;
@@ -318,7 +269,7 @@ module lane_measure (
   logic [1:0]         additions;
   logic [2:0]         shift, shift_count;
   logic [3:0]         gain_index;
-  logic [13:0]        gain_read, signal_gain;
+  logic [14:0]        signal_gain;
   logic [15:0]        gain_pattern;
   logic [22:0]        scaled;
   logic [33:0]        square;
@@ -341,21 +292,109 @@ module lane_measure (
     for (int b = 0; b < 6; b++) if (high_bits[b]) top_shift = 3'(b + 1);
   end
 
-  // ---- Gain of the step ----
+  // ---- Gain of the step and timing ----
 
-  // The step of this branch was written when its second half left the
-  // CORDIC, one vector before the prompt, so it is steady through the
-  // quality. The ROM is read through two registers, which places it in
-  // one DP16KD and keeps the block RAM output away from Q_GAIN.
-  assign gain_pattern = 16'(signal_gain);
+  // The gain is interpolated between the four nodes around this branch's
+  // step and timing, both written before its second half left the CORDIC,
+  // and is ready about 14 cycles later, well ahead of Q_GAIN. Rows hold a
+  // step node each, 2^-6 turn apart, and columns a timing node, 1/8 apart.
+  logic [14:0]        gain_rom [GAIN_WORDS];
+  logic [9:0]         gain_address;
+  logic [14:0]        gain_read, gain_word;
+  logic [14:0]        corner_near, corner_far;
+  logic [14:0]        gain_near, gain_far;
+  logic [3:0]         interp_step;
+  logic               interp_go, interp_branch, gain_ready;
+  logic signed [11:0] step_position;
+  logic signed [9:0]  timing_position;
+  logic [10:0]        step_node;
+  logic [4:0]         gain_row, gain_column;
+  logic [5:0]         step_fraction, timing_fraction;
+  logic signed [15:0] mul_a;
+  logic signed [6:0]  mul_b;
+  logic signed [22:0] mul_product;
+  logic signed [16:0] mul_shifted;
+
+  initial $readmemh(GAIN_FILE, gain_rom);
+
+  assign step_position   = 12'((step[interp_branch] - 32'h0080_0000) >> 20);
+  assign timing_position = 10'(timing[interp_branch] >>> 6);
+  assign step_node       = (step_position < -12'sd768) ? 11'd0
+                         : (step_position > 12'sd767)  ? 11'd1535
+                         : 11'(step_position + 12'sd768);
+  assign gain_pattern    = 16'(signal_gain);
+  assign mul_shifted     = 17'(mul_product >>> 6);
 
   always_ff @(posedge clk) begin
-    gain_read   <= STEP_GAIN[step[quality_branch][31:23]];
-    signal_gain <= gain_read;
+    gain_read   <= gain_rom[gain_address];
+    gain_word   <= gain_read;
+    mul_product <= mul_a * mul_b;
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      interp_go   <= 1'b0;
+      interp_step <= '0;
+      gain_ready  <= 1'b0;
+    end else begin
+      interp_go <= cordic_done && result_item == HALF2;
+      if (cordic_done && result_item == HALF2) begin
+        interp_branch <= result_branch;
+        gain_ready    <= 1'b0;
+      end
+      if (interp_go) interp_step <= 4'd1;
+      else if (interp_step != '0) interp_step <= (interp_step == 4'd12) ? 4'd0 : interp_step + 4'd1;
+      if (interp_step == 4'd12) gain_ready <= 1'b1;
+    end
+  end
+
+  // ---- Interpolation steps ----
+
+  // Corners are read near-near, near-far, far-near and far-far (step
+  // first), and a word appears three steps after its address.
+  always_ff @(posedge clk) begin
+    if (interp_go) begin
+      gain_row        <= 5'(step_node[10:6]);
+      gain_column     <= 5'(4'(timing_position[9:6] ^ 4'b1000));
+      step_fraction   <= step_node[5:0];
+      timing_fraction <= timing_position[5:0];
+    end
+    case (interp_step)
+      4'd1: gain_address <= {gain_row, gain_column};
+      4'd2: gain_address <= {gain_row, gain_column + 5'd1};
+      4'd3: gain_address <= {gain_row + 5'd1, gain_column};
+      4'd4: begin
+        gain_address <= {gain_row + 5'd1, gain_column + 5'd1};
+        corner_near  <= gain_word;
+      end
+      4'd5: begin
+        mul_a <= signed'(16'(gain_word)) - signed'(16'(corner_near));
+        mul_b <= signed'({1'b0, timing_fraction});
+      end
+      4'd6: corner_far <= gain_word;
+      4'd7: begin
+        gain_near <= 15'(17'(corner_near) + mul_shifted);
+        mul_a     <= signed'(16'(gain_word)) - signed'(16'(corner_far));
+      end
+      4'd9: gain_far <= 15'(17'(corner_far) + mul_shifted);
+      4'd10: begin
+        mul_a <= signed'(16'(gain_far)) - signed'(16'(gain_near));
+        mul_b <= signed'({1'b0, step_fraction});
+      end
+      4'd12: signal_gain <= 15'(17'(gain_near) + mul_shifted);
+      default: ;
+    endcase
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && quality_state == Q_GAIN && gain_index == 4'd0 && !gain_ready)
+      $fatal(1, "lane_measure: gain not ready for the quality");
+  end
+`endif
+
   // signal and noise energies before the logarithm
-  logic [26:0]        signal_energy;
+  logic [27:0]        signal_energy;
   logic signed [33:0] rest;
 
   // A rest of 0 or 1 gives a noise of 1. The zero case is found by an

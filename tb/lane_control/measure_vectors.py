@@ -12,13 +12,14 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
 
-from model import lane_control, signal  # noqa: E402
+from model import lane_control, signal, snr  # noqa: E402
 
 LEVEL        = 512                # output sample code of a unit symbol
 SAMPLE_RATE  = 45e6
-BIN_HERTZ    = SAMPLE_RATE / lane_control.HALF_LEN * 2.0 ** (lane_control.GAIN_SHIFT - 32)
+ROW_HERTZ    = SAMPLE_RATE / lane_control.HALF_LEN * 2.0 ** -snr.FRACTION_BITS
 OFFSET_LIMIT = 200e3              # beyond both clamped ends of the gain table
-QUALITIES    = range(1, lane_control.QUALITY_LIMIT)
+DELAY_LIMIT  = 1.2                # beyond both timing ends of the gain table
+QUALITIES    = range(1, snr.QUALITY_LIMIT)
 PILOT_LIMIT  = 20000
 
 
@@ -37,13 +38,12 @@ def random_sums(rng, n, branch):
     return sums, energy
 
 
-def pilot_sums(rng, snr_db, offset_hz, data=60):
+def pilot_sums(rng, snr_db, offset_hz, delay, data=60):
     """Window sums of a shaped pilot between 64-QAM data, with noise and carrier offset."""
     points = signal.qam_constellation(64)
     symbols = np.concatenate([points[rng.integers(0, 64, data)], signal.pilot_symbols(),
                               points[rng.integers(0, 64, data)]])
     ticks = np.arange(lane_control.WINDOW_TICKS)
-    delay = rng.uniform(-0.5, 0.5)
     lag = (ticks - 1 - delay)[:, None] / signal.SAMPLES_PER_SYMBOL \
         - (np.arange(symbols.size) - data)[None, :]
     wave = (signal.rc_pulse(lag) * symbols[None, :]).sum(axis=1)
@@ -65,11 +65,12 @@ def pilot_sums(rng, snr_db, offset_hz, data=60):
 def fields_of(sums, energy):
     m = lane_control.measure_sums((sums[0], sums[1]), (sums[2], sums[3]),
                                   (sums[4], sums[5]), (sums[6], sums[7]), energy)
-    gain = lane_control.GAIN_TABLE[lane_control.gain_index(m.step)]
+    gain = snr.signal_gain(m.step, m.timing)
+    row, _, column, _ = snr.gain_position(m.step, m.timing)
     fields = [f"{v & 0x1FFFFF:06x}" for v in sums]
     fields += [f"{energy:08x}", f"{m.timing & 0xFFFF:04x}", f"{m.phase:08x}",
                f"{m.step & 0xFFFFFFFF:08x}", f"{m.quality:02x}", f"{gain:04x}"]
-    return fields, m.quality, lane_control.gain_index(m.step)
+    return fields, m.quality, row, column
 
 
 def main():
@@ -92,28 +93,41 @@ def main():
     for energy in (0, 1, (1 << 32) - 1):
         lines.append(" ".join(fields_of(edge, energy)[0] + fields_of(edge[::-1], energy)[0]))
 
-    # Pilots over the quality range and every gain table bin. A bin is
-    # aimed at through the carrier offset, and the SNR is swept so that the
-    # qualities follow from the channel, not from chosen sums.
-    missing_bins = set(range(lane_control.GAIN_ENTRIES))
+    # Pilots over the quality range, every row and every column of the gain
+    # table. A row is aimed at through the carrier offset, a column through
+    # the delay, and the SNR is swept so that the qualities follow from the
+    # channel, not from chosen sums.
+    rows = snr.GAIN_ROWS - 1
+    columns = snr.GAIN_COLUMNS - 1
+    missing_rows = set(range(rows))
+    missing_columns = set(range(columns))
     missing_qualities = set(QUALITIES)
     pilots = 0
     pending = []
-    while missing_bins or missing_qualities:
+    while missing_rows or missing_columns or missing_qualities:
         if pilots == PILOT_LIMIT:
-            sys.exit(f"measure_vectors: {pilots} pilots leave bins {sorted(missing_bins)} "
-                     f"and qualities {sorted(missing_qualities)} uncovered")
-        if missing_bins and pilots % 2 == 0:
-            target = sorted(missing_bins)[(pilots // 2) % len(missing_bins)]
-            offset = (target - lane_control.GAIN_ENTRIES // 2 + 0.5) * BIN_HERTZ
-            if target in (0, lane_control.GAIN_ENTRIES - 1):
-                offset = math.copysign(OFFSET_LIMIT, offset)
+            sys.exit(f"measure_vectors: {pilots} pilots leave rows {sorted(missing_rows)}, "
+                     f"columns {sorted(missing_columns)} and qualities "
+                     f"{sorted(missing_qualities)} uncovered")
+        offset = rng.uniform(-OFFSET_LIMIT, OFFSET_LIMIT)
+        delay = rng.uniform(-DELAY_LIMIT, DELAY_LIMIT)
+        snr_db = rng.uniform(-1, 30)
+        if (missing_rows or missing_columns) and pilots % 2 == 0:
+            if missing_rows:
+                target = sorted(missing_rows)[(pilots // 2) % len(missing_rows)]
+                offset = (target - snr.STEP_NODES + 0.5) * ROW_HERTZ
+                if target in (0, rows - 1):
+                    offset = math.copysign(OFFSET_LIMIT, offset)
+            if missing_columns:
+                target = sorted(missing_columns)[(pilots // 2) % len(missing_columns)]
+                delay = (target - snr.TIMING_NODES + 0.5) / snr.TIMING_NODES
+                if target in (0, columns - 1):
+                    delay = math.copysign(DELAY_LIMIT, delay)
+                offset = 0.0 if not missing_rows else offset
             snr_db = rng.uniform(20, 35)
-        else:
-            offset = rng.uniform(-OFFSET_LIMIT, OFFSET_LIMIT)
-            snr_db = rng.uniform(-1, 30)
-        fields, quality, gain_bin = fields_of(*pilot_sums(rng, snr_db, offset))
-        missing_bins.discard(gain_bin)
+        fields, quality, row, column = fields_of(*pilot_sums(rng, snr_db, offset, delay))
+        missing_rows.discard(row)
+        missing_columns.discard(column)
         missing_qualities.discard(quality)
         pending.append(fields)
         pilots += 1
@@ -125,8 +139,8 @@ def main():
 
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"wrote {len(lines)} vectors to {args.out}: {args.count} random, 3 longest, "
-          f"{pilots} pilots over qualities 1 to {max(QUALITIES)} and gain bins 0 to "
-          f"{lane_control.GAIN_ENTRIES - 1}")
+          f"{pilots} pilots over qualities 1 to {max(QUALITIES)}, gain rows 0 to {rows - 1} "
+          f"and columns 0 to {columns - 1}")
 
 
 if __name__ == "__main__":

@@ -17,7 +17,7 @@ module tb_measure;
   logic signed [15:0] timing [2];
   logic [31:0]        phase [2], step [2];
   logic [7:0]         quality [2];
-  logic [13:0]        gain [2];
+  logic [14:0]        gain [2];
   int                 cycles, longest, gain_errors, overlaps;
 
   lane_measure dut (
@@ -26,8 +26,8 @@ module tb_measure;
 
   // ---- Gain and quality schedule ----
 
-  // The gain is checked where the product starts, because a gain one bin
-  // off moves the quality by far less than its 0.25 dB step.
+  // The gain is checked where the product starts, because a gain a few
+  // units off moves the quality by far less than its 0.25 dB step.
   initial forever begin
     @(posedge clk);
     if (!rst && dut.quality_state == dut.Q_GAIN && dut.gain_index == 4'd0
@@ -78,7 +78,7 @@ module tb_measure;
         late_re[b]  = sums[b][6];
         late_im[b]  = sums[b][7];
         energy[b]   = e[b];
-        gain[b]     = g[b][13:0];
+        gain[b]     = g[b][14:0];
       end
       @(posedge clk);
       start = 1'b1;
