@@ -8,9 +8,9 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from model import coeffs
+from model import coeffs, snr
 from model.lane_if import (BUFFER_LEN, FRAC_BITS, INDEX_MOD, P_MOD, P_ONE, TICK_LAG, Start,
-                           TickBlock, WriteBlock)
+                           TickBlock, Track, WriteBlock)
 
 # ---- Timing of the datapath ----
 
@@ -20,6 +20,7 @@ FRAME_PERIOD    = 65.0 / 150.0e6
 TIMEOUT_CYCLES  = 2552                     # 64 link frame periods of dp_clk
 TIMEOUT         = TIMEOUT_CYCLES / DP_CLOCK
 HOLE_FRAMES     = 8
+SNR_TAKE        = 386                      # quality taken this many ticks after a boundary
 COUNT_SPAN      = 4096
 MAX_BLOCK       = 4096
 
@@ -101,6 +102,7 @@ class LaneOutput:
     switches: list               # (tick, new branch, hit)
     starts:   list               # (tick, branch)
     loads:    list               # (tick, LaneConfig)
+    snr:      list = field(default_factory=list)   # averaged quality Track per branch
 
     @property
     def state(self):
@@ -328,6 +330,9 @@ class Lane:
         self.start_tick = None
         self.active = 0
         self.hold_count = 0
+        self.snr = [Track(), Track()]
+        self.snr_average = [snr.Average(), snr.Average()]
+        self.snr_next = 0
         self.manual_pending = False
         self.unset_time = [-np.inf, -np.inf]
         self.timing_branch = None
@@ -349,7 +354,7 @@ class Lane:
 
         result = {name: np.concatenate(values) for name, values in outputs.items()}
         return LaneOutput(switches=self.switches, starts=self.starts, loads=self.loads,
-                          **result)
+                          snr=self.snr, **result)
 
     # ---- one block of ticks ----
 
@@ -638,13 +643,24 @@ class Lane:
             self.commit_queue.append((tick, commit.cfg))
             self.commit_next += 1
 
+    def _snr(self, marks, k1):
+        """Averaged quality, taken SNR_TAKE ticks after each boundary and shown a tick later."""
+        while self.snr_next < len(marks) and marks[self.snr_next] + SNR_TAKE + 1 < k1:
+            take = marks[self.snr_next] + SNR_TAKE
+            for x in range(2):
+                value = self.snr_average[x].update(int(self.ctl.quality[x].at([take])[0]))
+                self.snr[x].set(take + 1, value)
+            self.snr_next += 1
+        return self.snr
+
     def _switch(self, ticks, times, p, z, valid, idle):
         n = len(ticks)
         k0 = int(ticks[0])
         k1 = int(ticks[-1]) + 1
         ready = np.stack([self.ctl.ready[x].at(ticks) for x in range(2)], axis=1).astype(bool)
-        quality = np.stack([self.ctl.quality[x].at(ticks) for x in range(2)], axis=1)
         marks = self.ctl.frame_boundaries
+        quality = self._snr(marks, k1)
+        quality = np.stack([quality[x].at(ticks) for x in range(2)], axis=1)
         boundary = np.zeros(n, dtype=bool)
         for b in marks[bisect_left(marks, k0):]:
             if b >= k1:

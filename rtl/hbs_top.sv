@@ -164,7 +164,8 @@ module hbs_top
       .hit_pulse    (hit_pulse[c]),
       .switch_count (switch_count[c]),
       .hit_count    (hit_count[c]),
-      .fill         (fill[c])
+      .fill         (fill[c]),
+      .snr          ()
     );
   end
 

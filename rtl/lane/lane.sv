@@ -26,7 +26,8 @@ module lane
   output logic        hit_pulse,
   output logic [15:0] switch_count,
   output logic [15:0] hit_count,
-  output logic [15:0] fill
+  output logic [15:0] fill,
+  output logic [7:0]  snr [2]
 );
 
   localparam int          TICK_LAG   = 8;
@@ -193,6 +194,10 @@ module lane
     else if (tick)      start_mark <= 1'b0;
   end
 
+  // ---- Averaged pilot SNR ----
+
+  lane_snr u_snr (.clk, .rst, .tick, .frame_next, .quality, .snr);
+
   // ---- Tick side band to the decision ----
 
   typedef struct packed {
@@ -209,7 +214,7 @@ module lane
   band_t band [1:DEPTH];
 
   always_ff @(posedge clk) begin
-    band[1] <= '{ready: ready, quality0: quality[0], quality1: quality[1],
+    band[1] <= '{ready: ready, quality0: snr[0], quality1: snr[1],
                  boundary: frame_next || start_mark, start: start_mark,
                  start_branch: start_branch, idle: idle, up: up};
     for (int n = 2; n <= DEPTH; n++) band[n] <= band[n-1];

@@ -87,6 +87,12 @@ def write_case(name, directory):
 
     (directory / "offset.txt").write_text("none\n")
 
+    # Averaged SNR changes up to the last word that the testbench compares
+    last = int(np.flatnonzero(output.sent)[-1])
+    (directory / "snr.txt").write_text("".join(
+        f"{x} {value}\n" for x in range(2)
+        for tick, value in zip(output.snr[x].ticks, output.snr[x].values) if tick <= last))
+
     words = output.word[output.sent]
     first = int(np.flatnonzero((words >> 30) & 1 == 0)[0])
     (directory / "expected.txt").write_text("".join(f"{w:08x}\n" for w in words[first:]))

@@ -28,10 +28,10 @@ modelled_cases=$(pick "$modelled")
 # ---- Build ----
 
 datapath="$root/rtl/common/hbs_pkg.sv $root/rtl/lane/lane_buffer.sv $root/rtl/lane/lane_intake.sv $root/rtl/lane/lane_writer.sv
-  $root/rtl/lane/lane_aligner.sv $root/rtl/lane/lane_switch.sv $root/rtl/lane/lane_pacer.sv
+  $root/rtl/lane/lane_aligner.sv $root/rtl/lane/lane_switch.sv $root/rtl/lane/lane_pacer.sv $root/rtl/lane/lane_snr.sv
   $root/rtl/lane/lane.sv"
 control=$(ls "$root"/rtl/lane/*.sv | grep -v -e /lane.sv -e lane_buffer -e lane_intake -e lane_writer \
-  -e lane_aligner -e lane_switch -e lane_pacer)
+  -e lane_aligner -e lane_switch -e lane_pacer -e lane_snr)
 options="--binary --timing -j 8 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module tb_lane"
 
 build() {

@@ -35,7 +35,7 @@ class StubControl:
         self.frame_boundaries = [0]
         self.ready = [Track(), Track()]
         self.acq_state = [Track(), Track()]
-        self.quality = [Track(quality[0][0]), Track(quality[1][0])]
+        self.quality = [Track(), Track()]
 
         self.next_tick = 0
         self.lim = [None, None]
@@ -135,6 +135,7 @@ class StubControl:
         self.next_boundary = k + self.carrier_frame
         if self.frame_boundaries[-1] != k:
             self.frame_boundaries.append(k)
+            self.log.append(("BOUNDARY", k))
         x = start.branch
         self.mirror[x] = dict(p=start.index << FRAC_BITS, r=0, theta=0, omega=0, tick=k)
         self.aligned = [x == 0, x == 1]
@@ -144,6 +145,7 @@ class StubControl:
         self.lost_run = 0
         for y in range(2):
             self._status(max(k, self.next_tick + TICK_LAG), y, 0)
+        self._quality(k)
 
     def _stopped(self):
         self.started = False
@@ -205,12 +207,15 @@ class StubControl:
         self._status(b, s, int(ready))
         self._status(b, a, int(self.aligned[a]))
 
+        self._quality(b)
+        self.next_boundary = b + self.carrier_frame
+
+    def _quality(self, b):
         for x in range(2):
             level = self.quality_levels[x][1 if self.frame_number >= self.quality_frame else 0]
             if level != (self.quality[x].values[-1] if self.quality[x].values else self.quality[x].initial):
                 self.quality[x].set(b, level)
                 self.log.append(("QUALITY", b, x, level))
-        self.next_boundary = b + self.carrier_frame
 
     def _status(self, tick, x, value):
         track = self.ready[x]

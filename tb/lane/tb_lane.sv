@@ -20,11 +20,12 @@ module tb_lane;
   logic [7:0]  state;
   logic [3:0]  acq_state;
   logic [15:0] switch_count, hit_count, fill;
+  logic [7:0]  snr [2];
 
   lane #(.CARRIER_FRAME(CARRIER_FRAME)) dut (
     .clk, .rst, .fifo_data, .fifo_empty, .fifo_pop, .branch_down, .cfg_commit, .commit,
     .loaded, .out_valid, .out_word, .out_full(1'b0), .state, .acq_state, .switch_pulse,
-    .hit_pulse, .switch_count, .hit_count, .fill);
+    .hit_pulse, .switch_count, .hit_count, .fill, .snr);
 
   always #5 clk = ~clk;
 
@@ -37,6 +38,7 @@ module tb_lane;
   event_t      downs [$];
   event_t      commits [$];
   logic [31:0] expected [$];
+  int          snr_expected [2][$];
   string       directory;
   bit          offset_check;
   int          offset_expected, offset_tolerance, spread_limit;
@@ -73,7 +75,17 @@ module tb_lane;
     $fclose(file);
     if (expected.size() == 0) $fatal(1, "no expected words");
     read_offset();
+    read_snr();
   end
+
+  // Values the averaged SNR of each branch takes, in order
+  function automatic void read_snr();
+    int file, x, value;
+    file = $fopen({directory, "/snr.txt"}, "r");
+    if (file == 0) $fatal(1, "missing snr.txt");
+    while ($fscanf(file, "%d %d", x, value) == 2) snr_expected[x].push_back(value);
+    $fclose(file);
+  endfunction
 
   // Either "none" or "expect <mean> <tolerance> <pair spread limit>", in 1/256 sample
   function automatic void read_offset();
@@ -135,6 +147,28 @@ module tb_lane;
     end
   end
 
+  // ---- Averaged SNR ----
+
+  // The model gives the values without their ticks, so the order of the
+  // changes is checked. The run may stop before the model's last change.
+  int         snr_seen [2], snr_errors = 0;
+  logic [7:0] snr_last [2] = '{8'd0, 8'd0};
+
+  always @(posedge clk) begin
+    for (int x = 0; x < 2; x++) begin
+      if (!rst && snr[x] !== snr_last[x]) begin
+        if (snr_seen[x] >= snr_expected[x].size() || int'(snr[x]) != snr_expected[x][snr_seen[x]]) begin
+          snr_errors++;
+          if (snr_errors <= 10)
+            $display("snr %0d change %0d: got %0d expected %0d (cycle %0d)", x, snr_seen[x], snr[x],
+                     (snr_seen[x] < snr_expected[x].size()) ? snr_expected[x][snr_seen[x]] : -1, cycle);
+        end
+        snr_seen[x]++;
+        snr_last[x] = snr[x];
+      end
+    end
+  end
+
   // ---- Check ----
 
   int  compared = 0, errors = 0;
@@ -165,6 +199,16 @@ module tb_lane;
         $display("%s: %0d words, %0d mismatches, switches %0d, hits %0d: %s", directory, compared,
                  errors, switch_count, hit_count, pass ? "PASS" : "FAIL");
 `endif
+        begin
+          bit snr_pass;
+          snr_pass = snr_errors == 0;
+          for (int x = 0; x < 2; x++)
+            snr_pass = snr_pass && snr_seen[x] + 1 >= snr_expected[x].size();
+          $display("%s: snr changes %0d and %0d of %0d and %0d, %0d mismatches: %s", directory,
+                   snr_seen[0], snr_seen[1], snr_expected[0].size(), snr_expected[1].size(),
+                   snr_errors, snr_pass ? "PASS" : "FAIL");
+          pass = pass && snr_pass;
+        end
         if (offset_check) begin
           int  average;
           bit  close;
