@@ -228,6 +228,7 @@ class Average:
 
 STUDY_OFFSETS = (-100e3, -50e3, 0.0, 50e3, 100e3)
 STUDY_REACH   = 0.8              # pilot position range in the window, samples
+LANE_TIMING   = 0.83             # timing result at the slip plus one frame of drift
 SWITCH_MARGIN = 12
 SWITCH_HOLD   = 4
 
@@ -297,6 +298,29 @@ def equal_branches(arguments):
     return snr_db, frames, switches, raw_apart, largest, raw_switches
 
 
+def gain_error(step_hz=5e3, spacing=0.01):
+    """Largest gain error against the noiseless pilot's own ratio in the lane's range.
+
+    The range runs out from zero delay while the timing result rises and
+    stays within LANE_TIMING, at offsets up to 100 kHz.
+    """
+    delays = np.arange(-1.0, 1.0 + spacing / 2, spacing)
+    centre = int(np.argmin(np.abs(delays)))
+    worst = 0.0
+    for cfo_hz in np.arange(-100e3, 100e3 + step_hz / 2, step_hz):
+        step, timing, ratio = _noiseless(np.full(delays.size, cfo_hz / signal.SAMPLE_RATE), delays)
+        low = high = centre
+        while low > 0 and timing[low - 1] < timing[low] and abs(timing[low - 1]) <= LANE_TIMING:
+            low -= 1
+        while (high < delays.size - 1 and timing[high + 1] > timing[high]
+               and abs(timing[high + 1]) <= LANE_TIMING):
+            high += 1
+        for i in range(low, high + 1):
+            gain = signal_gain(int(round(step[i] * 2 ** 32)), int(np.trunc(timing[i] * 32768)))
+            worst = max(worst, abs(gain / (ratio[i] * 2 ** SIGNAL_SHIFT) - 1.0))
+    return worst
+
+
 def study(jobs, seed, count, frames):
     import multiprocessing
     points = [(snr_db, cfo_hz, count, seed) for snr_db in (15, 20, 25, 30)
@@ -304,6 +328,7 @@ def study(jobs, seed, count, frames):
     with multiprocessing.Pool(jobs) as pool:
         spread = pool.map(spread_point, points)
         equal = pool.map(equal_branches, [(snr_db, frames, seed) for snr_db in (20, 25, 30)])
+    print(f"gain error in the lane's range, offsets to 100 kHz: {gain_error() * 100:.2f}% at most")
     print(f"per-pilot quality, {count} pilot pairs a point, position uniform over "
           f"+-{STUDY_REACH} sample")
     print("  SNR  offset    mean    std     min     p1   pairs 3 dB apart")

@@ -183,7 +183,7 @@ def test_average_settles():
 
 
 def test_equal_branches_do_not_switch():
-    snr_db, frames, switches, _, largest = snr.equal_branches((20, 1000, 7))
+    snr_db, frames, switches, _, largest, _ = snr.equal_branches((20, 1000, 7))
     assert frames == 1000 and switches == 0
     assert largest < snr.SWITCH_MARGIN
 
@@ -192,3 +192,8 @@ def test_lane_switch_reads_the_average():
     text = (ROOT / "rtl" / "lane" / "lane.sv").read_text()
     assert "quality0: snr[0], quality1: snr[1]" in text
     assert "output logic [7:0]  snr [2]" in text
+
+
+def test_gain_error_in_lane_range():
+    # 1% of the signal counted as noise reads 20 dB, the limit
+    assert snr.gain_error() < 0.005

@@ -41,6 +41,7 @@ class Case:
     start_time:    tuple = (2.0e-6, 4.0e-6)
     quality:       tuple = ((40, 40), (30, 30))
     quality_frame: int = 1 << 30
+    quality_steps: tuple = ()                           # per-frame levels, cycled
     drop:          list = field(default_factory=list)    # (branch, frame, count) lost
     down:          list = field(default_factory=list)    # (branch, stop frame, release frame)
     commits:       list = field(default_factory=list)    # (frame, LaneConfig)
@@ -54,8 +55,11 @@ CASES = {
     "fraction": Case("fraction", offset=(0.0, 3.37), phase=(0, 0x3000_0000),
                      ppm=(0.0, 15.0), quality=((40, 20), (30, 50)), quality_frame=10,
                      commits=[(4, lane_model.LaneConfig(delay=1024, hold=3, margin=8))]),
+    # The quality moves every frame, so that the median takes each of its
+    # three inputs, and branch 1 stays 4 below branch 0.
     "hole": Case("hole", offset=(2.5, 0.0), phase=(0x1000_0000, 0),
-                 drop=[(0, 250, 3)], ppm=(-10.0, 10.0)),
+                 drop=[(0, 250, 3)], ppm=(-10.0, 10.0),
+                 quality_steps=tuple((20 + (37 * n) % 41, 16 + (37 * n) % 41) for n in range(41))),
     "loss": Case("loss", offset=(0.0, 7.75), phase=(0, 0x8000_0000),
                  down=[(0, 250, 400)], ppm=(12.0, -8.0)),
     "unaligned": Case("unaligned", offset=(1.25, 0.0), down=[(0, 120, 300)]),
@@ -153,7 +157,8 @@ def build(case):
 def run_model(case):
     inputs, fifo, downs, commits = build(case)
     control = StubControl(case.carrier_frame, case.delay, offset=case.offset, phase=case.phase,
-                          quality=case.quality, quality_frame=case.quality_frame)
+                          quality=case.quality, quality_frame=case.quality_frame,
+                          quality_steps=case.quality_steps)
     lane = lane_model.Lane(case.carrier_frame, control=control)
     end = min(float(inputs[x].time[-1]) for x in range(2)) - 4.0e-6
     output = lane.run(inputs, commits, end_time=end)

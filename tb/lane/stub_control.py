@@ -24,12 +24,14 @@ class StubControl:
     """
 
     def __init__(self, carrier_frame, delay, offset=(0.0, 0.0), phase=(0, 0),
-                 quality=((40, 40), (30, 30)), quality_frame=1 << 30, ready_frames=2):
+                 quality=((40, 40), (30, 30)), quality_frame=1 << 30, ready_frames=2,
+                 quality_steps=()):
         self.carrier_frame = carrier_frame
         self.offset = [int(round(value * P_ONE)) for value in offset]
         self.phase = list(phase)
         self.quality_levels = quality
         self.quality_frame = quality_frame
+        self.quality_steps = quality_steps
         self.ready_frames = ready_frames
 
         self.frame_boundaries = [0]
@@ -213,6 +215,8 @@ class StubControl:
     def _quality(self, b):
         for x in range(2):
             level = self.quality_levels[x][1 if self.frame_number >= self.quality_frame else 0]
+            if self.quality_steps:
+                level = self.quality_steps[self.frame_number % len(self.quality_steps)][x]
             if level != (self.quality[x].values[-1] if self.quality[x].values else self.quality[x].initial):
                 self.quality[x].set(b, level)
                 self.log.append(("QUALITY", b, x, level))
