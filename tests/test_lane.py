@@ -353,8 +353,8 @@ def test_common_mode_return_of_new_active(forced):
 @pytest.fixture(scope="module")
 def manual_then_fade():
     commits = [Commit(time=0.55e-3, cfg=LaneConfig(delay=DELAY, manual=True))]
-    fades = ((), (channel.Fade(0.60e-3, 0.30e-3, 25.0),))
-    return Run(commits=commits, fades=fades, end=0.80e-3)
+    fades = ((), (channel.Fade(0.60e-3, 0.60e-3, 25.0),))
+    return Run(commits=commits, fades=fades, end=1.05e-3)
 
 
 def test_manual_switch_is_one_shot(manual_then_fade):
@@ -380,17 +380,18 @@ def test_quality_switch_after_hold_frames(manual_then_fade):
     step = run.step(tick, 1, 0)
     assert abs(step.timing) < 1 / 32 and abs(step.phase) < 1.0
 
-    # Standby better by MARGIN (12) at every boundary of the HOLD (4) frames
-    # that end at the switch, or that end one frame before it.
+    # Averaged SNR of the standby better by MARGIN (12) at every boundary of
+    # the HOLD (4) frames that end at the switch, or that end one frame
+    # before it.
     boundaries = run.boundaries[run.boundaries <= tick][-5:]
-    standby = run.lane.ctl.quality[0].at(boundaries)
-    active = run.lane.ctl.quality[1].at(boundaries)
+    standby = run.lane.snr[0].at(boundaries)
+    active = run.lane.snr[1].at(boundaries)
     better = standby >= active + 12
     assert better[1:].all() or better[:4].all()
     earlier = run.boundaries[(run.boundaries > run.out.switches[0][0]) & (run.boundaries < tick)]
     streak = 0
     for b in earlier:
-        good = run.lane.ctl.quality[0].at([b])[0] >= run.lane.ctl.quality[1].at([b])[0] + 12
+        good = run.lane.snr[0].at([b])[0] >= run.lane.snr[1].at([b])[0] + 12
         streak = streak + 1 if good else 0
         assert streak < 5
 

@@ -169,75 +169,133 @@ found        quality >= 8 (2 dB)                                            flag
 Timing is positive when the pilot lies late in the window and moves by
 about 0.92 per sample near zero.
 
-The quality weights the three magnitudes so that the signal estimate
-varies by less than 0.1 dB with the pilot's fraction of a sample, and
-scales them by a gain *G* that depends on the step. With *m* the largest
-magnitude, the magnitudes are shifted right by
-``sh = max(0, bits(m) - 17)``, then
+The quality scales a weighted sum of the three magnitudes by a gain *G*
+that depends on the step and on the timing result. With *m* the largest
+magnitude, the magnitudes are shifted right by ``sh = max(0, bits(m) - 17)``,
+then
 
-    n = min(127, max(-128, (step - 2^23) >>> 23)) + 128
-    S = (p^2 + 3 (e^2 + l^2)) * G[n] >> 24
+    S = (p^2 + 3 (e^2 + l^2)) * G >> 24
     N = max((energy >> 2 sh) - S, 1),  S = max(S, 1)
     quality = min(80, max(0, ((L(S) - L(N)) * 771) >> 12))
 
-where step - 2^23 wraps to 32 bits before the shift, and *L(v)* = 64 *
-floor(log2 v) plus round(64 log2(1 + m/64)) of the six bits *m* below the
-leading one.
+where *L(v)* = 64 * floor(log2 v) plus round(64 log2(1 + m/64)) of the six
+bits *m* below the leading one.
 
 The window keeps the active's own carrier offset, and the standby is turned
 to the same frequency. At 100 kHz the pilot turns by 0.28 of a cycle across
 the window, and the coherent sums lose 1.2 dB against the window energy.
-With a fixed gain both branches would then read about 5 dB whatever their
-SNR. *G* [*n*] is the noiseless pilot's window energy per weighted square,
-times 2^24, averaged over pilot positions -0.5 to +0.5 sample, at the
-carrier offset whose step lies in the middle of bin *n*. A bin is 2^-9 turn
-of step wide. 2^23 is close to the step of a pilot without carrier offset,
-which is not zero because the two halves of the reference differ in I.
+The weighted sum also moves with the pilot's fraction of a sample, by up to
+9% of the signal at one sample from the centre. The lane keeps the pilot
+where the timing result lies within about +-0.83, because the boundary
+slips at +-0.75 (`Frame boundary`_) and a pilot moves by at most 0.08
+sample in a frame. That is +-0.8 sample without offset, and at 100 kHz
+0.6 sample on one side and one sample on the other, since the timing
+result moves with the offset. A signal that is counted 1% short reads as
+noise at 20 dB, so *G* must follow both the offset and the position.
 
-The gains that verification relies on are listed below.
+*G* is interpolated between nodes of a table that is indexed by the step
+and the timing result. A row holds a step node, 2^-6 turn apart, and a
+column a timing node, 1/8 apart. With the step taken relative to 2^23,
+wrapped to 32 bits, and the timing in Q15,
 
-=================== =========== ================
-Carrier offset      Bin *n*     *G* [*n*]
-=================== =========== ================
-0                   128         10,467
-+50 kHz             164         11,227
--50 kHz             91          11,130
-+100 kHz            200         13,766
--100 kHz            55          13,513
-=================== =========== ================
+    u = min(767, max(-768, (step - 2^23) >>> 20)) + 768,   r = u >> 6,  a = u & 63
+    v = (timing >>> 6) + 512,                                c = v >> 6,  b = v & 63
+    near = G[r][c]     + (((G[r][c + 1]     - G[r][c])     * b) >>> 6)
+    far  = G[r + 1][c] + (((G[r + 1][c + 1] - G[r + 1][c]) * b) >>> 6)
+    G    = near + (((far - near) * a) >>> 6)
 
-The gain is not symmetric in the offset, because the correlation peak of a
-Zadoff-Chu pilot moves with frequency and the weighted sum follows it. It is
-limited to 16,383 (14 bits) beyond about 126 kHz. The model computes the 256
-gains at import and checks that a pilot without offset gives 10466
-(``SIGNAL_GAIN``). Bin 128 is taken half a bin above that and gives 10,467.
-The RTL holds the same values in a ROM of one DP16KD.
+The table has 25 rows (steps of -0.1875 to +0.1875 turn from 2^23, beyond
+which the row is clamped, 132 kHz) and 17 columns (timing -1 to +1). Node
+(*r*, *c*) is the noiseless pilot's window energy per weighted square,
+times 2^24, at the step (*r* - 12) 2^-6 turn above 2^23 and the timing
+(*c* - 8)/8. It is derived for each row by solving the carrier offset that
+gives the row's step at every delay of a grid 0.01 sample apart over
++-1.25 samples, following the timing result outwards from zero delay while
+it still rises, and interpolating the ratio at the column's timing. A
+column beyond the timing that the row's pilot reaches continues the last
+slope, so that the interpolation stays smooth at the edge of the range.
+Nodes are kept to 15 bits. 2^23 is close to the step of a pilot without
+carrier offset, which is not zero because the two halves of the reference
+differ in I.
 
-The table below gives the estimate on windows from the channel model, with
-400 pilots a point and the pilot position uniform over one sample. Each
-entry is the mean and the standard deviation per pilot, in dB.
+``model/snr.py`` derives the table and writes it to
+``rtl/lane/quality_gain.hex``, 32 words a row with the unused words zero,
+and the RTL loads the file into one DP16KD. The nodes that verification
+relies on are listed below.
 
-======= ============== ============== ============== ============== ==============
-SNR     0 kHz          -50 kHz        +50 kHz        -100 kHz       +100 kHz
-(dB)
-======= ============== ============== ============== ============== ==============
-5       4.95 / 1.08    4.88 / 1.12    4.81 / 1.14    4.91 / 1.24    5.01 / 1.41
-10      9.93 / 1.55    10.04 / 1.78   10.04 / 1.82   10.00 / 2.14   10.24 / 2.41
-15      15.37 / 2.60   15.39 / 2.61   15.23 / 2.59   15.22 / 2.87   15.28 / 2.83
-20      18.61 / 1.76   18.48 / 1.91   18.36 / 1.93   17.93 / 2.23   18.00 / 2.17
-30      19.73 / 0.69   19.46 / 1.06   19.60 / 0.92   19.21 / 1.40   19.29 / 1.36
-======= ============== ============== ============== ============== ==============
+=================== =========== =========== =========== =========== ===========
+Step node           Timing      Timing      Timing      Timing      Timing
+(carrier offset)    -0.75       -0.5        0           +0.5        +0.75
+=================== =========== =========== =========== =========== ===========
+row 3 (-98.9 kHz)   13,768      13,213      13,445      13,591      13,702
+row 12 (0)          10,663      10,465      10,495      10,445      10,660
+row 21 (+98.9 kHz)  13,948      13,859      13,673      13,322      13,789
+=================== =========== =========== =========== =========== ===========
 
-Up to 15 dB the mean is within 0.4 dB of the true pilot SNR at every
-offset. Above that the residue of the weighting, about 1% of the signal,
-scatters the estimate, so it is limited to 80 (20 dB), the pilot SNR floor.
-The residue comes mostly from the data next to the pilot and from the
-pilot position, and it grows with the offset. A single pilot at 30 dB can
-read as low as 12 dB at 100 kHz. The two branches of a lane share the data,
-the position and the offset, so most of the residue is common to both.
-Over 1,000 pilot pairs with both branches at 25 dB and 100 kHz, and the
-position uniform over 1.5 samples, the standby read at least 12 (the reset
-MARGIN) above the active on 3.3% of the pairs.
+Over the lane's range and offsets up to 100 kHz the interpolated gain
+stays within 0.44% of the noiseless pilot's own ratio, where the gain of
+the step alone, averaged over positions within half a sample, was up to
+3.7% off. A clean pilot therefore reads the limit of 80 anywhere in the
+range.
+
+The spread that remains comes from the data next to the pilot, whose
+pulse tails reach into the window and its sums, and from the noise, whose
+products with the part of the pilot that the ternary reference misses do
+not cancel between the energy and the sums. Both grow with the SNR in
+relation to the noise they are measured against, so the estimate is
+limited to 80 (20 dB, the pilot SNR floor). The table below gives the
+per-pilot estimate of model windows (``python3 -m model.snr --study``, 1,000
+pilot pairs a point, the position uniform over +-0.8 sample, run of
+commit c5780bd): the mean and standard deviation in dB, the lowest
+reading, and the share of pairs, with the same data, position and offset
+and independent noise, that read 12 (3 dB) or more apart.
+
+======= ======== ================ ========= ================
+SNR     Offset   Mean / std       Lowest    Pairs 3 dB
+(dB)    (kHz)    (dB)             (dB)      apart
+======= ======== ================ ========= ================
+15      -100     15.52 / 2.81     9.25      40.5%
+15      0        15.37 / 2.32     10.25     32.7%
+15      +100     15.42 / 2.72     9.00      39.9%
+20      -100     18.56 / 1.97     12.50     17.9%
+20      0        18.73 / 1.64     13.25     14.2%
+20      +100     18.44 / 1.97     12.25     22.1%
+25      -100     19.40 / 1.18     14.25     4.1%
+25      0        19.58 / 0.90     15.25     0.7%
+25      +100     19.45 / 1.13     13.25     4.4%
+30      -100     19.63 / 0.94     14.75     0.9%
+30      0        19.82 / 0.55     16.50     0.1%
+30      +100     19.72 / 0.78     15.00     0.4%
+======= ======== ================ ========= ================
+
+A single pilot above the floor can thus still read 5 dB low, and two
+aligned branches at 20 dB read 3 dB apart on one pilot pair in five. The
+switch therefore compares the averaged SNR of `Averaged pilot SNR`_, not
+the per-pilot quality.
+
+Averaged pilot SNR
+~~~~~~~~~~~~~~~~~~
+
+``lane_snr`` keeps one figure per branch (``snr``, 8 bits in 0.25 dB),
+which the switch compares against MARGIN and HOLD and which the lane
+brings out for the branch quality monitor. It takes the quality of both
+branches at the tick 386 ticks after every announced boundary, one tick
+after the frame's status tick, whether or not the lane was LOST at the
+decision, and then works each branch alike.
+
+    median = the middle of the taken quality and the two taken before it
+    total  = total + (((median << 8) - total) >>> 4)
+    snr    = (total + 128) >> 8
+
+The two earlier values and *total* reset to 0. The new figure shows from
+the tick after the take. The RTL keeps *total* + 128 in 16 bits, so that
+``snr`` is its top byte. The median takes out a single pilot that reads
+far off, such as the 0 of a branch that was not measured once, and the
+average of 2^-4 per pilot reduces the variance of the figure by 31 (see
+the pilot SNR floor, Quality averaging). Boundaries are always more than
+387 ticks apart, and simulation stops if one comes before the last
+quality has been taken.
+
 
 Tracking loop
 ~~~~~~~~~~~~~
@@ -379,8 +437,9 @@ Module            Content
 ``lane_search``   two detectors and one refinement engine shared by the branches
 ``lane_ring``     512 x 36-bit store of x[u] and x[u - 64] (one DP16KD, two per branch)
 ``lane_corr``     window sums and energy of both branches, one per cycle
-``lane_measure``  CORDIC, divider and quality, one branch after the other
+``lane_measure``  CORDIC, divider, gain interpolation and quality, one branch after the other
 ``lane_cordic``   16-step vectoring CORDIC
+``lane_snr``      median and average of both branches' quality (in ``lane``, beside the control)
 ================= =====================================================================
 
 The control counts strobes modulo 2^16 and compares tick numbers for
@@ -411,10 +470,13 @@ operand, so that none of it takes a LUT.
 The correlator works branch 0 in the step's cycle and branch 1 in the
 next. The measurement runs the CORDIC on the early, late, prompt and half
 sums of one branch after the other, and the divider and the quality run
-beside it. After the measurement a loop sequence over one 34-bit shift
+beside it. The gain is interpolated in the 13 cycles after a branch's
+second half leaves the CORDIC, reading the four nodes through the ROM's
+two registers and using one multiplier three times, and is ready at least
+14 cycles before the quality needs it (simulation stops otherwise). After the measurement a loop sequence over one 34-bit shift
 register and one adder forms only the values that the frame's outcome can
 use, in at most 80 cycles (gear 4 with the alias term). The measurement
-and the sequence together take at most 338 of the at least 486 cycles
+and the sequence together take at most 339 of the at least 486 cycles
 between the window's end and the decision, and simulation stops
 if a decision ever comes before the sequence has ended. The outcome's
 state and counter changes are formed in three variants (no hole, hole
@@ -429,11 +491,11 @@ Resources
 ~~~~~~~~~
 
 The correlators use adders only. The window energy takes two MULT18X18D
-shared by the branches, and the measurement takes two more (the quality's
-squares and its factor 771), four in all. The measurement sequence for both
-branches takes at most 258 cycles, and the loop sequence at most 80, of
-the 243 ticks (at least 486 cycles) between the window's end and the
-decision.
+shared by the branches, and the measurement takes three more (the
+quality's squares, the gain interpolation and its factor 771), five in all.
+The measurement sequence for both branches takes at most 259 cycles, and
+the loop sequence at most 80, of the 243 ticks (at least 486 cycles)
+between the window's end and the decision.
 
 Synthesized alone (``synth_ecp5 -nowidelut``, Yosys 0.69) and packed by
 nextpnr-ecp5, one lane's control takes the figures below, at commit
@@ -455,3 +517,10 @@ That is about 2.2 times a lane's share of the pilot cross-correlator in the
 requirements' unit estimates (16,000 LUTs for four lanes). The detector
 stores (four DP16KD) and the quality's gain table (one) take the block
 RAMs.
+
+The interpolated gain of commit c33a659 adds one MULT18X18D to that
+figure. Out of context at 122 MHz, ``lane_measure`` alone packs into 1,621
+TRELLIS_COMB, 1,361 TRELLIS_FF, one DP16KD and three MULT18X18D and
+reaches 155.1 and 146.5 MHz on seeds 1 and 2 (c5780bd). ``lane_snr`` packs
+into 264 TRELLIS_COMB and 90 TRELLIS_FF and reaches 172.1 and 169.9 MHz.
+

@@ -30,10 +30,11 @@ Priority  Rule          Condition                        Result
 
 The quality count is kept at frame boundaries. It grows by one at each
 boundary at which quality switching is enabled and *s* is selectable, READY
-and better than *a* by at least MARGIN (quality of *s* >= quality of *a* +
-MARGIN, in 0.25 dB). Any other boundary clears it, and so does a boundary
-with a force in effect. The switch happens at the boundary that brings the
-count to HOLD, and HOLD 0 acts as 1. A force value of 3 acts as no force.
+and better than *a* by at least MARGIN (averaged SNR of *s* >= averaged
+SNR of *a* + MARGIN, in 0.25 dB, see Averaged pilot SNR). Any other
+boundary clears it, and so does a boundary with a force in effect. The
+switch happens at the boundary that brings the count to HOLD, and HOLD 0
+acts as 1. A force value of 3 acts as no force.
 
 A manual request is a one-shot. The load of a set whose manual bit is set
 arms it, and it stays armed until a switch of any kind happens. The load of

@@ -106,6 +106,52 @@ It remains a path for an unaligned switch after a hard failure.
 The figures are reproduced by ``python3 -m model.stats --floor`` and, for
 the 100 kHz column, with ``--cfo 100000``.
 
+Quality averaging
+-----------------
+
+The quality switch compares the averaged pilot SNR of the two branches
+(see the lane control, Averaged pilot SNR) against MARGIN (12, 3 dB) at
+HOLD boundaries in a row (4). The averaging must keep two aligned branches
+of equal SNR apart by less than MARGIN at every boundary, and it must
+follow a fade.
+
+At the floor the per-pilot estimate of one branch has a standard deviation
+of 1.6 to 2.0 dB, and two aligned branches with the same data and
+independent noise read 3 dB or more apart on 14% to 22% of pilot pairs
+(lane control, Pilot measurement). HOLD alone is not enough, since two
+such branches compared pilot by pilot switched 3 times in the 10,000
+frames of the study below. An
+exponential average of weight 2^-k passes the fraction 1/(2^(k+1) - 1) of
+the variance, so k = 3 averages 15 pilots and k = 4 averages 31. A median
+of the last three pilots in front of it takes out the single pilots that
+read far off, which the per-pilot figure has at every SNR.
+
+The table below gives the largest difference between the averaged figures
+of two equal branches over 10,000 frames (``python3 -m model.snr --study``,
+pilot position swept over +-0.8 sample, offset in five steps over
++-100 kHz). No quality switch happened in either run.
+
+===== ============ ============ ============ =========================
+k     20 dB        25 dB        30 dB        Left of MARGIN at 20 dB
+===== ============ ============ ============ =========================
+3     2.50 dB      1.50 dB      not run      0.50 dB
+4     1.75 dB      1.00 dB      0.50 dB      1.25 dB
+===== ============ ============ ============ =========================
+
+k = 4 is used. Its figure lags a ramp by 15 frames, and the median adds
+one, so the figure follows a fade 16 frames late, 0.73 ms at the shipping
+frame, and HOLD adds four frames more. A fade is therefore followed to
+within 1 dB while it moves by less than about 1.4 dB/ms. The statistic's
+fade (3 ms, up to 22 dB deep) falls by up to 23 dB/ms, so its quality
+switches come near its bottom.
+
+The limit of the estimate sets where a quality switch can happen at all.
+The estimate stops at 20 dB, so with MARGIN at 3 dB the active must read
+17 dB or less, while a branch at the floor reads 18.4 to 18.7 dB on
+average. A quality switch therefore comes below the floor. One above it
+would need an estimate that resolves SNR above 23 dB, which the window
+sums do not give.
+
 Channel model accuracy
 ----------------------
 
