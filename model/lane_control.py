@@ -8,7 +8,7 @@ from dataclasses import dataclass
 import numpy as np
 
 from model import signal
-from model.snr import ENERGY_FIRST, ENERGY_TICKS, QUALITY_LIMIT, log_fixed, quality_of
+from model.snr import ENERGY_FIRST, ENERGY_TICKS, quality_of
 from model.lane_if import (INDEX_MOD, FRAC_BITS, P_MOD, PILOT_LEN, TICK_LAG, Command,
                            Start, Track)
 

@@ -10,6 +10,7 @@ import numpy as np
 import pytest
 
 from model import lane_control as lc
+from model import snr
 from model import signal
 
 ROOT      = Path(__file__).resolve().parents[1]
@@ -126,7 +127,7 @@ def test_log_definition():
         exponent = value.bit_length() - 1
         mantissa = ((value << 6) >> exponent) & 63
         expected = 64 * exponent + round(64 * math.log2(1 + mantissa / 64))
-        assert lc.log_fixed(value) == expected
+        assert snr.log_fixed(value) == expected
 
 
 # ---- Pilot measurement ----
