@@ -202,6 +202,11 @@ def write_case(case, directory):
             lines.append(f"{kind[0]} {record[1] - origin} {record[2]} {record[3]}")
     (directory / "replay.txt").write_text("\n".join(lines) + "\n")
 
+    # Averaged SNR by tick from the start, for the check at every strobe
+    (directory / "snr_ticks.txt").write_text("".join(
+        f"{max(tick - origin, 0)} {x} {value}\n" for x in range(2)
+        for tick, value in zip(output.snr[x].ticks, output.snr[x].values)))
+
     # What the control must see for every tick from the start on
     rows = []
     for block in control.seen:

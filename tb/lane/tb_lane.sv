@@ -169,6 +169,45 @@ module tb_lane;
     end
   end
 
+`ifdef REPLAY
+  // ---- Averaged SNR at every strobe ----
+
+  // With the replayed control the model's ticks are known, so the figure
+  // is also checked at the strobe of every tick from the start on.
+  typedef struct { int tick; int value; } snr_change_t;
+
+  snr_change_t snr_changes [2][$];
+  int          snr_now [2] = '{0, 0};
+  int          snr_tick_checked = 0, snr_tick_errors = 0;
+
+  initial begin
+    int file, tick, x, value;
+    @(negedge rst);
+    file = $fopen({directory, "/snr_ticks.txt"}, "r");
+    if (file == 0) $fatal(1, "missing snr_ticks.txt");
+    while ($fscanf(file, "%d %d %d", tick, x, value) == 3) snr_changes[x].push_back('{tick, value});
+    $fclose(file);
+  end
+
+  always @(posedge clk) begin
+    if (!rst && dut.tick && dut.u_control.started) begin
+      for (int x = 0; x < 2; x++) begin
+        while (snr_changes[x].size() != 0 && snr_changes[x][0].tick <= dut.u_control.relative + 1) begin
+          snr_now[x] = snr_changes[x][0].value;
+          void'(snr_changes[x].pop_front());
+        end
+        snr_tick_checked++;
+        if (int'(snr[x]) != snr_now[x]) begin
+          snr_tick_errors++;
+          if (snr_tick_errors <= 10)
+            $display("snr %0d at tick %0d: got %0d expected %0d", x, dut.u_control.relative + 1,
+                     snr[x], snr_now[x]);
+        end
+      end
+    end
+  end
+`endif
+
   // ---- Check ----
 
   int  compared = 0, errors = 0;
@@ -204,6 +243,11 @@ module tb_lane;
           snr_pass = snr_errors == 0;
           for (int x = 0; x < 2; x++)
             snr_pass = snr_pass && snr_seen[x] + 1 >= snr_expected[x].size();
+`ifdef REPLAY
+          snr_pass = snr_pass && snr_tick_errors == 0 && snr_tick_checked > 0;
+          $display("%s: snr at %0d strobes, %0d mismatches", directory, snr_tick_checked,
+                   snr_tick_errors);
+`endif
           $display("%s: snr changes %0d and %0d of %0d and %0d, %0d mismatches: %s", directory,
                    snr_seen[0], snr_seen[1], snr_expected[0].size(), snr_expected[1].size(),
                    snr_errors, snr_pass ? "PASS" : "FAIL");

@@ -109,7 +109,7 @@ The reduced statistic (100 scenarios, model of c5780bd) passes:
 | Check | Result (6ac4a62) |
 |---|---|
 | `tb/lane_control/run.sh` | 743 measurement vectors, 0 mismatches, 0 gain mismatches, at most 259 cycles; 8 recorded cases, 0 mismatches |
-| `tb/lane/run.sh` | 10 cases, every word and every averaged SNR value equal to the model |
+| `tb/lane/run.sh` | 10 cases, every word and every averaged SNR value equal to the model; in the 8 replayed cases the figure also at every strobe (24,572 a case, 21,518 in `host`), 0 mismatches |
 | `make ooc UNIT=lane_measure CLK=122` | 155.09 MHz (seed 1), 146.46 MHz (seed 2), hold 0.639 ns, PASS |
 | `make ooc UNIT=lane_snr CLK=122` | 172.09 MHz (seed 1), 169.89 MHz (seed 2), PASS |
 
@@ -127,7 +127,9 @@ quality every frame and gives `29 mismatches: FAIL` on that fault.
 `GAIN branch 0: 16375, model 16393` and exit status 1. A model gain that
 ignored the timing failed the five noiseless-pilot tests and the gain error
 test, and an average of 2^-1 failed the equal-branch test
-(`assert 19 < 12`).
+(`assert 19 < 12`). A take one tick late (387 ticks after the boundary)
+left every word and the order of the values intact but gave `snr at 24572
+strobes, 44 mismatches` and FAIL in the `clean` case.
 
 ## 5 Not checked
 
@@ -135,6 +137,7 @@ The full statistic (1,000 scenarios) was not run, only the 100 scenarios
 above and the 39 fade scenarios. The fade scenarios are those of the
 statistic, whose fade is far faster than the averaging can follow, and no
 slower fade was drawn. The equal-branch runs are at the measurement level
-(pilot windows and the averaging), not through the lane model. The
-co-simulation checks the order of the averaged values, not the tick at
-which each appears. No top-level case drives a quality switch.
+(pilot windows and the averaging), not through the lane model. In the two
+cases with the lane control the co-simulation checks the order of the
+averaged values, not the tick at which each appears. No top-level case
+drives a quality switch.
