@@ -12,7 +12,10 @@ its timing result lies within about +-0.83 (the slip at 0.75 and one frame
 of drift). Over that range and offsets up to 100 kHz the gain was up to
 3.7% off the noiseless pilot's own ratio, so a clean pilot could read
 14 dB, and with data and noise a 30 dB pilot read as low as 11.75 dB. The
-quality switch compared the raw per-pilot figures of the two branches.
+3.7% comes from a comparison of the old table with `model/snr.py`'s
+noiseless pilot over the same range, made outside the repository and not
+committed. The quality switch compared the raw per-pilot figures of the
+two branches.
 
 ## 2 Fix
 
@@ -33,13 +36,14 @@ averaging.
 
 ## 3 Runs
 
-All model figures below were made with `python3 -m model.snr` of 6ac4a62.
-The figures marked "before" used the lane control and lane models of
-c0f39de with the same `model/snr.py`. The study draws 1,000 pilot pairs a
-point (same data, position and offset, independent noise), with the
-position uniform over +-0.8 sample, and then runs two equal branches for
-10,000 carrier frames with the position swept over +-0.8 sample and the
-offset in five steps over +-100 kHz.
+The study figures below were made with `python3 -m model.snr` of 6ac4a62
+and the fade scenarios with the lane models of c5780bd, which 6ac4a62
+leaves unchanged. The figures marked "before" used the lane control and
+lane models of c0f39de with the same `model/snr.py`. The study draws 1,000
+pilot pairs a point (same data, position and offset, independent noise),
+with the position uniform over +-0.8 sample, and then runs two equal
+branches for 10,000 carrier frames with the position swept over +-0.8
+sample and the offset in five steps over +-100 kHz.
 
     python3 -m model.snr --study --jobs 2
     python3 -m model.snr --fades 200 --jobs 2
@@ -54,7 +58,8 @@ Lines of the report of 6ac4a62:
        30 dB  10000 frames  0 switches  largest difference 0.50 dB  ...
 
 The per-pilot figures at +-100 kHz, where the spread was worst, moved as
-below (mean / standard deviation / lowest reading, and pairs 3 dB apart).
+below (mean / largest standard deviation / lowest reading, and pairs 3 dB
+apart, over -100 and +100 kHz).
 
 | SNR | Before | After |
 |---|---|---|
@@ -88,8 +93,8 @@ Every quality switch still comes near the bottom of the fade, with the
 active below the floor. The estimate stops at 20 dB and MARGIN is 3 dB, so
 the active must read 17 dB or less, which a branch at the floor (18.4 to
 18.7 dB on average per pilot) does not, and the average then lags the
-statistic's fade (up to 23 dB/ms) by 0.7 ms. A raised limit
-was tried in a scratch variant of the study (not committed): with the
+statistic's fade (up to 23 dB/ms) by 0.7 ms. A raised limit was tried in
+a scratch variant of the study (not committed): with the
 limit at 23 dB the averaged figure of a 25 dB branch read 21.9 dB and two
 equal branches at 20 dB came 2.3 dB apart within 1,500 frames, and with no
 limit and a linear average they came 4.4 dB apart. Neither keeps equal
@@ -106,12 +111,17 @@ The reduced statistic (100 scenarios, model of c5780bd) passes:
 
 ## 4 RTL
 
-| Check | Result (6ac4a62) |
+The RTL has not changed since c5780bd. The checks below ran on 4b4a519,
+except `tb/top` (a056f1e) and the out-of-context runs (c5780bd).
+
+| Check | Result |
 |---|---|
 | `tb/lane_control/run.sh` | 743 measurement vectors, 0 mismatches, 0 gain mismatches, at most 259 cycles; 8 recorded cases, 0 mismatches |
 | `tb/lane/run.sh` | 10 cases, every word and every averaged SNR value equal to the model; in the 8 replayed cases the figure also at every strobe (24,572 a case, 21,518 in `host`), 0 mismatches |
 | `make ooc UNIT=lane_measure CLK=122` | 155.09 MHz (seed 1), 146.46 MHz (seed 2), hold 0.639 ns, PASS |
 | `make ooc UNIT=lane_snr CLK=122` | 172.09 MHz (seed 1), 169.89 MHz (seed 2), PASS |
+| `bash tb/top/run.sh all` | `top-level cases: 13 passed, 0 failed` |
+| `make lint` | 39 units and the read_slang elaboration clean |
 
 `lane_measure` packs into 1,621 TRELLIS_COMB, 1,361 TRELLIS_FF, one DP16KD
 and three MULT18X18D (one more than before), and `lane_snr` into 264
