@@ -206,7 +206,8 @@ def quality_of(early, prompt, late, energy, step, timing):
 class Average:
     """Median of the last three pilots, then an exponential average, one branch."""
 
-    def __init__(self):
+    def __init__(self, shift=AVERAGE_SHIFT):
+        self.shift = shift
         self.history = [0, 0]
         self.total = 0
 
@@ -218,7 +219,7 @@ class Average:
         quality = int(quality)
         middle = sorted([quality] + self.history)[1]
         self.history = [quality, self.history[0]]
-        self.total += ((middle << AVERAGE_BITS) - self.total) >> AVERAGE_SHIFT
+        self.total += ((middle << AVERAGE_BITS) - self.total) >> self.shift
         return self.value
 
 
@@ -268,9 +269,10 @@ def spread_point(arguments):
 
 def equal_branches(arguments):
     """Quality switches between two aligned branches of equal SNR over frames."""
-    snr_db, frames, seed = arguments
+    snr_db, frames, seed = arguments[:3]
+    shift = arguments[3] if len(arguments) > 3 else AVERAGE_SHIFT
     rng = np.random.default_rng([seed, int(snr_db)])
-    averages = [Average(), Average()]
+    averages = [Average(shift), Average(shift)]
     active, hold, switches = 0, 0, 0
     raw_active, raw_hold, raw_switches = 0, 0, 0
     raw_apart = 0
@@ -321,21 +323,22 @@ def gain_error(step_hz=5e3, spacing=0.01):
     return worst
 
 
-def study(jobs, seed, count, frames):
+def study(jobs, seed, count, frames, shift=AVERAGE_SHIFT):
     import multiprocessing
     points = [(snr_db, cfo_hz, count, seed) for snr_db in (15, 20, 25, 30)
               for cfo_hz in STUDY_OFFSETS]
     with multiprocessing.Pool(jobs) as pool:
-        spread = pool.map(spread_point, points)
-        equal = pool.map(equal_branches, [(snr_db, frames, seed) for snr_db in (20, 25, 30)])
+        spread = pool.map(spread_point, points) if count else []
+        equal = pool.map(equal_branches, [(snr_db, frames, seed, shift) for snr_db in (20, 25, 30)])
     print(f"gain error in the lane's range, offsets to 100 kHz: {gain_error() * 100:.2f}% at most")
-    print(f"per-pilot quality, {count} pilot pairs a point, position uniform over "
-          f"+-{STUDY_REACH} sample")
-    print("  SNR  offset    mean    std     min     p1   pairs 3 dB apart")
+    if spread:
+        print(f"per-pilot quality, {count} pilot pairs a point, position uniform over "
+              f"+-{STUDY_REACH} sample")
+        print("  SNR  offset    mean    std     min     p1   pairs 3 dB apart")
     for snr_db, cfo_hz, mean, std, low, p1, apart in spread:
         print(f"  {snr_db:3.0f} {cfo_hz / 1e3:+5.0f} kHz {mean:6.2f} {std:6.2f} {low:6.2f} "
               f"{p1:6.2f}   {apart * 100:5.2f}%")
-    print(f"equal branches, MARGIN {SWITCH_MARGIN}, HOLD {SWITCH_HOLD}, average 2^-{AVERAGE_SHIFT} "
+    print(f"equal branches, MARGIN {SWITCH_MARGIN}, HOLD {SWITCH_HOLD}, average 2^-{shift} "
           f"after a median of three")
     for snr_db, count_frames, switches, raw_apart, largest, raw_switches in equal:
         print(f"  {snr_db:3.0f} dB  {count_frames} frames  {switches} switches  "
@@ -400,13 +403,18 @@ def main():
     parser.add_argument("--seed", type=int, default=2026)
     parser.add_argument("--pairs", type=int, default=1000)
     parser.add_argument("--frames", type=int, default=10000)
+    parser.add_argument("--shift", type=int, default=AVERAGE_SHIFT,
+                        help="average weight 2^-shift in the equal-branch runs")
+    parser.add_argument("--equal-only", action="store_true",
+                        help="run the equal branches alone")
     parser.add_argument("--fades", type=int, default=0,
                         help="run the quality scenarios among this many statistic draws")
     args = parser.parse_args()
     if args.fades:
         raise SystemExit(fade_scenarios(args.fades, args.seed, args.jobs))
     if args.study:
-        switches = study(args.jobs, args.seed, args.pairs, args.frames)
+        switches = study(args.jobs, args.seed, 0 if args.equal_only else args.pairs, args.frames,
+                         args.shift)
         raise SystemExit(1 if switches else 0)
     text = "\n".join(gain_lines(derive_gain_table())) + "\n"
     path = pathlib.Path(args.out)
