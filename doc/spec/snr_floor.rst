@@ -120,21 +120,23 @@ of 1.6 to 2.0 dB, and two aligned branches with the same data and
 independent noise read 3 dB or more apart on 14% to 22% of pilot pairs
 (lane control, Pilot measurement). HOLD alone is not enough, since two
 such branches compared pilot by pilot switched 3 times in the 10,000
-frames of the study below. An
-exponential average of weight 2^-k passes the fraction 1/(2^(k+1) - 1) of
-the variance, so k = 3 averages 15 pilots and k = 4 averages 31. A median
-of the last three pilots in front of it takes out the single pilots that
-read far off, which the per-pilot figure has at every SNR.
+frames of the study below. An exponential average of weight 2^-k passes
+the fraction 1/(2^(k+1) - 1) of the variance, so k = 3 averages 15 pilots
+and k = 4 averages 31. A median of the last three pilots in front of it
+takes out the single pilots that read far off, which the per-pilot figure
+has at every SNR.
 
 The table below gives the largest difference between the averaged figures
-of two equal branches over 10,000 frames (``python3 -m model.snr --study``,
-pilot position swept over +-0.8 sample, offset in five steps over
-+-100 kHz). No quality switch happened in either run.
+of two equal branches over 10,000 frames, with the pilot position swept
+over +-0.8 sample and the offset in five steps over +-100 kHz
+(``python3 -m model.snr --study``, k = 4 on commit 6ac4a62 and k = 3 with
+``--equal-only --shift 3`` on 9283d82). No quality switch happened in
+either run.
 
 ===== ============ ============ ============ =========================
 k     20 dB        25 dB        30 dB        Left of MARGIN at 20 dB
 ===== ============ ============ ============ =========================
-3     2.50 dB      1.50 dB      not run      0.50 dB
+3     2.50 dB      1.50 dB      1.00 dB      0.50 dB
 4     1.75 dB      1.00 dB      0.50 dB      1.25 dB
 ===== ============ ============ ============ =========================
 

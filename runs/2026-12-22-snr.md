@@ -100,19 +100,37 @@ equal branches at 20 dB came 2.3 dB apart within 1,500 frames, and with no
 limit and a linear average they came 4.4 dB apart. Neither keeps equal
 branches within MARGIN, so the limit stays.
 
-The reduced statistic (100 scenarios, model of c5780bd) passes:
+The statistic was run on 300 scenarios in two parts, the first 100 draws
+of seed 2026 (model of c5780bd) and the first 200 of seed 2027 (model of
+9283d82, the same lane models), and both parts pass. Lines of the second:
 
-    switch events      143, 128 with both branches at or above the 20 dB floor
-      timing step      max 0.0237  p99 0.0223  rms 0.0084 sample
-      phase step       max 0.719  p99 0.576  rms 0.228 degree
-      quality               15 switches, 0 misses
-    aligned switches   128 of 128 inside the bar (100.00%)
+    python3 -m model.stats --events 200 --seed 2027 --jobs 3
+    switch events      289, 254 with both branches at or above the 20 dB floor
+      timing step      max 0.0258  p99 0.0237  rms 0.0087 sample
+      phase step       max 0.735  p99 0.668  rms 0.229 degree
+      quality               35 switches, 0 misses
+    aligned switches   254 of 254 inside the bar (100.00%)
     RESULT PASS
+
+The first part gave 128 switches at or above the floor, all inside the bar
+(p99 0.0223 sample and 0.576 degree), and 15 quality switches below it.
+Over both parts, 382 of 382 switches at or above the floor are inside the
+bar, and every one of the 50 quality switches came below the floor.
+
+The averaging weight was chosen from the equal-branch runs below (largest
+difference of the averaged figures over 10,000 frames, no switch in any
+run), k = 4 on 6ac4a62 and k = 3 with `--equal-only --shift 3` on 9283d82.
+
+| k | 20 dB | 25 dB | 30 dB |
+|---|---|---|---|
+| 3 | 2.50 dB | 1.50 dB | 1.00 dB |
+| 4 | 1.75 dB | 1.00 dB | 0.50 dB |
 
 ## 4 RTL
 
-The RTL has not changed since c5780bd. The checks below ran on 4b4a519,
-except `tb/top` (a056f1e) and the out-of-context runs (c5780bd).
+The RTL has not changed since c5780bd. The checks below ran on commits
+a056f1e (`tb/top`), db7deaf (`tb/lane_control`) and 4b4a519 (`tb/lane`,
+`make lint`), and the out-of-context runs on c5780bd.
 
 | Check | Result |
 |---|---|
@@ -122,6 +140,7 @@ except `tb/top` (a056f1e) and the out-of-context runs (c5780bd).
 | `make ooc UNIT=lane_snr CLK=122` | 172.09 MHz (seed 1), 169.89 MHz (seed 2), PASS |
 | `bash tb/top/run.sh all` | `top-level cases: 13 passed, 0 failed` |
 | `make lint` | 39 units and the read_slang elaboration clean |
+| `python3 -m pytest -q -p no:cacheprovider tests` (9283d82) | 227 passed, 2 xfailed (the pair test above and the READY tick) |
 
 `lane_measure` packs into 1,621 TRELLIS_COMB, 1,361 TRELLIS_FF, one DP16KD
 and three MULT18X18D (one more than before), and `lane_snr` into 264
@@ -143,8 +162,8 @@ strobes, 44 mismatches` and FAIL in the `clean` case.
 
 ## 5 Not checked
 
-The full statistic (1,000 scenarios) was not run, only the 100 scenarios
-above and the 39 fade scenarios. The fade scenarios are those of the
+The full statistic (1,000 scenarios of one seed) was not run, only the
+300 scenarios and the 39 fade scenarios above. The fade scenarios are those of the
 statistic, whose fade is far faster than the averaging can follow, and no
 slower fade was drawn. The equal-branch runs are at the measurement level
 (pilot windows and the averaging), not through the lane model. In the two
