@@ -138,6 +138,7 @@ a056f1e (`tb/top`), db7deaf (`tb/lane_control`) and 4b4a519 (`tb/lane`,
 | `tb/lane/run.sh` | 10 cases, every word and every averaged SNR value equal to the model; in the 8 replayed cases the figure also at every strobe (24,572 a case, 21,518 in `host`), 0 mismatches |
 | `make ooc UNIT=lane_measure CLK=122` | 155.09 MHz (seed 1), 146.46 MHz (seed 2), hold 0.639 ns, PASS |
 | `make ooc UNIT=lane_snr CLK=122` | 172.09 MHz (seed 1), 169.89 MHz (seed 2), PASS |
+| `make ooc UNIT=lane CLK=122` (9283d82) | 123.92 MHz (seed 1), hold 0.413 ns, PASS; worst path in the control's frame_next comparison; 25 MULT18X18D, 31 DP16KD, 15,328 TRELLIS_COMB |
 | `bash tb/top/run.sh all` | `top-level cases: 13 passed, 0 failed` |
 | `make lint` | 39 units and the read_slang elaboration clean |
 | `python3 -m pytest -q -p no:cacheprovider tests` (9283d82) | 227 passed, 2 xfailed (the pair test above and the READY tick) |
