@@ -188,10 +188,10 @@ module hbs_top
       .monitor_hole    (monitor_hole),
       .monitor_up      (monitor_up),
       .monitor_update  (monitor_update),
-      .monitor_snr     (monitor_snr),
       .monitor_quality (monitor_quality),
       .cap_valid    (cap_valid[c]),
-      .cap_word     (cap_word[c])
+      .cap_word     (cap_word[c]),
+      .snr          (monitor_snr)
     );
 
     // ---- Monitors ----

@@ -23,7 +23,7 @@ Signal          Content
 ``wr_restart``  set with the first sample written after the writer restarts its window
 ``wr_hole``     set with the first sample written after a hole of 1 to 8 frames
 ``up``          the writer's window is up
-``snr_update``  one-cycle strobe at the status tick of each decision
+``snr_update``  one-cycle strobe once ``lane_snr`` has taken a decision's quality
 ``snr``         the pilot SNR figure of the branch, 0.25 dB, valid at ``snr_update``
 ``quality``     the per-pilot quality of the branch, 0.25 dB, valid at ``snr_update``
 =============== ====================================================================
@@ -212,12 +212,11 @@ that hits. The rise of any alarm of lane *c* (``alarm_rise``) sets
 IRQ_STATUS bit 10 + *c* and is brought to the top level for the capture.
 
 The lane gives the monitors its writers' ``wr_valid``, ``wr_index``,
-``wr_sample``, ``wr_restart``, ``wr_hole`` and ``up``. Until the lane
-forms its own SNR figure, it gives the control's per-pilot quality as both
-``snr`` and ``quality``, and raises ``snr_update`` in the cycle after the
-first cycle of the control's status tick, counted as 385 ticks from the
-rise of ``frame_next``, because the control keeps no strobe of its own for
-the tick.
+``wr_sample``, ``wr_restart``, ``wr_hole`` and ``up``. Its SNR unit
+(``lane_snr``) gives the averaged figure as ``snr`` and the per-pilot
+quality that it took as ``quality``, and raises ``snr_update`` in the cycle
+after its average has changed, when both are settled. That is once per
+carrier frame, 386 ticks after the boundary of the decision.
 
 The unit testbench (``tb/monitor``) plays random streams with holes,
 restarts, downs, bursts, SNR updates, threshold writes, Go commits and

@@ -24,18 +24,20 @@ class StubControl:
     """
 
     def __init__(self, carrier_frame, delay, offset=(0.0, 0.0), phase=(0, 0),
-                 quality=((40, 40), (30, 30)), quality_frame=1 << 30, ready_frames=2):
+                 quality=((40, 40), (30, 30)), quality_frame=1 << 30, ready_frames=2,
+                 quality_steps=()):
         self.carrier_frame = carrier_frame
         self.offset = [int(round(value * P_ONE)) for value in offset]
         self.phase = list(phase)
         self.quality_levels = quality
         self.quality_frame = quality_frame
+        self.quality_steps = quality_steps
         self.ready_frames = ready_frames
 
         self.frame_boundaries = [0]
         self.ready = [Track(), Track()]
         self.acq_state = [Track(), Track()]
-        self.quality = [Track(quality[0][0]), Track(quality[1][0])]
+        self.quality = [Track(), Track()]
 
         self.next_tick = 0
         self.lim = [None, None]
@@ -135,6 +137,7 @@ class StubControl:
         self.next_boundary = k + self.carrier_frame
         if self.frame_boundaries[-1] != k:
             self.frame_boundaries.append(k)
+            self.log.append(("BOUNDARY", k))
         x = start.branch
         self.mirror[x] = dict(p=start.index << FRAC_BITS, r=0, theta=0, omega=0, tick=k)
         self.aligned = [x == 0, x == 1]
@@ -144,6 +147,7 @@ class StubControl:
         self.lost_run = 0
         for y in range(2):
             self._status(max(k, self.next_tick + TICK_LAG), y, 0)
+        self._quality(k)
 
     def _stopped(self):
         self.started = False
@@ -205,12 +209,17 @@ class StubControl:
         self._status(b, s, int(ready))
         self._status(b, a, int(self.aligned[a]))
 
+        self._quality(b)
+        self.next_boundary = b + self.carrier_frame
+
+    def _quality(self, b):
         for x in range(2):
             level = self.quality_levels[x][1 if self.frame_number >= self.quality_frame else 0]
+            if self.quality_steps:
+                level = self.quality_steps[self.frame_number % len(self.quality_steps)][x]
             if level != (self.quality[x].values[-1] if self.quality[x].values else self.quality[x].initial):
                 self.quality[x].set(b, level)
                 self.log.append(("QUALITY", b, x, level))
-        self.next_boundary = b + self.carrier_frame
 
     def _status(self, tick, x, value):
         track = self.ready[x]
