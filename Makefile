@@ -120,7 +120,9 @@ PNR_OPTIONS  := $(DEVICE) --lpf $(LPF) --placer static --pre-place $(FLOORPLAN) 
 
 full: $(PACK_DIR)/clocks.log $(FULL_DIR)/seed$(SEED)/summary.md
 	@cat $(FULL_DIR)/seed$(SEED)/summary.md
-	$(PYTHON) flow/report.py --verdict $(FULL_DIR)/seed$(SEED)
+	code=0; $(PYTHON) flow/report.py --verdict $(FULL_DIR)/seed$(SEED) || code=1; \
+	    test "$$(cat $(FULL_DIR)/seed$(SEED)/host_budget.status)" = 0 \
+	    || { echo "report: host bus budgets failed"; code=1; }; exit $$code
 
 seeds: $(PACK_DIR)/clocks.log
 	-@$(MAKE) --no-print-directory -k -j$(words $(SEEDS)) \
@@ -150,14 +152,19 @@ $(FULL_DIR)/seed%/routed.json: $(FULL_DIR)/seed%/inputs.sha
 	@test -f $@.tmp || { echo "nextpnr wrote no routed design, see $(@D)/pnr.log"; exit 1; }
 	@mv $@.tmp $@
 
-$(FULL_DIR)/seed%/summary.md: $(FULL_DIR)/seed%/routed.json tools/check_timing.py flow/report.py flow/placement.py
+$(FULL_DIR)/seed%/summary.md: $(FULL_DIR)/seed%/routed.json tools/check_timing.py flow/report.py \
+                              flow/placement.py flow/host_budget.py
 	code=1; if [ -f $(@D)/$(TOP).config ]; then code=0; ecppack --compress $(@D)/$(TOP).config \
 	    $(@D)/$(TOP).bit > $(@D)/ecppack.log 2>&1 || code=$$?; fi; echo $$code > $(@D)/ecppack.status
 	code=0; $(PYTHON) tools/check_timing.py --report $(@D)/report.json --log $(@D)/pnr.log \
 	    --unconstrained $(UNCONSTRAINED_MHZ) --hold-report --title "seed $*" \
 	    > $(@D)/timing.txt || code=$$?; echo $$code > $(@D)/timing.status
+	code=0; $(PYTHON) flow/host_budget.py $(@D)/routed.json --device "$(DEVICE)" \
+	    --write-figures $(@D)/host_figures.json --title "seed $*" \
+	    > $(@D)/host_budget.txt || code=$$?; echo $$code > $(@D)/host_budget.status
 	$(PYTHON) flow/placement.py $(@D)/routed.json $(@D)/placement.png > $(@D)/placement.txt
 	$(PYTHON) flow/report.py --seed $* --top $(TOP) $(@D) > $@.tmp
+	@{ echo; echo "## Host bus budgets"; echo; cat $(@D)/host_budget.txt; } >> $@.tmp
 	@mv $@.tmp $@
 
 # ============================================================================

@@ -333,3 +333,98 @@ def test_known_list_rejects_unparsed_line(tmp_path, monkeypatch):
     flow_test = runner(tmp_path, monkeypatch, "no reason given\n")
     with pytest.raises(SystemExit):
         flow_test.load_known()
+
+
+# ---- Host bus budgets ----
+
+HOST_BUDGET = ROOT / "flow" / "host_budget.py"
+
+
+def host_figures():
+    """Routed figures shaped like those of the full-size design."""
+    register = lambda cell, kind, edge, route: {
+        "cell": cell, "type": kind, "edge": edge, "clock": [0.10, 0.10], "route": route}
+    pins = ["host_cs_n", "host_adv_n", "host_oe_n", "host_we_n"] + \
+        [f"host_ad[{bit}]" for bit in range(16)]
+    inputs = {pin: dict(register(f"{pin}$IOL", "SIOLOGIC", "rising", [0.05, 0.05]),
+                        port="PADDI") for pin in pins}
+    inputs["host_we_n"] = dict(register("we_in", "TRELLIS_FF", "rising", [2.20, 2.42]),
+                               port="M")
+    outputs = {"host_wait": {"data": register("wait$IOL", "SIOLOGIC", "falling", [0.10, 0.10])}}
+    fabric = [{"launch": "wait_out", "edge": "rising", "clock": [0.12, 0.13],
+               "routes": [[2.0, 2.2]], "luts": 0, "pin": "host_wait", "role": "data"}]
+    for bit in range(16):
+        pin = f"host_ad[{bit}]"
+        outputs[pin] = {role: register(f"{pin}$IOL", "SIOLOGIC", "falling", [0.10, 0.10])
+                        for role in ("data", "enable")}
+        fabric.append({"launch": "dout_mid", "edge": "falling", "clock": [0.12, 0.13],
+                       "routes": [[3.2, 3.5]], "luts": 0, "pin": pin, "role": "data"})
+        fabric.append({"launch": "drive_mid", "edge": "falling", "clock": [0.12, 0.13],
+                       "routes": [[0.7, 0.8], [2.6, 2.9]], "luts": 1, "pin": pin,
+                       "role": "enable"})
+    return {"clock": {"pin": "host_clk", "to_buffer": [2.14, 2.29]},
+            "inputs": inputs, "outputs": outputs, "fabric": fabric}
+
+
+def host_budget(tmp_path, figures):
+    (tmp_path / "figures.json").write_text(json.dumps(figures))
+    result = subprocess.run([sys.executable, str(HOST_BUDGET), "--figures",
+                             str(tmp_path / "figures.json")], capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def test_host_budget_passes_routed_figures(tmp_path):
+    code, output = host_budget(tmp_path, host_figures())
+    assert code == 0, output
+    assert "host_budget: PASS" in output
+
+
+def test_host_budget_fails_late_wait(tmp_path):
+    figures = host_figures()
+    figures["outputs"]["host_wait"]["data"]["clock"] = [3.0, 3.5]
+    code, output = host_budget(tmp_path, figures)
+    assert code == 1
+    assert "wait setup at host_wait" in output
+
+
+def test_host_budget_fails_wait_on_the_rising_edge(tmp_path):
+    figures = host_figures()
+    figures["outputs"]["host_wait"]["data"]["edge"] = "rising"
+    code, output = host_budget(tmp_path, figures)
+    assert code == 1
+    assert "t_clk + t_out < 6.000" in output and "wait setup at host_wait" in output
+
+
+def test_host_budget_fails_fast_read_data(tmp_path):
+    figures = host_figures()
+    figures["clock"]["to_buffer"] = [0.2, 0.3]
+    code, output = host_budget(tmp_path, figures)
+    assert code == 1
+    assert "read data hold" in output and "wait hold" in output
+
+
+def test_host_budget_fails_half_cycle_into_wait(tmp_path):
+    figures = host_figures()
+    figures["fabric"][0]["routes"] = [[4.2, 4.8]]
+    code, output = host_budget(tmp_path, figures)
+    assert code == 1
+    assert "fabric data at host_wait" in output
+
+
+def test_host_budget_fails_on_missing_pin(tmp_path):
+    figures = host_figures()
+    del figures["inputs"]["host_ad[3]"]
+    code, output = host_budget(tmp_path, figures)
+    assert code == 1
+    assert "figures cannot be read" in output and "host_ad[3]" in output
+
+
+def test_host_budget_fails_on_a_design_without_the_bus(tmp_path):
+    # An empty routed design, read through nextpnr like a full run's
+    design = {"modules": {"top": {"attributes": {"top": "00000000000000000000000000000001"},
+                                  "ports": {}, "cells": {}, "netnames": {}}}}
+    (tmp_path / "routed.json").write_text(json.dumps(design))
+    result = subprocess.run([sys.executable, str(HOST_BUDGET), str(tmp_path / "routed.json")],
+                            capture_output=True, text=True, timeout=600)
+    assert result.returncode == 1
+    assert "figures cannot be read: host_clk: no I/O buffer" in result.stdout
