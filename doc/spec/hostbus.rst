@@ -51,23 +51,30 @@ Edge    Pins                            Interface
 ======= =============================== ===================================
 X                                       beat served, WAIT and data
                                         registered
-X+1     ``host_wait`` 0                 rising-edge launch in the I/O cell
-X+1.5   ``host_ad`` driven (read)       falling-edge launch in the I/O
-                                        cells
-X+2     host samples ``host_wait`` 0    ``host_wait`` 1 launched
+X+0.5                                   ``host_wait`` 0 launched in the
+                                        I/O cell
+X+1     host samples ``host_wait`` 1
+X+1.5   ``host_ad`` driven (read)       data launched in the I/O cells,
+                                        ``host_wait`` 1 launched
+X+2     host samples ``host_wait`` 0
 X+3     host samples the read data or   beat complete
         ends the write beat
 X+3.5   ``host_ad`` released
 X+6                                     next beat or end of access decided
 ======= =============================== ===================================
 
-WAIT is low for exactly one cycle per register beat, so the host samples it
-inside a window one cycle wide. It is therefore launched from a rising-edge
-I/O register one edge before the host samples it. The data is held for two
-cycles and keeps the falling-edge launch, with a falling-edge register in
-the fabric between X and X+1.5. The bus pins lie at both ends of the bottom
-edge, and the routes to their I/O cells take up to about 5 ns, so every
-route from the fabric to an I/O register is given a whole cycle.
+Every output is launched on the falling edge, one and a half cycles before
+the host samples it. The bus clock reaches the I/O registers through
+general routing and the global network, and a launch one cycle ahead of the
+sample leaves too little time for that path. WAIT is low for exactly one
+cycle per register beat, and the beats of a DMA burst change every cycle,
+so half a cycle after each launch the host still samples the value before
+it. The clock and output paths must therefore take at least 5 ns as well
+(see Timing budgets). The data is held for two cycles, with a falling-edge
+register in the fabric between X and X+1.5. The bus pins lie at both ends
+of the bottom edge, and the routes to their I/O cells take up to about
+5 ns, so every route from that falling-edge register to an I/O register is
+given a whole cycle.
 
 While ``host_wait`` is 0 at consecutive edges, one beat completes at each
 of the following edges. A register access never does this, because its
@@ -93,8 +100,8 @@ E3      samples WAIT 1                   access decoded, data of a write taken
 E4      samples WAIT 1                   request raised towards ``dp_clk``
 E5-E8   samples WAIT 1                   register file answers, answer
                                          synchronized
-E9 = X  samples WAIT 1                   beat served
-E10     samples WAIT 1                   WAIT 0 launched
+E9 = X  samples WAIT 1                   beat served, WAIT 0 launched at E9.5
+E10     samples WAIT 1
 E11     samples WAIT 0
 E12     samples the data
 ======= ================================ =====================================
@@ -123,11 +130,10 @@ Edge        Host                              Interface
 =========== ================================= =====================================
 E0          address phase                     address captured in the I/O cells
 E1          ``host_oe_n`` low, ``host_ad``    window decoded, WAIT 0 and beat 0
-            released, samples WAIT 1          registered
-E2          samples WAIT 1                    WAIT 0 launched, beat 0 launched
-                                              at E2.5
+            released, samples WAIT 1          registered, WAIT 0 launched at E1.5
+E2          samples WAIT 1                    beat 0 launched at E2.5
 E3 - E18    samples WAIT 0                    beats 1 to 15 launched, one per cycle
-E4 - E19    samples beats 0 to 15             WAIT 1 launched at E18
+E4 - E19    samples beats 0 to 15             WAIT 1 launched at E17.5
 E20         ``host_cs_n`` and ``host_oe_n``   ``host_ad`` released since E19.5,
             high                              ready for an address
 E21 = E0    address phase of the next burst
@@ -136,7 +142,7 @@ E21 = E0    address phase of the next burst
 A burst therefore takes 21 cycles, and back-to-back bursts carry 32 bytes
 per 210 ns, or 152.4 MB/s at 100 MHz. The requirement of 150 MB/s allows
 213.3 ns per burst, so 3.3 ns remain. A first beat at E3 would need WAIT
-launched at E1, before the address is known in the fabric, and a next
+launched at E0.5, half a cycle after the address is captured, and a next
 address at E20 would meet the last beat on ``host_ad``. A burst of 21
 cycles is therefore the shortest that this interface can give.
 
@@ -201,15 +207,19 @@ Timing budgets
 --------------
 
 Every budget is written against the host's clock edge at the host's pins.
-The clock reaches the FPGA's I/O registers ``t_clk`` after its own pin,
-through the input buffer, general routing to a global buffer and the clock
-tree. ``t_in`` is the path from a pin to its input register, and ``t_out``
-the clock-to-output of an output register through its LVCMOS33 buffer.
-These three are taken from the routed design. The register of the WE
-input sits in the fabric beside its pin, because the I/O register of that
-pin's tile (AD3) has no configuration in the bitstream database, so its
-``t_in`` includes a route. The allowances that they must meet are listed
-below, with the host figures of H7 to H9 marked (A).
+The bus clock reaches the FPGA's I/O registers ``t_clk`` after its own pin,
+through the LVCMOS33 input buffer, general routing along the bottom edge to
+the global buffer in its middle, the global buffer and the primary clock
+tree. No pin of the bottom edge is clock-capable, so the general routing
+cannot be avoided. ``t_in`` is the path from a pin to its input register,
+and ``t_out`` the clock-to-output of an output register through its
+LVCMOS33 buffer.
+
+The budgets below are required of every bus pin, with the host figures of
+H7 to H9 marked (A). Each output is launched on the falling edge one and a
+half cycles before the host samples it, and the host samples the previous
+value half a cycle after the launch, so each output has a window rather
+than a limit.
 
 =================== ====================================== ======================================
 Path                Setup                                  Hold
@@ -218,16 +228,153 @@ inputs, launched    5.0 - 4.0 (A) + t_clk - t_in > t_su,   5.0 + 1.0 (A) - t_clk
 at the falling      so t_clk - t_in > t_su - 1.0 ns        so t_clk - t_in < 6.0 ns - t_h
 edge, sampled at
 the next rising
-``host_wait``,      10.0 - 0.5 (A) - 0.5 (A) - 3.0 (A)     0.5 (A) + 0.5 (A) + t_clk + t_out
-X+1 to X+2          > t_clk + t_out, so below 6.0 ns       > 1.0 (A), met by any delay
-``host_ad`` data,   15.0 - 0.5 (A) - 0.5 (A) - 3.0 (A)     released at X+3.5, met by any delay
-X+1.5 to X+3        > t_clk + t_out, so below 11.0 ns
+``host_wait`` and   15.0 - 0.5 (A) - 0.5 (A) - 3.0 (A)     0.5 (A) + 0.5 (A) + t_clk + t_out
+read data, X+0.5    > t_clk + t_out, so below 11.0 ns      > 5.0 + 1.0 (A), so above 5.0 ns
+and X+1.5 to two
+edges later
+``host_ad`` drive,  t_clk + t_out through the enable       not applicable
+X+1.5 to X+3        register and buffer below 11.0 ns
 =================== ====================================== ======================================
 
-The input registers see the clock late by ``t_clk - t_in``, which helps
-setup and uses up hold. If the routed skew reaches 6.0 ns less the
-register's hold time, a DELAYG is placed on every input and set to restore
-at least 1.0 ns of hold, because the setup side keeps about 7 ns of room.
-WAIT has the tightest path. Its allowance of 6.0 ns must hold the clock's
-whole route through the fabric, the I/O register and the output buffer,
-and it is confirmed from routed delays before the pins are released.
+The drive of ``host_ad`` is released at X+3.5, or at E19.5 at the end of a
+DMA burst, and the host drives the next address from E20.5 + 1.0 ns (A).
+The release uses the same enable path and therefore the same 11.0 ns.
+
+Sources of the figures
+~~~~~~~~~~~~~~~~~~~~~~
+
+The routes are taken from the routed design through nextpnr's Python
+interface, by walking the bound pips of each net from the register's pin
+back to its driver. nextpnr models neither the I/O buffers nor the delays
+of the I/O registers (it gives every I/O register 0.5 ns clock to output,
+0.1 ns setup and no hold), so those are taken from the Project Trellis
+timing database of speed grade 8, from which nextpnr's own fabric figures
+come. The global buffer and the primary clock tree down to each tile's
+branch have no delay in nextpnr and none in that database. The I/O timing
+tables of the ECP5 family data sheet were not available when these budgets
+were made, so the tree is an assumption, T1 below. The elements are listed
+below.
+
+=================================================== ======= ======= ============================
+Element                                             Min ns  Max ns  Source
+=================================================== ======= ======= ============================
+``host_clk`` input buffer, PAD to PADDI             0.921   0.970   Trellis, ``PIO`` LVCMOS33
+route from ``host_clk`` to the global buffer        2.139   2.285   nextpnr, routed
+global buffer and primary clock tree (T1)           0.0     1.5     assumed (A)
+clock pips inside the register's tile               0.100   0.134   nextpnr, routed
+input buffer and route to an I/O input register     0.971   1.020   Trellis and nextpnr
+input register setup and hold (``IREG`` DI)         0.317   0.258   Trellis, setup then hold
+output register clock to IOLDO (``OREG``)           1.018   1.018   Trellis
+enable register clock to IOLTO (``TSREG``)          0.763   0.763   Trellis
+output buffer, PADDO to PAD                         1.819   2.193   Trellis, ``PIO`` LVCMOS33
+output enable, PADDT to PAD                         2.113   2.542   Trellis, ``PIO`` LVCMOS33
+=================================================== ======= ======= ============================
+
+Note that the Trellis figures for the I/O registers are those of the side
+I/O cells (``IOLOGIC``), which are applied to the simpler cells of the
+bottom edge (``SIOLOGIC``) that hold the bus registers. The checks pass for
+any tree delay inside a range that ``flow/host_budget.py`` prints with every
+run, so T1 can be replaced by the data sheet's figure without a new run.
+
+Routed figures
+~~~~~~~~~~~~~~
+
+The figures below were read by ``flow/host_budget.py`` from the full-size
+run of commit e2af501 on seed 1, whose ``host_clk`` register is on the
+rising edge of its I/O cell. They are given without the tree.
+
+=================================== ======= =======
+Figure                              Min ns  Max ns
+=================================== ======= =======
+t_clk, every bus register           3.160   3.389
+t_in, I/O input registers           0.971   1.020
+t_in, WE register in the fabric     3.121   3.389
+t_clk + t_out, ``host_ad`` data     6.097   6.666
+t_clk + t_out, ``host_ad`` enable   6.086   6.710
+t_clk + t_out, ``host_wait``        6.097   6.666
+=================================== ======= =======
+
+The register of the WE input is in the fabric, because the I/O register of
+that pin's tile (AD3) has no configuration in the bitstream database. The
+placer put it 41 columns from the pin, and its route takes 2.2 to 2.4 ns.
+
+The budgets are listed below at their worst pin, with the tree at 0.0 to
+1.5 ns. The WAIT rows are given for the rising-edge launch of e2af501 and
+for the falling-edge launch that replaced it, on the same routed delays.
+
+=============== ============ ====================== ========= ========
+Check           Worst pin    Requirement            Figure ns Slack ns
+=============== ============ ====================== ========= ========
+input setup     host_we_n    t_clk - t_in > -1.000  -0.205    0.795
+input hold      host_ad[0]   t_clk - t_in < 5.742   3.884     1.858
+read data setup host_ad[0]   t_clk + t_out < 11.0   8.166     2.834
+read data hold  host_ad[0]   t_clk + t_out > 5.0    6.097     1.097
+drive setup     host_ad[0]   t_clk + t_out < 11.0   8.210     2.790
+WAIT setup,     host_wait    t_clk + t_out < 6.0    8.166     -2.166
+rising edge
+WAIT setup,     host_wait    t_clk + t_out < 11.0   8.166     2.834
+falling edge
+WAIT hold,      host_wait    t_clk + t_out > 5.0    6.097     1.097
+falling edge
+=============== ============ ====================== ========= ========
+
+The rising-edge launch of WAIT missed its 6.0 ns by 0.666 ns with no tree
+delay at all, so WAIT is now launched from a falling-edge I/O register at
+X+0.5. With the falling-edge launch every check holds for a tree of 0.0 to
+3.358 ns, a range set by the input hold and by the setup of WAIT and the
+read data. The lower end of the output window is held by the route of the
+bus clock to its global buffer, which the pin plan fixes, and not by a
+delay element. The inputs keep 1.858 ns of hold with the tree at 1.5 ns,
+so no DELAYG is placed on them.
+
+Fabric paths into the output registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr times every I/O register on the rising edge of its clock, although
+the configuration inverts the clock of the falling-edge output registers
+(CLKOMUX INV). Its figures for the paths from the fabric into those
+registers are therefore wrong in both directions, and they are checked at
+the edges of the configuration by ``flow/host_budget.py``, which reads the
+clock multiplexer of every output register and of every flip-flop that
+feeds it from the routed design. The setup of each register is taken from
+the Trellis database (0.113 ns for the data, 0.155 ns for the enable).
+
+=============================== ============ ============ ========= ========
+Path                            nextpnr      Real         Arrival   Slack
+                                requirement  requirement  ns        ns
+=============================== ============ ============ ========= ========
+falling-edge data stage to      5.0 ns       10.0 ns      4.055     5.798
+``host_ad`` data register
+falling-edge drive stage to     5.0 ns       10.0 ns      4.899     4.912
+``host_ad`` enable register
+``wait_out`` to ``host_wait``   10.0 ns      5.0 ns       2.636     2.217
+register, falling edge
+=============================== ============ ============ ========= ========
+
+The ``host_ad`` rows are from the routed design of e2af501. There nextpnr
+reports the enable path (5.00 ns with its 0.1 ns setup) as the critical
+path of ``host_clk`` against half a cycle and gives the clock 100.02 MHz.
+The ``host_wait`` row uses the routed delays of e2af501 with the register
+on the falling edge, and nextpnr will time that path over a whole cycle.
+
+The project's timing check keeps nextpnr's figure for ``host_clk`` as it
+is, so the ``host_ad`` paths are held to half a cycle there, which is
+stricter than their real requirement and can hide no failure. No false
+path or multicycle relation is written for them, because nextpnr's report
+gives only the worst path of each clock and the check could not re-time
+the rest of ``host_clk`` without it. A miss of ``host_clk`` caused only by
+these paths therefore remains a failure of the run and is closed by
+placing the falling-edge stage nearer the pins. The ``host_wait`` path is
+optimistic in nextpnr, and its half cycle is checked only by
+``flow/host_budget.py``, which fails the full-size run when any row above
+misses. The whole-cycle relation of the ``host_ad`` paths and the half-cycle
+relation of the ``host_wait`` path follow from the clock multiplexers in
+the routed configuration, which that script reads on every run, and not
+from an exception.
+
+The unit testbench checks that ``host_wait`` changes only at falling edges
+of the bus clock (5,422 changes), and its host model samples the outputs
+8 ns after the edge that launched them, inside the window above. The
+testbench does not check the window's limits. With no delay the host model
+completes every beat one edge early and still reads the right data, so the
+limits are checked only against the routed delays.

@@ -85,14 +85,17 @@ module host_pads (
     end
   end
 
-  // WAIT is low for a single cycle around the edge at which the host samples
-  // it, so it is launched on the rising edge before that sample. A falling
-  // edge launch would leave it half a cycle for the clock and output paths.
+  // WAIT is launched on the falling edge, one and a half cycles before the
+  // host samples it, because the bus clock reaches this register through
+  // general routing and the global network and a rising-edge launch one
+  // cycle ahead missed the host's setup. The host still samples the previous
+  // value half a cycle after the launch, so the clock and output paths must
+  // also take at least 5 ns, which the clock route alone gives.
   (* syn_useioff *) logic        wait_q;
   (* syn_useioff *) logic [15:0] ad_out;
   (* syn_useioff *) logic [15:0] release_q;
 
-  always_ff @(posedge host_clk or posedge arst)
+  always_ff @(negedge host_clk or posedge arst)
     if (arst) wait_q <= 1'b1;
     else      wait_q <= wait_out;
 

@@ -6,8 +6,9 @@
 `timescale 1ps / 1ps
 
 module host_bfm #(
-  parameter int PERIOD_PS  = 10_000,
-  parameter int WAIT_LIMIT = 4_096
+  parameter int PERIOD_PS       = 10_000,
+  parameter int WAIT_LIMIT      = 4_096,
+  parameter int OUTPUT_DELAY_PS = 8_000
 ) (
   output logic        host_clk,
   output logic        host_cs_n,
@@ -34,6 +35,16 @@ module host_bfm #(
   int          last_cycles;
 
   assign host_ad = driving ? drive_value : 16'hzzzz;
+
+  // The interface launches WAIT and read data on the falling edge and relies
+  // on its clock and output paths to hold them past the next rising edge, so
+  // the host samples copies delayed by those paths and the board flight
+  // (7.1 to 9.2 ns with the routed design of e2af501 and the assumed tree).
+  logic        wait_seen;
+  logic [15:0] ad_seen;
+
+  always @(host_wait) wait_seen <= #(OUTPUT_DELAY_PS) host_wait;
+  always @(host_ad)   ad_seen   <= #(OUTPUT_DELAY_PS) host_ad;
 
   initial begin
     host_clk    = 1'b0;
@@ -103,8 +114,8 @@ module host_bfm #(
     held   = 0;
     while (beat < beats) begin
       #(HALF_PS);
-      sampled_wait = host_wait;
-      sampled_ad   = host_ad;
+      sampled_wait = wait_seen;
+      sampled_ad   = ad_seen;
       host_clk     = 1'b1;
       edges++;
       cycles++;

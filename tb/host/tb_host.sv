@@ -242,8 +242,8 @@ module tb_host;
 
   // ---- WAIT launch edge ----
 
-  // WAIT must change only at a rising edge of the bus clock, one cycle
-  // before the host samples it.
+  // WAIT must change only at a falling edge of the bus clock, one and a half
+  // cycles before the host samples it.
   int wait_changes;
 
   initial wait_changes = 0;
@@ -251,8 +251,8 @@ module tb_host;
   always @(host_wait) begin
     if (!board_rst && !bus_only_rst && $time > 0) begin
       wait_changes++;
-      if (host_clk !== 1'b1) begin
-        $error("WAIT changed at %0t away from a rising edge of host_clk", $time);
+      if (host_clk !== 1'b0) begin
+        $error("WAIT changed at %0t away from a falling edge of host_clk", $time);
         errors++;
       end
     end
