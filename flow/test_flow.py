@@ -115,6 +115,18 @@ def test_timing_fails_missed_frequency(tmp_path):
     assert run_timing(tmp_path, data, log) == 1
 
 
+def test_timing_notes_io_register_path_and_keeps_verdict(tmp_path, capsys):
+    data = report({"$glbnet$dp_clk": (130.0, 92.0), "$glbnet$host_clk": (1.5, 1.25)})
+    data["detailed_net_timings"][0]["endpoints"][0]["delay"] = [0.3, 1.0]
+    step = {"type": "setup", "delay": 0.1, "to": {"cell": "pad$IOL", "port": "TSDATA0"}}
+    data["critical_paths"] = [{"from": "negedge $glbnet$host_clk",
+                               "to": "posedge $glbnet$host_clk", "path": [step]}]
+    assert run_timing(tmp_path, data, LOG) == 0
+    output = capsys.readouterr().out
+    assert "note: $glbnet$host_clk: critical path ends at I/O register pad$IOL.TSDATA0" in output
+    assert "check_timing: PASS" in output
+
+
 # ---- Clock constraints ----
 
 def netlist():

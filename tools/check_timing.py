@@ -85,6 +85,28 @@ def hold_slack(report):
     return dict(worst)
 
 
+def io_register_notes(report):
+    """Critical paths that nextpnr ends at an I/O register on the wrong edge.
+
+    nextpnr times every I/O register on the rising edge, also when the
+    configuration inverts its clock. Such a path is held to half a cycle
+    here, which is stricter than its real requirement, so the figure stands
+    and only a note is printed.
+    """
+    notes = []
+    for path in report.get("critical_paths", []):
+        launch, capture = path.get("from", ""), path.get("to", "")
+        steps = path.get("path") or [{}]
+        end = steps[-1].get("to", {})
+        if launch.startswith("negedge ") and capture == "posedge " + launch.split(" ", 1)[1] \
+                and end.get("cell", "").endswith("$IOL") \
+                and end.get("port", "").startswith(("TXDATA", "TSDATA")):
+            notes.append(f"{launch.split(' ', 1)[1]}: critical path ends at I/O register "
+                         f"{end['cell']}.{end['port']}, which nextpnr times on the rising "
+                         f"edge whatever its configuration")
+    return notes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="nextpnr --report JSON")
@@ -149,6 +171,8 @@ def main():
               f"| {hold_text:>8} | {verdict:<6} |")
     print()
     print(f"Hold/min violations reported by nextpnr: {hold_violations}")
+    for note in io_register_notes(report):
+        print(f"check_timing: note: {note}")
     for fault in faults:
         print(f"check_timing: {fault}")
     if not rows:

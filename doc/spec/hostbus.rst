@@ -272,16 +272,17 @@ output enable, PADDT to PAD                         2.113   2.542   Trellis, ``P
 
 Note that the Trellis figures for the I/O registers are those of the side
 I/O cells (``IOLOGIC``), which are applied to the simpler cells of the
-bottom edge (``SIOLOGIC``) that hold the bus registers. The checks pass for
-any tree delay inside a range that ``flow/host_budget.py`` prints with every
-run, so T1 can be replaced by the data sheet's figure without a new run.
+bottom edge (``SIOLOGIC``) that hold the bus registers. ``flow/host_budget.py``
+prints with every run the range of tree delays for which every check holds,
+and takes another range for T1 with ``--tree``, so the data sheet's figure
+can replace T1 without a new run.
 
 Routed figures
 ~~~~~~~~~~~~~~
 
 The figures below were read by ``flow/host_budget.py`` from the full-size
-run of commit e2af501 on seed 1, whose ``host_clk`` register is on the
-rising edge of its I/O cell. They are given without the tree.
+run of commit e2af501 on seed 1, whose WAIT register is on the rising
+edge of its I/O cell. They are given without the tree.
 
 =================================== ======= =======
 Figure                              Min ns  Max ns
@@ -359,7 +360,9 @@ on the falling edge, and nextpnr will time that path over a whole cycle.
 
 The project's timing check keeps nextpnr's figure for ``host_clk`` as it
 is, so the ``host_ad`` paths are held to half a cycle there, which is
-stricter than their real requirement and can hide no failure. No false
+stricter than their real requirement and can hide no failure. It notes a
+critical path that ends at an I/O register, so that such a figure is not
+read as a fabric path. No false
 path or multicycle relation is written for them, because nextpnr's report
 gives only the worst path of each clock and the check could not re-time
 the rest of ``host_clk`` without it. A miss of ``host_clk`` caused only by
