@@ -63,15 +63,15 @@ X+3.5   ``host_ad`` released
 X+6                                     next beat or end of access decided
 ======= =============================== ===================================
 
-Every output is launched on the falling edge, one and a half cycles before
-the host samples it. The bus clock reaches the I/O registers through
+WAIT and the read data are launched on the falling edge, one and a half
+cycles before the host samples them. The bus clock reaches the I/O registers through
 general routing and the global network, and a launch one cycle ahead of the
 sample leaves too little time for that path. WAIT is low for exactly one
 cycle per register beat, and the beats of a DMA burst change every cycle,
 so half a cycle after each launch the host still samples the value before
 it. The clock and output paths must therefore take at least 5 ns as well
-(see Timing budgets). The data is held for two cycles, with a falling-edge
-register in the fabric between X and X+1.5. The bus pins lie at both ends
+(see Timing budgets). The data of a register read is held for two cycles,
+with a falling-edge register in the fabric between X and X+1.5. The bus pins lie at both ends
 of the bottom edge, and the routes to their I/O cells take up to about
 5 ns, so every route from that falling-edge register to an I/O register is
 given a whole cycle.
@@ -281,8 +281,12 @@ Routed figures
 ~~~~~~~~~~~~~~
 
 The figures below were read by ``flow/host_budget.py`` from the full-size
-run of commit e2af501 on seed 1, whose WAIT register is on the rising
-edge of its I/O cell. They are given without the tree.
+run of commit e2af501 on seed 1, whose WAIT register is on the rising edge
+of its I/O cell, and from the run of commit c4ab56a on seed 1 (input hash
+1a9ec62bb7a62692, nextpnr given three threads), whose WAIT register is on
+the falling edge. The two runs
+gave the same placement, routes and figures, apart from the edge of that
+register. The figures are given without the tree.
 
 =================================== ======= =======
 Figure                              Min ns  Max ns
@@ -301,7 +305,7 @@ placer put it 41 columns from the pin, and its route takes 2.2 to 2.4 ns.
 
 The budgets are listed below at their worst pin, with the tree at 0.0 to
 1.5 ns. The WAIT rows are given for the rising-edge launch of e2af501 and
-for the falling-edge launch that replaced it, on the same routed delays.
+for the falling-edge launch of c4ab56a.
 
 =============== ============ ====================== ========= ========
 Check           Worst pin    Requirement            Figure ns Slack ns
@@ -352,11 +356,11 @@ falling-edge drive stage to     5.0 ns       10.0 ns      4.899     4.912
 register, falling edge
 =============================== ============ ============ ========= ========
 
-The ``host_ad`` rows are from the routed design of e2af501. There nextpnr
-reports the enable path (5.00 ns with its 0.1 ns setup) as the critical
-path of ``host_clk`` against half a cycle and gives the clock 100.02 MHz.
-The ``host_wait`` row uses the routed delays of e2af501 with the register
-on the falling edge, and nextpnr will time that path over a whole cycle.
+The rows are from the run of c4ab56a, and the ``host_ad`` rows are the
+same in that of e2af501. In both, nextpnr reports the enable path (5.00 ns
+with its 0.1 ns setup) as the critical path of ``host_clk`` against half a
+cycle and gives the clock 100.02 MHz, and it times the ``host_wait`` path
+over a whole cycle.
 
 The project's timing check keeps nextpnr's figure for ``host_clk`` as it
 is, so the ``host_ad`` paths are held to half a cycle there, which is

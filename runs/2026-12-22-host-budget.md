@@ -50,11 +50,40 @@ only, and its host model samples the outputs 8 ns after the launching edge.
 Without that delay the model saw WAIT one edge early, and a register read
 took 12 cycles instead of 13 while every check still passed.
 
+## Run of the changed design
+
+The changed design (commit c4ab56a) was run at full size on seed 1, with
+nextpnr given `--threads 3` on top of the Makefile's options, so that it
+kept to three cores.
+
+    make full BUILD=build/flow-wait PNR_OPTIONS='$(DEVICE) --lpf $(LPF) --placer static
+        --pre-place $(FLOORPLAN) --router router2 --router2-alt-weights
+        --freq $(UNCONSTRAINED_MHZ) --threads 3'
+
+Its summary names commit 5847295 with local changes, because the later
+commits and the edit in the working tree changed only documents and the
+timing check, which the run read when it wrote its reports. The input hash
+is 1a9ec62bb7a62692. Placement, routes and every clock's figure are the
+same as in the run of e2af501 (`host_clk` 100.02 MHz, `dp_clk` 87.29 MHz
+and `tx_sclk` 146.89 MHz, which still fail), and the bus figures read from
+it equal those of e2af501 apart from the edge of the WAIT register. The
+script passed on it:
+
+    | wait       | setup   | host_wait    | t_clk + t_out < 11.000       |     8.166 |    2.834 | PASS   |
+    | wait       | hold    | host_wait    | t_clk + t_out > 5.000        |     6.097 |    1.097 | PASS   |
+    | fabric     | data    | host_wait    | rising to falling, 5.0 ns    |     2.636 |    2.217 | PASS   |
+    Every check holds for a clock tree of 0.000 to 3.358 ns.
+    host_budget: PASS
+
+`make full` then failed on nextpnr and the timing check only:
+
+    report: nextpnr failed (exit code 1)
+    report: timing check failed (exit code 1)
+    report: seed1 FAIL
+
 ## Before and after
 
-The after column uses the routed delays of e2af501 with the WAIT register
-on the falling edge. The changed RTL has not been placed and routed at full
-size.
+The before column is the run of e2af501, the after column that of c4ab56a.
 
 | Check | Requirement | Before, slack ns | After, slack ns |
 |---|---|---:|---:|
@@ -93,8 +122,8 @@ It now prints a note for such a path:
 
 ## Not checked
 
-- No full-size run of the changed RTL. The figures after the fix are the
-  routed delays of e2af501 with the register's edge changed.
+- The run of c4ab56a used `--threads 3`, so its input hash differs from
+  that of a plain `make full`. The other seeds were not run.
 - The global buffer and the clock tree are assumed. The I/O timing tables
   of the ECP5 family data sheet were not available.
 - The Trellis figures are those of the side I/O cells, applied to the
@@ -102,5 +131,3 @@ It now prints a note for such a path:
   setting.
 - The window's limits are checked only against routed delays. The
   testbench runs with one output delay inside the window.
-- `tb/top/run.sh all` was run with the changed RTL and host model, see the
-  commit that changed them.
