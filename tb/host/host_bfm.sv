@@ -6,9 +6,9 @@
 `timescale 1ps / 1ps
 
 module host_bfm #(
-  parameter int PERIOD_PS  = 10_000,
-  parameter int WAIT_LIMIT = 4_096,
-  parameter int RETURN_PS  = 7_000
+  parameter int PERIOD_PS       = 10_000,
+  parameter int WAIT_LIMIT      = 4_096,
+  parameter int OUTPUT_DELAY_PS = 8_000
 ) (
   output logic        host_clk,
   output logic        host_cs_n,
@@ -36,15 +36,15 @@ module host_bfm #(
 
   assign host_ad = driving ? drive_value : 16'hzzzz;
 
-  // The interface's outputs reach the host's pins RETURN_PS after the host's
-  // clock edge (clock flight, clock route, output register and buffer, and
-  // flight back). A DMA beat is on AD for one cycle only and is sampled one
-  // and a half cycles after its launch, so it needs this delay.
+  // The interface launches WAIT and read data on the falling edge and relies
+  // on its clock and output paths to hold them past the next rising edge, so
+  // the host samples copies delayed by those paths and the board flight
+  // (7.1 to 9.2 ns with the routed design of e2af501 and the assumed tree).
   logic        wait_seen;
   logic [15:0] ad_seen;
 
-  assign #(RETURN_PS) wait_seen = host_wait;
-  assign #(RETURN_PS) ad_seen   = host_ad;
+  always @(host_wait) wait_seen <= #(OUTPUT_DELAY_PS) host_wait;
+  always @(host_ad)   ad_seen   <= #(OUTPUT_DELAY_PS) host_ad;
 
   initial begin
     host_clk    = 1'b0;
