@@ -91,8 +91,10 @@ module lane_monitor #(
   // ---- Block sums ----
   // ==========================================================================
 
-  // Squares and sums, one sample a cycle for each branch
-  logic [1:0]            s1_valid, s1_first;
+  // Squares and sums, one sample a cycle for each branch. The writer's
+  // signals only load the first registers, because its write strobe is
+  // one of the lane's slowest paths.
+  logic [1:0]            s1_valid, s1_restart, s1_hole, s1_first;
   logic signed [11:0]    s1_i     [2], s1_q [2];
   logic [BLOCK_BITS-1:0] s1_block [2];
   logic [BLOCK_BITS-1:0] last_block [2];
@@ -112,24 +114,26 @@ module lane_monitor #(
   logic [BLOCK_BITS-1:0] open_block [2];
   logic [1:0]            open;
 
-  // A restart always opens a new block, even in the block that is open, so
-  // that no index is counted twice in one block.
   always_ff @(posedge clk) begin
     for (int x = 0; x < 2; x++) begin
-      logic [BLOCK_BITS-1:0] block;
-      block = wr_index[x][16:LOG2_FRAME];
-
-      s1_valid[x] <= wr_valid[x] && !rst;
-      s1_first[x] <= !seen[x] || wr_restart[x] || block != last_block[x];
-      s1_i[x]     <= wr_sample[x][23:12];
-      s1_q[x]     <= wr_sample[x][11:0];
-      s1_block[x] <= block;
+      s1_valid[x]   <= wr_valid[x] && !rst;
+      s1_restart[x] <= wr_restart[x];
+      s1_hole[x]    <= wr_hole[x];
+      s1_i[x]       <= wr_sample[x][23:12];
+      s1_q[x]       <= wr_sample[x][11:0];
+      s1_block[x]   <= wr_index[x][16:LOG2_FRAME];
 
       if (rst)              seen[x] <= 1'b0;
-      else if (wr_valid[x]) seen[x] <= 1'b1;
-      if (wr_valid[x]) last_block[x] <= block;
+      else if (s1_valid[x]) seen[x] <= 1'b1;
+      if (s1_valid[x]) last_block[x] <= s1_block[x];
     end
   end
+
+  // A restart always opens a new block, even in the block that is open, so
+  // that no index is counted twice in one block.
+  always_comb
+    for (int x = 0; x < 2; x++)
+      s1_first[x] = !seen[x] || s1_restart[x] || s1_block[x] != last_block[x];
 
   // ---- Squares ----
 
@@ -317,7 +321,7 @@ module lane_monitor #(
   always_comb begin
     count_events = '0;
     for (int x = 0; x < 2; x++) begin
-      count_events[x]     = wr_valid[x] && wr_hole[x];
+      count_events[x]     = s1_valid[x] && s1_hole[x];
       count_events[2 + x] = up_q[x] && !up[x];
     end
     if (record_done) count_events[{1'b1, record_done_ring[0], record_done_ring[1]}] = 1'b1;
