@@ -229,18 +229,18 @@ write, are compared with a copy of the RAM. Three cases run, with F of 512
 and 2,048 and with the branches writing in the same cycles.
 
 The resources of the unit out of context (yosys ``synth_ecp5 -nowidelut``
-and nextpnr-ecp5 ``--pack-only``, commit 57af245) are listed below. Lanes
+and nextpnr-ecp5 ``--pack-only``, commit e3fd15a) are listed below. Lanes
 1 to 3 have no threshold read-back.
 
 ================ ============ ========== ====== ==========
 Unit             TRELLIS_COMB TRELLIS_FF DP16KD MULT18X18D
 ================ ============ ========== ====== ==========
-lane 0           918          838        1      4
-lanes 1 to 3     852          838        1      4
+lane 0           938          840        1      4
+lanes 1 to 3     864          840        1      4
 ================ ============ ========== ====== ==========
 
-Placed and routed alone at 122 MHz, the unit reaches 160.8 MHz on seed 1
-and 167.9 MHz on seed 2 (commit 57af245).
+Placed and routed alone at 122 MHz, the unit reaches 168.1 MHz on seed 1
+and 161.6 MHz on seed 2 (commit e3fd15a).
 
 The pack step of the whole design (``make synth pack``) gives the figures
 below before and after the monitors.
@@ -251,10 +251,11 @@ Commit  Content                 TRELLIS_COMB     TRELLIS_FF DP16KD MULT18X18D
 d72a4a4 before                  65,210 (78.0%)   52,805     136    96
 550a255 first monitors          69,085 (82.6%)   55,989     140    112
 57af245 counts in LUT RAM       68,670 (82.1%)   55,617     140    112
+e3fd15a inputs registered first 68,682 (82.1%)   55,633     140    112
 ======= ======================= ================ ========== ====== ==========
 
-The four units add 3,460 combinational cells, so the design exceeds 80% of
-the device's combinational cells (66,912) by 1,758. In each unit the
+The four units add 3,472 combinational cells, so the design exceeds 80% of
+the device's combinational cells (66,912) by 1,770. In each unit the
 sample path's carry chains (the sum of the squares and the block sums of
 both branches, 90 carry cells) take 180 cells, and the value select, the
 alarm comparator, the sequencers and the register decode take most of the
