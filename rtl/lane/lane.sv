@@ -67,7 +67,7 @@ module lane
   logic [1:0]         ready;
   logic [7:0]         quality [2];
 
-  logic [1:0]         ahead, done;
+  logic [1:0]         early, early_valid, done;
   logic signed [15:0] z_i [2], z_q [2];
   logic [1:0]         valid;
   logic [16:0]        read_index [2];
@@ -141,7 +141,8 @@ module lane
       .rd_word        (rd_word[x]),
       .aligned        (aligned[x]),
       .position       (position[x]),
-      .ahead          (ahead[x]),
+      .early          (early[x]),
+      .early_valid    (early_valid[x]),
       .done           (done[x]),
       .z_i            (z_i[x]),
       .z_q            (z_q[x]),
@@ -184,7 +185,7 @@ module lane
 
   // Samples refused by a full transmitter FIFO are counted there
   logic unused;
-  assign unused = ^{out_full, ahead[1], done[1], cfg.enable, cfg.force_branch, cfg.lockout,
+  assign unused = ^{out_full, early[1], done[1], cfg.enable, cfg.force_branch, cfg.lockout,
                     cfg.manual, cfg.quality_en, cfg.margin, cfg.hold};
 
   always_ff @(posedge clk) begin
@@ -217,24 +218,25 @@ module lane
 
   // ---- Switch ----
 
+  // The switch decides in the cycle before the decision is due, so it takes
+  // the band from stage DEPTH - 1, and the qualities from DEPTH - 3 for its
+  // margin tests.
   logic [7:0] quality_band [2];
-  assign quality_band[0] = band[DEPTH-1].quality0;
-  assign quality_band[1] = band[DEPTH-1].quality1;
+  assign quality_band[0] = band[DEPTH-3].quality0;
+  assign quality_band[1] = band[DEPTH-3].quality1;
 
   lane_switch u_switch (
     .clk, .rst,
-    .ahead          (ahead[0]),
-    .done           (done[0]),
-    .valid          (valid),
-    .z_i            (z_i),
-    .z_q            (z_q),
-    .quality        (quality_band),
-    .ahead_boundary (band[DEPTH-1].boundary),
-    .ahead_idle     (band[DEPTH-1].idle),
-    .ready          (band[DEPTH].ready),
-    .boundary       (band[DEPTH].boundary),
-    .start          (band[DEPTH].start),
-    .start_branch   (band[DEPTH].start_branch),
+    .early              (early[0]),
+    .early_valid        (early_valid),
+    .early_quality      (quality_band),
+    .ahead_ready        (band[DEPTH-1].ready),
+    .ahead_boundary     (band[DEPTH-1].boundary),
+    .ahead_start        (band[DEPTH-1].start),
+    .ahead_start_branch (band[DEPTH-1].start_branch),
+    .ahead_idle         (band[DEPTH-1].idle),
+    .z_i                (z_i),
+    .z_q                (z_q),
     .cfg_commit,
     .commit,
     .loaded,

@@ -32,7 +32,8 @@ module lane_aligner #(
   output logic               aligned,
   output logic [56:0]        position,
 
-  output logic               ahead,
+  output logic               early,
+  output logic               early_valid,
   output logic               done,
   output logic signed [15:0] z_i,
   output logic signed [15:0] z_q,
@@ -455,9 +456,10 @@ module lane_aligner #(
     if (stage[12]) z_q <= valid_pipe[12] ? saturate16w(turn_rounded) : 16'sd0;
   end
 
-  assign ahead      = stage[12];
-  assign done       = stage[13];
-  assign valid      = valid_pipe[13];
-  assign read_index = index_pipe[13];
+  assign early       = stage[11];
+  assign early_valid = valid_pipe[11];
+  assign done        = stage[13];
+  assign valid       = valid_pipe[13];
+  assign read_index  = index_pipe[13];
 
 endmodule

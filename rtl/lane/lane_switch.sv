@@ -9,18 +9,16 @@ module lane_switch
   input  logic               clk,
   input  logic               rst,
 
-  input  logic               ahead,
-  input  logic               done,
-  input  logic [1:0]         valid,
+  input  logic               early,
+  input  logic [1:0]         early_valid,
+  input  logic [7:0]         early_quality [2],
+  input  logic [1:0]         ahead_ready,
+  input  logic               ahead_boundary,
+  input  logic               ahead_start,
+  input  logic               ahead_start_branch,
+  input  logic               ahead_idle,
   input  logic signed [15:0] z_i [2],
   input  logic signed [15:0] z_q [2],
-  input  logic [7:0]         quality [2],
-  input  logic               ahead_boundary,
-  input  logic               ahead_idle,
-  input  logic [1:0]         ready,
-  input  logic               boundary,
-  input  logic               start,
-  input  logic               start_branch,
 
   input  lane_cfg_t          cfg_commit,
   input  logic               commit,
@@ -42,17 +40,25 @@ module lane_switch
                                       manual: 1'b0, quality_en: 1'b1, delay: 12'd2560,
                                       margin: 8'd12, hold: 8'd4};
 
-  lane_cfg_t  pending_cfg, next_cfg;
-  logic       pending, load_next;
-  logic       commit_held;
-  lane_cfg_t  commit_cfg;
-  logic       manual_pending;
-  logic [7:0] hold_count;
-  logic       hold_reached;
-  logic [1:0] better_than;
+  typedef struct packed {
+    logic       active;
+    logic       lost;
+    logic       switched;
+    logic       hit;
+    logic [7:0] hold;
+    logic       manual;
+    logic [7:0] state;
+  } decision_t;
+
+  lane_cfg_t          pending_cfg, next_cfg;
+  logic               pending, load_next;
+  logic               commit_held;
+  lane_cfg_t          commit_cfg;
+  logic               manual_pending;
+  logic [7:0]         hold_count;
+  decision_t          decided;
   logic signed [15:0] chosen_i, chosen_q;
-  logic       chosen_zero, chosen_enable;
-  logic       done_last;
+  logic               chosen_zero, chosen_enable;
 
   function automatic logic signed [11:0] to_output(logic signed [15:0] value);
     logic signed [16:0] rounded;
@@ -62,27 +68,154 @@ module lane_switch
     else                           return rounded[11:0];
   endfunction
 
+  // ---- Strobes ----
+
+  // ahead and done copy aligner stages 12 and 13 inside the switch, so the
+  // enables of the decision registers start beside them.
+  logic ahead, done, done_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead     <= 1'b0;
+      done      <= 1'b0;
+      done_last <= 1'b0;
+    end else begin
+      ahead     <= early;
+      done      <= ahead;
+      done_last <= done;
+    end
+  end
+
+  // ---- Two cycles before the decision ----
+
+  // VALID is final from aligner stage 4 on. It is taken from stage 11 into
+  // a register of the switch, because the aligners are placed away from it.
+  logic [1:0] ahead_valid;
+
+  always_ff @(posedge clk) ahead_valid <= early_valid;
+
+  // ---- Margin and HOLD tests ----
+
+  // The tests are registered in every cycle from the values that the
+  // pending set, the loaded set and the count will hold in the next one,
+  // so they are ready in the cycle before a decision. lead[x] is the
+  // quality of branch x over the other one, and better_*[x] means that x
+  // beats the other by the margin. HOLD 0 acts as 1, which the 9-bit
+  // compare gives by itself.
+  logic signed [8:0] lead [2];
+  logic [7:0]        pending_margin, pending_hold, loaded_margin, loaded_hold, count_next;
+  logic [1:0]        better_pending, better_loaded;
+  logic              reached_pending, reached_loaded;
+
+  always_comb begin
+    pending_margin = pending_cfg.margin;
+    pending_hold   = pending_cfg.hold;
+    if (commit && !ahead && !commit_held) begin
+      pending_margin = cfg_commit.margin;
+      pending_hold   = cfg_commit.hold;
+    end else if (!commit && commit_held && !ahead) begin
+      pending_margin = commit_cfg.margin;
+      pending_hold   = commit_cfg.hold;
+    end
+    loaded_margin = done ? next_cfg.margin : cfg.margin;
+    loaded_hold   = done ? next_cfg.hold : cfg.hold;
+    count_next    = done ? decided.hold : hold_count;
+  end
+
+  always_ff @(posedge clk) begin
+    lead[0] <= 9'(early_quality[0]) - 9'(early_quality[1]);
+    lead[1] <= 9'(early_quality[1]) - 9'(early_quality[0]);
+    for (int x = 0; x < 2; x++) begin
+      better_pending[x] <= lead[x] >= $signed({1'b0, pending_margin});
+      better_loaded[x]  <= lead[x] >= $signed({1'b0, loaded_margin});
+    end
+    reached_pending <= 9'(count_next) + 9'd1 >= 9'(pending_hold);
+    reached_loaded  <= 9'(count_next) + 9'd1 >= 9'(loaded_hold);
+  end
+
   // ---- Cycle before the decision ----
 
-  // The set to load and the quality comparisons are prepared a cycle early
-  // from the tick's side band. better_than[x] means branch x beats the
-  // other by the margin.
+  // The rules run once on the pending set and once on the loaded one, and
+  // the set that loads picks the result. The tick before has written its
+  // decision by now, because ticks are at least two cycles apart.
+  function automatic decision_t decide(logic [1:0] lockout, logic [1:0] force_branch,
+                                       logic quality_en, logic [1:0] better_than,
+                                       logic hold_reached, logic manual_armed);
+    logic [1:0] selectable;
+    logic [7:0] hold_now;
+    logic       a, s, forced_branch, switched, hit, better, manual_now, held;
+
+    selectable    = ahead_valid & ~lockout;
+    a             = active;
+    s             = !active;
+    forced_branch = force_branch == 2'd2;
+    switched      = 1'b0;
+    hit           = 1'b0;
+    hold_now      = hold_count;
+    manual_now    = manual_armed;
+
+    // Priorities: start, hard failure, force, quality, manual
+    if (ahead_start) begin
+      a        = ahead_start_branch;
+      hold_now = '0;
+    end else if (!selectable[a] && selectable[s]) begin
+      a        = s;
+      switched = 1'b1;
+      hit      = !ahead_ready[s];
+    end else if (selectable[a] && ahead_boundary) begin
+      if (force_branch == 2'd1 || force_branch == 2'd2) begin
+        hold_now = '0;
+        if (forced_branch != a && selectable[forced_branch] && ahead_ready[forced_branch]) begin
+          a        = forced_branch;
+          switched = 1'b1;
+        end
+      end else begin
+        better   = quality_en && selectable[s] && ahead_ready[s] && better_than[s];
+        hold_now = better ? hold_count + 8'd1 : 8'd0;
+        if ((better && hold_reached) || (manual_now && selectable[s] && ahead_ready[s])) begin
+          a        = s;
+          switched = 1'b1;
+        end
+      end
+    end
+
+    if (switched) begin
+      hold_now   = '0;
+      manual_now = 1'b0;
+    end
+
+    held = force_branch == 2'd1 || force_branch == 2'd2 || lockout != 0;
+
+    return '{active: a, lost: !selectable[a], switched: switched, hit: hit, hold: hold_now,
+             manual: manual_now,
+             state: {held, !selectable[a], switched, hit, ahead_ready[!a], ahead_valid[1], ahead_valid[0], a}};
+  endfunction
+
+  logic      use_pending;
+  decision_t from_pending, from_loaded;
+
+  always_comb begin
+    use_pending = pending && (ahead_boundary || ahead_idle || !cfg.enable);
+
+    // A waiting manual request outlives later loads. The register file
+    // clears the bit in the shadow at Go, so every later set has it clear.
+    from_pending = decide(pending_cfg.lockout, pending_cfg.force_branch, pending_cfg.quality_en,
+                          better_pending, reached_pending, manual_pending || pending_cfg.manual);
+    from_loaded  = decide(cfg.lockout, cfg.force_branch, cfg.quality_en,
+                          better_loaded, reached_loaded, manual_pending);
+  end
+
   always_ff @(posedge clk) begin
     if (ahead) begin
-      lane_cfg_t candidate;
-      logic      use_pending;
-      use_pending = pending && (ahead_boundary || ahead_idle || !cfg.enable);
-      candidate   = use_pending ? pending_cfg : cfg;
-      next_cfg    <= candidate;
-      load_next   <= use_pending;
-      hold_reached <= 9'(hold_count) + 9'd1 >= ((candidate.hold == 0) ? 9'd1 : 9'(candidate.hold));
-      better_than[0] <= 9'(quality[0]) >= 9'(quality[1]) + 9'(candidate.margin);
-      better_than[1] <= 9'(quality[1]) >= 9'(quality[0]) + 9'(candidate.margin);
+      next_cfg  <= use_pending ? pending_cfg : cfg;
+      load_next <= use_pending;
+      decided   <= use_pending ? from_pending : from_loaded;
     end
   end
 
   // ---- Decision ----
 
+  // Only the branch choice of the samples is left for this cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg            <= CFG_RESET;
@@ -109,72 +242,24 @@ module lane_switch
       hit_pulse    <= 1'b0;
 
       if (done) begin
-        logic       manual_now;
-        logic [7:0] hold_now;
-        logic [1:0] selectable;
-        logic       a, s, forced_branch, switched, hit, held, better;
-
-        // A waiting manual request outlives later loads. The register file
-        // clears the bit in the shadow at Go, so every later set has it clear.
-        manual_now = manual_pending || (load_next && next_cfg.manual);
         if (load_next) begin
           pending <= 1'b0;
           loaded  <= 1'b1;
         end
-
-        selectable = valid & ~next_cfg.lockout;
-        a          = active;
-        s          = !active;
-        switched   = 1'b0;
-        hit        = 1'b0;
-        hold_now   = hold_count;
-
-        // Priorities: start, hard failure, force, quality, manual
-        if (start) begin
-          a        = start_branch;
-          hold_now = '0;
-        end else if (!selectable[a] && selectable[s]) begin
-          a        = s;
-          switched = 1'b1;
-          hit      = !ready[s];
-        end else if (selectable[a] && boundary) begin
-          if (next_cfg.force_branch == 2'd1 || next_cfg.force_branch == 2'd2) begin
-            hold_now      = '0;
-            forced_branch = next_cfg.force_branch == 2'd2;
-            if (forced_branch != a && selectable[forced_branch] && ready[forced_branch]) begin
-              a        = forced_branch;
-              switched = 1'b1;
-            end
-          end else begin
-            better   = next_cfg.quality_en && selectable[s] && ready[s] && better_than[s];
-            hold_now = better ? hold_count + 8'd1 : 8'd0;
-            if ((better && hold_reached) || (manual_now && selectable[s] && ready[s])) begin
-              a        = s;
-              switched = 1'b1;
-            end
-          end
-        end
-
-        if (switched) begin
-          hold_now   = '0;
-          manual_now = 1'b0;
-          switch_count <= switch_count + 16'd1;
-          if (hit) hit_count <= hit_count + 16'd1;
-        end
-
-        held = next_cfg.force_branch == 2'd1 || next_cfg.force_branch == 2'd2 || next_cfg.lockout != 0;
+        if (decided.switched) switch_count <= switch_count + 16'd1;
+        if (decided.hit)      hit_count    <= hit_count + 16'd1;
 
         cfg            <= next_cfg;
-        manual_pending <= manual_now;
-        hold_count     <= hold_now;
-        active         <= a;
-        lost           <= !selectable[a];
-        switch_pulse   <= switched;
-        hit_pulse      <= hit;
-        state          <= {held, !selectable[a], switched, hit, ready[!a], valid[1], valid[0], a};
-        chosen_i       <= a ? z_i[1] : z_i[0];
-        chosen_q       <= a ? z_q[1] : z_q[0];
-        chosen_zero    <= !selectable[a];
+        manual_pending <= decided.manual;
+        hold_count     <= decided.hold;
+        active         <= decided.active;
+        lost           <= decided.lost;
+        switch_pulse   <= decided.switched;
+        hit_pulse      <= decided.hit;
+        state          <= decided.state;
+        chosen_i       <= decided.active ? z_i[1] : z_i[0];
+        chosen_q       <= decided.active ? z_q[1] : z_q[0];
+        chosen_zero    <= decided.lost;
         chosen_enable  <= next_cfg.enable;
       end
 
@@ -210,9 +295,15 @@ module lane_switch
     end
   end
 
+`ifndef SYNTHESIS
+  // ---- Tick spacing check ----
+
+  // The decision of a tick reads the state written by the tick before, so
+  // simulation stops if the two overlap.
   always_ff @(posedge clk) begin
-    if (rst) done_last <= 1'b0;
-    else     done_last <= done;
+    if (!rst && ahead && done)
+      $fatal(1, "lane_switch: decisions of two ticks in consecutive cycles");
   end
+`endif
 
 endmodule
