@@ -112,10 +112,12 @@ module tx_framer
   // ---- Payload ----
 
   // Three words carry sample n of all four carriers (slots 4n to 4n+3).
-  // The group counter runs one word ahead of the word being assembled,
-  // because the slots are read into a register first.
-  logic [4:0]          group;
-  logic [1:0]          phase;
+  // The group counter runs two words ahead of the word being assembled,
+  // because each stage memory is read into a register and then into its
+  // slot. It is kept in one copy beside each stage memory, and phase_ahead
+  // and header_ahead lead phase and at_header by a cycle to steer it.
+  logic [1:0]          phase, phase_ahead;
+  logic                header_ahead;
   logic [1:0]          slot_phase;
   logic [4:0]          remaining [CARRIERS];
   logic [CARRIERS-1:0] present;
@@ -124,38 +126,69 @@ module tx_framer
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      group <= '0;
-      phase <= '0;
+      header_ahead <= 1'b0;
+      phase_ahead  <= 2'd1;
+      phase        <= '0;
+    end else begin
+      header_ahead <= position == WORD_HEADER - 7'd2;
+      phase_ahead  <= (header_ahead || phase_ahead == 2'd2) ? 2'd0 : phase_ahead + 1'b1;
+      phase        <= phase_ahead;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
       for (int c = 0; c < CARRIERS; c++) begin
         remaining[c] <= '0;
         present[c]   <= 1'b0;
       end
     end else if (at_header) begin
-      group <= '0;
-      phase <= '0;
       for (int c = 0; c < CARRIERS; c++) begin
         remaining[c] <= frame_samples[c];
         present[c]   <= frame_samples[c] != '0;
       end
     end else if (phase == 2'd2) begin
-      group <= group + 1'b1;
-      phase <= '0;
       for (int c = 0; c < CARRIERS; c++) begin
         if (present[c]) remaining[c] <= remaining[c] - 1'b1;
         present[c] <= remaining[c] > 5'd1;
       end
-    end else begin
-      phase <= phase + 1'b1;
     end
 
+  // A sample is read one cycle before its slot is loaded, and it is
+  // written long after its last read, so the early read sees the same word.
   for (genvar c = 0; c < CARRIERS; c++) begin : g_stage
-    logic [23:0] stage [32];
+    logic [23:0]           stage [32];
+    logic [23:0]           stage_word;
+    (* keep *) logic [4:0] group;
 
     always_ff @(posedge clk)
       if (fifo_pop[c]) stage[gather_count[c]] <= fifo_data[c][23:0];
 
-    always_ff @(posedge clk)
-      slot[c] <= present[c] ? stage[group] : '0;
+    always_ff @(posedge clk or posedge rst)
+      if (rst)                      group <= '0;
+      else if (header_ahead)        group <= '0;
+      else if (phase_ahead == 2'd2) group <= group + 1'b1;
+
+    always_ff @(posedge clk) begin
+      stage_word <= stage[group];
+      slot[c]    <= present[c] ? stage_word : '0;
+    end
+
+`ifndef SYNTHESIS
+    // ---- Early read check ----
+
+    // A word written in the cycle of its read is missed by that read, so
+    // simulation stops if the read is then loaded into a slot.
+    logic overlap;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        overlap <= 1'b0;
+      end else begin
+        overlap <= fifo_pop[c] && gather_count[c] == group;
+        if (overlap && present[c])
+          $fatal(1, "tx_framer: stage %0d written in the cycle of its read", c);
+      end
+`endif
   end
 
   always_ff @(posedge clk)
