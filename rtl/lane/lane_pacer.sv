@@ -519,13 +519,21 @@ module lane_pacer (
   assign drop          = (start || abandon) && state != IDLE && (state == MEASURE_WRAP || !measuring);
   assign state_next    = drop ? IDLE : state_planned;
 
+  // The word of the step after each step is formed for all steps at once
+  // and picked by the step, so the decode of a step does not follow the
+  // choice of it.
+  control_t following [32];
+
+  always_comb
+    for (int n = 0; n < 32; n++) following[n] = decode(decode(sequence_t'(n)).state_next).control;
+
   always_ff @(posedge clk) begin
     if (rst || drop) begin
       state   <= IDLE;
       control <= decode(IDLE).control;
     end else begin
       state   <= state_planned;
-      control <= decode(state_planned).control;
+      control <= following[state];
     end
 
     if (rst || state_next == IDLE)           abandon <= 1'b0;
