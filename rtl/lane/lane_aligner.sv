@@ -103,17 +103,23 @@ module lane_aligner #(
 
   // ---- Advance ----
 
+  // The whole sums and their wraps are formed for both carries out of the
+  // fraction beside the fraction sum, and the carry picks one of them.
   logic [40:0] fraction_sum;
-  logic [18:0] whole_sum [3];
+  logic [18:0] whole_sum [2][3];
+  logic [16:0] whole_wrapped [2];
   logic [16:0] whole_next;
 
   always_comb begin
     fraction_sum = {1'b0, p_reg[39:0]} + {1'b0, step_fraction};
-    for (int n = 0; n < 3; n++)
-      whole_sum[n] = {1'b0, p_reg[56:40], 1'b1} + {step_whole[n], fraction_sum[40]};
-    if (whole_sum[0][18])       whole_next = whole_sum[2][17:1];
-    else if (!whole_sum[1][18]) whole_next = whole_sum[1][17:1];
-    else                        whole_next = whole_sum[0][17:1];
+    for (int c = 0; c < 2; c++) begin
+      for (int n = 0; n < 3; n++)
+        whole_sum[c][n] = {1'b0, p_reg[56:40], 1'b1} + {step_whole[n], 1'(c)};
+      if (whole_sum[c][0][18])       whole_wrapped[c] = whole_sum[c][2][17:1];
+      else if (!whole_sum[c][1][18]) whole_wrapped[c] = whole_sum[c][1][17:1];
+      else                           whole_wrapped[c] = whole_sum[c][0][17:1];
+    end
+    whole_next = whole_wrapped[fraction_sum[40]];
   end
 
   // An underrun seen at stage 2 belongs to a tick before any alignment
