@@ -137,6 +137,12 @@ After the tick, ``P += 2^40 + R`` and ``THETA += OMEGA``. A loop update that
 is applied at tick *k* sets R and OMEGA before this step and adds its
 position and phase corrections to it.
 
+The advance is made in the cycle after the strobe, so the next strobe,
+two cycles later at the earliest, reads the new P. The whole part of P is
+summed for both values of the carry out of the fraction, beside the
+fraction sum, and wrapped modulo 79,872 for each, so the carry only picks
+one of two finished values and the loop holds a single 40-bit carry chain.
+
 The tick at which the aligner reads a sample outside its branch's window, or
 a sample whose valid bit is clear, makes that branch invalid for the tick.
 

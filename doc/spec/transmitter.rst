@@ -69,6 +69,13 @@ increments by one per frame.
 Payload words 4+3n to 6+3n carry sample *n* of carriers 0 to 3, which are
 slots 4n to 4n+3. A slot beyond its carrier's count is sent as zero.
 
+Each staging memory is read into a register of its own one cycle before the
+slot register is loaded, at a copy of the group counter (the sample number
+*n*) kept beside it. The early read returns the same word, because sample
+*m* is written at word 45+m or later and read for the last time at word
+5+3m. Simulation stops if a word written in the cycle of its read would be
+loaded into a slot.
+
 The CRC step is split into the share of the register and the share of the
 word. The word's share is registered one cycle ahead, so neither XOR tree
 has more than 32 inputs at 150 MHz.
@@ -208,3 +215,12 @@ and gather registers through five LUT levels.
 The unit uses 2,058 LUT positions (1,404 LUT4, 124 carry cells and 48
 distributed RAM blocks), 1,454 flip-flops and 4 EBRs. The four-entry queues
 hold 512 of the flip-flops.
+
+In the full-size runs of commits 13b1081 and e2af501 the worst ``tx_sclk``
+path ran from the group counter through a staging memory to its slot
+register, with 4.5 to 5.1 ns spent on routing in the transmitter's corner.
+Commit 580977d gave each staging memory its read register and its own copy
+of the counter, which adds 113 flip-flops. Out of context, with the static
+placer on seeds 1 and 2, ``tx_sclk`` then reached 221.0 and 242.0 MHz,
+against 238.8 and 225.0 MHz for commit c0f39de. Out of context the unit is
+not crowded, so these runs do not show the routing of the full-size design.
