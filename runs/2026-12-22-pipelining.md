@@ -1,0 +1,160 @@
+# Pipelining of the worst full-size paths
+
+## 1 Runs
+
+The committed full-size run of e2af501 (`runs/2026-12-21-floorplan.md`)
+reached 87.29 MHz on `dp_clk` against 92 MHz and 146.89 MHz on `tx_sclk`
+against 150 MHz. Four units were changed where its worst paths and the
+out-of-context runs pointed, and each was timed out of context before and
+after with
+
+    make ooc UNIT=<unit> CLK=<MHz> SEED=<1 or 2> BUILD=<folder of the seed>
+
+with both seeds side by side. The `ooc` target keeps one folder per unit,
+so each seed had its own build folder. `lane_switch`, `lane_aligner` and
+`lane_pacer` ran at 122 MHz, `tx_framer` at 200 MHz and `tx_core` at 122
+MHz with `CLOCKS="tx_sclk=200"`. The before figures are of c0f39de, the
+after figures of the commit that last changed the unit. Tools: Yosys
+0.69+post (v0.69), nextpnr-0.11.1, Verilator 5.046.
+
+## 2 Cause and fix
+
+**Switch (146ee22).** The worst `dp_clk` path of the full-size runs ran from
+an aligner's VALID register, placed away from the switch, through seven LUT
+levels of the decision to the chosen sample registers.
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_lane[3].u_lane.branch[0].u_aligner.valid_TRELLIS_FF_Q.Q
+Info:      setup  0.00 11.46 Source g_lane[3].u_lane.u_switch.chosen_q_TRELLIS_FF_Q_4.DI
+Info: 2.02 ns logic, 9.44 ns routing
+```
+
+The switch now works the decision out one cycle early, at stage 12, from
+registers of its own: VALID is taken from aligner stage 11, the band from
+stage 12, and the margin and HOLD tests are registered at the end of stage
+11 from the values that the pending set, the loaded set and the count will
+hold at stage 12 (the quality difference comes from band stage 10). The
+rules run on both sets that can load, and the set picks the result. At
+stage 13 only the branch of the rotated samples is chosen, and every output
+changes in the same cycle as before. Out of context the worst path is now
+inside the stage 12 decision, from switch registers only.
+
+```
+Info:   clk-to-q  0.40  0.40 Source cfg_TRELLIS_FF_Q_6.Q
+Info:      setup  0.00  5.77 Source decided_TRELLIS_FF_Q_9.DI
+Info: 1.84 ns logic, 3.93 ns routing
+```
+
+**Framer (580977d).** The worst `tx_sclk` path of the full-size runs ran
+from the group register through a staging memory's LUT RAM to a slot
+register, with 4.5 to 5.1 ns of routing in the transmitter's corner. The
+group counter now runs a cycle earlier, in one kept copy beside each
+staging memory, and each memory is read into a register of its own before
+its slot. The early read returns the same word because a staging word is
+written long after its last read.
+
+**Aligner (5953200).** The position advance was the aligner's worst path:
+the 40-bit fraction sum, the 19-bit whole sums behind its carry and the
+wrap choice, in one cycle.
+
+```
+Info:   clk-to-q  0.40  0.40 Source step_fraction_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  7.01 Source p_reg_TRELLIS_FF_Q_1.DI
+Info: 3.54 ns logic, 3.47 ns routing
+```
+
+The whole sums and their wraps are now formed for both values of the carry
+beside the fraction sum, and the carry picks one. Taking the advance over
+two cycles was not done, because P feeds the pacer's fill measurement in
+every cycle and must keep the cycle of its update. The phase accumulator
+(one 32-bit sum) is not on the worst paths and was left as it was. The
+worst path is now in the interpolator.
+
+```
+Info:   clk-to-q  0.40  0.40 Source total_TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.18 Source turn_b_y_TRELLIS_FF_Q_10.M
+```
+
+**Pacer (bad6f09).** The choice of the next step and the decode of that
+step's control word were chained, ten LUT levels from the step register
+to the control register.
+
+```
+Info:   clk-to-q  0.40  0.40 Source state_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  8.15 Source control_TRELLIS_FF_Q_25.DI
+Info: 2.19 ns logic, 5.96 ns routing
+```
+
+The control word of the step that follows each step is now formed for all
+32 step codes at once and picked by the step register. The worst path has
+seven LUT levels, from the step register to the abandon flag.
+
+## 3 Checks of the changes
+
+Each changed unit was proved equal to its previous version with Yosys
+(`read_slang` of both versions under different names, `proc`, `flatten`,
+`memory`, `equiv_make`, `equiv_simple -seq 2`, `equiv_induct`,
+`equiv_status -assert`). The switch was proved in an environment of two
+wrappers that derive the strobes from one stage 11 strobe, never high in
+two consecutive cycles, and feed VALID, the qualities and the band through
+free-running shift registers, as the lane does. Each proof was seen to fail
+on a planted fault in a copy. The scripts are not committed.
+
+| Unit | equiv cells | induction | Result | Planted fault | Result |
+|---|---:|---|---|---|---|
+| `lane_switch` | 556 | `-seq 4` | all proven | `>=` made `>` in the margin test of the loaded set | 82 unproven |
+| `lane_switch` | | | | commit landing predicted while a commit is held | 82 unproven |
+| `lane_switch` | | | | HOLD of the loaded set taken without the decision's load | 82 unproven |
+| `lane_pacer` | 1,811 | `-seq 2` | all proven | control word picked by the next step | 55 unproven |
+| `lane_aligner` | 2,734 | `-seq 2` | all proven | wrap test on the wrong copy | 6 unproven |
+| `tx_framer` | 3,605 | `-seq 8` | 96 unproven | | |
+
+The 96 unproven cells of the framer are the slot registers. Their equality
+holds only because a staging word is written long after its last read, a
+property of the frame sequence that a short induction does not reach.
+Simulation stops instead if a word written in the cycle of its read is
+loaded into a slot, which fired on a planted fault that starts the gather
+30 words early. The switch likewise stops simulation if the decisions of
+two ticks overlap, the assumption of its proof. That check fired in the
+lane co-simulation (case `clean`) on a planted pacer step above half a
+turn, which puts ticks in consecutive cycles.
+
+Run on the final commit: `make lint` (38 units and the `read_slang`
+elaboration clean), `bash tb/lane/run.sh` (10 cases and the offset check of
+the parity case, 0 mismatches), `bash tb/lane_control/run.sh` (8 cases and
+927 measurement vectors, 0 mismatches), `bash tb/pacer/run.sh` (all 6 cases
+pass), `bash tb/tx/run.sh` (304 frames, 0 errors, PASS) and the model tests
+(212 passed, 2 expected failures).
+
+## 4 Before and after
+
+Out-of-context Fmax in MHz, with hold met on every run.
+
+| Unit | Clock, target | Seed | c0f39de | After | Commit |
+|---|---|---:|---:|---:|---|
+| `lane_switch` | `clk`, 122 | 1 | 166.56 | 173.43 | 146ee22 |
+| `lane_switch` | `clk`, 122 | 2 | 178.86 | 180.38 | 146ee22 |
+| `lane_aligner` | `clk`, 122 | 1 | 142.65 | 161.92 | 5953200 |
+| `lane_aligner` | `clk`, 122 | 2 | 141.36 | 157.70 | 5953200 |
+| `lane_pacer` | `clk`, 122 | 1 | 122.68 | 148.96 | bad6f09 |
+| `lane_pacer` | `clk`, 122 | 2 | 123.79 | 151.35 | bad6f09 |
+| `tx_framer` | `clk`, 200 | 1 | 271.15 | 257.93 | 580977d |
+| `tx_framer` | `clk`, 200 | 2 | 276.09 | 245.88 | 580977d |
+| `tx_core` | `tx_sclk`, 200 | 1 | 238.78 | 221.04 | 580977d |
+| `tx_core` | `tx_sclk`, 200 | 2 | 225.02 | 242.01 | 580977d |
+
+The framer and the transmitter lose or gain a little out of context, where
+the staging memories were never on the worst path. Their worst paths are
+now the CRC step, the word multiplexer and the gather window. The aligner
+grew by 115 combinational cells per instance (1,530 to 1,645 on seed 1),
+the pacer by 21 and the transmitter by 43, with 113 more flip-flops.
+
+## 5 Not checked
+
+No full-size run was made on these commits, so the effect on the routed
+`dp_clk` and `tx_sclk` paths of the whole design is not known. The top-level
+cases (`tb/top/run.sh all`) were not run for this record.
+
+The lane as a whole (`make ooc UNIT=lane`) was not timed. The equivalence
+scripts and their wrappers are not committed, so the proofs cannot be rerun
+from the repository. The framer's slots are covered by simulation only.
