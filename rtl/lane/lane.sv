@@ -73,7 +73,7 @@ module lane
   logic [16:0]        read_index [2];
 
   lane_cfg_t          cfg;
-  logic               active, lost;
+  logic               active, lost, pair_ok;
 
   // ---- Branches ----
 
@@ -246,6 +246,7 @@ module lane
     .out_valid,
     .out_word,
     .state,
+    .pair_ok,
     .switch_pulse,
     .hit_pulse,
     .switch_count,
@@ -259,7 +260,7 @@ module lane
     .start_branch (start_branch),
     .running      (!idle && !lost),
     .active       (active),
-    .pair_ok      (!lost && state[1] && state[2] && state[3]),
+    .pair_ok      (pair_ok),
     .delay        (cfg.delay),
     .header_seen  (header_seen),
     .header_index (header_index),

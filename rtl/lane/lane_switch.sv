@@ -30,6 +30,7 @@ module lane_switch
   output logic               out_valid,
   output logic [31:0]        out_word,
   output logic [7:0]         state,
+  output logic               pair_ok,
   output logic               switch_pulse,
   output logic               hit_pulse,
   output logic [15:0]        switch_count,
@@ -229,6 +230,7 @@ module lane_switch
       active         <= 1'b0;
       lost           <= 1'b1;
       state          <= 8'h40;
+      pair_ok        <= 1'b0;
       chosen_i       <= '0;
       chosen_q       <= '0;
       chosen_zero    <= 1'b1;
@@ -257,6 +259,7 @@ module lane_switch
         switch_pulse   <= decided.switched;
         hit_pulse      <= decided.hit;
         state          <= decided.state;
+        pair_ok        <= !decided.lost && &decided.state[3:1];
         chosen_i       <= decided.active ? z_i[1] : z_i[0];
         chosen_q       <= decided.active ? z_q[1] : z_q[0];
         chosen_zero    <= decided.lost;
