@@ -89,25 +89,45 @@ The control word of the step that follows each step is now formed for all
 32 step codes at once and picked by the step register. The worst path has
 seven LUT levels, from the step register to the abandon flag.
 
+**Pair flag (fa6009b).** Timed as a whole lane at 122 MHz (seed 1, lane
+control included), the design of 5953200 reached 127.24 MHz, and its worst
+path ran from the switch's LOST register through the pair flag, which the
+lane formed from LOST and three bits of the state word, into the pacer's
+sequence decode.
+
+```
+Info:   clk-to-q  0.40  0.40 Source lost_TRELLIS_FF_Q.Q
+Info:      setup  0.29  7.86 Source u_pacer.abandon_TRELLIS_FF_Q.LSR
+Info: 2.12 ns logic, 5.74 ns routing
+```
+
+The switch now registers the pair flag beside the state word, from the same
+decision, so the pacer sees it in the same cycle as before. The lane then
+reached 123.98 MHz on seed 1, with its worst path from an intake through
+the writer into the pilot search, outside the units of this record.
+
 ## 3 Checks of the changes
 
-Each changed unit was proved equal to its previous version with Yosys
-(`read_slang` of both versions under different names, `proc`, `flatten`,
-`memory`, `equiv_make`, `equiv_simple -seq 2`, `equiv_induct`,
-`equiv_status -assert`). The switch was proved in an environment of two
-wrappers that derive the strobes from one stage 11 strobe, never high in
-two consecutive cycles, and feed VALID, the qualities and the band through
-free-running shift registers, as the lane does. Each proof was seen to fail
-on a planted fault in a copy. The scripts are not committed.
+Each changed unit was proved equal to its version before the change with
+Yosys (`read_slang` of both versions under different names, `proc`,
+`async2sync` for the framer, `flatten`, `memory`, `equiv_make`,
+`equiv_simple -seq 2`, `equiv_induct`, `equiv_status -assert`). The switch
+was proved against the switch of c0f39de in an environment of two wrappers
+that derive the strobes from one stage 11 strobe, never high in two
+consecutive cycles, and feed VALID, the qualities and the band through
+free-running shift registers, as the lane does. The old wrapper also forms
+the pair flag as the lane did. Each proof was seen to fail on a planted
+fault in a copy. The scripts are not committed.
 
-| Unit | equiv cells | induction | Result | Planted fault | Result |
+| Unit and commit | equiv cells | Induction | Result | Planted fault | Result |
 |---|---:|---|---|---|---|
-| `lane_switch` | 556 | `-seq 4` | all proven | `>=` made `>` in the margin test of the loaded set | 82 unproven |
-| `lane_switch` | | | | commit landing predicted while a commit is held | 82 unproven |
-| `lane_switch` | | | | HOLD of the loaded set taken without the decision's load | 82 unproven |
-| `lane_pacer` | 1,811 | `-seq 2` | all proven | control word picked by the next step | 55 unproven |
-| `lane_aligner` | 2,734 | `-seq 2` | all proven | wrap test on the wrong copy | 6 unproven |
-| `tx_framer` | 3,605 | `-seq 8` | 96 unproven | | |
+| `lane_switch` 146ee22 | 556 | `-seq 4` | all proven | `>=` made `>` in the margin test of the loaded set | 82 unproven |
+| | | | | commit landing predicted while a commit is held | 82 unproven |
+| | | | | HOLD of the loaded set taken without the decision's load | 82 unproven |
+| `lane_switch` fa6009b | 557 | `-seq 4` | all proven | pair flag from two bits of the state word | 1 unproven |
+| `lane_pacer` bad6f09 | 1,811 | `-seq 2` | all proven | control word picked by the next step | 55 unproven |
+| `lane_aligner` 5953200 | 2,734 | `-seq 2` | all proven | wrap test on the wrong copy | 6 unproven |
+| `tx_framer` 580977d | 3,605 | `-seq 8` | 96 unproven | | |
 
 The 96 unproven cells of the framer are the slot registers. Their equality
 holds only because a staging word is written long after its last read, a
@@ -119,12 +139,15 @@ two ticks overlap, the assumption of its proof. That check fired in the
 lane co-simulation (case `clean`) on a planted pacer step above half a
 turn, which puts ticks in consecutive cycles.
 
-Run on the final commit: `make lint` (38 units and the `read_slang`
-elaboration clean), `bash tb/lane/run.sh` (10 cases and the offset check of
-the parity case, 0 mismatches), `bash tb/lane_control/run.sh` (8 cases and
-927 measurement vectors, 0 mismatches), `bash tb/pacer/run.sh` (all 6 cases
-pass), `bash tb/tx/run.sh` (304 frames, 0 errors, PASS) and the model tests
-(212 passed, 2 expected failures).
+On fa6009b, `make lint` found the 38 units and the `read_slang`
+elaboration clean, `bash tb/lane/run.sh` passed its 10 cases and the offset
+check of the parity case with 0 mismatches, `bash tb/top/run.sh all`
+printed `top-level cases: 13 passed, 0 failed` (12 cases and the
+self-test), and the model tests gave 212 passed and 2 expected failures.
+`bash tb/lane_control/run.sh` (8 cases and 927 measurement vectors, 0
+mismatches) ran on 5953200, `bash tb/pacer/run.sh` (all 6 cases pass) on
+bad6f09 and `bash tb/tx/run.sh` (304 frames, 0 errors, PASS) on 580977d,
+and none of their sources changed after those commits.
 
 ## 4 Before and after
 
@@ -134,6 +157,8 @@ Out-of-context Fmax in MHz, with hold met on every run.
 |---|---|---:|---:|---:|---|
 | `lane_switch` | `clk`, 122 | 1 | 166.56 | 173.43 | 146ee22 |
 | `lane_switch` | `clk`, 122 | 2 | 178.86 | 180.38 | 146ee22 |
+| `lane_switch` | `clk`, 122 | 1 | 166.56 | 168.18 | fa6009b |
+| `lane_switch` | `clk`, 122 | 2 | 178.86 | 161.42 | fa6009b |
 | `lane_aligner` | `clk`, 122 | 1 | 142.65 | 161.92 | 5953200 |
 | `lane_aligner` | `clk`, 122 | 2 | 141.36 | 157.70 | 5953200 |
 | `lane_pacer` | `clk`, 122 | 1 | 122.68 | 148.96 | bad6f09 |
@@ -142,9 +167,18 @@ Out-of-context Fmax in MHz, with hold met on every run.
 | `tx_framer` | `clk`, 200 | 2 | 276.09 | 245.88 | 580977d |
 | `tx_core` | `tx_sclk`, 200 | 1 | 238.78 | 221.04 | 580977d |
 | `tx_core` | `tx_sclk`, 200 | 2 | 225.02 | 242.01 | 580977d |
+| `lane` | `clk`, 122 | 1 | 111.72 | 123.98 | fa6009b |
+| `lane` | `clk`, 122 | 2 | 112.25 | 119.79 | fa6009b |
 
-The framer and the transmitter lose or gain a little out of context, where
-the staging memories were never on the worst path. Their worst paths are
+The switch's pair flag (fa6009b) cost it some of its own margin out of
+context, while the lane as a whole gained. The whole lane, with its
+control, misses 122 MHz on seed 2 and passed on seed 1. Its worst paths at
+fa6009b run from an intake through the writer into the pilot search (seed
+1) and inside the quality measurement (seed 2), and at c0f39de from the
+intake into the search (seed 1) and from the control's strobes to the
+enables of the aligner's command registers (seed 2). The framer and the
+transmitter lose or gain a little out of context, where the staging
+memories were never on the worst path. Their worst paths are
 now the CRC step, the word multiplexer and the gather window. The aligner
 grew by 115 combinational cells per instance (1,530 to 1,645 on seed 1),
 the pacer by 21 and the transmitter by 43, with 113 more flip-flops.
