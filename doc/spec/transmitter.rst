@@ -224,3 +224,6 @@ of the counter, which adds 113 flip-flops. Out of context, with the static
 placer on seeds 1 and 2, ``tx_sclk`` then reached 221.0 and 242.0 MHz,
 against 238.8 and 225.0 MHz for commit c0f39de. Out of context the unit is
 not crowded, so these runs do not show the routing of the full-size design.
+In the full-size run of the design of 5953200 (seed 1) ``tx_sclk`` reached
+193.80 MHz, against 146.89 MHz for e2af501, and its worst path became the
+CRC step.

@@ -183,12 +183,59 @@ now the CRC step, the word multiplexer and the gather window. The aligner
 grew by 115 combinational cells per instance (1,530 to 1,645 on seed 1),
 the pacer by 21 and the transmitter by 43, with 113 more flip-flops.
 
-## 5 Not checked
+## 5 Full-size run
 
-No full-size run was made on these commits, so the effect on the routed
-`dp_clk` and `tx_sclk` paths of the whole design is not known. The top-level
-cases (`tb/top/run.sh all`) were not run for this record.
+`make full` (seed 1) was started on 5953200, with the switch, framer, pacer
+and aligner changes but without the pair flag, which was committed while
+the run was placing. Its netlist was synthesized from the sources of
+5953200, and its summary names a48c5fe, the commit checked out when the
+summary was written (input hash a55abd7404a9c6b4). Router2 converged in
+1,833 s and ecppack packed a bitstream of 1,672,480 bytes, with no hold
+violation.
 
-The lane as a whole (`make ooc UNIT=lane`) was not timed. The equivalence
-scripts and their wrappers are not committed, so the proofs cannot be rerun
-from the repository. The framer's slots are covered by simulation only.
+| Clock | Target MHz | e2af501 | 5953200 | Margin | Result |
+|---|---:|---:|---:|---:|---|
+| dp_clk | 92.00 | 87.29 | 87.24 | -5.2% | FAIL |
+| host_clk | 100.00 | 100.02 | 99.68 | -0.3% | FAIL |
+| tx_sclk | 150.01 | 146.89 | 193.80 | 29.2% | PASS |
+| fe0_sclk | 150.01 | 174.61 | 173.34 | 15.5% | PASS |
+| fe1_sclk | 150.01 | 192.12 | 169.98 | 13.3% | PASS |
+
+The pack step counted 66,844 of 83,640 combinational cells (79.9%, against
+78.0% at e2af501) and 52,918 flip-flops. `tx_sclk` now passes by 29%, and
+its worst path is the CRC step. The worst `dp_clk` path no longer passes
+the switch. It runs from a lane intake's read pointer through its queue's
+LUT RAM and the writer into the pilot search, outside the units of this
+record.
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_lane[1].u_lane.branch[0].u_intake.rd_ptr_TRELLIS_FF_Q_DI_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q
+Info:    routing  2.70  5.97 Net g_lane[1].u_lane.wr_valid[0] (38,60) -> (44,44)
+Info:    routing  1.96  8.11 Net g_lane[1].u_lane.u_control.epoch_start[0] (44,44) -> (47,76)
+Info:      setup  0.29 11.46 Source g_lane[1].u_lane.u_control.u_search.tag_word_TRELLIS_FF_Q_5.LSR
+Info: 1.76 ns logic, 9.70 ns routing
+
+Info:   clk-to-q  0.40  0.40 Source u_tx.u_core.u_framer.assembled_TRELLIS_FF_Q_22.Q
+Info:      setup  0.00  5.16 Source u_tx.u_core.u_framer.crc_TRELLIS_FF_Q_DI_LUT4_Z_26_B_LUT4_C_Z_LUT4_D_Z_TRELLIS_FF_Q.DI
+```
+
+host_clk misses by 0.3% on the fabric-to-I/O paths that nextpnr times
+against half a cycle (see the floorplan record).
+
+## 6 Not checked
+
+Only seed 1 of the full-size flow ran, and on 5953200 rather than on the
+last commit, so the pair flag has no full-size figure. nextpnr reports one
+path per clock, so every switch path of that run is shorter than 11.46 ns,
+but how close the nearest one comes is not known. The margin tests now take
+the margin and HOLD of a committed set straight from the register file in
+the cycle of the commit, through a compare, where the old switch only
+loaded them into a register. Synthesis merges part of the commit logic
+into the register file, and the routed nets from there into the switches
+reach 6.7 ns (the enables of `commit_cfg`, from the net delays of the
+report), so this path deserves a look on the next full-size runs.
+
+The equivalence scripts and their wrappers are not committed, so the proofs
+cannot be rerun from the repository. The framer's slots are covered by
+simulation only. The whole lane misses 122 MHz out of context on seed 2
+(119.79 MHz), in the quality measurement.
