@@ -137,14 +137,14 @@ belong to and travel with it to the decision.
 
 The decision of a tick takes effect 13 cycles after its strobe, but the
 switch works it out in the cycle before, from registers of its own, and the
-decision cycle only selects the branch of the two rotated samples. The
-table below gives the stage, in cycles after the strobe, at which each
-input is taken. The margin and HOLD tests are registered at stage 12 from
-the values that the pending set, the loaded set and the quality count will
-hold then, so a commit or a decision in the cycle before is included. Every
-output of the switch changes in the same cycle as if the decision were made
-at stage 13, and the decision of the tick before is always written by stage
-12 because ticks are at least two cycles apart. Simulation stops if two
+decision cycle only selects the branch of the two rotated samples. The table
+below gives the stage, in cycles after the strobe, at which each input is
+taken. The margin and HOLD tests are registered at stage 11 from the values
+that the pending set, the loaded set and the quality count will hold at
+stage 12, so a commit or a decision at stage 11 is included. Every output of
+the switch changes in the same cycle as if the decision were made at stage
+13, and the decision of the tick before is always written by stage 12
+because ticks are at least two cycles apart. Simulation stops if two
 decisions overlap.
 
 ========================================= ===== =====================================
@@ -152,8 +152,8 @@ Input                                     Stage Use
 ========================================= ===== =====================================
 quality values                            10    difference of the two branches
 VALID of both aligners                    11    registered beside the switch
+sets and quality count (as at stage 12)   11    margin and HOLD tests, registered
 READY, boundary, start and idle flags     12    decision and set to load
-margin and HOLD tests                     12    decision
 rotated samples of both aligners          13    branch of the output sample
 ========================================= ===== =====================================
 
