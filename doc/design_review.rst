@@ -298,3 +298,22 @@ The review of the specification found the faults below.
        forward by whole frames.
      - ``tests/test_resync.py``; ``tb/lane_control`` case ``resync``;
        top-level case ``dp_reset_unlock``
+   * - F13
+     - A direct capture read met by a ``dp_rst`` from the PLL returned a
+       word of the wrong sample with BUS_STATUS bit 0 clear. The reset
+       clears the start addresses at once, but the bus side sees FROZEN
+       fall two ``host_clk`` edges later, so a read accepted at E3 formed
+       its RAM address from a start of 0 at E4. In the host bridge
+       testbench, with lane 1's capture starting at entry 17, a read of
+       stream 2 word ``0x122`` returned ``0x009D`` instead of ``0x00AE``
+       when ``dp_rst`` rose 15.0 to 42.5 ns after the address phase began
+       (12 of 25 offsets 2.5 ns apart). Bursts are safe, because a FIFO
+       word is counted four edges after its address is formed.
+     - minor
+     - Open. Copy the start addresses into ``host_clk`` registers at the
+       edge at which the bus side first sees FROZEN, and form every
+       capture read address from the copy. A read accepted on the old flag
+       then returns the word of the frozen capture, which the RAMs keep.
+     - Open. A ``tb/host`` case that sweeps a PLL ``dp_rst`` over E0 to
+       E5 of a direct read and accepts only the frozen capture's word or
+       a refusal.
