@@ -317,3 +317,22 @@ The review of the specification found the faults below.
      - Open. A ``tb/host`` case that sweeps a PLL ``dp_rst`` over E0 to
        E5 of a direct read and accepts only the frozen capture's word or
        a refusal.
+   * - F14
+     - At the reset thresholds (SNR_LOW 80, SNR_HYST 8) the SNR low alarm
+       is lowered only at a figure of 88, but the averaged figure never
+       exceeds 80, the limit of the quality. The average restarts from 0
+       at ``dp_rst``, so the first SNR update after every ``dp_rst``
+       reads 0 and raises the alarm of all eight monitors, setting
+       IRQ_STATUS bits 10 to 13. With every pilot of both branches at 80
+       the monitor reference keeps the alarm raised after 200 updates
+       (figure 68 after 30 updates, 80 from the 81st). A later fade then
+       gives no alarm rise, interrupt or capture trigger. With SNR_LOW 72
+       and SNR_HYST 4 the alarm still rises after every ``dp_rst`` and
+       falls only at the 46th update, 2.1 ms at the shipping frame.
+     - minor
+     - Open. Reset the thresholds so that SNR_LOW + SNR_HYST is at most 80
+       (for example 68 and 8), and evaluate the SNR alarm of a branch only
+       once UPDATES has reached 32 since ``dp_rst``.
+     - Open. A ``tb/monitor`` case at the reset thresholds with the
+       averaged figure rising from 0 to 80 after ``dp_rst``, expecting no
+       rise and a lowered alarm.
