@@ -331,8 +331,8 @@ The review of the specification found the faults below.
        falls only at the 46th update, 2.1 ms at the shipping frame.
      - minor
      - Open. Reset the thresholds so that SNR_LOW + SNR_HYST is at most 80
-       (for example 68 and 8), and evaluate the SNR alarm of a branch only
-       once UPDATES has reached 32 since ``dp_rst``.
+       (for example 68 and 8), and hold the SNR alarm of a branch off
+       after ``dp_rst`` until its figure has taken 32 updates.
      - Open. A ``tb/monitor`` case at the reset thresholds with the
        averaged figure rising from 0 to 80 after ``dp_rst``, expecting no
        rise and a lowered alarm.
