@@ -336,3 +336,16 @@ The review of the specification found the faults below.
      - Open. A ``tb/monitor`` case at the reset thresholds with the
        averaged figure rising from 0 to 80 after ``dp_rst``, expecting no
        rise and a lowered alarm.
+   * - F15
+     - The monitor section says that a branch not measured at the decision
+       reads 0 in both SNR and quality. SNR is the averaged figure of
+       ``lane_snr``, whose median drops a single 0, so a branch at 80 that
+       misses one pilot still reads SNR 80 and quality 0, and two misses in
+       a row read 80, 75, 70. A test written from the section fails on the
+       RTL and the model.
+     - minor
+     - Open. The section should say that only the quality reads 0, and
+       that the figure follows the median and average of the lane control.
+     - Open. ``tb/monitor`` drives the figure freely, so nothing checks
+       it. A ``tb/lane`` case that reads the monitor's SNR across one and
+       two unmeasured pilots would.
