@@ -341,8 +341,8 @@ The review of the specification found the faults below.
        reads 0 in both SNR and quality. SNR is the averaged figure of
        ``lane_snr``, whose median drops a single 0, so a branch at 80 that
        misses one pilot still reads SNR 80 and quality 0, and two misses in
-       a row read 80, 75, 70. A test written from the section fails on the
-       RTL and the model.
+       a row read 80, 75, 70 (worked from the averaging rule of the lane
+       control).
      - minor
      - Open. The section should say that only the quality reads 0, and
        that the figure follows the median and average of the lane control.
