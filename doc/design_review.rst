@@ -304,11 +304,12 @@ The review of the specification found the faults below.
        clears the start addresses at once, but the bus side sees FROZEN
        fall two ``host_clk`` edges later, so a read accepted at E3 formed
        its RAM address from a start of 0 at E4. In the host bridge
-       testbench, with lane 1's capture starting at entry 17, a read of
-       stream 2 word ``0x122`` returned ``0x009D`` instead of ``0x00AE``
-       when ``dp_rst`` rose 15.0 to 42.5 ns after the address phase began
-       (12 of 25 offsets 2.5 ns apart). Bursts are safe, because a FIFO
-       word is counted four edges after its address is formed.
+       testbench with a case added outside the repository, and lane 1's
+       capture starting at entry 17, a read of stream 2 word ``0x122``
+       returned ``0x009D`` instead of ``0x00AE`` whenever ``dp_rst`` rose
+       between E1 and E4 (12 of 25 offsets 2.5 ns apart, from 5 ns before
+       E0). Bursts are safe, because a FIFO word is counted four edges
+       after its address is formed.
      - minor
      - Open. Copy the start addresses into ``host_clk`` registers at the
        edge at which the bus side first sees FROZEN, and form every
@@ -323,8 +324,9 @@ The review of the specification found the faults below.
        exceeds 80, the limit of the quality. The average restarts from 0
        at ``dp_rst``, so the first SNR update after every ``dp_rst``
        reads 0 and raises the alarm of all eight monitors, setting
-       IRQ_STATUS bits 10 to 13. With every pilot of both branches at 80
-       the monitor reference keeps the alarm raised after 200 updates
+       IRQ_STATUS bits 10 to 13. With every pilot of both branches at 80,
+       the monitor testbench's reference, fed with the figures of the
+       averaging rule, keeps the alarm raised after 200 updates
        (figure 68 after 30 updates, 80 from the 81st). A later fade then
        gives no alarm rise, interrupt or capture trigger. With SNR_LOW 72
        and SNR_HYST 4 the alarm still rises after every ``dp_rst`` and
