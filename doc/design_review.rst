@@ -325,9 +325,10 @@ The review of the specification found the faults below.
        at ``dp_rst``, so the first SNR update after every ``dp_rst``
        reads 0 and raises the alarm of all eight monitors, setting
        IRQ_STATUS bits 10 to 13. With every pilot of both branches at 80,
-       the monitor testbench's reference, fed with the figures of the
-       averaging rule, keeps the alarm raised after 200 updates
-       (figure 68 after 30 updates, 80 from the 81st). A later fade then
+       ``lane_monitor`` in its unit testbench, fed from outside the
+       repository with the figures of the averaging rule, reads ALARM 1
+       with SNR 80 after 200 updates (figure 68 after 30 updates, 80 from
+       the 81st), and its reference agrees. A later fade then
        gives no alarm rise, interrupt or capture trigger. With SNR_LOW 72
        and SNR_HYST 4 the alarm still rises after every ``dp_rst`` and
        falls only at the 46th update, 2.1 ms at the shipping frame.
