@@ -298,3 +298,57 @@ The review of the specification found the faults below.
        forward by whole frames.
      - ``tests/test_resync.py``; ``tb/lane_control`` case ``resync``;
        top-level case ``dp_reset_unlock``
+   * - F13
+     - A direct capture read met by a ``dp_rst`` from the PLL returned a
+       word of the wrong sample with BUS_STATUS bit 0 clear. The reset
+       clears the start addresses at once, but the bus side sees FROZEN
+       fall two ``host_clk`` edges later, so a read accepted at E3 formed
+       its RAM address from a start of 0 at E4. In the host bridge
+       testbench with a case added outside the repository, and lane 1's
+       capture starting at entry 17, a read of stream 2 word ``0x122``
+       returned ``0x009D`` instead of ``0x00AE`` whenever ``dp_rst`` rose
+       between E1 and E4 (12 of 25 offsets 2.5 ns apart, from 5 ns before
+       E0). Bursts are safe, because a FIFO word is counted four edges
+       after its address is formed.
+     - minor
+     - Open. Copy the start addresses into ``host_clk`` registers at the
+       edge at which the bus side first sees FROZEN, and form every
+       capture read address from the copy. A read accepted on the old flag
+       then returns the word of the frozen capture, which the RAMs keep.
+     - Open. A ``tb/host`` case that sweeps a PLL ``dp_rst`` over E0 to
+       E5 of a direct read and accepts only the frozen capture's word or
+       a refusal.
+   * - F14
+     - At the reset thresholds (SNR_LOW 80, SNR_HYST 8) the SNR low alarm
+       is lowered only at a figure of 88, but the averaged figure never
+       exceeds 80, the limit of the quality. The average restarts from 0
+       at ``dp_rst``, so the first SNR update after every ``dp_rst``
+       reads 0 and raises the alarm of all eight monitors, setting
+       IRQ_STATUS bits 10 to 13. With every pilot of both branches at 80,
+       ``lane_monitor`` in its unit testbench, fed from outside the
+       repository with the figures of the averaging rule, reads ALARM 1
+       with SNR 80 after 200 updates (figure 68 after 30 updates, 80 from
+       the 81st), and its reference agrees. A later fade then
+       gives no alarm rise, interrupt or capture trigger. With SNR_LOW 72
+       and SNR_HYST 4 the alarm still rises after every ``dp_rst`` and
+       falls only at the 46th update, 2.1 ms at the shipping frame.
+     - minor
+     - Open. Reset the thresholds so that SNR_LOW + SNR_HYST is at most 80
+       (for example 68 and 8), and hold the SNR alarm of a branch off
+       after ``dp_rst`` until its figure has taken 32 updates.
+     - Open. A ``tb/monitor`` case at the reset thresholds with the
+       averaged figure rising from 0 to 80 after ``dp_rst``, expecting no
+       rise and a lowered alarm.
+   * - F15
+     - The monitor section says that a branch not measured at the decision
+       reads 0 in both SNR and quality. SNR is the averaged figure of
+       ``lane_snr``, whose median drops a single 0, so a branch at 80 that
+       misses one pilot still reads SNR 80 and quality 0, and two misses in
+       a row read 80, 75, 70 (worked from the averaging rule of the lane
+       control).
+     - minor
+     - Open. The section should say that only the quality reads 0, and
+       that the figure follows the median and average of the lane control.
+     - Open. ``tb/monitor`` drives the figure freely, so nothing checks
+       it. A ``tb/lane`` case that reads the monitor's SNR across one and
+       two unmeasured pilots would.
