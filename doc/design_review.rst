@@ -209,10 +209,15 @@ The review of the specification found the faults below.
        left 1.0 ns for the clock route through the fabric, the I/O register
        and the output buffer.
      - critical
-     - WAIT comes from a rising-edge I/O register one edge earlier and has a
-       full cycle. Read data keeps its 1.5-cycle launch.
-     - ``tb/host`` (5,424 WAIT changes checked); budget with assumed host
-       figures, not yet from routed delays
+     - WAIT came from a rising-edge I/O register one edge earlier, with a
+       full cycle. The routed delays of e2af501 then showed that launch
+       missing its 6.0 ns by 0.666 ns with no clock-tree delay at all, so
+       WAIT is launched on the falling edge again, and its window at the
+       host (5.0 to 11.0 ns after the launching edge) and the half-cycle
+       path into its register are checked from routed delays.
+     - ``flow/host_budget.py`` on every full run (``runs/2026-12-22-host-budget.md``:
+       2.834 ns setup and 1.097 ns hold slack on c4ab56a); ``tb/host``
+       checks that WAIT changes only at falling edges
    * - F3
      - A 400 ns stop of a front end's forwarded clock was not detected,
        because an activity window passed at 88 of 104 changes. Frames then
@@ -333,12 +338,14 @@ The review of the specification found the faults below.
        and SNR_HYST 4 the alarm still rises after every ``dp_rst`` and
        falls only at the 46th update, 2.1 ms at the shipping frame.
      - minor
-     - Open. Reset the thresholds so that SNR_LOW + SNR_HYST is at most 80
-       (for example 68 and 8), and hold the SNR alarm of a branch off
-       after ``dp_rst`` until its figure has taken 32 updates.
-     - Open. A ``tb/monitor`` case at the reset thresholds with the
-       averaged figure rising from 0 to 80 after ``dp_rst``, expecting no
-       rise and a lowered alarm.
+     - The thresholds reset to SNR_LOW 72 and SNR_HYST 4, so the alarm
+       clears at 76. The rise after ``dp_rst`` is kept, because the branch
+       has no figure yet, and the monitor section gives when it clears. No
+       hold-off was added.
+     - ``tests/test_snr.py`` reads the reset values from the RTL and runs
+       the averaging rule from 0 on a 20 dB branch: the alarm must clear
+       within 64 updates (it clears at the 46th). It fails at 80 and 8.
+       The ``tb/monitor`` case at the reset thresholds is not written.
    * - F15
      - The monitor section says that a branch not measured at the decision
        reads 0 in both SNR and quality. SNR is the averaged figure of
@@ -347,8 +354,8 @@ The review of the specification found the faults below.
        a row read 80, 75, 70 (worked from the averaging rule of the lane
        control).
      - minor
-     - Open. The section should say that only the quality reads 0, and
-       that the figure follows the median and average of the lane control.
+     - The section now says that only the quality reads 0 and that the
+       figure follows the median and average of ``lane_snr``.
      - Open. ``tb/monitor`` drives the figure freely, so nothing checks
        it. A ``tb/lane`` case that reads the monitor's SNR across one and
        two unmeasured pilots would.

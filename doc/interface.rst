@@ -106,8 +106,8 @@ registers, because 0x0020 to 0x0027 belong to lane 1.
 ======= ============== ==== ======= ===========================================================
 Address Name           Type Reset   Content
 ======= ============== ==== ======= ===========================================================
-0x0280  SNR_LOW        RW   80      SNR low threshold, 0.25 dB, bits 7:0
-0x0281  SNR_HYST       RW   8       SNR hysteresis, 0.25 dB, bits 7:0
+0x0280  SNR_LOW        RW   72      SNR low threshold, 0.25 dB, bits 7:0
+0x0281  SNR_HYST       RW   4       SNR hysteresis, 0.25 dB, bits 7:0
 0x0282  POWER_LOW      RW   64      power low threshold, POWER units
 0x0283  POWER_HIGH     RW   16384   power high threshold, POWER units
 0x0284  POWER_HYST     RW   16      power hysteresis, POWER units

@@ -197,3 +197,32 @@ def test_lane_switch_reads_the_average():
 def test_gain_error_in_lane_range():
     # 1% of the signal counted as noise reads 20 dB, the limit
     assert snr.gain_error() < 0.005
+
+
+# ---- Monitor SNR alarm at its reset thresholds ----
+
+def monitor_reset_limits():
+    text = (Path(__file__).resolve().parent.parent / "rtl" / "lane" / "lane_monitor.sv").read_text()
+    values = {}
+    for name in ("snr_low", "snr_hyst"):
+        match = re.search(rf"^\s*{name}:\s*8'd(\d+),", text, re.M)
+        assert match, f"no reset value of {name} in lane_monitor.sv"
+        values[name] = int(match.group(1))
+    return values["snr_low"], values["snr_hyst"]
+
+
+def test_snr_low_alarm_clears_at_reset_thresholds():
+    low, hysteresis = monitor_reset_limits()
+    average = snr.Average()
+    raised = False
+    cleared_at = None
+    for update in range(1, 200):
+        figure = average.update(80)
+        if figure < low:
+            raised = True
+        elif raised and figure >= low + hysteresis:
+            cleared_at = update
+            break
+    assert raised, "the alarm is expected to rise while the figure starts from 0"
+    assert cleared_at is not None and cleared_at <= 64, \
+        f"SNR low alarm at {low} + {hysteresis} never clears on a 20 dB branch"

@@ -157,5 +157,7 @@ Write to the DMA window                    Not allowed. One beat, ignored, with 
 ``dp_rst`` from the PLL while the bus      The next burst may still be served from the
 clock is stopped                           FIFO with words of the frozen capture. The one
                                            after it is refused.
-Bus-side reset                             The FIFO is emptied. The capture is unchanged.
+Bus-side reset                             The FIFO is emptied. The board reset that causes
+                                           it also asserts ``dp_rst``, so the capture
+                                           returns to IDLE.
 ========================================== =================================================

@@ -88,7 +88,9 @@ SNR readings
 
 At every ``snr_update`` the monitor takes the SNR figure and the per-pilot
 quality of its branch. A branch that was not measured at the decision reads
-0 in both.
+0 in the quality. The SNR figure is the median and average of
+``lane_snr``, so a single missed pilot leaves it unchanged, and it falls
+only over several frames.
 
 Alarms
 ------
@@ -107,6 +109,13 @@ Power low  POWER < POWER_LOW         POWER >= POWER_LOW + POWER_HYST
 Power high POWER > POWER_HIGH        POWER <= POWER_HIGH - POWER_HYST
 Clipping   CLIP > CLIP_LIMIT         CLIP <= CLIP_LIMIT - CLIP_HYST
 ========== ========================= ====================================
+
+The SNR figure never exceeds 80 (20 dB), so an SNR low alarm clears only
+while SNR_LOW + SNR_HYST is 80 or less, which the reset values (72 and 4)
+keep. After ``dp_rst`` the figure starts from 0, and the SNR low alarm of
+every monitor is raised at the first update and lowered once the branch's
+figure has risen to 76, at the 46th update when the branch reads 20 dB or
+more from the first.
 
 The sums are formed one bit wider than the operands, so no comparison
 wraps. A difference below zero compares as below every reading. After

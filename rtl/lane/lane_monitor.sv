@@ -51,8 +51,8 @@ module lane_monitor #(
   } limits_t;
 
   localparam limits_t LIMITS_RESET = '{
-    snr_low:    8'd80,
-    snr_hyst:   8'd8,
+    snr_low:    8'd72,
+    snr_hyst:   8'd4,
     power_low:  16'd64,
     power_high: 16'd16384,
     power_hyst: 16'd16,

@@ -9,7 +9,7 @@ RING_RECORDS = 64
 LIMIT_NAMES = ("snr_low", "snr_hyst", "power_low", "power_high", "power_hyst",
                "clip_limit", "clip_hyst")
 LIMIT_MASKS = (0xFF, 0xFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFF, 0xFFF)
-LIMITS_RESET = (80, 8, 64, 16384, 16, 8, 4)
+LIMITS_RESET = (72, 4, 64, 16384, 16, 8, 4)
 
 LIMITS_BASE = 0x0280
 READINGS_BASE = 0x0200
