@@ -689,6 +689,10 @@ class LaneControl:
         standby.r = active.r
         standby.omega = active.omega
         self._relock(standby, 0)
+
+        # The standby reads nothing valid before the set acts, so only
+        # invalid ticks after the set tick count as a hole.
+        standby.checked = tick
         standby.miss = 0
         standby.step_average = 0
         self._status(tick + 1)

@@ -238,8 +238,6 @@ def test_latency_and_fill_after_start(forced):
     assert DELAY - 4 <= fill.min() and fill.max() <= DELAY + 20
 
 
-# Known miss: READY rises one frame later than the specification's tick.
-@pytest.mark.xfail(strict=True, reason="READY one frame late after a set (known issue)")
 def test_ready_after_set_and_36_gear_frames(forced):
     acquisition = forced.lane.ctl.acq_state[1]
     lock = acquisition.ticks[acquisition.values.index(2)]

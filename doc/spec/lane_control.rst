@@ -347,7 +347,7 @@ window opened or closed since the last decision  SEARCH
 set command                                      LOCK, gear 0, stage 0, READY cleared
 standby enters gear 4                            READY
 hole: the standby was invalid since the last     READY cleared, recovery pending
-decision
+decision, or after the tick of its set command
 first measurement whose window follows the hole  READY again if within the hold bounds,
                                                  else LOCK gear 0 at the loop stage
 hitless switch                                   the old active becomes the standby in gear 4
@@ -356,7 +356,9 @@ switch to a standby that was not READY           the old active goes to SEARCH, 
 ================================================ ===============================================
 
 A standby that had a hole is therefore not acquired again. It comes back
-as soon as one pilot after the hole agrees with the active. The
+as soon as one pilot after the hole agrees with the active. A standby reads
+no valid samples before its set command acts, so its invalid ticks up to the
+set command's tick (*b* - 2) are not a hole. The
 acquisition state and READY change at the status tick of the decision or
 the set, and quality changes at the status tick when the lane was not
 LOST at the decision (0 for a branch that was not measured).

@@ -304,6 +304,7 @@ module lane_control #(
   logic [1:0]         recover;
   logic signed [32:0] step_average [2];
   logic [1:0]         invalid_check, invalid_window, down_seen;
+  logic [1:0]         set_clear;
 
   logic at_window_start, at_boundary, at_set_check;
   logic set_now;
@@ -1169,6 +1170,7 @@ module lane_control #(
       last_lost       <= 1'b1;
       invalid_check   <= '0;
       invalid_window  <= '0;
+      set_clear       <= '0;
       down_seen       <= '0;
       recover         <= '0;
       cmd_pending     <= '0;
@@ -1340,6 +1342,8 @@ module lane_control #(
         status_quality_due       <= '0;
         status_state[!set3_branch] <= state[!set3_branch];
         status_state[set3_branch]  <= LOCK;
+        invalid_check[set3_branch] <= 1'b0;
+        set_clear[set3_branch]     <= 1'b1;
       end
 
       // ==================================================================
@@ -1355,11 +1359,16 @@ module lane_control #(
         last_active <= cur_active;
         last_lost   <= cur_lost;
 
+        // A set standby reads nothing valid before the set acts, so its
+        // invalid ticks up to the set tick (b - 2) are not a hole.
         for (int x = 0; x < 2; x++) begin
-          if (cur_up[x] && !cur_valid[x]) begin
-            invalid_check[x]  <= 1'b1;
-            invalid_window[x] <= 1'b1;
+          if (set_clear[x] || (set3 && set3_branch == 1'(x))) begin
+            invalid_check[x] <= 1'b0;
+            if (next_known && !at_boundary && next_offset == WINDOW_OFFSET) set_clear[x] <= 1'b0;
+          end else if (cur_up[x] && !cur_valid[x]) begin
+            invalid_check[x] <= 1'b1;
           end
+          if (cur_up[x] && !cur_valid[x]) invalid_window[x] <= 1'b1;
           if (!cur_up[x]) down_seen[x] <= 1'b1;
         end
 
