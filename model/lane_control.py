@@ -353,14 +353,21 @@ class Search:
                 decide = self.trigger + SEARCH_DECIDE
                 if decide >= end:
                     break
-                found.append((decide, self._refine(decide)))
+                pilot = self._refine(decide)
+                if pilot is not None:
+                    found.append((decide, pilot))
                 self.hold_until = self.trigger + self.carrier_frame // 2
                 self.mode = self.IDLE
                 position = decide + 1
         return found
 
     def _refine(self, decide):
-        """Ternary correlation at 17 lags around the coarse peak."""
+        """Ternary correlation at 17 lags around the coarse peak, None when it is weak.
+
+        The detector's peak can lie more than 8 samples from the pilot's,
+        and the best lag is then noise, well below the peak metric that a
+        true pilot's best lag reaches. Such a pilot is not listed.
+        """
         coarse = self.peak_at - (PILOT_LEN - 1)
         first = coarse - SEARCH_SPAN
         newest = self.written - 1
@@ -370,7 +377,10 @@ class Search:
         xi, xq = run[lags, 0], run[lags, 1]
         real = np.sum(xi * REF_I + xq * REF_Q, axis=1)
         imag = np.sum(xq * REF_I - xi * REF_Q, axis=1)
-        best = int(np.argmax(magnitude_estimate(real, imag)))
+        magnitude = magnitude_estimate(real, imag)
+        best = int(np.argmax(magnitude))
+        if magnitude[best] < self.peak:
+            return None
         return (self.first_index + first + best) % INDEX_MOD
 
 

@@ -551,3 +551,15 @@ def test_gap_of_nine_frames_takes_the_standby_down(standby_gap):
     _, rise = ready_changes_after(run, drop[0])
     assert not rise or rise[0] > drop[0] + READY_FRAME * FRAME
     assert np.any(acquisition.at(np.arange(down[0], len(run.state))) == 1)
+
+
+# ---- Statistic scenario 678 ----
+
+def test_scenario_678_hard_failure_is_hitless():
+    # Branch 0 at 31 dB lists one pilot whose refinement missed it, and the
+    # boundaries must not settle on it.
+    record = stats.run_scenario(stats.draw_scenario(678, 2026, 2048))
+    assert record["error"] is None
+    assert [s["hit"] for s in record["switches"]] == [False]
+    switch = record["switches"][0]
+    assert abs(switch["timing"]) < 1 / 32 and abs(switch["phase"]) < 1.0

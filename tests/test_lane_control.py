@@ -329,6 +329,25 @@ def test_search_takes_no_trigger_in_fill_time():
     assert all(decided >= 256 for decided, _ in found)
 
 
+def test_search_lists_no_pilot_off_its_position():
+    # Branch 0 of statistic scenario 678: the detector's peak of the second
+    # pilot lies 13 samples early, outside the refinement's lags.
+    from model import channel, stats
+    config = stats.draw_scenario(678, 2026, 2048)["config"]
+    chan = channel.Channel(config)
+    first, codes, _ = chan.branch_samples(0, 0)
+    search = lc.Search(2048)
+    search.restart(first % 79_872)
+    positions = []
+    for start in range(0, 12_000, 20):
+        for _, pilot in search.write(codes[start:start + 20].astype(np.int64)):
+            index = first + (pilot - first) % 79_872
+            positions.append(float(chan.transmit_sample(0, index)) - chan.frame_start_position(0))
+    offsets = (np.array(positions) + 1024) % 2048 - 1024
+    assert len(offsets) >= 4
+    assert np.all(np.abs(offsets) < 1.0)
+
+
 # ---- Tracking loop ----
 
 def measurement(timing=0, phase=0, step=0, found=True):

@@ -80,8 +80,18 @@ coarse pilot start is 127 samples before the peak. When the sample 72
 after the trigger has been written, the search correlates the stored
 samples with the reference at the 17 starts from the coarse start - 8 to
 +8. The start with the first largest max + min/2 magnitude (18-bit sums)
-is the pilot index. No new trigger is taken until *F*/2 samples after the
-last one. The RTL finishes the refinement about 205 cycles after the
+is the pilot index, and the pilot is found only when that magnitude is at
+least the peak *M*. No new trigger is taken until *F*/2 samples after the
+last trigger, found or not.
+
+The peak of *M* is broad, because the data next to the pilot adds to it,
+and about one pilot in 400 has its peak more than 8 samples from the
+pilot's, even at 30 dB. The best start is then noise, and a boundary or a
+start placed on it would keep the active's pilot out of every window. Over
+3,132 pilots of modelled branches at 10 to 30 dB and offsets up to 100 kHz
+(model of c0f39de), the largest magnitude was at least 0.83 *M* for the
+3,118 pilot indices within one sample of the pilot (1.30 *M* for 99% of
+them, two below *M*) and at most 0.71 *M* for the other 14. The RTL finishes the refinement about 205 cycles after the
 deciding sample, and the model at once.
 
 Pilot list and pairing

@@ -71,6 +71,7 @@ module lane_search #(
 
   logic [1:0]     request, served, busy_for;
   logic [16:0]    request_peak [2], request_decided [2];
+  logic [D-1:0]   request_metric [2];
   logic [4*X-1:0] run_read [2];
   logic [8:0]     read_address;
 
@@ -418,6 +419,7 @@ module lane_search #(
         request[x]         <= 1'b0;
         request_peak[x]    <= '0;
         request_decided[x] <= '0;
+        request_metric[x]  <= '0;
       end else begin
         // Samples of the old epoch still in the pipeline after an epoch
         // start are skipped, so no pilot of that epoch is asked for.
@@ -451,6 +453,7 @@ module lane_search #(
               mode               <= REFINE;
               request[x]         <= 1'b1;
               request_decided[x] <= judged_index;
+              request_metric[x]  <= peak;
             end
             default: ;
           endcase
@@ -506,6 +509,7 @@ module lane_search #(
   logic        branch;
   logic [8:0]  run_base, word_offset;
   logic [16:0] run_first, run_decided;
+  logic [D-1:0] run_metric;
   logic [3:0]  step_weight;
 
   assign read_address = run_base + word_offset;
@@ -602,6 +606,7 @@ module lane_search #(
   logic [4:0]          scan_lag;
   logic                finishing;
   logic [4:0]          final_lag;
+  logic [R-1:0]        final_best;
   logic [R-1:0]        best;
   logic [4:0]          best_lag;
   logic [R-1:0]        scan_magnitude;
@@ -649,6 +654,7 @@ module lane_search #(
       word_offset <= '0;
       run_first   <= '0;
       run_decided <= '0;
+      run_metric  <= '0;
       tag_wait    <= '0;
       tag_word    <= '0;
       sum_i       <= '0;
@@ -664,6 +670,7 @@ module lane_search #(
       scan_lag    <= '0;
       finishing   <= 1'b0;
       final_lag   <= '0;
+      final_best  <= '0;
       best        <= '0;
       best_lag    <= '0;
       found       <= '0;
@@ -698,6 +705,7 @@ module lane_search #(
         run_first     <= start;
         run_base      <= start[8:0] + 9'(HALF);
         run_decided   <= request_decided[pick];
+        run_metric    <= request_metric[pick];
         step          <= '0;
         phase         <= 1'b0;
         word_offset   <= '0;
@@ -756,14 +764,18 @@ module lane_search #(
         if (scan_lag == 5'(LAGS - 1)) begin
           finishing <= 1'b1;
           final_lag <= (scan_magnitude > best) ? scan_lag : best_lag;
+          final_best <= (scan_magnitude > best) ? scan_magnitude : best;
         end
       end
 
-      // the pilot index a cycle after the last comparison
+      // The pilot index a cycle after the last comparison. A best lag
+      // below the detector's peak metric is noise, because the pilot's
+      // own peak lay outside the lags, so no pilot is found.
       if (finishing) begin
         finishing             <= 1'b0;
         busy_for              <= 2'b00;
-        found[branch]         <= busy_for[branch] && !epoch_start[branch];
+        found[branch]         <= busy_for[branch] && !epoch_start[branch]
+                                 && final_best >= R'(run_metric);
         found_index[branch]   <= index_add(run_first, 17'(final_lag));
         found_decided[branch] <= run_decided;
       end

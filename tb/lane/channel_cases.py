@@ -35,7 +35,15 @@ def settings(**fields):
     return lane_model.LaneConfig(delay=DELAY, **fields)
 
 
-# Each case: branch failures, commits as (time, set), end time
+def statistic_scenario(number, renumber=0):
+    """Channel of one switch statistic scenario, whole length, so its noise is the same."""
+    config = stats.draw_scenario(number, 2026, FRAME)["config"]
+    config.branches[0].first_frame += renumber
+    return config
+
+
+# Each case: branch failures, commits as (time, set), end time, and the
+# channel of a statistic scenario where one is named
 CASES = {
     "channel_forced": (
         ((), ()),
@@ -46,14 +54,26 @@ CASES = {
         ((channel.Failure(kind="clock_stop", time=2.10e-3, duration=0.3e-3),), ()),
         [(0.5e-6, settings())],
         2.7e-3),
+    # Branch 0's second pilot has its detector peak 13 samples early. Its
+    # frames are numbered 7 higher than drawn, because with the drawn
+    # numbering the delay buffer stops the simulation on a write and a read
+    # of one row in one cycle before the start.
+    "channel_weak_pilot": (
+        ((), ()),
+        [(0.5e-6, lane_model.LaneConfig(delay=2560))],
+        0.9e-3,
+        678, 7),
 }
 
 
 def write_case(name, directory):
-    failures, commits, end = CASES[name]
-    config = channel.ChannelConfig(duration=end + 0.1e-3, carrier_frame=FRAME, seed=3,
-                                   carriers=(0,))
-    config.branches = branches(failures)
+    failures, commits, end, *scenario = CASES[name]
+    if scenario:
+        config = statistic_scenario(*scenario)
+    else:
+        config = channel.ChannelConfig(duration=end + 0.1e-3, carrier_frame=FRAME, seed=3,
+                                       carriers=(0,))
+        config.branches = branches(failures)
     inputs = stats.lane_inputs(channel.Channel(config), 0)
 
     lane = lane_model.Lane(FRAME)
@@ -91,7 +111,7 @@ def write_case(name, directory):
     first = int(np.flatnonzero((words >> 30) & 1 == 0)[0])
     (directory / "expected.txt").write_text("".join(f"{w:08x}\n" for w in words[first:]))
     (directory / "case.txt").write_text(
-        f"carrier_frame {FRAME}\ndelay {DELAY}\ncontrol lane_control\n"
+        f"carrier_frame {FRAME}\ndelay {commits[-1].cfg.delay}\ncontrol lane_control\n"
         f"switches {output.switches}\nstarts {output.starts}\nloads {[l[0] for l in output.loads]}\n")
     return output
 
