@@ -179,6 +179,11 @@ def standby_hole():
 
 
 @pytest.fixture(scope="module")
+def standby_return():
+    return Run(failures=([], [channel.Failure("clock_stop", 0.45e-3, 0.05e-3)]), end=1.1e-3)
+
+
+@pytest.fixture(scope="module")
 def standby_gap():
     return Run(failures=([], [channel.Failure("crc_error", 0.60e-3, 0.0, 9)]), end=0.80e-3)
 
@@ -551,6 +556,20 @@ def test_gap_of_nine_frames_takes_the_standby_down(standby_gap):
     _, rise = ready_changes_after(run, drop[0])
     assert not rise or rise[0] > drop[0] + READY_FRAME * FRAME
     assert np.any(acquisition.at(np.arange(down[0], len(run.state))) == 1)
+
+
+def test_returning_standby_rejoins(standby_return):
+    # Set within four frames of the first frame written after the stop, then
+    # READY at the status tick of the 37th frame after the set boundary.
+    run = standby_return
+    back = run.tick_of(run.inputs[1].time[run.inputs[1].time > 0.5e-3][0])
+    acquisition = run.lane.ctl.acq_state[1]
+    lock = [t for t, v in zip(acquisition.ticks, acquisition.values) if v == 2 and t > back]
+    assert lock and lock[0] - back <= 4 * FRAME
+    set_boundary = lock[0] + 1
+    assert set_boundary in set(run.boundaries.tolist())
+    _, rise = ready_changes_after(run, back)
+    assert rise and rise[0] == set_boundary + READY_FRAME * FRAME + STATUS
 
 
 # ---- Statistic scenario 678 ----

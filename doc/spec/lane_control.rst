@@ -373,11 +373,36 @@ acquisition state and READY change at the status tick of the decision or
 the set, and quality changes at the status tick when the lane was not
 LOST at the decision (0 for a branch that was not measured).
 
-Acquisition takes 3 frames to the set and the first two stages, then at
-least 36 frames through the gears, about 1.8 ms at the shipping frame. The
-gears are long because the rate between the branches (up to 40 ppm, 0.08
-sample per frame) must be known to within about 0.001 sample per frame
-before the READY gear, which averages 25 pilots, can hold the timing bar.
+Rejoin time
+~~~~~~~~~~~
+
+The rejoin time runs from the first frame that a returning branch writes
+to READY. The branch is set once its window has been seen open at a
+decision and a pilot has been found and listed. Two frames at stages 0 and
+1 and 36 frames through the gears follow, so READY shows at the status tick
+of the 37th frame after the set boundary, unless gear 1 runs longer because
+its last four frames were not all within the lock bounds. The gears are
+long because the rate between the branches (up to 40 ppm, 0.08 sample per
+frame) must be known to within about 0.001 sample per frame before the
+READY gear, which averages 25 pilots, can hold the timing bar.
+
+The rejoin times below were measured on the model of commit 45a5411 over
+36 returns at *F* = 2048, each after a 200 us clock stop of the standby,
+with branches at 20 to 35 dB, each branch's offset within 100 kHz and its
+clock within 20 ppm.
+
+============= =============== ============= =============== ========
+Returns       Return to set   Set to READY  Return to READY  ms
+============= =============== ============= =============== ========
+31            2.06 to 2.08    37.19         39.25 to 39.27  1.79
+3             2.06 to 2.07    39.19         41.25 to 41.26  1.88
+2             2.07            41.19         43.26           1.97
+============= =============== ============= =============== ========
+
+The rejoin time is therefore 39.3 frames (1.79 ms) at the shipping frame,
+and up to 43.3 frames (1.97 ms) in these returns, against the 16 frames
+first planned for acquisition. Frames in the table are carrier frames of
+2,048 ticks.
 
 Implementation
 ~~~~~~~~~~~~~~

@@ -105,15 +105,14 @@ the tests, and still run.
    when a pilot is found, and the RTL finds it about 210 to 245 cycles
    after the model. The test cases keep pilot arrivals away from the deciding
    boundaries and use 1,024-sample carrier frames (review finding F4).
-4. In one statistic scenario (678) the standby never becomes READY, and a
-   hard failure switches unaligned with a 5.72-sample step.
-5. READY rises one carrier frame later than the specification's tick after
-   a set (a test marked as an expected failure). Acquisition takes about 39
-   carrier frames (1.8 ms), more than the 16 that were planned.
-6. Not built yet: the branch quality monitors, the switch-event capture,
+4. A returning branch is READY 39.3 carrier frames (1.79 ms) after its
+   first written frame, up to 43.3 in the model's returns, more than the 16
+   frames that were planned (specification, lane control, Rejoin time;
+   `runs/2026-12-22-lane-control.md`).
+5. Not built yet: the branch quality monitors, the switch-event capture,
     the DMA engine and its read-ahead FIFO, and the combining mode. The DMA
     window reads 0 and flags an error.
-7. The host bus pin budgets (WAIT and read data) are written from assumed
+6. The host bus pin budgets (WAIT and read data) are written from assumed
     host figures and have not been checked against routed delays. WAIT may
     not close without a faster clock path. nextpnr times the bus's output
     and enable registers in the I/O cells on the rising edge, although the
@@ -122,11 +121,11 @@ the tests, and still run.
     half a cycle. host_clk's reported figure (97.6 to 107.1 MHz over the
     routed seeds) comes from such a path; the timing check still takes
     the reported figure.
-8. Release checks not yet run: full-length Verilator runs, the gate-level
+7. Release checks not yet run: full-length Verilator runs, the gate-level
     smoke test, the four-state Icarus run and line coverage. Four seeds
     have been run, but no clock crossing has been bounded in the routed
     delays yet.
-9. Weak spots of the checks: the lane control's recorded cases do not
+8. Weak spots of the checks: the lane control's recorded cases do not
     reach a timing error between its two lock bounds, nor a wrap constant
     off by one (covered only by a SAT proof in the run record), nor the
     loop's alias step, and they do not notice a wrong number of list pops.
@@ -143,15 +142,15 @@ the tests, and still run.
     check of the placed netlist. The pilot search's sample stores still
     carry their collision bypass, because an assertion probe found a read
     and a write meeting at address 0 after reset.
-10. Thin margins: the pacer meets 122 MHz out of context by 0.6% and 1.5%
+9. Thin margins: the pacer meets 122 MHz out of context by 0.6% and 1.5%
     only, and the measurement ends at most 258 cycles after its start,
     with no room left to pipeline the CORDIC further.
-11. tx_sclk misses 150 MHz on some seeds (146.9 MHz on the committed seed
+10. tx_sclk misses 150 MHz on some seeds (146.9 MHz on the committed seed
     of e2af501, 139.6 and 144.8 MHz on two seeds of 13b1081). The worst
     path runs from the framer's group register to its stage LUT RAM, with
     4.5 to 5.1 ns of routing over 13 to 15 tiles in the transmitter's
     corner. host_clk passes on the committed seed by 0.02 MHz.
-12. router2 converges slowly and not on every seed: 267 to 763 iterations
+11. router2 converges slowly and not on every seed: 267 to 763 iterations
     (16 to 40 minutes of router2) where it converged, and seed 3 of
     0495184 and seed 4 of 13b1081 were stopped at iterations 906 and 846
     with 57 and 35 overused wires.

@@ -1,0 +1,165 @@
+# Lane control: READY after a set, scenario 678 and the rejoin time
+
+## 1 READY one frame late after a set
+
+Before its set command acts, the standby reads nothing valid, so every tick
+from the last decision to the set showed it invalid while its window was
+open. The first decision after the set took that as a hole. The flag
+stayed unused through stages 0 and 1, and the first gear frame then went to
+the recovery instead of gear 0's count, so READY rose at the status tick of
+the 38th frame after the set boundary instead of the 37th. The model
+(`model/lane_control.py`) and the RTL (`lane_control`) did the same, so the
+co-simulations agreed, and only `test_ready_after_set_and_36_gear_frames`
+(an expected failure) saw it.
+
+The set now clears the hole evidence up to its own tick (*b* - 2): the model
+moves the standby's check mark to the set tick, and the RTL clears
+`invalid_check` of the set branch from the set's third cycle through the
+first cycle of tick *b* - 2. The specification's table of acquisition
+events says so. Before and after, on the `forced` run of `tests/test_lane.py`
+(*F* = 512, set at tick 2093):
+
+| Model | Set boundary | First READY | Frames from the set boundary |
+|---|---|---|---|
+| c0f39de | 2095 | 21,936 | 38 and 385 ticks |
+| 4c81948 | 2095 | 21,424 | 37 and 385 ticks |
+
+The expected failure is removed and the test passes. With the old model the
+test fails again (`first_ready == set_boundary + READY_FRAME * FRAME +
+STATUS` does not hold). The lane co-simulation catches the RTL: with the new
+model and the old `lane_control.sv` in a copy, `tb/lane/run.sh
+channel_forced channel_loss` gave 16,914 and 26,714 mismatches (FAIL). The
+lane control harness's recorded cases did not change (their READY ticks are
+the same before and after), because the harness keeps the standby valid
+before its set, so they do not check this.
+
+## 2 Statistic scenario 678
+
+The scenario is a hard failure of branch 0 (31.2 dB, 12.7 kHz) with branch 1
+at 21.5 dB and 52.4 kHz. Tracing the model showed the active's quality at 0
+in every frame after the start, so the loop never ran, the standby stayed in
+LOCK at stage 0 and went back to SEARCH after its quality fell with a drift
+of the pilot away from the window. The cause was one pilot of branch 0:
+
+    decide 4279  trigger 4207  peak_at 4227  peak 5177  pilot 74793
+    best lag over -40..40: +13, magnitude about 9,400; lags -8..8: at most 805
+
+The detector's metric has a broad top, and its first largest value lay 13
+samples before the pilot's, outside the refinement's 17 lags, so the best
+lag was noise and the pilot index 8 samples early (74793 instead of 74801).
+The start took the pilot before it, but the resynchronization after the
+start placed the boundaries on this one. The active's pilot then started 8
+samples after every window, its quality read 0, and the boundary never
+followed it, because a boundary moves only on a found active. The hard
+failure at 4.1 ms switched to a standby that had never been aligned
+(5.72 samples, 125.5 degrees).
+
+A study over 3,132 pilots of modelled branches at 10 to 30 dB, offsets of
+-100, 0 and +100 kHz and random delays and clocks (three 4 ms channels per
+point, branch 0 only, the search of c0f39de) compared the best lag's
+magnitude with the peak metric *M*:
+
+| Pilot index | Pilots | Best magnitude / M |
+|---|---|---|
+| within one sample of the pilot | 3,118 | at least 0.83, 1.30 for 99%, two below 1.0 |
+| further off | 14 | at most 0.71 |
+
+At 15 dB and above, 6 of 2,349 pilots were off, about one in 400. A pilot is
+now found only when the best magnitude reaches *M*, in the model and in
+`lane_search` (the peak is kept with the request, and the refinement
+compares it with its final best). A rejected refinement still holds off new
+triggers for *F*/2 samples.
+
+Checks added, each seen to fail on the old code:
+
+| Check | Passes | Fails on |
+|---|---|---|
+| `test_search_lists_no_pilot_off_its_position` | every listed pilot of scenario 678's branch 0 within one sample | c0f39de model: pilot 74793, 7.79 samples early |
+| `test_scenario_678_hard_failure_is_hitless` | one switch, not a hit, inside the bar | c0f39de model: `[True] == [False]` |
+| `tb/lane/run.sh channel_weak_pilot` | 36,850 words, 0 mismatches | new model with the old `lane_search.sv` in a copy: 3 mismatches, FAIL |
+
+The co-simulation case uses scenario 678's channel with DELAY 2,560, at
+which the weak pilot is found before the resynchronization in the RTL as
+well. At DELAY 1,024 the RTL found it too late to matter and the case passed
+with the old search. The case numbers branch 0's frames 7 higher than drawn.
+With the drawn numbering the simulation stopped at cycle 1,115, before any
+start, on the delay buffer's check `lane_buffer: bank 4 row 5 written and
+read in one cycle`, with this control and with the one of c0f39de alike.
+That is a datapath matter and was not looked into further.
+
+The switch statistic was rerun on scenarios 640 to 699 (60 scenarios, 80
+switch events, seed 2026, three workers) with the model before and after:
+
+| Figure | c0f39de | 45a5411 |
+|---|---|---|
+| misses at or above the floor | 1 (scenario 678, 5.7171 samples, 125.510 degrees) | 0 |
+| timing step, max at or above the floor | 5.7171 sample | 0.0246 sample |
+| phase step, max at or above the floor | 125.510 degree | 0.428 degree |
+| within bar | 98.57% of 70 | 100.00% of 70 |
+| result | FAIL | PASS |
+
+The whole statistic of 1,000 scenarios was not rerun.
+
+## 3 Rejoin time
+
+The rejoin time was measured on the model of 45a5411 with a short script
+(below): 36 channels at *F* = 2048, both branches at 20 to 35 dB, each
+branch's offset within 100 kHz and clock within 20 ppm, and a 200 us clock
+stop of the standby at 0.4 ms. It runs from the tick of the first frame the
+standby writes after the stop to the next rise of READY.
+
+| Returns | Return to set (frames) | Set to READY | Return to READY | ms |
+|---|---|---|---|---|
+| 31 | 2.06 to 2.08 | 37.19 | 39.25 to 39.27 | 1.79 |
+| 3 | 2.06 to 2.07 | 39.19 | 41.25 to 41.26 | 1.88 |
+| 2 | 2.07 | 41.19 | 43.26 | 1.97 |
+
+    rejoin frames min 39.25 median 39.26 max 43.26, 36 of 36 READY
+
+The longer ones spent two or four more frames in gear 1, whose last four
+frames must all be within the lock bounds. The specification gives these
+figures as the rejoin time. The new test `test_returning_standby_rejoins`
+checks the rule on a return at *F* = 512 (set within four frames, READY 37
+frames and 385 ticks after the set boundary) and fails on the model of
+c0f39de (READY at 43,952 instead of 43,440).
+
+The script, run from the repository root:
+
+    import sys, numpy as np, multiprocessing
+    from model import channel, stats
+    from model.lane import Lane, LaneConfig
+    FRAME, STOP, GAP = 2048, 0.40e-3, 0.20e-3
+
+    def one(seed):
+        rng = np.random.default_rng([2027, seed])
+        def branch(stop):
+            return channel.BranchConfig(
+                delay=float(rng.uniform(0, 16)), phase=float(rng.uniform(-180, 180)),
+                cfo=float(rng.uniform(-100e3, 100e3)), ppm=float(rng.uniform(-20, 20)),
+                snr_db=float(rng.uniform(20, 35)), first_frame=int(rng.integers(0, 4096)),
+                start_time=float(rng.uniform(0, 0.5e-6)),
+                failures=[channel.Failure("clock_stop", STOP, GAP)] if stop else [])
+        end = 3.2e-3
+        config = channel.ChannelConfig(duration=end + 0.1e-3, carrier_frame=FRAME,
+                                       seed=int(rng.integers(1 << 31)), carriers=(0,),
+                                       branches=[branch(False), branch(True)])
+        inputs = stats.lane_inputs(channel.Channel(config), 0)
+        lane = Lane(FRAME, LaneConfig())
+        out = lane.run(inputs, [], end_time=end)
+        back = int(np.searchsorted(out.time, inputs[1].time[inputs[1].time > STOP + GAP][0]))
+        ready = lane.ctl.ready[0]
+        rise = [t for t, v in zip(ready.ticks, ready.values) if v == 1 and t > back][0]
+        return (rise - back) / FRAME
+
+    with multiprocessing.Pool(3) as pool:
+        print(sorted(pool.map(one, range(36))))
+
+## 4 Checks of 45a5411
+
+`tb/lane/run.sh`: 12 of 12 cases PASS (nine on synthetic streams, the
+channel cases `channel_forced`, `channel_loss` and `channel_weak_pilot`).
+`tb/lane_control/run.sh`: 8 recorded cases with 0 mismatches and 927
+measurement vectors with 0 mismatches. `tb/top/run.sh all`: 13 passed, 0
+failed (12 cases and the self-test), run on the working tree of 45a5411
+before `channel_weak_pilot` was added. `make lint`: 38 units and the
+read_slang elaboration clean.
