@@ -207,7 +207,12 @@ def test_alignment_holds_while_ready(missed):
 
 
 def test_check_catches_a_skipped_standby_return():
+    # The fault shows as a phase error while READY, or, when the first
+    # measurement after the miss is already outside the hold bounds, as
+    # READY that does not return.
     run = Run(1, control=SkippedReturn)
     timing, phase, ticks = run.worst_while_ready()
     assert ticks.size > 0
-    assert phase > PHASE_BAR, phase
+    ready = (run.state & READY) != 0
+    returned = ready[run.missed_boundaries()[-1] + FRAME + STATUS_TICK + 1:].all()
+    assert phase > PHASE_BAR or not returned, phase
