@@ -26,7 +26,8 @@ SEARCH_LAGS   = 2 * SEARCH_SPAN + 1
 DETECT_GAIN   = 6                # trigger when 16 * |C| >= DETECT_GAIN * A
 HISTORY       = 512              # samples kept per branch
 SEARCH_SHIFT  = 3                # the search works on 9-bit samples
-START_WAIT    = 128              # ticks waited after a branch 1 pilot for one on branch 0
+START_LEAD    = 256              # deciding sample to the decision's start event, samples
+START_BLOCK   = 16               # ticks a block at most while a start may be issued
 PILOT_DEPTH   = 8                # pilot list entries per branch
 
 # ---- Output-side measurement ----
@@ -289,7 +290,7 @@ class Search:
         self.peak_at = 0
 
     def write(self, samples):
-        """Append samples; returns (epoch position of decision, pilot index) pairs."""
+        """Append samples; returns (epoch position of decision, pilot index or None) pairs."""
         samples = np.asarray(samples, dtype=np.int64) >> SEARCH_SHIFT
         found = []
         for first in range(0, len(samples), 128):
@@ -353,9 +354,7 @@ class Search:
                 decide = self.trigger + SEARCH_DECIDE
                 if decide >= end:
                     break
-                pilot = self._refine(decide)
-                if pilot is not None:
-                    found.append((decide, pilot))
+                found.append((decide, self._refine(decide)))
                 self.hold_until = self.trigger + self.carrier_frame // 2
                 self.mode = self.IDLE
                 position = decide + 1
@@ -396,6 +395,7 @@ class Branch:
         self.pilots = []             # Pilot list, oldest first
         self.lim = -1                # last written index of the epoch
         self.epoch = False
+        self.start_event = None      # (epoch position, pilot index or None) of the open decision
         self.state = DOWN
         self.r = 0                   # mirrors of the aligner's R and OMEGA
         self.omega = 0
@@ -445,6 +445,7 @@ class LaneControl:
         self.start_candidate = None
         self.start_issued = None
         self.start_queue = []
+        self.deciding = [False, False]
         self.outbox = []
 
         self.frame_boundaries = [0]
@@ -475,38 +476,51 @@ class LaneControl:
             branch.search.restart(int(index[0]))
             branch.pilots = []
             branch.epoch = True
-            self.start_queue.append((block.tick, x, None))
+            branch.start_event = None
+            self.start_queue.append((block.tick, x, "epoch", None))
+
+        # The decision's start event is the write of the sample START_LEAD
+        # after its deciding sample, which no decision of this block reaches.
+        first = branch.search.written
+        if branch.start_event is not None and branch.start_event[0] < first + len(index):
+            self.start_queue.append((block.tick, x, "event", branch.start_event[1]))
+            branch.start_event = None
+
         branch.lim = int(index[-1])
         for decided, pilot in branch.search.write(block.samples):
+            branch.start_event = (decided + START_LEAD, pilot)
+            self.start_queue.append((block.tick, x, "decided", None))
+            if pilot is None:
+                continue
             other_lim = other.lim if other.epoch else -1
             entry = Pilot(index=pilot, decided=decided, other=other_lim, tick=block.tick)
             branch.pilots = (branch.pilots + [entry])[-PILOT_DEPTH:]
-            self.start_queue.append((block.tick, x, entry))
 
-    # Pilots take part in the start at their arrival tick, so that the
-    # outcome does not depend on how far ahead the writes were given.
+    # Write events take part in the start at their tick, so that the
+    # outcome does not depend on how far ahead the writes were given. A
+    # pilot of branch 1 waits while branch 0 has a decision open.
     def _start_events(self, k):
-        if (self.start_candidate is not None and self.start_issued is None
-                and k >= self.start_candidate[2]):
-            self._issue_start(1, self.start_candidate[1])
         while self.start_queue and self.start_queue[0][0] <= k:
-            tick, x, pilot = self.start_queue.pop(0)
-
-            # epoch start of branch x
-            if pilot is None:
+            tick, x, kind, pilot = self.start_queue.pop(0)
+            if kind == "epoch":
+                self.deciding[x] = False
                 if self.start_issued is not None and self.start_issued.branch == x:
                     self.start_issued = None
                 if self.start_candidate is not None and self.start_candidate[0] == x:
                     self.start_candidate = None
-                continue
-
-            if (not self.want_start or self.start_issued is not None
-                    or tick <= self.arm_tick + TICK_LAG):
-                continue
-            if x == 0:
-                self._issue_start(0, pilot.index)
-            elif self.start_candidate is None:
-                self.start_candidate = (1, pilot.index, tick + START_WAIT)
+            elif kind == "decided":
+                self.deciding[x] = True
+            else:
+                self.deciding[x] = False
+                if (pilot is not None and self.want_start and self.start_issued is None
+                        and tick > self.arm_tick + TICK_LAG):
+                    if x == 0:
+                        self._issue_start(0, pilot)
+                    elif self.start_candidate is None:
+                        self.start_candidate = (1, pilot)
+            if (self.start_candidate is not None and self.start_issued is None
+                    and not self.deciding[0]):
+                self._issue_start(1, self.start_candidate[1])
 
     def _issue_start(self, x, index):
         self.start_candidate = None
@@ -517,10 +531,17 @@ class LaneControl:
 
     def horizon(self):
         if self.next_boundary is None:
-            return self.boundary + DECIDE_TICK
-        limit = self.next_boundary + DECIDE_TICK
-        if not self.set_checked:
-            limit = min(limit, self.next_boundary - SET_CHECK)
+            limit = self.boundary + DECIDE_TICK
+        else:
+            limit = self.next_boundary + DECIDE_TICK
+            if not self.set_checked:
+                limit = min(limit, self.next_boundary - SET_CHECK)
+
+        # A start leaves with its block, so blocks are kept short while one
+        # may be issued, to hand it to the datapath before its fill reaches
+        # DELAY, as the RTL does at the start event.
+        if self.want_start and self.start_issued is None:
+            limit = min(limit, self.next_tick + START_BLOCK - 1)
         return limit
 
     def _store(self, block):
@@ -583,8 +604,6 @@ class LaneControl:
         ticks = [self.boundary, self.boundary + DECIDE_TICK]
         if self.start_queue:
             ticks.append(self.start_queue[0][0])
-        if self.start_candidate is not None:
-            ticks.append(self.start_candidate[2])
         if self.next_boundary is not None:
             ticks.append(self.next_boundary)
             if not self.set_checked:

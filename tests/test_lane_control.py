@@ -10,6 +10,7 @@ import numpy as np
 import pytest
 
 from model import lane_control as lc
+from model import lane_if as lif
 from model import signal
 
 ROOT      = Path(__file__).resolve().parents[1]
@@ -338,14 +339,92 @@ def test_search_lists_no_pilot_off_its_position():
     first, codes, _ = chan.branch_samples(0, 0)
     search = lc.Search(2048)
     search.restart(first % 79_872)
-    positions = []
+    positions, rejected = [], 0
     for start in range(0, 12_000, 20):
         for _, pilot in search.write(codes[start:start + 20].astype(np.int64)):
+            if pilot is None:
+                rejected += 1
+                continue
             index = first + (pilot - first) % 79_872
             positions.append(float(chan.transmit_sample(0, index)) - chan.frame_start_position(0))
     offsets = (np.array(positions) + 1024) % 2048 - 1024
-    assert len(offsets) >= 4
+    assert len(offsets) >= 4 and rejected == 1
     assert np.all(np.abs(offsets) < 1.0)
+
+
+# ---- Start of output ----
+
+def start_control(events):
+    """Control wanting a start, given (tick, branch, kind, pilot) write events."""
+    control = lc.LaneControl(FRAME)
+    control.start_queue = list(events)
+    starts = []
+    for tick, *_ in events:
+        control._start_events(tick)
+        if control.start_issued is not None and control.start_issued not in starts:
+            starts.append(control.start_issued)
+    return control, [(start.branch, start.index) for start in starts]
+
+
+def test_start_on_a_branch_0_pilot_at_its_event():
+    _, starts = start_control([(100, 0, "decided", None), (140, 0, "event", 500)])
+    assert starts == [(0, 500)]
+
+
+def test_start_on_branch_1_when_branch_0_has_no_open_decision():
+    _, starts = start_control([(100, 1, "decided", None), (140, 1, "event", 600)])
+    assert starts == [(1, 600)]
+
+
+def test_branch_1_pilot_waits_for_an_open_decision_of_branch_0():
+    control, starts = start_control([(100, 1, "decided", None), (110, 0, "decided", None),
+                                     (140, 1, "event", 600)])
+    assert starts == [] and control.start_candidate == (1, 600)
+    _, starts = start_control([(100, 1, "decided", None), (110, 0, "decided", None),
+                               (140, 1, "event", 600), (150, 0, "event", 510)])
+    assert starts == [(0, 510)]
+    _, starts = start_control([(100, 1, "decided", None), (110, 0, "decided", None),
+                               (140, 1, "event", 600), (150, 0, "event", None)])
+    assert starts == [(1, 600)]
+
+
+def test_epoch_start_of_branch_0_releases_a_waiting_branch_1_pilot():
+    _, starts = start_control([(110, 0, "decided", None), (140, 1, "event", 600),
+                               (150, 0, "epoch", None)])
+    assert starts == [(1, 600)]
+
+
+def test_no_start_on_events_up_to_the_tick_lag_after_arming():
+    control = lc.LaneControl(FRAME)
+    control.arm_tick = 1000
+    control.start_queue = [(1008, 0, "event", 500), (1009, 0, "event", 700)]
+    control._start_events(1008)
+    assert control.start_issued is None
+    control._start_events(1009)
+    assert (control.start_issued.branch, control.start_issued.index) == (0, 700)
+
+
+def test_start_event_follows_the_deciding_sample_by_256():
+    # Every split of the samples into blocks of 20, so that sample 256 after
+    # each deciding sample is once the first of its block.
+    rng = np.random.default_rng(13)
+    samples, _ = branch_stream(rng, 4)
+    for shift in range(20):
+        control = lc.LaneControl(FRAME)
+        edges = [0] + list(range(shift or 20, len(samples), 20)) + [len(samples)]
+        opened, events = [], 0
+        for number, (first, last) in enumerate(zip(edges[:-1], edges[1:])):
+            before = len(control.start_queue)
+            control.on_write(lif.WriteBlock(branch=0, index=np.arange(first, last),
+                                            samples=samples[first:last], tick=number))
+            for tick, _, kind, pilot in control.start_queue[before:]:
+                if kind == "decided":
+                    opened.append(control.branches[0].pilots[-1])
+                elif kind == "event":
+                    entry = opened.pop(0)
+                    assert first <= entry.decided + 256 < last and pilot == entry.index
+                    events += 1
+        assert events == 4 and not opened
 
 
 # ---- Tracking loop ----

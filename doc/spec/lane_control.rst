@@ -82,7 +82,9 @@ samples with the reference at the 17 starts from the coarse start - 8 to
 +8. The start with the first largest max + min/2 magnitude (18-bit sums)
 is the pilot index, and the pilot is found only when that magnitude is at
 least the peak *M*. No new trigger is taken until *F*/2 samples after the
-last trigger, found or not.
+last trigger, found or not. The RTL finishes the refinement about 205
+cycles after the deciding sample, or about 420 when it waits for the other
+branch's, and the model at once.
 
 The peak of *M* is broad, because the data next to the pilot adds to it,
 and about one pilot in 400 has its peak more than 8 samples from the
@@ -91,34 +93,58 @@ start placed on it would keep the active's pilot out of every window. Over
 3,132 pilots of modelled branches at 10 to 30 dB and offsets up to 100 kHz
 (model of c0f39de), the largest magnitude was at least 0.83 *M* for the
 3,118 pilot indices within one sample of the pilot (1.30 *M* for 99% of
-them, two below *M*) and at most 0.71 *M* for the other 14. The RTL finishes the refinement about 205 cycles after the
-deciding sample, and the model at once.
+them, two below *M*) and at most 0.71 *M* for the other 14.
 
 Pilot list and pairing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each branch keeps its last eight pilots in arrival order, and an epoch
 start clears the list. Every entry holds the pilot index *p* and, if the
-other branch had written since reset, the other branch's index at which
-the pilot arrived::
+other branch had written since reset, the other branch's index that
+arrived with the pilot::
 
     q = p + (lim_other - n_d)  modulo 79,872
 
 where *n_d* is the deciding sample's index and ``lim_other`` the last index
-the other branch had written when the pilot was found. The two branches'
-pilots arrive within a few tens of samples of each other, while the
-pairing below allows *F*/4, so the arrival timing never changes a result.
+the other branch had written when the deciding sample was written. The
+refinement's duration therefore does not enter *q*. The model takes
+``lim_other`` at the write block of the deciding sample and the RTL about
+eight cycles after its write, which differ by at most one link frame of the
+other branch (20 samples). The two branches' pilots arrive within a few
+tens of samples of each other, while the pairing below allows *F*/4, so
+this never changes a result.
+
+A pilot enters the list when it is found, which in the RTL is up to two
+refinements (about 420 cycles) after the deciding sample. The set check
+needs the standby's pilot that was written with the active's pilot, about
+DELAY ticks before the check, and the resynchronization's two rules give
+the same boundary for the same pilot train, so with DELAY of at least 512
+neither depends on when the pilot was found.
 
 Start of output
 ~~~~~~~~~~~~~~~
 
 After reset, and from the first boundary at which the lane has no valid
-branch (LOST), the control waits for a pilot. Pilots that arrive up to 8
-ticks after that boundary are not taken. A pilot of branch 0 is issued
-as the start at once. A pilot of branch 1 is held for 128 ticks and
-issued unless a pilot of branch 0 arrives first, so that branches that
-come up together start on branch 0. The start index is the pilot index,
-and an epoch start of the start's branch withdraws it. When the lane
+branch (LOST), the control waits for a pilot. Every decision of the search
+is open from its deciding sample *n_d* to its start event, the write of
+sample *n_d* + 256 of the same branch (``START_LEAD``), so the start is
+decided in the branch's index domain and not by when the refinement ends.
+The refinement must have ended by then, and the RTL simulation stops if it
+has not. A start event with a found pilot offers that pilot to the start,
+and one whose refinement was rejected only closes the decision. Start
+events up to 8 ticks after the arming boundary are not taken.
+
+A pilot of branch 0 is issued as the start at its event. A pilot of branch
+1 is issued at its event unless a decision of branch 0 is open then, in
+which case it waits for that decision's event and is issued only if that
+event brings no pilot, so that branches that come up together start on
+branch 0. An epoch start closes the branch's open decision. The start
+index is the pilot index, and an epoch start of the start's branch
+withdraws it. The event comes at most 455 samples after the pilot's first
+sample (*n_d* is at most 199 after it), so a start on it is issued before
+its fill reaches the smallest DELAY of 512. A branch 1 pilot that waits for
+a rejected decision of branch 0 can be issued later, and is then taken at
+once with a fill above DELAY. When the lane
 leaves LOST on the start's branch, that branch becomes TRACK with R and
 OMEGA zero, the other branch goes to SEARCH and the boundaries are
 resynchronized. A lane that leaves LOST without a start keeps its state.
@@ -427,13 +453,20 @@ after it. The first cycle handles role changes, the boundary, the window,
 the list offsets and the events of the next tick. The second runs the set
 check or the frame decision. The set check's result is applied in a third
 cycle, which may be the next tick's first, and the first cycle then starts
-from the set's state. Pilot and epoch events of the search wait while a
+from the set's state. Pilot, start and epoch events wait while a
 set check is announced or worked on, up to the cycle of its pops (at most
 five cycles), so a list never changes between that scan and its pops. They
 cannot wait for a cycle without tick work, because strobes two cycles apart
 leave none. A scan takes the
 first entry in list order by searching the slots at or above the list's
 head first and the others after them, so the flags are never rotated.
+
+The search reports each decision as its deciding sample is judged, about
+eight cycles after its write, and the control then takes ``lim_other`` for the
+pairing and the index of the start event. Each branch has one open decision
+at most, because the next deciding sample comes at least *F*/2 samples
+later. The start event is an equality of the written index with the stored
+one.
 
 The detector works each sample two cycles after its write and forms the
 terms and magnitudes of the sample 64 and 128 earlier again from the

@@ -57,7 +57,7 @@ module lane_control #(
   localparam int          DECIDE_TICK  = COMMAND_TICK - 1 - TICK_LAG - DECIDE_LEAD;
   localparam int          WINDOW_LAST  = 129;
   localparam int          DEPTH        = 8;
-  localparam int          START_WAIT   = 128;
+  localparam int          START_LEAD   = 256;
   localparam int          TOLERANCE    = CARRIER_FRAME / 4;
   localparam int          FRAME_SLIP   = 24576;
   localparam int          SLIP_LOW     = 32768 - FRAME_SLIP + 1;
@@ -138,15 +138,15 @@ module lane_control #(
   // ---- Input side ----
   // ========================================================================
 
-  logic [1:0]  epoch_start, found;
-  logic [16:0] found_index [2], found_decided [2];
+  logic [1:0]  epoch_start, decided, settled, found;
+  logic [16:0] decided_index [2], found_index [2];
   logic [1:0]  epoch_seen;
   logic [16:0] lim [2];
 
   lane_search #(.CARRIER_FRAME(CARRIER_FRAME), .REF_FILE(REF_FILE)) u_search (
     .clk, .rst,
     .wr_valid, .wr_index, .wr_sample, .wr_restart, .wr_hole,
-    .epoch_start, .found, .found_index, .found_decided);
+    .epoch_start, .decided, .decided_index, .settled, .found, .found_index);
 
   for (genvar x = 0; x < 2; x++) begin : written
     always_ff @(posedge clk) begin
@@ -170,29 +170,90 @@ module lane_control #(
   logic        resync3, resync4, resync3_ahead;
   logic [7:0]  resync3_pick, resync3_newest;
   logic [15:0] resync3_boundary, resync4_distance;
-  logic [1:0]  ev_found, ev_epoch, take_found, take_epoch;
-  logic [16:0] ev_index [2], ev_gap [2];
+  logic [1:0]  ev_found, ev_epoch, ev_start, ev_none, take_found, take_epoch, take_start;
+  logic [16:0] ev_index [2], ev_gap [2], ev_start_index [2];
+  logic [1:0]  ev_known;
   logic        apply;
 
   assign take_found = apply ? ev_found : 2'b00;
   assign take_epoch = apply ? ev_epoch : 2'b00;
+  assign take_start = apply ? ev_start : 2'b00;
+
+  // The other branch's index is paired with the deciding sample, and a
+  // decision takes part in the start when the sample START_LEAD after it is
+  // written, so neither depends on how long the refinement took.
+  logic [1:0]  decide_known, start_pending, start_settled, start_pilot, start_event;
+  logic [16:0] decide_gap [2], start_at [2], start_found [2];
+
+  for (genvar x = 0; x < 2; x++) begin : watch
+    assign start_event[x] = wr_valid[x] && start_pending[x] && !epoch_start[x]
+                            && wr_index[x] == start_at[x];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decide_known  <= '0;
+      start_pending <= '0;
+      start_settled <= '0;
+      start_pilot   <= '0;
+      for (int x = 0; x < 2; x++) begin
+        decide_gap[x]  <= '0;
+        start_at[x]    <= '0;
+        start_found[x] <= '0;
+      end
+    end else begin
+      for (int x = 0; x < 2; x++) begin
+        if (epoch_start[x] || start_event[x]) start_pending[x] <= 1'b0;
+        if (decided[x]) begin
+          decide_known[x]  <= epoch_seen[1-x];
+          decide_gap[x]    <= index_sub(lim[1-x], decided_index[x]);
+          start_pending[x] <= 1'b1;
+          start_settled[x] <= 1'b0;
+          start_at[x]      <= index_add(decided_index[x], 17'(START_LEAD));
+        end
+        if (settled[x]) begin
+          start_settled[x] <= 1'b1;
+          start_pilot[x]   <= found[x];
+          start_found[x]   <= found_index[x];
+        end
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The refinement of both branches must end before the start event. The
+  // writes of START_LEAD samples outlast two refinements, so simulation
+  // stops if one ever does not.
+  always_ff @(posedge clk)
+    for (int x = 0; x < 2; x++)
+      if (!rst && start_event[x] && !start_settled[x])
+        $fatal(1, "lane_control: branch %0d start event before its refinement ended", x);
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_found <= '0;
       ev_epoch <= '0;
+      ev_start <= '0;
+      ev_none  <= '0;
+      ev_known <= '0;
       for (int x = 0; x < 2; x++) begin
-        ev_index[x] <= '0;
-        ev_gap[x]   <= '0;
+        ev_index[x]       <= '0;
+        ev_gap[x]         <= '0;
+        ev_start_index[x] <= '0;
       end
     end else begin
       for (int x = 0; x < 2; x++) begin
         ev_found[x] <= (ev_found[x] && !apply) || found[x];
         ev_epoch[x] <= (ev_epoch[x] && !apply) || epoch_start[x];
+        ev_start[x] <= (ev_start[x] && !apply) || (start_event[x] && start_pilot[x]);
+        ev_none[x]  <= (ev_none[x] && !apply) || (start_event[x] && !start_pilot[x]);
         if (found[x]) begin
           ev_index[x] <= found_index[x];
-          ev_gap[x]   <= index_sub(lim[1-x], found_decided[x]);
+          ev_gap[x]   <= decide_gap[x];
+          ev_known[x] <= decide_known[x];
         end
+        if (start_event[x]) ev_start_index[x] <= start_found[x];
       end
     end
   end
@@ -290,7 +351,6 @@ module lane_control #(
   logic               want_start, start_issued, start_taken;
   logic               candidate;
   logic [16:0]        candidate_index;
-  logic [7:0]         candidate_wait;
 
   logic [1:0]         state        [2];
   logic signed [31:0] mirror_r     [2];
@@ -1165,7 +1225,6 @@ module lane_control #(
       start_index     <= '0;
       candidate       <= 1'b0;
       candidate_index <= '0;
-      candidate_wait  <= '0;
       last_active     <= 1'b0;
       last_lost       <= 1'b1;
       invalid_check   <= '0;
@@ -1590,7 +1649,7 @@ module lane_control #(
           slot = pilot_head[x] + 3'(pilot_count[x]);
           pilot_index[x][slot] <= ev_index[x];
           pilot_other[x][slot] <= index_add(ev_index[x], ev_gap[x]);
-          pilot_known[x][slot] <= epoch_seen[1-x];
+          pilot_known[x][slot] <= ev_known[x];
           if (kept == 4'(DEPTH)) begin
             pilot_head[x]  <= pilot_head[x] + 3'(pops[x]) + 3'd1;
             pilot_count[x] <= kept;
@@ -1604,19 +1663,26 @@ module lane_control #(
         end
       end
 
-      if (tick && candidate_wait != 8'd0) candidate_wait <= candidate_wait - 8'd1;
+      // A pilot of branch 1 waits while branch 0 has a decision whose start
+      // event has not been taken.
       if (v_want && !v_issued) begin
-        if (take_found[0] && !take_epoch[0]) begin
+        logic waiting;
+        waiting = start_pending[0] || ev_start[0] || ev_none[0];
+        if (take_start[0] && !take_epoch[0]) begin
           v_issued       = 1'b1;
           v_taken        = 1'b0;
           v_start_branch = 1'b0;
-          v_start_index  = ev_index[0];
+          v_start_index  = ev_start_index[0];
           v_candidate    = 1'b0;
-        end else if (take_found[1] && !take_epoch[1] && !v_candidate) begin
+        end else if (take_start[1] && !take_epoch[1] && !v_candidate && !waiting) begin
+          v_issued       = 1'b1;
+          v_taken        = 1'b0;
+          v_start_branch = 1'b1;
+          v_start_index  = ev_start_index[1];
+        end else if (take_start[1] && !take_epoch[1] && !v_candidate) begin
           v_candidate     = 1'b1;
-          candidate_index <= ev_index[1];
-          candidate_wait  <= 8'(START_WAIT);
-        end else if (v_candidate && candidate_wait == 8'd0) begin
+          candidate_index <= ev_start_index[1];
+        end else if (v_candidate && !waiting) begin
           v_issued       = 1'b1;
           v_taken        = 1'b0;
           v_start_branch = 1'b1;

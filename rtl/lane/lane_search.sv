@@ -15,9 +15,11 @@ module lane_search #(
   input  logic [1:0]  wr_restart,
   input  logic [1:0]  wr_hole,
   output logic [1:0]  epoch_start,
+  output logic [1:0]  decided,
+  output logic [16:0] decided_index [2],
+  output logic [1:0]  settled,
   output logic [1:0]  found,
-  output logic [16:0] found_index   [2],
-  output logic [16:0] found_decided [2]
+  output logic [16:0] found_index   [2]
 );
 
   localparam logic [16:0] INDEX_SPAN  = 17'd79872;
@@ -70,7 +72,7 @@ module lane_search #(
   // ========================================================================
 
   logic [1:0]     request, served, busy_for;
-  logic [16:0]    request_peak [2], request_decided [2];
+  logic [16:0]    request_peak [2];
   logic [D-1:0]   request_metric [2];
   logic [4*X-1:0] run_read [2];
   logic [8:0]     read_address;
@@ -418,9 +420,11 @@ module lane_search #(
         peak               <= '0;
         request[x]         <= 1'b0;
         request_peak[x]    <= '0;
-        request_decided[x] <= '0;
         request_metric[x]  <= '0;
+        decided[x]         <= 1'b0;
+        decided_index[x]   <= '0;
       end else begin
+        decided[x] <= 1'b0;
         // Samples of the old epoch still in the pipeline after an epoch
         // start are skipped, so no pilot of that epoch is asked for.
         if (served[x]) request[x] <= 1'b0;
@@ -452,8 +456,9 @@ module lane_search #(
             WAIT: if (since == 12'(DECIDE)) begin
               mode               <= REFINE;
               request[x]         <= 1'b1;
-              request_decided[x] <= judged_index;
               request_metric[x]  <= peak;
+              decided[x]         <= 1'b1;
+              decided_index[x]   <= judged_index;
             end
             default: ;
           endcase
@@ -508,7 +513,7 @@ module lane_search #(
   logic        feeding;
   logic        branch;
   logic [8:0]  run_base, word_offset;
-  logic [16:0] run_first, run_decided;
+  logic [16:0] run_first;
   logic [D-1:0] run_metric;
   logic [3:0]  step_weight;
 
@@ -653,7 +658,6 @@ module lane_search #(
       run_base    <= '0;
       word_offset <= '0;
       run_first   <= '0;
-      run_decided <= '0;
       run_metric  <= '0;
       tag_wait    <= '0;
       tag_word    <= '0;
@@ -674,10 +678,8 @@ module lane_search #(
       best        <= '0;
       best_lag    <= '0;
       found       <= '0;
-      for (int b = 0; b < 2; b++) begin
-        found_index[b]   <= '0;
-        found_decided[b] <= '0;
-      end
+      settled     <= '0;
+      for (int b = 0; b < 2; b++) found_index[b] <= '0;
       for (int s = 0; s < 2 * LAGS - 1; s++) code_pipe[s] <= '0;
       for (int l = 0; l < LAGS; l++) begin
         acc[0][l] <= '0;
@@ -685,6 +687,7 @@ module lane_search #(
       end
     end else begin
       found    <= '0;
+      settled  <= '0;
       served   <= '0;
       tag_wait <= tag_read;
       tag_word <= tag_wait;
@@ -704,7 +707,6 @@ module lane_search #(
         served[pick]  <= 1'b1;
         run_first     <= start;
         run_base      <= start[8:0] + 9'(HALF);
-        run_decided   <= request_decided[pick];
         run_metric    <= request_metric[pick];
         step          <= '0;
         phase         <= 1'b0;
@@ -774,10 +776,10 @@ module lane_search #(
       if (finishing) begin
         finishing             <= 1'b0;
         busy_for              <= 2'b00;
+        settled[branch]       <= busy_for[branch] && !epoch_start[branch];
         found[branch]         <= busy_for[branch] && !epoch_start[branch]
                                  && final_best >= R'(run_metric);
         found_index[branch]   <= index_add(run_first, 17'(final_lag));
-        found_decided[branch] <= run_decided;
       end
 
       // an epoch start drops the branch's work
