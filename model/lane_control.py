@@ -442,6 +442,7 @@ class LaneControl:
         self.resync = False
         self.want_start = True
         self.arm_tick = -1
+        self.start_tick = None
         self.start_candidate = None
         self.start_issued = None
         self.start_queue = []
@@ -636,6 +637,7 @@ class LaneControl:
             old = self.branches[before_active]
             if not self.ready[active].at(k):
                 self.resync = True
+                self.start_tick = None
                 if old.state != DOWN:
                     old.state = SEARCH
             else:
@@ -676,7 +678,24 @@ class LaneControl:
         if other.state != DOWN:
             other.state = SEARCH
         self.aligned = False
-        self.resync = True
+
+        # The start tick reads the start's pilot, so the next boundary comes
+        # one frame after it, in place of one announced before, and a set
+        # check or decision not yet taken in this frame is dropped. A
+        # boundary within TICK_LAG + 1 ticks has reached the datapath
+        # already, so it stays, and its decision places the next one.
+        boundary = k + self.carrier_frame
+        if self.next_boundary is not None and self.next_boundary <= k + TICK_LAG + 1:
+            self.resync = True
+            self.start_tick = k
+            return
+        if self.next_boundary is not None:
+            self.frame_boundaries[-1] = boundary
+        else:
+            self.frame_boundaries.append(boundary)
+        self.next_boundary = boundary
+        self.set_checked = False
+        self.resync = False
 
     # ---- integer alignment of the standby ----
 
@@ -826,6 +845,11 @@ class LaneControl:
         branch = self.branches[a]
         read = int(self._at("hist_read", k)[a])
         nearest = SET_CHECK + 2
+        if self.start_tick is not None:
+            start, self.start_tick = self.start_tick, None
+            self.resync = False
+            return k - self.boundary + (start - k - nearest) % self.carrier_frame + nearest
+
         for entry in branch.pilots:
             ahead = signed_difference(entry.index, read)
             if nearest <= ahead < nearest + self.carrier_frame:

@@ -253,6 +253,15 @@ def test_ready_after_set_and_36_gear_frames(forced):
     assert first_ready == set_boundary + READY_FRAME * FRAME + STATUS
 
 
+@pytest.mark.parametrize("name", ["forced", "failing"])
+def test_first_boundary_a_frame_after_the_start(request, name):
+    # No boundary of the grid before the start is kept after it.
+    run = request.getfixturevalue(name)
+    for start, _ in run.out.starts:
+        after = run.boundaries[run.boundaries > start]
+        assert after[0] == start + FRAME
+
+
 def test_boundaries_keep_the_frame_period(forced):
     start = forced.out.starts[0][0]
     spacing = np.diff(forced.boundaries[forced.boundaries > start + 2 * FRAME])

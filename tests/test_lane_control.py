@@ -427,6 +427,25 @@ def test_start_event_follows_the_deciding_sample_by_256():
         assert events == 4 and not opened
 
 
+def test_start_places_the_next_boundary_a_frame_later():
+    for announced in (True, False):
+        control = lc.LaneControl(FRAME)
+        control.boundary = 1024
+        control.next_boundary = 1536 if announced else None
+        control.frame_boundaries = [0, 512, 1024] + ([1536] if announced else [])
+        control._started(1402, 0)
+        assert control.next_boundary == 1402 + FRAME and not control.resync
+        assert control.frame_boundaries == [0, 512, 1024, 1402 + FRAME]
+        assert not control.set_checked
+
+    # A boundary within the tick lag stays, and its decision places the next.
+    control = lc.LaneControl(FRAME)
+    control.boundary, control.next_boundary = 1024, 1411
+    control.frame_boundaries = [0, 512, 1024, 1411]
+    control._started(1402, 0)
+    assert control.next_boundary == 1411 and control.resync and control.start_tick == 1402
+
+
 # ---- Tracking loop ----
 
 def measurement(timing=0, phase=0, step=0, found=True):

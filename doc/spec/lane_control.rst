@@ -32,12 +32,13 @@ loop and return commands      *b* + 384             acts in the advance to *b* +
 status change                 *b* + 385
 ============================= ===================== ==========================================
 
-Boundaries are announced at the frame decision. The first is tick 0 and
-each next one is *b* + *F*, moved by one tick to follow the active's pilot
-(see `Frame boundary`_) or placed on a pilot after a resynchronization.
-``frame_next`` is high between the strobes of tick *n* - 1 and *n* when *n*
-is an announced boundary. The tick at which a start is taken is a boundary
-for the datapath only.
+Boundaries are announced at the frame decision, and at a start. The first
+is tick 0 and each next one is *b* + *F*, moved by one tick to follow the
+active's pilot (see `Frame boundary`_), placed on a pilot after a
+resynchronization, or one frame after a start. ``frame_next`` is high
+between the strobes of tick *n* - 1 and *n* when *n* is an announced
+boundary. The tick at which a start is taken is a boundary for the
+datapath only.
 
 Pilot reference
 ~~~~~~~~~~~~~~~
@@ -146,8 +147,8 @@ its fill reaches the smallest DELAY of 512. A branch 1 pilot that waits for
 a rejected decision of branch 0 can be issued later, and is then taken at
 once with a fill above DELAY. When the lane
 leaves LOST on the start's branch, that branch becomes TRACK with R and
-OMEGA zero, the other branch goes to SEARCH and the boundaries are
-resynchronized. A lane that leaves LOST without a start keeps its state.
+OMEGA zero, the other branch goes to SEARCH and the next boundary follows
+the start (see `Frame boundary`_). A lane that leaves LOST without a start keeps its state.
 
 Integer alignment
 ~~~~~~~~~~~~~~~~~
@@ -342,20 +343,28 @@ In a steady frame in which the active was found, the next boundary moves
 one tick later when its timing is at least 24576 (0.75 sample) and one tick
 earlier when it is at most -24576.
 
-After a start, and after a switch to a standby that was not READY, the
-boundaries are resynchronized at the next decision that is not LOST. The
-first entry of the active's pilot list whose index *p* lies 17 to *F* +
-16 indices ahead of the active's read index *r* at the decision is placed
-on a boundary, at tick *k* + (*p* - *r*). If no entry lies there, the
-newest entry is carried forward by whole frames. The boundary is then
-placed at tick *k* + *d*, where *d* is the value from 17 to *F* + 16 that
-equals *p* - *r* modulo *F* (*F* divides 79,872). A pilot is found about
-262 samples after it is written, which is DELAY - 262 ticks before it is
-read, so with DELAY below *F* + 279 the next pilot is often not listed
-yet at the decision. Both rules give the same tick for the same pilot
-train, so the result does not depend on when that pilot arrives. Only a
-decision with an empty list keeps the period *F*, and the next decision
-tries again.
+The start tick reads the start's pilot, so the next boundary is placed
+one frame after it, in place of a boundary announced before, and a set
+check or decision of the frame under way that has not been taken is
+dropped. The start tick is set by the start's fill in the index domain, so
+the boundaries do not depend on where it falls against the earlier ones. A
+rule that took the next pilot only when it lay at least 17 ticks ahead at
+the next decision would move them by a whole frame when the start tick
+came a few ticks apart.
+
+After a switch to a standby that was not READY, the boundaries are
+resynchronized at the next decision that is not LOST. The first entry of
+the active's pilot list whose index *p* lies 17 to *F* + 16 indices ahead
+of the active's read index *r* at the decision is placed on a boundary, at
+tick *k* + (*p* - *r*). If no entry lies there, the newest entry is carried
+forward by whole frames. The boundary is then placed at tick *k* + *d*,
+where *d* is the value from 17 to *F* + 16 that equals *p* - *r* modulo *F*
+(*F* divides 79,872). A pilot is found about 262 samples after it is
+written, which is DELAY - 262 ticks before it is read, so with DELAY below
+*F* + 279 the next pilot is often not listed yet at the decision. Both rules give the same tick for the same
+pilot train, so the result does not depend on when that pilot arrives.
+Only a decision with an empty list keeps the period *F*, and the next
+decision tries again.
 
 Common-mode return
 ~~~~~~~~~~~~~~~~~~

@@ -167,7 +167,8 @@ module lane_control #(
   logic [3:0]  set3_pops;
   logic [15:0] set3_tick;
   logic [2:0]  set3_slot;
-  logic        resync3, resync4, resync3_ahead;
+  logic        resync3, resync4, resync3_ahead, resync3_start;
+  logic [$clog2(CARRIER_FRAME)-1:0] start_phase, resync3_phase;
   logic [7:0]  resync3_pick, resync3_newest;
   logic [15:0] resync3_boundary, resync4_distance;
   logic [1:0]  ev_found, ev_epoch, ev_start, ev_none, take_found, take_epoch, take_start;
@@ -346,7 +347,7 @@ module lane_control #(
 
   logic [15:0]        boundary, next_boundary;
   logic               next_known, set_checked;
-  logic               aligned, resync;
+  logic               aligned, resync, resync_start;
   logic               steady;
   logic               want_start, start_issued, start_taken;
   logic               candidate;
@@ -1245,6 +1246,10 @@ module lane_control #(
       set_base_due    <= 1'b0;
       resync3         <= 1'b0;
       resync4         <= 1'b0;
+      resync3_start   <= 1'b0;
+      resync3_phase   <= '0;
+      resync_start    <= 1'b0;
+      start_phase     <= '0;
       resync3_pick    <= '0;
       resync3_newest  <= '0;
       resync3_ahead   <= 1'b0;
@@ -1370,6 +1375,8 @@ module lane_control #(
         offset = '0;
         for (int j = 0; j < DEPTH; j++)
           if (pick[j]) offset = offset | slot_phase[j];
+        if (resync3_start) offset = resync3_phase;
+        resync_start     <= 1'b0;
         resync4_distance <= 16'({!at_least(40'(offset), 40'(SET_CHECK + 2)), offset});
         resync           <= 1'b0;
       end
@@ -1411,6 +1418,12 @@ module lane_control #(
       if (step1) begin
         logic [1:0]  s1_state [2];
         logic [15:0] s1_boundary;
+        logic        rebase, late, replace;
+        logic [15:0] ahead;
+
+        rebase = 1'b0;
+        ahead  = next_boundary - t;
+        late   = next_known && ahead <= 16'(TICK_LAG + 1);
 
         s1_state[0] = base_state[0];
         s1_state[1] = base_state[1];
@@ -1438,14 +1451,15 @@ module lane_control #(
             mirror_w[cur_active] <= '0;
             if (s1_state[!cur_active] != DOWN) s1_state[!cur_active] = SEARCH;
             base_aligned = 1'b0;
-            resync  <= 1'b1;
+            rebase = 1'b1;
           end
           v_want      = 1'b0;
           v_candidate = 1'b0;
           v_issued    = 1'b0;
         end else if (role_switch) begin
           if (!ready_at_t) begin
-            resync <= 1'b1;
+            resync       <= 1'b1;
+            resync_start <= 1'b0;
             if (s1_state[last_active] != DOWN) s1_state[last_active] = SEARCH;
           end else begin
             // the old active was aligned a tick ago, so it tracks on in the READY gear
@@ -1470,23 +1484,42 @@ module lane_control #(
           set_checked <= 1'b0;
         end
         boundary <= s1_boundary;
-        set_now    <= at_set_check;
-        deciding   <= {4{pre_decide}};
+        replace = rebase && !late;
+        set_now    <= at_set_check && !replace;
+        deciding   <= replace ? 4'b0000 : {4{pre_decide}};
 
         // events of the next tick, with this cycle's changes
         begin
           logic known, checked;
-          known   = next_known && !at_boundary;
+          known   = next_known && !at_boundary && !replace;
           checked = (set_checked || at_set_check) && !at_boundary;
           pre_window_start <= known && next_offset == WINDOW_OFFSET;
           pre_boundary     <= known && next_offset == BOUNDARY_OFFSET;
           pre_set_check    <= known && !checked && next_offset == SET_OFFSET;
           if (known && !checked && next_offset == SET_OFFSET) events_held <= 1'b1;
-          pre_decide       <= !known && (at_boundary ? next_offset : frame_offset) == DECIDE_OFFSET;
+          pre_decide       <= !known && !replace && (at_boundary ? next_offset : frame_offset) == DECIDE_OFFSET;
           pre_on_boundary  <= (at_boundary ? next_offset : frame_offset) == BOUNDARY_OFFSET;
         end
         if ((at_boundary || pre_on_boundary) && cur_lost && !v_want && !v_issued) v_want = 1'b1;
         if (at_set_check) set_checked <= 1'b1;
+
+        // The start tick reads the start's pilot, so the next boundary comes
+        // a frame later, in place of one announced before, and a set check
+        // or decision of this frame not yet taken is dropped. A boundary
+        // within TICK_LAG + 1 ticks has reached the datapath already, so it
+        // stays, and its decision places the next one.
+        if (rebase && late) begin
+          resync       <= 1'b1;
+          resync_start <= 1'b1;
+          start_phase  <= t[LOG2_FRAME-1:0];
+        end else if (replace) begin
+          next_boundary <= t + 16'(CARRIER_FRAME);
+          next_known    <= 1'b1;
+          set_checked   <= 1'b0;
+          resync        <= 1'b0;
+          resync_start  <= 1'b0;
+          if (at_set_check) events_held <= 1'b0;
+        end
 
         // The decision's view of the branches, formed in the tick's first
         // cycle: the state after a window change, and holes since the last
@@ -1562,8 +1595,11 @@ module lane_control #(
             status_quality[x] <= (window_started && window_valid[x]) ? measured_quality[x] : 8'd0;
         end
 
-        // the boundary on the active's next pilot goes in two cycles later
-        resync3          <= resync && !cur_lost && scan_in_list != '0;
+        // The boundary on the active's next pilot goes in two cycles later,
+        // after a start on the start's pilot, which the start tick read.
+        resync3          <= resync && !cur_lost && (resync_start || scan_in_list != '0);
+        resync3_start    <= resync_start;
+        resync3_phase    <= start_phase - t[LOG2_FRAME-1:0];
         resync3_boundary <= t;
         resync3_pick     <= resync_pick;
         resync3_newest   <= resync_newest;
