@@ -13,6 +13,7 @@ that cannot be read never turns into an empty test.
 import os
 from dataclasses import dataclass, field
 
+import numpy as np
 import yaml
 
 from model import channel
@@ -95,6 +96,8 @@ class Case:
     channel:       channel.ChannelConfig
     host:          list = field(default_factory=list)
     skew_ps:       list = field(default_factory=lambda: [[0] * 8, [0] * 8])
+    drawn:         list = field(default_factory=list)
+    long:          bool = False
     ref_ppb:       int = 0
     reset_ns:      int = 200
 
@@ -128,7 +131,30 @@ FAILURE_KEYS = ("branch", "kind", "at_us", "duration_us", "count")
 HOST_KEYS = ("at", "op", "reg", "lane", "addr", "data", "mask", "note")
 CASE_KEYS = ("title", "covers", "scaling", "carrier_frame", "duration_us", "seed",
              "order", "level", "snr_db", "branches", "failures", "host", "ref_ppb",
-             "reset_ns")
+             "reset_ns", "frame_shift", "long")
+
+
+def _frame_shift(value, rng, where, drawn):
+    """Shift of every carrier's transmit frame start, an even sample or an even draw.
+
+    The lanes keep their frame offsets to each other, on which the cases'
+    host triggers rely, and their pilots move against the ticks together.
+    """
+    if value is None:
+        return 0
+    if isinstance(value, int) and not isinstance(value, bool):
+        shift = value
+    elif (isinstance(value, list) and len(value) == 2
+          and all(isinstance(v, int) and not isinstance(v, bool) for v in value)
+          and 0 <= value[0] <= value[1]):
+        shift = 2 * int(rng.integers((value[0] + 1) // 2, value[1] // 2 + 1))
+        drawn.append(f"frame shift {shift} samples from {value}")
+    else:
+        raise CaseError(f"{where}: frame_shift must be an even sample or [low, high], "
+                        f"not {value!r}")
+    if shift % 2 or shift < 0:
+        raise CaseError(f"{where}: frame_shift {shift} is not an even sample")
+    return shift
 
 
 def _branch(table, default_snr, index):
@@ -227,7 +253,13 @@ def case_names():
     return sorted(name[:-5] for name in os.listdir(CASE_DIR) if name.endswith(".yaml"))
 
 
-def load(name, directory=CASE_DIR):
+def short_case_names():
+    """The cases that tb/top/run.sh all runs, those not marked long."""
+    return [name for name in case_names() if not load(name).long]
+
+
+def load(name, directory=CASE_DIR, draw=0):
+    """Load a case. draw picks another set of the values given as ranges."""
     path = os.path.join(directory, name + ".yaml")
     with open(path) as handle:
         table = yaml.safe_load(handle)
@@ -239,6 +271,7 @@ def load(name, directory=CASE_DIR):
         raise CaseError(f"{where}: covers must list design-review rows, got {covers}")
 
     snr = _take(table, "snr_db", float, 30.0, where)
+    seed = _take(table, "seed", int, where=where)
     rows = _take(table, "branches", list, where=where)
     if len(rows) != 2:
         raise CaseError(f"{where}: two branches are needed")
@@ -251,11 +284,15 @@ def load(name, directory=CASE_DIR):
     if carrier_frame not in (512, 1024, 2048):
         raise CaseError(f"{where}: carrier_frame {carrier_frame} is not 512, 1024 or 2048")
     duration = _take(table, "duration_us", float, where=where) * 1e-6
+    drawn = []
+    shift = _frame_shift(table.get("frame_shift"), np.random.default_rng([seed, draw]),
+                         where, drawn)
+    offsets = tuple(offset + shift for offset in channel.ChannelConfig().frame_offset)
 
     config = channel.ChannelConfig(duration=duration, carrier_frame=carrier_frame,
                                    order=_take(table, "order", int, 64, where),
                                    level=_take(table, "level", float, 512.0, where),
-                                   seed=_take(table, "seed", int, where=where),
+                                   seed=seed, frame_offset=offsets,
                                    branches=list(branches))
     host = []
     for i, row in enumerate(_take(table, "host", list, [], where)):
@@ -265,4 +302,5 @@ def load(name, directory=CASE_DIR):
                 scaling=_take(table, "scaling", str, "none", where),
                 carrier_frame=carrier_frame, duration=duration, channel=config,
                 host=host, skew_ps=list(skews), ref_ppb=_take(table, "ref_ppb", int, 0, where),
-                reset_ns=_take(table, "reset_ns", int, 200, where))
+                reset_ns=_take(table, "reset_ns", int, 200, where), drawn=drawn,
+                long=_take(table, "long", bool, False, where))

@@ -115,9 +115,9 @@ def write_case(directory, case, result):
 
 # ---- Driver ----
 
-def build(name, out_dir=OUT_DIR):
+def build(name, out_dir=OUT_DIR, draw=0):
     started = time.time()
-    case = cases.load(name)
+    case = cases.load(name, draw=draw)
     link = channel.Channel(case.channel)
     directory = os.path.join(out_dir, name)
     os.makedirs(directory, exist_ok=True)
@@ -138,6 +138,8 @@ def build(name, out_dir=OUT_DIR):
     total = sum(len(s) for segments in result.segments for s in segments)
     print(f"{name}: {total} expected samples, {len(result.host)} host accesses, "
           f"{time.time() - started:.1f} s")
+    for line in case.drawn:
+        print(f"  drawn {line}")
     for line in result.report:
         print(f"  {line}")
     return result
@@ -147,12 +149,14 @@ def main():
     parser = argparse.ArgumentParser(description="write top-level test vectors")
     parser.add_argument("case", help="case name or 'all'")
     parser.add_argument("--out", default=OUT_DIR)
+    parser.add_argument("--draw", type=int, default=int(os.environ.get("CASE_DRAW", "0")),
+                        help="another draw of the values given as ranges (CASE_DRAW)")
     args = parser.parse_args()
     names = cases.case_names() if args.case == "all" else [args.case]
     failed = 0
     for name in names:
         try:
-            build(name, args.out)
+            build(name, args.out, args.draw)
         except (cases.CaseError, receiver.ModelError) as error:
             print(f"{name}: ERROR {error}")
             failed += 1

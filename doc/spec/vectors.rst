@@ -23,7 +23,10 @@ covers         design-review rows that the case covers (R1 to R9, L1 to L4),
 scaling        how a time of the full-size design is scaled to short frames
 carrier_frame  ``CARRIER_FRAME`` of the build, 512, 1,024 or 2,048
 duration_us    link traffic per front end
-seed           seed of the data symbols and the noise
+seed           seed of the data symbols and the noise, and of the drawn values
+frame_shift    shift of every carrier's transmit frame start in samples, even,
+               or a range [low, high] to draw it from
+long           true for a case that ``tb/top/run.sh all`` leaves out
 snr_db         pilot Es/N0 of both branches unless a branch sets its own
 ref_ppb        offset of the 100 MHz board reference
 branches       two entries: delay (samples), phase (degrees), cfo (Hz), ppm,
@@ -33,6 +36,17 @@ failures       branch, kind (clock_stop, framing_loss, crc_error, glitch,
 host           bus accesses: at (trigger), op, reg and lane or addr, data,
                mask, note
 ============== ================================================================
+
+The carriers' transmit frames start at samples 0, 518, 1,034 and 1,552 plus
+the frame shift, so the lanes keep their offsets to each other and the host
+triggers that rely on them hold, while the pilots of all lanes move against
+the datapath's ticks together. A case that gives the shift as a range
+draws it from its seed, so its vectors are the same in every run. The
+writer prints the drawn value, and ``python3 -m model.vectors <case>
+--draw N`` (or ``CASE_DRAW=N`` for ``tb/top/run.sh``) draws another one.
+Every case draws its shift over a whole carrier frame, because the lane
+control decides the start and the pairing of pilots in the branch index
+domain and no pilot arrival needs a margin from a boundary.
 
 Front-end link files
 --------------------
@@ -251,6 +265,13 @@ fe_reset_host    RESET bit 0 for 25 us while front end 0 is active, switch, R3, 
 tx_reset         RESET bit 3 for 10 us and a 2 us link PLL unlock in        none
                  mid-traffic, an access in the first cycle after release
 ================ ========================================================== ======
+
+The case ``shipping_frame`` runs the shipping carrier frame of 2,048 samples
+with the reset DELAY of 2,560: a forced switch of lane 0 to branch 1 about
+2.2 ms after the start, when the standby has had time to become READY, the
+force released, and a 50 us clock stop of branch 1 that switches lane 0
+back without a hit. It is marked long and is left out of ``tb/top/run.sh
+all`` and CI. It is run on its own as ``tb/top/run.sh shipping_frame``.
 
 The second failure of the design review comes 1 ms after a switch at the
 full carrier frame of 2,048 samples, which is 22 carrier frames. The case

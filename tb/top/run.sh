@@ -108,7 +108,7 @@ fi
 
 selftest_failed=0
 if [ "$1" = all ]; then
-  names=$(python3 -c "from model import cases; print(' '.join(cases.case_names()))") || exit 1
+  names=$(python3 -c "from model import cases; print(' '.join(cases.short_case_names()))") || exit 1
   selftest > "$build/selftest.log" 2>&1 || selftest_failed=1
 else
   names="$*"
