@@ -17,10 +17,11 @@ from model import channel, stats                          # noqa: E402
 from model import lane as lane_model                      # noqa: E402
 from streams import DP_CLOCK, config_bits                 # noqa: E402
 
-# The control pairs pilots within a quarter frame, which the RTL search's
-# refinement time exceeds at 512-sample frames, so these cases use 2,048.
 FRAME = 2048
 DELAY = 1024
+
+# Cases at another carrier frame, each built on its own
+FRAMES = {"channel_short_frame": 512}
 
 
 def branches(failures=((), ())):
@@ -54,6 +55,12 @@ CASES = {
         ((channel.Failure(kind="clock_stop", time=2.10e-3, duration=0.3e-3),), ()),
         [(0.5e-6, settings())],
         2.7e-3),
+    # A quarter frame (128 samples) is less than the refinement's time, so
+    # pilots were paired only in the index domain.
+    "channel_short_frame": (
+        ((), ()),
+        [(0.5e-6, settings())],
+        0.7e-3),
     # Branch 0's second pilot has its detector peak 13 samples early. Its
     # frames are numbered 7 higher than drawn, because with the drawn
     # numbering the delay buffer stops the simulation on a write and a read
@@ -66,17 +73,22 @@ CASES = {
 }
 
 
+def frame_of(name):
+    return FRAMES.get(name, FRAME)
+
+
 def write_case(name, directory):
     failures, commits, end, *scenario = CASES[name]
+    frame = frame_of(name)
     if scenario:
         config = statistic_scenario(*scenario)
     else:
-        config = channel.ChannelConfig(duration=end + 0.1e-3, carrier_frame=FRAME, seed=3,
+        config = channel.ChannelConfig(duration=end + 0.1e-3, carrier_frame=frame, seed=3,
                                        carriers=(0,))
         config.branches = branches(failures)
     inputs = stats.lane_inputs(channel.Channel(config), 0)
 
-    lane = lane_model.Lane(FRAME)
+    lane = lane_model.Lane(frame)
     commits = [lane_model.Commit(time=t, cfg=c) for t, c in commits]
     output = lane.run(inputs, commits, end_time=end)
     if not output.starts:
@@ -111,7 +123,7 @@ def write_case(name, directory):
     first = int(np.flatnonzero((words >> 30) & 1 == 0)[0])
     (directory / "expected.txt").write_text("".join(f"{w:08x}\n" for w in words[first:]))
     (directory / "case.txt").write_text(
-        f"carrier_frame {FRAME}\ndelay {commits[-1].cfg.delay}\ncontrol lane_control\n"
+        f"carrier_frame {frame}\ndelay {commits[-1].cfg.delay}\ncontrol lane_control\n"
         f"switches {output.switches}\nstarts {output.starts}\nloads {[l[0] for l in output.loads]}\n")
     return output
 

@@ -39,7 +39,11 @@ build() {
     || { cat "$work/$1.log"; exit 1; }
 }
 [ -z "$stub_cases" ] || build obj_replay "-DREPLAY $datapath $root/tb/lane/lane_control_replay.sv $root/tb/lane/tb_lane.sv"
-[ -z "$modelled_cases" ] || build obj_control "-GCARRIER_FRAME=2048 $datapath $control $root/tb/lane/tb_lane.sv"
+frame_of() { python3 -c "import sys; sys.path.insert(0, '$root/tb/lane'); import channel_cases; print(channel_cases.frame_of('$1'))"; }
+frames=$(for name in $modelled_cases; do frame_of "$name"; done | sort -u)
+for frame in $frames; do
+  build obj_control$frame "-GCARRIER_FRAME=$frame $datapath $control $root/tb/lane/tb_lane.sv"
+done
 
 # ---- Run ----
 
@@ -52,6 +56,6 @@ for name in $stub_cases; do
     +ticks="$directory/ticks.txt" || status=1
 done
 for name in $modelled_cases; do
-  "$work/obj_control/tb_lane" +case="$work/$name" || status=1
+  "$work/obj_control$(frame_of "$name")/tb_lane" +case="$work/$name" || status=1
 done
 exit $status
