@@ -201,8 +201,10 @@ The review of the specification found the faults below.
        terms when it was not measured, so it takes the return. The tracking
        loop text of the specification said otherwise and was corrected.
        With one and with two missed standby windows after a switch at
-       100 kHz the worst relative phase on READY ticks is 0.23 degree
-       (18.1 degrees with the return skipped as a planted fault).
+       100 kHz the worst relative phase on READY ticks is 0.25 and 0.34
+       degree (model of 121b710). With the return skipped as a planted
+       fault the standby is outside the hold bounds at its next measurement
+       and READY does not return.
      - ``tests/test_common_mode_return.py`` (model only)
    * - F2
      - WAIT launched on the falling edge and sampled on the next rising edge
@@ -228,10 +230,17 @@ The review of the specification found the faults below.
        dp_clk cycles later than the model. A pilot found near a boundary
        starts one carrier frame apart in RTL and model.
      - major
-     - Open. The test scenarios keep pilot arrivals away from the deciding
-       boundaries and run 1,024-sample frames. The decision should be taken
-       in the index domain.
-     - Top-level cases (margins only)
+     - Fixed. The pairing takes the other branch's index when the deciding
+       sample is judged, and a search decision takes part in the start at
+       the write of the sample 256 after its deciding sample, by which both
+       refinements have ended (the RTL simulation stops otherwise). A branch
+       1 pilot waits for an open decision of branch 0 instead of 128 ticks.
+       The top-level cases draw the pilots' phase against the ticks over a
+       whole frame, and one case runs the 2,048-sample frame.
+     - ``tb/top/run.sh all`` (12 cases, phase drawn), ``tb/top/run.sh
+       shipping_frame`` (outside CI), ``tb/lane/run.sh
+       channel_short_frame`` (512-sample frame), start tests in
+       ``tests/test_lane_control.py``
    * - F5
      - With the first DMA beat at the fourth edge and an end of burst decided
        at the sixth edge after the last beat, a burst took 22 cycles, 145.5

@@ -101,10 +101,13 @@ the tests, and still run.
    model test of branches above the floor is marked as an expected
    failure). Quality switches come near the bottom of a fade (median true
    SNR 12.5 dB).
-3. The start of output and the pairing of the branches' pilots depend on
-   when a pilot is found, and the RTL finds it about 210 to 245 cycles
-   after the model. The test cases keep pilot arrivals away from the deciding
-   boundaries and use 1,024-sample carrier frames (review finding F4).
+3. The start and the pairing of pilots are decided in the branch index
+   domain (review finding F4), but write events still reach the model a
+   link frame at a time and the RTL cycle by cycle, so a branch 1 start
+   event within a link frame of a branch 0 decision could be taken
+   differently, and no case aims at it. Each top-level case draws one
+   pilot phase in CI. The 2,048-sample case `shipping_frame` runs outside
+   CI (`tb/top/run.sh shipping_frame`).
 4. A returning branch is READY 39.3 carrier frames (1.79 ms) after its
    first written frame, up to 43.3 in the model's returns, more than the 16
    frames that were planned (specification, lane control, Rejoin time;

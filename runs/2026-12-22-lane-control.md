@@ -163,3 +163,85 @@ measurement vectors with 0 mismatches. `tb/top/run.sh all`: 13 passed, 0
 failed (12 cases and the self-test), run on the working tree of 45a5411
 before `channel_weak_pilot` was added. `make lint`: 38 units and the
 read_slang elaboration clean.
+
+## 5 Start and pairing in the index domain (review finding F4)
+
+Two decisions of the lane control depended on the cycle in which the
+search's refinement ended, which in the RTL is about 205 cycles after the
+deciding sample, or about 420 when it waits for the other branch's
+refinement, and in the model at once. The pairing index *q* took the other
+branch's last written index at that cycle, so at 512-sample frames, where
+the pairing allows a quarter frame (128 samples), the RTL paired nothing:
+
+    tb/lane/run.sh channel_short_frame, tree of 45a5411:
+    word 511: got 02f46fc0 expected 06f46fc0 (cycle 4309)
+    channel_short_frame: 30068 words, 19456 mismatches, switches 0, hits 0: FAIL
+
+The start took a pilot when it was found, so a pilot found near the arming
+boundary, or a branch 1 pilot within 128 ticks of a branch 0 pilot, could
+start the output a frame apart in RTL and model.
+
+Now the search reports each decision when its deciding sample is judged,
+and the control takes the other branch's index for *q* then. A decision
+takes part in the start at the write of the sample 256 after its deciding
+sample, whether its pilot was found or rejected, and a branch 1 pilot waits
+while a decision of branch 0 is open, instead of 128 ticks. The RTL stops
+if a refinement has not ended by its start event, which no run did. The
+model keeps its tick blocks to 16 ticks while a start may be issued. Before
+that, a start issued within a long block reached the model's datapath only
+after the block, 986 ticks late in `channel_loss`.
+
+Drawing the pilot phase in the top-level cases then showed one more
+dependence. In `dp_reset_unlock` with the drawn frame shift of 568 samples,
+carrier 1's third segment (after the second datapath reset) failed from
+sample 36952 on (`state 06, expected 02`): the standby was set a frame
+earlier in the RTL than in the model. The model started at tick 1402 and
+the RTL 11 ticks later (the model knows the design's ticks after a reset
+only to some samples, which the testbench's segment alignment allows). The
+resynchronization after the start took the next pilot only when it lay at
+least 17 ticks ahead at the decision (tick 2419), which held in the RTL
+(18) and not in the model (7), so the boundaries moved a whole frame
+apart. The tree of 45a5411 fails the same way at this shift. The control
+now places the next boundary one frame after the start tick, in place of
+one announced before, and drops a set check or decision of the frame under
+way. That boundary is on the start's pilot in both, whatever the start
+tick. A first version also replaced a boundary announced within the tick
+lag of the start, which the RTL had already signalled, and the recorded
+case `lost` showed it (`MISMATCH tick 31711 frame_next 1, model 0`, start
+at tick 31709). Such a boundary now stays, and its decision places the next
+one on the start's pilot train, at least 132 ticks ahead.
+
+The top-level cases now draw a shift of every carrier's transmit frame
+start over a whole frame from their seed (`frame_shift: [0, 1022]`), which
+moves the pilots of all lanes against the ticks together and keeps the
+lanes' offsets to each other, on which the host triggers rely. The case
+`shipping_frame` runs the 2,048-sample frame with the reset DELAY of
+2,560, outside CI (`tb/top/run.sh shipping_frame`).
+
+Checks added, each seen to fail on a planted fault:
+
+| Check | Fails on |
+|---|---|
+| `test_start_event_follows_the_deciding_sample_by_256` | model with START_LEAD 255 |
+| `test_branch_1_pilot_waits_for_an_open_decision_of_branch_0` | model without the wait for branch 0 |
+| `test_start_places_the_next_boundary_a_frame_later` | model of 121b710 (`assert (1536 == (1402 + 512))`) |
+| `tb/lane/run.sh channel_short_frame` | tree of 45a5411 (19,456 mismatches) |
+| `tb/top/run.sh dp_reset_unlock` at shift 568 | trees of 45a5411 and 121b710 (`state 06, expected 02`) |
+
+The other start tests, `test_first_boundary_a_frame_after_the_start` and
+`test_no_start_on_events_up_to_the_tick_lag_after_arming` among them, also
+pass on the old model and were not seen to fail. The case loader refused a
+frame shift of 3, [5, 1], [0, 1022, 4] and "x" with a CaseError each.
+
+Results on 3fd2bfa with the cases of 684b16d:
+
+| Run | Drawn shifts (samples) | Result |
+|---|---|---|
+| `tb/top/run.sh all` | 4 to 720, one per case (dp_reset_unlock 568) | 13 passed, 0 failed (12 cases and the self-test) |
+| `tb/top/run.sh shipping_frame` | 590 of 2,046 | PASS, 505,392 samples; lane 0 forced to branch 1 and back by the clock loss, both without a hit |
+| `tb/lane/run.sh channel_short_frame` | none | 30,068 words, 0 mismatches |
+| `tb/lane_control/run.sh` | none | 8 cases, 0 mismatches |
+
+Each case in CI draws one shift, always the same, so CI sees 12 phases of
+the pilots against the ticks. Other draws were run by hand as listed in
+section 6.
