@@ -530,7 +530,13 @@ TRELLIS_DPR16X4  10
 MULT18X18D       4
 ================ ========
 
-That is about 2.2 times a lane's share of the pilot cross-correlator in the
-requirements' unit estimates (16,000 LUTs for four lanes). The detector
+At commit 31d0043, with the start events, the pairing at the decision and
+the boundary after a start, the same flow gives 9,469 TRELLIS_COMB and
+6,881 TRELLIS_FF, with the block RAMs and multipliers unchanged, and the
+control meets 122 MHz out of context at 139.3 MHz (seed 1).
+
+The table's figures are about 2.2 times a lane's share of the pilot
+cross-correlator in the requirements' unit estimates (16,000 LUTs for four
+lanes). The detector
 stores (four DP16KD) and the quality's gain table (one) take the block
 RAMs.

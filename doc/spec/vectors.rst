@@ -46,7 +46,11 @@ writer prints the drawn value, and ``python3 -m model.vectors <case>
 --draw N`` (or ``CASE_DRAW=N`` for ``tb/top/run.sh``) draws another one.
 Every case draws its shift over a whole carrier frame, because the lane
 control decides the start and the pairing of pilots in the branch index
-domain and no pilot arrival needs a margin from a boundary.
+domain and no pilot arrival needs a margin from a boundary. Note that the
+receiver model restarts a front end one link frame apart from the design
+after a glitch of more than two pulses, so a draw that puts a pilot at the
+search's fill time after such a glitch fails (``glitch_clock`` with
+``CASE_DRAW=2``).
 
 Front-end link files
 --------------------

@@ -107,7 +107,11 @@ the tests, and still run.
    event within a link frame of a branch 0 decision could be taken
    differently, and no case aims at it. Each top-level case draws one
    pilot phase in CI. The 2,048-sample case `shipping_frame` runs outside
-   CI (`tb/top/run.sh shipping_frame`).
+   CI (`tb/top/run.sh shipping_frame`). With `CASE_DRAW=2`, `glitch_clock`
+   fails: after a three-pulse glitch the receiver model restarts branch 0
+   one link frame earlier than the design, and a pilot at the search's fill
+   time is found by the model and rejected by the RTL
+   (`runs/2026-12-22-lane-control.md`, section 6).
 4. A returning branch is READY 39.3 carrier frames (1.79 ms) after its
    first written frame, up to 43.3 in the model's returns, more than the 16
    frames that were planned (specification, lane control, Rejoin time;

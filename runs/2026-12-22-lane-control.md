@@ -98,7 +98,11 @@ switch events, seed 2026, three workers) with the model before and after:
 | within bar | 98.57% of 70 | 100.00% of 70 |
 | result | FAIL | PASS |
 
-The whole statistic of 1,000 scenarios was not rerun.
+The whole statistic of 1,000 scenarios was not rerun. The same 60
+scenarios on the model of 31d0043, with the start and boundary changes of
+section 5, gave the same figures as 45a5411 except a phase step rms of
+0.196 degree (0.194 before): 0 misses, 100.00% of 70 within the bar,
+RESULT PASS.
 
 ## 3 Rejoin time
 
@@ -245,3 +249,63 @@ Results on 3fd2bfa with the cases of 684b16d:
 Each case in CI draws one shift, always the same, so CI sees 12 phases of
 the pilots against the ticks. Other draws were run by hand as listed in
 section 6.
+
+## 6 Further draws
+
+`CASE_DRAW=1 tb/top/run.sh all` on 31d0043 drew the shifts cfo_100k 886,
+clock_loss 576, dp_reset_host 574, dp_reset_unlock 60, fe_reset_host 588,
+forced_offset16 534, framing_loss 26, glitch_clock 370, go_multiwrite 454,
+second_failure 204, steady_drift 48 and tx_reset 236: 13 passed, 0 failed.
+
+`CASE_DRAW=2` failed in `glitch_clock` (shift 202), the other eleven cases
+passed:
+
+    ERROR carrier 0: frame 2743 state 05, expected 07 (sample 51214)
+
+Branch 0 restarts after a three-pulse glitch while it is the standby. The
+model's new epoch starts at index 1716 and the RTL's at 1736, one link
+frame later, so the front ends' restart differs by a frame between the
+receiver model and the design. The first pilot of the epoch straddles the
+search's fill time: the model triggers at epoch position 256 with its peak
+at 265 and finds pilot 1852 (best 9,621 against a peak of 5,123). In the
+RTL the same sample lies at position 236, the peak window starts after the
+pilot's peak, and the refinement's best lag is rejected as weak. The
+standby is set one frame later in the RTL (its tick 54429, which is 54418
+on the model's count, against 53394). The tree of 45a5411 fails in the same way at this shift. The tree
+of c0f39de, without the rejection, passes, because there the RTL listed a
+pilot index from the late trigger, which this case does not tell apart
+from the model's, as the standby's samples are not on the output before a
+switch. The cause is the receiver model's restart frame after a glitch of
+more than two pulses, which the lane control cannot hide. It is left open,
+and CI runs draw 0, in which this case passes.
+
+## 7 Timing and area of lane_control
+
+`make ooc UNIT=lane_control CLK=122 SEED=1` on 31d0043:
+
+    | clk  |     122.00 |    139.26 |   14.1% |    0.632 | PASS   |
+    Hold/min violations reported by nextpnr: 0
+
+The figures the specification gives at f858748 and the ones of this run
+compare as below. Only seed 1 was run.
+
+| Cell | f858748 | 31d0043 |
+|---|---|---|
+| TRELLIS_COMB | 8,963 | 9,469 |
+| TRELLIS_FF | 6,573 | 6,881 |
+| DP16KD | 5 | 5 |
+| MULT18X18D | 4 | 4 |
+
+The growth (506 cells and 308 flip-flops a lane, four lanes in the design)
+comes from the start events, the pairing index taken at the decision, the
+boundary after a start and the hole mark of the set. The whole design was
+not synthesized or placed again.
+
+## 8 Checks at the end
+
+On the tree of 31d0043 with the documents of the last commit: `make lint`
+clean (38 units and the read_slang elaboration), `python3 -m pytest -q -p
+no:cacheprovider tests` 225 passed and 1 expected failure (the quality of
+two branches above the floor), `tb/lane/run.sh` 13 of 13 PASS,
+`tb/lane_control/run.sh` 8 cases and 927 measurement vectors with 0
+mismatches, `tb/top/run.sh all` 13 passed and 0 failed (draw 0).
