@@ -250,6 +250,14 @@ Each case in CI draws one shift, always the same, so CI sees 12 phases of
 the pilots against the ticks. Other draws were run by hand as listed in
 section 6.
 
+A weakness of the new start rule was seen in review of the code and not
+run: a decision of branch 0 is closed only by its start event or by an
+epoch start. If branch 0 goes down after its deciding sample and before
+the sample 256 after it, while the lane waits for a start, a branch 1
+pilot waits until branch 0 writes again. The 128-tick wait had no such
+case. Closing the decision when branch 0's window closes would remove it;
+that was not done.
+
 ## 6 Further draws
 
 `CASE_DRAW=1 tb/top/run.sh all` on 31d0043 drew the shifts cfo_100k 886,
