@@ -465,6 +465,7 @@ class LaneControl:
         self.hist_first = -size
         self.last_lost = True
         self.last_active = 0
+        self.last_up = np.ones(2, dtype=bool)
 
     # ---- input side ----
 
@@ -501,6 +502,7 @@ class LaneControl:
     # outcome does not depend on how far ahead the writes were given. A
     # pilot of branch 1 waits while branch 0 has a decision open.
     def _start_events(self, k):
+        self._release_candidate()
         while self.start_queue and self.start_queue[0][0] <= k:
             tick, x, kind, pilot = self.start_queue.pop(0)
             if kind == "epoch":
@@ -519,9 +521,12 @@ class LaneControl:
                         self._issue_start(0, pilot)
                     elif self.start_candidate is None:
                         self.start_candidate = (1, pilot)
-            if (self.start_candidate is not None and self.start_issued is None
-                    and not self.deciding[0]):
-                self._issue_start(1, self.start_candidate[1])
+            self._release_candidate()
+
+    def _release_candidate(self):
+        if (self.start_candidate is not None and self.start_issued is None
+                and not self.deciding[0]):
+            self._issue_start(1, self.start_candidate[1])
 
     def _issue_start(self, x, index):
         self.start_candidate = None
@@ -583,15 +588,25 @@ class LaneControl:
         changes = np.flatnonzero((before_lost != lost) | (~lost & (before_active != active)))
         changes = list(block.k0 + changes)
 
+        # A decision of a branch whose window closes is closed with it.
+        up = np.asarray(block.up, dtype=bool)
+        before_up = np.concatenate([[self.last_up], up[:-1]])
+        closes = list(block.k0 + np.flatnonzero((before_up & ~up).any(axis=1)))
+
         k = block.k0
         while k <= last:
-            event = min([last] + [c for c in changes if c >= k] + self._event_ticks(k))
+            event = min([last] + [c for c in changes + closes if c >= k] + self._event_ticks(k))
             self._track_validity(k, event)
             if event in changes:
                 self._role_change(event)
+            if event in closes:
+                for x in range(2):
+                    if not up[event - block.k0, x]:
+                        self.deciding[x] = False
             self._frame_events(event)
             self._start_events(event)
             k = event + 1
+        self.last_up = up[-1].copy()
         self.last_lost = bool(lost[-1])
         self.last_active = int(active[-1])
         self.next_tick = last + 1

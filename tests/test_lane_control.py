@@ -388,6 +388,30 @@ def test_branch_1_pilot_waits_for_an_open_decision_of_branch_0():
     assert starts == [(1, 600)]
 
 
+def test_branch_0_going_down_releases_a_waiting_branch_1_pilot():
+    for down_at in (30, None):
+        control = lc.LaneControl(FRAME)
+        control.start_queue = [(20, 0, "decided", None), (22, 1, "event", 600)]
+        up = np.ones((48, 2), dtype=bool)
+        if down_at is not None:
+            up[down_at:, 0] = False
+        starts = []
+        for k0 in range(0, 48, 16):
+            ticks = slice(k0, k0 + 16)
+            block = lif.TickBlock(k0=k0, z=np.zeros((16, 2, 2), dtype=np.int64),
+                                  valid=np.zeros((16, 2), dtype=bool), up=up[ticks],
+                                  active=np.zeros(16, dtype=np.int64),
+                                  lost=np.ones(16, dtype=bool),
+                                  read_index=np.zeros((16, 2), dtype=np.int64),
+                                  delay=np.full(16, 1024))
+            starts += [(item.branch, item.index, k0) for item in control.on_ticks(block)
+                       if isinstance(item, lif.Start)]
+        if down_at is None:
+            assert starts == [] and control.start_candidate == (1, 600)
+        else:
+            assert starts == [(1, 600, 16)]
+
+
 def test_epoch_start_of_branch_0_releases_a_waiting_branch_1_pilot():
     _, starts = start_control([(110, 0, "decided", None), (140, 1, "event", 600),
                                (150, 0, "epoch", None)])

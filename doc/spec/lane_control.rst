@@ -139,7 +139,8 @@ A pilot of branch 0 is issued as the start at its event. A pilot of branch
 1 is issued at its event unless a decision of branch 0 is open then, in
 which case it waits for that decision's event and is issued only if that
 event brings no pilot, so that branches that come up together start on
-branch 0. An epoch start closes the branch's open decision. The start
+branch 0. An epoch start, or a tick at which the branch's window is
+closed, closes the branch's open decision. The start
 index is the pilot index, and an epoch start of the start's branch
 withdraws it. The event comes at most 455 samples after the pilot's first
 sample (*n_d* is at most 199 after it), so a start on it is issued before

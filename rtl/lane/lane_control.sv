@@ -184,6 +184,7 @@ module lane_control #(
   // decision takes part in the start when the sample START_LEAD after it is
   // written, so neither depends on how long the refinement took.
   logic [1:0]  decide_known, start_pending, start_settled, start_pilot, start_event;
+  logic [1:0]  window_shut;
   logic [16:0] decide_gap [2], start_at [2], start_found [2];
 
   for (genvar x = 0; x < 2; x++) begin : watch
@@ -204,7 +205,8 @@ module lane_control #(
       end
     end else begin
       for (int x = 0; x < 2; x++) begin
-        if (epoch_start[x] || start_event[x]) start_pending[x] <= 1'b0;
+        // a decision also closes with its branch's window
+        if (epoch_start[x] || start_event[x] || window_shut[x]) start_pending[x] <= 1'b0;
         if (decided[x]) begin
           decide_known[x]  <= epoch_seen[1-x];
           decide_gap[x]    <= index_sub(lim[1-x], decided_index[x]);
@@ -338,6 +340,8 @@ module lane_control #(
       end
     end
   end
+
+  assign window_shut = step1 ? ~cur_up : 2'b00;
 
   // The READY value that the datapath saw at the strobe of tick t
   logic ready_at_t;

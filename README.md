@@ -111,8 +111,7 @@ the tests, and still run.
    fails: after a three-pulse glitch the receiver model restarts branch 0
    one link frame earlier than the design, and a pilot at the search's fill
    time is found by the model and rejected by the RTL
-   (`runs/2026-12-22-lane-control.md`, section 6). A branch 1 start also
-   waits for as long as branch 0 stays down after opening a decision.
+   (`runs/2026-12-22-lane-control.md`, section 6).
 4. A returning branch is READY 39.3 carrier frames (1.79 ms) after its
    first written frame, up to 43.3 in the model's returns, more than the 16
    frames that were planned (specification, lane control, Rejoin time;

@@ -250,13 +250,15 @@ Each case in CI draws one shift, always the same, so CI sees 12 phases of
 the pilots against the ticks. Other draws were run by hand as listed in
 section 6.
 
-A weakness of the new start rule was seen in review of the code and not
-run: a decision of branch 0 is closed only by its start event or by an
-epoch start. If branch 0 goes down after its deciding sample and before
-the sample 256 after it, while the lane waits for a start, a branch 1
-pilot waits until branch 0 writes again. The 128-tick wait had no such
-case. Closing the decision when branch 0's window closes would remove it;
-that was not done.
+A weakness of the new start rule was seen in review of the code: a
+decision of branch 0 was closed only by its start event or by an epoch
+start, so if branch 0 went down after its deciding sample and before the
+sample 256 after it, while the lane waited for a start, a branch 1 pilot
+waited until branch 0 wrote again. The 128-tick wait had no such case. A
+decision now also closes at a tick at which its branch's window is closed
+(`test_branch_0_going_down_releases_a_waiting_branch_1_pilot`, which fails
+on the model of d0b9eca with `assert [] == [(1, 600, 16)]`). No recorded or
+top-level case reaches this in the RTL.
 
 ## 6 Further draws
 
