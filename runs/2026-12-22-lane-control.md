@@ -160,8 +160,9 @@ The script, run from the repository root:
 
 ## 4 Checks of 45a5411
 
-`tb/lane/run.sh`: 12 of 12 cases PASS (nine on synthetic streams, the
-channel cases `channel_forced`, `channel_loss` and `channel_weak_pilot`).
+`tb/lane/run.sh`: 11 cases, 12 PASS lines and no FAIL (eight cases on
+synthetic streams, the parity case with two checks, and the channel cases
+`channel_forced`, `channel_loss` and `channel_weak_pilot`).
 `tb/lane_control/run.sh`: 8 recorded cases with 0 mismatches and 927
 measurement vectors with 0 mismatches. `tb/top/run.sh all`: 13 passed, 0
 failed (12 cases and the self-test), run on the working tree of 45a5411
@@ -313,9 +314,11 @@ not synthesized or placed again.
 
 ## 8 Checks at the end
 
-On the tree of 31d0043 with the documents of the last commit: `make lint`
-clean (38 units and the read_slang elaboration), `python3 -m pytest -q -p
-no:cacheprovider tests` 225 passed and 1 expected failure (the quality of
-two branches above the floor), `tb/lane/run.sh` 13 of 13 PASS,
-`tb/lane_control/run.sh` 8 cases and 927 measurement vectors with 0
-mismatches, `tb/top/run.sh all` 13 passed and 0 failed (draw 0).
+On 065e09a: `make lint` clean (38 units and the read_slang elaboration),
+`python3 -m pytest -q -p no:cacheprovider tests` 226 passed and 1 expected
+failure (the quality of two branches above the floor), `tb/lane/run.sh` 12
+cases with 13 PASS lines and no FAIL, `tb/lane_control/run.sh` 8 cases and
+927 measurement vectors with 0 mismatches, `tb/top/run.sh all` 13 passed
+and 0 failed (draw 0, 12 cases and the self-test). `shipping_frame` was
+last run on the code of 3fd2bfa (PASS) and not again on 065e09a, and
+`make test` was not run.
