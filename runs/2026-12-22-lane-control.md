@@ -319,6 +319,5 @@ On 065e09a: `make lint` clean (38 units and the read_slang elaboration),
 failure (the quality of two branches above the floor), `tb/lane/run.sh` 12
 cases with 13 PASS lines and no FAIL, `tb/lane_control/run.sh` 8 cases and
 927 measurement vectors with 0 mismatches, `tb/top/run.sh all` 13 passed
-and 0 failed (draw 0, 12 cases and the self-test). `shipping_frame` was
-last run on the code of 3fd2bfa (PASS) and not again on 065e09a, and
-`make test` was not run.
+and 0 failed (draw 0, 12 cases and the self-test), and `tb/top/run.sh
+shipping_frame` PASS. `make test` was not run.
