@@ -27,7 +27,8 @@ SEARCH_LAGS   = 2 * SEARCH_SPAN + 1
 DETECT_GAIN   = 6                # trigger when 16 * |C| >= DETECT_GAIN * A
 HISTORY       = 512              # samples kept per branch
 SEARCH_SHIFT  = 3                # the search works on 9-bit samples
-START_WAIT    = 128              # ticks waited after a branch 1 pilot for one on branch 0
+START_LEAD    = 256              # deciding sample to the decision's start event, samples
+START_BLOCK   = 16               # ticks a block at most while a start may be issued
 PILOT_DEPTH   = 8                # pilot list entries per branch
 
 # ---- Output-side measurement ----
@@ -215,7 +216,7 @@ class Search:
         self.peak_at = 0
 
     def write(self, samples):
-        """Append samples; returns (epoch position of decision, pilot index) pairs."""
+        """Append samples; returns (epoch position of decision, pilot index or None) pairs."""
         samples = np.asarray(samples, dtype=np.int64) >> SEARCH_SHIFT
         found = []
         for first in range(0, len(samples), 128):
@@ -286,7 +287,12 @@ class Search:
         return found
 
     def _refine(self, decide):
-        """Ternary correlation at 17 lags around the coarse peak."""
+        """Ternary correlation at 17 lags around the coarse peak, None when it is weak.
+
+        The detector's peak can lie more than 8 samples from the pilot's,
+        and the best lag is then noise, well below the peak metric that a
+        true pilot's best lag reaches. Such a pilot is not listed.
+        """
         coarse = self.peak_at - (PILOT_LEN - 1)
         first = coarse - SEARCH_SPAN
         newest = self.written - 1
@@ -296,7 +302,10 @@ class Search:
         xi, xq = run[lags, 0], run[lags, 1]
         real = np.sum(xi * REF_I + xq * REF_Q, axis=1)
         imag = np.sum(xq * REF_I - xi * REF_Q, axis=1)
-        best = int(np.argmax(magnitude_estimate(real, imag)))
+        magnitude = magnitude_estimate(real, imag)
+        best = int(np.argmax(magnitude))
+        if magnitude[best] < self.peak:
+            return None
         return (self.first_index + first + best) % INDEX_MOD
 
 
@@ -312,6 +321,7 @@ class Branch:
         self.pilots = []             # Pilot list, oldest first
         self.lim = -1                # last written index of the epoch
         self.epoch = False
+        self.start_event = None      # (epoch position, pilot index or None) of the open decision
         self.state = DOWN
         self.r = 0                   # mirrors of the aligner's R and OMEGA
         self.omega = 0
@@ -358,9 +368,11 @@ class LaneControl:
         self.resync = False
         self.want_start = True
         self.arm_tick = -1
+        self.start_tick = None
         self.start_candidate = None
         self.start_issued = None
         self.start_queue = []
+        self.deciding = [False, False]
         self.outbox = []
 
         self.frame_boundaries = [0]
@@ -379,6 +391,7 @@ class LaneControl:
         self.hist_first = -size
         self.last_lost = True
         self.last_active = 0
+        self.last_up = np.ones(2, dtype=bool)
 
     # ---- input side ----
 
@@ -391,38 +404,55 @@ class LaneControl:
             branch.search.restart(int(index[0]))
             branch.pilots = []
             branch.epoch = True
-            self.start_queue.append((block.tick, x, None))
+            branch.start_event = None
+            self.start_queue.append((block.tick, x, "epoch", None))
+
+        # The decision's start event is the write of the sample START_LEAD
+        # after its deciding sample, which no decision of this block reaches.
+        first = branch.search.written
+        if branch.start_event is not None and branch.start_event[0] < first + len(index):
+            self.start_queue.append((block.tick, x, "event", branch.start_event[1]))
+            branch.start_event = None
+
         branch.lim = int(index[-1])
         for decided, pilot in branch.search.write(block.samples):
+            branch.start_event = (decided + START_LEAD, pilot)
+            self.start_queue.append((block.tick, x, "decided", None))
+            if pilot is None:
+                continue
             other_lim = other.lim if other.epoch else -1
             entry = Pilot(index=pilot, decided=decided, other=other_lim, tick=block.tick)
             branch.pilots = (branch.pilots + [entry])[-PILOT_DEPTH:]
-            self.start_queue.append((block.tick, x, entry))
 
-    # Pilots take part in the start at their arrival tick, so that the
-    # outcome does not depend on how far ahead the writes were given.
+    # Write events take part in the start at their tick, so that the
+    # outcome does not depend on how far ahead the writes were given. A
+    # pilot of branch 1 waits while branch 0 has a decision open.
     def _start_events(self, k):
-        if (self.start_candidate is not None and self.start_issued is None
-                and k >= self.start_candidate[2]):
-            self._issue_start(1, self.start_candidate[1])
+        self._release_candidate()
         while self.start_queue and self.start_queue[0][0] <= k:
-            tick, x, pilot = self.start_queue.pop(0)
-
-            # epoch start of branch x
-            if pilot is None:
+            tick, x, kind, pilot = self.start_queue.pop(0)
+            if kind == "epoch":
+                self.deciding[x] = False
                 if self.start_issued is not None and self.start_issued.branch == x:
                     self.start_issued = None
                 if self.start_candidate is not None and self.start_candidate[0] == x:
                     self.start_candidate = None
-                continue
+            elif kind == "decided":
+                self.deciding[x] = True
+            else:
+                self.deciding[x] = False
+                if (pilot is not None and self.want_start and self.start_issued is None
+                        and tick > self.arm_tick + TICK_LAG):
+                    if x == 0:
+                        self._issue_start(0, pilot)
+                    elif self.start_candidate is None:
+                        self.start_candidate = (1, pilot)
+            self._release_candidate()
 
-            if (not self.want_start or self.start_issued is not None
-                    or tick <= self.arm_tick + TICK_LAG):
-                continue
-            if x == 0:
-                self._issue_start(0, pilot.index)
-            elif self.start_candidate is None:
-                self.start_candidate = (1, pilot.index, tick + START_WAIT)
+    def _release_candidate(self):
+        if (self.start_candidate is not None and self.start_issued is None
+                and not self.deciding[0]):
+            self._issue_start(1, self.start_candidate[1])
 
     def _issue_start(self, x, index):
         self.start_candidate = None
@@ -433,10 +463,17 @@ class LaneControl:
 
     def horizon(self):
         if self.next_boundary is None:
-            return self.boundary + DECIDE_TICK
-        limit = self.next_boundary + DECIDE_TICK
-        if not self.set_checked:
-            limit = min(limit, self.next_boundary - SET_CHECK)
+            limit = self.boundary + DECIDE_TICK
+        else:
+            limit = self.next_boundary + DECIDE_TICK
+            if not self.set_checked:
+                limit = min(limit, self.next_boundary - SET_CHECK)
+
+        # A start leaves with its block, so blocks are kept short while one
+        # may be issued, to hand it to the datapath before its fill reaches
+        # DELAY, as the RTL does at the start event.
+        if self.want_start and self.start_issued is None:
+            limit = min(limit, self.next_tick + START_BLOCK - 1)
         return limit
 
     def _store(self, block):
@@ -477,15 +514,25 @@ class LaneControl:
         changes = np.flatnonzero((before_lost != lost) | (~lost & (before_active != active)))
         changes = list(block.k0 + changes)
 
+        # A decision of a branch whose window closes is closed with it.
+        up = np.asarray(block.up, dtype=bool)
+        before_up = np.concatenate([[self.last_up], up[:-1]])
+        closes = list(block.k0 + np.flatnonzero((before_up & ~up).any(axis=1)))
+
         k = block.k0
         while k <= last:
-            event = min([last] + [c for c in changes if c >= k] + self._event_ticks(k))
+            event = min([last] + [c for c in changes + closes if c >= k] + self._event_ticks(k))
             self._track_validity(k, event)
             if event in changes:
                 self._role_change(event)
+            if event in closes:
+                for x in range(2):
+                    if not up[event - block.k0, x]:
+                        self.deciding[x] = False
             self._frame_events(event)
             self._start_events(event)
             k = event + 1
+        self.last_up = up[-1].copy()
         self.last_lost = bool(lost[-1])
         self.last_active = int(active[-1])
         self.next_tick = last + 1
@@ -499,8 +546,6 @@ class LaneControl:
         ticks = [self.boundary, self.boundary + DECIDE_TICK]
         if self.start_queue:
             ticks.append(self.start_queue[0][0])
-        if self.start_candidate is not None:
-            ticks.append(self.start_candidate[2])
         if self.next_boundary is not None:
             ticks.append(self.next_boundary)
             if not self.set_checked:
@@ -533,6 +578,7 @@ class LaneControl:
             old = self.branches[before_active]
             if not self.ready[active].at(k):
                 self.resync = True
+                self.start_tick = None
                 if old.state != DOWN:
                     old.state = SEARCH
             else:
@@ -573,7 +619,24 @@ class LaneControl:
         if other.state != DOWN:
             other.state = SEARCH
         self.aligned = False
-        self.resync = True
+
+        # The start tick reads the start's pilot, so the next boundary comes
+        # one frame after it, in place of one announced before, and a set
+        # check or decision not yet taken in this frame is dropped. A
+        # boundary within TICK_LAG + 1 ticks has reached the datapath
+        # already, so it stays, and its decision places the next one.
+        boundary = k + self.carrier_frame
+        if self.next_boundary is not None and self.next_boundary <= k + TICK_LAG + 1:
+            self.resync = True
+            self.start_tick = k
+            return
+        if self.next_boundary is not None:
+            self.frame_boundaries[-1] = boundary
+        else:
+            self.frame_boundaries.append(boundary)
+        self.next_boundary = boundary
+        self.set_checked = False
+        self.resync = False
 
     # ---- integer alignment of the standby ----
 
@@ -615,6 +678,10 @@ class LaneControl:
         standby.r = active.r
         standby.omega = active.omega
         self._relock(standby, 0)
+
+        # The standby reads nothing valid before the set acts, so only
+        # invalid ticks after the set tick count as a hole.
+        standby.checked = tick
         standby.miss = 0
         standby.step_average = 0
         self._status(tick + 1)
@@ -719,6 +786,11 @@ class LaneControl:
         branch = self.branches[a]
         read = int(self._at("hist_read", k)[a])
         nearest = SET_CHECK + 2
+        if self.start_tick is not None:
+            start, self.start_tick = self.start_tick, None
+            self.resync = False
+            return k - self.boundary + (start - k - nearest) % self.carrier_frame + nearest
+
         for entry in branch.pilots:
             ahead = signed_difference(entry.index, read)
             if nearest <= ahead < nearest + self.carrier_frame:

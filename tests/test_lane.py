@@ -179,6 +179,11 @@ def standby_hole():
 
 
 @pytest.fixture(scope="module")
+def standby_return():
+    return Run(failures=([], [channel.Failure("clock_stop", 0.45e-3, 0.05e-3)]), end=1.1e-3)
+
+
+@pytest.fixture(scope="module")
 def standby_gap():
     return Run(failures=([], [channel.Failure("crc_error", 0.60e-3, 0.0, 9)]), end=0.80e-3)
 
@@ -238,8 +243,6 @@ def test_latency_and_fill_after_start(forced):
     assert DELAY - 4 <= fill.min() and fill.max() <= DELAY + 20
 
 
-# Known miss: READY rises one frame later than the specification's tick.
-@pytest.mark.xfail(strict=True, reason="READY one frame late after a set (known issue)")
 def test_ready_after_set_and_36_gear_frames(forced):
     acquisition = forced.lane.ctl.acq_state[1]
     lock = acquisition.ticks[acquisition.values.index(2)]
@@ -248,6 +251,15 @@ def test_ready_after_set_and_36_gear_frames(forced):
     ready = forced.lane.ctl.ready[1]
     first_ready = ready.ticks[ready.values.index(1)]
     assert first_ready == set_boundary + READY_FRAME * FRAME + STATUS
+
+
+@pytest.mark.parametrize("name", ["forced", "failing"])
+def test_first_boundary_a_frame_after_the_start(request, name):
+    # No boundary of the grid before the start is kept after it.
+    run = request.getfixturevalue(name)
+    for start, _ in run.out.starts:
+        after = run.boundaries[run.boundaries > start]
+        assert after[0] == start + FRAME
 
 
 def test_boundaries_keep_the_frame_period(forced):
@@ -554,3 +566,29 @@ def test_gap_of_nine_frames_takes_the_standby_down(standby_gap):
     _, rise = ready_changes_after(run, drop[0])
     assert not rise or rise[0] > drop[0] + READY_FRAME * FRAME
     assert np.any(acquisition.at(np.arange(down[0], len(run.state))) == 1)
+
+
+def test_returning_standby_rejoins(standby_return):
+    # Set within four frames of the first frame written after the stop, then
+    # READY at the status tick of the 37th frame after the set boundary.
+    run = standby_return
+    back = run.tick_of(run.inputs[1].time[run.inputs[1].time > 0.5e-3][0])
+    acquisition = run.lane.ctl.acq_state[1]
+    lock = [t for t, v in zip(acquisition.ticks, acquisition.values) if v == 2 and t > back]
+    assert lock and lock[0] - back <= 4 * FRAME
+    set_boundary = lock[0] + 1
+    assert set_boundary in set(run.boundaries.tolist())
+    _, rise = ready_changes_after(run, back)
+    assert rise and rise[0] == set_boundary + READY_FRAME * FRAME + STATUS
+
+
+# ---- Statistic scenario 678 ----
+
+def test_scenario_678_hard_failure_is_hitless():
+    # Branch 0 at 31 dB lists one pilot whose refinement missed it, and the
+    # boundaries must not settle on it.
+    record = stats.run_scenario(stats.draw_scenario(678, 2026, 2048))
+    assert record["error"] is None
+    assert [s["hit"] for s in record["switches"]] == [False]
+    switch = record["switches"][0]
+    assert abs(switch["timing"]) < 1 / 32 and abs(switch["phase"]) < 1.0

@@ -11,6 +11,7 @@ import pytest
 
 from model import lane_control as lc
 from model import snr
+from model import lane_if as lif
 from model import signal
 
 ROOT      = Path(__file__).resolve().parents[1]
@@ -280,6 +281,146 @@ def test_search_takes_no_trigger_in_fill_time():
     found = search.write(samples)
     assert [pilot for _, pilot in found] == starts[1:]
     assert all(decided >= 256 for decided, _ in found)
+
+
+def test_search_lists_no_pilot_off_its_position():
+    # Branch 0 of statistic scenario 678: the detector's peak of the second
+    # pilot lies 13 samples early, outside the refinement's lags.
+    from model import channel, stats
+    config = stats.draw_scenario(678, 2026, 2048)["config"]
+    chan = channel.Channel(config)
+    first, codes, _ = chan.branch_samples(0, 0)
+    search = lc.Search(2048)
+    search.restart(first % 79_872)
+    positions, rejected = [], 0
+    for start in range(0, 12_000, 20):
+        for _, pilot in search.write(codes[start:start + 20].astype(np.int64)):
+            if pilot is None:
+                rejected += 1
+                continue
+            index = first + (pilot - first) % 79_872
+            positions.append(float(chan.transmit_sample(0, index)) - chan.frame_start_position(0))
+    offsets = (np.array(positions) + 1024) % 2048 - 1024
+    assert len(offsets) >= 4 and rejected == 1
+    assert np.all(np.abs(offsets) < 1.0)
+
+
+# ---- Start of output ----
+
+def start_control(events):
+    """Control wanting a start, given (tick, branch, kind, pilot) write events."""
+    control = lc.LaneControl(FRAME)
+    control.start_queue = list(events)
+    starts = []
+    for tick, *_ in events:
+        control._start_events(tick)
+        if control.start_issued is not None and control.start_issued not in starts:
+            starts.append(control.start_issued)
+    return control, [(start.branch, start.index) for start in starts]
+
+
+def test_start_on_a_branch_0_pilot_at_its_event():
+    _, starts = start_control([(100, 0, "decided", None), (140, 0, "event", 500)])
+    assert starts == [(0, 500)]
+
+
+def test_start_on_branch_1_when_branch_0_has_no_open_decision():
+    _, starts = start_control([(100, 1, "decided", None), (140, 1, "event", 600)])
+    assert starts == [(1, 600)]
+
+
+def test_branch_1_pilot_waits_for_an_open_decision_of_branch_0():
+    control, starts = start_control([(100, 1, "decided", None), (110, 0, "decided", None),
+                                     (140, 1, "event", 600)])
+    assert starts == [] and control.start_candidate == (1, 600)
+    _, starts = start_control([(100, 1, "decided", None), (110, 0, "decided", None),
+                               (140, 1, "event", 600), (150, 0, "event", 510)])
+    assert starts == [(0, 510)]
+    _, starts = start_control([(100, 1, "decided", None), (110, 0, "decided", None),
+                               (140, 1, "event", 600), (150, 0, "event", None)])
+    assert starts == [(1, 600)]
+
+
+def test_branch_0_going_down_releases_a_waiting_branch_1_pilot():
+    for down_at in (30, None):
+        control = lc.LaneControl(FRAME)
+        control.start_queue = [(20, 0, "decided", None), (22, 1, "event", 600)]
+        up = np.ones((48, 2), dtype=bool)
+        if down_at is not None:
+            up[down_at:, 0] = False
+        starts = []
+        for k0 in range(0, 48, 16):
+            ticks = slice(k0, k0 + 16)
+            block = lif.TickBlock(k0=k0, z=np.zeros((16, 2, 2), dtype=np.int64),
+                                  valid=np.zeros((16, 2), dtype=bool), up=up[ticks],
+                                  active=np.zeros(16, dtype=np.int64),
+                                  lost=np.ones(16, dtype=bool),
+                                  read_index=np.zeros((16, 2), dtype=np.int64),
+                                  delay=np.full(16, 1024))
+            starts += [(item.branch, item.index, k0) for item in control.on_ticks(block)
+                       if isinstance(item, lif.Start)]
+        if down_at is None:
+            assert starts == [] and control.start_candidate == (1, 600)
+        else:
+            assert starts == [(1, 600, 16)]
+
+
+def test_epoch_start_of_branch_0_releases_a_waiting_branch_1_pilot():
+    _, starts = start_control([(110, 0, "decided", None), (140, 1, "event", 600),
+                               (150, 0, "epoch", None)])
+    assert starts == [(1, 600)]
+
+
+def test_no_start_on_events_up_to_the_tick_lag_after_arming():
+    control = lc.LaneControl(FRAME)
+    control.arm_tick = 1000
+    control.start_queue = [(1008, 0, "event", 500), (1009, 0, "event", 700)]
+    control._start_events(1008)
+    assert control.start_issued is None
+    control._start_events(1009)
+    assert (control.start_issued.branch, control.start_issued.index) == (0, 700)
+
+
+def test_start_event_follows_the_deciding_sample_by_256():
+    # Every split of the samples into blocks of 20, so that sample 256 after
+    # each deciding sample is once the first of its block.
+    rng = np.random.default_rng(13)
+    samples, _ = branch_stream(rng, 4)
+    for shift in range(20):
+        control = lc.LaneControl(FRAME)
+        edges = [0] + list(range(shift or 20, len(samples), 20)) + [len(samples)]
+        opened, events = [], 0
+        for number, (first, last) in enumerate(zip(edges[:-1], edges[1:])):
+            before = len(control.start_queue)
+            control.on_write(lif.WriteBlock(branch=0, index=np.arange(first, last),
+                                            samples=samples[first:last], tick=number))
+            for tick, _, kind, pilot in control.start_queue[before:]:
+                if kind == "decided":
+                    opened.append(control.branches[0].pilots[-1])
+                elif kind == "event":
+                    entry = opened.pop(0)
+                    assert first <= entry.decided + 256 < last and pilot == entry.index
+                    events += 1
+        assert events == 4 and not opened
+
+
+def test_start_places_the_next_boundary_a_frame_later():
+    for announced in (True, False):
+        control = lc.LaneControl(FRAME)
+        control.boundary = 1024
+        control.next_boundary = 1536 if announced else None
+        control.frame_boundaries = [0, 512, 1024] + ([1536] if announced else [])
+        control._started(1402, 0)
+        assert control.next_boundary == 1402 + FRAME and not control.resync
+        assert control.frame_boundaries == [0, 512, 1024, 1402 + FRAME]
+        assert not control.set_checked
+
+    # A boundary within the tick lag stays, and its decision places the next.
+    control = lc.LaneControl(FRAME)
+    control.boundary, control.next_boundary = 1024, 1411
+    control.frame_boundaries = [0, 512, 1024, 1411]
+    control._started(1402, 0)
+    assert control.next_boundary == 1411 and control.resync and control.start_tick == 1402
 
 
 # ---- Tracking loop ----

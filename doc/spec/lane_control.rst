@@ -32,12 +32,13 @@ loop and return commands      *b* + 384             acts in the advance to *b* +
 status change                 *b* + 385
 ============================= ===================== ==========================================
 
-Boundaries are announced at the frame decision. The first is tick 0 and
-each next one is *b* + *F*, moved by one tick to follow the active's pilot
-(see `Frame boundary`_) or placed on a pilot after a resynchronization.
-``frame_next`` is high between the strobes of tick *n* - 1 and *n* when *n*
-is an announced boundary. The tick at which a start is taken is a boundary
-for the datapath only.
+Boundaries are announced at the frame decision, and at a start. The first
+is tick 0 and each next one is *b* + *F*, moved by one tick to follow the
+active's pilot (see `Frame boundary`_), placed on a pilot after a
+resynchronization, or one frame after a start. ``frame_next`` is high
+between the strobes of tick *n* - 1 and *n* when *n* is an announced
+boundary. The tick at which a start is taken is a boundary for the
+datapath only.
 
 Pilot reference
 ~~~~~~~~~~~~~~~
@@ -80,38 +81,75 @@ coarse pilot start is 127 samples before the peak. When the sample 72
 after the trigger has been written, the search correlates the stored
 samples with the reference at the 17 starts from the coarse start - 8 to
 +8. The start with the first largest max + min/2 magnitude (18-bit sums)
-is the pilot index. No new trigger is taken until *F*/2 samples after the
-last one. The RTL finishes the refinement about 205 cycles after the
-deciding sample, and the model at once.
+is the pilot index, and the pilot is found only when that magnitude is at
+least the peak *M*. No new trigger is taken until *F*/2 samples after the
+last trigger, found or not. The RTL finishes the refinement about 205
+cycles after the deciding sample, or about 420 when it waits for the other
+branch's, and the model at once.
+
+The peak of *M* is broad, because the data next to the pilot adds to it,
+and about one pilot in 400 has its peak more than 8 samples from the
+pilot's, even at 30 dB. The best start is then noise, and a boundary or a
+start placed on it would keep the active's pilot out of every window. Over
+3,132 pilots of modelled branches at 10 to 30 dB and offsets up to 100 kHz
+(model of c0f39de), the largest magnitude was at least 0.83 *M* for the
+3,118 pilot indices within one sample of the pilot (1.30 *M* for 99% of
+them, two below *M*) and at most 0.71 *M* for the other 14.
 
 Pilot list and pairing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each branch keeps its last eight pilots in arrival order, and an epoch
 start clears the list. Every entry holds the pilot index *p* and, if the
-other branch had written since reset, the other branch's index at which
-the pilot arrived::
+other branch had written since reset, the other branch's index that
+arrived with the pilot::
 
     q = p + (lim_other - n_d)  modulo 79,872
 
 where *n_d* is the deciding sample's index and ``lim_other`` the last index
-the other branch had written when the pilot was found. The two branches'
-pilots arrive within a few tens of samples of each other, while the
-pairing below allows *F*/4, so the arrival timing never changes a result.
+the other branch had written when the deciding sample was written. The
+refinement's duration therefore does not enter *q*. The model takes
+``lim_other`` at the write block of the deciding sample and the RTL about
+eight cycles after its write, which differ by at most one link frame of the
+other branch (20 samples). The two branches' pilots arrive within a few
+tens of samples of each other, while the pairing below allows *F*/4, so
+this never changes a result.
+
+A pilot enters the list when it is found, which in the RTL is up to two
+refinements (about 420 cycles) after the deciding sample. The set check
+needs the standby's pilot that was written with the active's pilot, about
+DELAY ticks before the check, and the resynchronization's two rules give
+the same boundary for the same pilot train, so with DELAY of at least 512
+neither depends on when the pilot was found.
 
 Start of output
 ~~~~~~~~~~~~~~~
 
 After reset, and from the first boundary at which the lane has no valid
-branch (LOST), the control waits for a pilot. Pilots that arrive up to 8
-ticks after that boundary are not taken. A pilot of branch 0 is issued
-as the start at once. A pilot of branch 1 is held for 128 ticks and
-issued unless a pilot of branch 0 arrives first, so that branches that
-come up together start on branch 0. The start index is the pilot index,
-and an epoch start of the start's branch withdraws it. When the lane
+branch (LOST), the control waits for a pilot. Every decision of the search
+is open from its deciding sample *n_d* to its start event, the write of
+sample *n_d* + 256 of the same branch (``START_LEAD``), so the start is
+decided in the branch's index domain and not by when the refinement ends.
+The refinement must have ended by then, and the RTL simulation stops if it
+has not. A start event with a found pilot offers that pilot to the start,
+and one whose refinement was rejected only closes the decision. Start
+events up to 8 ticks after the arming boundary are not taken.
+
+A pilot of branch 0 is issued as the start at its event. A pilot of branch
+1 is issued at its event unless a decision of branch 0 is open then, in
+which case it waits for that decision's event and is issued only if that
+event brings no pilot, so that branches that come up together start on
+branch 0. An epoch start, or a tick at which the branch's window is
+closed, closes the branch's open decision. The start
+index is the pilot index, and an epoch start of the start's branch
+withdraws it. The event comes at most 455 samples after the pilot's first
+sample (*n_d* is at most 199 after it), so a start on it is issued before
+its fill reaches the smallest DELAY of 512. A branch 1 pilot that waits for
+a rejected decision of branch 0 can be issued later, and is then taken at
+once with a fill above DELAY. When the lane
 leaves LOST on the start's branch, that branch becomes TRACK with R and
-OMEGA zero, the other branch goes to SEARCH and the boundaries are
-resynchronized. A lane that leaves LOST without a start keeps its state.
+OMEGA zero, the other branch goes to SEARCH and the next boundary follows
+the start (see `Frame boundary`_). A lane that leaves LOST without a start keeps its state.
 
 Integer alignment
 ~~~~~~~~~~~~~~~~~
@@ -364,20 +402,28 @@ In a steady frame in which the active was found, the next boundary moves
 one tick later when its timing is at least 24576 (0.75 sample) and one tick
 earlier when it is at most -24576.
 
-After a start, and after a switch to a standby that was not READY, the
-boundaries are resynchronized at the next decision that is not LOST. The
-first entry of the active's pilot list whose index *p* lies 17 to *F* +
-16 indices ahead of the active's read index *r* at the decision is placed
-on a boundary, at tick *k* + (*p* - *r*). If no entry lies there, the
-newest entry is carried forward by whole frames. The boundary is then
-placed at tick *k* + *d*, where *d* is the value from 17 to *F* + 16 that
-equals *p* - *r* modulo *F* (*F* divides 79,872). A pilot is found about
-262 samples after it is written, which is DELAY - 262 ticks before it is
-read, so with DELAY below *F* + 279 the next pilot is often not listed
-yet at the decision. Both rules give the same tick for the same pilot
-train, so the result does not depend on when that pilot arrives. Only a
-decision with an empty list keeps the period *F*, and the next decision
-tries again.
+The start tick reads the start's pilot, so the next boundary is placed
+one frame after it, in place of a boundary announced before, and a set
+check or decision of the frame under way that has not been taken is
+dropped. The start tick is set by the start's fill in the index domain, so
+the boundaries do not depend on where it falls against the earlier ones. A
+rule that took the next pilot only when it lay at least 17 ticks ahead at
+the next decision would move them by a whole frame when the start tick
+came a few ticks apart.
+
+After a switch to a standby that was not READY, the boundaries are
+resynchronized at the next decision that is not LOST. The first entry of
+the active's pilot list whose index *p* lies 17 to *F* + 16 indices ahead
+of the active's read index *r* at the decision is placed on a boundary, at
+tick *k* + (*p* - *r*). If no entry lies there, the newest entry is carried
+forward by whole frames. The boundary is then placed at tick *k* + *d*,
+where *d* is the value from 17 to *F* + 16 that equals *p* - *r* modulo *F*
+(*F* divides 79,872). A pilot is found about 262 samples after it is
+written, which is DELAY - 262 ticks before it is read, so with DELAY below
+*F* + 279 the next pilot is often not listed yet at the decision. Both rules give the same tick for the same
+pilot train, so the result does not depend on when that pilot arrives.
+Only a decision with an empty list keeps the period *F*, and the next
+decision tries again.
 
 Common-mode return
 ~~~~~~~~~~~~~~~~~~
@@ -405,7 +451,7 @@ window opened or closed since the last decision  SEARCH
 set command                                      LOCK, gear 0, stage 0, READY cleared
 standby enters gear 4                            READY
 hole: the standby was invalid since the last     READY cleared, recovery pending
-decision
+decision, or after the tick of its set command
 first measurement whose window follows the hole  READY again if within the hold bounds,
                                                  else LOCK gear 0 at the loop stage
 hitless switch                                   the old active becomes the standby in gear 4
@@ -414,16 +460,43 @@ switch to a standby that was not READY           the old active goes to SEARCH, 
 ================================================ ===============================================
 
 A standby that had a hole is therefore not acquired again. It comes back
-as soon as one pilot after the hole agrees with the active. The
+as soon as one pilot after the hole agrees with the active. A standby reads
+no valid samples before its set command acts, so its invalid ticks up to the
+set command's tick (*b* - 2) are not a hole. The
 acquisition state and READY change at the status tick of the decision or
 the set, and quality changes at the status tick when the lane was not
 LOST at the decision (0 for a branch that was not measured).
 
-Acquisition takes 3 frames to the set and the first two stages, then at
-least 36 frames through the gears, about 1.8 ms at the shipping frame. The
-gears are long because the rate between the branches (up to 40 ppm, 0.08
-sample per frame) must be known to within about 0.001 sample per frame
-before the READY gear, which averages 25 pilots, can hold the timing bar.
+Rejoin time
+~~~~~~~~~~~
+
+The rejoin time runs from the first frame that a returning branch writes
+to READY. The branch is set once its window has been seen open at a
+decision and a pilot has been found and listed. Two frames at stages 0 and
+1 and 36 frames through the gears follow, so READY shows at the status tick
+of the 37th frame after the set boundary, unless gear 1 runs longer because
+its last four frames were not all within the lock bounds. The gears are
+long because the rate between the branches (up to 40 ppm, 0.08 sample per
+frame) must be known to within about 0.001 sample per frame before the
+READY gear, which averages 25 pilots, can hold the timing bar.
+
+The rejoin times below were measured on the model of commit 45a5411 over
+36 returns at *F* = 2048, each after a 200 us clock stop of the standby,
+with branches at 20 to 35 dB, each branch's offset within 100 kHz and its
+clock within 20 ppm.
+
+============= =============== ============= =============== ========
+Returns       Return to set   Set to READY  Return to READY  ms
+============= =============== ============= =============== ========
+31            2.06 to 2.08    37.19         39.25 to 39.27  1.79
+3             2.06 to 2.07    39.19         41.25 to 41.26  1.88
+2             2.07            41.19         43.26           1.97
+============= =============== ============= =============== ========
+
+The rejoin time is therefore 39.3 frames (1.79 ms) at the shipping frame,
+and up to 43.3 frames (1.97 ms) in these returns, against the 16 frames
+first planned for acquisition. Frames in the table are carrier frames of
+2,048 ticks.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -449,13 +522,20 @@ after it. The first cycle handles role changes, the boundary, the window,
 the list offsets and the events of the next tick. The second runs the set
 check or the frame decision. The set check's result is applied in a third
 cycle, which may be the next tick's first, and the first cycle then starts
-from the set's state. Pilot and epoch events of the search wait while a
+from the set's state. Pilot, start and epoch events wait while a
 set check is announced or worked on, up to the cycle of its pops (at most
 five cycles), so a list never changes between that scan and its pops. They
 cannot wait for a cycle without tick work, because strobes two cycles apart
 leave none. A scan takes the
 first entry in list order by searching the slots at or above the list's
 head first and the others after them, so the flags are never rotated.
+
+The search reports each decision as its deciding sample is judged, about
+eight cycles after its write, and the control then takes ``lim_other`` for the
+pairing and the index of the start event. Each branch has one open decision
+at most, because the next deciding sample comes at least *F*/2 samples
+later. The start event is an equality of the written index with the stored
+one.
 
 The detector works each sample two cycles after its write and forms the
 terms and magnitudes of the sample 64 and 128 earlier again from the
@@ -513,8 +593,14 @@ TRELLIS_DPR16X4  10
 MULT18X18D       4
 ================ ========
 
-That is about 2.2 times a lane's share of the pilot cross-correlator in the
-requirements' unit estimates (16,000 LUTs for four lanes). The detector
+At commit 31d0043, with the start events, the pairing at the decision and
+the boundary after a start, the same flow gives 9,469 TRELLIS_COMB and
+6,881 TRELLIS_FF, with the block RAMs and multipliers unchanged, and the
+control meets 122 MHz out of context at 139.3 MHz (seed 1).
+
+The table's figures are about 2.2 times a lane's share of the pilot
+cross-correlator in the requirements' unit estimates (16,000 LUTs for four
+lanes). The detector
 stores (four DP16KD) and the quality's gain table (one) take the block
 RAMs.
 

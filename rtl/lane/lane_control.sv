@@ -57,7 +57,7 @@ module lane_control #(
   localparam int          DECIDE_TICK  = COMMAND_TICK - 1 - TICK_LAG - DECIDE_LEAD;
   localparam int          WINDOW_LAST  = 129;
   localparam int          DEPTH        = 8;
-  localparam int          START_WAIT   = 128;
+  localparam int          START_LEAD   = 256;
   localparam int          TOLERANCE    = CARRIER_FRAME / 4;
   localparam int          FRAME_SLIP   = 24576;
   localparam int          SLIP_LOW     = 32768 - FRAME_SLIP + 1;
@@ -138,15 +138,15 @@ module lane_control #(
   // ---- Input side ----
   // ========================================================================
 
-  logic [1:0]  epoch_start, found;
-  logic [16:0] found_index [2], found_decided [2];
+  logic [1:0]  epoch_start, decided, settled, found;
+  logic [16:0] decided_index [2], found_index [2];
   logic [1:0]  epoch_seen;
   logic [16:0] lim [2];
 
   lane_search #(.CARRIER_FRAME(CARRIER_FRAME), .REF_FILE(REF_FILE)) u_search (
     .clk, .rst,
     .wr_valid, .wr_index, .wr_sample, .wr_restart, .wr_hole,
-    .epoch_start, .found, .found_index, .found_decided);
+    .epoch_start, .decided, .decided_index, .settled, .found, .found_index);
 
   for (genvar x = 0; x < 2; x++) begin : written
     always_ff @(posedge clk) begin
@@ -167,32 +167,96 @@ module lane_control #(
   logic [3:0]  set3_pops;
   logic [15:0] set3_tick;
   logic [2:0]  set3_slot;
-  logic        resync3, resync4, resync3_ahead;
+  logic        resync3, resync4, resync3_ahead, resync3_start;
+  logic [$clog2(CARRIER_FRAME)-1:0] start_phase, resync3_phase;
   logic [7:0]  resync3_pick, resync3_newest;
   logic [15:0] resync3_boundary, resync4_distance;
-  logic [1:0]  ev_found, ev_epoch, take_found, take_epoch;
-  logic [16:0] ev_index [2], ev_gap [2];
+  logic [1:0]  ev_found, ev_epoch, ev_start, ev_none, take_found, take_epoch, take_start;
+  logic [16:0] ev_index [2], ev_gap [2], ev_start_index [2];
+  logic [1:0]  ev_known;
   logic        apply;
 
   assign take_found = apply ? ev_found : 2'b00;
   assign take_epoch = apply ? ev_epoch : 2'b00;
+  assign take_start = apply ? ev_start : 2'b00;
+
+  // The other branch's index is paired with the deciding sample, and a
+  // decision takes part in the start when the sample START_LEAD after it is
+  // written, so neither depends on how long the refinement took.
+  logic [1:0]  decide_known, start_pending, start_settled, start_pilot, start_event;
+  logic [1:0]  window_shut;
+  logic [16:0] decide_gap [2], start_at [2], start_found [2];
+
+  for (genvar x = 0; x < 2; x++) begin : watch
+    assign start_event[x] = wr_valid[x] && start_pending[x] && !epoch_start[x]
+                            && wr_index[x] == start_at[x];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decide_known  <= '0;
+      start_pending <= '0;
+      start_settled <= '0;
+      start_pilot   <= '0;
+      for (int x = 0; x < 2; x++) begin
+        decide_gap[x]  <= '0;
+        start_at[x]    <= '0;
+        start_found[x] <= '0;
+      end
+    end else begin
+      for (int x = 0; x < 2; x++) begin
+        // a decision also closes with its branch's window
+        if (epoch_start[x] || start_event[x] || window_shut[x]) start_pending[x] <= 1'b0;
+        if (decided[x]) begin
+          decide_known[x]  <= epoch_seen[1-x];
+          decide_gap[x]    <= index_sub(lim[1-x], decided_index[x]);
+          start_pending[x] <= 1'b1;
+          start_settled[x] <= 1'b0;
+          start_at[x]      <= index_add(decided_index[x], 17'(START_LEAD));
+        end
+        if (settled[x]) begin
+          start_settled[x] <= 1'b1;
+          start_pilot[x]   <= found[x];
+          start_found[x]   <= found_index[x];
+        end
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The refinement of both branches must end before the start event. The
+  // writes of START_LEAD samples outlast two refinements, so simulation
+  // stops if one ever does not.
+  always_ff @(posedge clk)
+    for (int x = 0; x < 2; x++)
+      if (!rst && start_event[x] && !start_settled[x])
+        $fatal(1, "lane_control: branch %0d start event before its refinement ended", x);
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_found <= '0;
       ev_epoch <= '0;
+      ev_start <= '0;
+      ev_none  <= '0;
+      ev_known <= '0;
       for (int x = 0; x < 2; x++) begin
-        ev_index[x] <= '0;
-        ev_gap[x]   <= '0;
+        ev_index[x]       <= '0;
+        ev_gap[x]         <= '0;
+        ev_start_index[x] <= '0;
       end
     end else begin
       for (int x = 0; x < 2; x++) begin
         ev_found[x] <= (ev_found[x] && !apply) || found[x];
         ev_epoch[x] <= (ev_epoch[x] && !apply) || epoch_start[x];
+        ev_start[x] <= (ev_start[x] && !apply) || (start_event[x] && start_pilot[x]);
+        ev_none[x]  <= (ev_none[x] && !apply) || (start_event[x] && !start_pilot[x]);
         if (found[x]) begin
           ev_index[x] <= found_index[x];
-          ev_gap[x]   <= index_sub(lim[1-x], found_decided[x]);
+          ev_gap[x]   <= decide_gap[x];
+          ev_known[x] <= decide_known[x];
         end
+        if (start_event[x]) ev_start_index[x] <= start_found[x];
       end
     end
   end
@@ -277,6 +341,8 @@ module lane_control #(
     end
   end
 
+  assign window_shut = step1 ? ~cur_up : 2'b00;
+
   // The READY value that the datapath saw at the strobe of tick t
   logic ready_at_t;
   assign ready_at_t = ready_history[TICK_LAG];
@@ -285,12 +351,11 @@ module lane_control #(
 
   logic [15:0]        boundary, next_boundary;
   logic               next_known, set_checked;
-  logic               aligned, resync;
+  logic               aligned, resync, resync_start;
   logic               steady;
   logic               want_start, start_issued, start_taken;
   logic               candidate;
   logic [16:0]        candidate_index;
-  logic [7:0]         candidate_wait;
 
   logic [1:0]         state        [2];
   logic signed [31:0] mirror_r     [2];
@@ -304,6 +369,7 @@ module lane_control #(
   logic [1:0]         recover;
   logic signed [32:0] step_average [2];
   logic [1:0]         invalid_check, invalid_window, down_seen;
+  logic [1:0]         set_clear;
 
   logic at_window_start, at_boundary, at_set_check;
   logic set_now;
@@ -1164,11 +1230,11 @@ module lane_control #(
       start_index     <= '0;
       candidate       <= 1'b0;
       candidate_index <= '0;
-      candidate_wait  <= '0;
       last_active     <= 1'b0;
       last_lost       <= 1'b1;
       invalid_check   <= '0;
       invalid_window  <= '0;
+      set_clear       <= '0;
       down_seen       <= '0;
       recover         <= '0;
       cmd_pending     <= '0;
@@ -1184,6 +1250,10 @@ module lane_control #(
       set_base_due    <= 1'b0;
       resync3         <= 1'b0;
       resync4         <= 1'b0;
+      resync3_start   <= 1'b0;
+      resync3_phase   <= '0;
+      resync_start    <= 1'b0;
+      start_phase     <= '0;
       resync3_pick    <= '0;
       resync3_newest  <= '0;
       resync3_ahead   <= 1'b0;
@@ -1309,6 +1379,8 @@ module lane_control #(
         offset = '0;
         for (int j = 0; j < DEPTH; j++)
           if (pick[j]) offset = offset | slot_phase[j];
+        if (resync3_start) offset = resync3_phase;
+        resync_start     <= 1'b0;
         resync4_distance <= 16'({!at_least(40'(offset), 40'(SET_CHECK + 2)), offset});
         resync           <= 1'b0;
       end
@@ -1340,6 +1412,8 @@ module lane_control #(
         status_quality_due       <= '0;
         status_state[!set3_branch] <= state[!set3_branch];
         status_state[set3_branch]  <= LOCK;
+        invalid_check[set3_branch] <= 1'b0;
+        set_clear[set3_branch]     <= 1'b1;
       end
 
       // ==================================================================
@@ -1348,6 +1422,12 @@ module lane_control #(
       if (step1) begin
         logic [1:0]  s1_state [2];
         logic [15:0] s1_boundary;
+        logic        rebase, late, replace;
+        logic [15:0] ahead;
+
+        rebase = 1'b0;
+        ahead  = next_boundary - t;
+        late   = next_known && ahead <= 16'(TICK_LAG + 1);
 
         s1_state[0] = base_state[0];
         s1_state[1] = base_state[1];
@@ -1355,11 +1435,16 @@ module lane_control #(
         last_active <= cur_active;
         last_lost   <= cur_lost;
 
+        // A set standby reads nothing valid before the set acts, so its
+        // invalid ticks up to the set tick (b - 2) are not a hole.
         for (int x = 0; x < 2; x++) begin
-          if (cur_up[x] && !cur_valid[x]) begin
-            invalid_check[x]  <= 1'b1;
-            invalid_window[x] <= 1'b1;
+          if (set_clear[x] || (set3 && set3_branch == 1'(x))) begin
+            invalid_check[x] <= 1'b0;
+            if (next_known && !at_boundary && next_offset == WINDOW_OFFSET) set_clear[x] <= 1'b0;
+          end else if (cur_up[x] && !cur_valid[x]) begin
+            invalid_check[x] <= 1'b1;
           end
+          if (cur_up[x] && !cur_valid[x]) invalid_window[x] <= 1'b1;
           if (!cur_up[x]) down_seen[x] <= 1'b1;
         end
 
@@ -1370,14 +1455,15 @@ module lane_control #(
             mirror_w[cur_active] <= '0;
             if (s1_state[!cur_active] != DOWN) s1_state[!cur_active] = SEARCH;
             base_aligned = 1'b0;
-            resync  <= 1'b1;
+            rebase = 1'b1;
           end
           v_want      = 1'b0;
           v_candidate = 1'b0;
           v_issued    = 1'b0;
         end else if (role_switch) begin
           if (!ready_at_t) begin
-            resync <= 1'b1;
+            resync       <= 1'b1;
+            resync_start <= 1'b0;
             if (s1_state[last_active] != DOWN) s1_state[last_active] = SEARCH;
           end else begin
             // the old active was aligned a tick ago, so it tracks on in the READY gear
@@ -1402,23 +1488,42 @@ module lane_control #(
           set_checked <= 1'b0;
         end
         boundary <= s1_boundary;
-        set_now    <= at_set_check;
-        deciding   <= {4{pre_decide}};
+        replace = rebase && !late;
+        set_now    <= at_set_check && !replace;
+        deciding   <= replace ? 4'b0000 : {4{pre_decide}};
 
         // events of the next tick, with this cycle's changes
         begin
           logic known, checked;
-          known   = next_known && !at_boundary;
+          known   = next_known && !at_boundary && !replace;
           checked = (set_checked || at_set_check) && !at_boundary;
           pre_window_start <= known && next_offset == WINDOW_OFFSET;
           pre_boundary     <= known && next_offset == BOUNDARY_OFFSET;
           pre_set_check    <= known && !checked && next_offset == SET_OFFSET;
           if (known && !checked && next_offset == SET_OFFSET) events_held <= 1'b1;
-          pre_decide       <= !known && (at_boundary ? next_offset : frame_offset) == DECIDE_OFFSET;
+          pre_decide       <= !known && !replace && (at_boundary ? next_offset : frame_offset) == DECIDE_OFFSET;
           pre_on_boundary  <= (at_boundary ? next_offset : frame_offset) == BOUNDARY_OFFSET;
         end
         if ((at_boundary || pre_on_boundary) && cur_lost && !v_want && !v_issued) v_want = 1'b1;
         if (at_set_check) set_checked <= 1'b1;
+
+        // The start tick reads the start's pilot, so the next boundary comes
+        // a frame later, in place of one announced before, and a set check
+        // or decision of this frame not yet taken is dropped. A boundary
+        // within TICK_LAG + 1 ticks has reached the datapath already, so it
+        // stays, and its decision places the next one.
+        if (rebase && late) begin
+          resync       <= 1'b1;
+          resync_start <= 1'b1;
+          start_phase  <= t[LOG2_FRAME-1:0];
+        end else if (replace) begin
+          next_boundary <= t + 16'(CARRIER_FRAME);
+          next_known    <= 1'b1;
+          set_checked   <= 1'b0;
+          resync        <= 1'b0;
+          resync_start  <= 1'b0;
+          if (at_set_check) events_held <= 1'b0;
+        end
 
         // The decision's view of the branches, formed in the tick's first
         // cycle: the state after a window change, and holes since the last
@@ -1494,8 +1599,11 @@ module lane_control #(
             status_quality[x] <= (window_started && window_valid[x]) ? measured_quality[x] : 8'd0;
         end
 
-        // the boundary on the active's next pilot goes in two cycles later
-        resync3          <= resync && !cur_lost && scan_in_list != '0;
+        // The boundary on the active's next pilot goes in two cycles later,
+        // after a start on the start's pilot, which the start tick read.
+        resync3          <= resync && !cur_lost && (resync_start || scan_in_list != '0);
+        resync3_start    <= resync_start;
+        resync3_phase    <= start_phase - t[LOG2_FRAME-1:0];
         resync3_boundary <= t;
         resync3_pick     <= resync_pick;
         resync3_newest   <= resync_newest;
@@ -1581,7 +1689,7 @@ module lane_control #(
           slot = pilot_head[x] + 3'(pilot_count[x]);
           pilot_index[x][slot] <= ev_index[x];
           pilot_other[x][slot] <= index_add(ev_index[x], ev_gap[x]);
-          pilot_known[x][slot] <= epoch_seen[1-x];
+          pilot_known[x][slot] <= ev_known[x];
           if (kept == 4'(DEPTH)) begin
             pilot_head[x]  <= pilot_head[x] + 3'(pops[x]) + 3'd1;
             pilot_count[x] <= kept;
@@ -1595,19 +1703,26 @@ module lane_control #(
         end
       end
 
-      if (tick && candidate_wait != 8'd0) candidate_wait <= candidate_wait - 8'd1;
+      // A pilot of branch 1 waits while branch 0 has a decision whose start
+      // event has not been taken.
       if (v_want && !v_issued) begin
-        if (take_found[0] && !take_epoch[0]) begin
+        logic waiting;
+        waiting = start_pending[0] || ev_start[0] || ev_none[0];
+        if (take_start[0] && !take_epoch[0]) begin
           v_issued       = 1'b1;
           v_taken        = 1'b0;
           v_start_branch = 1'b0;
-          v_start_index  = ev_index[0];
+          v_start_index  = ev_start_index[0];
           v_candidate    = 1'b0;
-        end else if (take_found[1] && !take_epoch[1] && !v_candidate) begin
+        end else if (take_start[1] && !take_epoch[1] && !v_candidate && !waiting) begin
+          v_issued       = 1'b1;
+          v_taken        = 1'b0;
+          v_start_branch = 1'b1;
+          v_start_index  = ev_start_index[1];
+        end else if (take_start[1] && !take_epoch[1] && !v_candidate) begin
           v_candidate     = 1'b1;
-          candidate_index <= ev_index[1];
-          candidate_wait  <= 8'(START_WAIT);
-        end else if (v_candidate && candidate_wait == 8'd0) begin
+          candidate_index <= ev_start_index[1];
+        end else if (v_candidate && !waiting) begin
           v_issued       = 1'b1;
           v_taken        = 1'b0;
           v_start_branch = 1'b1;
