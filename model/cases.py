@@ -15,7 +15,7 @@ from dataclasses import dataclass, field
 
 import yaml
 
-from model import channel
+from model import capture, channel, monitor
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                         "tests", "cases")
@@ -29,9 +29,22 @@ REGISTERS = {
     "VERSION":      0x0003,
     "RESET":        0x0004,
     "BUS_STATUS":   0x0005,
+    "CAPTURE_PAGE": 0x0006,
     "IRQ_STATUS":   0x0008,
     "IRQ_ENABLE":   0x0009,
+    **{name: address for name, (address, _, _) in monitor.THRESHOLDS.items()},
+    **capture.REGISTERS,
+    "FE0_STATUS":   0x0100,
+    "FE0_CRC_ERRORS": 0x0101,
+    "FE0_LOSSES":   0x0102,
+    "FE1_STATUS":   0x0110,
+    "FE1_CRC_ERRORS": 0x0111,
+    "FE1_LOSSES":   0x0112,
+    "TX_DROPS":     0x0120,
 }
+
+# TRIGGER_TICK of lane c at 0x0038 + 2c, bits 31:16 at the next address
+TICK_REGISTERS = {"TRIGGER_TICK": 0, "TRIGGER_TICK_HIGH": 1}
 
 LANE_REGISTERS = {
     "LANE_CONTROL": 0x0,
@@ -48,12 +61,24 @@ LANE_BASE   = 0x0010
 LANE_STRIDE = 0x0010
 LANES       = 4
 
-OPS         = ("W", "R", "POLL", "RESET", "UNLOCK")
+OPS         = ("W", "R", "POLL", "RESET", "UNLOCK", "DMA", "CR", "IRQ")
+MONITORS    = 8
+DMA_BURST   = 16
 DOMAINS     = {"fe0": 0, "fe1": 1, "dp": 2, "tx": 3}
 REVIEW_ROWS = {f"R{n}" for n in range(1, 10)} | {f"L{n}" for n in range(1, 5)}
 
 
-def register_address(name, lane=None):
+def register_address(name, lane=None, unit=None):
+    if name in monitor.READINGS:
+        if unit is None or not 0 <= unit < MONITORS:
+            raise CaseError(f"register {name} needs a monitor 0 to 7")
+        return monitor.reading_address(unit, name)
+    if unit is not None:
+        raise CaseError(f"register {name} has no monitor")
+    if name in TICK_REGISTERS:
+        if lane is None or not 0 <= lane < LANES:
+            raise CaseError(f"register {name} needs a lane 0 to 3")
+        return capture.TRIGGER_TICK_BASE + 2 * lane + TICK_REGISTERS[name]
     if name in REGISTERS:
         if lane is not None:
             raise CaseError(f"register {name} has no lane")
@@ -79,6 +104,10 @@ class HostAccess:
     data:    int = 0
     mask:    int = 0xFFFF
     note:    str = ""
+    model:   bool = False        # expected data from the model
+    count:   int = 1             # bursts of a DMA line, words of a CR line
+    start:   float = None        # model time of the access
+    end:     float = None
 
     def line(self):
         return f"{self.trigger} {self.op} {self.addr:04x} {self.data:04x} {self.mask:04x}"
@@ -125,7 +154,7 @@ def _check_keys(table, allowed, where):
 BRANCH_KEYS = ("delay", "phase", "cfo", "ppm", "drift", "snr_db", "first_frame",
                "start_ns", "skew_ps")
 FAILURE_KEYS = ("branch", "kind", "at_us", "duration_us", "count")
-HOST_KEYS = ("at", "op", "reg", "lane", "addr", "data", "mask", "note")
+HOST_KEYS = ("at", "op", "reg", "lane", "monitor", "addr", "data", "mask", "note", "count")
 CASE_KEYS = ("title", "covers", "scaling", "carrier_frame", "duration_us", "seed",
              "order", "level", "snr_db", "branches", "failures", "host", "ref_ppb",
              "reset_ns")
@@ -201,23 +230,49 @@ def _host(table, index):
         raise CaseError(f"{where}: op {op} is not one of {OPS}")
     trigger = _trigger(table.get("at"), where)
     note = table.get("note", "")
-    data = _take(table, "data", int, 0, where)
+    model = table.get("data") == "model"
+    if model and op not in ("R", "IRQ"):
+        raise CaseError(f"{where}: only R and IRQ take their data from the model")
+    data = 0 if model else _take(table, "data", int, 0, where)
     mask = _take(table, "mask", int, 0xFFFF, where)
+    count = _take(table, "count", int, 1, where)
+    if op in ("DMA", "CR", "IRQ") and "mask" in table:
+        raise CaseError(f"{where}: {op} takes no mask")
+    if op == "IRQ":
+        addr, mask = 0, 1
+        if data not in (0, 1):
+            raise CaseError(f"{where}: IRQ checks a level of 0 or 1")
     lanes = [None]
     if "lane" in table:
         lanes = list(range(LANES)) if table["lane"] == "all" else [table["lane"]]
+    units = [None]
+    if "monitor" in table:
+        units = list(range(MONITORS)) if table["monitor"] == "all" else [table["monitor"]]
     accesses = []
     for lane in lanes:
-        if op in ("RESET", "UNLOCK"):
-            addr = _take(table, "addr", int, where=where)
-        elif "reg" in table:
-            addr = register_address(table["reg"], lane)
-        else:
-            addr = _take(table, "addr", int, where=where)
-        if not (0 <= addr <= 0xFFFF and 0 <= data <= 0xFFFF and 0 <= mask <= 0xFFFF):
-            raise CaseError(f"{where}: address, data and mask must fit 16 bits")
-        accesses.append(HostAccess(trigger, op, addr, data, mask, note))
-        trigger = "+0"
+        for unit in units:
+            if op in ("RESET", "UNLOCK"):
+                addr = _take(table, "addr", int, where=where)
+            elif "reg" in table:
+                addr = register_address(table["reg"], lane, unit)
+            elif op != "IRQ":
+                addr = _take(table, "addr", int, where=where)
+            if not (0 <= addr <= 0xFFFF and 0 <= data <= 0xFFFF and 0 <= mask <= 0xFFFF):
+                raise CaseError(f"{where}: address, data and mask must fit 16 bits")
+            if op == "DMA":
+                if not (0x8000 <= addr and addr % DMA_BURST == 0
+                        and 1 <= count and addr + DMA_BURST * count <= 0x10000):
+                    raise CaseError(f"{where}: DMA needs whole bursts inside the window")
+                accesses.append(HostAccess(trigger, op, addr, count, 0, note, count=count))
+            elif op == "CR":
+                if not (0x7000 <= addr and addr + count <= 0x8000 and count >= 1):
+                    raise CaseError(f"{where}: CR reads inside the direct range")
+                for i in range(count):
+                    accesses.append(HostAccess(trigger, op, addr + i, 0, 0, note))
+                    trigger = "+0"
+            else:
+                accesses.append(HostAccess(trigger, op, addr, data, mask, note, model=model))
+            trigger = "+0"
     return accesses
 
 

@@ -17,7 +17,7 @@ import numpy as np
 
 from model import cases, channel, linkframe
 from model.lane import BranchInput, Commit, Lane, LaneConfig
-from model.lane_control import LaneControl
+from model.lane_control import COMMAND_TICK, WINDOW_TICKS, LaneControl
 from model.lane_if import FRAC_BITS
 
 
@@ -352,13 +352,51 @@ TX_GEARING_START = 480e-9          # link gearing start sequence after a lock
 
 LANE_DEFAULTS    = {"LANE_CONTROL": 0x0041, "DELAY": 2560, "MARGIN": 12, "HOLD": 4}
 
+# A DMA line first reads the eight TRIGGER_TICK words, then its bursts follow
+# back to back, 210 ns each. The setup covers the reads and the first fill.
+DMA_SETUP        = 3.0e-6
+DMA_BURST_TIME   = 210e-9
+
+
+def access_time(access):
+    if access.op in ("W", "RESET"):
+        return WRITE_TIME
+    if access.op == "DMA":
+        return DMA_SETUP + access.count * DMA_BURST_TIME
+    if access.op == "IRQ":
+        return 0.0
+    return READ_TIME
+
 
 class Recorder:
-    """Lane control wrapper that keeps the validity of every tick."""
+    """Lane control wrapper that keeps the validity of every tick.
+
+    It also keeps the writes and, per decision, its status tick, which
+    branches were measured and their quality, for the monitors.
+    """
 
     def __init__(self, inner):
         self.inner = inner
         self.blocks = []
+        self.writes = []
+        self.decisions = []
+        decide = inner._decide
+
+        def recorded(k):
+            lost = bool(inner._at("hist_lost", k))
+            first = inner.boundary - 1 - inner.hist_first
+            window = inner.hist_valid[max(first, 0):first + WINDOW_TICKS]
+            measured = [not lost and first >= 0 and bool(window[:, x].all()) for x in range(2)]
+            decide(k)
+            tick = inner.boundary + COMMAND_TICK + 1
+            quality = [int(inner.quality[x].at([tick])[0]) if measured[x] else 0
+                       for x in range(2)]
+            self.decisions.append((tick, measured, quality))
+        inner._decide = recorded
+
+    def on_write(self, block):
+        self.writes.append(block)
+        return self.inner.on_write(block)
 
     def __getattr__(self, name):
         return getattr(self.inner, name)
@@ -388,6 +426,23 @@ class RecordingLane(Lane):
         self.positions.append((k0, np.array(result[0])))
         return result
 
+    # Rotated samples and writer windows, for the capture and the monitors
+    def _branch(self, x, ticks, times, p, theta, flags):
+        result = super()._branch(x, ticks, times, p, theta, flags)
+        if not hasattr(self, "rotated"):
+            self.rotated = ([], [])
+        self.rotated[x].append(np.array(result[0]))
+        return result
+
+    def _open_epochs(self, x, times):
+        before = self.writers[x].epoch
+        super()._open_epochs(x, times)
+        epoch = self.writers[x].epoch
+        if not hasattr(self, "windows"):
+            self.windows = []
+        if epoch is not None and epoch is not before:
+            self.windows.append((x, epoch.open_time, epoch.close_time))
+
 
 @dataclass
 class Result:
@@ -396,6 +451,7 @@ class Result:
     host:     list
     duration: float
     report:   list = field(default_factory=list)
+    receiver: object = None
 
 
 def lane_config(registers):
@@ -575,7 +631,7 @@ class Receiver:
                     raise ModelError(f"trigger {trigger} waits for a reset release that never comes")
                 start = max(releases[0], previous_end)
 
-            end = start + (WRITE_TIME if access.op in ("W", "RESET") else READ_TIME)
+            end = start + access_time(access)
             if access.op == "W":
                 host.write(access.addr, access.data, start, end)
             elif access.op == "RESET":
@@ -612,6 +668,7 @@ class Receiver:
                 end = start
             elif access.op == "POLL":
                 end = self.poll_end(access, start, host)
+            access.start, access.end = start, end
             previous_start, previous_end = start, end
         return host
 
@@ -720,6 +777,7 @@ class Receiver:
 
     def run(self):
         host = self.play_host()
+        self.host = host
         self.report_front_ends()
         segments = [[] for _ in range(4)]
         latency = [[] for _ in range(4)]
@@ -739,7 +797,7 @@ class Receiver:
                                    f"{len(switches)} switches "
                                    f"{[(t, b, int(h)) for t, b, h in switches]}")
         return Result(segments=segments, latency=latency, host=self.case.host,
-                      duration=self.duration, report=self.report)
+                      duration=self.duration, report=self.report, receiver=self)
 
 
 def run(case, link, sent):

@@ -15,7 +15,7 @@ import time
 
 import numpy as np
 
-from model import cases, channel, linkframe, receiver
+from model import capture, cases, channel, linkframe, monitor, receiver
 
 ROOT        = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUT_DIR     = os.path.join(ROOT, "build", "vectors")
@@ -113,6 +113,352 @@ def write_case(directory, case, result):
             handle.write(f"{key} {value}\n")
 
 
+# ---- Monitors, capture and interrupts ----
+
+# A read whose value changes within this time of the access is refused by
+# the writer, because the model places events only to within a few samples.
+READ_MARGIN     = 2e-6
+C_SLACK         = 1e-6          # sample trigger placement
+POLL_SLACK      = 50e-6         # a POLL of anything but BUS_STATUS
+HOST_BIT        = 1 << 4
+BUS_SIDE        = (cases.REGISTERS["RESET"], cases.REGISTERS["BUS_STATUS"],
+                   cases.REGISTERS["CAPTURE_PAGE"])
+IRQ_SWITCH, IRQ_HIT, IRQ_FE, IRQ_ALARM, IRQ_FROZEN = 0, 4, 8, 10, 14
+
+
+def monitor_snr(control, branch, tick, quality, measured):
+    """SNR figure of a branch at the status tick of a decision.
+
+    The lane's averaged figure is taken where the lane model gives one
+    (control.snr, a Track per branch), else the per-pilot quality.
+    """
+    if not measured:
+        return 0
+    tracks = getattr(control.inner, "snr", None)
+    if tracks is not None:
+        return int(tracks[branch].at([tick])[0])
+    return quality
+
+
+def tick_time(output, tick):
+    tick = min(max(int(tick), 0), len(output.time) - 1)
+    return float(output.time[tick])
+
+
+class TopModel:
+    """Monitors, capture and interrupt register of every datapath epoch."""
+
+    def __init__(self, case, result):
+        self.case = case
+        self.rx = result.receiver
+        self.host = self.rx.host
+        self.accesses = [a for a in case.host if a.start is not None]
+        self.epochs = self.rx.epochs(self.host)
+        self.readings = [monitor.Timeline() for _ in range(cases.MONITORS)]
+        self.history = [monitor.Timeline() for _ in range(cases.LANES)]
+        for lane in self.history:
+            lane.initial = {address: None for address in range(monitor.HISTORY_WORDS)}
+        self.registers = monitor.Timeline()
+        self.captures = []
+        self.images = []
+        self.notes = []
+        self._slack()
+        self._replay_registers()
+        for epoch in self.epochs:
+            self._epoch(*epoch)
+        self._interrupts()
+
+    # ---- access times ----
+
+    def _slack(self):
+        """Uncertainty of each access's start, carried from line to line."""
+        previous_end, previous_slack = 0.0, 0.0
+        for access in self.accesses:
+            head = access.trigger[0]
+            if head == "T":
+                slack = max(0.0, previous_end + previous_slack - int(access.trigger[1:]) * 1e-9)
+            elif head == "C":
+                slack = previous_slack + C_SLACK
+            else:
+                slack = previous_slack
+            if access.op == "POLL" and access.addr != cases.REGISTERS["BUS_STATUS"]:
+                slack += POLL_SLACK
+            if access.op == "DMA":
+                slack += receiver.DMA_SETUP
+            access.slack = slack
+            previous_end, previous_slack = access.end, slack
+
+    def refused(self, access):
+        return self.host.in_reset(access.start) or self.host.in_reset(access.end)
+
+    def _epoch_of(self, time):
+        for number, (begin, end) in enumerate(self.epochs):
+            if begin <= time < end:
+                return number
+        return None
+
+    # ---- register writes ----
+
+    def _replay_registers(self):
+        """Committed thresholds per epoch and bus-side CAPTURE_PAGE over time."""
+        self.commits = []
+        for access in self.accesses:
+            if (access.op == "W" and access.addr == cases.REGISTERS["CAPTURE_PAGE"]):
+                self.registers.set("CAPTURE_PAGE", access.end, access.data & 7)
+        for begin, end in self.epochs:
+            shadow = {}
+            self.commits.append((begin, monitor.Thresholds()))
+            for access in self.accesses:
+                if access.op != "W" or not begin <= access.end < end or self.refused(access):
+                    continue
+                for name, (address, _, mask) in monitor.THRESHOLDS.items():
+                    if access.addr == address:
+                        shadow[name] = access.data & mask
+                if access.addr == cases.REGISTERS["GO"] and access.data & 1:
+                    self.commits.append((access.end, monitor.Thresholds.from_registers(shadow)))
+        self._shadow_timeline()
+
+    def _shadow_timeline(self):
+        regs = self.registers
+        writes = [a for a in self.accesses if a.op == "W" and not self.refused(a)]
+        for number, (begin, end) in enumerate(self.epochs):
+            if number:
+                regs.set("IRQ_ENABLE", self.epochs[number - 1][1], 0)
+            values = {name: default for name, (_, default, _) in monitor.THRESHOLDS.items()}
+            values.update(CAPTURE_PRE=1024, CAPTURE_TRIGGERS=0, IRQ_ENABLE=0)
+            for name, value in values.items():
+                regs.set(name, begin, value)
+            for access in writes:
+                if not begin <= access.end < end:
+                    continue
+                for name, (address, _, mask) in monitor.THRESHOLDS.items():
+                    if access.addr == address:
+                        regs.set(name, access.end, access.data & mask)
+                if access.addr == cases.REGISTERS["CAPTURE_PRE"]:
+                    regs.set("CAPTURE_PRE", access.end, access.data & 0x7FF)
+                if access.addr == cases.REGISTERS["CAPTURE_TRIGGERS"]:
+                    regs.set("CAPTURE_TRIGGERS", access.end, access.data & 0xF)
+                if access.addr == cases.REGISTERS["IRQ_ENABLE"]:
+                    regs.set("IRQ_ENABLE", access.end, access.data & 0x7FFF)
+
+    def limits_at(self, shift):
+        times = [t + shift for t, _ in self.commits]
+        values = [v for _, v in self.commits]
+
+        def at(time):
+            where = int(np.searchsorted(times, time, side="left")) - 1
+            return values[max(where, 0)]
+        return at
+
+    # ---- one datapath epoch ----
+
+    def _epoch(self, begin, end):
+        lanes = []
+        self.events = []
+        for c in range(cases.LANES):
+            run = self.rx.run_lane(c, (begin, end), self.host)
+            output = run["output"]
+            last = float(output.time[-1])
+            for x in range(2):
+                m = 2 * c + x
+                events = []
+                for block in run["control"].writes:
+                    if block.branch == x:
+                        events.append((tick_time(output, block.tick), monitor.WRITE,
+                                       (block.index, block.samples, block.hole)))
+                for branch, _, close in getattr(run["lane"], "windows", []):
+                    if branch == x and close < last:
+                        events.append((close, monitor.LOSS, None))
+                for tick, measured, quality in run["control"].decisions:
+                    if tick < len(output.time):
+                        snr = monitor_snr(run["control"], x, tick, quality[x], measured[x])
+                        events.append((tick_time(output, tick), monitor.UPDATE, (snr, quality[x])))
+                unit = monitor.Monitor(self.case.carrier_frame, m, timeline=self.readings[m],
+                                       history=self.history[c])
+                unit.reset(begin)
+                monitor.run_monitor(unit, events, self.limits_at(0.0))
+                for shift in (-READ_MARGIN, READ_MARGIN):
+                    other = monitor.run_monitor(monitor.Monitor(self.case.carrier_frame, m),
+                                                events, self.limits_at(shift))
+                    if other.alarm_rises != unit.alarm_rises:
+                        raise receiver.ModelError(
+                            f"monitor {m}: a Go moves an alarm evaluation by "
+                            f"{shift * 1e6:+.1f} us, so the alarms are not determined")
+                for time, bits in unit.alarm_rises:
+                    self.events.append((time, "alarm", c, bits))
+            for tick, branch, hit in output.switches:
+                self.events.append((tick_time(output, tick), "switch", c, (tick, bool(hit))))
+            rotated = getattr(run["lane"], "rotated", ([], []))
+            z = np.stack([np.concatenate(rotated[0]), np.concatenate(rotated[1])], axis=1)
+            lanes.append(capture.LaneTicks(time=np.asarray(output.time, dtype=float),
+                                           entries=capture.entry_words(output.state, z)))
+        for branch in range(2):
+            for time in self.fe_losses(branch):
+                if begin <= time < end:
+                    self.events.append((time, "fe", branch, None))
+
+        unit = capture.Capture(lanes=lanes, begin=begin, timeline=self.registers)
+        stream = [(time, kind, lane, payload) for time, kind, lane, payload in self.events]
+        for access in self.accesses:
+            if access.op == "W" and begin <= access.end < end and not self.refused(access):
+                stream.append((access.end, "write", access.addr, access.data))
+        stream.sort(key=lambda item: item[0])
+        for time, kind, lane, payload in stream:
+            unit.write_triggers(int(self.registers.at("CAPTURE_TRIGGERS", time)))
+            if kind == "write":
+                if lane == cases.REGISTERS["CAPTURE_PRE"]:
+                    unit.write_pre(payload)
+                elif lane == cases.REGISTERS["CAPTURE_CONTROL"]:
+                    unit.control(time, payload)
+            elif kind == "switch":
+                tick, hit = payload
+                source = capture.SOURCE_SWITCH | (capture.SOURCE_HIT if hit else 0)
+                unit.event(time, source, lane, tick)
+            elif kind == "fe":
+                unit.event(time, capture.SOURCE_FE_LOSS)
+            elif kind == "alarm":
+                unit.event(time, capture.SOURCE_ALARM)
+        unit.finish(end)
+        for time in unit.frozen_at:
+            self.events.append((time, "frozen", None, None))
+        self.captures.append(unit)
+        self.epoch_events = getattr(self, "epoch_events", []) + [list(self.events)]
+
+    def fe_losses(self, branch):
+        """Losses of a front end that was up, as FE_LOSSES counts them."""
+        model, result = self.rx.front[branch]
+        resets = {assert_time for assert_time, _ in self.rx.fe_resets[branch]}
+        losses = []
+        for rise, _ in result.down:
+            if abs(rise - receiver.DP_START) < 1e-9 or any(abs(rise - r) < 1e-9 for r in resets):
+                continue
+            losses.append(rise)
+        return losses
+
+    # ---- IRQ_STATUS ----
+
+    def _interrupts(self):
+        regs = self.registers
+        for number, (begin, end) in enumerate(self.epochs):
+            items = []
+            for time, kind, lane, payload in self.epoch_events[number]:
+                if kind == "switch":
+                    bits = 1 << (IRQ_SWITCH + lane)
+                    if payload[1]:
+                        bits |= 1 << (IRQ_HIT + lane)
+                elif kind == "fe":
+                    bits = 1 << (IRQ_FE + lane)
+                elif kind == "alarm":
+                    bits = 1 << (IRQ_ALARM + lane)
+                else:
+                    bits = 1 << IRQ_FROZEN
+                items.append((time, bits, 0))
+            for access in self.accesses:
+                if (access.op == "W" and access.addr == cases.REGISTERS["IRQ_STATUS"]
+                        and begin <= access.end < end and not self.refused(access)):
+                    items.append((access.end, 0, access.data))
+            status = 0
+            regs.set("IRQ_STATUS", begin, 0)
+            for time, bits, clear in sorted(items, key=lambda item: item[0]):
+                if time >= end:
+                    break
+                status = (status & ~clear) | bits
+                regs.set("IRQ_STATUS", time, status)
+            if end < self.rx.duration:
+                regs.set("IRQ_STATUS", end, 0)
+        changes = sorted({t for t, _ in regs.changes.get("IRQ_STATUS", [])}
+                         | {t for t, _ in regs.changes.get("IRQ_ENABLE", [])})
+        for time in changes:
+            level = int(bool(regs.at("IRQ_STATUS", time) & regs.at("IRQ_ENABLE", time)))
+            regs.set("IRQ_PIN", time, level)
+
+    # ---- expected values ----
+
+    def key_of(self, addr):
+        """Timeline and key of a register address, or None."""
+        if monitor.MONITOR_BASE <= addr < monitor.MONITOR_BASE + 8 * monitor.MONITOR_STRIDE:
+            m, offset = divmod(addr - monitor.MONITOR_BASE, monitor.MONITOR_STRIDE)
+            if offset < len(monitor.READINGS):
+                return self.readings[m], monitor.READINGS[offset]
+        if monitor.HISTORY_BASE <= addr < monitor.HISTORY_BASE + 4 * monitor.HISTORY_STRIDE:
+            c, word = divmod(addr - monitor.HISTORY_BASE, monitor.HISTORY_STRIDE)
+            return self.history[c], word
+        for name in list(monitor.THRESHOLDS) + ["CAPTURE_PRE", "CAPTURE_TRIGGERS",
+                                                 "CAPTURE_STATUS", "CAPTURE_CAUSE",
+                                                 "IRQ_STATUS", "IRQ_ENABLE", "CAPTURE_PAGE"]:
+            if addr == cases.REGISTERS[name]:
+                return self.registers, name
+        if capture.TRIGGER_TICK_BASE <= addr < capture.TRIGGER_TICK_BASE + 8:
+            return self.registers, addr
+        return None
+
+    def window(self, access):
+        return access.start - READ_MARGIN - access.slack, access.end + READ_MARGIN + access.slack
+
+    def value(self, access, timeline, key):
+        begin, end = self.window(access)
+        if not timeline.stable(key, begin, end):
+            raise receiver.ModelError(
+                f"{access.op} {access.addr:04x} at {access.start * 1e6:.2f} us: the value changes "
+                f"within {READ_MARGIN * 1e6:.0f} us (+{access.slack * 1e6:.1f} us) of the read")
+        value = timeline.at(key, access.start)
+        if value is None:
+            raise receiver.ModelError(f"{access.op} {access.addr:04x} at "
+                                      f"{access.start * 1e6:.2f} us: the value is not determined")
+        return int(value)
+
+    def fill(self):
+        """Expected data of every model-valued line, and the capture images."""
+        for access in self.accesses:
+            if access.op == "R" and access.model:
+                if self.refused(access) and access.addr not in BUS_SIDE:
+                    access.data = 0
+                    continue
+                found = self.key_of(access.addr)
+                if found is None:
+                    raise receiver.ModelError(f"R {access.addr:04x}: the model gives no value")
+                access.data = self.value(access, *found)
+            elif access.op == "IRQ" and access.model:
+                access.data = self.value(access, self.registers, "IRQ_PIN")
+            elif access.op in ("DMA", "CR"):
+                image = self.image_at(access)
+                access.mask = image
+                if access.op == "CR":
+                    # Only the host's own writes, which come in order, change it
+                    access.data = int(self.registers.at("CAPTURE_PAGE", access.start))
+
+    def image_at(self, access):
+        """Number of the capture image read by an access, 0 when it is refused."""
+        if self.refused(access):
+            return 0
+        number = self._epoch_of(access.start)
+        if number is None:
+            return 0
+        status = self.value(access, self.registers, "CAPTURE_STATUS")
+        if status & 3 != capture.FROZEN:
+            return 0
+        freeze = self.captures[number].frozen(access.start)
+        for i, known in enumerate(self.images):
+            if known is freeze:
+                return i + 1
+        self.images.append(freeze)
+        return len(self.images)
+
+
+def write_images(directory, images):
+    """capture<k>.txt: per lane its trigger tick range and its entries."""
+    for number, freeze in enumerate(images, start=1):
+        with open(os.path.join(directory, f"capture{number}.txt"), "w") as handle:
+            handle.write(f"pre {freeze.pre}\n")
+            for c in range(capture.LANES):
+                rows = freeze.entries(c)
+                handle.write(f"lane {c} {freeze.low[c]} {freeze.high[c]} {freeze.first(c)} "
+                             f"{len(rows)}\n")
+                for pair in rows:
+                    handle.write(" ".join("xxxxxxxx" if v is None else f"{v:08x}"
+                                          for v in pair) + "\n")
+
+
 # ---- Driver ----
 
 def build(name, out_dir=OUT_DIR):
@@ -131,6 +477,13 @@ def build(name, out_dir=OUT_DIR):
                                       flat=flat, events=events))
 
     result = receiver.run(case, link, sent)
+    for stale in os.listdir(directory):
+        if stale.startswith("capture") and stale.endswith(".txt"):
+            os.remove(os.path.join(directory, stale))
+    if any(a.model or a.op in ("DMA", "CR") for a in case.host):
+        top = TopModel(case, result)
+        top.fill()
+        write_images(directory, top.images)
     write_expected(directory, result)
     write_host(directory, result.host)
     write_case(directory, case, result)
