@@ -33,6 +33,7 @@ module host_bfm #(
   int          edges;
   int          last_waits;
   int          last_cycles;
+  int          turnaround;    // cycles with CSn high after an access
 
   assign host_ad = driving ? drive_value : 16'hzzzz;
 
@@ -58,6 +59,7 @@ module host_bfm #(
     edges       = 0;
     last_waits  = 0;
     last_cycles = 0;
+    turnaround  = 2;
   end
 
   // ---- Clock ----

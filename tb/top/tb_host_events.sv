@@ -10,6 +10,7 @@ module tb_host_events
 (
   input  int   received [CARRIERS],
   input  logic [3:0] domain_reset,
+  input  logic host_irq,
   output logic dp_unlock,
   output logic tx_unlock,
   output logic done
@@ -31,6 +32,28 @@ module tb_host_events
   int          writes;
   bit          trace;
   real         release_ps [4];
+
+  localparam int    BUS_STATUS  = 16'h0005;
+  localparam int    WINDOW_BASE = 16'h8000;
+  localparam int    DIRECT_BASE = 16'h7000;
+  localparam int    TICK_BASE   = 16'h0078;
+  localparam real   DMA_NEEDED  = 150.0;       // MB/s
+
+  // Accesses that the design must have refused and not yet reported
+  bit          refused_pending;
+
+  // Capture image in use: per lane the trigger tick range, the first tick
+  // listed and the entries of both streams, with a flag for known words
+  int          image_number;
+  int          image_pre;
+  int          image_low   [4];
+  int          image_high  [4];
+  int          image_first [4];
+  logic [31:0] image_entry [4][2][$];
+  bit          image_known [4][2][$];
+  int          image_ticks [4];
+  bit          ticks_read;
+  int          dma_unchecked;
 
   initial trace = $test$plusargs("trace_host");
 
@@ -59,7 +82,7 @@ module tb_host_events
       number++;
       if (line.len() < 2 || line[0] == "#") continue;
       if ($sscanf(line, "%s %s %h %h %h", item.trigger, item.op, item.addr, item.data, item.mask) != 5 ||
-          !(item.op inside {"W", "R", "POLL", "RESET", "UNLOCK"}) ||
+          !(item.op inside {"W", "R", "POLL", "RESET", "UNLOCK", "DMA", "CR", "IRQ"}) ||
           !(item.trigger[0] inside {"T", "C", "+", "R"})) begin
         fail({path, ": unparsed line: ", line});
         continue;
@@ -114,13 +137,173 @@ module tb_host_events
     endcase
   endtask
 
+  // ---- Capture images ----
+
+  task automatic load_image(int number);
+    int    fd;
+    string path;
+    string line;
+    string word [2];
+    int    lane;
+    int    count;
+
+    if (number == image_number) return;
+    image_number = number;
+    ticks_read   = 0;
+    path = {vector_dir, $sformatf("/capture%0d.txt", number)};
+    fd   = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    if ($fscanf(fd, "pre %d\n", image_pre) != 1) fail({path, ": unparsed pre line"});
+    for (int c = 0; c < 4; c++) begin
+      if ($fscanf(fd, "lane %d %d %d %d %d\n", lane, image_low[c], image_high[c],
+                  image_first[c], count) != 5 || lane != c) begin
+        fail($sformatf("%s: unparsed header of lane %0d", path, c));
+        break;
+      end
+      for (int x = 0; x < 2; x++) begin
+        image_entry[c][x].delete();
+        image_known[c][x].delete();
+      end
+      for (int i = 0; i < count; i++) begin
+        if ($fscanf(fd, "%s %s\n", word[0], word[1]) != 2) begin
+          fail($sformatf("%s: lane %0d ends after %0d entries", path, c, i));
+          break;
+        end
+        for (int x = 0; x < 2; x++) begin
+          image_known[c][x].push_back(word[x] != "xxxxxxxx");
+          image_entry[c][x].push_back(word[x].atohex());
+        end
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  // The trigger ticks of the design, each inside the range that the model
+  // allows, pick the entries that every window word must hold.
+  task automatic read_trigger_ticks(int line);
+    logic [15:0] low;
+    logic [15:0] high;
+
+    if (ticks_read) return;
+    for (int c = 0; c < 4; c++) begin
+      tb_top.bus_read(16'(TICK_BASE + 2 * c), low);
+      tb_top.bus_read(16'(TICK_BASE + 2 * c + 1), high);
+      reads += 2;
+      image_ticks[c] = int'({high, low});
+      if (image_ticks[c] < image_low[c] || image_ticks[c] > image_high[c])
+        fail($sformatf("host.ev line %0d: TRIGGER_TICK of lane %0d is %0d, expected %0d to %0d",
+                       line, c, image_ticks[c], image_low[c], image_high[c]));
+    end
+    ticks_read = 1;
+  endtask
+
+  // Window word of stream s, sample n, half h. Returns 0 for a word that the
+  // model leaves undetermined, which is counted.
+  function automatic bit window_word(int s, int n, int h, output logic [15:0] value);
+    int c;
+    int x;
+    int i;
+
+    c = s / 2;
+    x = s % 2;
+    i = image_ticks[c] - image_pre + n - image_first[c];
+    value = '0;
+    if (i < 0 || i >= image_entry[c][x].size() || !image_known[c][x][i]) return 0;
+    value = h ? image_entry[c][x][i][31:16] : image_entry[c][x][i][15:0];
+    return 1;
+  endfunction
+
+  // ---- DMA bursts ----
+
+  task automatic dma(host_event_t item, bit in_reset);
+    logic [15:0] data [16];
+    logic [15:0] expected;
+    int          cycles;
+    int          first_cycles;
+    int          word;
+    int          mismatches;
+    real         start_ps;
+    real         after_first_ps;
+    real         rate;
+
+    if (item.mask != 0) begin
+      load_image(item.mask);
+      read_trigger_ticks(item.line);
+    end
+    mismatches = 0;
+    start_ps   = $realtime;
+    for (int b = 0; b < item.data; b++) begin
+      tb_top.bus_burst(16'(item.addr + 16 * b), data, cycles);
+      if (b == 0) begin
+        first_cycles   = cycles;
+        after_first_ps = $realtime;
+      end
+      note($sformatf("host: DMA burst %0d at %04h, %0d cycles", b, item.addr + 16 * b, cycles));
+      for (int beat = 0; beat < 16; beat++) begin
+        word = item.addr + 16 * b + beat - WINDOW_BASE;
+        expected = '0;
+        if (item.mask != 0 && !window_word(word / 4096, (word % 4096) / 2, word % 2, expected)) begin
+          dma_unchecked++;
+          continue;
+        end
+        if (data[beat] !== expected) begin
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("host.ev line %0d: DMA word %04h (stream %0d, sample %0d) read %04h, expected %04h",
+                           item.line, word + WINDOW_BASE, word / 4096, (word % 4096) / 2,
+                           data[beat], expected));
+        end
+      end
+    end
+    if (mismatches > 8)
+      fail($sformatf("host.ev line %0d: %0d DMA words wrong in all", item.line, mismatches));
+    if (item.mask == 0 || in_reset) begin
+      refused_pending = 1;
+      return;
+    end
+    if (item.data > 1) begin
+      rate = 32.0 * real'(item.data - 1) / (($realtime - after_first_ps) * 1.0e-6);
+      note($sformatf("host: DMA %0d bursts, first %0d cycles, %0.1f MB/s after the first (%0.1f needed)",
+                     item.data, first_cycles, rate, DMA_NEEDED));
+      if (rate < DMA_NEEDED)
+        fail($sformatf("host.ev line %0d: DMA throughput %0.1f MB/s, below %0.1f",
+                       item.line, rate, DMA_NEEDED));
+    end
+  endtask
+
   // ---- Operations ----
+
+  // An access that lies wholly inside dp_rst must be refused: a read gives
+  // 0, and the next read of BUS_STATUS must show bit 0.
+  bit dp_released;
+
+  always @(negedge domain_reset[2]) dp_released = 1'b1;
+
+  function automatic bit bus_side(int addr);
+    return addr inside {16'h0004, 16'h0005, 16'h0006};
+  endfunction
+
+  task automatic check_status(host_event_t item, logic [15:0] value);
+    if (item.addr != BUS_STATUS) return;
+    if (refused_pending && value[0] !== 1'b1)
+      fail($sformatf("host.ev line %0d: BUS_STATUS %04h after a refused access, bit 0 clear",
+                     item.line, value));
+    refused_pending = 0;
+  endtask
 
   task automatic run_event(host_event_t item);
     logic [15:0] value;
+    logic [15:0] expected;
     int          tries;
+    bit          reset_at_start;
+    bit          in_reset;
 
-    op_start_ps = $realtime;
+    op_start_ps    = $realtime;
+    reset_at_start = domain_reset[2] === 1'b1;
+    dp_released    = 1'b0;
     case (item.op)
       "W": begin
         tb_top.bus_write(16'(item.addr), 16'(item.data));
@@ -134,6 +317,7 @@ module tb_host_events
         if ((value & 16'(item.mask)) != (16'(item.data) & 16'(item.mask)))
           fail($sformatf("host.ev line %0d: read %04h gave %04h, expected %04h under mask %04h",
                          item.line, item.addr, value, item.data, item.mask));
+        check_status(item, value);
       end
       "POLL": begin
         // Read until the value under mask matches
@@ -142,12 +326,39 @@ module tb_host_events
           tb_top.bus_read(16'(item.addr), value);
           reads++;
           tries++;
+          check_status(item, value);
           if ((value & 16'(item.mask)) == (16'(item.data) & 16'(item.mask))) break;
           #(1000.0);
         end while (tries < 1000);
         if (tries == 1000)
           fail($sformatf("host.ev line %0d: %04h never read %04h under mask %04h (last %04h)",
                          item.line, item.addr, item.data, item.mask, value));
+      end
+      "DMA": begin
+        dma(item, reset_at_start);
+      end
+      "CR": begin
+        // data is the stream that CAPTURE_PAGE selects, mask the image
+        expected = '0;
+        if (item.mask != 0) begin
+          load_image(item.mask);
+          read_trigger_ticks(item.line);
+          if (!window_word(item.data, (item.addr % 4096) / 2, item.addr % 2, expected)) begin
+            fail($sformatf("host.ev line %0d: direct read %04h of an undetermined word",
+                           item.line, item.addr));
+          end
+        end
+        tb_top.bus_read(16'(item.addr), value);
+        reads++;
+        if (value !== expected)
+          fail($sformatf("host.ev line %0d: direct read %04h (stream %0d, sample %0d) gave %04h, expected %04h",
+                         item.line, item.addr, item.data, (item.addr % 4096) / 2, value, expected));
+        if (item.mask == 0) refused_pending = 1;
+      end
+      "IRQ": begin
+        if (host_irq !== item.data[0])
+          fail($sformatf("host.ev line %0d: host_irq is %b, expected %0d", item.line, host_irq,
+                         item.data));
       end
       "RESET": begin
         if (item.data != 0) reset_bits = reset_bits | 16'(item.addr);
@@ -169,6 +380,15 @@ module tb_host_events
       end
       default: ;
     endcase
+
+    // Wholly inside dp_rst
+    in_reset = reset_at_start && domain_reset[2] === 1'b1 && !dp_released;
+    if (in_reset && item.op inside {"W", "R", "POLL", "DMA", "CR"} && !bus_side(item.addr)) begin
+      if (item.op inside {"R", "POLL", "CR"} && value !== '0)
+        fail($sformatf("host.ev line %0d: %04h read %04h while dp_rst was asserted",
+                       item.line, item.addr, value));
+      refused_pending = 1;
+    end
   endtask
 
   initial begin
@@ -179,13 +399,17 @@ module tb_host_events
     reads       = 0;
     writes      = 0;
     op_start_ps = 0.0;
+    refused_pending = 0;
+    image_number    = -1;
+    dma_unchecked   = 0;
     wait (started);
     load();
     foreach (events[i]) begin
       wait_trigger(events[i]);
       run_event(events[i]);
     end
-    note($sformatf("host: all events done, %0d writes, %0d reads", writes, reads));
+    note($sformatf("host: all events done, %0d writes, %0d reads, %0d DMA words undetermined by the model",
+                   writes, reads, dma_unchecked));
     done = 1'b1;
   end
 

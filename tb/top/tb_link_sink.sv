@@ -195,7 +195,12 @@ module tb_link_sink
     for (int c = 0; c < CARRIERS; c++) resync[c] = 0;
   end
 
+  // A frame that ends more than a microsecond into tx_rst was sent by a
+  // transmitter in reset.
+  real reset_ps;
+
   always @(posedge link_reset) begin
+    reset_ps = $realtime;
     if (!first_frame) begin
       restarting = 1;
       note("modem link: link side reset");
@@ -219,6 +224,10 @@ module tb_link_sink
                      frames, frame_words[0], frame_words[1], frame_words[64], ~crc));
       return;
     end
+
+    if (link_reset === 1'b1 && $realtime - reset_ps > 1.0e6)
+      fail($sformatf("modem link: frame %0d ended %0.0f ns into tx_rst", frames,
+                     ($realtime - reset_ps) * 1.0e-3));
 
     frame_count = frame_words[2][31:20];
     if (!first_frame && !restarting && frame_count != frame_count_last + 12'd1)

@@ -131,9 +131,21 @@ module tb_top
     u_host.read16(addr, data);
   endtask
 
+  // A DMA burst leaves CSn high for one edge only, so that the next burst's
+  // address phase follows at once. Returns the bus cycles it took.
+  task automatic bus_burst(logic [15:0] addr, output logic [15:0] data [16], output int cycles);
+    int first;
+    first = u_host.edges;
+    u_host.turnaround = 1;
+    u_host.read_burst(addr, 16, data);
+    u_host.turnaround = 2;
+    cycles = u_host.edges - first;
+  endtask
+
   tb_host_events u_events (
     .received     (received),
     .domain_reset (domain_reset),
+    .host_irq     (host_irq),
     .dp_unlock    (dp_unlock),
     .tx_unlock    (tx_unlock),
     .done         (host_done)
