@@ -152,7 +152,8 @@ def _check_keys(table, allowed, where):
 
 
 BRANCH_KEYS = ("delay", "phase", "cfo", "ppm", "drift", "snr_db", "first_frame",
-               "start_ns", "skew_ps")
+               "start_ns", "skew_ps", "fades")
+FADE_KEYS = ("at_us", "duration_us", "depth_db")
 FAILURE_KEYS = ("branch", "kind", "at_us", "duration_us", "count")
 HOST_KEYS = ("at", "op", "reg", "lane", "monitor", "addr", "data", "mask", "note", "count")
 CASE_KEYS = ("title", "covers", "scaling", "carrier_frame", "duration_us", "seed",
@@ -172,6 +173,15 @@ def _branch(table, default_snr, index):
         snr_db=_take(table, "snr_db", float, default_snr, where),
         first_frame=_take(table, "first_frame", int, 0, where),
         start_time=_take(table, "start_ns", float, 0.0, where) * 1e-9)
+    for number, row in enumerate(_take(table, "fades", list, [], where)):
+        place = f"{where}.fades[{number}]"
+        _check_keys(row, FADE_KEYS, place)
+        fade = channel.Fade(time=_take(row, "at_us", float, where=place) * 1e-6,
+                            duration=_take(row, "duration_us", float, where=place) * 1e-6,
+                            depth_db=_take(row, "depth_db", float, where=place))
+        if fade.duration <= 0.0 or not 0.0 <= fade.depth_db <= 60.0:
+            raise CaseError(f"{place}: a fade needs a length and a depth of 0 to 60 dB")
+        config.fades.append(fade)
     if not 0.0 <= config.delay <= 16.0:
         raise CaseError(f"{where}: delay {config.delay} outside 0 to 16 samples")
     if abs(config.ppm) > channel.CLOCK_LIMIT_PPM:

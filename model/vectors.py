@@ -124,6 +124,8 @@ HOST_BIT        = 1 << 4
 BUS_SIDE        = (cases.REGISTERS["RESET"], cases.REGISTERS["BUS_STATUS"],
                    cases.REGISTERS["CAPTURE_PAGE"])
 IRQ_SWITCH, IRQ_HIT, IRQ_FE, IRQ_ALARM, IRQ_FROZEN = 0, 4, 8, 10, 14
+HOST_ORDERED    = set(monitor.THRESHOLDS) | {"CAPTURE_PRE", "CAPTURE_TRIGGERS", "IRQ_ENABLE",
+                                             "CAPTURE_PAGE"}
 
 
 def monitor_snr(control, branch, tick, quality, measured):
@@ -339,6 +341,7 @@ class TopModel:
 
     def _interrupts(self):
         regs = self.registers
+        self.irq_events = []
         for number, (begin, end) in enumerate(self.epochs):
             items = []
             for time, kind, lane, payload in self.epoch_events[number]:
@@ -362,8 +365,11 @@ class TopModel:
             for time, bits, clear in sorted(items, key=lambda item: item[0]):
                 if time >= end:
                     break
+                before = status
                 status = (status & ~clear) | bits
                 regs.set("IRQ_STATUS", time, status)
+                if bits and status != before:
+                    self.irq_events.append((time, before, status))
             if end < self.rx.duration:
                 regs.set("IRQ_STATUS", end, 0)
         changes = sorted({t for t, _ in regs.changes.get("IRQ_STATUS", [])}
@@ -397,6 +403,25 @@ class TopModel:
 
     def value(self, access, timeline, key):
         begin, end = self.window(access)
+        if key in HOST_ORDERED:
+            # Only the host's own writes, which come in order, and the resets
+            # change these.
+            begin = end = access.start
+            resets = list(self.host.dp_asserts) + list(self.host.dp_releases)
+            if any(abs(t - access.start) < READ_MARGIN for t in resets):
+                raise receiver.ModelError(f"R {access.addr:04x} at {access.start * 1e6:.2f} us "
+                                          f"is too close to a datapath reset")
+        if key in ("IRQ_STATUS", "IRQ_PIN"):
+            # The host's writes act in order, the design's events need the margin.
+            for time, before, after in self.irq_events:
+                if not begin < time <= end:
+                    continue
+                enable = int(self.registers.at("IRQ_ENABLE", time))
+                if key == "IRQ_STATUS" or bool(before & enable) != bool(after & enable):
+                    raise receiver.ModelError(
+                        f"{access.op} {access.addr:04x} at {access.start * 1e6:.2f} us: an interrupt "
+                        f"event at {time * 1e6:.2f} us is too close")
+            begin = end = access.start
         if not timeline.stable(key, begin, end):
             raise receiver.ModelError(
                 f"{access.op} {access.addr:04x} at {access.start * 1e6:.2f} us: the value changes "
@@ -424,8 +449,7 @@ class TopModel:
                 image = self.image_at(access)
                 access.mask = image
                 if access.op == "CR":
-                    # Only the host's own writes, which come in order, change it
-                    access.data = int(self.registers.at("CAPTURE_PAGE", access.start))
+                    access.data = self.value(access, self.registers, "CAPTURE_PAGE")
 
     def image_at(self, access):
         """Number of the capture image read by an access, 0 when it is refused."""
