@@ -147,6 +147,7 @@ class Capture:
         self.arm_tick = [None] * LANES
         self.start = [None] * LANES
         self.pending = None
+        self.arm_time = None
         self._status(self.begin, 0)
         self.timeline.set("CAPTURE_CAUSE", self.begin, 0)
         for c in range(LANES):
@@ -184,6 +185,7 @@ class Capture:
         self.state = ARMED
         self.pending = None
         self.pre = self.pre_register
+        self.arm_time = time
         for c, lane in enumerate(self.lanes):
             self.arm_tick[c] = lane.first_at(time)
             if not writing:
@@ -216,7 +218,9 @@ class Capture:
         # within a tick of each other, wherever the model places that lane.
         short = []
         for c in range(LANES):
-            if low[c] == high[c]:
+            if time == self.arm_time:
+                counted_low = counted_high = 0
+            elif low[c] == high[c]:
                 counted_low = low[c] - self.arm_tick[c] - SLACK
                 counted_high = high[c] - self.arm_tick[c] + SLACK
             else:

@@ -119,6 +119,7 @@ def write_case(directory, case, result):
 # the writer, because the model places events only to within a few samples.
 READ_MARGIN     = 2e-6
 C_SLACK         = 1e-6          # sample trigger placement
+GO_MARGIN       = 1e-6          # Go commit to a threshold evaluation
 POLL_SLACK      = 50e-6         # a POLL of anything but BUS_STATUS
 HOST_BIT        = 1 << 4
 BUS_SIDE        = (cases.REGISTERS["RESET"], cases.REGISTERS["BUS_STATUS"],
@@ -279,13 +280,14 @@ class TopModel:
                                        history=self.history[c])
                 unit.reset(begin)
                 monitor.run_monitor(unit, events, self.limits_at(0.0))
-                for shift in (-READ_MARGIN, READ_MARGIN):
+                for shift in (-GO_MARGIN, GO_MARGIN):
                     other = monitor.run_monitor(monitor.Monitor(self.case.carrier_frame, m),
                                                 events, self.limits_at(shift))
                     if other.alarm_rises != unit.alarm_rises:
+                        differ = [t for t, _ in set(other.alarm_rises) ^ set(unit.alarm_rises)]
                         raise receiver.ModelError(
-                            f"monitor {m}: a Go moves an alarm evaluation by "
-                            f"{shift * 1e6:+.1f} us, so the alarms are not determined")
+                            f"monitor {m}: a Go within {GO_MARGIN * 1e6:.0f} us of an alarm "
+                            f"evaluation at {min(differ) * 1e6:.2f} us decides it")
                 for time, bits in unit.alarm_rises:
                     self.events.append((time, "alarm", c, bits))
             for tick, branch, hit in output.switches:
