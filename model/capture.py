@@ -148,6 +148,7 @@ class Capture:
         self.start = [None] * LANES
         self.pending = None
         self.arm_time = None
+        self.design_changes = []
         self._status(self.begin, 0)
         self.timeline.set("CAPTURE_CAUSE", self.begin, 0)
         for c in range(LANES):
@@ -205,6 +206,8 @@ class Capture:
     def _trigger(self, time, source, lane=None, tick=None):
         if self.state != ARMED:
             return
+        if source != SOURCE_HOST:
+            self.design_changes.append(time)
         low, high = [], []
         for c, data in enumerate(self.lanes):
             if c == lane and tick is not None:
@@ -261,6 +264,7 @@ class Capture:
             return
         freeze, short = self.pending
         if freeze.time < time:
+            self.design_changes.append(freeze.time)
             self.state = FROZEN
             self.pending = None
             self._status(freeze.time, short)

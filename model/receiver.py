@@ -354,7 +354,7 @@ LANE_DEFAULTS    = {"LANE_CONTROL": 0x0041, "DELAY": 2560, "MARGIN": 12, "HOLD":
 
 # A DMA line first reads the eight TRIGGER_TICK words, then its bursts follow
 # back to back, 210 ns each. The setup covers the reads and the first fill.
-DMA_SETUP        = 3.0e-6
+DMA_SETUP        = 1.5e-6
 DMA_BURST_TIME   = 210e-9
 
 

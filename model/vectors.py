@@ -125,6 +125,8 @@ HOST_BIT        = 1 << 4
 BUS_SIDE        = (cases.REGISTERS["RESET"], cases.REGISTERS["BUS_STATUS"],
                    cases.REGISTERS["CAPTURE_PAGE"])
 IRQ_SWITCH, IRQ_HIT, IRQ_FE, IRQ_ALARM, IRQ_FROZEN = 0, 4, 8, 10, 14
+CAPTURE_KEYS    = {"CAPTURE_STATUS", "CAPTURE_CAUSE"} | set(range(capture.TRIGGER_TICK_BASE,
+                                                              capture.TRIGGER_TICK_BASE + 8))
 HOST_ORDERED    = set(monitor.THRESHOLDS) | {"CAPTURE_PRE", "CAPTURE_TRIGGERS", "IRQ_ENABLE",
                                              "CAPTURE_PAGE"}
 
@@ -326,6 +328,7 @@ class TopModel:
         for time in unit.frozen_at:
             self.events.append((time, "frozen", None, None))
         self.captures.append(unit)
+        self.capture_changes = getattr(self, "capture_changes", []) + unit.design_changes
         self.epoch_events = getattr(self, "epoch_events", []) + [list(self.events)]
 
     def fe_losses(self, branch):
@@ -423,6 +426,15 @@ class TopModel:
                     raise receiver.ModelError(
                         f"{access.op} {access.addr:04x} at {access.start * 1e6:.2f} us: an interrupt "
                         f"event at {time * 1e6:.2f} us is too close")
+            begin = end = access.start
+        if key in CAPTURE_KEYS:
+            # Arms and host triggers act in order, triggers and freezes of the
+            # design need the margin.
+            for time in self.capture_changes:
+                if begin < time <= end:
+                    raise receiver.ModelError(
+                        f"{access.op} {access.addr:04x} at {access.start * 1e6:.2f} us: the "
+                        f"capture triggers or freezes at {time * 1e6:.2f} us, too close")
             begin = end = access.start
         if not timeline.stable(key, begin, end):
             raise receiver.ModelError(
