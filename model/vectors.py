@@ -413,7 +413,7 @@ class TopModel:
             # change these.
             begin = end = access.start
             resets = list(self.host.dp_asserts) + list(self.host.dp_releases)
-            if any(abs(t - access.start) < READ_MARGIN for t in resets):
+            if key != "CAPTURE_PAGE" and any(abs(t - access.start) < READ_MARGIN for t in resets):
                 raise receiver.ModelError(f"R {access.addr:04x} at {access.start * 1e6:.2f} us "
                                           f"is too close to a datapath reset")
         if key in ("IRQ_STATUS", "IRQ_PIN"):
