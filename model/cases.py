@@ -158,7 +158,7 @@ FAILURE_KEYS = ("branch", "kind", "at_us", "duration_us", "count")
 HOST_KEYS = ("at", "op", "reg", "lane", "monitor", "addr", "data", "mask", "note", "count")
 CASE_KEYS = ("title", "covers", "scaling", "carrier_frame", "duration_us", "seed",
              "order", "level", "snr_db", "branches", "failures", "host", "ref_ppb",
-             "reset_ns")
+             "reset_ns", "long")
 
 
 def _branch(table, default_snr, index):
@@ -288,8 +288,18 @@ def _host(table, index):
 
 # ---- Loader ----
 
-def case_names():
-    return sorted(name[:-5] for name in os.listdir(CASE_DIR) if name.endswith(".yaml"))
+def case_names(long=False):
+    """Every case, or only those that run in CI (long: false) by default."""
+    names = sorted(name[:-5] for name in os.listdir(CASE_DIR) if name.endswith(".yaml"))
+    if long:
+        return names
+    return [name for name in names if not _is_long(name)]
+
+
+def _is_long(name):
+    with open(os.path.join(CASE_DIR, name + ".yaml")) as handle:
+        table = yaml.safe_load(handle)
+    return isinstance(table, dict) and table.get("long") is True
 
 
 def load(name, directory=CASE_DIR):
@@ -326,6 +336,7 @@ def load(name, directory=CASE_DIR):
     for i, row in enumerate(_take(table, "host", list, [], where)):
         host.extend(_host(row, i))
 
+    _take(table, "long", bool, False, where)
     return Case(name=name, title=_take(table, "title", str, where=where), covers=covers,
                 scaling=_take(table, "scaling", str, "none", where),
                 carrier_frame=carrier_frame, duration=duration, channel=config,
