@@ -27,12 +27,28 @@ seed           seed of the data symbols and the noise
 snr_db         pilot Es/N0 of both branches unless a branch sets its own
 ref_ppb        offset of the 100 MHz board reference
 branches       two entries: delay (samples), phase (degrees), cfo (Hz), ppm,
-               drift (ppm/s), snr_db, first_frame, start_ns, skew_ps (8 lanes)
+               drift (ppm/s), snr_db, first_frame, start_ns, skew_ps (8 lanes),
+               fades (at_us, duration_us, depth_db, a raised-cosine dip)
 failures       branch, kind (clock_stop, framing_loss, crc_error, glitch,
                alarm), at_us, duration_us, count
-host           bus accesses: at (trigger), op, reg and lane or addr, data,
-               mask, note
+host           bus accesses: at (trigger), op, reg and lane, monitor or addr,
+               data, mask, count, note
+long           true for a case that runs only when named, never in ``all``
 ============== ================================================================
+
+A register is named with ``reg``. Lane registers and TRIGGER_TICK
+(TRIGGER_TICK_HIGH for bits 31:16) take ``lane``, and monitor registers take
+``monitor`` (0 to 7 or ``all``). An R or IRQ line with ``data: model`` takes
+its expected value from the model of the monitors, the capture and the
+interrupt register. The writer accepts it only where the value is
+determined, that is when no event of the design changes it within 2 us of
+the access, widened by the uncertainty of the access's own start (1 us
+after a C trigger, 50 us after a POLL of anything but BUS_STATUS, 1.5 us
+after a DMA line). Changes made by the host's own writes come in order and
+need no margin. A history word that was never written since the power-up
+is not determined, and neither is a value that a Go within 1 us of a
+threshold evaluation decides. Each stops the writer with an error, so a
+case moves its read rather than losing the check.
 
 Front-end link files
 --------------------
@@ -90,7 +106,37 @@ RESET  set (*data* 1) or clear (*data* 0) the bits *addr* of the RESET
        register by a write
 UNLOCK after *mask* ns, hold the lock output of PLL *addr* (0 datapath, 1
        modem link) low for *data* ns, while the next lines go on
+DMA    read *data* back-to-back 16-beat bursts from window address *addr*
+       and compare every word with capture image *mask* (0: the bursts
+       must be refused and read zeros)
+CR     direct capture read of *addr*, whose stream *data* is the one that
+       CAPTURE_PAGE selects, compared with capture image *mask* (0: refused)
+IRQ    ``host_irq`` must be at level *data* when the line starts
 ====== ======================================================================
+
+A DMA burst is the host model's 16-beat read with ``host_cs_n`` high for a
+single edge after its last beat, so that the next address phase follows at
+once. The testbench prints the bus cycles of every burst and, for two or
+more served bursts, the throughput from the end of the first to the end of
+the last, which must reach 150 MB/s. The first burst is left out because it
+waits for the read-ahead FIFO to fill after the freeze.
+
+The first DMA or CR line of an image reads TRIGGER_TICK of every lane, and
+each must lie in the range that the image gives. The window word of stream
+*s*, sample *n* and half *h* is then taken from lane *c* = *s* / 2 at tick
+TRIGGER_TICK - PRE + *n*. A lane whose trigger entry is not its own switch
+is placed by time, so the model gives it a range of 17 ticks.
+
+Capture images
+--------------
+
+``capture<k>.txt`` holds one frozen capture, numbered from 1 in the order
+the host lines first read it. It begins with ``pre <PRE>``. Each lane then
+has a line ``lane <c> <low> <high> <first> <count>`` followed by *count*
+lines of two entries, of streams 2c and 2c + 1, for the ticks *first*
+onwards. ``xxxxxxxx`` marks an entry that the model does not determine,
+one written before the arm that began the capture's writing, and every
+window word taken from it is counted and reported by the testbench.
 
 Expected output
 ---------------
@@ -153,6 +199,15 @@ Latency drift        per segment and branch, the means over windows of 512 point
                      within one sample of each other, and every point under 80 us
 Host reads           every R and POLL as the case gives it, and no error of the bus
                      model
+DMA and direct reads every window word equal to its image, every TRIGGER_TICK in
+                     its range, throughput at least 150 MB/s
+Interrupt pin        ``host_irq`` at every IRQ line as given
+Refused in reset     every access that lies wholly inside ``dp_rst`` to anything
+                     but RESET, BUS_STATUS and CAPTURE_PAGE reads 0, and the next
+                     read of BUS_STATUS shows bit 0. The same holds after a DMA
+                     or CR line with image 0.
+Modem link in reset  no frame ends more than 1 us after ``tx_rst`` rose while it
+                     is still asserted
 Files                every vector file present and every line parsed
 ==================== ==============================================================
 
@@ -243,14 +298,47 @@ go_multiwrite    eight updates whose writes straddle a lane boundary at     R5, 
                  spans of 150 to 1,200 samples, Go near mid-frame, Go and
                  Status polled, counters read
 dp_reset_unlock  datapath PLL unlock 15 ns into a write and into a read,    R4, L3
-                 accesses in the first cycle after each release
+                 accesses in the first cycle after each release, the
+                 frozen capture lost, DMA and direct reads refused
 dp_reset_host    RESET bit 2 right behind a write, a read refused during    R4, L3
-                 the reset, accesses in the first cycle after release
+                 the reset, accesses in the first cycle after release,
+                 DMA and direct reads refused, monitor counts restarted
 fe_reset_host    RESET bit 0 for 25 us while front end 0 is active, switch, R3, L3
-                 rejoin, an access in the first cycle after release
+                 rejoin, then RESET bit 1 likewise, each release followed
+                 at once by register, DMA and direct capture reads
 tx_reset         RESET bit 3 for 10 us and a 2 us link PLL unlock in        none
-                 mid-traffic, an access in the first cycle after release
+                 mid-traffic, register, DMA and direct reads at once after
+                 each release
+quality_fade     25 dB fade of branch 0 while it is active, quality switch  R2
+                 on every lane, monitor alarms, readings and interrupts
+lockout_force    lockout of branch 0, then of branch 1, then a force to     R2
+                 branch 1 and its release
+capture_switch   manual switch on lane 1 triggers the capture, DMA bursts,  none
+                 direct reads, capture and monitor registers
+irq_sources      ``host_irq`` for a switch, a hit, a front-end loss, each   R3
+                 monitor alarm kind and a frozen capture, with enables and
+                 write-one-to-clear
+capture_collide  re-arm, switch and hit in one tick, DMA refused while     R5
+                 triggered and after a re-arm, non-sequential bursts,
+                 direct reads between bursts, writes to read-only ranges,
+                 shadow write with a commit pending
 ================ ========================================================== ======
+
+The case below is long and runs only when named (``bash tb/top/run.sh
+dma_full``).
+
+================ ========================================================== ======
+Case             Scenario                                                   Covers
+================ ========================================================== ======
+dma_full         host-triggered capture read whole by 2,048 back-to-back    none
+                 DMA bursts, throughput printed
+================ ========================================================== ======
+
+The register map places the monitor thresholds (0x0020 to 0x0026) and the
+capture registers (0x0030 to 0x003F) on lane 1's and lane 2's own
+registers. Until that is settled the model and the testbench take them at
+0x0060 to 0x0066 and 0x0070 to 0x007F, and the cases name them only by
+register name.
 
 The second failure of the design review comes 1 ms after a switch at the
 full carrier frame of 2,048 samples, which is 22 carrier frames. The case

@@ -33,7 +33,6 @@ module host_bfm #(
   int          edges;
   int          last_waits;
   int          last_cycles;
-  int          turnaround;    // cycles with CSn high after an access
 
   assign host_ad = driving ? drive_value : 16'hzzzz;
 
@@ -59,7 +58,6 @@ module host_bfm #(
     edges       = 0;
     last_waits  = 0;
     last_cycles = 0;
-    turnaround  = 2;
   end
 
   // ---- Clock ----
@@ -155,7 +153,7 @@ module host_bfm #(
     host_oe_n = 1'b1;
     host_we_n = 1'b1;
     driving   = 1'b0;
-    idle_cycles(turnaround);
+    idle_cycles(2);
 
     last_cycles = cycles;
     last_waits  = held;

@@ -136,9 +136,7 @@ module tb_top
   task automatic bus_burst(logic [15:0] addr, output logic [15:0] data [16], output int cycles);
     int first;
     first = u_host.edges;
-    u_host.turnaround = 1;
-    u_host.read_burst(addr, 16, data);
-    u_host.turnaround = 2;
+    u_host.dma_burst(addr, data);
     cycles = u_host.edges - first;
   endtask
 
