@@ -30,9 +30,7 @@ IDLE, ARMED, TRIGGERED, FROZEN = range(4)
 
 SOURCE_SWITCH, SOURCE_HIT, SOURCE_FE_LOSS, SOURCE_ALARM, SOURCE_HOST = (1 << b for b in range(5))
 
-# The register map gives these 0x0030 to 0x003F, which are lane 2's own
-# registers. They are placed at 0x0070 until the map is settled.
-CAPTURE_BASE = 0x0070
+CAPTURE_BASE = 0x0080
 REGISTERS = {
     "CAPTURE_CONTROL":  CAPTURE_BASE + 0,
     "CAPTURE_STATUS":   CAPTURE_BASE + 1,

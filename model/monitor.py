@@ -31,9 +31,7 @@ CLIP_HIGH       = 2047
 READINGS = ("SNR", "POWER", "CLIP", "SAMPLES", "ERRORS", "LOSSES", "ALARM", "BLOCKS",
             "UPDATES")
 
-# The register map gives these 0x0020 to 0x0026, which are lane 1's own
-# registers. They are placed at 0x0060 until the map is settled.
-THRESHOLDS_BASE = 0x0060
+THRESHOLDS_BASE = 0x0280
 THRESHOLDS = {
     "SNR_LOW":    (THRESHOLDS_BASE + 0, 80,    0xFF),
     "SNR_HYST":   (THRESHOLDS_BASE + 1, 8,     0xFF),
@@ -187,13 +185,19 @@ class Monitor:
 
     # ---- written samples ----
 
-    def write(self, index, samples, hole, time, limits):
-        """Samples written by the branch's writer, in order, at one time."""
+    def write(self, index, samples, hole, time, limits, restart=False):
+        """Samples written by the branch's writer, in order, at one time.
+
+        The first sample after a restart closes the open block, even one of
+        the same block.
+        """
         index = np.asarray(index, dtype=np.int64)
         samples = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
         if hole and len(index):
             self.errors = (self.errors + 1) & 0xFFFF
             self._set("ERRORS", time, self.errors)
+        if restart and len(index) and self.open_block is not None:
+            self._close(time, limits)
         block = index // self.carrier_frame
         power = samples[:, 0] ** 2 + samples[:, 1] ** 2
         clipped = ((samples == CLIP_LOW) | (samples == CLIP_HIGH)).any(axis=1)
@@ -212,18 +216,19 @@ class Monitor:
             self.count += int(last - first)
 
     def _close(self, time, limits):
+        """SAMPLES follows every block, the rest full blocks only."""
         power = self.power_sum >> self.shift
         clip = self.clip_count & 0xFFF
         samples = self.count & 0xFFF
-        reading = BlockReading(self.open_block, power, clip, samples, time)
-        self.readings.append(reading)
-        self._set("POWER", time, power)
-        self._set("CLIP", time, clip)
         self._set("SAMPLES", time, samples)
-        self._record(0, [power, clip, samples, self.open_block & 0xFF], time)
-        self.blocks = (self.blocks + 1) & 0xFFFF
-        self._set("BLOCKS", time, self.blocks)
         if self.count == self.carrier_frame:
+            reading = BlockReading(self.open_block, power, clip, samples, time)
+            self.readings.append(reading)
+            self._set("POWER", time, power)
+            self._set("CLIP", time, clip)
+            self._record(0, [power, clip, self.blocks, self.open_block & 0xFF], time)
+            self.blocks = (self.blocks + 1) & 0xFFFF
+            self._set("BLOCKS", time, self.blocks)
             self._alarm(block_alarm(self.alarm, power, clip, limits), time)
         self.open_block = None
         self.power_sum = 0
@@ -273,8 +278,8 @@ def run_monitor(monitor, events, limits_at):
     """
     for time, kind, payload in sorted(events, key=lambda e: e[0]):
         if kind == WRITE:
-            index, samples, hole = payload
-            monitor.write(index, samples, hole, time, limits_at(time))
+            index, samples, hole, restart = payload
+            monitor.write(index, samples, hole, time, limits_at(time), restart)
         elif kind == LOSS:
             monitor.loss(time)
         else:

@@ -270,7 +270,7 @@ class TopModel:
                 for block in run["control"].writes:
                     if block.branch == x:
                         events.append((tick_time(output, block.tick), monitor.WRITE,
-                                       (block.index, block.samples, block.hole)))
+                                       (block.index, block.samples, block.hole, block.restart)))
                 for branch, _, close in getattr(run["lane"], "windows", []):
                     if branch == x and close < last:
                         events.append((close, monitor.LOSS, None))

@@ -166,6 +166,12 @@ def test_pre_limits(pre):
     assert freeze.word(3, 2047, 0) == (4000 - pre + 2047) & 0xFFFF
 
 
+def test_register_addresses():
+    assert capture.REGISTERS["CAPTURE_CONTROL"] == 0x0080
+    assert capture.REGISTERS["CAPTURE_CAUSE"] == 0x0084
+    assert capture.TRIGGER_TICK_BASE == 0x0088
+
+
 def test_reset_state():
     unit = Capture(lanes(), begin=5e-6)
     assert state(unit, 5e-6) == IDLE

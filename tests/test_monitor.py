@@ -52,26 +52,42 @@ def test_full_scale_power_fits_16_bits(frame):
     assert unit.readings[0].clip == frame
 
 
-def test_unwritten_samples_count_as_zero_and_clipping_at_both_ends():
+def test_clipping_at_both_ends():
     unit = fresh()
-    index, samples = constant_block(0, 2047, count=F // 2)
+    index, samples = constant_block(0, 100)
     samples[:3] = [-2048, 5]
     samples[3] = [5, 2047]
+    samples[4] = [2046, -2047]
     unit.write(index, samples, False, 1.0, Thresholds())
     unit.write(np.array([F]), np.zeros((1, 2)), False, 2.0, Thresholds())
     reading = unit.readings[0]
-    assert reading.samples == F // 2
-    assert reading.clip == F // 2
+    assert reading.clip == 4
     total = int((samples[:, 0] ** 2 + samples[:, 1] ** 2).sum())
     assert reading.power == total >> 18
 
 
-def test_a_block_without_samples_gives_no_reading():
+def test_only_full_blocks_give_power_clip_and_records():
     unit = fresh()
     unit.write(*constant_block(0, 50), False, 1.0, Thresholds())
-    unit.write(*constant_block(5, 50, count=10), False, 2.0, Thresholds())
+    unit.write(*constant_block(5, 2047, count=10), False, 2.0, Thresholds())
     unit.write(*constant_block(6, 50, count=10), False, 3.0, Thresholds())
-    assert [r.block for r in unit.readings] == [0, 5]
+    assert [r.block for r in unit.readings] == [0]
+    assert unit.timeline.at("SAMPLES", 2.5) == F
+    assert unit.timeline.at("SAMPLES", 3.0) == 10
+    assert unit.timeline.at("CLIP", 3.0) == 0
+    assert unit.timeline.at("POWER", 3.0) == unit.readings[0].power
+    assert unit.timeline.at("BLOCKS", 3.0) == 1
+
+
+def test_a_restart_closes_the_block():
+    unit = fresh()
+    unit.write(*constant_block(2, 50, count=100), False, 1.0, Thresholds())
+    unit.write(*constant_block(2, 50, count=100, first=500), False, 2.0, Thresholds(),
+               restart=True)
+    assert unit.timeline.at("SAMPLES", 2.0) == 100
+    unit.write(*constant_block(3, 50, count=1), False, 3.0, Thresholds())
+    assert unit.timeline.at("SAMPLES", 3.0) == 100
+    assert unit.readings == []
 
 
 def test_block_number_wraps_with_the_index_space():
@@ -86,10 +102,10 @@ def test_block_number_wraps_with_the_index_space():
 
 def test_errors_count_holes_and_losses_count_falls():
     unit = fresh()
-    events = [(1.0, WRITE, (*constant_block(0, 9, count=20), False)),
-              (2.0, WRITE, (*constant_block(0, 9, count=20, first=40), True)),
+    events = [(1.0, WRITE, (*constant_block(0, 9, count=20), False, True)),
+              (2.0, WRITE, (*constant_block(0, 9, count=20, first=40), True, False)),
               (3.0, LOSS, None),
-              (4.0, WRITE, (*constant_block(0, 9, count=20, first=100), False)),
+              (4.0, WRITE, (*constant_block(0, 9, count=20, first=100), False, True)),
               (5.0, LOSS, None)]
     run_monitor(unit, events, lambda time: Thresholds())
     assert unit.timeline.at("ERRORS", 5.0) == 1
@@ -193,9 +209,11 @@ def test_history_rings_and_record_layout():
     unit.write(*constant_block(7, 64), False, 200.0, limits)
     unit.write(*constant_block(8, 64, count=3), False, 201.0, limits)
     block = [unit.history.at(monitor.history_address(1, 0, 0, w), 201.0) for w in range(4)]
-    assert block == [unit.readings[0].power, 0, F, 7]
+    assert block == [unit.readings[0].power, 0, 0, 7]
 
 
 def test_register_addresses():
     assert monitor.reading_address(0, "SNR") == 0x0200
     assert monitor.reading_address(5, "UPDATES") == 0x0258
+    assert monitor.THRESHOLDS["SNR_LOW"][0] == 0x0280
+    assert monitor.THRESHOLDS["CLIP_HYST"][0] == 0x0286

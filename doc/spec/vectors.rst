@@ -205,7 +205,10 @@ Interrupt pin        ``host_irq`` at every IRQ line as given
 Refused in reset     every access that lies wholly inside ``dp_rst`` to anything
                      but RESET, BUS_STATUS and CAPTURE_PAGE reads 0, and the next
                      read of BUS_STATUS shows bit 0. The same holds after a DMA
-                     or CR line with image 0.
+                     or CR line with image 0. A case places a register access
+                     between a ``dp_rst`` and a DMA line, because the first
+                     burst after a PLL unlock with the bus clock stopped may
+                     still be served from the read-ahead FIFO.
 Modem link in reset  no frame ends more than 1 us after ``tx_rst`` rose while it
                      is still asserted
 Files                every vector file present and every line parsed
@@ -333,12 +336,6 @@ Case             Scenario                                                   Cove
 dma_full         host-triggered capture read whole by 2,048 back-to-back    none
                  DMA bursts, throughput printed
 ================ ========================================================== ======
-
-The register map places the monitor thresholds (0x0020 to 0x0026) and the
-capture registers (0x0030 to 0x003F) on lane 1's and lane 2's own
-registers. Until that is settled the model and the testbench take them at
-0x0060 to 0x0066 and 0x0070 to 0x007F, and the cases name them only by
-register name.
 
 The second failure of the design review comes 1 ms after a switch at the
 full carrier frame of 2,048 samples, which is 22 carrier frames. The case

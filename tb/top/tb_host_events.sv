@@ -36,7 +36,7 @@ module tb_host_events
   localparam int    BUS_STATUS  = 16'h0005;
   localparam int    WINDOW_BASE = 16'h8000;
   localparam int    DIRECT_BASE = 16'h7000;
-  localparam int    TICK_BASE   = 16'h0078;
+  localparam int    TICK_BASE   = 16'h0088;
   localparam real   DMA_NEEDED  = 150.0;       // MB/s
 
   // Accesses that the design must have refused and not yet reported
