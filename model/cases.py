@@ -61,7 +61,7 @@ LANE_BASE   = 0x0010
 LANE_STRIDE = 0x0010
 LANES       = 4
 
-OPS         = ("W", "R", "POLL", "RESET", "UNLOCK", "DMA", "CR", "IRQ")
+OPS         = ("W", "R", "POLL", "RESET", "UNLOCK", "DMA", "CR", "IRQ", "BOARD")
 MONITORS    = 8
 DMA_BURST   = 16
 DOMAINS     = {"fe0": 0, "fe1": 1, "dp": 2, "tx": 3}
@@ -248,6 +248,8 @@ def _host(table, index):
     count = _take(table, "count", int, 1, where)
     if op in ("DMA", "CR", "IRQ") and "mask" in table:
         raise CaseError(f"{where}: {op} takes no mask")
+    if op == "BOARD":
+        addr = 0
     if op == "IRQ":
         addr, mask = 0, 1
         if data not in (0, 1):
@@ -265,7 +267,7 @@ def _host(table, index):
                 addr = _take(table, "addr", int, where=where)
             elif "reg" in table:
                 addr = register_address(table["reg"], lane, unit)
-            elif op != "IRQ":
+            elif op not in ("IRQ", "BOARD"):
                 addr = _take(table, "addr", int, where=where)
             if not (0 <= addr <= 0xFFFF and 0 <= data <= 0xFFFF and 0 <= mask <= 0xFFFF):
                 raise CaseError(f"{where}: address, data and mask must fit 16 bits")

@@ -349,6 +349,7 @@ CUT_BEFORE_RESET = 3e-6            # no expected sample issued just before a dat
 SAMPLE_PS        = 1.0e12 / 45.0e6
 TX_RELEASE_DELAY = 30e-9           # RESET bit to tx_rst release
 TX_GEARING_START = 480e-9          # link gearing start sequence after a lock
+BOARD_RELEASE_DELAY = 35e-9        # rst_n to dp_rst release, the PLL staying locked
 
 LANE_DEFAULTS    = {"LANE_CONTROL": 0x0041, "DELAY": 2560, "MARGIN": 12, "HOLD": 4}
 
@@ -363,7 +364,7 @@ def access_time(access):
         return WRITE_TIME
     if access.op == "DMA":
         return DMA_SETUP + access.count * DMA_BURST_TIME
-    if access.op == "IRQ":
+    if access.op in ("IRQ", "BOARD"):
         return 0.0
     return READ_TIME
 
@@ -665,6 +666,18 @@ class Receiver:
                 host.dp_releases.append(start + (access.mask + access.data) * 1e-9
                                         + DP_RELEASE_DELAY)
                 host.reset_registers()
+                end = start
+            elif access.op == "BOARD":
+                low = start + access.mask * 1e-9
+                high = low + access.data * 1e-9
+                host.dp_asserts.append(low + DP_ASSERT_DELAY)
+                host.dp_releases.append(high + BOARD_RELEASE_DELAY)
+                host.reset_registers()
+                host.reset_bits = 0
+                for branch in range(2):
+                    self.fe_resets[branch].append([low, high])
+                    self.run_front_end(branch)
+                self.tx_resets.append([low, high + TX_RELEASE_DELAY + TX_GEARING_START])
                 end = start
             elif access.op == "POLL":
                 end = self.poll_end(access, start, host)

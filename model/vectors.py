@@ -210,6 +210,8 @@ class TopModel:
         for access in self.accesses:
             if (access.op == "W" and access.addr == cases.REGISTERS["CAPTURE_PAGE"]):
                 self.registers.set("CAPTURE_PAGE", access.end, access.data & 7)
+            if access.op == "BOARD":
+                self.registers.set("CAPTURE_PAGE", access.start + access.mask * 1e-9, 0)
         for begin, end in self.epochs:
             shadow = {}
             self.commits.append((begin, monitor.Thresholds()))

@@ -13,6 +13,7 @@ module tb_host_events
   input  logic host_irq,
   output logic dp_unlock,
   output logic tx_unlock,
+  output logic board_reset,
   output logic done
 );
 
@@ -82,7 +83,7 @@ module tb_host_events
       number++;
       if (line.len() < 2 || line[0] == "#") continue;
       if ($sscanf(line, "%s %s %h %h %h", item.trigger, item.op, item.addr, item.data, item.mask) != 5 ||
-          !(item.op inside {"W", "R", "POLL", "RESET", "UNLOCK", "DMA", "CR", "IRQ"}) ||
+          !(item.op inside {"W", "R", "POLL", "RESET", "UNLOCK", "DMA", "CR", "IRQ", "BOARD"}) ||
           !(item.trigger[0] inside {"T", "C", "+", "R"})) begin
         fail({path, ": unparsed line: ", line});
         continue;
@@ -366,6 +367,20 @@ module tb_host_events
         tb_top.bus_write(16'h0004, reset_bits);
         writes++;
       end
+      "BOARD": begin
+        // The board reset for data ns after mask ns, while the next lines
+        // go on. It clears BUS_STATUS and RESET.
+        fork
+          begin
+            #(real'(item.mask) * 1000.0);
+            board_reset     = 1'b1;
+            refused_pending = 0;
+            reset_bits      = '0;
+            #(real'(item.data) * 1000.0);
+            board_reset     = 1'b0;
+          end
+        join_none
+      end
       "UNLOCK": begin
         // addr selects the PLL (0 datapath, 1 link), mask is the wait before
         // the unlock and data its length, both in ns.
@@ -394,6 +409,7 @@ module tb_host_events
   initial begin
     done        = 1'b0;
     dp_unlock   = 1'b0;
+    board_reset = 1'b0;
     tx_unlock   = 1'b0;
     reset_bits  = '0;
     reads       = 0;

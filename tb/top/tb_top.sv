@@ -26,7 +26,7 @@ module tb_top
   logic        fe0_done, fe1_done, host_done;
   int          received [CARRIERS];
   logic [3:0]  domain_reset;
-  logic        dp_unlock, tx_unlock;
+  logic        dp_unlock, tx_unlock, board_reset;
 
   // ---- Front ends ----
 
@@ -86,7 +86,7 @@ module tb_top
     .host_ad    (host_ad),
     .host_wait  (host_wait),
     .host_irq   (host_irq),
-    .rst_n      (rst_n)
+    .rst_n      (rst_n && !board_reset)
   );
 
   // Domain resets inside the design, for triggers only
@@ -146,6 +146,7 @@ module tb_top
     .host_irq     (host_irq),
     .dp_unlock    (dp_unlock),
     .tx_unlock    (tx_unlock),
+    .board_reset  (board_reset),
     .done         (host_done)
   );
 
