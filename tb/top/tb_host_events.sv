@@ -182,8 +182,13 @@ module tb_host_events
     $fclose(fd);
   endtask
 
-  // The trigger ticks of the design, each inside the range that the model
-  // allows, pick the entries that every window word must hold.
+  // The words read from an image must all fit one trigger tick per lane
+  // inside the range that the model gives, and TRIGGER_TICK must be that
+  // tick. Each lane keeps the ticks of its range that every word so far fits.
+  int          image_fits   [4];
+  bit          image_judged [4];
+  string       image_misses [4][$];
+
   task automatic read_trigger_ticks(int line);
     logic [15:0] low;
     logic [15:0] high;
@@ -193,40 +198,76 @@ module tb_host_events
       tb_top.bus_read(16'(TICK_BASE + 2 * c), low);
       tb_top.bus_read(16'(TICK_BASE + 2 * c + 1), high);
       reads += 2;
-      image_ticks[c] = int'({high, low});
-      if (image_ticks[c] < image_low[c] || image_ticks[c] > image_high[c])
-        fail($sformatf("host.ev line %0d: TRIGGER_TICK of lane %0d is %0d, expected %0d to %0d",
-                       line, c, image_ticks[c], image_low[c], image_high[c]));
+      image_ticks[c]  = int'({high, low});
+      image_fits[c]   = (1 << (image_high[c] - image_low[c] + 1)) - 1;
+      image_judged[c] = 0;
+      image_misses[c].delete();
     end
     ticks_read = 1;
   endtask
 
-  // Window word of stream s, sample n, half h. Returns 0 for a word that the
-  // model leaves undetermined, which is counted.
-  function automatic bit window_word(int s, int n, int h, output logic [15:0] value);
-    int c;
-    int x;
+  function automatic bit entry_at(int c, int x, int tick, int n, int h, output logic [15:0] value);
     int i;
-
-    c = s / 2;
-    x = s % 2;
-    i = image_ticks[c] - image_pre + n - image_first[c];
+    i = tick - image_pre + n - image_first[c];
     value = '0;
     if (i < 0 || i >= image_entry[c][x].size() || !image_known[c][x][i]) return 0;
     value = h ? image_entry[c][x][i][31:16] : image_entry[c][x][i][15:0];
     return 1;
   endfunction
 
+  // One window word of stream s, sample n, half h against every tick that
+  // still fits. A word that no tick determines is counted.
+  function automatic void take_word(int s, int n, int h, logic [15:0] value, int line,
+                                    string where);
+    logic [15:0] expected;
+    int          c;
+    int          known;
+
+    c     = s / 2;
+    known = 0;
+    for (int k = 0; k <= image_high[c] - image_low[c]; k++) begin
+      if (!image_fits[c][k] || !entry_at(c, s % 2, image_low[c] + k, n, h, expected)) continue;
+      known++;
+      if (value !== expected) begin
+        image_fits[c][k] = 1'b0;
+        if (image_low[c] + k == image_ticks[c] && image_misses[c].size() < 4)
+          image_misses[c].push_back($sformatf(
+            "host.ev line %0d: %s (stream %0d, sample %0d) read %04h, expected %04h at TRIGGER_TICK %0d",
+            line, where, s, n, value, expected, image_ticks[c]));
+      end
+    end
+    if (known == 0) dma_unchecked++;
+  endfunction
+
+  function automatic void judge_image(int line);
+    string fits;
+    for (int c = 0; c < 4; c++) begin
+      if (image_judged[c]) continue;
+      fits = "";
+      for (int k = 0; k <= image_high[c] - image_low[c]; k++)
+        if (image_fits[c][k]) fits = {fits, $sformatf(" %0d", image_low[c] + k)};
+      if (image_fits[c] == 0) begin
+        fail($sformatf("host.ev line %0d: the words of lane %0d fit no trigger tick from %0d to %0d",
+                       line, c, image_low[c], image_high[c]));
+        foreach (image_misses[c][i]) fail(image_misses[c][i]);
+        image_judged[c] = 1;
+      end else if (image_ticks[c] < image_low[c] || image_ticks[c] > image_high[c] ||
+                   !image_fits[c][image_ticks[c] - image_low[c]]) begin
+        fail($sformatf("host.ev line %0d: TRIGGER_TICK of lane %0d is %0d, the words read fit%s",
+                       line, c, image_ticks[c], fits));
+        image_judged[c] = 1;
+      end
+    end
+  endfunction
+
   // ---- DMA bursts ----
 
   task automatic dma(host_event_t item, bit in_reset);
     logic [15:0] data [16];
-    logic [15:0] expected;
     int          cycles;
     int          first_cycles;
     int          word;
-    int          mismatches;
-    real         start_ps;
+    int          wrong;
     real         after_first_ps;
     real         rate;
 
@@ -234,8 +275,7 @@ module tb_host_events
       load_image(item.mask);
       read_trigger_ticks(item.line);
     end
-    mismatches = 0;
-    start_ps   = $realtime;
+    wrong = 0;
     for (int b = 0; b < item.data; b++) begin
       tb_top.bus_burst(16'(item.addr + 16 * b), data, cycles);
       if (b == 0) begin
@@ -245,22 +285,18 @@ module tb_host_events
       note($sformatf("host: DMA burst %0d at %04h, %0d cycles", b, item.addr + 16 * b, cycles));
       for (int beat = 0; beat < 16; beat++) begin
         word = item.addr + 16 * b + beat - WINDOW_BASE;
-        expected = '0;
-        if (item.mask != 0 && !window_word(word / 4096, (word % 4096) / 2, word % 2, expected)) begin
-          dma_unchecked++;
-          continue;
-        end
-        if (data[beat] !== expected) begin
-          mismatches++;
-          if (mismatches <= 8)
-            fail($sformatf("host.ev line %0d: DMA word %04h (stream %0d, sample %0d) read %04h, expected %04h",
-                           item.line, word + WINDOW_BASE, word / 4096, (word % 4096) / 2,
-                           data[beat], expected));
+        if (item.mask != 0) begin
+          take_word(word / 4096, (word % 4096) / 2, word % 2, data[beat], item.line,
+                    $sformatf("DMA word %04h", word + WINDOW_BASE));
+        end else if (data[beat] !== '0) begin
+          wrong++;
+          if (wrong <= 4)
+            fail($sformatf("host.ev line %0d: refused DMA word %04h read %04h", item.line,
+                           word + WINDOW_BASE, data[beat]));
         end
       end
     end
-    if (mismatches > 8)
-      fail($sformatf("host.ev line %0d: %0d DMA words wrong in all", item.line, mismatches));
+    if (item.mask != 0) judge_image(item.line);
     if (item.mask == 0 || in_reset) begin
       refused_pending = 1;
       return;
@@ -297,7 +333,6 @@ module tb_host_events
 
   task automatic run_event(host_event_t item);
     logic [15:0] value;
-    logic [15:0] expected;
     int          tries;
     bit          reset_at_start;
     bit          in_reset;
@@ -340,20 +375,20 @@ module tb_host_events
       end
       "CR": begin
         // data is the stream that CAPTURE_PAGE selects, mask the image
-        expected = '0;
         if (item.mask != 0) begin
           load_image(item.mask);
           read_trigger_ticks(item.line);
-          if (!window_word(item.data, (item.addr % 4096) / 2, item.addr % 2, expected)) begin
-            fail($sformatf("host.ev line %0d: direct read %04h of an undetermined word",
-                           item.line, item.addr));
-          end
         end
         tb_top.bus_read(16'(item.addr), value);
         reads++;
-        if (value !== expected)
-          fail($sformatf("host.ev line %0d: direct read %04h (stream %0d, sample %0d) gave %04h, expected %04h",
-                         item.line, item.addr, item.data, (item.addr % 4096) / 2, value, expected));
+        if (item.mask != 0) begin
+          take_word(item.data, (item.addr % 4096) / 2, item.addr % 2, value, item.line,
+                    $sformatf("direct read %04h", item.addr));
+          judge_image(item.line);
+        end else if (value !== '0) begin
+          fail($sformatf("host.ev line %0d: refused direct read %04h gave %04h", item.line,
+                         item.addr, value));
+        end
         if (item.mask == 0) refused_pending = 1;
       end
       "IRQ": begin
