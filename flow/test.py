@@ -261,7 +261,9 @@ def main():
         checks = [check for check in checks if check.name in wanted]
 
     known = load_known()
-    stale = sorted(set(known) - {check.name for check in checks})
+    # Top-level cases are listed one by one, and tb/top/run.sh reads them.
+    stale = sorted(name for name in set(known) - {check.name for check in checks}
+                   if not name.startswith("tb/top/"))
     if stale and not args.only:
         for name in stale:
             print(f"FAIL  {name:<28} listed in tests/known_failures.txt but no such check")

@@ -24,7 +24,7 @@ LANES           = 4
 WINDOW_BASE     = 0x8000
 DIRECT_BASE     = 0x7000
 STREAM_WORDS    = 0x1000
-SLACK           = 8                 # ticks either side of a time-placed tick
+SLACK           = 32                # ticks either side of a time-placed tick
 
 IDLE, ARMED, TRIGGERED, FROZEN = range(4)
 

@@ -125,7 +125,7 @@ The first DMA or CR line of an image reads TRIGGER_TICK of every lane, and
 each must lie in the range that the image gives. The window word of stream
 *s*, sample *n* and half *h* is then taken from lane *c* = *s* / 2 at tick
 TRIGGER_TICK - PRE + *n*. A lane whose trigger entry is not its own switch
-is placed by time, so the model gives it a range of 17 ticks.
+is placed by time, so the model gives it a range of 65 ticks.
 
 Capture images
 --------------

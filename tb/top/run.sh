@@ -185,17 +185,34 @@ done | xargs -P "$jobs" -I{} bash -c 'run_case {}'
 
 # ---- Summary ----
 
+# A case listed as tb/top/<case> in tests/known_failures.txt is a known miss
+# while it fails, and fails the run once it passes, so that it leaves the list.
+known_reason() {
+  awk -F '\t' -v check="tb/top/$1" '$1 == check {print $2; exit}' tests/known_failures.txt
+}
+
 passed=0
 failed=0
+missed=0
 for name in $names; do
   if [ -f "$build/$name.result" ]; then
     line=$(cat "$build/$name.result")
   else
     line="FAIL $name (no result)"
   fi
+  reason=$(known_reason "$name")
+  if [ -n "$reason" ]; then
+    case $line in
+      PASS*) line="FAIL $name (passes but is listed in tests/known_failures.txt)" ;;
+      *)     line="MISS $name (known: $reason)" ;;
+    esac
+  fi
   echo "$line"
   case $line in
     PASS*) passed=$((passed + 1)) ;;
+    MISS*) missed=$((missed + 1))
+           log=$build/$name.log
+           [ -f "$log" ] && grep -m8 "ERROR" "$log" | sed 's/^/    /' ;;
     *)     failed=$((failed + 1))
            log=$build/$name.log
            [ -f "$log" ] && grep -m8 "ERROR" "$log" | sed 's/^/    /' ;;
@@ -209,5 +226,5 @@ if [ -f "$build/selftest.log" ] && [ "$1" = all ]; then
     passed=$((passed + 1))
   fi
 fi
-echo "top-level cases: $passed passed, $failed failed"
+echo "top-level cases: $passed passed, $missed known misses, $failed failed"
 [ $failed -eq 0 ]

@@ -185,7 +185,7 @@ module tb_host_events
   // The words read from an image must all fit one trigger tick per lane
   // inside the range that the model gives, and TRIGGER_TICK must be that
   // tick. Each lane keeps the ticks of its range that every word so far fits.
-  int          image_fits   [4];
+  bit [127:0]  image_fits   [4];
   bit          image_judged [4];
   string       image_misses [4][$];
 
@@ -199,7 +199,8 @@ module tb_host_events
       tb_top.bus_read(16'(TICK_BASE + 2 * c + 1), high);
       reads += 2;
       image_ticks[c]  = int'({high, low});
-      image_fits[c]   = (1 << (image_high[c] - image_low[c] + 1)) - 1;
+      image_fits[c]   = '0;
+      for (int k = 0; k <= image_high[c] - image_low[c]; k++) image_fits[c][k] = 1'b1;
       image_judged[c] = 0;
       image_misses[c].delete();
     end
@@ -241,11 +242,17 @@ module tb_host_events
 
   function automatic void judge_image(int line);
     string fits;
+    int    listed;
     for (int c = 0; c < 4; c++) begin
       if (image_judged[c]) continue;
-      fits = "";
+      fits   = "";
+      listed = 0;
       for (int k = 0; k <= image_high[c] - image_low[c]; k++)
-        if (image_fits[c][k]) fits = {fits, $sformatf(" %0d", image_low[c] + k)};
+        if (image_fits[c][k]) begin
+          listed++;
+          if (listed <= 4)      fits = {fits, $sformatf(" %0d", image_low[c] + k)};
+          else if (listed == 5) fits = {fits, " and more"};
+        end
       if (image_fits[c] == 0) begin
         fail($sformatf("host.ev line %0d: the words of lane %0d fit no trigger tick from %0d to %0d",
                        line, c, image_low[c], image_high[c]));
@@ -283,6 +290,10 @@ module tb_host_events
         after_first_ps = $realtime;
       end
       note($sformatf("host: DMA burst %0d at %04h, %0d cycles", b, item.addr + 16 * b, cycles));
+      if (trace)
+        for (int beat = 0; beat < 16; beat += 2)
+          note($sformatf("host: DMA words %04h %04h%04h", item.addr + 16 * b + beat,
+                         data[beat + 1], data[beat]));
       for (int beat = 0; beat < 16; beat++) begin
         word = item.addr + 16 * b + beat - WINDOW_BASE;
         if (item.mask != 0) begin

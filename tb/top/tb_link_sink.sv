@@ -301,6 +301,9 @@ module tb_link_sink
 
     first = 0;
     whole = 1;
+    // A lane that is LOST after the link restart was reset with it, so its
+    // next segment starts as after a datapath reset.
+    if (mode[c] == WAIT_START && resync[c] && state_seen[LOST_BIT]) resync[c] = 0;
     if (mode[c] == WAIT_START && resync[c]) begin
       if (count < 4) return;
       if (!resume(c, samples, count)) begin
