@@ -112,6 +112,8 @@ DMA    read *data* back-to-back 16-beat bursts from window address *addr*
 CR     direct capture read of *addr*, whose stream *data* is the one that
        CAPTURE_PAGE selects, compared with capture image *mask* (0: refused)
 IRQ    ``host_irq`` must be at level *data* when the line starts
+BOARD  after *mask* ns, hold ``rst_n`` low for *data* ns, while the next lines
+       go on
 ====== ======================================================================
 
 A DMA burst is the host model's 16-beat read with ``host_cs_n`` high for a
@@ -180,7 +182,9 @@ Checks
 
 A case passes when every check below holds and the testbench ends on its
 own. It prints ``PASS <case>`` or ``FAIL <case>`` and exits non-zero on any
-failure, after the first 40 errors with their sample, frame and time.
+failure, after the first 40 errors with their sample, frame and time. A case
+listed as ``tb/top/<case>`` in ``tests/known_failures.txt`` is reported as
+``MISS`` while it fails and fails the run once it passes.
 
 ==================== ==============================================================
 Check                Condition
@@ -312,6 +316,9 @@ fe_reset_host    RESET bit 0 for 25 us while front end 0 is active, switch, R3, 
 tx_reset         RESET bit 3 for 10 us and a 2 us link PLL unlock in        none
                  mid-traffic, register, DMA and direct reads at once after
                  each release
+board_reset      ``rst_n`` low for 2 us in mid-traffic, register, DMA and   L3
+                 direct reads at once after the release, bus-side registers
+                 cleared
 quality_fade     25 dB fade of branch 0 while it is active, quality switch  R2
                  on every lane, monitor alarms, readings and interrupts
 lockout_force    lockout of branch 0, then of branch 1, then a force to     R2
@@ -321,7 +328,7 @@ capture_switch   manual switch on lane 1 triggers the capture, DMA bursts,  none
 irq_sources      ``host_irq`` for a switch, a hit, a front-end loss, each   R3
                  monitor alarm kind and a frozen capture, with enables and
                  write-one-to-clear
-capture_collide  re-arm, switch and hit in one tick, DMA refused while     R5
+capture_collide  re-arm, switch and hit in one tick, DMA refused while      R5
                  triggered and after a re-arm, non-sequential bursts,
                  direct reads between bursts, writes to read-only ranges,
                  shadow write with a commit pending
