@@ -186,7 +186,8 @@ module tb_host_events
   // inside the range that the model gives, and TRIGGER_TICK must be that
   // tick. Each lane keeps the ticks of its range that every word so far fits.
   bit [127:0]  image_fits   [4];
-  bit          image_judged [4];
+  bit          tick_told    [4];
+  bit          fit_told     [4];
   string       image_misses [4][$];
 
   task automatic read_trigger_ticks(int line);
@@ -201,7 +202,8 @@ module tb_host_events
       image_ticks[c]  = int'({high, low});
       image_fits[c]   = '0;
       for (int k = 0; k <= image_high[c] - image_low[c]; k++) image_fits[c][k] = 1'b1;
-      image_judged[c] = 0;
+      tick_told[c]    = 0;
+      fit_told[c]     = 0;
       image_misses[c].delete();
     end
     ticks_read = 1;
@@ -231,10 +233,11 @@ module tb_host_events
       known++;
       if (value !== expected) begin
         image_fits[c][k] = 1'b0;
-        if (image_low[c] + k == image_ticks[c] && image_misses[c].size() < 4)
+        // The word that leaves no tick is the one to show
+        if (image_fits[c] == 0 && image_misses[c].size() < 4)
           image_misses[c].push_back($sformatf(
-            "host.ev line %0d: %s (stream %0d, sample %0d) read %04h, expected %04h at TRIGGER_TICK %0d",
-            line, where, s, n, value, expected, image_ticks[c]));
+            "host.ev line %0d: %s (stream %0d, sample %0d) read %04h, expected %04h with trigger tick %0d",
+            line, where, s, n, value, expected, image_low[c] + k));
       end
     end
     if (known == 0) dma_unchecked++;
@@ -244,7 +247,6 @@ module tb_host_events
     string fits;
     int    listed;
     for (int c = 0; c < 4; c++) begin
-      if (image_judged[c]) continue;
       fits   = "";
       listed = 0;
       for (int k = 0; k <= image_high[c] - image_low[c]; k++)
@@ -254,15 +256,17 @@ module tb_host_events
           else if (listed == 5) fits = {fits, " and more"};
         end
       if (image_fits[c] == 0) begin
-        fail($sformatf("host.ev line %0d: the words of lane %0d fit no trigger tick from %0d to %0d",
-                       line, c, image_low[c], image_high[c]));
-        foreach (image_misses[c][i]) fail(image_misses[c][i]);
-        image_judged[c] = 1;
-      end else if (image_ticks[c] < image_low[c] || image_ticks[c] > image_high[c] ||
-                   !image_fits[c][image_ticks[c] - image_low[c]]) begin
+        if (!fit_told[c]) begin
+          fail($sformatf("host.ev line %0d: the words of lane %0d fit no trigger tick from %0d to %0d",
+                         line, c, image_low[c], image_high[c]));
+          foreach (image_misses[c][i]) fail(image_misses[c][i]);
+        end
+        fit_told[c] = 1;
+      end else if (!tick_told[c] && (image_ticks[c] < image_low[c] || image_ticks[c] > image_high[c] ||
+                                     !image_fits[c][image_ticks[c] - image_low[c]])) begin
         fail($sformatf("host.ev line %0d: TRIGGER_TICK of lane %0d is %0d, the words read fit%s",
                        line, c, image_ticks[c], fits));
-        image_judged[c] = 1;
+        tick_told[c] = 1;
       end
     end
   endfunction
