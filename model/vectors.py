@@ -166,7 +166,8 @@ class TopModel:
         self.registers = monitor.Timeline()
         self.captures = []
         self.images = []
-        self.notes = []
+        self.epoch_events = []
+        self.capture_changes = []
         self._slack()
         self._replay_registers()
         for epoch in self.epochs:
@@ -330,8 +331,8 @@ class TopModel:
         for time in unit.frozen_at:
             self.events.append((time, "frozen", None, None))
         self.captures.append(unit)
-        self.capture_changes = getattr(self, "capture_changes", []) + unit.design_changes
-        self.epoch_events = getattr(self, "epoch_events", []) + [list(self.events)]
+        self.capture_changes += unit.design_changes
+        self.epoch_events.append(list(self.events))
 
     def fe_losses(self, branch):
         """Losses of a front end that was up, as FE_LOSSES counts them."""
