@@ -177,3 +177,38 @@ def test_reset_state():
     assert state(unit, 5e-6) == IDLE
     assert unit.timeline.at("CAPTURE_CAUSE", 5e-6) == 0
     assert unit.timeline.at(capture.TRIGGER_TICK_BASE, 5e-6) == 0
+
+
+# ---- Case lines ----
+
+CASE_HEAD = ("title: t\ncovers: []\ncarrier_frame: 1024\nduration_us: 100\nseed: 1\n"
+             "branches:\n  - {delay: 1.0}\n  - {delay: 2.0}\nhost:\n")
+
+
+def load_host(tmp_path, line):
+    from model import cases
+    (tmp_path / "one.yaml").write_text(CASE_HEAD + "  - " + line + "\n")
+    return cases.load("one", str(tmp_path)).host
+
+
+def test_dma_and_direct_lines(tmp_path):
+    (dma,) = load_host(tmp_path, "{at: T5, op: DMA, addr: 0x8010, count: 3}")
+    assert (dma.op, dma.addr, dma.data, dma.count) == ("DMA", 0x8010, 3, 3)
+    reads = load_host(tmp_path, "{at: T5, op: CR, addr: 0x7ffe, count: 2}")
+    assert [r.addr for r in reads] == [0x7FFE, 0x7FFF]
+    (irq,) = load_host(tmp_path, "{at: T5, op: IRQ, data: model}")
+    assert irq.model and irq.mask == 1
+
+
+@pytest.mark.parametrize("line, message", [
+    ("{at: T5, op: DMA, addr: 0x8008, count: 1}", "whole bursts"),
+    ("{at: T5, op: DMA, addr: 0xFFF0, count: 2}", "whole bursts"),
+    ("{at: T5, op: CR, addr: 0x7fff, count: 2}", "direct range"),
+    ("{at: T5, op: W, reg: GO, data: model}", "only R and IRQ"),
+    ("{at: T5, op: R, reg: POWER, data: model}", "needs a monitor"),
+    ("{at: T5, op: IRQ, data: 2}", "level of 0 or 1"),
+])
+def test_bad_lines_are_refused(tmp_path, line, message):
+    from model import cases
+    with pytest.raises(cases.CaseError, match=message):
+        load_host(tmp_path, line)
