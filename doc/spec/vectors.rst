@@ -123,11 +123,14 @@ more served bursts, the throughput from the end of the first to the end of
 the last, which must reach 150 MB/s. The first burst is left out because it
 waits for the read-ahead FIFO to fill after the freeze.
 
-The first DMA or CR line of an image reads TRIGGER_TICK of every lane, and
-each must lie in the range that the image gives. The window word of stream
-*s*, sample *n* and half *h* is then taken from lane *c* = *s* / 2 at tick
-TRIGGER_TICK - PRE + *n*. A lane whose trigger entry is not its own switch
-is placed by time, so the model gives it a range of 65 ticks.
+The image gives each lane a range of trigger ticks. A lane whose trigger
+entry is its own switch has exactly one, and a lane that the model places
+by time has 65. The window word of stream *s*, sample *n* and half *h* is
+the entry of lane *c* = *s* / 2 at tick *T* - PRE + *n*, where *T* is the
+trigger tick. Every word read from an image must fit one tick *T* of each
+lane's range, and TRIGGER_TICK of the lane, which the first DMA or CR line
+of the image reads, must be that tick. The content and TRIGGER_TICK are
+therefore reported apart. ``+trace_host`` prints every word read.
 
 Capture images
 --------------
@@ -203,8 +206,8 @@ Latency drift        per segment and branch, the means over windows of 512 point
                      within one sample of each other, and every point under 80 us
 Host reads           every R and POLL as the case gives it, and no error of the bus
                      model
-DMA and direct reads every window word equal to its image, every TRIGGER_TICK in
-                     its range, throughput at least 150 MB/s
+DMA and direct reads the words of each lane fitting one trigger tick of its range,
+                     TRIGGER_TICK equal to that tick, throughput at least 150 MB/s
 Interrupt pin        ``host_irq`` at every IRQ line as given
 Refused in reset     every access that lies wholly inside ``dp_rst`` to anything
                      but RESET, BUS_STATUS and CAPTURE_PAGE reads 0, and the next
