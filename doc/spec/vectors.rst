@@ -331,6 +331,8 @@ capture_switch   manual switch on lane 1 triggers the capture, DMA bursts,  none
 irq_sources      ``host_irq`` for a switch, a hit, a front-end loss, each   R3
                  monitor alarm kind and a frozen capture, with enables and
                  write-one-to-clear
+capture_sources  captures triggered by an SNR alarm and, re-armed, by a     none
+                 front-end loss, each read by DMA
 capture_collide  re-arm, switch and hit in one tick, DMA refused while      R5
                  triggered and after a re-arm, non-sequential bursts,
                  direct reads between bursts, writes to read-only ranges,
