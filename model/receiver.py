@@ -16,8 +16,8 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from model import cases, channel, linkframe
-from model.lane import BranchInput, Commit, Lane, LaneConfig
-from model.lane_control import COMMAND_TICK, WINDOW_TICKS, LaneControl
+from model.lane import SNR_TAKE, BranchInput, Commit, Lane, LaneConfig
+from model.lane_control import WINDOW_TICKS, LaneControl
 from model.lane_if import FRAC_BITS
 
 
@@ -372,8 +372,9 @@ def access_time(access):
 class Recorder:
     """Lane control wrapper that keeps the validity of every tick.
 
-    It also keeps the writes and, per decision, its status tick, which
-    branches were measured and their quality, for the monitors.
+    It also keeps the writes and, per decision, the tick after lane_snr
+    takes its quality, which branches were measured and their quality, for
+    the monitors.
     """
 
     def __init__(self, inner):
@@ -389,7 +390,7 @@ class Recorder:
             window = inner.hist_valid[max(first, 0):first + WINDOW_TICKS]
             measured = [not lost and first >= 0 and bool(window[:, x].all()) for x in range(2)]
             decide(k)
-            tick = inner.boundary + COMMAND_TICK + 1
+            tick = inner.boundary + SNR_TAKE + 1
             quality = [int(inner.quality[x].at([tick])[0]) if measured[x] else 0
                        for x in range(2)]
             self.decisions.append((tick, measured, quality))

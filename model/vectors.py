@@ -131,18 +131,11 @@ HOST_ORDERED    = set(monitor.THRESHOLDS) | {"CAPTURE_PRE", "CAPTURE_TRIGGERS", 
                                              "CAPTURE_PAGE"}
 
 
-def monitor_snr(control, branch, tick, quality, measured):
-    """SNR figure of a branch at the status tick of a decision.
-
-    The lane's averaged figure is taken where the lane model gives one
-    (control.snr, a Track per branch), else the per-pilot quality.
-    """
+def monitor_snr(lane, branch, tick, measured):
+    """The lane's averaged SNR figure of a branch at an SNR update, 0 if not measured."""
     if not measured:
         return 0
-    tracks = getattr(control.inner, "snr", None)
-    if tracks is not None:
-        return int(tracks[branch].at([tick])[0])
-    return quality
+    return int(lane.snr[branch].at([tick])[0])
 
 
 def tick_time(output, tick):
@@ -279,7 +272,7 @@ class TopModel:
                         events.append((close, monitor.LOSS, None))
                 for tick, measured, quality in run["control"].decisions:
                     if tick < len(output.time):
-                        snr = monitor_snr(run["control"], x, tick, quality[x], measured[x])
+                        snr = monitor_snr(run["lane"], x, tick, measured[x])
                         events.append((tick_time(output, tick), monitor.UPDATE, (snr, quality[x])))
                 unit = monitor.Monitor(self.case.carrier_frame, m, timeline=self.readings[m],
                                        history=self.history[c])
