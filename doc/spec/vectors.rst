@@ -30,11 +30,13 @@ long           true for a case that ``tb/top/run.sh all`` leaves out
 snr_db         pilot Es/N0 of both branches unless a branch sets its own
 ref_ppb        offset of the 100 MHz board reference
 branches       two entries: delay (samples), phase (degrees), cfo (Hz), ppm,
-               drift (ppm/s), snr_db, first_frame, start_ns, skew_ps (8 lanes)
+               drift (ppm/s), snr_db, first_frame, start_ns, skew_ps (8 lanes),
+               fades (at_us, duration_us, depth_db, a raised-cosine dip)
 failures       branch, kind (clock_stop, framing_loss, crc_error, glitch,
                alarm), at_us, duration_us, count
-host           bus accesses: at (trigger), op, reg and lane or addr, data,
-               mask, note
+host           bus accesses: at (trigger), op, reg and lane, monitor or addr,
+               data, mask, count, note
+long           true for a case that runs only when named, never in ``all``
 ============== ================================================================
 
 The carriers' transmit frames start at samples 0, 518, 1,034 and 1,552 plus
@@ -51,6 +53,20 @@ receiver model restarts a front end one link frame apart from the design
 after a glitch of more than two pulses, so a draw that puts a pilot at the
 search's fill time after such a glitch fails (``glitch_clock`` with
 ``CASE_DRAW=2``).
+
+A register is named with ``reg``. Lane registers and TRIGGER_TICK
+(TRIGGER_TICK_HIGH for bits 31:16) take ``lane``, and monitor registers take
+``monitor`` (0 to 7 or ``all``). An R or IRQ line with ``data: model`` takes
+its expected value from the model of the monitors, the capture and the
+interrupt register. The writer accepts it only where the value is
+determined, that is when no event of the design changes it within 2 us of
+the access, widened by the uncertainty of the access's own start (1 us
+after a C trigger, 50 us after a POLL of anything but BUS_STATUS, 1.5 us
+after a DMA line). Changes made by the host's own writes come in order and
+need no margin. A history word that was never written since the power-up
+is not determined, and neither is a value that a Go within 1 us of a
+threshold evaluation decides. Each stops the writer with an error, so a
+case moves its read rather than losing the check.
 
 Front-end link files
 --------------------
@@ -108,7 +124,42 @@ RESET  set (*data* 1) or clear (*data* 0) the bits *addr* of the RESET
        register by a write
 UNLOCK after *mask* ns, hold the lock output of PLL *addr* (0 datapath, 1
        modem link) low for *data* ns, while the next lines go on
+DMA    read *data* back-to-back 16-beat bursts from window address *addr*
+       and compare every word with capture image *mask* (0: the bursts
+       must be refused and read zeros)
+CR     direct capture read of *addr*, whose stream *data* is the one that
+       CAPTURE_PAGE selects, compared with capture image *mask* (0: refused)
+IRQ    ``host_irq`` must be at level *data* when the line starts
+BOARD  after *mask* ns, hold ``rst_n`` low for *data* ns, while the next lines
+       go on
 ====== ======================================================================
+
+A DMA burst is the host model's 16-beat read with ``host_cs_n`` high for a
+single edge after its last beat, so that the next address phase follows at
+once. The testbench prints the bus cycles of every burst and, for two or
+more served bursts, the throughput from the end of the first to the end of
+the last, which must reach 150 MB/s. The first burst is left out because it
+waits for the read-ahead FIFO to fill after the freeze.
+
+The image gives each lane a range of trigger ticks. A lane whose trigger
+entry is its own switch has exactly one, and a lane that the model places
+by time has 65. The window word of stream *s*, sample *n* and half *h* is
+the entry of lane *c* = *s* / 2 at tick *T* - PRE + *n*, where *T* is the
+trigger tick. Every word read from an image must fit one tick *T* of each
+lane's range, and TRIGGER_TICK of the lane, which the first DMA or CR line
+of the image reads, must be that tick. The content and TRIGGER_TICK are
+therefore reported apart. ``+trace_host`` prints every word read.
+
+Capture images
+--------------
+
+``capture<k>.txt`` holds one frozen capture, numbered from 1 in the order
+the host lines first read it. It begins with ``pre <PRE>``. Each lane then
+has a line ``lane <c> <low> <high> <first> <count>`` followed by *count*
+lines of two entries, of streams 2c and 2c + 1, for the ticks *first*
+onwards. ``xxxxxxxx`` marks an entry that the model does not determine,
+one written before the arm that began the capture's writing, and every
+window word taken from it is counted and reported by the testbench.
 
 Expected output
 ---------------
@@ -152,7 +203,9 @@ Checks
 
 A case passes when every check below holds and the testbench ends on its
 own. It prints ``PASS <case>`` or ``FAIL <case>`` and exits non-zero on any
-failure, after the first 40 errors with their sample, frame and time.
+failure, after the first 40 errors with their sample, frame and time. A case
+listed as ``tb/top/<case>`` in ``tests/known_failures.txt`` is reported as
+``MISS`` while it fails and fails the run once it passes.
 
 ==================== ==============================================================
 Check                Condition
@@ -171,6 +224,18 @@ Latency drift        per segment and branch, the means over windows of 512 point
                      within one sample of each other, and every point under 80 us
 Host reads           every R and POLL as the case gives it, and no error of the bus
                      model
+DMA and direct reads the words of each lane fitting one trigger tick of its range,
+                     TRIGGER_TICK equal to that tick, throughput at least 150 MB/s
+Interrupt pin        ``host_irq`` at every IRQ line as given
+Refused in reset     every access that lies wholly inside ``dp_rst`` to anything
+                     but RESET, BUS_STATUS and CAPTURE_PAGE reads 0, and the next
+                     read of BUS_STATUS shows bit 0. The same holds after a DMA
+                     or CR line with image 0. A case places a register access
+                     between a ``dp_rst`` and a DMA line, because the first
+                     burst after a PLL unlock with the bus clock stopped may
+                     still be served from the read-ahead FIFO.
+Modem link in reset  no frame ends more than 1 us after ``tx_rst`` rose while it
+                     is still asserted
 Files                every vector file present and every line parsed
 ==================== ==============================================================
 
@@ -261,13 +326,45 @@ go_multiwrite    eight updates whose writes straddle a lane boundary at     R5, 
                  spans of 150 to 1,200 samples, Go near mid-frame, Go and
                  Status polled, counters read
 dp_reset_unlock  datapath PLL unlock 15 ns into a write and into a read,    R4, L3
-                 accesses in the first cycle after each release
+                 accesses in the first cycle after each release, the
+                 frozen capture lost, DMA and direct reads refused
 dp_reset_host    RESET bit 2 right behind a write, a read refused during    R4, L3
-                 the reset, accesses in the first cycle after release
+                 the reset, accesses in the first cycle after release,
+                 DMA and direct reads refused, monitor counts restarted
 fe_reset_host    RESET bit 0 for 25 us while front end 0 is active, switch, R3, L3
-                 rejoin, an access in the first cycle after release
+                 rejoin, then RESET bit 1 likewise, each release followed
+                 at once by register, DMA and direct capture reads
 tx_reset         RESET bit 3 for 10 us and a 2 us link PLL unlock in        none
-                 mid-traffic, an access in the first cycle after release
+                 mid-traffic, register, DMA and direct reads at once after
+                 each release
+board_reset      ``rst_n`` low for 2 us in mid-traffic, register, DMA and   L3
+                 direct reads at once after the release, bus-side registers
+                 cleared
+quality_fade     25 dB fade of branch 0 while it is active, quality switch  R2
+                 on every lane, monitor alarms, readings and interrupts
+lockout_force    lockout of branch 0, then of branch 1, then a force to     R2
+                 branch 1 and its release
+capture_switch   manual switch on lane 1 triggers the capture, DMA bursts,  none
+                 direct reads, capture and monitor registers
+irq_sources      ``host_irq`` for a switch, a hit, a front-end loss, each   R3
+                 monitor alarm kind and a frozen capture, with enables and
+                 write-one-to-clear
+capture_sources  captures triggered by an SNR alarm and, re-armed, by a     none
+                 front-end loss, each read by DMA
+capture_collide  re-arm, switch and hit in one tick, DMA refused while      R5
+                 triggered and after a re-arm, non-sequential bursts,
+                 direct reads between bursts, writes to read-only ranges,
+                 shadow write with a commit pending
+================ ========================================================== ======
+
+The case below is long and runs only when named (``bash tb/top/run.sh
+dma_full``).
+
+================ ========================================================== ======
+Case             Scenario                                                   Covers
+================ ========================================================== ======
+dma_full         host-triggered capture read whole by 2,048 back-to-back    none
+                 DMA bursts, throughput printed
 ================ ========================================================== ======
 
 The case ``shipping_frame`` runs the shipping carrier frame of 2,048 samples

@@ -26,7 +26,7 @@ module tb_top
   logic        fe0_done, fe1_done, host_done;
   int          received [CARRIERS];
   logic [3:0]  domain_reset;
-  logic        dp_unlock, tx_unlock;
+  logic        dp_unlock, tx_unlock, board_reset;
 
   // ---- Front ends ----
 
@@ -86,7 +86,7 @@ module tb_top
     .host_ad    (host_ad),
     .host_wait  (host_wait),
     .host_irq   (host_irq),
-    .rst_n      (rst_n)
+    .rst_n      (rst_n && !board_reset)
   );
 
   // Domain resets inside the design, for triggers only
@@ -131,11 +131,22 @@ module tb_top
     u_host.read16(addr, data);
   endtask
 
+  // A DMA burst leaves CSn high for one edge only, so that the next burst's
+  // address phase follows at once. Returns the bus cycles it took.
+  task automatic bus_burst(logic [15:0] addr, output logic [15:0] data [16], output int cycles);
+    int first;
+    first = u_host.edges;
+    u_host.dma_burst(addr, data);
+    cycles = u_host.edges - first;
+  endtask
+
   tb_host_events u_events (
     .received     (received),
     .domain_reset (domain_reset),
+    .host_irq     (host_irq),
     .dp_unlock    (dp_unlock),
     .tx_unlock    (tx_unlock),
+    .board_reset  (board_reset),
     .done         (host_done)
   );
 
