@@ -33,8 +33,8 @@ READINGS = ("SNR", "POWER", "CLIP", "SAMPLES", "ERRORS", "LOSSES", "ALARM", "BLO
 
 THRESHOLDS_BASE = 0x0280
 THRESHOLDS = {
-    "SNR_LOW":    (THRESHOLDS_BASE + 0, 80,    0xFF),
-    "SNR_HYST":   (THRESHOLDS_BASE + 1, 8,     0xFF),
+    "SNR_LOW":    (THRESHOLDS_BASE + 0, 72,    0xFF),
+    "SNR_HYST":   (THRESHOLDS_BASE + 1, 4,     0xFF),
     "POWER_LOW":  (THRESHOLDS_BASE + 2, 64,    0xFFFF),
     "POWER_HIGH": (THRESHOLDS_BASE + 3, 16384, 0xFFFF),
     "POWER_HYST": (THRESHOLDS_BASE + 4, 16,    0xFFFF),
@@ -55,8 +55,8 @@ def history_address(branch, ring, record, word):
 
 @dataclass
 class Thresholds:
-    snr_low:    int = 80
-    snr_hyst:   int = 8
+    snr_low:    int = 72
+    snr_hyst:   int = 4
     power_low:  int = 64
     power_high: int = 16384
     power_hyst: int = 16
