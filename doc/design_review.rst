@@ -93,8 +93,11 @@ The findings of the first review are listed below.
      - major
      - Read-only DMA window, read committed at the registered address,
        fixed 16-beat bursts: 21 cycles per 32 bytes, 152.4 MB/s.
-     - Budget in the interface specification. The DMA engine is not built
-       yet, so no simulation covers it.
+     - ``tb/host``: 2,048 back-to-back bursts over a whole capture, every
+       burst after the first in 21 cycles, 152.4 MB/s
+       (``runs/2026-12-22-dma.md``). At the top level (``dma_full`` and the
+       capture cases of ``tb/top``) every burst took 22 cycles, 145.5 MB/s,
+       a listed miss.
    * - R7
      - Banks 4 and 8 have no clock-capable pin. The global network adds 3
        to 4 ns, and 6.2 ns of buffers and clock-to-out leave nothing of the
@@ -253,8 +256,8 @@ The review of the specification found the faults below.
      - major
      - Fixed-length 16-beat DMA bursts that need one idle edge: 21 cycles per
        32 bytes, 152.4 MB/s.
-     - Protocol and budget only. The DMA engine is not built, so nothing
-       simulates it
+     - ``tb/host`` at 21 cycles and 152.4 MB/s (``runs/2026-12-22-dma.md``);
+       the top-level cases measure 22 cycles, 145.5 MB/s, a listed miss
    * - F6
      - The host bus pins in bank 8 are sysCONFIG pins (CSN, CS1N, CSSPIN,
        DOUT, WRITEN, D0 to D7). In a master SPI boot the device would drive

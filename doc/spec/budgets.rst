@@ -162,8 +162,11 @@ bus carries 152.4 MB/s. The requirement's 150 MB/s allows 213.3 ns per
 burst, so the budget keeps 3.3 ns, a third of a cycle. The first beat cannot
 come earlier with the output stage that the pin routes need. The DMA engine
 fills the read-ahead FIFO from the capture RAMs on ``dp_clk``. It must keep
-ahead of the bus, and one 16-bit word per cycle (184 MB/s) does. The DMA
-engine is not built yet, so this budget has not been simulated.
+ahead of the bus, and one 16-bit word per cycle (184 MB/s) does. The host
+bridge's testbench reads a whole capture in back-to-back bursts at 21
+cycles each, 152.4 MB/s (``runs/2026-12-22-dma.md``). The top-level
+testbench measures 22 cycles per burst, 145.5 MB/s, which is listed as a
+miss.
 
 The bus clock runs only during an access (A), so the bus interface's read
 side of the read-ahead FIFO sees its clock stop between bursts. The I/O
@@ -201,7 +204,8 @@ design columns above are the plan's figures. The synthesis of the whole
 design at commit c8bd69a (yosys ``synth_ecp5 -nowidelut``, recorded with the
 full-size run) gives the figures below, in which a LUT4 counts as one LUT
 position and a CCU2C carry cell as two. The quality monitors, the capture
-and the DMA engine are not built yet.
+and the DMA engine were built later, and the room that the complete design
+takes is recorded in ``runs/2026-12-22-room.md``.
 
 ============================================ ========= ========== ===== ====
 Unit (all instances)                         LUT       Flip-flops EBR   MULT

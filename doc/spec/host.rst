@@ -365,11 +365,11 @@ host_rst alone                                  first access served, dp register
 =============================================== ==================================================
 
 Two monitors run through every test. One checks that ``host_wait`` changes
-only at a rising edge of the bus clock (11,750 changes). The other checks in
+only at a falling edge of the bus clock, where its I/O register launches it. The other checks in
 every ``dp_clk`` cycle that Go reads 0 only while no lane waits to load
 (159,757 cycles).
 
-All 3,432 checks pass, at commit 2d66fa7. The register file refused 72
+All 3,445 checks pass, at commit e430cf0. The register file refused 72
 requests, and the bus side left 55 requests raised. A single register read
 takes 13 cycles from the address edge to the data, a read of a bus-side
 register takes 7 and a direct capture read 12. A DMA burst takes 21 cycles
@@ -383,7 +383,7 @@ non-zero exit.
 ============================================= ====================================================
 Rule removed                                  Unit testbench
 ============================================= ====================================================
-WAIT from a rising-edge I/O register          5,422 errors, WAIT changed at falling edges
+WAIT from a rising-edge I/O register          5,424 errors, WAIT changed at rising edges
 MARGIN of 0 written as 1                      1 error, MARGIN read back 0
 ``loaded`` ignored in the pulse cycle         20 errors, Go cleared while every lane waited
 Go staged behind an unloaded manual request   6 errors, requests lost or repeated in 4 of 12
@@ -441,10 +441,9 @@ The tool reported 119.0 MHz for ``host_clk`` and 187.4 MHz for ``dp_clk``.
 It models neither the clock's route from its pin to the global buffer nor
 the output buffers, so the pin budgets are not taken from this run.
 
-Not built
----------
+Open points
+-----------
 
-The pin budgets are written in the host bus section of the interface, and
-the routed delays that they need are not taken yet. This includes the
-lower bound of 5.0 ns on ``t_clk + t_out`` that the one-cycle beats of a
-DMA burst need. The monitors are not yet on the unit port.
+The lower bound of 5.0 ns on ``t_clk + t_out`` that the one-cycle beats of a
+DMA burst need is met on the routed design of c4ab56a (see the host bus
+timing budgets) and is checked on every full-size run.
