@@ -3,23 +3,32 @@
 ## 1 Result
 
 With the branch quality monitors, the capture and the DMA engine in, the
-whole design packs to 70,796 of 83,640 combinational cells (84.6%, commit
-ed44080), against the room target of 80% (66,912 cells). The target is
-missed by 3,884 cells. The check `room` of the test command holds the pack
-log to it and is listed as a known miss.
+whole design packed to 70,796 of 83,640 combinational cells (84.6%, commit
+ed44080), against the room target of 80% (66,912 cells). The pipelining,
+the SNR figure's interpolated gain and the lane control's fixes that came
+after it brought the complete design to 74,735 cells (89.4%, commit
+802e7d5), 7,823 cells over the target. The check `room` of the test
+command holds the pack log to it and is listed as a known miss.
 
 ```
 Info:               DP16KD:     172/    208    82%
-Info:           MULT18X18D:     112/    156    71%
-Info:         TRELLIS_COMB:   70796/  83640    84%
-check_utilization: TRELLIS_COMB: 70,796 used of 83,640 (84.6%)
-check_utilization: FAIL
+Info:           MULT18X18D:     116/    156    74%
+Info:           TRELLIS_FF:   58494/  83640    69%
+Info:         TRELLIS_COMB:   74735/  83640    89%
 ```
+
+The added units and changes took the cells below, from the pack figures
+of the runs that made them, each against the main path of e2af501 or its
+predecessor in this table: the monitors 3,472, the capture and DMA engine
+1,579, the pipelining 1,634, the SNR figure about 1,800 (the remainder)
+and the lane control's fixes 1,057.
 
 | Commit | Content | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D |
 |---|---|---:|---:|---:|---:|
 | e2af501 | main path only | 65,210 (78.0%) | 52,805 | 136 | 96 |
 | ed44080 | with monitors, capture and DMA engine | 70,796 (84.6%) | 57,106 (synthesis) | 172 | 112 |
+| 039882e | and the pipelined switch, aligner, pacer and framer, and the SNR figure | 73,678 (88.1%) | 57,746 | 172 | 116 |
+| 802e7d5 | and the lane control's fixes (READY, weak pilots, index-domain decisions) | 74,735 (89.4%) | 58,494 | 172 | 116 |
 
 ## 2 Where the cells go
 
