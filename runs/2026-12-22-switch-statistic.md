@@ -41,12 +41,13 @@ RESULT PASS
 ```
 
 Both misses are timing steps just over 1/32 sample (0.03125) with both
-branches exactly at the floor. The one quality switch fewer is scenario
-748's, whose branches start the other way round. Scenario 678, which switched unaligned with a
+branches exactly at the floor. Scenario 678, which switched unaligned with a
 5.72-sample step in run 5, now switches aligned, because a pilot whose
 refinement is weaker than the detector's peak is no longer listed. Three
 scenarios (316, 528 and 748) started on branch 1, where the scenario's plan
-does not apply, and made no switch, as in the earlier runs.
+does not apply, and made no switch. Scenario 748 is a quality scenario,
+and run 6 counts one quality switch fewer than run 5. Which scenarios
+started on branch 1 in run 5 was not kept, so this was not compared.
 
 The model also printed the figures below, which come from the model alone.
 
