@@ -153,7 +153,7 @@ module host_bfm #(
     host_oe_n = 1'b1;
     host_we_n = 1'b1;
     driving   = 1'b0;
-    idle_cycles(2);
+    idle_cycles(turnaround);
 
     last_cycles = cycles;
     last_waits  = held;
