@@ -38,10 +38,16 @@ module host_dma
   // ---- Capture state ----
 
   // The start addresses are held in dp_clk from the freeze until the next
-  // arm or dp_rst, so they are read unsynchronized while FROZEN is seen.
-  // Words fetched in the edges before the bus side sees the capture leave
-  // FROZEN are dropped with the FIFO.
+  // arm or dp_rst, so they are copied unsynchronized at the edge at which
+  // FROZEN is first seen. Every read address is formed from the copy,
+  // because a dp_rst clears the start addresses two edges before the bus
+  // side sees FROZEN fall.
+  logic [10:0] frozen_start [CARRIERS];
+
   sync_bit u_sync_frozen (.clk(clk), .rst(1'b0), .d(frozen), .q(seen_frozen));
+
+  always_ff @(posedge clk)
+    if (!seen_frozen) frozen_start <= start;
 
   // ---- FIFO ----
 
@@ -126,7 +132,7 @@ module host_dma
     end else begin
       ram_read <= issue || direct_request;
       ram_sel  <= {stream, half};
-      ram_addr <= start[stream[2:1]] + sample;
+      ram_addr <= frozen_start[stream[2:1]] + sample;
     end
   end
 

@@ -944,6 +944,47 @@ module tb_host;
     u_host.write16(IRQ_STATUS, 16'h4001);
   endtask
 
+  // A dp_rst from the PLL swept over E0 to E5 of a direct read. The read
+  // must return the frozen capture's word or be refused, never a word
+  // addressed from the start addresses that the reset has cleared.
+  task automatic test_direct_against_reset();
+    logic [15:0] value, want;
+    logic        flag;
+    int          served, refused, delay_ps;
+    $display("[test] dp_rst from the PLL during a direct read");
+    served  = 0;
+    refused = 0;
+    u_host.write16(CAPTURE_PAGE, 16'h0002);
+    for (int step = 0; step < 25; step++) begin
+      take_capture(64);
+      u_host.write16(IRQ_STATUS, 16'h4000);
+      want = expected_word(2 * 4096 + 16'h122);
+      delay_ps = step * 2_500;
+      fork
+        u_host.read16(16'h7122, value);
+        begin
+          // E0 is half a period into the access
+          #(delay_ps);
+          pulse_dp_reset(40_000, 1'b0);
+        end
+      join
+      settle_after_reset();
+      read_error_flag(flag);
+      checks++;
+      if (flag) refused++; else served++;
+      if (!flag && value !== want) begin
+        $error("direct read with dp_rst %0d ps after E0 returned %04h, expected %04h",
+               delay_ps - 5_000, value, want);
+        errors++;
+      end else if (flag && value !== 16'h0000) begin
+        $error("refused direct read with dp_rst %0d ps after E0 returned %04h",
+               delay_ps - 5_000, value);
+        errors++;
+      end
+    end
+    $display("       %0d served from the frozen capture, %0d refused", served, refused);
+  endtask
+
   // Event pulses per dp_clk cycle, bit 0 first, for each front end
   localparam logic [11:0] CRC_PATTERN  [2] = '{12'b0000_0100_0101, 12'b0000_0111_0011};
   localparam logic [11:0] LOST_PATTERN [2] = '{12'b0001_0000_0100, 12'b0100_0100_0001};
@@ -1578,6 +1619,7 @@ module tb_host;
     test_rearm();
     test_dma_bus_reset();
     test_burst_against_capture();
+    test_direct_against_reset();
     test_status_registers();
     test_irq();
     test_units();
@@ -1599,7 +1641,7 @@ module tb_host;
   end
 
   initial begin
-    #(2_000_000_000);
+    #(5.0e9);
     $fatal(1, "tb_host timed out");
   end
 
