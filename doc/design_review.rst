@@ -325,13 +325,16 @@ The review of the specification found the faults below.
        E0). Bursts are safe, because a FIFO word is counted four edges
        after its address is formed.
      - minor
-     - Open. Copy the start addresses into ``host_clk`` registers at the
-       edge at which the bus side first sees FROZEN, and form every
-       capture read address from the copy. A read accepted on the old flag
-       then returns the word of the frozen capture, which the RAMs keep.
-     - Open. A ``tb/host`` case that sweeps a PLL ``dp_rst`` over E0 to
-       E5 of a direct read and accepts only the frozen capture's word or
-       a refusal.
+     - Fixed. The start addresses are copied into ``host_clk`` registers
+       at the edge at which the bus side first sees FROZEN, and every
+       capture read address is formed from the copy. A read accepted on
+       the old flag returns the word of the frozen capture, which the RAMs
+       keep.
+     - ``tb/host`` test "dp_rst from the PLL during a direct read", which
+       sweeps a PLL ``dp_rst`` over 25 offsets 2.5 ns apart from 5 ns
+       before E0 and accepts only the frozen capture's word or a refusal.
+       At 90fb4a8, 19 reads were served and 6 refused. Without the copy, 12
+       reads returned a wrong word.
    * - F14
      - At the reset thresholds (SNR_LOW 80, SNR_HYST 8) the SNR low alarm
        is lowered only at a figure of 88, but the averaged figure never

@@ -117,7 +117,10 @@ through a two-flop synchronizer. The flag stays low for at least four
 fall and a rise. The per-lane start addresses that the bus side needs to
 order the entries are held in ``dp_clk`` from the freeze until the next arm
 or ``dp_rst``, so they travel unsynchronized beside the flag, like the
-fields of the register handshake.
+fields of the register handshake. The bus side copies them into ``host_clk``
+registers at the edge at which it first sees FROZEN and forms every read
+address from the copy, because ``dp_rst`` clears them two edges before the
+bus side sees FROZEN fall.
 
 DMA engine
 ----------
@@ -138,10 +141,11 @@ five edges after the register file has carried out the arm (assumed host
 setting H6 and the access cycles), which is enough for the bus side to see
 the capture leave FROZEN before the next access begins. A ``dp_rst`` that
 comes from the PLL while the bus clock is stopped is seen only two edges
-into the next access. A burst decided at E1 of that access
-is still served from the FIFO, with words of the frozen capture, which the
-RAMs keep. A ``dp_rst`` through the RESET register is seen before the next
-access, because the clock runs on after the write.
+into the next access. A burst decided at E1 of that access is still served
+from the FIFO, with words of the frozen capture, which the RAMs keep, and a
+direct read accepted at E3 of that access returns the word of the frozen
+capture in the same way. A ``dp_rst`` through the RESET register is seen
+before the next access, because the clock runs on after the write.
 
 Capture implementation
 ----------------------
@@ -169,7 +173,8 @@ read is issued. The crossings of the capture are listed below.
 Signal                        From        To          Method
 ============================= =========== =========== ===============================
 FROZEN                        dp_clk      host_clk    two-flop synchronizer
-start addresses, 4 x 11 bits  dp_clk      host_clk    held while FROZEN
+start addresses, 4 x 11 bits  dp_clk      host_clk    held while FROZEN, copied when
+                                                      FROZEN is first seen
 entries                       dp_clk      host_clk    dual-clock block RAM, read only
                                                       while FROZEN is seen
 ============================= =========== =========== ===============================
