@@ -117,9 +117,11 @@ Direct capture access (``0x7000`` to ``0x7FFF``) and CAPTURE_PAGE are
 also served on the bus side, without a transfer. A direct read is decoded
 at E3 like a bus-side register and takes its word from the capture RAM's
 second port. Its beat is served at E8 and completes at E11, five edges
-after a bus-side register read. A direct read that the
-capture cannot serve because it is not FROZEN is refused at E3, with its
-beat complete at E6.
+after a bus-side register read. A direct read that the capture cannot
+serve because it is not FROZEN is refused at E3, with its beat complete at
+E6. A read accepted at E3 while a ``dp_rst`` is already under way still
+returns the word of the frozen capture, because the read address is formed
+from the start addresses that the bus side copied when it saw FROZEN.
 
 DMA bursts
 ----------
