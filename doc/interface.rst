@@ -153,11 +153,14 @@ Address Name             Type Reset   Content
 0x0084  CAPTURE_CAUSE    RO   0       bits 4:0 enabled sources seen in the trigger cycle, bits
                                       11:8 lanes whose SWITCH or HIT was among them
 0x0088  TRIGGER_TICK     RO   0       lane *c* at ``0x0088 + 2*c``: bits 15:0 of its trigger
-                                      tick, and bits 31:16 at the next address
+                                      tick, counted from the lane's start, and bits 31:16 at
+                                      the next address
 ======= ================ ==== ======= ===========================================================
 
 TRIGGER_TICK changes only at a trigger, so its two halves belong together
-when both are read while the capture is FROZEN.
+when both are read while the capture is FROZEN. A lane's tick 0 is its first
+tick after ``dp_rst`` with a VALID branch, and a trigger before that tick
+reads ``0xFFFFFFFF``.
 
 Front-end and transmitter status
 --------------------------------

@@ -25,6 +25,7 @@ WINDOW_BASE     = 0x8000
 DIRECT_BASE     = 0x7000
 STREAM_WORDS    = 0x1000
 SLACK           = 32                # ticks either side of a time-placed tick
+NOT_NUMBERED    = 0xFFFFFFFF        # TRIGGER_TICK of an entry before the lane's start
 
 IDLE, ARMED, TRIGGERED, FROZEN = range(4)
 
@@ -70,12 +71,34 @@ def word_position(window_offset):
 
 @dataclass
 class LaneTicks:
+    """Tick times and entries of one lane.
+
+    TRIGGER_TICK numbers the ticks from the lane's first entry with a VALID
+    branch, its start, because the idle ticks before it come at times that
+    the model does not place to the tick. A later start follows idle ticks
+    again, so the numbers of the ticks from it on are not determined.
+    """
     time:    np.ndarray              # (n,) s, tick time
     entries: np.ndarray              # (n, 2) uint32, streams 2c and 2c + 1
+    starts:  tuple = ()              # ticks of the lane's starts
+
+    def __post_init__(self):
+        valid = np.flatnonzero((np.asarray(self.entries[:, 0], dtype=np.int64) >> 25) & 3)
+        self.origin = int(valid[0]) if valid.size else None
+        later = [k for k in self.starts if self.origin is not None and k > self.origin]
+        self.renumbered = min(later) if later else None
 
     def first_at(self, time):
         """First tick whose entry is written at or after time."""
         return int(np.searchsorted(self.time, time, side="left"))
+
+    def number(self, tick):
+        """TRIGGER_TICK of the entry of a tick, None where not determined."""
+        if self.origin is None or tick < self.origin:
+            return NOT_NUMBERED
+        if self.renumbered is not None and tick >= self.renumbered:
+            return None
+        return tick - self.origin
 
 
 # ---- Results ----
@@ -113,6 +136,12 @@ class Freeze:
 
     def trigger_tick(self, c):
         return self.low[c] if self.low[c] == self.high[c] else None
+
+    def numbered(self, c):
+        """Whether TRIGGER_TICK numbers every tick of lane c's trigger range."""
+        lane = self.lanes[c]
+        return (lane.origin is not None and self.low[c] >= lane.origin
+                and (lane.renumbered is None or self.high[c] < lane.renumbered))
 
     def word(self, stream, n, half, trigger_ticks=None):
         """Window word with the given trigger ticks, the exact ones by default."""
@@ -158,9 +187,9 @@ class Capture:
         value = None if short is None else self.state | (8 if short else 0)
         self.timeline.set("CAPTURE_STATUS", time, value)
 
-    def _trigger_tick(self, c, time, tick):
-        low = None if tick is None else tick & 0xFFFF
-        high = None if tick is None else (tick >> 16) & 0xFFFF
+    def _trigger_tick(self, c, time, value):
+        low = None if value is None else value & 0xFFFF
+        high = None if value is None else (value >> 16) & 0xFFFF
         self.timeline.set(TRIGGER_TICK_BASE + 2 * c, time, low)
         self.timeline.set(TRIGGER_TICK_BASE + 2 * c + 1, time, high)
 
@@ -244,8 +273,8 @@ class Capture:
         self.state = TRIGGERED
         self._status(time, short_flag)
         self.timeline.set("CAPTURE_CAUSE", time, cause)
-        for c in range(LANES):
-            self._trigger_tick(c, time, low[c] if low[c] == high[c] else None)
+        for c, data in enumerate(self.lanes):
+            self._trigger_tick(c, time, data.number(low[c]) if low[c] == high[c] else None)
 
         ends = []
         for c, data in enumerate(self.lanes):

@@ -293,7 +293,8 @@ class TopModel:
             rotated = getattr(run["lane"], "rotated", ([], []))
             z = np.stack([np.concatenate(rotated[0]), np.concatenate(rotated[1])], axis=1)
             lanes.append(capture.LaneTicks(time=np.asarray(output.time, dtype=float),
-                                           entries=capture.entry_words(output.state, z)))
+                                           entries=capture.entry_words(output.state, z),
+                                           starts=tuple(tick for tick, _ in output.starts)))
         for branch in range(2):
             for time in self.fe_losses(branch):
                 if begin <= time < end:
@@ -480,14 +481,22 @@ class TopModel:
 
 
 def write_images(directory, images):
-    """capture<k>.txt: per lane its trigger tick range and its entries."""
+    """capture<k>.txt: per lane its trigger tick range and its entries.
+
+    The ticks are given as TRIGGER_TICK numbers them.
+    """
     for number, freeze in enumerate(images, start=1):
         with open(os.path.join(directory, f"capture{number}.txt"), "w") as handle:
             handle.write(f"pre {freeze.pre}\n")
             for c in range(capture.LANES):
+                if not freeze.numbered(c):
+                    raise receiver.ModelError(
+                        f"capture {number}: the trigger range of lane {c} lies before its "
+                        f"start or after a restart, where the model cannot number TRIGGER_TICK")
+                origin = freeze.lanes[c].origin
                 rows = freeze.entries(c)
-                handle.write(f"lane {c} {freeze.low[c]} {freeze.high[c]} {freeze.first(c)} "
-                             f"{len(rows)}\n")
+                handle.write(f"lane {c} {freeze.low[c] - origin} {freeze.high[c] - origin} "
+                             f"{freeze.first(c) - origin} {len(rows)}\n")
                 for pair in rows:
                     handle.write(" ".join("xxxxxxxx" if v is None else f"{v:08x}"
                                           for v in pair) + "\n")

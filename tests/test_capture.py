@@ -14,13 +14,20 @@ PERIOD = 1.0 / 45e6
 TICKS = 12_000
 
 
-def lanes(count=TICKS, offsets=(0.0, 0.3, 0.6, 0.9)):
+START = (0, 40, 90, 130)           # first tick with a VALID branch per lane
+VALID = 1 << 25
+
+
+def lanes(count=TICKS, offsets=(0.0, 0.3, 0.6, 0.9), starts=START, restarts=None):
     result = []
     for c, offset in enumerate(offsets):
         ticks = np.arange(count)
-        entries = np.stack([(c << 28) | (0 << 27) | ticks, (c << 28) | (1 << 27) | ticks],
-                           axis=1).astype(np.uint32)
-        result.append(LaneTicks(time=(ticks + offset) * PERIOD, entries=entries))
+        valid = np.where(ticks >= starts[c], VALID, 0)
+        entries = np.stack([(c << 28) | (0 << 27) | valid | ticks,
+                            (c << 28) | (1 << 27) | valid | ticks], axis=1).astype(np.uint32)
+        later = () if restarts is None else (restarts[c],)
+        result.append(LaneTicks(time=(ticks + offset) * PERIOD, entries=entries,
+                                starts=(starts[c],) + later))
     return result
 
 
@@ -66,7 +73,7 @@ def test_switch_trigger_entry_and_freeze():
     unit.event(switch_tick * PERIOD, SOURCE_SWITCH, lane=2, tick=switch_tick)
     assert state(unit, switch_tick * PERIOD) == TRIGGERED
     assert unit.timeline.at("CAPTURE_CAUSE", 1.0) == SOURCE_SWITCH | (1 << 10)
-    assert unit.timeline.at(capture.TRIGGER_TICK_BASE + 4, 1.0) == switch_tick
+    assert unit.timeline.at(capture.TRIGGER_TICK_BASE + 4, 1.0) == switch_tick - START[2]
     unit.finish()
     freeze = unit.freezes[0]
     assert freeze.low[2] == freeze.high[2] == switch_tick
@@ -75,7 +82,7 @@ def test_switch_trigger_entry_and_freeze():
     assert state(unit, freeze.time) == FROZEN
     # Sample n of a stream is entry n - PRE after the trigger entry
     assert freeze.word(5, 0, 0) == (switch_tick - 100) & 0xFFFF
-    assert freeze.word(5, 100, 1) == ((2 << 28) | (1 << 27) | switch_tick) >> 16
+    assert freeze.word(5, 100, 1) == ((2 << 28) | (1 << 27) | VALID | switch_tick) >> 16
     assert freeze.word(5, 2047, 0) == (switch_tick - 100 + 2047) & 0xFFFF
     assert freeze.word(0, 0, 0) is None
     ticks = [freeze.low[0] + 3, switch_tick, freeze.low[0], freeze.low[0]]
@@ -151,6 +158,40 @@ def test_rearm_after_freeze_leaves_older_entries_unknown():
     assert second.short
     assert second.word(0, 0, 0, [5010] * 4) is None
     assert second.word(0, 2 * 16 + 2 * SLACK, 0, [5010] * 4) is not None
+
+
+def test_trigger_tick_counts_from_the_first_valid_entry():
+    unit = Capture(lanes())
+    unit.control(1e-6, 1)
+    unit.write_triggers(SOURCE_SWITCH)
+    unit.event(6000 * PERIOD, SOURCE_SWITCH, lane=3, tick=6000)
+    assert unit.timeline.at(capture.TRIGGER_TICK_BASE + 6, 1.0) == 6000 - START[3]
+    assert unit.timeline.at(capture.TRIGGER_TICK_BASE + 7, 1.0) == 0
+    unit.finish()
+    assert all(unit.freezes[0].numbered(c) for c in range(4))
+
+
+def test_trigger_before_the_start_reads_all_ones():
+    unit = Capture(lanes(starts=(0, 40, 9000, 130)))
+    unit.control(1e-6, 1)
+    unit.write_triggers(SOURCE_SWITCH)
+    unit.event(3000 * PERIOD, SOURCE_SWITCH, lane=2, tick=3000)
+    assert unit.timeline.at(capture.TRIGGER_TICK_BASE + 4, 1.0) == 0xFFFF
+    assert unit.timeline.at(capture.TRIGGER_TICK_BASE + 5, 1.0) == 0xFFFF
+    unit.finish()
+    assert not unit.freezes[0].numbered(2)
+
+
+def test_trigger_after_a_restart_is_not_determined():
+    unit = Capture(lanes(restarts=(20000, 5000, 20000, 20000)))
+    unit.control(1e-6, 1)
+    unit.write_triggers(SOURCE_SWITCH)
+    unit.event(6000 * PERIOD, SOURCE_SWITCH, lane=1, tick=6000)
+    assert unit.timeline.at(capture.TRIGGER_TICK_BASE + 2, 1.0) is None
+    unit.finish()
+    freeze = unit.freezes[0]
+    assert not freeze.numbered(1)
+    assert freeze.numbered(0)
 
 
 @pytest.mark.parametrize("pre", [0, 2047])

@@ -27,8 +27,15 @@ LOST. Each lane writes its own entries at its own ticks into a circular
 buffer of 2,048 entries per stream, held in four DP16KD per stream (32 in
 all).
 
-Each lane also counts its ticks from the release of ``dp_rst``, in 32 bits.
-The first tick after the release is tick 0, as in the model.
+Each lane also numbers its ticks, in 32 bits, from its start. Tick 0 is the
+first tick after the release of ``dp_rst`` whose state word shows a VALID
+branch, and the idle ticks before it are not numbered. Their count depends
+on the phases of the front-end and datapath clocks, whereas every tick from
+the start on is one step of the aligner, so a tick number counts the
+aligner's steps since the start and is the same in the design and in the
+model. A lane that loses both branches and starts again keeps counting
+through its idle ticks, so its later numbers are exact in the design but
+are not given by the model.
 
 The lane presents both entries of a tick, with a strobe, in the cycle after
 its decision, which is the cycle in which it forms the output word. Its
@@ -56,7 +63,8 @@ the cycle of the arm is still written under the earlier state and belongs
 to the earlier capture. In ARMED the capture takes the first
 trigger. For each lane *c* the trigger entry is the first entry that the
 lane writes in or after the cycle in which the trigger reaches the capture,
-and its tick number is kept in TRIGGER_TICK. A switch or HIT of lane *c*
+and its tick number is kept in TRIGGER_TICK, or ``0xFFFFFFFF`` if the lane
+had not started. A switch or HIT of lane *c*
 reaches the capture in the cycle in which lane *c* writes the entry of the
 switching tick, so that tick is the trigger entry of lane *c*.
 

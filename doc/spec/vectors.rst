@@ -157,7 +157,9 @@ Capture images
 the host lines first read it. It begins with ``pre <PRE>``. Each lane then
 has a line ``lane <c> <low> <high> <first> <count>`` followed by *count*
 lines of two entries, of streams 2c and 2c + 1, for the ticks *first*
-onwards. ``xxxxxxxx`` marks an entry that the model does not determine,
+onwards. The ticks are numbered as TRIGGER_TICK numbers them, from the
+lane's start, and the model refuses an image whose trigger range lies before
+the start or after a second start of a lane. ``xxxxxxxx`` marks an entry that the model does not determine,
 one written before the arm that began the capture's writing, and every
 window word taken from it is counted and reported by the testbench.
 

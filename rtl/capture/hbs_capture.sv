@@ -114,6 +114,8 @@ module hbs_capture
 
   logic [10:0] pre;
   logic [31:0] tick         [CARRIERS];
+  logic [31:0] entry_tick   [CARRIERS];
+  logic [3:0]  numbered, entry_numbered;
   logic [31:0] trigger_tick [CARRIERS];
   logic [10:0] write_addr   [CARRIERS];
   logic [10:0] left         [CARRIERS];
@@ -125,6 +127,15 @@ module hbs_capture
     for (int c = 0; c < CARRIERS; c++)
       write_en[c] = entry_valid[c] && (state == ARMED || state == TRIGGERED) && !stopped[c];
 
+  // Ticks are numbered from the lane's first entry with a VALID branch,
+  // because the count of idle ticks before its start depends on clock
+  // phases. An earlier entry is numbered all ones.
+  always_comb
+    for (int c = 0; c < CARRIERS; c++) begin
+      entry_numbered[c] = numbered[c] || entry_word[c][0][26:25] != 2'b00;
+      entry_tick[c]     = entry_numbered[c] ? tick[c] : '1;
+    end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       pre       <= 11'd1024;
@@ -132,6 +143,7 @@ module hbs_capture
       triggered <= '0;
       stopped   <= '0;
       short_pre <= 1'b0;
+      numbered  <= '0;
       for (int c = 0; c < CARRIERS; c++) begin
         tick[c]         <= '0;
         trigger_tick[c] <= '0;
@@ -140,7 +152,10 @@ module hbs_capture
       end
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
-        if (entry_valid[c]) tick[c] <= tick[c] + 32'd1;
+        if (entry_valid[c] && entry_numbered[c]) begin
+          tick[c]     <= tick[c] + 32'd1;
+          numbered[c] <= 1'b1;
+        end
         if (write_en[c])    write_addr[c] <= write_addr[c] + 11'd1;
       end
 
@@ -157,7 +172,7 @@ module hbs_capture
       end else begin
         for (int c = 0; c < CARRIERS; c++) begin
           if (write_en[c] && !triggered[c] && (fire || pending[c])) begin
-            trigger_tick[c] <= tick[c];
+            trigger_tick[c] <= entry_tick[c];
             left[c]         <= LAST_ENTRY - pre;
             triggered[c]    <= 1'b1;
             pending[c]      <= 1'b0;

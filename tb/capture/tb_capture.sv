@@ -83,6 +83,10 @@ module tb_capture;
   // Lane c offers an entry every 2 or 3 cycles, at random. Entry k of
   // stream s is {s, 0xA, k[23:0]}, and the cycle of every entry is kept.
   // A switch, HIT or alarm of a lane is offered with one of its entries.
+  // After every reset lane c first offers UNSTARTED[c] entries without a VALID
+  // branch, {s, 0x8, k[23:0]}, which TRIGGER_TICK leaves unnumbered.
+  localparam int UNSTARTED [CARRIERS] = '{0, 7, 1300, 50000};
+
   int   ticks       [CARRIERS];
   int   gap         [CARRIERS];
   int   entry_cycle [CARRIERS][$];
@@ -91,7 +95,11 @@ module tb_capture;
   int   event_tick  [CARRIERS];
 
   function automatic logic [31:0] entry_of(int stream, int k);
-    return {4'(stream), 4'hA, 24'(k)};
+    return {4'(stream), k < UNSTARTED[stream / 2] ? 4'h8 : 4'hA, 24'(k)};
+  endfunction
+
+  function automatic logic [31:0] tick_number(int c, int k);
+    return k < UNSTARTED[c] ? 32'hFFFF_FFFF : 32'(k - UNSTARTED[c]);
   endfunction
 
   always @(negedge clk) begin
@@ -249,7 +257,8 @@ module tb_capture;
       short_pre  = short_pre || written < pre;
       reg_read(15'(TICK + 2 * c), low);
       reg_read(15'(TICK + 2 * c + 1), high);
-      expect_equal($sformatf("TRIGGER_TICK of lane %0d", c), {high, low}, trigger[c]);
+      expect_equal($sformatf("TRIGGER_TICK of lane %0d", c), {high, low},
+                   tick_number(c, trigger[c]));
     end
     reg_read(STATUS, value);
     expect_equal("short pre-trigger flag", value[3], short_pre);
