@@ -213,7 +213,10 @@ random, with the switch, HIT, front-end loss and alarm inputs, and carries
 out register accesses on the unit port. It keeps the cycle of every entry,
 derives the trigger entry of each lane from the rules above, and reads all
 eight streams in sample order through the second port after every freeze.
-Its tests are listed below, and all 181 checks pass at commit bcbb17d.
+After every reset, lanes 1 to 3 first offer 7, 1,300 and 50,000 entries
+without a VALID branch, so TRIGGER_TICK is checked before and after a
+lane's start. Its tests are listed below, and all 181 checks pass at commit
+10a2242.
 
 ============================================== =================================================
 Test                                           Result
@@ -230,10 +233,12 @@ arm while TRIGGERED                            ARMED again, short flag cleared
 arm and host trigger in one write, PRE 300     TRIGGERED at once, CAUSE 0x0010, short flag,
                                                streams right
 ``dp_rst`` while FROZEN                        IDLE, flag dropped, CAPTURE_PRE at reset, 64
-                                               entries unchanged, ticks counted from 0 again
+                                               entries unchanged, ticks numbered again from
+                                               each lane's start
 ============================================== =================================================
 
 The testbench was seen to fail with the trigger entry taken only from a
 pending trigger (the capture never froze, 43,764 errors), with the short
 pre-trigger flag inverted (7 errors), and with the CAPTURE_PRE write decode
-inverted (planted fault F012, 93,294 errors).
+inverted (planted fault F012, 93,294 errors). At commit 10a2242 it was seen
+to fail with every entry numbered, as before that commit (18 errors).
