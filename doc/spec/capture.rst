@@ -27,8 +27,15 @@ LOST. Each lane writes its own entries at its own ticks into a circular
 buffer of 2,048 entries per stream, held in four DP16KD per stream (32 in
 all).
 
-Each lane also counts its ticks from the release of ``dp_rst``, in 32 bits.
-The first tick after the release is tick 0, as in the model.
+Each lane also numbers its ticks, in 32 bits, from its start. Tick 0 is the
+first tick after the release of ``dp_rst`` whose state word shows a VALID
+branch, and the idle ticks before it are not numbered. Their count depends
+on the phases of the front-end and datapath clocks, whereas every tick from
+the start on is one step of the aligner, so a tick number counts the
+aligner's steps since the start and is the same in the design and in the
+model. A lane that loses both branches and starts again keeps counting
+through its idle ticks, so its later numbers are exact in the design but
+are not given by the model.
 
 The lane presents both entries of a tick, with a strobe, in the cycle after
 its decision, which is the cycle in which it forms the output word. Its
@@ -56,7 +63,8 @@ the cycle of the arm is still written under the earlier state and belongs
 to the earlier capture. In ARMED the capture takes the first
 trigger. For each lane *c* the trigger entry is the first entry that the
 lane writes in or after the cycle in which the trigger reaches the capture,
-and its tick number is kept in TRIGGER_TICK. A switch or HIT of lane *c*
+and its tick number is kept in TRIGGER_TICK, or ``0xFFFFFFFF`` if the lane
+had not started. A switch or HIT of lane *c*
 reaches the capture in the cycle in which lane *c* writes the entry of the
 switching tick, so that tick is the trigger entry of lane *c*.
 
@@ -117,7 +125,10 @@ through a two-flop synchronizer. The flag stays low for at least four
 fall and a rise. The per-lane start addresses that the bus side needs to
 order the entries are held in ``dp_clk`` from the freeze until the next arm
 or ``dp_rst``, so they travel unsynchronized beside the flag, like the
-fields of the register handshake.
+fields of the register handshake. The bus side copies them into ``host_clk``
+registers at the edge at which it first sees FROZEN and forms every read
+address from the copy, because ``dp_rst`` clears them two edges before the
+bus side sees FROZEN fall.
 
 DMA engine
 ----------
@@ -138,10 +149,11 @@ five edges after the register file has carried out the arm (assumed host
 setting H6 and the access cycles), which is enough for the bus side to see
 the capture leave FROZEN before the next access begins. A ``dp_rst`` that
 comes from the PLL while the bus clock is stopped is seen only two edges
-into the next access. A burst decided at E1 of that access
-is still served from the FIFO, with words of the frozen capture, which the
-RAMs keep. A ``dp_rst`` through the RESET register is seen before the next
-access, because the clock runs on after the write.
+into the next access. A burst decided at E1 of that access is still served
+from the FIFO, with words of the frozen capture, which the RAMs keep, and a
+direct read accepted at E3 of that access returns the word of the frozen
+capture in the same way. A ``dp_rst`` through the RESET register is seen
+before the next access, because the clock runs on after the write.
 
 Capture implementation
 ----------------------
@@ -169,7 +181,8 @@ read is issued. The crossings of the capture are listed below.
 Signal                        From        To          Method
 ============================= =========== =========== ===============================
 FROZEN                        dp_clk      host_clk    two-flop synchronizer
-start addresses, 4 x 11 bits  dp_clk      host_clk    held while FROZEN
+start addresses, 4 x 11 bits  dp_clk      host_clk    held while FROZEN, copied when
+                                                      FROZEN is first seen
 entries                       dp_clk      host_clk    dual-clock block RAM, read only
                                                       while FROZEN is seen
 ============================= =========== =========== ===============================
@@ -200,7 +213,10 @@ random, with the switch, HIT, front-end loss and alarm inputs, and carries
 out register accesses on the unit port. It keeps the cycle of every entry,
 derives the trigger entry of each lane from the rules above, and reads all
 eight streams in sample order through the second port after every freeze.
-Its tests are listed below, and all 181 checks pass at commit bcbb17d.
+After every reset, lanes 1 to 3 first offer 7, 1,300 and 50,000 entries
+without a VALID branch, so TRIGGER_TICK is checked before and after a
+lane's start. Its tests are listed below, and all 181 checks pass at commit
+10a2242.
 
 ============================================== =================================================
 Test                                           Result
@@ -217,10 +233,12 @@ arm while TRIGGERED                            ARMED again, short flag cleared
 arm and host trigger in one write, PRE 300     TRIGGERED at once, CAUSE 0x0010, short flag,
                                                streams right
 ``dp_rst`` while FROZEN                        IDLE, flag dropped, CAPTURE_PRE at reset, 64
-                                               entries unchanged, ticks counted from 0 again
+                                               entries unchanged, ticks numbered again from
+                                               each lane's start
 ============================================== =================================================
 
 The testbench was seen to fail with the trigger entry taken only from a
 pending trigger (the capture never froze, 43,764 errors), with the short
 pre-trigger flag inverted (7 errors), and with the CAPTURE_PRE write decode
-inverted (planted fault F012, 93,294 errors).
+inverted (planted fault F012, 93,294 errors). At commit 10a2242 it was seen
+to fail with every entry numbered, as before that commit (18 errors).
