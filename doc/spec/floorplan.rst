@@ -27,8 +27,12 @@ Lane   Tile columns Branch 0 (aligner and buffer)    Lane control
 
 A branch uses 10 multipliers and 13 block RAMs (eight buffer banks, four
 coefficient RAMs and the sine table), and the lane control uses 4
-multipliers and 5 block RAMs. Within a row, a unit's blocks are spread
-evenly over the band's sites.
+multipliers and 5 block RAMs. The lane's two monitors take their 4
+multipliers and their history RAM in the lane control's rows, and the
+eight capture memories of the lane's two streams take block RAM row 82 of
+the band, between the lane that writes them and the host bus pins at the
+bottom edge. Within a row, a unit's blocks are spread evenly over the
+band's sites.
 
 Every sample crosses the die once between the front ends and the lanes.
 The lane's intake pops the FIFO from registers beside it and carries the

@@ -85,11 +85,28 @@ capture lane, in place of a count of written entries, a count of entries
 left and a compare with PRE, took 100 cells off the capture. The design is
 now at 79.9%, 123 cells below 80%, and the monitors are not in yet.
 
-## 4 Not checked
+## 4 Top level
 
-The return delay of 7.0 ns is the testbench's own figure. The routed
-`t_clk + t_out` of the AD pins was not taken, and its lower bound of 5.0 ns
-for the one-cycle beats of a burst is not yet in the pin budgets. The
-top-level testbench does not read the capture, and the monitors' alarm
-rises reach the capture as constant 0. Nothing was placed and routed for
-the whole design in this run.
+The top-level case `dma_full` reads a whole capture through the
+testbench's host bus model, 2,048 back-to-back bursts, and compares every
+word with the model. At first every burst took 22 cycles (145.5 MB/s),
+also in this unit testbench, which then timed out: a merge had left the
+host model's access task with two edges of CSn high after every access,
+where H6 allows one after a burst. With the task's turnaround restored, the
+case passes on 10a2242:
+
+```
+host: DMA 2048 bursts, first 21 cycles, 152.4 MB/s after the first (150.0 needed)
+```
+
+The capture cases of the CI set (`capture_switch`, `capture_collide`,
+`capture_sources` and the reset cases) print the same 21 cycles and 152.4
+MB/s on 6b381cb.
+
+## 5 Not checked
+
+The host model's return delay is now 8.0 ns, the figure of the host bus
+budgets from the routed design of c4ab56a, where the outputs reach the host
+7.1 to 9.2 ns after its edge; the routed budgets check the 5.0 ns lower
+bound of the one-cycle beats. Nothing was placed and routed for the whole
+design in this run.
