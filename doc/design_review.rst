@@ -370,7 +370,10 @@ The review of the specification found the faults below.
        control).
      - minor
      - The section now says that only the quality reads 0 and that the
-       figure follows the median and average of ``lane_snr``.
+       figure follows the median and average of ``lane_snr``. The model of
+       the monitors takes the figure and the quality at every take of
+       ``lane_snr``, 386 ticks after each frame boundary, as the design
+       does.
      - Open. ``tb/monitor`` drives the figure freely, so nothing checks
        it. A ``tb/lane`` case that reads the monitor's SNR across one and
        two unmeasured pilots would.

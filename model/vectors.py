@@ -16,6 +16,7 @@ import time
 import numpy as np
 
 from model import capture, cases, channel, linkframe, monitor, receiver
+from model.lane import SNR_TAKE
 
 ROOT        = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUT_DIR     = os.path.join(ROOT, "build", "vectors")
@@ -131,11 +132,18 @@ HOST_ORDERED    = set(monitor.THRESHOLDS) | {"CAPTURE_PRE", "CAPTURE_TRIGGERS", 
                                              "CAPTURE_PAGE"}
 
 
-def monitor_snr(lane, branch, tick, measured):
-    """The lane's averaged SNR figure of a branch at an SNR update, 0 if not measured."""
-    if not measured:
-        return 0
-    return int(lane.snr[branch].at([tick])[0])
+def snr_updates(run, branch):
+    """SNR updates of a branch: the lane's SNR unit takes the control's quality
+    SNR_TAKE ticks after every frame boundary, decided or not, and the monitor
+    sees the quality taken and the new average a tick later."""
+    control = run["control"].inner
+    updates = []
+    for boundary in control.frame_boundaries:
+        take = boundary + SNR_TAKE
+        quality = int(control.quality[branch].at([take])[0])
+        snr = int(run["lane"].snr[branch].at([take + 1])[0])
+        updates.append((take + 1, quality, snr))
+    return updates
 
 
 def tick_time(output, tick):
@@ -270,10 +278,9 @@ class TopModel:
                 for branch, _, close in getattr(run["lane"], "windows", []):
                     if branch == x and close < last:
                         events.append((close, monitor.LOSS, None))
-                for tick, measured, quality in run["control"].decisions:
+                for tick, quality, snr in snr_updates(run, x):
                     if tick < len(output.time):
-                        snr = monitor_snr(run["lane"], x, tick, measured[x])
-                        events.append((tick_time(output, tick), monitor.UPDATE, (snr, quality[x])))
+                        events.append((tick_time(output, tick), monitor.UPDATE, (snr, quality)))
                 unit = monitor.Monitor(self.case.carrier_frame, m, timeline=self.readings[m],
                                        history=self.history[c])
                 unit.reset(begin)
