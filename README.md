@@ -46,6 +46,8 @@ Other targets:
 | `make model` | the Murphi model of the host register handshake (outside CI, needs the Debian package rumur) |
 | `python3 -m model.stats --events 1000` | the switch statistic (outside CI, 25 to 60 minutes on 15 cores) |
 | `python3 -m model.vectors all` | the top-level test vectors from `tests/cases/` |
+| `bash tb/top/run.sh shipping_frame` | the top-level case with the shipping 2,048-sample carrier frame (outside CI) |
+| `bash tb/top/run.sh dma_full` | a whole capture read by back-to-back DMA bursts, compared with the model, with the throughput printed (outside CI) |
 
 `build/` is a scratch folder. Every result in it is rebuilt from committed
 files by the targets above. Stages are redone when the content of their
@@ -58,19 +60,22 @@ commit of the design it was made on.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Residual step at a switch | 1/32 sample and 1 degree on 99% of events at or above the floor | 99.84% of 1,242 switches inside the bar, p99 0.0211 sample and 0.641 degree, all 189 quality scenarios switch, result PASS (model of f858748) | `runs/2026-12-21-switch-statistic.md`, run 5 |
+| Residual step at a switch | 1/32 sample and 1 degree on 99% of events at or above the floor | 99.84% of 1,241 switches at or above the floor inside the bar, p99 0.0215 sample and 0.593 degree, no unaligned switch, result PASS (model of 802e7d5) | `runs/2026-12-22-switch-statistic.md` |
 | Pilot SNR floor | fixed in the model first | 20 dB Es/N0 on each branch | specification, Pilot SNR floor |
-| Latency | under 80 us, constant within one sample | 58.28 us to the output tick at the shipping DELAY in the model; latency window spreads of 0.06 to 0.62 sample in the top-level cases, across switches | statistic run 5; `runs/2026-12-21-latency-drift.md` |
-| Output matches the model | sample for sample | 12 of 12 top-level cases pass, every sample and state word on all four carriers and the latency check (46ca346) | `tb/top/run.sh all` |
-| Lane RTL against the lane model | word for word | 11 of 11 co-simulation cases, up to 118,770 words each (46ca346) | `tb/lane/run.sh` |
-| Lane control RTL against its model | command for command | 8 of 8 recorded cases and 927 measurement vectors, 0 mismatches (46ca346) | `tb/lane_control/run.sh` |
-| Unit testbenches | pass | front end, FIFO, transmitter, host (974 checks), pacer, intake (four seeds of 100,000 words, three broken copies caught) all pass | `tb/*/run.sh` |
+| Quality switching | no switch between equal branches, switches above the floor | no quality switch between aligned branches of equal SNR (20, 25 and 30 dB, 100 kHz apart) in 10,000 carrier frames each; in the statistic's fades 0 of 39 quality switches came while the active branch was at or above the floor (model of c5780bd) | `runs/2026-12-22-snr.md` |
+| Latency | under 80 us, constant within one sample | 58.28 us to the output tick at the shipping DELAY in the model; latency window spreads of 0.06 to 0.62 sample in the top-level cases, across switches | statistic run 5 of 2026-12-21; `runs/2026-12-21-latency-drift.md` |
+| Output matches the model | sample for sample | 19 of 19 top-level cases pass (f13707f): every sample and state word on all four carriers, the latency check, model-valued monitor, history, capture and interrupt-pin reads, and the capture read by DMA bursts and direct reads; the long cases `shipping_frame` (2,048-sample frame, 065e09a) and `dma_full` (10a2242) pass outside CI (6b381cb unless named) | `tb/top/run.sh all` |
+| Lane RTL against the lane model | word for word | 12 of 12 co-simulation cases, every word and every change of the averaged SNR, up to 118,770 words each (e0d965f) | `tb/lane/run.sh` |
+| Lane control RTL against its model | command for command | 12 of 12 recorded cases and 743 measurement vectors, 0 mismatches, six broken copies caught (e0d965f) | `tb/lane_control/run.sh` |
+| Unit testbenches | pass | front end, FIFO, transmitter, pacer, intake, monitor (three cases against a reference from the specification), capture (181 checks) and host bridge (3,445 checks) all pass | `tb/*/run.sh` |
+| DMA burst reads | 150 Mbyte/s with read-ahead | 21 cycles per 16-beat burst, 152.4 MB/s over a whole capture (2,048 bursts) in the host bridge testbench with the assumed host settings; the same at the top level, where `dma_full` reads a whole capture in 2,048 back-to-back bursts and compares every word with the model (21 cycles each, 152.4 MB/s, 10a2242) | `runs/2026-12-22-dma.md` |
 | Host register handshake | model-checked | 1,019,329 states, no error | `make model` |
-| Out-of-context timing, a third above each clock | 122 MHz on dp_clk, 200 MHz on fe_sclk and tx_sclk, 133 MHz on host_clk | met by fe_core, tx_core, host_bus, host_regs (seed 1 on a51876f), the lane datapath units (pacer 122.7 and 123.8 MHz on c8bd69a), lane_control (137.8 to 144.8 MHz on seeds 1 to 4, c15c53d), lane_aligner (142.7 and 141.4 MHz, e91a72b) and lane_intake (350.6 MHz, 501a322) | `runs/2026-12-21-tx-ooc.md`, `runs/2026-12-21-lane-datapath-ooc.md`, `runs/2026-12-21-area.md`, `runs/2026-12-21-floorplan.md` |
-| Fit | the whole design on the LFE5U-85F | pack 65,210 of 83,640 combinational cells (78.0%), 52,805 flip-flops, 136 of 208 DP16KD, 96 of 156 MULT18X18D (e2af501) | `runs/2026-12-21-floorplan.md` |
-| Full-size place and route | every clock met with real I/O | routed and packed into a bitstream on the committed seed of e2af501: dp_clk 87.29 MHz (FAIL), host_clk 100.02, tx_sclk 146.89 (FAIL), fe0_sclk 174.61, fe1_sclk 192.12, the 300 MHz edge clocks and ref_fabric pass, no hold violation; 13b1081 routed on three of four seeds (dp_clk 80.0 to 85.4 MHz) | `runs/2026-12-21-floorplan.md` |
+| Host bus pin budgets | met from routed delays, host figures marked | WAIT, read data and inputs pass on the routed design of c4ab56a with a clock tree of 0 to 3.358 ns (tree delay assumed, not modelled by the tools) | `runs/2026-12-22-host-budget.md` |
+| Out-of-context timing, a third above each clock | 122 MHz on dp_clk, 200 MHz on fe_sclk and tx_sclk, 133 MHz on host_clk | met on two seeds by the pipelined switch (168.2 and 161.4 MHz), aligner (161.9 and 157.7), pacer (149.0 and 151.4), framer (257.9 and 245.9 at 200), lane_measure (155.1 and 146.5), lane_snr (172.1 and 169.9), lane_monitor (168.1 and 161.6), hbs_capture (154.3 and 157.2; 166.1 and 172.4 on host_clk), host_dma (227.4 and 225.7) and host_bus (149.0 and 156.7); lane_control 139.3 MHz on seed 1 of 31d0043; the whole lane misses on seed 2 (119.8 MHz) | `runs/2026-12-22-pipelining.md`, `runs/2026-12-22-snr.md`, `runs/2026-12-22-dma.md`, monitor section of the specification |
+| Room | at most 80% of the combinational cells with every unit in | 74,735 of 83,640 (89.4%), 58,494 flip-flops, 172 of 208 DP16KD, 116 of 156 MULT18X18D (802e7d5), FAIL | `runs/2026-12-22-room.md` |
+| Full-size place and route | every clock met with real I/O | the complete design did not route: run A (ed44080, one seed) was stopped at router2 iteration 665 with 840 overused wires, run B (039882e, four seeds) at iterations 367 to 453 with 1,989 to 3,174; placement estimates of dp_clk 70.9 to 79.3 MHz. The main path alone (5953200) routed on seed 1 with dp_clk 87.24 MHz (FAIL), host_clk 99.68 (FAIL, half-cycle I/O model), tx_sclk 193.80, fe0_sclk 173.34, fe1_sclk 169.98, no hold violation | `runs/2026-12-22-complete-design.md` |
 | Pins | every port on its pin and standard | 52 port bits placed by the pin plan, checked by `flow/check_pins.py` | `make test` |
-| CI | green, about 20 minutes | 24 passed, 0 failed, no known misses; 616 s on a clean clone of 46ca346 with an empty HOME (model tests 242 passed and 2 expected failures) | `.ci/run` |
+| CI | green, about 20 minutes | 30 passed, 0 failed, 1 known miss (`room`); 1,013 s on a clean clone of 6b381cb with an empty HOME (model and flow tests 330 passed and 1 expected failure) | `.ci/run` |
 
 ## Known issues
 
@@ -78,86 +83,69 @@ Each item is open, with its reason. The checks that fail because of them
 are listed in `tests/known_failures.txt` or marked as expected failures in
 the tests, and still run.
 
-1. dp_clk misses 92 MHz at full size. The whole design routes and packs
-   into a bitstream, and dp_clk reaches 87.3 MHz on the committed seed of
-   e2af501 (`runs/2026-12-21-floorplan.md`). The attempts recorded there
-   are the free placement of c8bd69a (43.5 MHz estimated, never routed),
-   the floorplan with the aligner, intake and reset changes (75.6 to
-   81.1 MHz on three seeds of 4519c45), the reset copies and the FIFO
-   conversion (71.9 to 84.0 MHz on three seeds of 0495184 and 80.0 to
-   85.4 MHz on three seeds of 13b1081), and registers kept apart across
-   lanes (87.3 MHz on e2af501). The worst path is now the switch's
-   selection, from an aligner's valid flag through seven LUT levels to the
-   chosen sample. Each unit meets 122 MHz out of context, but in the full
-   device a lane spreads over a band of about 30 by 95 tiles, and most of
-   each worst path (62 to 95%) is routing. Next: registers on the unit
-   boundaries inside a lane (the aligners' flags to the switch, the
-   correlator to the control), the aligner's position loop over two
-   cycles, and regions for the units inside each band.
-2. The quality estimate scatters. Its gain table is derived for pilot
-   positions within half a sample, while the lane allows about 0.8, so a
-   single 30 dB pilot at 100 kHz can read as low as 12 dB, and two aligned
-   branches at 25 dB read 12 dB or more apart on 3.3% of pilot pairs (a
-   model test of branches above the floor is marked as an expected
-   failure). Quality switches come near the bottom of a fade (median true
-   SNR 12.5 dB).
-3. The start and the pairing of pilots are decided in the branch index
-   domain (review finding F4), but write events still reach the model a
-   link frame at a time and the RTL cycle by cycle, so a branch 1 start
-   event within a link frame of a branch 0 decision could be taken
-   differently, and no case aims at it. Each top-level case draws one
-   pilot phase in CI. The 2,048-sample case `shipping_frame` runs outside
-   CI (`tb/top/run.sh shipping_frame`). With `CASE_DRAW=2`, `glitch_clock`
-   fails: after a three-pulse glitch the receiver model restarts branch 0
-   one link frame earlier than the design, and a pilot at the search's fill
-   time is found by the model and rejected by the RTL
-   (`runs/2026-12-22-lane-control.md`, section 6).
-4. A returning branch is READY 39.3 carrier frames (1.79 ms) after its
+1. The complete design does not fit the room target. With the monitors,
+   the capture and the DMA engine in, it packs to 74,735 of 83,640
+   combinational cells (89.4%, 802e7d5) against 80%; the check `room` is a
+   listed miss. The cells per unit and the candidates (one refinement and
+   one measurement for two lanes now that the pilot decisions are taken in
+   the index domain, the aligners' sums in the DSP adders) are in
+   `runs/2026-12-22-room.md`; none is built.
+2. The complete design has not routed. Run A (ed44080, 84.6%) was stopped
+   at router2 iteration 665 with 840 overused wires, and run B (039882e,
+   88.1%, four seeds) at iterations 367 to 453 with 1,989 to 3,174
+   (`runs/2026-12-22-complete-design.md`). The cause is the room of item 1.
+   The main path alone (5953200, 79.9%) routed with dp_clk at 87.24 MHz
+   against 92 MHz, its worst path from a lane intake through the writer
+   into the pilot search (`runs/2026-12-22-pipelining.md`). dp_clk has
+   missed 92 MHz on every routed run since the first
+   (`runs/2026-12-21-floorplan.md`). router2 is also slow where it
+   converges (16 to 40 minutes).
+3. Quality switches still come late in a fade. The per-pilot figure no
+   longer depends on the pilot's position or carrier offset, and the
+   averaged figure makes no switch between equal branches, but the figure
+   stops at 20 dB and MARGIN is 3 dB, so the active branch must read 17 dB
+   or less before a switch, and the average lags a fade of 23 dB/ms by
+   about 0.7 ms. In the statistic's fades 0 of 39 quality switches came
+   while the active branch was still at or above the floor
+   (`runs/2026-12-22-snr.md`). The model test of two branches above the
+   floor stays an expected failure (it reads 67 where it asks for more
+   than 68).
+4. The start and the pairing of pilots are decided in the branch index
+   domain (review finding F4), but write events reach the model a link
+   frame at a time and the RTL cycle by cycle, so a branch 1 start event
+   within a link frame of a branch 0 decision could be taken differently,
+   and no case aims at it. Each top-level case draws one pilot phase in
+   CI. With `CASE_DRAW=2`, `glitch_clock` fails: after a three-pulse glitch
+   the receiver model restarts branch 0 one link frame earlier than the
+   design (`runs/2026-12-22-lane-control.md`, section 6).
+5. A returning branch is READY 39.3 carrier frames (1.79 ms) after its
    first written frame, up to 43.3 in the model's returns, more than the 16
-   frames that were planned (specification, lane control, Rejoin time;
-   `runs/2026-12-22-lane-control.md`).
-5. Not built yet: the branch quality monitors, the switch-event capture,
-    the DMA engine and its read-ahead FIFO, and the combining mode. The DMA
-    window reads 0 and flags an error.
-6. The host bus pin budgets (WAIT and read data) are written from assumed
-    host figures and have not been checked against routed delays. WAIT may
-    not close without a faster clock path. nextpnr times the bus's output
-    and enable registers in the I/O cells on the rising edge, although the
-    configuration clocks them on the falling edge (CLKOMUX INV), so the
-    fabric-to-I/O paths, which have a whole cycle, are reported against
-    half a cycle. host_clk's reported figure (97.6 to 107.1 MHz over the
-    routed seeds) comes from such a path; the timing check still takes
-    the reported figure.
-7. Release checks not yet run: full-length Verilator runs, the gate-level
-    smoke test, the four-state Icarus run and line coverage. Four seeds
-    have been run, but no clock crossing has been bounded in the routed
-    delays yet.
-8. Weak spots of the checks: the lane control's recorded cases do not
-    reach a timing error between its two lock bounds, nor a wrap constant
-    off by one (covered only by a SAT proof in the run record), nor the
-    loop's alias step, and they do not notice a wrong number of list pops.
-    The search's carry chains are instantiated cells, proved equal to the
-    plain sums only against the tool's own cell model, and the simulations
-    run the plain sums. The lane control harness does not clear the
-    samples of a skipped frame, so a CRC hole after the first wrap of the
-    index space would read stale samples as valid. No top-level case
-    drives quality, manual or lockout switching, the interrupt pin or
-    2,048-sample frames. The floorplan script edits the netlist before
-    placement (the reset's logic inputs moved to per-lane copies of its
-    last stage), which no simulation sees; the copies load on the same
-    edge, but that equality rests on the RTL and the script, not on a
-    check of the placed netlist. The pilot search's sample stores still
-    carry their collision bypass, because an assertion probe found a read
-    and a write meeting at address 0 after reset.
-9. Thin margins: the pacer meets 122 MHz out of context by 0.6% and 1.5%
-    only, and the measurement ends at most 258 cycles after its start,
-    with no room left to pipeline the CORDIC further.
-10. tx_sclk misses 150 MHz on some seeds (146.9 MHz on the committed seed
-    of e2af501, 139.6 and 144.8 MHz on two seeds of 13b1081). The worst
-    path runs from the framer's group register to its stage LUT RAM, with
-    4.5 to 5.1 ns of routing over 13 to 15 tiles in the transmitter's
-    corner. host_clk passes on the committed seed by 0.02 MHz.
-11. router2 converges slowly and not on every seed: 267 to 763 iterations
-    (16 to 40 minutes of router2) where it converged, and seed 3 of
-    0495184 and seed 4 of 13b1081 were stopped at iterations 906 and 846
-    with 57 and 35 overused wires.
+   frames that were planned. The specification gives it as the rejoin
+   time (lane control, Rejoin time).
+6. The host bus budgets pass on routed delays, but the clock tree's delay
+   is not modelled by nextpnr or the Trellis database and is assumed to be
+   0 to 1.5 ns (the budgets hold up to 3.358 ns), the I/O buffer figures
+   are the Trellis database's for side I/O cells, and the WE input
+   register was placed 41 columns from its pin. nextpnr times the
+   falling-edge output registers against half a cycle, so host_clk reads
+   99.68 to 100.02 MHz on the routed runs; the timing check takes the
+   reported figure.
+7. Not built: the combining mode, which is a field upgrade after the
+   release.
+8. Release checks not yet run: the gate-level smoke test, the four-state
+   Icarus run, line coverage and the clock crossings bounded in routed
+   delays. The long top-level cases `shipping_frame` (2,048-sample carrier
+   frame) and `dma_full` (a whole capture by DMA) run outside CI.
+9. Weak spots of the checks. The reset copies are still a netlist edit of
+   the floorplan script; it is checked structurally (check `resets`) but no
+   simulation runs the placed netlist. A wrap constant off by one is still
+   caught by no recorded case, and a wrong number of list pops by none. No
+   top-level case reads a monitor register while its block closes, or meets
+   a Go with a block close or an interrupt event with its clearing write in
+   one cycle, and a burst cut short by the host is not driven. The
+   monitor's SNR reading across unmeasured pilots (review finding F15) is
+   checked by no case. The equivalence proofs of the pipelining are not
+   committed. The pilot search's sample stores still carry their collision
+   bypass. The lane control's weak-pilot rule rejected 2 of 3,118 true
+   pilots at 10 to 30 dB in a study, and its pilot list is safe by argument
+   for DELAY of 512 or more, not by a check.
