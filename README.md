@@ -64,7 +64,7 @@ commit of the design it was made on.
 | Pilot SNR floor | fixed in the model first | 20 dB Es/N0 on each branch | specification, Pilot SNR floor |
 | Quality switching | no switch between equal branches, switches above the floor | no quality switch between aligned branches of equal SNR (20, 25 and 30 dB, 100 kHz apart) in 10,000 carrier frames each; in the statistic's fades 0 of 39 quality switches came while the active branch was at or above the floor (model of c5780bd) | `runs/2026-12-22-snr.md` |
 | Latency | under 80 us, constant within one sample | 58.28 us to the output tick at the shipping DELAY in the model; latency window spreads of 0.06 to 0.62 sample in the top-level cases, across switches | statistic run 5 of 2026-12-21; `runs/2026-12-21-latency-drift.md` |
-| Output matches the model | sample for sample | 19 of 19 top-level cases pass (f13707f): every sample and state word on all four carriers, the latency check, model-valued monitor, history, capture and interrupt-pin reads, and the capture read by DMA bursts and direct reads; the long cases `shipping_frame` (2,048-sample frame, 065e09a) and `dma_full` (10a2242) pass outside CI (6b381cb unless named) | `tb/top/run.sh all` |
+| Output matches the model | sample for sample | 19 of 19 top-level cases pass (f13707f, and in CI on 0c9ed90): every sample and state word on all four carriers, the latency check, model-valued monitor, history, capture and interrupt-pin reads, and the capture read by DMA bursts and direct reads; the long cases `shipping_frame` (2,048-sample frame, 065e09a) and `dma_full` (10a2242) pass outside CI (6b381cb unless named) | `tb/top/run.sh all` |
 | Lane RTL against the lane model | word for word | 12 of 12 co-simulation cases, every word and every change of the averaged SNR, up to 118,770 words each (e0d965f) | `tb/lane/run.sh` |
 | Lane control RTL against its model | command for command | 12 of 12 recorded cases and 743 measurement vectors, 0 mismatches, six broken copies caught (e0d965f) | `tb/lane_control/run.sh` |
 | Unit testbenches | pass | front end, FIFO, transmitter, pacer, intake, monitor (three cases against a reference from the specification), capture (181 checks) and host bridge (3,445 checks) all pass | `tb/*/run.sh` |
@@ -75,7 +75,7 @@ commit of the design it was made on.
 | Room | at most 80% of the combinational cells with every unit in | 74,735 of 83,640 (89.4%), 58,494 flip-flops, 172 of 208 DP16KD, 116 of 156 MULT18X18D (802e7d5), FAIL | `runs/2026-12-22-room.md` |
 | Full-size place and route | every clock met with real I/O | the complete design did not route: run A (ed44080, one seed) was stopped at router2 iteration 665 with 840 overused wires, run B (039882e, four seeds) at iterations 367 to 453 with 1,989 to 3,174; placement estimates of dp_clk 70.9 to 79.3 MHz. The main path alone (5953200) routed on seed 1 with dp_clk 87.24 MHz (FAIL), host_clk 99.68 (FAIL, half-cycle I/O model), tx_sclk 193.80, fe0_sclk 173.34, fe1_sclk 169.98, no hold violation | `runs/2026-12-22-complete-design.md` |
 | Pins | every port on its pin and standard | 52 port bits placed by the pin plan, checked by `flow/check_pins.py` | `make test` |
-| CI | green, about 20 minutes | 30 passed, 0 failed, 1 known miss (`room`); 1,013 s on a clean clone of 6b381cb with an empty HOME (model and flow tests 330 passed and 1 expected failure) | `.ci/run` |
+| CI | green, about 20 minutes | 30 passed, 0 failed, 1 known miss (`room`); 803 s on a clean clone of 0c9ed90 with an empty HOME, the top-level set 19 of 19 (model and flow tests 330 passed and 1 expected failure) | `.ci/run` |
 
 ## Known issues
 
