@@ -224,9 +224,8 @@ def _branch(table, default_snr, index):
             raise CaseError(f"{place}: steps must come in time order")
         if not 0.0 <= step.delay <= 16.0:
             raise CaseError(f"{place}: delay {step.delay} outside 0 to 16 samples")
-        change = step.delay - previous
-        if change == 0.0 or change != round(change):
-            raise CaseError(f"{place}: a step of {change} samples is not a whole sample")
+        if step.delay == previous:
+            raise CaseError(f"{place}: the delay does not change")
         config.delay_steps.append(step)
         previous = step.delay
     if abs(config.ppm) > channel.CLOCK_LIMIT_PPM:

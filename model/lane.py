@@ -365,7 +365,7 @@ class Lane:
             self.start = None
 
         # Start taken at the first tick that the fill allows
-        if self.start is not None and self._idle():
+        if self.start is not None and self._start_free():
             start_tick = self._start_tick(k0, k1)
             if start_tick is not None and start_tick < k1:
                 if start_tick > k0:
@@ -395,15 +395,15 @@ class Lane:
             z[:, x], valid[:, x], up[:, x], lim[:, x], aligned[:, x] = self._branch(
                 x, ticks, times, p[:, x], theta[:, x], flags[x])
 
-        active, lost, word, sent, delay = self._switch(ticks, times, p, z, valid,
-                                                       ~aligned.any(axis=1))
+        active, lost, word, sent, delay, allowed = self._switch(ticks, times, p, z, valid,
+                                                                ~aligned.any(axis=1))
 
         # Fill estimate of the active branch
         read = p[np.arange(n), active] >> FRAC_BITS
         fill = np.mod(lim[np.arange(n), active] - read, INDEX_MOD).astype(float)
 
         block = TickBlock(k0=k0, z=z, valid=valid, up=up, active=active, lost=lost,
-                          read_index=p >> FRAC_BITS, delay=delay)
+                          read_index=p >> FRAC_BITS, delay=delay, allowed=allowed)
         for item in self.ctl.on_ticks(block):
             self._accept(item, k1)
 
@@ -412,8 +412,16 @@ class Lane:
             self.last_period = float(times[-1] - times[-2])
         return dict(time=times, word=word, sent=sent, fill=fill), k1
 
-    def _idle(self):
-        return not (self.aligners[0].set or self.aligners[1].set)
+    def _start_free(self):
+        """The start's branch is allowed and no alignment of an allowed branch is held.
+
+        A branch that the loaded set locks out can keep its alignment for
+        good, so it does not hold a start back, and the start drops it.
+        """
+        x = self.start.branch
+        locked = [bool((self.cfg.lockout >> y) & 1) for y in range(2)]
+        return (not locked[x] and not self.aligners[x].set
+                and (not self.aligners[1 - x].set or locked[1 - x]))
 
     def _accept(self, item, block_end):
         earliest = block_end + TICK_LAG
@@ -447,6 +455,7 @@ class Lane:
 
         if self.start_tick == k0:
             branch = self.start.branch
+            self.start.taken = True
             self.aligners[branch] = Aligner(p=(self.start.index % INDEX_MOD) << FRAC_BITS)
             flags[branch].append((k0, True))
             flags[1 - branch].append((k0, False))
@@ -524,9 +533,19 @@ class Lane:
         frames = np.flatnonzero(epoch.end_u >= target)
         if frames.size == 0:
             return None
-        ready_time = epoch.frame_time[frames[0]]
-        wait = int(np.ceil((ready_time - self.last_time) / self.last_period)) - 1
-        return max(earliest, k0 + max(wait, 0))
+        tick = max(earliest, k0 + self._ticks_to(epoch.frame_time[frames[0]]))
+
+        # The fill must also stay within the samples written in the window.
+        # It grows past BUFFER_LEN with the write of index + BUFFER_LEN, and
+        # the request can then never be taken.
+        gone = np.flatnonzero(epoch.end_u > index_u + BUFFER_LEN)
+        if gone.size and tick >= k0 + self._ticks_to(epoch.frame_time[gone[0]]):
+            return None
+        return tick
+
+    def _ticks_to(self, time):
+        """Ticks from k0 to the first tick at or after time."""
+        return max(int(np.ceil((time - self.last_time) / self.last_period)) - 1, 0)
 
     # ---- writer and control input side ----
 
@@ -688,6 +707,7 @@ class Lane:
 
         active = np.zeros(n, dtype=np.int64)
         lost = np.zeros(n, dtype=bool)
+        allowed = np.ones((n, 2), dtype=bool)
         state = np.zeros(n, dtype=np.int64)
         enable = np.zeros(n, dtype=bool)
         delay = np.zeros(n, dtype=np.int64)
@@ -748,6 +768,7 @@ class Lane:
             lost[e:stop] = is_lost
             enable[e:stop] = cfg.enable
             delay[e:stop] = cfg.delay
+            allowed[e:stop] = [not (cfg.lockout >> x) & 1 for x in range(2)]
             state[e:stop] = word_state
             state[e] |= (SWITCH if switched else 0) | (HIT if hit else 0)
 
@@ -760,4 +781,4 @@ class Lane:
         word = ((state.astype(np.uint64) << 24)
                 | ((sample[:, 0] & 0xFFF).astype(np.uint64) << 12)
                 | (sample[:, 1] & 0xFFF).astype(np.uint64)).astype(np.uint32)
-        return active, lost, word, enable, delay
+        return active, lost, word, enable, delay, allowed

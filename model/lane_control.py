@@ -9,8 +9,8 @@ import numpy as np
 
 from model import signal
 from model.snr import ENERGY_FIRST, ENERGY_TICKS, quality_of
-from model.lane_if import (INDEX_MOD, FRAC_BITS, P_MOD, PILOT_LEN, TICK_LAG, Command,
-                           Start, Track)
+from model.lane_if import (BUFFER_LEN, INDEX_MOD, FRAC_BITS, P_MOD, PILOT_LEN, TICK_LAG,
+                           Command, Start, Track)
 
 # ---- Pilot reference ----
 
@@ -30,6 +30,7 @@ SEARCH_SHIFT  = 3                # the search works on 9-bit samples
 START_LEAD    = 256              # deciding sample to the decision's start event, samples
 START_BLOCK   = 16               # ticks a block at most while a start may be issued
 PILOT_DEPTH   = 8                # pilot list entries per branch
+WRITE_MEMORY  = 256              # write blocks kept per branch to place a start's end
 
 # ---- Output-side measurement ----
 
@@ -62,10 +63,14 @@ ALIAS_SHIFT   = 3
 READY_FRAMES  = 4
 MISS_FRAMES   = 4
 BAD_FRAMES    = 2
+STEP_FRAMES   = 3
 LOCK_TIMING   = 1024             # 1/32 sample
 LOCK_PHASE    = 1 << 25          # 2.8 degrees
 HOLD_TIMING   = 4096             # 1/8 sample
 HOLD_PHASE    = 1 << 26          # 5.6 degrees
+STEP_TIMING   = 1280             # 5/128 sample
+STEP_PHASE    = 1 << 25          # 2.8 degrees
+STEP_QUALITY  = 76               # 19 dB, the least pilot quality average that counts
 RETURN_SHIFT  = 8
 
 # ---- Acquisition states ----
@@ -333,6 +338,7 @@ class Branch:
         self.good = 0
         self.miss = 0
         self.bad = 0
+        self.off = 0                 # counted frames in a row outside the step bounds
         self.recover = False
         self.step_average = 0
         self.last_invalid = -(1 << 40)
@@ -373,6 +379,11 @@ class LaneControl:
         self.start_tick = None
         self.start_candidate = None
         self.start_issued = None
+        self.start_end = None        # (branch, index) whose write withdraws the start
+        self.start_allowed = (True, True)
+        self.allowed_before = (True, True)
+        self.allowed_tick = -(1 << 40)
+        self.written = [[], []]      # (tick, first index, last index) of recent blocks
         self.start_queue = []
         self.deciding = [False, False]
         self.outbox = []
@@ -390,6 +401,8 @@ class LaneControl:
         self.hist_lost = np.ones(size, dtype=bool)
         self.hist_read = np.zeros((size, 2), dtype=np.int64)
         self.hist_up = np.zeros((size, 2), dtype=bool)
+        self.hist_allowed = np.ones((size, 2), dtype=bool)
+        self.step_quality = 80 << 2  # average of the pair's lower pilot quality, 2 fraction bits
         self.hist_first = -size
         self.last_lost = True
         self.last_active = 0
@@ -417,6 +430,12 @@ class LaneControl:
             branch.start_event = None
 
         branch.lim = int(index[-1])
+        self.written[x] = (self.written[x] + [(block.tick, int(index[0]), int(index[-1]))])[
+            -WRITE_MEMORY:]
+        if (self.start_end is not None and self.start_end[0] == x
+                and self._covers(int(index[0]), int(index[-1]), self.start_end[1])):
+            self._queue_end(block.tick, x)
+
         for decided, pilot in branch.search.write(block.samples):
             branch.start_event = (decided + START_LEAD, pilot)
             self.start_queue.append((block.tick, x, "decided", None))
@@ -428,38 +447,71 @@ class LaneControl:
 
     # Write events take part in the start at their tick, so that the
     # outcome does not depend on how far ahead the writes were given. A
-    # pilot of branch 1 waits while branch 0 has a decision open.
+    # pilot of branch 1 waits while branch 0 has a decision open. The
+    # branches that a start may use are those that the set loaded at the
+    # last boundary allows, as the RTL has them for events after that
+    # boundary's tick lag.
     def _start_events(self, k):
-        self._release_candidate()
+        self._release_candidate(k)
         while self.start_queue and self.start_queue[0][0] <= k:
             tick, x, kind, pilot = self.start_queue.pop(0)
             if kind == "epoch":
                 self.deciding[x] = False
                 if self.start_issued is not None and self.start_issued.branch == x:
-                    self.start_issued = None
+                    self._withdraw_start()
                 if self.start_candidate is not None and self.start_candidate[0] == x:
                     self.start_candidate = None
             elif kind == "decided":
                 self.deciding[x] = True
+            elif kind == "end":
+                if self.start_issued is pilot and not pilot.taken:
+                    self._withdraw_start()
             else:
                 self.deciding[x] = False
-                if (pilot is not None and self.want_start and self.start_issued is None
-                        and tick > self.arm_tick + TICK_LAG):
+                allowed = (self.start_allowed if tick > self.allowed_tick + TICK_LAG
+                           else self.allowed_before)
+                if (pilot is not None and allowed[x] and self.want_start
+                        and self.start_issued is None and tick > self.arm_tick + TICK_LAG):
                     if x == 0:
-                        self._issue_start(0, pilot)
+                        self._issue_start(0, pilot, tick)
                     elif self.start_candidate is None:
                         self.start_candidate = (1, pilot)
-            self._release_candidate()
+            self._release_candidate(k)
 
-    def _release_candidate(self):
+    def _release_candidate(self, k):
         if (self.start_candidate is not None and self.start_issued is None
                 and not self.deciding[0]):
-            self._issue_start(1, self.start_candidate[1])
+            self._issue_start(1, self.start_candidate[1], k)
 
-    def _issue_start(self, x, index):
+    def _issue_start(self, x, index, tick):
         self.start_candidate = None
         self.start_issued = Start(branch=x, index=index)
         self.outbox.append(self.start_issued)
+
+        # A request whose fill has passed the written samples can never be
+        # taken, so the write of its index + BUFFER_LEN withdraws it. That
+        # write may have been given already.
+        self.start_end = (x, (index + BUFFER_LEN) % INDEX_MOD)
+        for written, first, last in self.written[x]:
+            if written >= tick and self._covers(first, last, self.start_end[1]):
+                self._queue_end(written, x)
+                break
+
+    def _withdraw_start(self):
+        self.start_issued = None
+        self.start_end = None
+
+    @staticmethod
+    def _covers(first, last, index):
+        return (index - first) % INDEX_MOD <= (last - first) % INDEX_MOD
+
+    def _queue_end(self, tick, x):
+        entry = (tick, x, "end", self.start_issued)
+        self.start_end = None
+        at = len(self.start_queue)
+        while at > 0 and self.start_queue[at - 1][0] > tick:
+            at -= 1
+        self.start_queue.insert(at, entry)
 
     # ---- tick side ----
 
@@ -482,9 +534,11 @@ class LaneControl:
         n = block.n
         size = len(self.hist_active)
         keep = size - n
+        allowed = block.allowed if block.allowed is not None else np.ones((n, 2), dtype=bool)
         for name, values in (("hist_z", block.z), ("hist_valid", block.valid),
                              ("hist_active", block.active), ("hist_lost", block.lost),
-                             ("hist_read", block.read_index), ("hist_up", block.up)):
+                             ("hist_read", block.read_index), ("hist_up", block.up),
+                             ("hist_allowed", allowed)):
             store = getattr(self, name)
             values = np.asarray(values)
             if n >= size:
@@ -575,7 +629,7 @@ class LaneControl:
                 self._started(k, active)
             self.want_start = False
             self.start_candidate = None
-            self.start_issued = None
+            self._withdraw_start()
         elif not lost and active != before_active:
             old = self.branches[before_active]
             if not self.ready[active].at(k):
@@ -592,6 +646,7 @@ class LaneControl:
                 old.count = 0
                 old.good = 0
                 old.bad = 0
+                old.off = 0
                 old.recover = False
                 old.step_average = 0
             self.branches[active].state = TRACK
@@ -601,6 +656,10 @@ class LaneControl:
             self.boundary = k
             self.next_boundary = None
             self.set_checked = False
+        if k == self.boundary:
+            self.allowed_before = self.start_allowed
+            self.start_allowed = tuple(bool(v) for v in self._at("hist_allowed", k))
+            self.allowed_tick = k
         if (k == self.boundary and self._at("hist_lost", k) and not self.want_start
                 and self.start_issued is None):
             self.want_start = True
@@ -817,6 +876,7 @@ class LaneControl:
         standby.count = 0
         standby.good = 0
         standby.bad = 0
+        standby.off = 0
         standby.recover = False
         self.aligned = False
 
@@ -829,6 +889,8 @@ class LaneControl:
     def _loop(self, k, b, standby, active_meas, standby_meas):
         if active_meas is None or standby_meas is None:
             return 0, 0, 0, 0
+        low = min(active_meas.quality, standby_meas.quality)
+        self.step_quality += ((low << 2) - self.step_quality) >> 2
         if not (active_meas.found and standby_meas.found):
             if not standby_meas.found:
                 standby.miss += 1
@@ -891,9 +953,13 @@ class LaneControl:
         inside_lock = (abs(timing) <= LOCK_TIMING and abs(phase) <= LOCK_PHASE
                        and abs(standby.step_average) < self.alias_limit // 2)
         inside_hold = abs(timing) <= HOLD_TIMING and abs(phase) <= HOLD_PHASE
+        # Only pilot pairs that read 19 dB or more on average tell a step of
+        # 5/128 sample from their noise, so other frames are not counted.
+        clear = self.step_quality >= STEP_QUALITY << 2
+        off = clear and not (abs(timing) <= STEP_TIMING and abs(phase) <= STEP_PHASE)
         if standby.recover and standby.last_invalid < b - 1:
             standby.recover = False
-            if inside_hold:
+            if inside_hold and not off:
                 self.aligned = standby.gear == READY_GEAR
             else:
                 self._relock(standby, RELOCK_STAGE)
@@ -907,7 +973,9 @@ class LaneControl:
                 self._shift_gear(standby)
         else:
             standby.bad = 0 if inside_hold else standby.bad + 1
-            if standby.bad >= BAD_FRAMES:
+            if clear:
+                standby.off = standby.off + 1 if off else 0
+            if standby.bad >= BAD_FRAMES or standby.off >= STEP_FRAMES:
                 self._relock(standby, RELOCK_STAGE)
             elif standby.gear < READY_GEAR:
                 standby.count += 1

@@ -52,12 +52,17 @@ class Start:
     That tick reads P = index << 40 with R, THETA and OMEGA zero, it is an
     output frame boundary, and the other branch loses its alignment.
 
-    The request is held while the control's start_issued is this object,
-    as start_valid is held in the RTL. The datapath drops it before its
-    next block once the control has withdrawn or replaced it.
+    The datapath takes it only while the loaded set allows its branch, its
+    branch's aligner holds no alignment and the other branch's aligner holds
+    none or is locked out, and while the fill is at most the samples written
+    in the window. The request is held while the control's start_issued is
+    this object, as start_valid is held in the RTL. The datapath drops it
+    before its next block once the control has withdrawn or replaced it,
+    and sets taken when it takes it.
     """
     branch: int
     index:  int
+    taken:  bool = False
 
 
 # ---- datapath to control ----
@@ -88,8 +93,9 @@ class TickBlock:
     k0 + n + TICK_LAG.
 
     active is the branch selected at the tick, after that tick's switch
-    decision. lost is set where neither branch was valid, and active then
-    keeps the last selected branch.
+    decision. lost is set where neither branch was selectable, and active
+    then keeps the last selected branch. allowed is set for a branch that
+    the set loaded at the tick does not lock out, all set when not given.
     """
     k0:         int
     z:          np.ndarray       # (n, 2, 2) int64: tick, branch, I/Q, 16-bit rotated samples
@@ -99,6 +105,7 @@ class TickBlock:
     lost:       np.ndarray       # (n,) bool
     read_index: np.ndarray       # (n, 2) int64, integer part of P
     delay:      np.ndarray       # (n,) int, loaded DELAY
+    allowed:    np.ndarray = None  # (n, 2) bool, branch not locked out by the loaded set
 
     @property
     def n(self):

@@ -25,18 +25,19 @@ def load(tmp_path, steps, **keys):
     return cases.load("step", directory=str(tmp_path))
 
 
-def test_whole_sample_steps_are_loaded(tmp_path):
-    case = load(tmp_path, [{"at_us": 50, "delay": 15.0}, {"at_us": 80, "delay": 13}],
+def test_steps_are_loaded(tmp_path):
+    case = load(tmp_path, [{"at_us": 50, "delay": 15.0}, {"at_us": 80, "delay": 13},
+                           {"at_us": 90, "delay": 13.1}],
                 residual_check=True)
     steps = case.channel.branches[1].delay_steps
-    assert [s.time for s in steps] == pytest.approx([50e-6, 80e-6])
-    assert [s.delay for s in steps] == [15.0, 13.0]
+    assert [s.time for s in steps] == pytest.approx([50e-6, 80e-6, 90e-6])
+    assert [s.delay for s in steps] == [15.0, 13.0, 13.1]
     assert case.residual_check
 
 
 @pytest.mark.parametrize("steps", [
-    [{"at_us": 50, "delay": 15.5}],
     [{"at_us": 50, "delay": 16.0}],
+    [{"at_us": 50, "delay": 15.0}, {"at_us": 60, "delay": 15.0}],
     [{"at_us": 50, "delay": 17.0}],
     [{"at_us": 50, "delay": 15.0}, {"at_us": 40, "delay": 14.0}],
     [{"at_us": 50}],

@@ -135,6 +135,13 @@ has not. A start event with a found pilot offers that pilot to the start,
 and one whose refinement was rejected only closes the decision. Start
 events up to 8 ticks after the arming boundary are not taken.
 
+Only a branch that the loaded set allows can start the lane. The control
+takes the datapath's ``allowed`` bits of each boundary tick (the inverse of
+the loaded LOCKOUT) and applies them to start events more than 8 ticks
+after that boundary, as it does the arming. A start event of a branch that
+they lock out counts as one that brings no pilot. A lockout loaded between
+two boundaries therefore reaches the start at the second one.
+
 A pilot of branch 0 is issued as the start at its event. A pilot of branch
 1 is issued at its event unless a decision of branch 0 is open then, in
 which case it waits for that decision's event and is issued only if that
@@ -146,10 +153,20 @@ withdraws it. The event comes at most 455 samples after the pilot's first
 sample (*n_d* is at most 199 after it), so a start on it is issued before
 its fill reaches the smallest DELAY of 512. A branch 1 pilot that waits for
 a rejected decision of branch 0 can be issued later, and is then taken at
-once with a fill above DELAY. When the lane
-leaves LOST on the start's branch, that branch becomes TRACK with R and
-OMEGA zero, the other branch goes to SEARCH and the next boundary follows
-the start (see `Frame boundary`_). A lane that leaves LOST without a start keeps its state.
+once with a fill above DELAY.
+
+A request that is still not taken when its branch writes the sample at
+index + 3,072 (``BUFFER_LEN``) can never be taken, and that write withdraws
+it. The next allowed pilot is then issued. A LOST lane with an allowed branch
+up therefore waits at most for one boundary, the end of a request that was
+issued before it, one frame to that branch's next pilot and the pilot's
+fill to DELAY, unless an allowed branch that holds its alignment becomes
+selectable first (lane switch, Start).
+
+When the lane leaves LOST on the start's branch, that branch becomes TRACK
+with R and OMEGA zero, the other branch goes to SEARCH and the next
+boundary follows the start (see `Frame boundary`_). A lane that leaves LOST
+without a start keeps its state.
 
 Integer alignment
 ~~~~~~~~~~~~~~~~~
@@ -394,9 +411,21 @@ LOCK at stage 1.
 
 A standby not found in 4 measured frames in a row returns to SEARCH. In
 TRACK, two frames in a row outside the hold bounds return it to LOCK gear
-0 at stage 3, the relock stage, and so does a first measurement after a
-hole that lies outside the hold bounds (see `READY and acquisition
-state`_). The first measured frame at stage 3 is a gear 0 frame without
+0 at stage 3, the relock stage, and so do three counted frames in a row
+outside the step bounds and a first measurement after a hole that lies
+outside the hold bounds or, counted, outside the step bounds (see `READY
+and acquisition state`_). The step bounds are \|tau\| <= 1280 (5/128
+sample) and \|phi\| <= 2^25. In every frame in which both branches are
+measured, the lane keeps an average *Q* of the lower of the two pilot
+qualities, with two fraction bits::
+
+    Q = Q + (((min(q_a, q_s) << 2) - Q) >>> 2),   Q = 320 after reset
+
+*Q* takes every such frame of a standby in LOCK or TRACK, found or not,
+and a frame is counted when *Q*, with that frame's pilots in it, is at
+least 304 (19 dB). Frames that are not counted, and frames in which a
+pilot is not found, leave the count of frames outside the step bounds as it
+is. The first measured frame at stage 3 is a gear 0 frame without
 rate and frequency terms, and the loop stage follows::
 
     p = tau << 25,  dR = 0,  theta = -phi,  dW = 0
@@ -467,8 +496,12 @@ set command                                      LOCK, gear 0, stage 0, READY cl
 standby enters gear 4                            READY
 hole: the standby was invalid since the last     READY cleared, recovery pending
 decision, or after the tick of its set command
-first measurement whose window follows the hole  READY again if within the hold bounds,
+first measurement whose window follows the hole  READY again if within the hold bounds
+                                                 and, when counted, the step bounds,
                                                  else LOCK gear 0 at the relock stage
+two frames in a row outside the hold bounds, or  LOCK gear 0 at the relock stage, READY
+three counted frames in a row outside the step   cleared
+bounds, in TRACK
 hitless switch                                   the old active becomes the standby in gear 4
 switch to a standby that was not READY           the old active goes to SEARCH, boundaries
                                                  resynchronized
@@ -488,11 +521,32 @@ that a rate error holds just inside it, and a tighter one would hold back
 aligned standbys at the SNR floor, where the relative timing of one pilot
 pair spreads by 0.016 to 0.018 sample (pilot SNR floor, Per-pilot errors).
 
-A step of the standby's path delay within the hold bounds (up to 1/8
-sample) leaves READY up while gear 4 removes it over some 20 frames. After
-steps of 0.1 and 0.12 sample the output stayed more than 1/32 sample off
-for 15 to 19 frames (model of 18df931 at *F* = 1024), and a switch in
-that time exceeds the timing bar.
+A step of the standby's path delay is therefore taken out by the relock
+stage once it exceeds the step bounds, and READY returns through the gears
+as after a larger step. The bound, the count and the quality average are
+set by the pilots' noise. A single pilot pair at 20 dB lies outside the
+timing bound on 2.4% to 5.6% of the pairs whose qualities read 80, and a
+pilot's quality reads 80 on about a third of the pilots at 20 dB and on a
+quarter of those of a 17 dB branch, so a count of single pilots would
+return a standby at the floor, or in a fade of the active, to the relock
+stage about once in a thousand frames. *Q* reads below 19 dB at the floor
+and in fades, and three frames are needed. Over independent frames drawn
+from 400 pilot pairs a point at -0.75 to +0.75 sample and 0 and 100 kHz
+(``python3 tb/lane_control/step_noise.py``, run record READY after small
+steps of the path delay), the standby returned to the relock stage on
+noise at most 1.1e-5 times a frame, at 20 dB, and never at 25 dB and above
+or with the active at 15 dB and below. Clean pairs are counted on 93% to
+100% of frames.
+
+A switch decides on the READY of its boundary, which reflects the pilots
+measured before it. READY therefore still shows from the step's arrival at
+the read point until the status tick of the third counted frame measured
+after it, at least two frames and 385 ticks after the first whole window.
+A switch in that time has the step as its residual. Noiseless steps of
+0.06 sample or more return the standby to the relock stage. Steps of 0.04
+and 0.05 sample do so only where the pilot lies near the centre of the
+window, because the discriminator's slope falls off toward the window's
+edges, and steps below that keep READY.
 
 Rejoin time
 ~~~~~~~~~~~
@@ -508,10 +562,13 @@ frame) must be known to within about 0.001 sample per frame before the
 READY gear, which averages 25 pilots, can hold the timing bar.
 
 A standby that returns to the relock stage from TRACK skips the set and
-stages 0 and 1. After a step of its path delay it is READY again at the
-status tick of the 38th frame measured after the step (two frames outside
-the hold bounds and 36 through the gears), or of the 37th when a hole
-comes with the step, again unless gear 1 runs longer.
+stages 0 and 1. After a step of its path delay outside the hold bounds it
+is READY again at the status tick of the 38th frame measured after the
+step (two frames outside the hold bounds and 36 through the gears), or of
+the 37th when a hole comes with the step. After a step inside the hold
+bounds but outside the step bounds it is READY again at the status tick of
+the 39th counted frame (three outside the step bounds and 36 through the
+gears). Gear 1 can run longer in each case.
 
 The rejoin times below were measured on the model of commit 45a5411, and
 again with the same figures on the model of 18df931, over 36 returns at

@@ -97,10 +97,12 @@ Start
 ~~~~~
 
 A start request names a branch and a branch index. The datapath takes it
-only while no aligner holds an alignment, the branch's window is open, and
-its fill lim - index lies between DELAY and the number of samples written
-in the window. The request is tested in two registered steps and taken in
-a cycle without a strobe, so the next strobe is the first tick of the new
+only while the loaded set allows the start branch, the start branch's
+aligner holds no alignment and the other aligner holds none or belongs to a
+branch that the loaded set locks out, the branch's window is open, and its
+fill lim - index lies between DELAY and the number of samples written in
+the window. The request is tested in two registered steps and taken in a
+cycle without a strobe, so the next strobe is the first tick of the new
 timebase. That tick reads P = index with a zero fraction, zero R, THETA and
 OMEGA, is an output frame boundary, and drops the alignment of the other
 branch.
@@ -108,15 +110,20 @@ branch.
 A request that fails the test is not dropped. It is tested again in every
 cycle for as long as the control holds ``start_valid``, so a fill below
 DELAY is taken in the cycle after it reaches DELAY. The control withdraws a
-request when the LOST run ends without it or when the start branch comes up
-again, and the model drops it at the same point.
+request when the LOST run ends without it, when the start branch comes up
+again, and when the start branch writes the sample at index + 3,072. From
+that write on the fill exceeds the samples that the buffer holds, so the
+request can never pass, and the control takes the next pilot instead. The
+model drops a request at the same points.
 
-The lane can be LOST while an aligner still holds its alignment, for
-example when a hole or a lockout makes both branches unselectable. A start
-issued then waits, because it needs both alignments cleared. If a held
-branch becomes selectable first, the LOST run ends on it without a start
-and the request is withdrawn. Otherwise the request is taken after the last
-alignment is cleared by an underrun. Note that an index from before the
+The lane can be LOST while an aligner still holds its alignment. When a
+hole or the wait for an underrun makes an allowed branch unselectable, a
+start issued meanwhile waits, because that branch may become selectable
+again. If it does, the LOST run ends on it without a start and the request
+is withdrawn. Otherwise the request is taken once the alignment is cleared
+by the underrun. A branch that the loaded set locks out can hold its
+alignment for as long as the lockout lasts, so it never holds a start back,
+and the start drops its alignment. Note that an index from before the
 window base can never pass the test, because its fill then exceeds the
 count of written samples by a constant amount.
 

@@ -44,11 +44,12 @@ residual_check true for a case that fails on a residual step beyond the bar
 
 A delay step gives a branch a new path delay from the first link frame that
 starts at the front end's pins at or after *at_us*. The front end then sends
-its samples one or more whole samples earlier (delay lower) or later, so
-one sample is skipped or repeated at that frame. The new delay must lie in
-0 to 16 samples and differ from the one before by a whole number of
-samples, and steps come in time order. Only the represented transmit time
-moves, and the carrier phase still follows the sampling instant.
+its samples earlier (delay lower) or later by the change, so a step of a
+whole sample skips or repeats one sample at that frame and a fractional
+step moves the sampling instants. The new delay must lie in 0 to 16
+samples and differ from the one before, and steps come in time order. Only
+the represented transmit time moves, and the carrier phase still follows
+the sampling instant.
 
 The carriers' transmit frames start at samples 0, 518, 1,034 and 1,552 plus
 the frame shift, so the lanes keep their offsets to each other and the host
@@ -206,8 +207,8 @@ branch's aligner position, the bit's time position in the word (0 to 3), and
 the fractional part of the position in picoseconds at 45 Msps. The word is
 -1 when the branch is not valid.
 
-A delay step moves the samples of its branch against the link by whole
-samples, which is not a fault of the design. The points of that branch are
+A delay step moves the samples of its branch against the link, which is
+not a fault of the design. The points of that branch are
 therefore left out (word -1) from the first tick that reads a sample after
 the step to the next rise of READY, while the loop follows the step. After
 that the shift also holds the branch's path delay at the start minus the
@@ -396,6 +397,13 @@ taps_meet_reset  RESET bit 2 released where branch 1's taps, which run      none
 taps_meet_hole   board reset, then a hole of four frames on front end 1     L2
                  cleared over the rows that branch 1 reads without an
                  alignment
+lockout_restart  branch 1 locked out, 10 us clock stop of front end 0, the  R3
+                 lanes start again on branch 0 while aligner 1 holds its
+                 alignment, then a clock stop of front end 1 and the
+                 lockout lifted
+ready_small_step 0.1-sample step of front end 1's path delay after READY,   R2
+                 manual switch six frames later, switch at the next READY
+                 with the residual checked
 ================ ========================================================== ======
 
 The case below is long and runs only when named (``bash tb/top/run.sh
@@ -444,13 +452,26 @@ seeds and whole-sample clock starts), the standby came READY again 0.005 to
 and the step after the interpolator exceeded the bar in 4 of them, by up to
 0.043 sample.
 
+The case ``ready_small_step`` runs with DELAY 512 at 90 dB. Front end 1 is
+9.63 samples late, and its path delay steps by 0.1 sample at 942 us, about
+one frame after READY. The manual switch is written six frames after the
+step, after the standby has returned to the relock stage, so the switch
+waits for READY and checks the residual there. On the model of e16024d,
+with the step loaded, READY stayed up and every lane switched at once,
+0.059 to 0.068 sample off.
+
 Only cases with ``residual_check`` fail on the residual, because
-``second_failure`` does not meet the bar. Its switch back to branch 0 after
-the clock loss reads +0.0427 sample on every lane (models of 92ebc6d and
-462cb4f).
-Branch 0 has been the READY standby in gear 4 since the forced switch 22
-frames before, and it trails the 4 ppm/ms by which the front-end clocks of
-that case drift apart by about 0.04 sample at the switch.
+``second_failure`` does not meet the bar. Its front-end clocks drift apart
+by 4 ppm/ms, 40 times the 0.1 ppm/ms that two front ends within the
+assumed 50 ppm/s reach, and the READY standby in gear 4
+trails them by about 0.04 sample. Up to the model of e16024d its switch
+back to branch 0 after the clock loss read +0.0427 sample on every lane.
+The standby is now returned to the relock stage once it trails by more
+than the step bound for three counted frames, which lane 2 reaches before
+the clock loss, so that lane's switch back is a hit and the case fails on
+its HITS read. ``steady_drift``, whose clocks drift 8 ppm/ms apart, fails
+in the same way on a LANE_STATE read that expects READY. Both are listed
+misses.
 
 The case ``shipping_frame`` runs the shipping carrier frame of 2,048 samples
 with the reset DELAY of 2,560: a forced switch of lane 0 to branch 1 about

@@ -187,10 +187,16 @@ module lane
   logic        start_up;
   logic [11:0] start_count;
   logic        start_ok;
+  logic        start_free;
   logic        start_mark;
   logic        idle;
 
   assign idle = aligned == 2'b00;
+
+  // A locked-out branch can hold its alignment for good, so it never holds
+  // a start back, and the start drops it.
+  assign start_free = !aligned[start_branch] && !cfg.lockout[start_branch]
+                      && (!aligned[!start_branch] || cfg.lockout[!start_branch]);
 
   // The fill and its tests take a cycle each, so a start is taken two
   // cycles after the fill allows it.
@@ -210,11 +216,11 @@ module lane
     end
   end
 
-  assign start_ack = start_ok && start_valid && idle && !tick;
+  assign start_ack = start_ok && start_valid && start_free && !tick;
 
   // Samples refused by a full transmitter FIFO are counted there
   logic unused;
-  assign unused = ^{out_full, early[1], done[1], cfg.enable, cfg.force_branch, cfg.lockout,
+  assign unused = ^{out_full, early[1], done[1], cfg.enable, cfg.force_branch,
                     cfg.manual, cfg.quality_en, cfg.margin, cfg.hold};
 
   always_ff @(posedge clk) begin
@@ -320,6 +326,7 @@ module lane
     result_t     result;
     logic        active;
     logic        lost;
+    logic [1:0]  allowed;
   } record_t;
 
   record_t     record_ram [16];
@@ -341,17 +348,18 @@ module lane
       decided    <= '0;
       ticked     <= '0;
       ticks_seen <= '0;
-      shown      <= '{lost: 1'b1, default: '0};
+      shown      <= '{lost: 1'b1, allowed: 2'b11, default: '0};
     end else begin
       if (record_write) begin
-        record_ram[decided] <= '{result: result, active: active, lost: lost};
+        record_ram[decided] <= '{result: result, active: active, lost: lost,
+                                 allowed: ~cfg.lockout};
         decided             <= decided + 4'd1;
       end
       if (tick) begin
         ticked <= ticked + 4'd1;
         if (ticks_seen != 4'(TICK_LAG - 1)) ticks_seen <= ticks_seen + 4'd1;
         else if (record_write && decided == 4'(ticked + 4'd1 - 4'(TICK_LAG)))
-          shown <= '{result: result, active: active, lost: lost};
+          shown <= '{result: result, active: active, lost: lost, allowed: ~cfg.lockout};
         else
           shown <= record_ram[4'(ticked + 4'd1 - 4'(TICK_LAG))];
       end
@@ -380,6 +388,7 @@ module lane
     .up           (shown.result.up),
     .active       (shown.active),
     .lost         (shown.lost),
+    .allowed      (shown.allowed),
     .read_index   (shown_read),
     .delay        (cfg.delay),
     .cmd_valid, .cmd_set, .cmd_p, .cmd_r, .cmd_theta, .cmd_omega, .cmd_ack,

@@ -24,6 +24,7 @@ module lane_control #(
   input  logic [1:0]         up,
   input  logic               active,
   input  logic               lost,
+  input  logic [1:0]         allowed,
   input  logic [16:0]        read_index [2],
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]        delay,
@@ -58,6 +59,7 @@ module lane_control #(
   localparam int          WINDOW_LAST  = 129;
   localparam int          DEPTH        = 8;
   localparam int          START_LEAD   = 256;
+  localparam int          BUFFER_LEN   = 3072;
   localparam int          TOLERANCE    = CARRIER_FRAME / 4;
   localparam int          FRAME_SLIP   = 24576;
   localparam int          SLIP_LOW     = 32768 - FRAME_SLIP + 1;
@@ -66,6 +68,7 @@ module lane_control #(
   localparam int          READY_FRAMES = 4;
   localparam int          MISS_FRAMES  = 4;
   localparam int          BAD_FRAMES   = 2;
+  localparam int          STEP_FRAMES  = 3;
   localparam int          LOCK_GEARS   = 2;
   localparam int          READY_GEAR   = 4;
   localparam logic [1:0]  LOOP_STAGE   = 2'd2;
@@ -81,6 +84,11 @@ module lane_control #(
   localparam int          HOLD_TIMING_LOG2 = 12;
   localparam int          LOCK_PHASE_LOG2  = 25;
   localparam int          HOLD_PHASE_LOG2  = 26;
+
+  // Step bound, 5/128 sample, and the pilot quality average (19 dB) that
+  // resolves it
+  localparam int          STEP_TIMING      = 1280;
+  localparam int          STEP_QUALITY     = 76;
 
   // ---- Comparisons with constants ----
 
@@ -194,6 +202,14 @@ module lane_control #(
                             && wr_index[x] == start_at[x];
   end
 
+  // A start whose fill has passed the buffer can never be taken, so the
+  // write of its index + BUFFER_LEN withdraws it.
+  logic        end_event, ev_end, start_new;
+  logic [16:0] start_end_at, ev_end_index;
+
+  assign end_event = start_valid && !start_new && wr_valid[start_branch]
+                     && wr_index[start_branch] == start_end_at;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       decide_known  <= '0;
@@ -242,12 +258,16 @@ module lane_control #(
       ev_start <= '0;
       ev_none  <= '0;
       ev_known <= '0;
+      ev_end   <= 1'b0;
+      ev_end_index <= '0;
       for (int x = 0; x < 2; x++) begin
         ev_index[x]       <= '0;
         ev_gap[x]         <= '0;
         ev_start_index[x] <= '0;
       end
     end else begin
+      ev_end <= (ev_end && !apply) || end_event;
+      if (end_event) ev_end_index <= start_index;
       for (int x = 0; x < 2; x++) begin
         ev_found[x] <= (ev_found[x] && !apply) || found[x];
         ev_epoch[x] <= (ev_epoch[x] && !apply) || epoch_start[x];
@@ -300,6 +320,7 @@ module lane_control #(
   logic signed [11:0] cur_z_i [2], cur_z_q [2];
   logic [1:0]         cur_valid, cur_up;
   logic               cur_active, cur_lost;
+  logic [1:0]         cur_allowed;
   logic               last_active, last_lost;
   logic [TICK_LAG:0]  ready_history;
   logic               warm;
@@ -318,8 +339,9 @@ module lane_control #(
       end
       cur_valid  <= '0;
       cur_up     <= '0;
-      cur_active <= 1'b0;
-      cur_lost   <= 1'b1;
+      cur_active  <= 1'b0;
+      cur_lost    <= 1'b1;
+      cur_allowed <= 2'b11;
     end else begin
       step1 <= 1'b0;
       step2 <= step1;
@@ -336,8 +358,9 @@ module lane_control #(
           cur_z_q[1] <= z_q[1][15:4];
           cur_valid  <= valid;
           cur_up     <= up;
-          cur_active <= active;
-          cur_lost   <= lost;
+          cur_active  <= active;
+          cur_lost    <= lost;
+          cur_allowed <= allowed;
         end
       end
     end
@@ -356,6 +379,7 @@ module lane_control #(
   logic               aligned, resync, resync_start;
   logic               steady;
   logic               want_start, start_issued, start_taken;
+  logic [1:0]         start_allowed;
   logic               candidate;
   logic [16:0]        candidate_index;
 
@@ -368,6 +392,7 @@ module lane_control #(
   logic [2:0]         good         [2];
   logic [2:0]         miss         [2];
   logic [1:0]         bad          [2];
+  logic [1:0]         off          [2];
   logic [1:0]         recover;
   logic signed [32:0] step_average [2];
   logic [1:0]         invalid_check, invalid_window, down_seen;
@@ -462,7 +487,11 @@ module lane_control #(
   logic signed [31:0]  rel_phase, rel_step;
   logic [1:0]          found_flags;
   logic                slip_up, slip_down;
-  logic                alias_hit, inside_lock, inside_hold;
+  logic                alias_hit, inside_lock, inside_hold, outside_step;
+
+  // Average of the lower pilot quality of the pair, two fraction bits
+  logic [9:0]          step_quality, quality_next;
+  logic [7:0]          quality_low;
 
   // Values of the frame's commands
   logic signed [31:0]  next_r [2], next_w [2], loop_theta;
@@ -489,6 +518,8 @@ module lane_control #(
     logic [2:0]         good;
     logic               bad_set;
     logic [1:0]         bad;
+    logic               off_set;
+    logic [1:0]         off;
     logic               miss_set;
     logic [2:0]         miss;
     logic               recover_clear;
@@ -530,6 +561,7 @@ module lane_control #(
         o.count_set     = 1'b1;
         o.good_set      = 1'b1;
         o.bad_set       = 1'b1;
+        o.off_set       = 1'b1;
         o.recover_clear = 1'b1;
         o.ready         = 2'd1;
       end else begin
@@ -540,7 +572,7 @@ module lane_control #(
         end
         if (hole && clean) begin
           o.recover_clear = 1'b1;
-          if (inside_hold) begin
+          if (inside_hold && !outside_step) begin
             o.ready = (gear[sb] == 3'(READY_GEAR)) ? 2'd2 : 2'd1;
           end else begin
             o.state     = LOCK;
@@ -550,6 +582,7 @@ module lane_control #(
             o.count_set = 1'b1;
             o.good_set  = 1'b1;
             o.bad_set   = 1'b1;
+            o.off_set   = 1'b1;
             o.ready     = 2'd1;
           end
         end else if (hole) begin
@@ -572,11 +605,15 @@ module lane_control #(
             o.ready    = (gear[sb] + 3'd1 == 3'(READY_GEAR)) ? 2'd2 : 2'd1;
           end
         end else begin
-          logic [1:0] next_bad;
+          logic [1:0] next_bad, next_off;
           next_bad  = inside_hold ? 2'd0 : bad[sb] + 2'd1;
+          next_off  = !at_least(40'(quality_next), 40'(STEP_QUALITY * 4)) ? off[sb]
+                      : outside_step ? off[sb] + 2'd1 : 2'd0;
           o.bad_set = 1'b1;
           o.bad     = next_bad;
-          if (next_bad >= 2'(BAD_FRAMES)) begin
+          o.off_set = 1'b1;
+          o.off     = next_off;
+          if (next_bad >= 2'(BAD_FRAMES) || next_off >= 2'(STEP_FRAMES)) begin
             o.state     = LOCK;
             o.stage_set = 1'b1;
             o.stage     = RELOCK_STAGE;
@@ -584,6 +621,7 @@ module lane_control #(
             o.count_set = 1'b1;
             o.good_set  = 1'b1;
             o.bad       = '0;
+            o.off       = '0;
             o.ready     = 2'd1;
           end else if (gear[sb] < 3'(READY_GEAR)) begin
             o.count_set = 1'b1;
@@ -939,6 +977,9 @@ module lane_control #(
       alias_hit    <= 1'b0;
       inside_lock  <= 1'b0;
       inside_hold  <= 1'b0;
+      outside_step <= 1'b0;
+      quality_low  <= '0;
+      quality_next <= '0;
       outcome_clean   <= '0;
       outcome_recover <= '0;
       outcome_dirty   <= '0;
@@ -959,12 +1000,17 @@ module lane_control #(
         rel_phase   <= phase[!a] - phase[a];
         rel_step    <= step[!a] - step[a];
         found_flags <= {|measured_quality[1][7:3], |measured_quality[0][7:3]};
+        quality_low <= at_least(40'(measured_quality[0]), 40'(measured_quality[1]))
+                       ? measured_quality[1] : measured_quality[0];
         slip_up     <= !timing[a][15] && at_least(40'(timing[a][14:0]), 40'(FRAME_SLIP));
         slip_down   <= timing[a][15] && !at_least(40'(timing[a][14:0]), 40'(SLIP_LOW));
         loop_step   <= LOOP_KIND;
       end
 
       if (loop_step == LOOP_KIND) begin
+        logic signed [10:0] change;
+        change       = $signed({1'b0, quality_low, 2'b00}) - $signed({1'b0, step_quality});
+        quality_next <= 10'($signed({1'b0, step_quality}) + (change >>> 2));
         loop_kind    <= kind_now;
         loop_pass    <= 1'b0;
         loop_relock  <= stage[sb] == RELOCK_STAGE;
@@ -1014,6 +1060,10 @@ module lane_control #(
                        && !size_at_least(33'(loop_average), 36 - LOG2_FRAME);
         inside_hold <= size_at_most({{15{rel_timing[17]}}, rel_timing}, HOLD_TIMING_LOG2)
                        && size_at_most(33'(rel_phase), HOLD_PHASE_LOG2);
+        outside_step <= at_least(40'(quality_next), 40'(STEP_QUALITY * 4))
+                        && !((rel_timing[17] ? at_least({22'd0, rel_timing}, 40'(262144 - STEP_TIMING))
+                                             : !at_least({22'd0, rel_timing}, 40'(STEP_TIMING + 1)))
+                             && size_at_most(33'(rel_phase), LOCK_PHASE_LOG2));
       end
 
       if (loop_step == LOOP_OUTCOME) begin
@@ -1236,8 +1286,11 @@ module lane_control #(
       window_branch   <= 1'b0;
       measure_start   <= 1'b0;
       want_start      <= 1'b1;
+      start_allowed   <= 2'b11;
       start_issued    <= 1'b0;
       start_taken     <= 1'b0;
+      start_end_at    <= '0;
+      start_new       <= 1'b0;
       start_branch    <= 1'b0;
       start_index     <= '0;
       candidate       <= 1'b0;
@@ -1249,6 +1302,7 @@ module lane_control #(
       set_clear       <= '0;
       down_seen       <= '0;
       recover         <= '0;
+      step_quality    <= 10'(80 * 4);
       cmd_pending     <= '0;
       cmd_copy        <= '0;
       set_pending     <= 1'b0;
@@ -1300,6 +1354,7 @@ module lane_control #(
         good[x]         <= '0;
         miss[x]         <= '0;
         bad[x]          <= '0;
+        off[x]          <= '0;
         step_average[x] <= '0;
         cmd_tick[x]     <= '0;
         cmd_set[x]      <= 1'b0;
@@ -1310,7 +1365,8 @@ module lane_control #(
         quality[x]      <= '0;
       end
     end else begin
-      logic       v_want, v_issued, v_taken, v_candidate, v_start_branch;
+      logic       v_want, v_issued, v_taken, v_candidate, v_start_branch, v_new;
+      logic [1:0] v_allowed;
       logic [16:0] v_start_index;
       logic [3:0] pops [2];
       logic [1:0] base_state [2];
@@ -1322,6 +1378,8 @@ module lane_control #(
       base_aligned = set3 ? 1'b0 : aligned;
 
       v_want         = want_start;
+      v_new          = 1'b0;
+      v_allowed      = start_allowed;
       v_issued       = start_issued;
       v_taken        = start_taken || start_ack;
       v_candidate    = candidate;
@@ -1415,6 +1473,7 @@ module lane_control #(
         count[set3_branch]       <= '0;
         good[set3_branch]        <= '0;
         bad[set3_branch]         <= '0;
+        off[set3_branch]         <= '0;
         recover[set3_branch]     <= 1'b0;
         miss[set3_branch]        <= '0;
         step_average[set3_branch] <= '0;
@@ -1485,6 +1544,7 @@ module lane_control #(
             count[last_active]        <= '0;
             good[last_active]         <= '0;
             bad[last_active]          <= '0;
+            off[last_active]          <= '0;
             recover[last_active]      <= 1'b0;
             step_average[last_active] <= '0;
           end
@@ -1516,6 +1576,10 @@ module lane_control #(
           pre_decide       <= !known && !replace && (at_boundary ? next_offset : frame_offset) == DECIDE_OFFSET;
           pre_on_boundary  <= (at_boundary ? next_offset : frame_offset) == BOUNDARY_OFFSET;
         end
+        // The branches that a start may use are those that the set loaded at
+        // the boundary allows.
+        if (at_boundary || pre_on_boundary) v_allowed = cur_allowed;
+
         if ((at_boundary || pre_on_boundary) && cur_lost && !v_want && !v_issued) v_want = 1'b1;
         if (at_set_check) set_checked <= 1'b1;
 
@@ -1635,6 +1699,7 @@ module lane_control #(
             else if (dec_clean[sb]) o = outcome_recover;
             else                    o = outcome_dirty;
             if (o.state != 2'd0) d_state[sb] = o.state;
+            if (deciding[3] && window_valid[ab] && window_valid[sb]) step_quality <= quality_next;
             if (o.ready == 2'd1) d_aligned = 1'b0;
             if (o.ready == 2'd2) d_aligned = 1'b1;
             loop_applies = 1'b1;
@@ -1644,6 +1709,7 @@ module lane_control #(
               if (o.count_set)     count[sb]        <= o.count;
               if (o.good_set)      good[sb]         <= o.good;
               if (o.bad_set)       bad[sb]          <= o.bad;
+              if (o.off_set)       off[sb]          <= o.off;
               if (o.miss_set)      miss[sb]         <= o.miss;
               if (o.average_set)   step_average[sb] <= loop_average;
               if (o.recover_clear) recover[sb]      <= 1'b0;
@@ -1686,6 +1752,9 @@ module lane_control #(
       // ==================================================================
       // ---- input side: epochs, pilots and the start ----
       // ==================================================================
+      if (apply && ev_end && v_issued && !v_taken && start_index == ev_end_index)
+        v_issued = 1'b0;
+
       for (int x = 0; x < 2; x++) begin
         logic [3:0] kept;
         kept = pilot_count[x] - pops[x];
@@ -1720,22 +1789,26 @@ module lane_control #(
       if (v_want && !v_issued) begin
         logic waiting;
         waiting = start_pending[0] || ev_start[0] || ev_none[0];
-        if (take_start[0] && !take_epoch[0]) begin
+        if (take_start[0] && !take_epoch[0] && v_allowed[0]) begin
           v_issued       = 1'b1;
+          v_new          = 1'b1;
           v_taken        = 1'b0;
           v_start_branch = 1'b0;
           v_start_index  = ev_start_index[0];
           v_candidate    = 1'b0;
-        end else if (take_start[1] && !take_epoch[1] && !v_candidate && !waiting) begin
+        end else if (take_start[1] && !take_epoch[1] && v_allowed[1] && !v_candidate
+                     && !waiting) begin
           v_issued       = 1'b1;
+          v_new          = 1'b1;
           v_taken        = 1'b0;
           v_start_branch = 1'b1;
           v_start_index  = ev_start_index[1];
-        end else if (take_start[1] && !take_epoch[1] && !v_candidate) begin
+        end else if (take_start[1] && !take_epoch[1] && v_allowed[1] && !v_candidate) begin
           v_candidate     = 1'b1;
           candidate_index <= ev_start_index[1];
         end else if (v_candidate && !waiting) begin
           v_issued       = 1'b1;
+          v_new          = 1'b1;
           v_taken        = 1'b0;
           v_start_branch = 1'b1;
           v_start_index  = candidate_index;
@@ -1743,9 +1816,12 @@ module lane_control #(
         end
       end
 
-      want_start   <= v_want;
-      start_issued <= v_issued;
-      start_taken  <= v_issued && v_taken;
+      want_start    <= v_want;
+      start_allowed <= v_allowed;
+      start_issued  <= v_issued;
+      start_taken   <= v_issued && v_taken;
+      start_end_at  <= index_add(start_index, 17'(BUFFER_LEN));
+      start_new     <= v_new;
       candidate    <= v_candidate;
       start_branch <= v_start_branch;
       start_index  <= v_start_index;

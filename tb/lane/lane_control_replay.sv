@@ -21,6 +21,7 @@ module lane_control #(
   input  logic [1:0]         up,
   input  logic               active,
   input  logic               lost,
+  input  logic [1:0]         allowed,
   input  logic [16:0]        read_index [2],
   input  logic [11:0]        delay,
   output logic [1:0]         cmd_valid,
@@ -57,7 +58,7 @@ module lane_control #(
 
   typedef struct {
     logic [15:0] z [4];
-    int          valid, active, lost;
+    int          valid, active, lost, allowed;
     int          read [2];
   } seen_t;
 
@@ -113,8 +114,8 @@ module lane_control #(
       int    tick;
       file = $fopen(path, "r");
       if (file == 0) $fatal(1, "cannot open %s", path);
-      while ($fscanf(file, "%d %h %h %h %h %d %d %d %d %d", tick, t.z[0], t.z[1], t.z[2], t.z[3],
-                     t.valid, t.active, t.lost, t.read[0], t.read[1]) == 10) begin
+      while ($fscanf(file, "%d %h %h %h %h %d %d %d %d %d %d", tick, t.z[0], t.z[1], t.z[2],
+                     t.z[3], t.valid, t.active, t.lost, t.allowed, t.read[0], t.read[1]) == 11) begin
         if (tick != seen.size()) $fatal(1, "tick %0d out of order in %s", tick, path);
         seen.push_back(t);
       end
@@ -134,16 +135,17 @@ module lane_control #(
       t   = seen[relative + 1 - TICK_LAG];
       bad = z_i[0] !== t.z[0] || z_q[0] !== t.z[1] || z_i[1] !== t.z[2] || z_q[1] !== t.z[3]
          || valid !== 2'(t.valid) || active !== 1'(t.active) || lost !== 1'(t.lost)
+         || allowed !== 2'(t.allowed)
          || (t.read[0] >= 0 && read_index[0] !== 17'(t.read[0]))
          || (t.read[1] >= 0 && read_index[1] !== 17'(t.read[1]));
       seen_checked <= seen_checked + 1;
       if (bad) begin
         seen_errors <= seen_errors + 1;
         if (seen_errors < 5)
-          $display("control input for tick %0d: z %h %h %h %h valid %b active %0d lost %0d read %0d %0d, model %h %h %h %h %0d %0d %0d %0d %0d",
+          $display("control input for tick %0d: z %h %h %h %h valid %b active %0d lost %0d allowed %b read %0d %0d, model %h %h %h %h %0d %0d %0d %0d %0d %0d",
                    relative + 1 - TICK_LAG, z_i[0], z_q[0], z_i[1], z_q[1], valid, active, lost,
-                   read_index[0], read_index[1], t.z[0], t.z[1], t.z[2], t.z[3], t.valid,
-                   t.active, t.lost, t.read[0], t.read[1]);
+                   allowed, read_index[0], read_index[1], t.z[0], t.z[1], t.z[2], t.z[3], t.valid,
+                   t.active, t.lost, t.allowed, t.read[0], t.read[1]);
       end
     end
   end

@@ -217,9 +217,12 @@ def write_case(case, directory):
             z = block.z[i]
             valid = int(block.valid[i, 0]) | int(block.valid[i, 1]) << 1
             read = [int(block.read_index[i, x]) if block.valid[i, x] else -1 for x in range(2)]
+            allowed = (3 if block.allowed is None
+                       else int(block.allowed[i, 0]) | int(block.allowed[i, 1]) << 1)
             rows.append(f"{tick - origin} {z[0, 0] & 0xFFFF:04x} {z[0, 1] & 0xFFFF:04x} "
                         f"{z[1, 0] & 0xFFFF:04x} {z[1, 1] & 0xFFFF:04x} {valid} "
-                        f"{int(block.active[i])} {int(block.lost[i])} {read[0]} {read[1]}\n")
+                        f"{int(block.active[i])} {int(block.lost[i])} {allowed} "
+                        f"{read[0]} {read[1]}\n")
     (directory / "ticks.txt").write_text("".join(rows))
 
     # Offset expected from arrival times and aligned positions

@@ -83,10 +83,11 @@ def interpolate_rotate(samples, arrival, p, theta, tick, table, quarter):
 
 
 def run_lane(config, carrier=0, delay=1024, ticks=None, tick_ppm=0.0, switches=(),
-             tick_origin=2e-6, chunk=256, record=True):
+             tick_origin=2e-6, chunk=256, record=True, start_after=0):
     """Drive LaneControl from two channel branches with a fixed-rate pacer.
 
     switches lists (tick, branch) requests taken only when that branch is READY.
+    No start is taken before tick start_after.
     """
     chan = channel_model.Channel(config)
     control = LaneControl(config.carrier_frame, delay)
@@ -167,6 +168,8 @@ def run_lane(config, carrier=0, delay=1024, ticks=None, tick_ppm=0.0, switches=(
         i = 0
         while i < n:
             kk = k + i
+            if start is not None and control.start_issued is not start:
+                start = None
             if lost and start is None:
                 for item in pending:
                     if isinstance(item, lane_if.Start):
@@ -177,7 +180,8 @@ def run_lane(config, carrier=0, delay=1024, ticks=None, tick_ppm=0.0, switches=(
                 fill_index = (start.index + delay) % INDEX_MOD
                 if arrival[start.branch, fill_index] < NEVER:
                     ready_tick = arrival[start.branch, fill_index]
-                if ready_tick <= kk:
+                if ready_tick <= kk and kk >= start_after:
+                    start.taken = True
                     result.start_log.append((kk, start.branch, start.index))
                     aligners[start.branch].p = start.index << lane_if.FRAC_BITS
                     aligners[start.branch].r = 0

@@ -92,6 +92,20 @@ CASES = {
                            dict(delay=10.1, cfo=-35e3, ppm=-7, phase=-60, first_frame=4062,
                                 failures=[("crc_error", 1.9e-3, 0.0, 2)])],
                  switches=[]),
+    # a step of 0.08 sample on the READY standby returns it to the relock
+    # stage, and a hole with a step of 0.06 sample does so again
+    "step": dict(frame=512, duration=1.5e-3, snr=40.0,
+                 branches=[dict(delay=2.2, cfo=20e3, ppm=6, phase=0),
+                           dict(delay=9.45, cfo=-40e3, ppm=-7, phase=30,
+                                delay_steps=[(0.75e-3, 9.53), (1.28e-3, 9.47)],
+                                failures=[("crc_error", 1.279e-3, 0.0, 1)])],
+                 switches=[]),
+    # the datapath takes no start before tick 5000, so the first request
+    # ends at the write of its index + 3,072 and a later pilot starts
+    "refused": dict(frame=512, duration=0.5e-3, snr=30.0, start_after=5000,
+                    branches=[dict(delay=4.1, cfo=10e3, ppm=3, phase=0),
+                              dict(delay=8.8, cfo=-20e3, ppm=-5, phase=70)],
+                    switches=[]),
     # the standby's pilot found two indices after the wrap
     "wrap_pilot": dict(frame=512, duration=0.5e-3, snr=25.0, offset=116,
                        branches=[dict(delay=3.3, cfo=25e3, ppm=6, phase=10, first_frame=4062),
@@ -110,10 +124,12 @@ def build(name):
         settings = dict(case["branches"][x])
         failures = [channel_model.Failure(kind, time, duration, count)
                     for kind, time, duration, count in settings.pop("failures", [])]
+        settings["delay_steps"] = [channel_model.DelayStep(time, delay)
+                                   for time, delay in settings.get("delay_steps", [])]
         config.branches[x] = channel_model.BranchConfig(snr_db=case["snr"], failures=failures,
                                                         **settings)
     return run_lane(config, delay=case.get("delay", 1024), switches=case["switches"],
-                    record=False)
+                    record=False, start_after=case.get("start_after", 0))
 
 
 def write_case(name, directory):

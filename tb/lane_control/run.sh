@@ -21,6 +21,9 @@ relock_terms      lane_control   1      relock
 control_span      lane_control   1      wrap
 search_span       lane_search    1      wrap_pilot
 carry_cell        lane_search    1      clean
+step_bound        lane_control   1      step
+quality_gate      lane_control   1      bounds
+request_end       lane_control   1      refused
 "
 
 # Timing lock bound raised to the hold bound's 1/8 sample
@@ -41,6 +44,21 @@ break_alias_limit() {
 # Relock stage's first frame with its dR and dW terms
 break_relock_terms() {
   sed -e "s/shift_zero = loop_relock;/shift_zero = 1'b0;/" "$1"
+}
+
+# Timing step bound widened to the hold bound
+break_step_bound() {
+  sed -e 's/\(STEP_TIMING *= *\)1280;/\14096;/' "$1"
+}
+
+# Frames counted against the step bounds whatever their pilot quality
+break_quality_gate() {
+  sed -e 's/\(STEP_QUALITY *= *\)76;/\10;/' "$1"
+}
+
+# A start request ends one pilot spacing too late
+break_request_end() {
+  sed -e 's/\(BUFFER_LEN *= *\)3072;/\13584;/' "$1"
 }
 
 # Index span one too large in the control's index arithmetic

@@ -40,6 +40,7 @@ module tb_lane_control;
     .clk, .rst,
     .wr_valid, .wr_index, .wr_sample, .wr_restart, .wr_hole,
     .tick, .z_i, .z_q, .valid, .up, .active, .lost, .read_index,
+    .allowed (2'b11),
     .delay (12'd1024),
     .cmd_valid, .cmd_set, .cmd_p, .cmd_r, .cmd_theta, .cmd_omega, .cmd_ack,
     .start_valid, .start_branch, .start_index, .start_ack,

@@ -297,6 +297,11 @@ module tb_link_sink
 
     if (mode[c] == WAIT_STOP && (count == 0 || state_seen[LOST_BIT] || resync[c]))
       mode[c] = WAIT_START;
+
+    // The model places a start taken during a LOST run only to within a few
+    // ticks, so the LOST words before it are not compared one by one and the
+    // start is found as after a reset.
+    if (mode[c] == COMPARE && lost_to_start(c)) skip_segment(c);
     if (mode[c] == WAIT_START && pointer[c] >= expected[c].size()) mode[c] = DONE;
 
     first = 0;
@@ -391,6 +396,15 @@ module tb_link_sink
     end
     if (pointer[c] < expected[c].size()) pointer[c]++;
     mode[c] = WAIT_START;
+  endfunction
+
+  // Every expected word left in the segment is a LOST word, and a start follows
+  function automatic bit lost_to_start(int c);
+    for (int p = pointer[c]; p < expected[c].size(); p++) begin
+      if (expected[c][p] == SEPARATOR) return p > pointer[c];
+      if (!expected[c][p][24 + LOST_BIT] || expected[c][p][23:0] != 0) return 0;
+    end
+    return 0;
   endfunction
 
   // Skips the expected samples that the link reset dropped, up to the first
