@@ -61,7 +61,7 @@ four channels (branch 1 at 16.0, 6.3, 12.7 and 9.55 samples, clocks and
 offsets within 20 ppm and 90 kHz) and steps of the standby's delay one to
 two frames after READY. Frames are counted from the step's first read.
 
-| Steps | *F* | Runs | READY dropped, e16024d | READY dropped, this fix | Frames to the drop | Frames to READY | Largest error at READY after the drop |
+| Steps | *F* | Runs | READY dropped, e16024d | READY dropped, d4520b8 | Frames to the drop | Frames to READY | Largest error at READY after the drop |
 |---|---|---|---|---|---|---|---|
 | +-0.06 to +-0.12 | 1024 | 32 | 0 | 32 | 3.26 to 3.28 | 39.26 to 39.28 | 0.0178 sample |
 | +-0.06 to +-0.12 | 2048 | 32 | 1 (hold bounds) | 32 | 1.46 to 2.47 | 37.46 to 38.47 | 0.0139 sample |
@@ -100,11 +100,11 @@ real pair move slowly, so the figures are per draw and not per channel.
 
 ## 5 Switch statistic and rejoin time
 
-Run 8, on the model of this fix, with the command and seed of run 7:
+Run 8, on the model of d4520b8, with the command and seed of run 7:
 
     python3 -m model.stats --events 1000 --jobs 9 --out build/stats/run8.json
 
-| Figure | Run 7 (18df931) | Run 8 (this fix) |
+| Figure | Run 7 (18df931) | Run 8 (d4520b8) |
 |---|---|---|
 | switch events | 1,429 | 1,429 |
 | switches at or above the floor | 1,241 | 1,241 |
