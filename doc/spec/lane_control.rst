@@ -159,8 +159,9 @@ A request that is still not taken when its branch writes the sample at
 index + 3,072 (``BUFFER_LEN``) can never be taken, and that write withdraws
 it. The next allowed pilot is then issued. A LOST lane with an allowed branch
 up therefore waits at most for one boundary, the end of a request that was
-issued before it, one frame to that branch's next pilot and the pilot's
-fill to DELAY, unless an allowed branch that holds its alignment becomes
+issued before it, the search's first 256 samples when the branch's window
+has just opened, one frame to the branch's next pilot and the pilot's fill
+to DELAY, unless an allowed branch that holds its alignment becomes
 selectable first (lane switch, Start).
 
 When the lane leaves LOST on the start's branch, that branch becomes TRACK

@@ -24,7 +24,7 @@ The test command, which CI runs through `.ci/run`, is
 It needs yosys (with read_slang), nextpnr-ecp5, ecppack and Verilator on
 PATH, and python3 with numpy, PyYAML and pytest. `.ci/run` installs the
 Python packages and the Debian packages it uses, and checks the tools. The
-run took 442 s on 15 cores on cf2b5ae, most of it in the synthesis of the
+run took 757 s on 15 cores on d84511b, most of it in the synthesis of the
 whole design, the coverage build and the top-level cases. It ends with one line, `N passed, N failed`. A check listed
 in `tests/known_failures.txt` still runs and is reported as a known miss
 with its reason; it counts as neither passed nor failed, and it fails the
@@ -58,7 +58,7 @@ inputs changes.
 
 The figures below come from the runs named with them, and each names the
 commit of the design it was made on. Where no commit is named, the figure
-is that of the last CI run, on cf2b5ae.
+is that of the last CI run, on d84511b.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -69,7 +69,7 @@ is that of the last CI run, on cf2b5ae.
 | Start of a LOST lane | on a pilot of an allowed branch within a bounded time | with branch 1 locked out and its aligner held, the lanes of `lockout_restart` start on branch 0 at 223.8 to 235.5 us, 25 to 37 us after front end 0 returns, and run on after both losses and the lockout's release | `runs/2026-12-23-start-after-lockout.md` |
 | Latency | under 80 us, constant within one sample | 58.28 us to the output tick at the shipping DELAY in the model; latency window spreads of 0.06 to 0.62 sample in the top-level cases, across switches | statistic run 5 of 2026-12-21; `runs/2026-12-21-latency-drift.md` |
 | Output matches the model | sample for sample | 23 of 25 top-level cases and the self-test pass (d4520b8), and `second_failure` and `steady_drift` fail on a host read and are listed misses (known issue 5): every sample and state word on all four carriers, the latency check, model-valued monitor, history, capture and interrupt-pin reads, the capture read by DMA bursts and direct reads, the residual after a whole-sample and a 0.1-sample delay step, a start while a locked-out aligner is held, an unaligned branch's skip, and resets whose taps meet the writer; six planted testbench faults are caught. The long cases `shipping_frame` (2,048-sample frame, 065e09a) and `dma_full` (10a2242) pass outside CI | `tb/top/run.sh all` |
-| Line coverage of the RTL by the top-level cases | 90% | 96.1%, 3,827 of 3,982 lines (RTL of 48b7e22); the lowest file, `host_bus.sv`, at 78.6% | `runs/2026-12-23-coverage.md`, `make coverage` |
+| Line coverage of the RTL by the top-level cases | 90% | 96.3%, 3,936 of 4,089 lines (CI run on d84511b); the lowest file, `host_bus.sv`, at 78.6% | `runs/2026-12-23-coverage.md`, `make coverage` |
 | Lane RTL against the lane model | word for word | every co-simulation case passes, every word and every change of the averaged SNR | `tb/lane/run.sh` |
 | Lane control RTL against its model | command for command | 15 of 15 recorded cases and 743 measurement vectors, 0 mismatches, ten broken copies caught (d4520b8) | `tb/lane_control/run.sh` |
 | Unit testbenches | pass | front end, FIFO, transmitter, pacer, intake, monitor (three cases against a reference from the specification), capture (181 checks), synchronizers (random source resets against pulses) and host bridge (3,520 checks, 388623c) all pass | `tb/*/run.sh` |
@@ -82,7 +82,7 @@ is that of the last CI run, on cf2b5ae.
 | Room | at most 80% of the combinational cells with every unit in | 76,117 of 83,640 (91.0%), 59,022 flip-flops, 172 of 208 DP16KD, 116 of 156 MULT18X18D (d4520b8; 75,499 on 462cb4f), FAIL | `make pack`, `runs/2026-12-22-room.md`, `runs/2026-12-23-small-steps.md` |
 | Full-size place and route | every clock met with real I/O | the complete design did not route: run A (ed44080, one seed) was stopped at router2 iteration 665 with 840 overused wires, run B (039882e, four seeds) at iterations 367 to 453 with 1,989 to 3,174; placement estimates of dp_clk 70.9 to 79.3 MHz. The main path alone (5953200) routed on seed 1 with dp_clk 87.24 MHz (FAIL), host_clk 99.68 (FAIL, half-cycle I/O model), tx_sclk 193.80, fe0_sclk 173.34, fe1_sclk 169.98, no hold violation | `runs/2026-12-22-complete-design.md` |
 | Pins | every port on its pin and standard | 52 port bits placed by the pin plan, checked by `flow/check_pins.py` | `make test` |
-| CI | green, about 20 minutes | 33 passed, 0 failed, 1 known miss (`room`); 442 s on a clean clone of cf2b5ae with an empty HOME (the checks 433 s on 15 cores), the top-level set 23 of 23 and the self-test, model and flow tests 366 passed and 1 expected failure | `.ci/run` |
+| CI | green, about 20 minutes | 33 passed, 0 failed, 1 known miss (`room`); 757 s on a clean clone of d84511b with an empty HOME (the checks 745 s on 15 cores), the top-level set 24 passed with the self-test and 2 known misses (`second_failure`, `steady_drift`), model and flow tests 386 passed and 1 expected failure | `.ci/run` |
 
 ## Known issues
 
