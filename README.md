@@ -68,7 +68,7 @@ is that of the last CI run, on d84511b.
 | Quality switching | no switch between equal branches, switches above the floor | no quality switch between aligned branches of equal SNR (20, 25 and 30 dB, 100 kHz apart) in 10,000 carrier frames each; in the statistic's fades 0 of 39 quality switches came while the active branch was at or above the floor (model of c5780bd) | `runs/2026-12-22-snr.md` |
 | Start of a LOST lane | on a pilot of an allowed branch within a bounded time | with branch 1 locked out and its aligner held, the lanes of `lockout_restart` start on branch 0 at 223.8 to 235.5 us, 25 to 37 us after front end 0 returns, and run on after both losses and the lockout's release | `runs/2026-12-23-start-after-lockout.md` |
 | Latency | under 80 us, constant within one sample | 58.28 us to the output tick at the shipping DELAY in the model; latency window spreads of 0.06 to 0.62 sample in the top-level cases, across switches | statistic run 5 of 2026-12-21; `runs/2026-12-21-latency-drift.md` |
-| Output matches the model | sample for sample | 23 of 25 top-level cases and the self-test pass (d4520b8), and `second_failure` and `steady_drift` fail on a host read and are listed misses (known issue 5): every sample and state word on all four carriers, the latency check, model-valued monitor, history, capture and interrupt-pin reads, the capture read by DMA bursts and direct reads, the residual after a whole-sample and a 0.1-sample delay step, a start while a locked-out aligner is held, an unaligned branch's skip, and resets whose taps meet the writer; six planted testbench faults are caught. The long cases `shipping_frame` (2,048-sample frame, 065e09a) and `dma_full` (10a2242) pass outside CI | `tb/top/run.sh all` |
+| Output matches the model | sample for sample | 23 of 25 top-level cases and the self-test pass (d4520b8), and `second_failure` and `steady_drift` fail on a host read and are listed misses (known issue 5): every sample and state word on all four carriers, the latency check, model-valued monitor, history, capture and interrupt-pin reads, the capture read by DMA bursts and direct reads, the residual after a whole-sample and a 0.1-sample delay step, a start while a locked-out aligner is held, an unaligned branch's skip, and resets whose taps meet the writer; six planted testbench faults are caught. The long cases `shipping_frame` (2,048-sample frame, d4520b8) and `dma_full` (10a2242) pass outside CI | `tb/top/run.sh all` |
 | Line coverage of the RTL by the top-level cases | 90% | 96.3%, 3,936 of 4,089 lines (CI run on d84511b); the lowest file, `host_bus.sv`, at 78.6% | `runs/2026-12-23-coverage.md`, `make coverage` |
 | Lane RTL against the lane model | word for word | every co-simulation case passes, every word and every change of the averaged SNR | `tb/lane/run.sh` |
 | Lane control RTL against its model | command for command | 15 of 15 recorded cases and 743 measurement vectors, 0 mismatches, ten broken copies caught (d4520b8) | `tb/lane_control/run.sh` |

@@ -145,5 +145,7 @@ A switch between the step's arrival and the status tick of the third
 counted frame after it still carries the step. Steps of 0.04 to 0.05
 sample and phase steps below 2.8 degrees do not return the standby, and
 below 19 dB on *Q* no step does. The noise figures of section 4 come from
-independent draws, not from the loop running on noisy pilots. The rule was
-not run at the shipping frame in the top-level testbench.
+independent draws, not from the loop running on noisy pilots. The long
+case `shipping_frame` passes on d4520b8 (2 min 25 s), so the RTL and the
+model agree at the shipping frame, but no top-level case steps a delay
+there.
