@@ -525,12 +525,12 @@ pair spreads by 0.016 to 0.018 sample (pilot SNR floor, Per-pilot errors).
 A step of the standby's path delay is therefore taken out by the relock
 stage once it exceeds the step bounds, and READY returns through the gears
 as after a larger step. The bound, the count and the quality average are
-set by the pilots' noise. A single pilot pair at 20 dB lies outside the
-timing bound on 2.4% to 5.6% of the pairs whose qualities read 80, and a
-pilot's quality reads 80 on about a third of the pilots at 20 dB and on a
-quarter of those of a 17 dB branch, so a count of single pilots would
-return a standby at the floor, or in a fade of the active, to the relock
-stage about once in a thousand frames. *Q* reads below 19 dB at the floor
+set by the pilots' noise. A pilot pair at 20 dB lies outside the timing
+bound on 2.4% to 5.6% of the pairs whose qualities both read 80, and both
+read 80 on about a third of the pairs at 20 dB and on a quarter of those
+with the active at 17 dB, so two such pairs in a row would return a
+standby at the floor, or in a fade of the active, to the relock stage
+about once in a thousand frames. *Q* reads below 19 dB at the floor
 and in fades, and three frames are needed. Over independent frames drawn
 from 400 pilot pairs a point at -0.75 to +0.75 sample and 0 and 100 kHz
 (``python3 tb/lane_control/step_noise.py``, run record READY after small
@@ -568,8 +568,8 @@ is READY again at the status tick of the 38th frame measured after the
 step (two frames outside the hold bounds and 36 through the gears), or of
 the 37th when a hole comes with the step. After a step inside the hold
 bounds but outside the step bounds it is READY again at the status tick of
-the 39th counted frame (three outside the step bounds and 36 through the
-gears). Gear 1 can run longer in each case.
+the 36th frame measured after the relock, the 39th after the step when
+every frame is counted. Gear 1 can run longer in each case.
 
 The rejoin times below were measured on the model of commit 45a5411, and
 again with the same figures on the model of 18df931, over 36 returns at
