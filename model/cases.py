@@ -156,9 +156,10 @@ def _check_keys(table, allowed, where):
 
 
 BRANCH_KEYS = ("delay", "phase", "cfo", "ppm", "drift", "snr_db", "first_frame",
-               "start_ns", "skew_ps", "fades", "delay_steps")
+               "start_ns", "skew_ps", "fades", "delay_steps", "phase_steps")
 FADE_KEYS = ("at_us", "duration_us", "depth_db")
 DELAY_STEP_KEYS = ("at_us", "delay")
+PHASE_STEP_KEYS = ("at_us", "phase")
 FAILURE_KEYS = ("branch", "kind", "at_us", "duration_us", "count")
 HOST_KEYS = ("at", "op", "reg", "lane", "monitor", "addr", "data", "mask", "note", "count")
 CASE_KEYS = ("title", "covers", "scaling", "carrier_frame", "duration_us", "seed",
@@ -228,6 +229,22 @@ def _branch(table, default_snr, index):
             raise CaseError(f"{place}: the delay does not change")
         config.delay_steps.append(step)
         previous = step.delay
+
+    # Carrier phase steps
+    previous = config.phase
+    for number, row in enumerate(_take(table, "phase_steps", list, [], where)):
+        place = f"{where}.phase_steps[{number}]"
+        _check_keys(row, PHASE_STEP_KEYS, place)
+        step = channel.PhaseStep(time=_take(row, "at_us", float, where=place) * 1e-6,
+                                 phase=_take(row, "phase", float, where=place))
+        if config.phase_steps and step.time <= config.phase_steps[-1].time:
+            raise CaseError(f"{place}: steps must come in time order")
+        if not -360.0 <= step.phase <= 360.0:
+            raise CaseError(f"{place}: phase {step.phase} outside -360 to 360 degrees")
+        if (step.phase - previous) % 360.0 == 0.0:
+            raise CaseError(f"{place}: the phase does not change")
+        config.phase_steps.append(step)
+        previous = step.phase
     if abs(config.ppm) > channel.CLOCK_LIMIT_PPM:
         raise CaseError(f"{where}: ppm {config.ppm} outside 20 ppm")
     skew = table.get("skew_ps", [0] * 8)

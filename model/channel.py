@@ -96,6 +96,18 @@ class DelayStep:
 
 
 @dataclass
+class PhaseStep:
+    """New carrier phase from the first link frame that starts at or after time.
+
+    The phase replaces BranchConfig.phase from the first sample of that frame,
+    so a phase step and a delay step given the same time act on the same
+    sample.
+    """
+    time:  float                 # s
+    phase: float                 # degrees
+
+
+@dataclass
 class BranchConfig:
     delay:         float = 0.0   # propagation delay, samples
     phase:         float = 0.0   # carrier phase at t = 0, degrees
@@ -110,6 +122,7 @@ class BranchConfig:
     fades:         list = field(default_factory=list)
     failures:      list = field(default_factory=list)
     delay_steps:   list = field(default_factory=list)
+    phase_steps:   list = field(default_factory=list)
 
 
 @dataclass
@@ -220,6 +233,7 @@ class Channel:
         self.clocks = [BranchClock(b, config.duration) for b in config.branches]
         self.frame_span = [self._frame_span(b) for b in range(2)]
         self.delay_segments = [self._delay_segments(b) for b in range(2)]
+        self.phase_segments = [self._phase_segments(b) for b in range(2)]
         self._build_symbols()
         self._branch_cache = {}
 
@@ -234,15 +248,35 @@ class Channel:
         """Fractional branch index sampled at time."""
         return self.clocks[branch].phase_of_time(time) * SAMPLES_PER_FRAME
 
+    def step_index(self, branch, time):
+        """First absolute index of the first link frame that starts at or after time."""
+        frame = int(np.ceil(self.clocks[branch].phase_of_time(time) - LINK_LATENCY - 1e-9))
+        return int(frame_first_index(frame))
+
     def _delay_segments(self, branch):
         """(first absolute index, delay) of each stretch of one path delay."""
         setting = self.config.branches[branch]
         segments = [(None, setting.delay)]
-        clock = self.clocks[branch]
         for step in sorted(setting.delay_steps, key=lambda item: item.time):
-            frame = int(np.ceil(clock.phase_of_time(step.time) - LINK_LATENCY - 1e-9))
-            segments.append((int(frame_first_index(frame)), step.delay))
+            segments.append((self.step_index(branch, step.time), step.delay))
         return segments
+
+    def _phase_segments(self, branch):
+        """(first absolute index, degrees) of each stretch of one carrier phase."""
+        setting = self.config.branches[branch]
+        segments = [(None, setting.phase)]
+        for step in sorted(setting.phase_steps, key=lambda item: item.time):
+            segments.append((self.step_index(branch, step.time), step.phase))
+        return segments
+
+    def branch_phase(self, branch, index):
+        """Carrier phase in degrees, before the per-carrier part, at branch sample index."""
+        index = np.asarray(index, dtype=np.float64)
+        segments = self.phase_segments[branch]
+        degrees = np.full(index.shape, float(segments[0][1]))
+        for first, value in segments[1:]:
+            degrees = np.where(index >= first, value, degrees)
+        return degrees
 
     def path_delay(self, branch, index):
         """Path delay in samples that applies to branch sample index."""
@@ -288,7 +322,7 @@ class Channel:
         setting = self.config.branches[branch]
         time = self.sample_time(branch, index)
         frequency = setting.cfo + setting.carrier_cfo[carrier]
-        degrees = setting.phase + setting.carrier_phase[carrier]
+        degrees = self.branch_phase(branch, index) + setting.carrier_phase[carrier]
         return np.deg2rad(degrees) + 2.0 * np.pi * frequency * time
 
     def gain_db(self, branch, time):

@@ -32,7 +32,8 @@ ref_ppb        offset of the 100 MHz board reference
 branches       two entries: delay (samples), phase (degrees), cfo (Hz), ppm,
                drift (ppm/s), snr_db, first_frame, start_ns, skew_ps (8 lanes),
                fades (at_us, duration_us, depth_db, a raised-cosine dip),
-               delay_steps (at_us, delay, see below)
+               delay_steps (at_us, delay, see below), phase_steps (at_us,
+               phase)
 failures       branch, kind (clock_stop, framing_loss, crc_error, glitch,
                alarm), at_us, duration_us, count
 host           bus accesses: at (trigger), op, reg and lane, monitor or addr,
@@ -50,6 +51,13 @@ step moves the sampling instants. The new delay must lie in 0 to 16
 samples and differ from the one before, and steps come in time order. Only
 the represented transmit time moves, and the carrier phase still follows
 the sampling instant.
+
+A phase step gives a branch a new carrier phase in degrees, in place of its
+*phase*, from the first sample of the same link frame that a delay step at
+*at_us* would start from. The samples keep their instants and are turned by
+the change, and the switch residual is taken from the same carrier phase. The
+new phase must lie in -360 to 360 degrees and differ from the one before by
+other than whole turns, and steps come in time order.
 
 The carriers' transmit frames start at samples 0, 518, 1,034 and 1,552 plus
 the frame shift, so the lanes keep their offsets to each other and the host
@@ -404,6 +412,13 @@ lockout_restart  branch 1 locked out, 10 us clock stop of front end 0, the  R3
 ready_small_step 0.1-sample step of front end 1's path delay after READY,   R2
                  manual switch six frames later, switch at the next READY
                  with the residual checked
+ready_floor_step both branches at the pilot SNR floor, -0.1-sample step of  R2
+                 front end 1's path delay after READY, manual switch five
+                 frames later, switch at the next READY with the residual
+                 checked
+ready_phase_step 2-degree step of front end 1's carrier phase after READY,  R2
+                 manual switch six frames later, switch at the next READY
+                 with the residual checked
 ================ ========================================================== ======
 
 The case below is long and runs only when named (``bash tb/top/run.sh
@@ -456,9 +471,21 @@ The case ``ready_small_step`` runs with DELAY 512 at 90 dB. Front end 1 is
 9.63 samples late, and its path delay steps by 0.1 sample at 942 us, about
 one frame after READY. The manual switch is written six frames after the
 step, after the standby has returned to the relock stage, so the switch
-waits for READY and checks the residual there. On the model of e16024d,
-with the step loaded, READY stayed up and every lane switched at once,
-0.059 to 0.068 sample off.
+waits for READY and checks the residual there.
+
+The cases ``ready_floor_step`` and ``ready_phase_step`` take the same
+channel with DELAY 512 (front end 1 6.37 samples late, clocks at +7 and
+-12 ppm, carrier offsets of +21 and -34 kHz). In ``ready_floor_step`` both
+branches are at the pilot SNR floor of 20 dB, the last lane is READY at
+942 us and front end 1's path delay steps by -0.1 sample at 965 us. The
+manual switch is written 5.1 frames after the step on lanes 0 and 2 and 5.5
+frames after it on lanes 1 and 3. In ``ready_phase_step`` at 90 dB the
+last lane is READY at 919 us, front end 1's carrier phase steps by +2
+degrees at 942 us and the switch is written 6.1 and 6.5 frames after the
+step. In both cases READY must fall after the step and return 36 to 40
+frames later, so every lane switches once at its next READY within the bar.
+The reads of LANE_STATE, SWITCHES and HITS come 60 frames after the first
+Go.
 
 Only cases with ``residual_check`` fail on the residual, because
 ``second_failure`` does not meet the bar. Its front-end clocks drift apart
