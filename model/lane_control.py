@@ -63,14 +63,16 @@ ALIAS_SHIFT   = 3
 READY_FRAMES  = 4
 MISS_FRAMES   = 4
 BAD_FRAMES    = 2
-STEP_FRAMES   = 3
 LOCK_TIMING   = 1024             # 1/32 sample
 LOCK_PHASE    = 1 << 25          # 2.8 degrees
 HOLD_TIMING   = 4096             # 1/8 sample
 HOLD_PHASE    = 1 << 26          # 5.6 degrees
-STEP_TIMING   = 1280             # 5/128 sample
-STEP_PHASE    = 1 << 25          # 2.8 degrees
-STEP_QUALITY  = 76               # 19 dB, the least pilot quality average that counts
+STEP_TIMING   = 768              # least step bound, 3/128 sample
+STEP_PHASE    = 17 << 19         # least step bound, 0.75 degree
+STEP_QUALITY  = 64               # 16 dB, the least pilot quality average that is tested
+SPREAD_RISE   = 2                # half-to-half residual average, rising and falling
+SPREAD_FALL   = 4
+BASELINE_SHIFT = 4               # timing baseline of the step test
 RETURN_SHIFT  = 8
 
 # ---- Acquisition states ----
@@ -338,7 +340,6 @@ class Branch:
         self.good = 0
         self.miss = 0
         self.bad = 0
-        self.off = 0                 # counted frames in a row outside the step bounds
         self.recover = False
         self.step_average = 0
         self.last_invalid = -(1 << 40)
@@ -403,6 +404,9 @@ class LaneControl:
         self.hist_up = np.zeros((size, 2), dtype=bool)
         self.hist_allowed = np.ones((size, 2), dtype=bool)
         self.step_quality = 80 << 2  # average of the pair's lower pilot quality, 2 fraction bits
+        self.spread = 0              # average half-to-half residual of the pair
+        self.recent = [(0, 0)] * 3   # last three (tau, phi) of the loop, newest first
+        self.baseline = (0, 0)       # average (tau, phi) of the frames before those
         self.hist_first = -size
         self.last_lost = True
         self.last_active = 0
@@ -646,9 +650,12 @@ class LaneControl:
                 old.count = 0
                 old.good = 0
                 old.bad = 0
-                old.off = 0
                 old.recover = False
                 old.step_average = 0
+                self.recent = [(0, 0)] * 3
+                # negation kept to the baselines' 18 and 32 bits
+                self.baseline = (((-self.baseline[0] + (1 << 17)) % (1 << 18)) - (1 << 17),
+                                 wrap32(-self.baseline[1]))
             self.branches[active].state = TRACK
 
     def _frame_events(self, k):
@@ -876,7 +883,6 @@ class LaneControl:
         standby.count = 0
         standby.good = 0
         standby.bad = 0
-        standby.off = 0
         standby.recover = False
         self.aligned = False
 
@@ -940,6 +946,29 @@ class LaneControl:
             delta_r = 0
             delta_w = 0
 
+        # The step test sums the last four frames' errors against bounds that
+        # follow the pilots' noise. The half-to-half residual gives the noise,
+        # because a step of timing or phase leaves it unchanged, and its
+        # average rises faster than it falls to follow a fade.
+        residual = abs(wrap32(step - standby.step_average))
+        shift = SPREAD_RISE if residual > self.spread else SPREAD_FALL
+        self.spread += (residual - self.spread) >> shift
+        # The sums are taken against averages of the older frames, because
+        # the loop holds a standing offset in gear 4. The averages take only
+        # TRACK frames, so a step that relocks never enters them.
+        old_timing, old_phase = self.recent[2]
+        sum_timing = timing + sum(t for t, _ in self.recent) - (self.baseline[0] << 2)
+        sum_phase = phase + sum(f for _, f in self.recent) - (self.baseline[1] << 2)
+        if not -(1 << 33) <= sum_phase < (1 << 33):
+            raise AssertionError(f"step test phase sum {sum_phase} beyond 34 bits")
+        if standby.gear >= LOCK_GEARS:
+            self.baseline = (self.baseline[0] + ((old_timing - self.baseline[0]) >> BASELINE_SHIFT),
+                             self.baseline[1] + ((old_phase - self.baseline[1]) >> BASELINE_SHIFT))
+        self.recent = [(timing, phase)] + self.recent[:2]
+        bound_timing = max(STEP_TIMING, (self.spread >> 14) + (self.spread >> 16)
+                           + (self.spread >> 17))
+        bound_phase = max(STEP_PHASE, self.spread + (self.spread >> 2) + (self.spread >> 3))
+
         # A frequency one alias off the pilot spacing passes the phase loop
         # unseen, so the averaged half-to-half step corrects it and the
         # acquisition resumes at the fine frequency.
@@ -953,10 +982,10 @@ class LaneControl:
         inside_lock = (abs(timing) <= LOCK_TIMING and abs(phase) <= LOCK_PHASE
                        and abs(standby.step_average) < self.alias_limit // 2)
         inside_hold = abs(timing) <= HOLD_TIMING and abs(phase) <= HOLD_PHASE
-        # Only pilot pairs that read 19 dB or more on average tell a step of
-        # 5/128 sample from their noise, so other frames are not counted.
+        # Pilot pairs below 16 dB on average are not tested, so a fade of
+        # the active does not take the standby back.
         clear = self.step_quality >= STEP_QUALITY << 2
-        off = clear and not (abs(timing) <= STEP_TIMING and abs(phase) <= STEP_PHASE)
+        off = clear and (abs(sum_timing) > bound_timing << 2 or abs(sum_phase) > bound_phase << 2)
         if standby.recover and standby.last_invalid < b - 1:
             standby.recover = False
             if inside_hold and not off:
@@ -973,9 +1002,7 @@ class LaneControl:
                 self._shift_gear(standby)
         else:
             standby.bad = 0 if inside_hold else standby.bad + 1
-            if clear:
-                standby.off = standby.off + 1 if off else 0
-            if standby.bad >= BAD_FRAMES or standby.off >= STEP_FRAMES:
+            if standby.bad >= BAD_FRAMES or off:
                 self._relock(standby, RELOCK_STAGE)
             elif standby.gear < READY_GEAR:
                 standby.count += 1

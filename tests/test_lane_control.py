@@ -3,6 +3,7 @@
 # Correlator, CORDIC, quality, search and loop of the lane control
 # ============================================================================
 
+import copy
 import math
 from pathlib import Path
 
@@ -14,11 +15,12 @@ from model import snr
 from model import lane_if as lif
 from model import signal
 
-ROOT      = Path(__file__).resolve().parents[1]
-TURN      = 1 << 32
-LEVEL     = 512
-FRAME     = 512
-LOG2      = 9
+ROOT          = Path(__file__).resolve().parents[1]
+TURN          = 1 << 32
+LEVEL         = 512
+FRAME         = 512
+LOG2          = 9
+FLOOR_QUALITY = 60              # 15 dB, below the least average of a tested frame
 
 
 def wrap32(value):
@@ -425,10 +427,12 @@ def test_start_places_the_next_boundary_a_frame_later():
 
 # ---- Tracking loop ----
 
-def measurement(timing=0, phase=0, step=0, found=True):
+def measurement(timing=0, phase=0, step=0, found=True, quality=None):
+    if quality is None:
+        quality = 80 if found else 0
     return lc.Measurement(early=(0, 0), half1=(0, 0), half2=(0, 0), late=(0, 0), energy=0,
                           timing=timing, phase=phase % TURN, step=step,
-                          quality=80 if found else 0, found=found)
+                          quality=quality, found=found)
 
 
 def fresh_standby():
@@ -444,6 +448,18 @@ def loop(control, standby, active, measured, b=10_000):
 
 def scaled(tau):
     return tau + (tau >> 4) + (tau >> 5)
+
+
+def raw_timings(tau):
+    """Timing differences whose scaled value is tau."""
+    guess = tau * 32 // 35
+    return [r for r in range(guess - 4, guess + 5) if scaled(r) == tau]
+
+
+def raw_timing(tau):
+    raws = raw_timings(tau)
+    assert raws, tau
+    return raws[0]
 
 
 def test_acquisition_stages():
@@ -508,14 +524,18 @@ def test_lock_gear_needs_four_frames_in_bounds():
 
 
 def test_two_frames_outside_hold_bounds_relock():
+    # Pilots at 15 dB keep Q below the least average of a tested frame, so
+    # only the hold bounds act. Tested, the first wide frame would relock.
     control, standby = fresh_standby()
     standby.stage, standby.gear, standby.state = 2, 3, lc.TRACK
-    wide = measurement(phase=(1 << 26) + 1)
-    loop(control, standby, measurement(), wide)
-    loop(control, standby, measurement(), measurement())
-    loop(control, standby, measurement(), wide)
+    control.step_quality = FLOOR_QUALITY << 2
+    wide = measurement(phase=(1 << 26) + 1, quality=FLOOR_QUALITY)
+    calm = measurement(quality=FLOOR_QUALITY)
+    loop(control, standby, calm, wide)
+    loop(control, standby, calm, calm)
+    loop(control, standby, calm, wide)
     assert standby.state == lc.TRACK and standby.gear == 3
-    loop(control, standby, measurement(), wide)
+    loop(control, standby, calm, wide)
     assert standby.state == lc.LOCK and standby.gear == 0 and standby.stage == lc.RELOCK_STAGE
 
 
@@ -534,14 +554,18 @@ def test_relock_takes_a_timing_step_into_position_only():
 
 
 def test_hole_outside_hold_bounds_relocks_for_a_position_step():
+    # Untested frames, so that the hold bounds alone return the standby.
     control, standby = fresh_standby()
     standby.stage, standby.gear, standby.state = 2, 4, lc.TRACK
     standby.recover, standby.last_invalid = True, 9_000
     control.aligned = False
-    loop(control, standby, measurement(), measurement(timing=-30_000))
+    control.step_quality = FLOOR_QUALITY << 2
+    calm = measurement(quality=FLOOR_QUALITY)
+    loop(control, standby, calm, measurement(timing=-30_000, quality=FLOOR_QUALITY))
     assert standby.state == lc.LOCK and standby.gear == 0 and standby.stage == lc.RELOCK_STAGE
     assert not standby.recover and not control.aligned
-    p, theta, d_r, d_w = loop(control, standby, measurement(), measurement(timing=-30_000))
+    p, theta, d_r, d_w = loop(control, standby, calm,
+                              measurement(timing=-30_000, quality=FLOOR_QUALITY))
     assert p == scaled(-30_000) << 25 and (d_r, d_w) == (0, 0)
 
 
@@ -573,6 +597,419 @@ def test_alias_average_relocks_at_stage_1():
             return
         assert standby.state == lc.TRACK
     pytest.fail("alias average never reached the limit")
+
+
+# ---- Step test ----
+
+LEAST_TIMING = 768              # least step bound, 3/128 sample
+LEAST_PHASE  = 17 << 19         # least step bound, 0.75 degree
+TESTED       = 256              # least Q of a tested frame, 16 dB
+
+# timing lag building up by 15 a frame to 900 and standing for 40 frames
+DRIFT = [min(900, 15 * n) for n in range(1, 101)]
+
+
+def ready_standby():
+    control, standby = fresh_standby()
+    standby.stage, standby.gear, standby.state = 2, 4, lc.TRACK
+    control.aligned = True
+    return control, standby
+
+
+def frame(control, standby, tau=0, phi=0, residual=0, quality=80):
+    """Loop frame of scaled timing tau, phase phi and half-to-half residual."""
+    step = standby.step_average + residual
+    loop(control, standby, measurement(quality=quality),
+         measurement(timing=raw_timing(tau), phase=phi, step=step, quality=quality))
+
+
+def spread_after(spread, residual):
+    shift = 2 if residual > spread else 4
+    return spread + ((residual - spread) >> shift)
+
+
+def timing_bound(spread):
+    return max(LEAST_TIMING, (spread >> 14) + (spread >> 16) + (spread >> 17))
+
+
+def phase_bound(spread):
+    return max(LEAST_PHASE, spread + (spread >> 2) + (spread >> 3))
+
+
+def held(control, standby):
+    return standby.state == lc.TRACK and standby.gear == 4 and control.aligned
+
+
+def relocked(control, standby):
+    return (standby.state == lc.LOCK and standby.gear == 0
+            and standby.stage == lc.RELOCK_STAGE and not control.aligned)
+
+
+def baseline_after(baseline, leaving):
+    return baseline + ((leaving - baseline) >> 4)
+
+
+def step_history(taus):
+    """L and the sum of the three earlier values after each loop frame of scaled timings taus."""
+    recent, baseline, history = [0, 0, 0], 0, []
+    for tau in taus:
+        baseline = baseline_after(baseline, recent[2])
+        recent = [tau] + recent[:2]
+        history.append((baseline, sum(recent)))
+    return history
+
+
+def finds_step(control, standby, tau):
+    """Whether one more tested gear 4 frame of scaled timing tau finds a step, run on a copy."""
+    index = control.branches.index(standby)
+    control = copy.deepcopy(control)
+    standby = control.branches[index]
+    standby.stage, standby.gear, standby.state = 2, 4, lc.TRACK
+    standby.recover = False
+    control.aligned = True
+    control.step_quality = 80 << 2
+    frame(control, standby, tau=tau)
+    return relocked(control, standby)
+
+
+def baseline_reads(control, standby, baseline, earlier):
+    """Whether L is baseline, given the sum of the three earlier values and the least bounds.
+
+    4 L moves T4 in steps of four, so a frame held within three below the
+    edge and one found within three above it pin L exactly.
+    """
+    edge = 4 * LEAST_TIMING + 4 * baseline - earlier
+    below = next(t for t in range(edge, edge - 4, -1) if raw_timings(t))
+    above = next(t for t in range(edge + 1, edge + 5) if raw_timings(t))
+    return not finds_step(control, standby, below) and finds_step(control, standby, above)
+
+
+def switch_to_branch_1(control):
+    """READY switch from branch 0 to branch 1 at tick 100."""
+    control.hist_first = 0
+    control.hist_lost[:] = False
+    control.hist_active[:] = 0
+    control.hist_active[100:] = 1
+    control.ready[1].set(0, 1)
+    control._role_change(100)
+
+
+def test_spread_rises_by_a_quarter_and_falls_by_a_sixteenth():
+    control, standby = ready_standby()
+    spread = 0
+    for residual in (1_000_004, 0, -3_000_001, 3_000_001, 7, -250_000, 5_000_000):
+        frame(control, standby, residual=residual)
+        spread = spread_after(spread, abs(residual))
+        assert control.spread == spread, residual
+    assert held(control, standby)
+
+    # residual wrapped to 32 bits
+    control, standby = ready_standby()
+    standby.step_average = -(1 << 27)
+    loop(control, standby, measurement(), measurement(step=(1 << 31) - 1))
+    assert control.spread == (TURN - (1 << 31) + 1 - (1 << 27)) >> 2
+
+
+@pytest.mark.parametrize("sign", [1, -1], ids=["late", "early"])
+def test_timing_step_beyond_four_least_bounds(sign):
+    assert 700 * 3 + 972 == 4 * LEAST_TIMING
+    for last, found in ((972, False), (973, True)):
+        control, standby = ready_standby()
+        for tau in (700, 700, 700, last):
+            frame(control, standby, tau=sign * tau)
+        assert relocked(control, standby) if found else held(control, standby)
+
+
+@pytest.mark.parametrize("sign", [1, -1], ids=["ahead", "behind"])
+def test_phase_step_beyond_four_least_bounds(sign):
+    for last, found in ((LEAST_PHASE, False), (LEAST_PHASE + 1, True)):
+        control, standby = ready_standby()
+        for phi in (LEAST_PHASE, LEAST_PHASE, LEAST_PHASE, last):
+            frame(control, standby, phi=sign * phi)
+        assert relocked(control, standby) if found else held(control, standby)
+
+
+@pytest.mark.parametrize("last, found", [(1965, False), (1966, True)])
+def test_step_sum_takes_four_frames(last, found):
+    control, standby = ready_standby()
+    for tau in (2000, 0, 0, 0):
+        frame(control, standby, tau=tau)
+    left = baseline_after(0, 2000)
+    assert left == 125
+
+    # T4 of 1075, 3075 had the 2000 stayed
+    frame(control, standby, tau=1575)
+    assert held(control, standby)
+
+    # T4 of 3072 or 3073 with the newest two
+    assert last + 1575 - 4 * baseline_after(left, 0) == 3072 + found
+    frame(control, standby, tau=last)
+    assert relocked(control, standby) if found else held(control, standby)
+
+
+@pytest.mark.parametrize("last, found", [(1072, False), (1073, True)])
+def test_baseline_moves_after_the_sum_is_taken(last, found):
+    control, standby = ready_standby()
+    for tau in (2000, 0, 0, last):
+        frame(control, standby, tau=tau)
+    assert relocked(control, standby) if found else held(control, standby)
+    assert baseline_reads(control, standby, 125, last)
+
+
+def test_timing_leaving_the_sum_moves_the_baseline_by_a_sixteenth():
+    taus = (37, -5, 200, -301, 18, -17, 250, -250, 3, 0, 0, 0)
+    history = step_history(taus)
+
+    # floor: (-5 - 2) >> 4 is -1 and (-301 - 13) >> 4 is -20
+    assert [baseline for baseline, _ in history[:7]] == [0, 0, 0, 2, 1, 13, -7]
+
+    control, standby = ready_standby()
+    for tau, (baseline, earlier) in zip(taus, history):
+        frame(control, standby, tau=tau)
+        assert held(control, standby), tau
+        assert baseline_reads(control, standby, baseline, earlier), tau
+
+
+def test_baseline_takes_a_standing_timing_offset_out_of_the_sum():
+    # found at the fourth frame after reset
+    control, standby = ready_standby()
+    for _ in range(3):
+        frame(control, standby, tau=900)
+    assert held(control, standby)
+    frame(control, standby, tau=900)
+    assert relocked(control, standby)
+
+    # not found once L has followed it
+    control, standby = ready_standby()
+    for tau in DRIFT:
+        frame(control, standby, tau=tau)
+        assert held(control, standby), tau
+    assert step_history(DRIFT)[-1] == (872, 2700)
+    assert baseline_reads(control, standby, 872, 2700)
+
+
+def test_phase_baseline_takes_a_standing_offset():
+    # a standing phase offset right after reset is found at the fourth frame
+    control, standby = ready_standby()
+    for _ in range(3):
+        frame(control, standby, phi=LEAST_PHASE + 1)
+    assert held(control, standby)
+    frame(control, standby, phi=LEAST_PHASE + 1)
+    assert relocked(control, standby)
+
+    # built up as the timing drift is, the offset is followed by Lp
+    control, standby = ready_standby()
+    for tau in DRIFT:
+        frame(control, standby, tau=tau, phi=tau * LEAST_PHASE // LEAST_TIMING)
+    assert held(control, standby)
+
+
+def test_step_bounds_grow_with_the_spread():
+    # Each frame's residual equals S, so S stays at 2^24.
+    spread = 1 << 24
+    timing = timing_bound(spread)
+    phase = phase_bound(spread)
+    assert 3 * timing > 4 * LEAST_TIMING and 3 * phase > 4 * LEAST_PHASE
+    for taus, phis, found in (((timing,) * 4, (0,) * 4, False),
+                              ((timing,) * 3 + (timing + 1,), (0,) * 4, True),
+                              ((0,) * 4, (phase,) * 4, False),
+                              ((0,) * 4, (phase,) * 3 + (phase + 1,), True)):
+        control, standby = ready_standby()
+        control.spread = spread
+        for tau, phi in zip(taus, phis):
+            frame(control, standby, tau=tau, phi=phi, residual=spread)
+        assert control.spread == spread
+        assert relocked(control, standby) if found else held(control, standby)
+
+
+@pytest.mark.parametrize("average, active_quality, standby_quality, tested", [
+    (TESTED - 1, TESTED >> 2, TESTED >> 2, False), (TESTED, TESTED >> 2, TESTED >> 2, True),
+    (TESTED + 4, 60, 80, False), (TESTED + 4, 80, 60, False), (TESTED - 4, 80, 80, True)])
+def test_frames_are_tested_from_the_pilot_average(average, active_quality, standby_quality,
+                                                  tested):
+    control, standby = ready_standby()
+    control.step_quality = average
+    loop(control, standby, measurement(quality=active_quality),
+         measurement(timing=raw_timing(4 * LEAST_TIMING + 1), quality=standby_quality))
+    low = min(active_quality, standby_quality)
+    assert control.step_quality == average + (((low << 2) - average) >> 2)
+    assert relocked(control, standby) if tested else held(control, standby)
+
+
+def test_untested_frames_update_the_spread_and_earlier_values():
+    control, standby = ready_standby()
+    control.step_quality = FLOOR_QUALITY << 2
+    spread = 0
+    for residual in (400_000, -300_000, 0):
+        frame(control, standby, tau=1000, residual=residual, quality=FLOOR_QUALITY)
+        spread = spread_after(spread, abs(residual))
+        assert control.spread == spread
+    assert held(control, standby)
+
+    # tested again, T4 of 3073
+    control.step_quality = 80 << 2
+    frame(control, standby, tau=73)
+    assert relocked(control, standby)
+
+
+def test_untested_frames_update_the_baseline():
+    control, standby = ready_standby()
+    control.step_quality = FLOOR_QUALITY << 2
+    taus = [900] * 40
+    for tau in taus:
+        frame(control, standby, tau=tau, quality=FLOOR_QUALITY)
+    assert held(control, standby)
+    assert baseline_reads(control, standby, *step_history(taus)[-1])
+
+    # tested again, T4 of 3600 - 4 L
+    control.step_quality = 80 << 2
+    frame(control, standby, tau=900)
+    assert held(control, standby)
+
+
+def test_acquisition_stages_leave_the_step_test_alone():
+    control, standby = fresh_standby()
+    for _ in range(2):
+        loop(control, standby, measurement(),
+             measurement(timing=raw_timing(-1500), step=1_000_000))
+    assert standby.stage == 2 and control.spread == 0
+
+    # T4 of 3073 without the stage 0 and 1 frames
+    standby.gear, standby.state = 4, lc.TRACK
+    control.aligned = True
+    for tau in (1000, 1000, 1073):
+        frame(control, standby, tau=tau)
+    assert relocked(control, standby)
+
+
+def test_relock_and_alias_frames_update_the_step_test():
+    control, standby = ready_standby()
+    standby.stage, standby.gear, standby.state = lc.RELOCK_STAGE, 0, lc.LOCK
+    frame(control, standby, tau=1000, residual=400_000)
+    assert standby.stage == 2 and control.spread == 100_000
+
+    # T4 of 3073 with the relock frame
+    standby.gear, standby.state = 4, lc.TRACK
+    control.aligned = True
+    frame(control, standby, tau=2073)
+    assert relocked(control, standby)
+
+    # A reaches the limit
+    control, standby = ready_standby()
+    standby.step_average = (1 << (37 - LOG2)) - 8
+    frame(control, standby, tau=1000, residual=72)
+    assert standby.state == lc.LOCK and standby.stage == 1
+    assert control.spread == 72 >> 2
+
+    # T4 of 3073 with the alias frame
+    standby.stage, standby.gear, standby.state = 2, 4, lc.TRACK
+    control.aligned = True
+    frame(control, standby, tau=2073)
+    assert relocked(control, standby)
+
+
+def test_frames_without_both_pilots_found_update_q_only():
+    control, standby = ready_standby()
+    wide = measurement(timing=raw_timing(1500), step=1_000_000)
+    loop(control, standby, measurement(found=False), wide)
+    assert control.step_quality == 240
+    loop(control, standby, measurement(), measurement(timing=raw_timing(1500),
+                                                      step=1_000_000, found=False))
+    assert control.step_quality == 180
+    assert control.spread == 0
+
+    # T4 of 3072 without them
+    control.step_quality = 80 << 2
+    frame(control, standby, tau=4 * LEAST_TIMING)
+    assert held(control, standby)
+
+
+@pytest.mark.parametrize("gear", [0, 1, 2, 3])
+def test_step_relocks_in_track_only(gear):
+    control, standby = fresh_standby()
+    standby.stage, standby.gear = 2, gear
+    standby.state = lc.LOCK if gear < 2 else lc.TRACK
+    frame(control, standby, tau=4 * LEAST_TIMING + 1)
+    if gear < 2:
+        assert standby.state == lc.LOCK and standby.gear == gear and standby.count == 1
+    else:
+        assert relocked(control, standby)
+
+
+def test_hitless_switch_clears_the_earlier_values_and_keeps_the_spread():
+    control = lc.LaneControl(FRAME)
+    old, new = control.branches
+    old.state = lc.TRACK
+    new.stage, new.gear, new.state = 2, 4, lc.TRACK
+    control.aligned = True
+    spread = 1 << 24
+    control.spread = spread
+    for _ in range(3):
+        frame(control, new, tau=1000, residual=spread)
+    assert held(control, new)
+
+    switch_to_branch_1(control)
+    assert old.state == lc.TRACK and old.gear == 4 and old.step_average == 0
+    assert control.spread == spread
+
+    # T4 of 4000 against 4 Bt of 5632
+    assert 4 * timing_bound(spread) == 5632
+    frame(control, old, tau=4000, residual=spread)
+    assert held(control, old)
+
+
+# Lt of 872 reads -872 after the switch, so T4 = total + 3488.
+@pytest.mark.parametrize("total, found", [(-416, False), (-415, True)])
+def test_hitless_switch_negates_the_baseline(total, found):
+    control = lc.LaneControl(FRAME)
+    old, new = control.branches
+    old.state = lc.TRACK
+    new.stage, new.gear, new.state = 2, 4, lc.TRACK
+    control.aligned = True
+    for tau in DRIFT:
+        frame(control, new, tau=tau)
+    assert held(control, new)
+    assert baseline_reads(control, new, 872, 2700)
+
+    # READY switch, then T4 of total alone
+    switch_to_branch_1(control)
+    frame(control, old, tau=total)
+    assert relocked(control, old) if found else held(control, old)
+
+
+def test_relock_holds_the_baseline():
+    control, standby = ready_standby()
+    for tau in DRIFT:
+        frame(control, standby, tau=tau)
+
+    # phase step found with the timing lag standing
+    frame(control, standby, tau=900, phi=4 * LEAST_PHASE + 1)
+    assert relocked(control, standby)
+
+    # relock stage and gear 0 until the phase step has left P4, with L as
+    # the TRACK frames left it
+    for _ in range(3):
+        frame(control, standby, tau=900)
+    assert standby.state == lc.LOCK and standby.stage == 2
+    baseline = step_history(DRIFT + [900])[-1][0]
+    earlier = step_history(DRIFT + [900] * 4)[-1][1]
+    assert baseline_reads(control, standby, baseline, earlier)
+
+
+@pytest.mark.parametrize("last, average, returns", [
+    (72, 80 << 2, False), (73, 80 << 2, True), (73, FLOOR_QUALITY << 2, False)])
+def test_first_measurement_after_a_hole_tests_for_a_step(last, average, returns):
+    control, standby = ready_standby()
+    for _ in range(3):
+        frame(control, standby, tau=1000)
+
+    # T4 of 3000 + last, inside the hold bounds
+    standby.recover, standby.last_invalid = True, 9_000
+    control.aligned = False
+    control.step_quality = average
+    frame(control, standby, tau=last, quality=average >> 2)
+    assert not standby.recover
+    assert relocked(control, standby) if returns else held(control, standby)
 
 
 def test_set_command_places_standby_on_its_pilot():

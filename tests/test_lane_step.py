@@ -15,12 +15,12 @@ SPAN          = 79_872
 DECISION      = 371             # frame decision after a boundary
 STATUS        = 385             # status tick after a boundary
 WINDOW        = 130             # pilot window ticks, from the boundary - 1
+WINDOW_END    = 128             # last window tick after a boundary
 QUALITY_RESET = 320             # pair quality average after reset, 2 fraction bits
-COUNT_QUALITY = 304             # least average of a counted frame, 19 dB
-STEP_FRAMES   = 3               # counted frames outside the step bounds to the relock stage
+TEST_QUALITY  = 256             # least average of a tested frame, 16 dB
+FIND_FRAMES   = 3               # measured frames by which a clean step is found
 GEAR_FRAMES   = 36              # relock stage to READY through gears 0 to 3
 LOCK_FRAMES   = 16              # gears 0 and 1
-SLIP          = 1               # boundary move per frame, ticks
 BASE_DELAY    = 14.1            # path delay of branch 1, samples
 
 LOCK, TRACK = 2, 3
@@ -86,7 +86,7 @@ class Run:
             frames, averages = [], []
             average = QUALITY_RESET
             for boundary in self.boundaries[self.boundaries >= 1]:
-                if boundary + STATUS >= len(self.state):
+                if boundary + DECISION >= len(self.state):
                     break
                 window = self.state[boundary - 1:boundary - 1 + WINDOW]
                 if not (np.all(window & VALID0) and np.all(window & VALID1)):
@@ -102,16 +102,17 @@ class Run:
                                     np.array(averages, dtype=np.int64))
         return self.quality_average
 
-    def counted_after(self, tick):
-        """Boundaries of the counted frames whose windows start at or after tick."""
+    def measured_after(self, tick):
+        """Measured frames whose windows start at or after tick, and their Q."""
         frames, averages = self.pair_quality()
-        return frames[(frames - 1 >= tick) & (averages >= COUNT_QUALITY)]
+        after = frames - 1 >= tick
+        return frames[after], averages[after]
 
 
 # ---- Scenarios ----
 
-# +0.02, +0.1, -0.1 sample, READY near 0.9 ms
-CLEAN_STEPS = ((1.13e-3, 0.02), (1.30e-3, 0.12), (2.25e-3, 0.02))
+# +0.02, +0.1, -0.1, +0.05 sample, READY near 0.9 ms
+CLEAN_STEPS = ((1.13e-3, 0.02), (1.30e-3, 0.12), (2.25e-3, 0.02), (3.25e-3, 0.07))
 
 # 15 dB, READY near 1.07 ms
 NOISY_STEPS = ((1.30e-3, 0.1),)
@@ -119,7 +120,7 @@ NOISY_STEPS = ((1.30e-3, 0.1),)
 
 @pytest.fixture(scope="module")
 def clean():
-    return Run(CLEAN_STEPS, snr_db=80.0, end=3.15e-3)
+    return Run(CLEAN_STEPS, snr_db=80.0, end=3.40e-3)
 
 
 @pytest.fixture(scope="module")
@@ -139,28 +140,27 @@ def fall_after(run, arrival):
 
 # ---- Steps outside the step bounds ----
 
-@pytest.mark.parametrize("number", [1, 2], ids=["plus", "minus"])
-def test_step_clears_ready_at_the_third_counted_frame(clean, number):
+@pytest.mark.parametrize("number", [1, 2, 3], ids=["plus", "minus", "half"])
+def test_step_clears_ready_by_the_third_measured_frame(clean, number):
     run = clean
     arrival = run.arrival(number)
     assert ready_at(run, arrival)
     whole = run.first_whole_window(arrival)
 
-    # clean pilots, every frame counted
-    counted = run.counted_after(arrival)
+    # clean pilots, every frame measured and tested
+    frames, averages = run.measured_after(arrival)
     first = int(np.flatnonzero(run.boundaries == whole)[0])
-    assert counted[:STEP_FRAMES].tolist() == run.boundaries[first:first + STEP_FRAMES].tolist()
+    assert frames[:FIND_FRAMES].tolist() == run.boundaries[first:first + FIND_FRAMES].tolist()
+    assert np.all(averages[:FIND_FRAMES] >= TEST_QUALITY)
 
-    # READY up to the status tick of the third
-    drop = counted[STEP_FRAMES - 1] + STATUS
+    # READY up to a status tick, at the latest that of the third
+    drop = fall_after(run, arrival)
     assert np.all(run.ready.at(np.arange(arrival, drop)) == 1)
-    assert not ready_at(run, drop)
+    assert drop - STATUS in set(run.boundaries.tolist())
+    assert drop <= frames[FIND_FRAMES - 1] + STATUS
 
-    # The fall comes at least two frames and the status lag after the first
-    # whole window, and with every frame counted at most three frames and
-    # the lag after the arrival. Each boundary may have slipped a tick.
-    assert drop >= whole + 2 * FRAME + STATUS - 2 * SLIP
-    assert drop - arrival <= 3 * FRAME + STATUS + 3 * SLIP
+    # found by a frame whose window reads the step
+    assert drop - STATUS + WINDOW_END >= arrival
 
 
 @pytest.mark.parametrize("number", [1, 2], ids=["plus", "minus"])
@@ -176,6 +176,9 @@ def test_step_returns_the_standby_to_the_relock_stage(clean, number):
     rises = run.changes(run.ready, 1, drop)
     assert rises
     assert np.all(run.state[arrival:rises[0]] & VALID1)
+    sets = [c.tick for c in run.lane.ctl.commands
+            if c.set and c.branch == 1 and arrival <= c.tick <= rises[0]]
+    assert sets == []
 
     # The relock frame is the first of gear 0, so TRACK returns with the
     # status of the 16th frame after the relock boundary.
@@ -185,57 +188,61 @@ def test_step_returns_the_standby_to_the_relock_stage(clean, number):
 
 
 @pytest.mark.parametrize("number", [1, 2], ids=["plus", "minus"])
-def test_ready_returns_through_the_gears(clean, number):
+def test_ready_returns_36_frames_after_the_relock(clean, number):
     run = clean
     arrival = run.arrival(number)
     drop = fall_after(run, arrival)
     rises = run.changes(run.ready, 1, drop)
     assert rises, "READY not shown again"
     rise = rises[0]
-    assert rise - STATUS in set(run.boundaries.tolist())
 
-    # 39th frame after the arrival, all of them counted
+    # status of the 36th frame after the relock boundary
+    relock = int(np.flatnonzero(run.boundaries == drop - STATUS)[0])
+    assert rise == run.boundaries[relock + GEAR_FRAMES] + STATUS
+
+    # at the latest the 39th measured frame after the arrival
     whole = run.first_whole_window(arrival)
-    measured = np.count_nonzero((run.boundaries >= whole) & (run.boundaries <= rise - STATUS))
-    after_relock = np.count_nonzero((run.boundaries > drop - STATUS)
-                                    & (run.boundaries <= rise - STATUS))
-    assert (measured, after_relock) == (STEP_FRAMES + GEAR_FRAMES, GEAR_FRAMES)
+    frames, _ = run.measured_after(arrival)
+    measured = np.count_nonzero(frames <= rise - STATUS)
+    assert frames[0] == whole
+    assert measured <= FIND_FRAMES + GEAR_FRAMES
 
 
 # ---- Steps that keep READY ----
 
-def test_step_inside_the_step_bounds_keeps_ready(clean):
+def test_step_below_the_step_bounds_keeps_ready(clean):
     run = clean
     arrival = run.arrival(0)
     until = run.arrival(1)
 
-    # counted frames up to the next step
+    # tested frames up to the next step
     whole = run.first_whole_window(arrival)
     frames = run.boundaries[(run.boundaries >= whole) & (run.boundaries + STATUS < until)]
     assert len(frames) >= 4
-    assert set(frames.tolist()) <= set(run.counted_after(arrival).tolist())
+    measured, averages = run.measured_after(arrival)
+    assert set(frames.tolist()) <= set(measured[averages >= TEST_QUALITY].tolist())
 
     # READY and TRACK held
     assert np.all(run.ready.at(np.arange(arrival, until)) == 1)
     assert np.all(run.acquisition.at(np.arange(arrival, until)) == TRACK)
 
 
-def test_uncounted_frames_keep_ready_after_a_step(noisy):
+def test_untested_frames_keep_ready_after_a_step(noisy):
     # The step is within the hold bounds, which this run's pilots do not
-    # cross, so only the step bounds could clear READY.
+    # cross, so only the step test could clear READY.
     run = noisy
     arrival = run.arrival(0)
     end = len(run.state)
     assert ready_at(run, arrival)
 
-    # measured but uncounted frames to the end
+    # measured but untested frames to the end
     whole = run.first_whole_window(arrival)
     frames = run.boundaries[(run.boundaries >= whole) & (run.boundaries + STATUS < end)]
     assert len(frames) >= 4
-    measured, averages = run.pair_quality()
+    measured, averages = run.measured_after(arrival)
     assert set(frames.tolist()) <= set(measured.tolist())
-    after = averages[measured >= whole]
-    assert np.all(after < COUNT_QUALITY), after
+    assert np.all(averages < TEST_QUALITY), averages
+    assert run.pair_quality()[1][-1] == run.lane.ctl.step_quality
 
     # READY and TRACK held
     assert np.all(run.ready.at(np.arange(arrival, end)) == 1)

@@ -412,21 +412,57 @@ LOCK at stage 1.
 
 A standby not found in 4 measured frames in a row returns to SEARCH. In
 TRACK, two frames in a row outside the hold bounds return it to LOCK gear
-0 at stage 3, the relock stage, and so do three counted frames in a row
-outside the step bounds and a first measurement after a hole that lies
-outside the hold bounds or, counted, outside the step bounds (see `READY
-and acquisition state`_). The step bounds are \|tau\| <= 1280 (5/128
-sample) and \|phi\| <= 2^25. In every frame in which both branches are
-measured, the lane keeps an average *Q* of the lower of the two pilot
-qualities, with two fraction bits::
+0 at stage 3, the relock stage, and so does a tested frame that finds a
+step (below). A first measurement after a hole returns it there when it
+lies outside the hold bounds or, tested, finds a step (see `READY and
+acquisition state`_).
+
+The step test works on the sum of the relative errors of the last four
+loop frames, against bounds that follow the pilots' noise. In every frame
+at the loop stage in which both branches are found, including the relock
+stage's frame and a frame that meets the alias limit, the lane forms
+(all values signed unless marked, shifts arithmetic)::
+
+    e       = |wrap32(delta - A)|,  A before this frame's update        (unsigned)
+    S       = S + ((e - S) >>> 2)  when e > S,  else  S + ((e - S) >>> 4)
+    T4      = tau + tau[-1] + tau[-2] + tau[-3] - 4 Lt                   (21 bits)
+    P4      = phi + phi[-1] + phi[-2] + phi[-3] - 4 Lp                   (35 bits)
+    Lt      = Lt + ((tau[-3] - Lt) >>> 4),  after T4                     (18 bits)
+    Lp      = Lp + ((phi[-3] - Lp) >>> 4),  after P4                     (32 bits)
+    Bt      = max(768, (S >> 14) + (S >> 16) + (S >> 17))
+    Bp      = max(17 * 2^19, S + (S >> 2) + (S >> 3))
+
+where tau[-1] to tau[-3] and phi[-1] to phi[-3] are the values of the
+three frames before it at which the same update was made, and *Lt* and
+*Lp* are averages of the frames before those, the baselines. The
+baselines are updated only in frames of a standby that was in TRACK before
+the frame, so the values of a step that returns the standby to the relock
+stage leave the sums without entering them. *S*, the
+spread, the baselines and the three earlier values belong to the lane, not
+to a branch. They are zero after reset. At a hitless switch the earlier
+values return to zero and the baselines change sign, because the relative
+errors change sign with the roles, and *S* is kept across every event. The frame finds a step when it
+is tested and \|T4\| > 4 Bt or \|P4\| > 4 Bp.
+
+The half-to-half residual *e* follows the noise of both pilots, but a step
+of timing or phase leaves it unchanged, so the bounds do not grow with the
+step they must find. The baselines take out the standing offset that the
+loop holds in gear 4, which four frames would otherwise add to a step. In
+the switch statistic it reached about 0.03 sample in timing, where the
+front-end clocks drift apart, and about 0.7 degree in phase. *S* rises at a quarter and falls at a sixteenth of the
+difference per frame, so it follows a fade of either branch within a few
+frames. Per degree of *S*, *Bt* is 1,001 (0.98 times 1/32 sample) and *Bp*
+1.375 degrees, and they are never below 3/128 sample and 0.75 degree. In every
+frame in which both branches are measured, the lane also keeps an average
+*Q* of the lower of the two pilot qualities, with two fraction bits::
 
     Q = Q + (((min(q_a, q_s) << 2) - Q) >>> 2),   Q = 320 after reset
 
-*Q* takes every such frame of a standby in LOCK or TRACK, found or not,
-and a frame is counted when *Q*, with that frame's pilots in it, is at
-least 304 (19 dB). Frames that are not counted, and frames in which a
-pilot is not found, leave the count of frames outside the step bounds as it
-is. The first measured frame at stage 3 is a gear 0 frame without
+*Q* takes every such frame of a standby in LOCK or TRACK, found or not.
+A frame is tested when *Q*, with that frame's pilots in it, is at least
+256 (16 dB), so the standby is not returned on the noise of a branch
+below the floor. The earlier values, the baselines and *S* are updated in untested frames
+as well. The first measured frame at stage 3 is a gear 0 frame without
 rate and frequency terms, and the loop stage follows::
 
     p = tau << 25,  dR = 0,  theta = -phi,  dW = 0
@@ -498,12 +534,12 @@ standby enters gear 4                            READY
 hole: the standby was invalid since the last     READY cleared, recovery pending
 decision, or after the tick of its set command
 first measurement whose window follows the hole  READY again if within the hold bounds
-                                                 and, when counted, the step bounds,
+                                                 and, when tested, no step is found,
                                                  else LOCK gear 0 at the relock stage
 two frames in a row outside the hold bounds, or  LOCK gear 0 at the relock stage, READY
-three counted frames in a row outside the step   cleared
-bounds, in TRACK
-hitless switch                                   the old active becomes the standby in gear 4
+a tested frame that finds a step, in TRACK       cleared
+hitless switch                                   the old active becomes the standby in gear 4,
+                                                 the step test's earlier values are cleared
 switch to a standby that was not READY           the old active goes to SEARCH, boundaries
                                                  resynchronized
 ================================================ ===============================================
@@ -522,32 +558,50 @@ that a rate error holds just inside it, and a tighter one would hold back
 aligned standbys at the SNR floor, where the relative timing of one pilot
 pair spreads by 0.016 to 0.018 sample (pilot SNR floor, Per-pilot errors).
 
-A step of the standby's path delay is therefore taken out by the relock
-stage once it exceeds the step bounds, and READY returns through the gears
-as after a larger step. The bound, the count and the quality average are
-set by the pilots' noise. A pilot pair at 20 dB lies outside the timing
-bound on 2.4% to 5.6% of the pairs whose qualities both read 80, and both
-read 80 on about a third of the pairs at 20 dB and on a quarter of those
-with the active at 17 dB, so two such pairs in a row would return a
-standby at the floor, or in a fade of the active, to the relock stage
-about once in a thousand frames. *Q* reads below 19 dB at the floor
-and in fades, and three frames are needed. Over independent frames drawn
-from 400 pilot pairs a point at -0.75 to +0.75 sample and 0 and 100 kHz
-(``python3 tb/lane_control/step_noise.py``, run record READY after small
-steps of the path delay), the standby returned to the relock stage on
-noise at most 1.1e-5 times a frame, at 20 dB, and never at 25 dB and above
-or with the active at 15 dB and below. Clean pairs are counted on 93% to
-100% of frames.
+A step of the standby's timing or phase is therefore taken out by the
+relock stage once the step test finds it, and READY returns through the
+gears as after a larger step. With clean pilots the test finds every step
+that would leave the standby beyond the bar after the third measured frame.
+A quarter of the sum is 0.70 of the step in the third frame and 0.91 in
+the fourth, while gear 4 has taken 18% of it out by the third, so a step
+of 1.22 times the bar or more meets the least bounds by the third frame,
+and a step of 0.82 times the bar or less never meets them. This holds
+where the discriminator reads a step in full. Its slope after the 1 + 1/16
++ 1/32 scaling is 0.99 to 1.04 over +-0.8 sample without offset, and 0.89
+to 1.28 over -0.8 to +0.6 sample at 100 kHz, where a step can be found
+one frame later.
+
+In noise the bounds follow *S*, and the test trades its reach against
+returns on noise. The figures below come from ``python3
+tb/lane_control/step_noise.py`` (run record READY after steps in noise),
+which runs the READY gear and the step test in the lane's integers on
+pilot pairs measured with the lane's fixed-point measurement at five
+positions over +-0.6 sample, drawn independently for every frame, at 0
+and 100 kHz. The discriminator is taken as exact, so a step reads in full.
+
+========================================= ================= =================
+Figure                                    20 dB (floor)     25 dB
+========================================= ================= =================
+returns on noise, per frame               up to 1.9e-5      up to 2.3e-5
+least timing step found by the 4th frame  0.10 sample       0.06 sample
+least phase step found by the 4th frame   4.0 degrees       2.5 degrees
+========================================= ================= =================
+
+A step counts as found by the fourth frame when at most 4% (timing) or 10%
+(phase) of the runs still show READY with the standby beyond the bar from
+the fourth measured frame on. Returns on noise were at most 2.3e-5 a frame
+at any SNR from 15 to 30 dB, and 1.1% of the fades of the active from 30 to
+10 dB at 1 dB a frame returned the standby. Smaller steps cannot be told
+from the pilots' noise in four frames without more returns on noise. Gear 4
+takes a timing step of 0.08 sample below the bar within 15 frames and a
+phase step of 4 degrees within 21.
 
 A switch decides on the READY of its boundary, which reflects the pilots
 measured before it. READY therefore still shows from the step's arrival at
-the read point until the status tick of the third counted frame measured
-after it, at least two frames and 385 ticks after the first whole window.
-A switch in that time has the step as its residual. Noiseless steps of
-0.06 sample or more return the standby to the relock stage. Steps of 0.04
-and 0.05 sample do so only where the pilot lies near the centre of the
-window, because the discriminator's slope falls off toward the window's
-edges, and steps below that keep READY.
+the read point until the status tick of the frame whose test finds the
+step, with clean pilots the third measured frame after the step or an
+earlier one. A switch in that time has the step, less what gear 4 has
+taken out, as its residual.
 
 Rejoin time
 ~~~~~~~~~~~
@@ -567,9 +621,9 @@ stages 0 and 1. After a step of its path delay outside the hold bounds it
 is READY again at the status tick of the 38th frame measured after the
 step (two frames outside the hold bounds and 36 through the gears), or of
 the 37th when a hole comes with the step. After a step inside the hold
-bounds but outside the step bounds it is READY again at the status tick of
-the 36th frame measured after the relock, the 39th after the step when
-every frame is counted. Gear 1 can run longer in each case.
+bounds that the step test finds it is READY again at the status tick of
+the 36th frame measured after the relock, with clean pilots the 37th to
+39th after the step. Gear 1 can run longer in each case.
 
 The rejoin times below were measured on the model of commit 45a5411, and
 again with the same figures on the model of 18df931, over 36 returns at

@@ -68,7 +68,6 @@ module lane_control #(
   localparam int          READY_FRAMES = 4;
   localparam int          MISS_FRAMES  = 4;
   localparam int          BAD_FRAMES   = 2;
-  localparam int          STEP_FRAMES  = 3;
   localparam int          LOCK_GEARS   = 2;
   localparam int          READY_GEAR   = 4;
   localparam logic [1:0]  LOOP_STAGE   = 2'd2;
@@ -85,10 +84,19 @@ module lane_control #(
   localparam int          LOCK_PHASE_LOG2  = 25;
   localparam int          HOLD_PHASE_LOG2  = 26;
 
-  // Step bound, 5/128 sample, and the pilot quality average (19 dB) that
-  // resolves it
-  localparam int          STEP_TIMING      = 1280;
-  localparam int          STEP_QUALITY     = 76;
+  // Step test: the least bounds (3/128 sample, 0.75 degree), the pilot
+  // quality average (16 dB) that a test needs, and the shifts of the spread
+  // and baseline averages. Above its least value a bound is the sum of
+  // spread >> (k + i) over the bits i of STEP_TERMS that are set, counted
+  // from the left, with k = STEP_SHIFT for timing and 0 for phase.
+  localparam int          STEP_TIMING      = 768;
+  localparam int          STEP_PHASE       = 17 << 19;
+  localparam int          STEP_QUALITY     = 64;
+  localparam int          SPREAD_RISE      = 2;
+  localparam int          SPREAD_FALL      = 4;
+  localparam int          BASELINE_SHIFT   = 4;
+  localparam int          STEP_SHIFT       = 14;
+  localparam logic [3:0]  STEP_TERMS       = 4'b1011;
 
   // ---- Comparisons with constants ----
 
@@ -114,6 +122,11 @@ module lane_control #(
     low  = (33'd1 << k) - 33'd1;
     high = ~low;
     return v[32] ? (v & high) == high : ((v & high) == '0 || v == (33'd1 << k));
+  endfunction
+
+  // v < -c of a 34-bit signed value
+  function automatic logic below_negative(logic [33:0] v, int c);
+    return v[33] && !at_least(40'(v), (40'd1 << 34) - 40'(c));
   endfunction
 
   // ---- Index arithmetic ----
@@ -392,7 +405,6 @@ module lane_control #(
   logic [2:0]         good         [2];
   logic [2:0]         miss         [2];
   logic [1:0]         bad          [2];
-  logic [1:0]         off          [2];
   logic [1:0]         recover;
   logic signed [32:0] step_average [2];
   logic [1:0]         invalid_check, invalid_window, down_seen;
@@ -416,7 +428,7 @@ module lane_control #(
   logic [1:0] dec_state [2];
   logic [1:0] dec_hole, dec_clean;
   logic       dec_unready;
-  logic role_start, role_switch;
+  logic role_start, role_switch, recent_clear;
 
   // The tick events are found in the first cycle of the tick before, so
   // that no comparison of tick numbers sits in front of the work of a tick.
@@ -429,6 +441,7 @@ module lane_control #(
   assign at_set_check    = pre_set_check;
   assign role_start      = last_lost && !cur_lost;
   assign role_switch     = !last_lost && !cur_lost && cur_active != last_active;
+  assign recent_clear    = step1 && role_switch && ready_at_t;
 
   // ---- Correlators ----
 
@@ -483,7 +496,7 @@ module lane_control #(
   // outcome variants. It uses them only when those roles held through the
   // frame, and nothing else that they depend on changes in a steady frame.
   logic                sb, ab;
-  logic signed [17:0]  rel_timing;
+  logic signed [17:0]  raw_timing, rel_timing;
   logic signed [31:0]  rel_phase, rel_step;
   logic [1:0]          found_flags;
   logic                slip_up, slip_down;
@@ -492,6 +505,16 @@ module lane_control #(
   // Average of the lower pilot quality of the pair, two fraction bits
   logic [9:0]          step_quality, quality_next;
   logic [7:0]          quality_low;
+
+  // Average half-to-half residual of the pair, the last three frames'
+  // timing and phase, newest first, and the averages of the frames before
+  // those
+  logic [31:0]         spread, loop_spread;
+  logic signed [17:0]  recent_timing [3];
+  logic signed [31:0]  recent_phase  [3];
+  logic signed [17:0]  baseline;
+  logic signed [31:0]  phase_baseline;
+  logic                recent_push, baseline_push, outside_least;
 
   // Values of the frame's commands
   logic signed [31:0]  next_r [2], next_w [2], loop_theta;
@@ -518,8 +541,6 @@ module lane_control #(
     logic [2:0]         good;
     logic               bad_set;
     logic [1:0]         bad;
-    logic               off_set;
-    logic [1:0]         off;
     logic               miss_set;
     logic [2:0]         miss;
     logic               recover_clear;
@@ -561,7 +582,6 @@ module lane_control #(
         o.count_set     = 1'b1;
         o.good_set      = 1'b1;
         o.bad_set       = 1'b1;
-        o.off_set       = 1'b1;
         o.recover_clear = 1'b1;
         o.ready         = 2'd1;
       end else begin
@@ -582,7 +602,6 @@ module lane_control #(
             o.count_set = 1'b1;
             o.good_set  = 1'b1;
             o.bad_set   = 1'b1;
-            o.off_set   = 1'b1;
             o.ready     = 2'd1;
           end
         end else if (hole) begin
@@ -605,15 +624,11 @@ module lane_control #(
             o.ready    = (gear[sb] + 3'd1 == 3'(READY_GEAR)) ? 2'd2 : 2'd1;
           end
         end else begin
-          logic [1:0] next_bad, next_off;
+          logic [1:0] next_bad;
           next_bad  = inside_hold ? 2'd0 : bad[sb] + 2'd1;
-          next_off  = !at_least(40'(quality_next), 40'(STEP_QUALITY * 4)) ? off[sb]
-                      : outside_step ? off[sb] + 2'd1 : 2'd0;
           o.bad_set = 1'b1;
           o.bad     = next_bad;
-          o.off_set = 1'b1;
-          o.off     = next_off;
-          if (next_bad >= 2'(BAD_FRAMES) || next_off >= 2'(STEP_FRAMES)) begin
+          if (next_bad >= 2'(BAD_FRAMES) || outside_step) begin
             o.state     = LOCK;
             o.stage_set = 1'b1;
             o.stage     = RELOCK_STAGE;
@@ -621,7 +636,6 @@ module lane_control #(
             o.count_set = 1'b1;
             o.good_set  = 1'b1;
             o.bad       = '0;
-            o.off       = '0;
             o.ready     = 2'd1;
           end else if (gear[sb] < 3'(READY_GEAR)) begin
             o.count_set = 1'b1;
@@ -643,13 +657,16 @@ module lane_control #(
   // ---- Loop sequence ----
 
   // The rate pass and the frequency pass share their steps, and the pass
-  // bit selects R or OMEGA. Shifts move one bit per cycle. The longest
-  // sequence (gear 4 with the alias term) takes 80 cycles, which must fit
+  // bit selects R or OMEGA, as it selects timing or phase in the step test.
+  // Shifts move one bit per cycle. The longest sequence (gear 4 with the
+  // alias term and a falling spread) takes 138 cycles, which must fit
   // between the end of the measurement and the decision.
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     LOOP_IDLE, LOOP_KIND,
     AVERAGE_DELTA, AVERAGE_BASE, AVERAGE_DIFFERENCE, AVERAGE_TAKE, AVERAGE_SHIFT,
-    AVERAGE_OLD, AVERAGE_SUM, AVERAGE_STORE, LOOP_FLAGS,
+    AVERAGE_OLD, AVERAGE_SUM, AVERAGE_STORE, RESIDUAL_TAKE, RESIDUAL_SIZE, SPREAD_DIFFERENCE,
+    TEST_FIRST, TEST_ADD, TEST_LAST, TEST_TAKE, TEST_SIZE, TEST_SIZE_TAKE, TEST_QUARTER,
+    TEST_BASE, TEST_BOUND_SHIFT, TEST_BOUND, TEST_END, LOOP_FLAGS,
     MIRROR_LOAD, MIRROR_FIRST, MIRROR_SHIFT, MIRROR_RETURN, MIRROR_NEGATE, MIRROR_BASE,
     TERM_SHIFT, TERM_ADD, ALIAS_SHIFT, ALIAS_SUBTRACT, PASS_STORE,
     THETA_START, THETA_RIGHT, THETA_LEFT, THETA_SUBTRACT, THETA_GEAR, THETA_STORE,
@@ -660,23 +677,37 @@ module lane_control #(
 
   typedef enum logic [3:0] {
     FROM_MIRROR_ACTIVE, FROM_MIRROR_STANDBY, FROM_AVERAGE, FROM_PHASE, FROM_STEP,
-    FROM_TIMING, FROM_ACCUMULATOR, FROM_LOOP_AVERAGE
+    FROM_TIMING, FROM_ACCUMULATOR, FROM_LOOP_AVERAGE, FROM_RESIDUAL, FROM_SPREAD,
+    FROM_LOOP_SPREAD
   } loop_source_t;
 
+  // Operations of the shift register and the adder in a step
+  typedef struct packed {
+    logic shift_load;
+    logic shift_zero;
+    logic shift_right;
+    logic shift_left;
+    logic sum_write;
+    logic sum_clear;
+    logic sum_negate;
+    logic sum_baseline;
+  } loop_ops_t;
+
   loop_step_t         loop_step, loop_next;
-  loop_kind_t         loop_kind;
-  logic               loop_pass, loop_relock;
-  logic [4:0]         loop_count, loop_count_next;
-  logic               loop_last, theta_late;
+  loop_kind_t         loop_kind, kind_next;
+  logic               loop_pass, pass_next, loop_relock, relock_next;
+  logic [4:0]         loop_count, count_next, loop_count_next;
+  logic               loop_last, theta_late, term_next;
   logic signed [33:0] loop_shift, loop_sum, loop_source;
   loop_kind_t         kind_now;
 
   // per-step controls
-  logic               shift_load, shift_zero, shift_right, shift_left;
-  loop_source_t       source_ahead;
-  logic               sum_clear, sum_negate, sum_hold;
-  logic               store_active, store_pass, store_average, store_theta;
-  logic               count_load;
+  loop_ops_t          ops, ops_next;
+  loop_source_t       source_ahead, source_next;
+  logic               mirror_branch;
+  logic signed [31:0] mirror_operand;
+  logic               store_active, store_pass, store_average, store_theta, store_spread;
+  logic               count_load, recent_rotate;
 
   // Shifts of the gear terms: Gp, Gr + f and 25 - Gr - f
   logic [4:0] gear_p_shift, gear_w_shift, gear_r_shift;
@@ -702,202 +733,238 @@ module lane_control #(
 
   assign loop_last = loop_count == 5'd1;
 
+  // ---- Step operations ----
+
+  // The operations are registered from the next step, so that no step
+  // decoder sits in front of the 34-bit shift register and adder. Each
+  // step's conditions are given with the values it runs with: the pass,
+  // kind and relock flag, the sign of the value loaded into the shift
+  // register just before it, and whether it adds a bound term.
+  function automatic loop_ops_t step_ops(loop_step_t now, logic pass, loop_kind_t kind,
+                                         logic relock, logic sign, logic term);
+    logic first, early;
+    first = kind == KIND_STAGE0;
+    early = kind == KIND_STAGE0 || kind == KIND_STAGE1;
+    case (now)
+      //                           load   zero    right  left   write  clear  negate baseline
+      AVERAGE_DELTA:      return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      AVERAGE_BASE:       return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b1,  1'b0,  1'b0};
+      AVERAGE_DIFFERENCE: return '{1'b0,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  1'b1,  1'b0};
+      RESIDUAL_TAKE:      return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      RESIDUAL_SIZE:      return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b1,  sign,  1'b0};
+      SPREAD_DIFFERENCE:  return '{1'b0,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  1'b1,  1'b0};
+      AVERAGE_TAKE:       return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      AVERAGE_SHIFT:      return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      AVERAGE_OLD:        return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b1,  1'b0,  1'b0};
+      AVERAGE_SUM:        return '{1'b0,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  1'b0,  1'b0};
+      AVERAGE_STORE:      return '{pass,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      TEST_FIRST:         return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b1,  1'b0,  1'b1};
+      TEST_ADD:           return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  1'b0,  1'b0};
+      TEST_LAST:          return '{1'b0,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  1'b0,  1'b0};
+      TEST_TAKE:          return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      TEST_SIZE:          return '{1'b0,  1'b0,   1'b0,  1'b0,  1'b1,  1'b1,  !sign, 1'b0};
+      TEST_SIZE_TAKE:     return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      TEST_QUARTER:       return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      TEST_BASE:          return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b1,  1'b0,  1'b0};
+      TEST_BOUND_SHIFT:   return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      TEST_BOUND:         return '{1'b0,  1'b0,   1'b1,  1'b0,  term,  1'b0,  1'b0,  1'b0};
+      TEST_END:           return '{pass,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      MIRROR_LOAD:        return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      MIRROR_FIRST:       return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b1,  1'b1,  1'b0,  1'b0};
+      MIRROR_SHIFT:       return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      MIRROR_RETURN:      return '{1'b0,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  1'b1,  1'b0};
+      MIRROR_NEGATE:      return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b1,  1'b1,  1'b0};
+      // At the relock stage the dR and dW terms are loaded as zero, so the
+      // sequence keeps its length.
+      MIRROR_BASE:        return '{1'b1,  relock, 1'b0,  1'b0,  1'b1,  1'b0,  1'b0,  1'b0};
+      TERM_SHIFT:         return '{1'b0,  1'b0,   pass,  !pass, 1'b0,  1'b0,  1'b0,  1'b0};
+      TERM_ADD:           return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  pass,  1'b0};
+      ALIAS_SHIFT:        return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      ALIAS_SUBTRACT:     return '{1'b0,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  1'b1,  1'b0};
+      PASS_STORE:         return '{pass,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      THETA_START:        return '{first, 1'b0,   1'b0,  1'b0,  early, early, early, 1'b0};
+      THETA_RIGHT:        return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      THETA_LEFT:         return '{1'b0,  1'b0,   1'b0,  1'b1,  1'b0,  1'b0,  1'b0,  1'b0};
+      THETA_SUBTRACT:     return '{1'b0,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  1'b1,  1'b0};
+      THETA_GEAR:         return '{1'b0,  1'b0,   1'b0,  1'b0,  1'b1,  1'b1,  1'b1,  1'b0};
+      default:            return '0;
+    endcase
+  endfunction
+
+  // The values the next step runs with
+  assign pass_next   = (loop_step == LOOP_KIND || loop_step == TEST_END) ? 1'b0
+                     : (loop_step == AVERAGE_STORE || loop_step == PASS_STORE) ? 1'b1 : loop_pass;
+  assign kind_next   = (loop_step == LOOP_KIND) ? kind_now : loop_kind;
+  assign relock_next = (loop_step == LOOP_KIND) ? stage[sb] == RELOCK_STAGE : loop_relock;
+  assign term_next   = STEP_TERMS[(loop_step == TEST_BOUND) ? 2'(loop_count - 5'd2) : 2'd3];
+  assign count_next  = count_load ? loop_count_next : loop_count - 5'd1;
+
+  // Moves to step x with the operations it runs. Each transition names its
+  // step as a constant, so the operations are formed from the current step
+  // and not decoded again from the next one.
+  function automatic void go(loop_step_t x);
+    loop_next = x;
+    ops_next  = step_ops(x, pass_next, kind_next, relock_next, loop_source[33], term_next);
+  endfunction
+
+  // ---- Step order ----
+
   always_comb begin
-    shift_load      = 1'b0;
-    shift_zero      = 1'b0;
-    shift_right     = 1'b0;
-    shift_left      = 1'b0;
-    sum_clear       = 1'b0;
-    sum_negate      = 1'b0;
-    sum_hold        = 1'b1;
     store_active    = 1'b0;
     store_pass      = 1'b0;
     store_average   = 1'b0;
     store_theta     = 1'b0;
+    store_spread    = 1'b0;
     count_load      = 1'b0;
+    recent_rotate   = 1'b0;
     loop_count_next = 5'd0;
-    loop_next       = loop_step;
+    go(loop_step);
 
     case (loop_step)
-      LOOP_IDLE: ;
-      LOOP_KIND: loop_next = (kind_now == KIND_GEAR) ? AVERAGE_DELTA : MIRROR_LOAD;
+      LOOP_IDLE: if (measure_done) go(LOOP_KIND);
+      LOOP_KIND: go((kind_now == KIND_GEAR) ? AVERAGE_DELTA : MIRROR_LOAD);
 
-      // A = A + ((delta - A) >>> 3)
-      AVERAGE_DELTA: begin
-        shift_load   = 1'b1;
-        loop_next    = AVERAGE_BASE;
-      end
-      AVERAGE_BASE: begin
-        sum_hold     = 1'b0;
-        sum_clear    = 1'b1;
-        shift_load   = 1'b1;
-        loop_next    = AVERAGE_DIFFERENCE;
-      end
-      AVERAGE_DIFFERENCE: begin
-        sum_hold   = 1'b0;
-        sum_negate = 1'b1;
-        loop_next  = AVERAGE_TAKE;
-      end
+      // A = A + ((delta - A) >>> 3), then in the second round
+      // S = S + ((|delta - A| - S) >>> 2 or 4) with the same A
+      AVERAGE_DELTA:      go(AVERAGE_BASE);
+      AVERAGE_BASE:       go(AVERAGE_DIFFERENCE);
+      AVERAGE_DIFFERENCE: go(loop_pass ? RESIDUAL_TAKE : AVERAGE_TAKE);
+      RESIDUAL_TAKE:      go(RESIDUAL_SIZE);
+      RESIDUAL_SIZE:      go(SPREAD_DIFFERENCE);
+      SPREAD_DIFFERENCE:  go(AVERAGE_TAKE);
       AVERAGE_TAKE: begin
-        shift_load      = 1'b1;
         count_load      = 1'b1;
-        loop_count_next = 5'd3;
-        loop_next       = AVERAGE_SHIFT;
+        loop_count_next = !loop_pass ? 5'd3 : loop_sum[33] ? 5'(SPREAD_FALL) : 5'(SPREAD_RISE);
+        go(AVERAGE_SHIFT);
       end
-      AVERAGE_SHIFT: begin
-        shift_right = 1'b1;
-        if (loop_last) loop_next = AVERAGE_OLD;
-      end
-      AVERAGE_OLD: begin
-        sum_hold     = 1'b0;
-        sum_clear    = 1'b1;
-        shift_load   = 1'b1;
-        loop_next    = AVERAGE_SUM;
-      end
-      AVERAGE_SUM: begin
-        sum_hold  = 1'b0;
-        loop_next = AVERAGE_STORE;
-      end
+      AVERAGE_SHIFT: if (loop_last) go(AVERAGE_OLD);
+      AVERAGE_OLD:   go(AVERAGE_SUM);
+      AVERAGE_SUM:   go(AVERAGE_STORE);
       AVERAGE_STORE: begin
-        store_average = 1'b1;
-        loop_next     = LOOP_FLAGS;
+        store_average = !loop_pass;
+        store_spread  = loop_pass;
+        recent_rotate = loop_pass;
+        go(loop_pass ? TEST_FIRST : AVERAGE_DELTA);
       end
-      LOOP_FLAGS: loop_next = MIRROR_LOAD;
 
-      // mirror_s - (mirror_a >>> 8) + term, after mirror_a - (mirror_a >>> 8)
-      MIRROR_LOAD: begin
-        shift_load   = 1'b1;
-        loop_next    = MIRROR_FIRST;
-      end
-      MIRROR_FIRST: begin
-        sum_hold        = 1'b0;
-        sum_clear       = 1'b1;
-        shift_right     = 1'b1;
+      // Step test, phase pass and then timing pass. The frame's value and
+      // the history form a ring of four, turned at each load, so the frame's
+      // register gives all four and the ring is back in order after a pass.
+      // |sum| > 4 bound is tested as (-|sum| >>> 2) + bound < 0, which keeps
+      // the phase pass within 34 bits.
+      TEST_FIRST: begin
+        recent_rotate   = 1'b1;
         count_load      = 1'b1;
-        loop_count_next = 5'(RETURN_SHIFT - 1);
-        loop_next       = MIRROR_SHIFT;
+        loop_count_next = 5'd2;
+        go(TEST_ADD);
       end
-      MIRROR_SHIFT: begin
-        shift_right = 1'b1;
-        if (loop_last) loop_next = MIRROR_RETURN;
+      TEST_ADD: begin
+        recent_rotate = 1'b1;
+        if (loop_last) go(TEST_LAST);
       end
-      MIRROR_RETURN: begin
-        sum_hold   = 1'b0;
-        sum_negate = 1'b1;
-        loop_next  = MIRROR_NEGATE;
+      TEST_LAST: go(TEST_TAKE);
+      TEST_TAKE: go(TEST_SIZE);
+      TEST_SIZE: go(TEST_SIZE_TAKE);
+      TEST_SIZE_TAKE: begin
+        count_load      = 1'b1;
+        loop_count_next = 5'd2;
+        go(TEST_QUARTER);
       end
-      MIRROR_NEGATE: begin
-        store_active = 1'b1;
-        sum_hold     = 1'b0;
-        sum_clear    = 1'b1;
-        sum_negate   = 1'b1;
-        shift_load   = 1'b1;
-        loop_next    = MIRROR_BASE;
+      TEST_QUARTER: if (loop_last) go(TEST_BASE);
+
+      // bound terms
+      TEST_BASE: begin
+        count_load      = 1'b1;
+        loop_count_next = loop_pass ? 5'd4 : 5'(STEP_SHIFT);
+        go(loop_pass ? TEST_BOUND : TEST_BOUND_SHIFT);
       end
-      // At the relock stage the dR and dW terms are loaded as zero, so the
-      // sequence keeps its length.
-      MIRROR_BASE: begin
-        sum_hold   = 1'b0;
-        shift_zero = loop_relock;
-        if (!loop_pass) begin
-          shift_load      = 1'b1;
+      TEST_BOUND_SHIFT: begin
+        if (loop_last) begin
           count_load      = 1'b1;
-          loop_count_next = gear_r_shift;
-          loop_next       = (loop_kind != KIND_GEAR) ? PASS_STORE
-                          : (gear_r_shift == 5'd0) ? TERM_ADD : TERM_SHIFT;
-        end else begin
-          shift_load      = 1'b1;
-          count_load      = 1'b1;
-          loop_count_next = (loop_kind == KIND_STAGE0) ? 5'd6
-                          : (loop_kind == KIND_STAGE1) ? 5'(LOG2_FRAME) : gear_w_shift;
-          loop_next       = (loop_kind == KIND_KEEP) ? PASS_STORE : TERM_SHIFT;
+          loop_count_next = 5'd4;
+          go(TEST_BOUND);
         end
       end
-      TERM_SHIFT: begin
-        shift_right = loop_pass;
-        shift_left  = !loop_pass;
-        if (loop_last) loop_next = TERM_ADD;
+      TEST_BOUND: if (loop_last) go(TEST_END);
+      TEST_END: begin
+        recent_rotate = loop_pass;
+        go(loop_pass ? TEST_FIRST : LOOP_FLAGS);
       end
+      LOOP_FLAGS: go(MIRROR_LOAD);
+
+      // mirror_s - (mirror_a >>> 8) + term, after mirror_a - (mirror_a >>> 8)
+      MIRROR_LOAD: go(MIRROR_FIRST);
+      MIRROR_FIRST: begin
+        count_load      = 1'b1;
+        loop_count_next = 5'(RETURN_SHIFT - 1);
+        go(MIRROR_SHIFT);
+      end
+      MIRROR_SHIFT:  if (loop_last) go(MIRROR_RETURN);
+      MIRROR_RETURN: go(MIRROR_NEGATE);
+      MIRROR_NEGATE: begin
+        store_active = 1'b1;
+        go(MIRROR_BASE);
+      end
+      MIRROR_BASE: begin
+        count_load = 1'b1;
+        if (!loop_pass) begin
+          loop_count_next = gear_r_shift;
+          go((loop_kind != KIND_GEAR) ? PASS_STORE
+             : (gear_r_shift == 5'd0) ? TERM_ADD : TERM_SHIFT);
+        end else begin
+          loop_count_next = (loop_kind == KIND_STAGE0) ? 5'd6
+                          : (loop_kind == KIND_STAGE1) ? 5'(LOG2_FRAME) : gear_w_shift;
+          go((loop_kind == KIND_KEEP) ? PASS_STORE : TERM_SHIFT);
+        end
+      end
+      TERM_SHIFT: if (loop_last) go(TERM_ADD);
       TERM_ADD: begin
-        sum_hold        = 1'b0;
-        sum_negate      = loop_pass;
-        shift_load      = 1'b1;
         count_load      = 1'b1;
         loop_count_next = 5'd6;
-        loop_next       = (loop_pass && loop_kind == KIND_GEAR && alias_hit) ? ALIAS_SHIFT
-                                                                              : PASS_STORE;
+        go((loop_pass && loop_kind == KIND_GEAR && alias_hit) ? ALIAS_SHIFT : PASS_STORE);
       end
-      ALIAS_SHIFT: begin
-        shift_right = 1'b1;
-        if (loop_last) loop_next = ALIAS_SUBTRACT;
-      end
-      ALIAS_SUBTRACT: begin
-        sum_hold   = 1'b0;
-        sum_negate = 1'b1;
-        loop_next  = PASS_STORE;
-      end
+      ALIAS_SHIFT:    if (loop_last) go(ALIAS_SUBTRACT);
+      ALIAS_SUBTRACT: go(PASS_STORE);
       PASS_STORE: begin
         store_pass = 1'b1;
-        loop_next  = loop_pass ? ((loop_kind == KIND_KEEP) ? LOOP_OUTCOME : THETA_START)
-                               : MIRROR_LOAD;
-        shift_load   = loop_pass;
+        go(loop_pass ? ((loop_kind == KIND_KEEP) ? LOOP_OUTCOME : THETA_START) : MIRROR_LOAD);
       end
 
       // -(phi + 5 delta), -(phi + 320 (phi >>> f)) or -(phi >>> Gp)
       THETA_START: begin
         count_load = 1'b1;
         case (loop_kind)
-          KIND_STAGE0: begin
-            sum_hold        = 1'b0;
-            sum_clear       = 1'b1;
-            sum_negate      = 1'b1;
-            shift_load      = 1'b1;
-            loop_next       = THETA_SUBTRACT;
-          end
+          KIND_STAGE0: go(THETA_SUBTRACT);
           KIND_STAGE1: begin
-            sum_hold        = 1'b0;
-            sum_clear       = 1'b1;
-            sum_negate      = 1'b1;
             loop_count_next = 5'(LOG2_FRAME);
-            loop_next       = THETA_RIGHT;
+            go(THETA_RIGHT);
           end
           default: begin
             loop_count_next = gear_p_shift;
-            loop_next       = (gear_p_shift == 5'd0) ? THETA_GEAR : THETA_RIGHT;
+            go((gear_p_shift == 5'd0) ? THETA_GEAR : THETA_RIGHT);
           end
         endcase
       end
       THETA_RIGHT: begin
-        shift_right = 1'b1;
         if (loop_last) begin
           count_load      = 1'b1;
           loop_count_next = 5'd6;
-          loop_next       = (loop_kind == KIND_GEAR) ? THETA_GEAR : THETA_LEFT;
+          go((loop_kind == KIND_GEAR) ? THETA_GEAR : THETA_LEFT);
         end
       end
-      THETA_LEFT: begin
-        shift_left = 1'b1;
-        if (loop_last) loop_next = THETA_SUBTRACT;
-      end
+      THETA_LEFT: if (loop_last) go(THETA_SUBTRACT);
       THETA_SUBTRACT: begin
-        sum_hold        = 1'b0;
-        sum_negate      = 1'b1;
         count_load      = 1'b1;
         loop_count_next = 5'd2;
-        loop_next       = theta_late ? THETA_STORE : THETA_LEFT;
+        go(theta_late ? THETA_STORE : THETA_LEFT);
       end
-      THETA_GEAR: begin
-        sum_hold   = 1'b0;
-        sum_clear  = 1'b1;
-        sum_negate = 1'b1;
-        loop_next  = THETA_STORE;
-      end
+      THETA_GEAR: go(THETA_STORE);
       THETA_STORE: begin
         store_theta = 1'b1;
-        loop_next   = LOOP_OUTCOME;
+        go(LOOP_OUTCOME);
       end
-      LOOP_OUTCOME: loop_next = LOOP_IDLE;
-      default:      loop_next = LOOP_IDLE;
+      LOOP_OUTCOME: go(LOOP_IDLE);
+      default:      go(LOOP_IDLE);
     endcase
   end
 
@@ -905,13 +972,16 @@ module lane_control #(
 
   always_comb begin
     case (source_ahead)
-      FROM_MIRROR_ACTIVE:  loop_source = 34'(loop_pass ? mirror_w[ab] : mirror_r[ab]);
-      FROM_MIRROR_STANDBY: loop_source = 34'(loop_pass ? mirror_w[sb] : mirror_r[sb]);
+      FROM_MIRROR_ACTIVE:  loop_source = 34'(mirror_operand);
+      FROM_MIRROR_STANDBY: loop_source = 34'(mirror_operand);
       FROM_AVERAGE:        loop_source = 34'(step_average[sb]);
       FROM_PHASE:          loop_source = 34'(rel_phase);
       FROM_STEP:           loop_source = 34'(rel_step);
       FROM_TIMING:         loop_source = 34'(rel_timing);
       FROM_ACCUMULATOR:    loop_source = loop_sum;
+      FROM_RESIDUAL:       loop_source = 34'($signed(loop_sum[31:0]));
+      FROM_SPREAD:         loop_source = {2'b00, spread};
+      FROM_LOOP_SPREAD:    loop_source = {2'b00, loop_spread};
       default:             loop_source = 34'(loop_average);
     endcase
   end
@@ -923,20 +993,41 @@ module lane_control #(
   function automatic loop_source_t source_after(loop_step_t now, logic pass, loop_kind_t kind,
                                                 logic gear_next);
     case (now)
-      LOOP_KIND:          return gear_next ? FROM_STEP : FROM_MIRROR_ACTIVE;
-      AVERAGE_DELTA:      return FROM_AVERAGE;
-      AVERAGE_DIFFERENCE: return FROM_ACCUMULATOR;
-      AVERAGE_SHIFT:      return FROM_AVERAGE;
-      MIRROR_RETURN:      return FROM_MIRROR_STANDBY;
-      MIRROR_NEGATE:      return !pass ? FROM_TIMING : (kind == KIND_STAGE0) ? FROM_STEP : FROM_PHASE;
-      MIRROR_BASE:        return pass ? FROM_PHASE : FROM_LOOP_AVERAGE;
-      TERM_SHIFT:         return FROM_LOOP_AVERAGE;
-      TERM_ADD:           return FROM_PHASE;
-      ALIAS_SUBTRACT:     return FROM_PHASE;
-      PASS_STORE:         return pass ? FROM_STEP : FROM_MIRROR_ACTIVE;
-      default:            return FROM_MIRROR_ACTIVE;
+      LOOP_KIND:           return gear_next ? FROM_STEP : FROM_MIRROR_ACTIVE;
+      AVERAGE_DELTA:       return FROM_AVERAGE;
+      AVERAGE_DIFFERENCE:  return pass ? FROM_RESIDUAL : FROM_ACCUMULATOR;
+      AVERAGE_SHIFT:       return pass ? FROM_SPREAD : FROM_AVERAGE;
+      AVERAGE_SUM:         return FROM_PHASE;
+      AVERAGE_STORE:       return pass ? FROM_PHASE : FROM_STEP;
+      RESIDUAL_TAKE:       return FROM_SPREAD;
+      SPREAD_DIFFERENCE:   return FROM_ACCUMULATOR;
+      TEST_FIRST:          return pass ? FROM_PHASE : FROM_TIMING;
+      TEST_ADD:            return pass ? FROM_PHASE : FROM_TIMING;
+      TEST_LAST:           return FROM_ACCUMULATOR;
+      TEST_SIZE:           return FROM_ACCUMULATOR;
+      TEST_QUARTER:        return FROM_LOOP_SPREAD;
+      TEST_BOUND:          return FROM_TIMING;
+      TEST_END:            return FROM_TIMING;
+      MIRROR_RETURN:       return FROM_MIRROR_STANDBY;
+      MIRROR_NEGATE:       return !pass ? FROM_TIMING : (kind == KIND_STAGE0) ? FROM_STEP : FROM_PHASE;
+      MIRROR_BASE:         return pass ? FROM_PHASE : FROM_LOOP_AVERAGE;
+      TERM_SHIFT:          return FROM_LOOP_AVERAGE;
+      TERM_ADD:            return FROM_PHASE;
+      ALIAS_SUBTRACT:      return FROM_PHASE;
+      PASS_STORE:          return pass ? FROM_STEP : FROM_MIRROR_ACTIVE;
+      default:             return FROM_MIRROR_ACTIVE;
     endcase
   endfunction
+
+  // A mirror reaches the shift register through a register, picked with
+  // the source and pass of the next load. Read directly, the mirrors' read
+  // ports are shared by the tool under the step decoder, which then sits in
+  // front of the shift register.
+  assign source_next   = source_after(loop_step, loop_pass, loop_kind, kind_now == KIND_GEAR);
+  assign mirror_branch = (source_next == FROM_MIRROR_STANDBY) ? sb : ab;
+
+  always_ff @(posedge clk)
+    mirror_operand <= pass_next ? mirror_w[mirror_branch] : mirror_r[mirror_branch];
 
   always_comb begin
     if (!(window_valid[ab] && window_valid[sb] && found_flags[ab] && found_flags[sb]))
@@ -952,6 +1043,7 @@ module lane_control #(
   always_ff @(posedge clk) begin
     if (rst) begin
       loop_step    <= LOOP_IDLE;
+      ops          <= '0;
       source_ahead <= FROM_MIRROR_ACTIVE;
       loop_kind    <= KIND_KEEP;
       loop_pass    <= 1'b0;
@@ -964,10 +1056,12 @@ module lane_control #(
       next_w       <= '{default: '0};
       loop_theta   <= '0;
       loop_average <= '0;
+      loop_spread  <= '0;
       loop_p       <= '0;
       loop_p_count <= '0;
       sb           <= 1'b1;
       ab           <= 1'b0;
+      raw_timing   <= '0;
       rel_timing   <= '0;
       rel_phase    <= '0;
       rel_step     <= '0;
@@ -980,12 +1074,18 @@ module lane_control #(
       outside_step <= 1'b0;
       quality_low  <= '0;
       quality_next <= '0;
+      outside_least   <= 1'b0;
       outcome_clean   <= '0;
       outcome_recover <= '0;
       outcome_dirty   <= '0;
     end else begin
       loop_step    <= loop_next;
-      source_ahead <= source_after(loop_step, loop_pass, loop_kind, kind_now == KIND_GEAR);
+      ops          <= ops_next;
+      source_ahead <= source_next;
+      loop_pass    <= pass_next;
+      loop_kind    <= kind_next;
+      loop_relock  <= relock_next;
+      loop_count   <= count_next;
 
       // measurement taken
       if (loop_step == LOOP_IDLE && measure_done) begin
@@ -995,8 +1095,7 @@ module lane_control #(
         raw = 18'(timing[!a]) - 18'(timing[a]);
         ab          <= a;
         sb          <= !a;
-        // the discriminator's slope is near 0.92, hence 1 + 1/16 + 1/32
-        rel_timing  <= raw + (raw >>> 4) + (raw >>> 5);
+        raw_timing  <= raw;
         rel_phase   <= phase[!a] - phase[a];
         rel_step    <= step[!a] - step[a];
         found_flags <= {|measured_quality[1][7:3], |measured_quality[0][7:3]};
@@ -1004,38 +1103,55 @@ module lane_control #(
                        ? measured_quality[1] : measured_quality[0];
         slip_up     <= !timing[a][15] && at_least(40'(timing[a][14:0]), 40'(FRAME_SLIP));
         slip_down   <= timing[a][15] && !at_least(40'(timing[a][14:0]), 40'(SLIP_LOW));
-        loop_step   <= LOOP_KIND;
       end
 
+      // The timing is scaled a cycle after the measurement, so that the
+      // scaling and the ring's multiplexer do not follow the subtraction.
       if (loop_step == LOOP_KIND) begin
         logic signed [10:0] change;
+        logic signed [17:0] scaled;
         change       = $signed({1'b0, quality_low, 2'b00}) - $signed({1'b0, step_quality});
+        // the discriminator's slope is near 0.92, hence 1 + 1/16 + 1/32
+        scaled       = raw_timing + (raw_timing >>> 4) + (raw_timing >>> 5);
         quality_next <= 10'($signed({1'b0, step_quality}) + (change >>> 2));
-        loop_kind    <= kind_now;
-        loop_pass    <= 1'b0;
-        loop_relock  <= stage[sb] == RELOCK_STAGE;
+        rel_timing   <= scaled;
         loop_theta   <= '0;
         loop_p       <= (kind_now == KIND_STAGE1 || kind_now == KIND_GEAR)
-                        ? {{14{rel_timing[17]}}, rel_timing, 4'd0} : '0;
+                        ? {{14{scaled[17]}}, scaled, 4'd0} : '0;
         loop_p_count <= (kind_now == KIND_GEAR) ? gear[sb] : 3'd0;
       end else if (loop_p_count != 3'd0) begin
         loop_p       <= loop_p >>> 1;
         loop_p_count <= loop_p_count - 3'd1;
       end
 
-      // shift register
-      if (shift_load)       loop_shift <= shift_zero ? '0 : loop_source;
-      else if (shift_right) loop_shift <= loop_shift >>> 1;
-      else if (shift_left)  loop_shift <= loop_shift <<< 1;
+      // Step test ring. A switch clears the frame's values with the
+      // history, because it may come during the turns. That frame is not
+      // steady, so nothing formed from them is used.
+      if (recent_rotate) begin
+        rel_timing <= recent_timing[2];
+        rel_phase  <= recent_phase[2];
+      end
+      if (recent_clear) begin
+        rel_timing <= '0;
+        rel_phase  <= '0;
+      end
 
-      if (count_load)       loop_count <= loop_count_next;
-      else                  loop_count <= loop_count - 5'd1;
+      // shift register
+      if (ops.shift_load)       loop_shift <= ops.shift_zero ? '0 : loop_source;
+      else if (ops.shift_right) loop_shift <= loop_shift >>> 1;
+      else if (ops.shift_left)  loop_shift <= loop_shift <<< 1;
 
       // adder
       // The negation is an inverted operand and a carry into an extra low bit.
-      if (!sum_hold) begin
-        loop_sum <= 34'(({sum_clear ? 34'd0 : loop_sum, 1'b1}
-                         + {sum_negate ? ~loop_shift : loop_shift, sum_negate}) >> 1);
+      // Each pass of the step test starts from minus four baselines the same
+      // way, with four baselines inverted in place of the cleared sum.
+      if (ops.sum_write) begin
+        logic signed [33:0] base, four_baselines;
+        four_baselines = loop_pass ? 34'(phase_baseline) <<< 2 : 34'(baseline) <<< 2;
+        base     = !ops.sum_clear ? loop_sum : ops.sum_baseline ? ~four_baselines : '0;
+        loop_sum <= 34'(({base, 1'b1}
+                         + {ops.sum_negate ? ~loop_shift : loop_shift,
+                            ops.sum_negate || ops.sum_baseline}) >> 1);
       end
 
       // results
@@ -1046,9 +1162,17 @@ module lane_control #(
           else           next_r[x] <= saturate32(loop_sum);
         end
       end
-      if (store_pass) loop_pass <= 1'b1;
       if (store_average) loop_average <= loop_sum[32:0];
       if (store_theta)   loop_theta   <= loop_sum[31:0];
+      if (store_spread)  loop_spread  <= loop_sum[31:0];
+
+      // step test results
+      if (loop_step == TEST_SIZE_TAKE)
+        outside_least <= loop_pass ? below_negative(loop_sum, STEP_PHASE * 4)
+                                   : below_negative(loop_sum, STEP_TIMING * 4);
+      if (loop_step == TEST_END)
+        outside_step <= at_least(40'(quality_next), 40'(STEP_QUALITY * 4))
+                        && ((!loop_pass && outside_step) || (outside_least && loop_sum[33]));
 
       if (loop_step == THETA_START)    theta_late <= 1'b0;
       if (loop_step == THETA_SUBTRACT) theta_late <= 1'b1;
@@ -1060,10 +1184,6 @@ module lane_control #(
                        && !size_at_least(33'(loop_average), 36 - LOG2_FRAME);
         inside_hold <= size_at_most({{15{rel_timing[17]}}, rel_timing}, HOLD_TIMING_LOG2)
                        && size_at_most(33'(rel_phase), HOLD_PHASE_LOG2);
-        outside_step <= at_least(40'(quality_next), 40'(STEP_QUALITY * 4))
-                        && !((rel_timing[17] ? at_least({22'd0, rel_timing}, 40'(262144 - STEP_TIMING))
-                                             : !at_least({22'd0, rel_timing}, 40'(STEP_TIMING + 1)))
-                             && size_at_most(33'(rel_phase), LOCK_PHASE_LOG2));
       end
 
       if (loop_step == LOOP_OUTCOME) begin
@@ -1071,6 +1191,39 @@ module lane_control #(
         outcome_recover <= loop_outcome(1'b1, 1'b1);
         outcome_dirty   <= loop_outcome(1'b1, 1'b0);
         if (alias_hit) loop_average <= '0;
+      end
+    end
+  end
+
+  // ---- Step test history ----
+
+  // The frame's values go in the cycle after the decision. The ring's turns
+  // move the history the same way, through the frame's registers. The
+  // baselines take in the oldest values as they leave, at a push in TRACK
+  // only, and change sign at a hitless switch with the relative errors.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recent_timing  <= '{default: '0};
+      recent_phase   <= '{default: '0};
+      baseline       <= '0;
+      phase_baseline <= '0;
+    end else if (recent_clear) begin
+      recent_timing  <= '{default: '0};
+      recent_phase   <= '{default: '0};
+      baseline       <= -baseline;
+      phase_baseline <= -phase_baseline;
+    end else begin
+      if (recent_push || recent_rotate) begin
+        recent_timing <= '{rel_timing, recent_timing[0], recent_timing[1]};
+        recent_phase  <= '{rel_phase, recent_phase[0], recent_phase[1]};
+      end
+      if (recent_push && baseline_push) begin
+        logic signed [18:0] change;
+        logic signed [32:0] phase_change;
+        change         = 19'(recent_timing[2]) - 19'(baseline);
+        phase_change   = 33'(recent_phase[2]) - 33'(phase_baseline);
+        baseline       <= baseline + 18'(change >>> BASELINE_SHIFT);
+        phase_baseline <= phase_baseline + 32'(phase_change >>> BASELINE_SHIFT);
       end
     end
   end
@@ -1303,6 +1456,9 @@ module lane_control #(
       down_seen       <= '0;
       recover         <= '0;
       step_quality    <= 10'(80 * 4);
+      spread          <= '0;
+      recent_push     <= 1'b0;
+      baseline_push   <= 1'b0;
       cmd_pending     <= '0;
       cmd_copy        <= '0;
       set_pending     <= 1'b0;
@@ -1354,7 +1510,6 @@ module lane_control #(
         good[x]         <= '0;
         miss[x]         <= '0;
         bad[x]          <= '0;
-        off[x]          <= '0;
         step_average[x] <= '0;
         cmd_tick[x]     <= '0;
         cmd_set[x]      <= 1'b0;
@@ -1395,6 +1550,8 @@ module lane_control #(
       set_pending   <= 1'b0;
       cmd_copy      <= '0;
       deciding      <= '0;
+      recent_push   <= 1'b0;
+      baseline_push <= 1'b0;
       if (tick) boundary_zero <= 1'b0;
 
       // ---- commands leave at their tick ----
@@ -1473,7 +1630,6 @@ module lane_control #(
         count[set3_branch]       <= '0;
         good[set3_branch]        <= '0;
         bad[set3_branch]         <= '0;
-        off[set3_branch]         <= '0;
         recover[set3_branch]     <= 1'b0;
         miss[set3_branch]        <= '0;
         step_average[set3_branch] <= '0;
@@ -1544,7 +1700,6 @@ module lane_control #(
             count[last_active]        <= '0;
             good[last_active]         <= '0;
             bad[last_active]          <= '0;
-            off[last_active]          <= '0;
             recover[last_active]      <= 1'b0;
             step_average[last_active] <= '0;
           end
@@ -1709,10 +1864,14 @@ module lane_control #(
               if (o.count_set)     count[sb]        <= o.count;
               if (o.good_set)      good[sb]         <= o.good;
               if (o.bad_set)       bad[sb]          <= o.bad;
-              if (o.off_set)       off[sb]          <= o.off;
               if (o.miss_set)      miss[sb]         <= o.miss;
-              if (o.average_set)   step_average[sb] <= loop_average;
               if (o.recover_clear) recover[sb]      <= 1'b0;
+              if (o.average_set) begin
+                step_average[sb] <= loop_average;
+                spread           <= loop_spread;
+                recent_push      <= 1'b1;
+                baseline_push    <= gear[sb] >= 3'(LOCK_GEARS);
+              end
             end
           end
 

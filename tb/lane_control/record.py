@@ -100,6 +100,19 @@ CASES = {
                                 delay_steps=[(0.75e-3, 9.53), (1.28e-3, 9.47)],
                                 failures=[("crc_error", 1.279e-3, 0.0, 1)])],
                  switches=[]),
+    # a carrier phase step of 1.5 degrees on the READY standby is found at
+    # the least phase bound, and a switch is taken at the next READY
+    "phase_step": dict(frame=512, duration=1.5e-3, snr=40.0,
+                       branches=[dict(delay=3.8, cfo=-15e3, ppm=4, phase=20),
+                                 dict(delay=12.35, cfo=45e3, ppm=-9, phase=-50,
+                                      phase_steps=[(0.75e-3, -48.5)])],
+                       switches=[(56000, 1)]),
+    # at 15.5 dB no frame is tested, so a step of 0.12 sample keeps READY
+    "untested": dict(frame=512, duration=1.3e-3, snr=15.5,
+                     branches=[dict(delay=6.1, cfo=25e3, ppm=-5, phase=0),
+                               dict(delay=2.9, cfo=-50e3, ppm=8, phase=100,
+                                    delay_steps=[(1.0e-3, 3.02)])],
+                     switches=[]),
     # the datapath takes no start before tick 5000, so the first request
     # ends at the write of its index + 3,072 and a later pilot starts
     "refused": dict(frame=512, duration=0.5e-3, snr=30.0, start_after=5000,
@@ -126,6 +139,8 @@ def build(name):
                     for kind, time, duration, count in settings.pop("failures", [])]
         settings["delay_steps"] = [channel_model.DelayStep(time, delay)
                                    for time, delay in settings.get("delay_steps", [])]
+        settings["phase_steps"] = [channel_model.PhaseStep(time, phase)
+                                   for time, phase in settings.get("phase_steps", [])]
         config.branches[x] = channel_model.BranchConfig(snr_db=case["snr"], failures=failures,
                                                         **settings)
     return run_lane(config, delay=case.get("delay", 1024), switches=case["switches"],

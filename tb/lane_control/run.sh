@@ -22,7 +22,10 @@ control_span      lane_control   1      wrap
 search_span       lane_search    1      wrap_pilot
 carry_cell        lane_search    1      clean
 step_bound        lane_control   1      step
-quality_gate      lane_control   1      bounds
+phase_bound       lane_control   1      phase_step
+spread_rise       lane_control   1      relock
+quality_gate      lane_control   1      untested
+baseline_shift    lane_control   1      relock
 request_end       lane_control   1      refused
 "
 
@@ -43,17 +46,32 @@ break_alias_limit() {
 
 # Relock stage's first frame with its dR and dW terms
 break_relock_terms() {
-  sed -e "s/shift_zero = loop_relock;/shift_zero = 1'b0;/" "$1"
+  sed -e "s/MIRROR_BASE:        return '{1'b1,  relock,/MIRROR_BASE:        return '{1'b1,  1'b0,  /" "$1"
 }
 
-# Timing step bound widened to the hold bound
+# Least timing step bound widened to the hold bound
 break_step_bound() {
-  sed -e 's/\(STEP_TIMING *= *\)1280;/\14096;/' "$1"
+  sed -e 's/\(STEP_TIMING *= *\)768;/\14096;/' "$1"
 }
 
-# Frames counted against the step bounds whatever their pilot quality
+# Least phase step bound widened to the hold bound
+break_phase_bound() {
+  sed -e 's/\(STEP_PHASE *= *\)17 << 19;/\11 << 26;/' "$1"
+}
+
+# Spread rising at an eighth instead of a quarter
+break_spread_rise() {
+  sed -e 's/\(SPREAD_RISE *= *\)2;/\13;/' "$1"
+}
+
+# Frames tested whatever their pilot quality
 break_quality_gate() {
-  sed -e 's/\(STEP_QUALITY *= *\)76;/\10;/' "$1"
+  sed -e 's/\(STEP_QUALITY *= *\)64;/\10;/' "$1"
+}
+
+# Baselines averaged over four frames instead of sixteen
+break_baseline_shift() {
+  sed -e 's/\(BASELINE_SHIFT *= *\)4;/\12;/' "$1"
 }
 
 # A start request ends one pilot spacing too late

@@ -1,6 +1,6 @@
 # ============================================================================
 # step_noise.py
-# Relocks on noise from the step bounds rule
+# Step test of the READY gear on noisy pilot pairs
 # ============================================================================
 
 import argparse
@@ -13,13 +13,22 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
 
 from model import stats  # noqa: E402
-from model.lane_control import (STEP_FRAMES, STEP_PHASE, STEP_QUALITY, STEP_TIMING,  # noqa: E402
-                                pilot_measurement)
+from model.lane_control import (ALIAS_SHIFT, BASELINE_SHIFT, SPREAD_FALL, SPREAD_RISE,  # noqa: E402
+                                STEP_PHASE, STEP_QUALITY, STEP_TIMING, pilot_measurement)
 
-PAIRS     = ((90, 90), (30, 30), (25, 25), (22, 22), (21, 21), (20, 20), (17, 30), (15, 30),
-             (12, 30))
+TURN      = 1 << 32
+BAR       = np.array([1024.0, TURN / 360.0])     # 1/32 sample and 1 degree, loop units
+SETTLE    = 40
+STEADY    = ((30, 30), (25, 25), (22, 22), (20, 20), (17, 30), (15, 30), (15, 15))
+STEP_SNR  = ((90, 90), (30, 30), (25, 25), (22, 22), (20, 20))
 OFFSETS   = (0.0, 100e3)
-POSITIONS = (-0.75, -0.4, 0.0, 0.4, 0.75)
+POSITIONS = (-0.6, -0.3, 0.0, 0.3, 0.6)
+TIMING    = (0.035, 0.04, 0.05, 0.06, 0.07, 0.08, 0.10, 0.12)
+PHASE     = (1.25, 1.5, 2.0, 2.5, 3.0, 4.0, 5.0)
+
+
+def wrap(value):
+    return ((value + (1 << 31)) % TURN) - (1 << 31)
 
 
 def measure(codes):
@@ -27,12 +36,12 @@ def measure(codes):
     for window in codes:
         z = np.stack([window.real, window.imag], axis=1).astype(np.int64) * stats.Z_GAIN
         result = pilot_measurement(z)
-        rows.append((result.timing, result.phase, result.quality))
+        rows.append((result.timing, result.phase, result.quality, result.step))
     return np.array(rows, dtype=np.int64)
 
 
 def pilot_pairs(job):
-    """Relative timing and phase, as the loop scales them, and both qualities."""
+    """Relative timing, phase and half-to-half step as the loop forms them, and both qualities."""
     active_db, standby_db, offset, position, count = job
     rng = np.random.default_rng([active_db, standby_db, int(offset), int(position * 100) + 100])
     active, data = stats.pilot_windows(rng, count, position, active_db, offset)
@@ -40,46 +49,139 @@ def pilot_pairs(job):
     a, s = measure(active), measure(standby)
     timing = s[:, 0] - a[:, 0]
     timing = timing + (timing >> 4) + (timing >> 5)
-    phase = ((s[:, 1] - a[:, 1] + (1 << 31)) % (1 << 32)) - (1 << 31)
-    return job, np.stack([timing, phase, a[:, 2], s[:, 2]], axis=1)
+    return job, np.stack([timing, wrap(s[:, 1] - a[:, 1]), a[:, 2], s[:, 2],
+                          wrap(s[:, 3] - a[:, 3])], axis=1)
 
 
-def relocks(rows, frames, rng):
-    """Returns to the relock stage and counted frames over independent frames."""
-    pick = rows[rng.integers(0, len(rows), frames)]
-    average, off, count, counted = 80 << 2, 0, 0, 0
-    for timing, phase, quality_a, quality_s in pick:
-        average += ((min(quality_a, quality_s) << 2) - average) >> 2
-        if average < STEP_QUALITY << 2:
-            continue
-        counted += 1
-        off = off + 1 if abs(timing) > STEP_TIMING or abs(phase) > STEP_PHASE else 0
-        if off >= STEP_FRAMES:
-            count += 1
-            off = 0
-    return count, counted
+def tables(pairs, count, jobs):
+    work = [(a, s, offset, position, count) for a, s in pairs for offset in OFFSETS
+            for position in POSITIONS]
+    with ProcessPoolExecutor(jobs) as pool:
+        results = list(pool.map(pilot_pairs, work))
+    rows = {}
+    for (a, s, offset, _, _), block in results:
+        rows.setdefault((a, s, offset), []).append(block)
+    return {key: np.concatenate(blocks) for key, blocks in rows.items()}
+
+
+class Loop:
+    """READY gear loop of many standbys, with the lane's step test in integers.
+
+    The loop moves the standby by 1/16 of each error. The discriminator is
+    taken as exact, so a step reads in full and only the pilots' noise
+    differs from frame to frame.
+    """
+
+    def __init__(self, runs):
+        self.error = np.zeros((runs, 2))
+        self.average = np.zeros(runs, dtype=np.int64)
+        self.spread = np.zeros(runs, dtype=np.int64)
+        self.recent = np.zeros((3, runs, 2), dtype=np.int64)
+        self.baseline = np.zeros((runs, 2), dtype=np.int64)
+        self.quality = np.full(runs, 320, dtype=np.int64)
+        self.ready = np.ones(runs, dtype=bool)
+        self.returned = np.full(runs, -1)
+
+    def frame(self, number, rows, rng, test=True):
+        pick = rows[rng.integers(0, len(rows), len(self.ready))]
+        measured = np.rint(self.error).astype(np.int64) + pick[:, :2]
+        measured[:, 1] = wrap(measured[:, 1])
+        self.quality += ((np.minimum(pick[:, 2], pick[:, 3]) << 2) - self.quality) >> 2
+
+        residual = np.abs(wrap(pick[:, 4] - self.average))
+        shift = np.where(residual > self.spread, SPREAD_RISE, SPREAD_FALL)
+        self.spread += (residual - self.spread) >> shift
+        self.average += (pick[:, 4] - self.average) >> ALIAS_SHIFT
+        total = measured + self.recent.sum(axis=0)
+        total -= self.baseline << 2
+        self.baseline += (self.recent[2] - self.baseline) >> BASELINE_SHIFT
+        self.recent = np.concatenate([measured[None], self.recent[:2]])
+        bound_timing = np.maximum(STEP_TIMING, (self.spread >> 14) + (self.spread >> 16)
+                                  + (self.spread >> 17))
+        bound_phase = np.maximum(STEP_PHASE, self.spread + (self.spread >> 2) + (self.spread >> 3))
+        found = ((np.abs(total[:, 0]) > bound_timing << 2)
+                 | (np.abs(total[:, 1]) > bound_phase << 2))
+        found &= self.quality >= STEP_QUALITY << 2
+        if test:
+            self.returned[found & self.ready] = number
+            self.ready &= ~found
+        self.error -= measured / 16.0
+
+    def over_bar(self):
+        return self.ready & (np.abs(self.error) > BAR).any(axis=1)
+
+
+def false_rate(rows, frames, runs, rng):
+    loop = Loop(runs)
+    for number in range(frames):
+        loop.frame(number, rows, rng, test=number >= SETTLE)
+    tested = np.where(loop.returned < 0, frames, loop.returned) - SETTLE
+    return np.count_nonzero(loop.returned >= 0) / tested.sum()
+
+
+def fade_rate(rows, offset, slope, runs, rng):
+    """Share of standbys returned while the active fades from 30 to 10 dB."""
+    loop = Loop(runs)
+    frames = SETTLE + int(20 / slope) + 30
+    for number in range(frames):
+        level = max(10, 30 - int(max(0, number - SETTLE) * slope))
+        loop.frame(number, rows[(level, 25, offset)], rng, test=number >= SETTLE)
+    return np.count_nonzero(loop.returned >= 0) / runs
+
+
+def step_misses(rows, step, runs, rng):
+    """Share of standbys still READY and beyond the bar from the 3rd, 4th and 5th frame."""
+    loop = Loop(runs)
+    over = []
+    for number in range(SETTLE + 40):
+        if number == SETTLE:
+            loop.error += step
+        loop.frame(number, rows, rng)
+        if number >= SETTLE:
+            over.append(loop.over_bar())
+    over = np.array(over)
+    return [float(over[first - 1:].any(axis=0).mean()) for first in (3, 4, 5)]
 
 
 def main():
     parser = argparse.ArgumentParser(prog="python3 tb/lane_control/step_noise.py")
-    parser.add_argument("--pairs", type=int, default=400, help="pilot pairs a point")
-    parser.add_argument("--frames", type=int, default=200000)
+    parser.add_argument("--pairs", type=int, default=1500, help="pilot pairs a point")
+    parser.add_argument("--frames", type=int, default=1500)
+    parser.add_argument("--runs", type=int, default=2000)
     parser.add_argument("--jobs", type=int, default=8)
     args = parser.parse_args()
-    jobs = [(a, s, offset, position, args.pairs) for a, s in PAIRS for offset in OFFSETS
-            for position in POSITIONS]
-    with ProcessPoolExecutor(args.jobs) as pool:
-        results = list(pool.map(pilot_pairs, jobs))
-
     rng = np.random.default_rng(2026)
-    table = {}
-    for (a, s, offset, _, _), rows in results:
-        table.setdefault((a, s, offset), []).append(relocks(rows, args.frames, rng))
-    print("SNR (dB)   offset   counted   relocks a frame")
-    for (a, s, offset), runs in table.items():
-        frames = args.frames * len(runs)
-        print(f"{a:3d}/{s:3d}    {offset / 1e3:4.0f} kHz   {sum(c for _, c in runs) / frames:6.3f}"
-              f"    {sum(n for n, _ in runs) / frames:.1e}")
+
+    rows = tables(STEADY + STEP_SNR, args.pairs, args.jobs)
+    print("Returns on noise a frame")
+    print("SNR (dB)    0 kHz     100 kHz")
+    for a, s in STEADY:
+        rates = [false_rate(rows[(a, s, offset)], args.frames, args.runs, rng) for offset in OFFSETS]
+        print(f"{a:3d}/{s:3d}   {rates[0]:8.1e}  {rates[1]:8.1e}")
+
+    fades = tables(tuple((level, 25) for level in range(10, 31)), args.pairs // 3, args.jobs)
+    print("\nReturns in a fade of the active from 30 to 10 dB, standby at 25 dB")
+    for offset in OFFSETS:
+        for slope in (1.0, 0.5):
+            share = fade_rate(fades, offset, slope, args.runs, rng)
+            print(f"{offset / 1e3:4.0f} kHz  {slope:.1f} dB a frame  {share:.4f}")
+
+    print("\nREADY and beyond the bar from the 3rd / 4th / 5th measured frame after a step")
+    for a, s in STEP_SNR:
+        for offset in OFFSETS:
+            if a == 90 and offset:
+                continue
+            table = rows[(a, s, offset)]
+            parts = []
+            for size in TIMING:
+                shares = step_misses(table, np.array([size * 32768, 0.0]), args.runs // 2, rng)
+                parts.append(f"{size:.3f}:" + "/".join(f"{x:.2f}" for x in shares))
+            print(f"{a}/{s} dB {offset / 1e3:3.0f} kHz timing (sample)  " + "  ".join(parts))
+            parts = []
+            for size in PHASE:
+                shares = step_misses(table, np.array([0.0, size * BAR[1]]), args.runs // 2, rng)
+                parts.append(f"{size:.2f}:" + "/".join(f"{x:.2f}" for x in shares))
+            print(f"{a}/{s} dB {offset / 1e3:3.0f} kHz phase (degree)  " + "  ".join(parts))
 
 
 if __name__ == "__main__":
