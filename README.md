@@ -24,7 +24,7 @@ The test command, which CI runs through `.ci/run`, is
 It needs yosys (with read_slang), nextpnr-ecp5, ecppack and Verilator on
 PATH, and python3 with numpy, PyYAML and pytest. `.ci/run` installs the
 Python packages and the Debian packages it uses, and checks the tools. The
-run took 757 s on 15 cores on d84511b, most of it in the synthesis of the
+run took 887 s on 15 cores on 9413490, most of it in the synthesis of the
 whole design, the coverage build and the top-level cases. It ends with one line, `N passed, N failed`. A check listed
 in `tests/known_failures.txt` still runs and is reported as a known miss
 with its reason; it counts as neither passed nor failed, and it fails the
@@ -58,31 +58,31 @@ inputs changes.
 
 The figures below come from the runs named with them, and each names the
 commit of the design it was made on. Where no commit is named, the figure
-is that of the last CI run, on d84511b.
+is that of the last CI run, on 9413490.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Residual step at a switch | 1/32 sample and 1 degree on 99% of events at or above the floor | 99.84% of 1,241 switches at or above the floor inside the bar, p99 0.0215 sample and 0.593 degree, no unaligned switch, result PASS (run 8 on the model of d4520b8, the same figures as runs 6 and 7) | `runs/2026-12-23-small-steps.md` |
-| Residual after a step of a path delay | a READY standby inside the bar | after whole-sample steps the standby is READY again 38 measured frames later (37 with a hole), largest output error in the 16 frames from READY 0.0235 sample over 90 steps (model of 18df931). Steps of 0.06 to 0.12 sample now return it to the relock stage in 64 of 64 noiseless runs, READY falls 1.5 to 3.3 frames after the step and returns 37.5 to 39.3 frames after it, and the largest error at READY after that is 0.0178 sample. `ready_after_step` switches with +0.0039 and -0.0118 sample, `ready_small_step` after a 0.1-sample step with -0.0035 to +0.0055 sample | `runs/2026-12-23-ready-after-step.md`, `runs/2026-12-23-small-steps.md` |
+| Residual step at a switch | 1/32 sample and 1 degree on 99% of events at or above the floor | 99.84% of 1,241 switches at or above the floor inside the bar, p99 0.0215 sample and 0.593 degree, no unaligned switch, result PASS (run 9 on the model of 9413490, the same figures as runs 6 to 8) | `runs/2026-12-23-steps-in-noise.md` |
+| Residual after a step of timing or phase | a READY standby inside the bar | a four-frame step test with bounds set by the pilots' noise returns the standby to the relock stage: noiseless timing steps of 0.035 to 0.05 sample and phase steps of 1.5 to 2.5 degrees left no READY standby beyond the bar from 5 frames after the step in 48 runs each; at the 20 dB floor timing steps of 0.10 to 0.12 sample did so in 1 of 48 runs and 0.07 sample in 13 of 32 (model of this commit). `ready_after_step`, `ready_small_step`, `ready_floor_step` and `ready_phase_step` switch inside the bar | `runs/2026-12-23-steps-in-noise.md`, `runs/2026-12-23-ready-after-step.md` |
 | Pilot SNR floor | fixed in the model first | 20 dB Es/N0 on each branch | specification, Pilot SNR floor |
 | Quality switching | no switch between equal branches, switches above the floor | no quality switch between aligned branches of equal SNR (20, 25 and 30 dB, 100 kHz apart) in 10,000 carrier frames each; in the statistic's fades 0 of 39 quality switches came while the active branch was at or above the floor (model of c5780bd) | `runs/2026-12-22-snr.md` |
 | Start of a LOST lane | on a pilot of an allowed branch within a bounded time | with branch 1 locked out and its aligner held, the lanes of `lockout_restart` start on branch 0 at 223.8 to 235.5 us, 25 to 37 us after front end 0 returns, and run on after both losses and the lockout's release | `runs/2026-12-23-start-after-lockout.md` |
 | Latency | under 80 us, constant within one sample | 58.28 us to the output tick at the shipping DELAY in the model; latency window spreads of 0.06 to 0.62 sample in the top-level cases, across switches | statistic run 5 of 2026-12-21; `runs/2026-12-21-latency-drift.md` |
-| Output matches the model | sample for sample | 23 of 25 top-level cases and the self-test pass (d4520b8), and `second_failure` and `steady_drift` fail on a host read and are listed misses (known issue 5): every sample and state word on all four carriers, the latency check, model-valued monitor, history, capture and interrupt-pin reads, the capture read by DMA bursts and direct reads, the residual after a whole-sample and a 0.1-sample delay step, a start while a locked-out aligner is held, an unaligned branch's skip, and resets whose taps meet the writer; six planted testbench faults are caught. The long cases `shipping_frame` (2,048-sample frame, d4520b8) and `dma_full` (10a2242) pass outside CI | `tb/top/run.sh all` |
-| Line coverage of the RTL by the top-level cases | 90% | 96.3%, 3,936 of 4,089 lines (CI run on d84511b); the lowest file, `host_bus.sv`, at 78.6% | `runs/2026-12-23-coverage.md`, `make coverage` |
+| Output matches the model | sample for sample | 25 of 27 top-level cases and the self-test pass (9413490), and `second_failure` and `steady_drift` fail on a host read and are listed misses (known issue 5): every sample and state word on all four carriers, the latency check, model-valued monitor, history, capture and interrupt-pin reads, the capture read by DMA bursts and direct reads, the residual after a whole-sample and a 0.1-sample delay step, a delay step at the floor and a phase step, a start while a locked-out aligner is held, an unaligned branch's skip, and resets whose taps meet the writer; six planted testbench faults are caught. The long cases `shipping_frame` (2,048-sample frame, 9413490) and `dma_full` (10a2242) pass outside CI | `tb/top/run.sh all` |
+| Line coverage of the RTL by the top-level cases | 90% | 95.4%, 3,968 of 4,160 lines (CI run on 9413490); the lowest file, `host_bus.sv`, at 78.6% | `runs/2026-12-23-coverage.md`, `make coverage` |
 | Lane RTL against the lane model | word for word | every co-simulation case passes, every word and every change of the averaged SNR | `tb/lane/run.sh` |
-| Lane control RTL against its model | command for command | 15 of 15 recorded cases and 743 measurement vectors, 0 mismatches, ten broken copies caught (d4520b8) | `tb/lane_control/run.sh` |
+| Lane control RTL against its model | command for command | 17 of 17 recorded cases and the measurement vectors, 0 mismatches, 13 broken copies caught (9413490) | `tb/lane_control/run.sh` |
 | Unit testbenches | pass | front end, FIFO, transmitter, pacer, intake, monitor (three cases against a reference from the specification), capture (181 checks), synchronizers (random source resets against pulses) and host bridge (3,520 checks, 388623c) all pass | `tb/*/run.sh` |
 | DMA burst reads | 150 Mbyte/s with read-ahead | 21 cycles per 16-beat burst, 152.4 MB/s over a whole capture (2,048 bursts) in the host bridge testbench with the assumed host settings; the same at the top level, where `dma_full` reads a whole capture in 2,048 back-to-back bursts and compares every word with the model (10a2242) | `runs/2026-12-22-dma.md` |
 | Host register handshake | model-checked | 3,183,246 states, no error (cfd0993); a register read takes 16 bus cycles, an 8-beat register burst 125 (388623c) | `make model`, `runs/2026-12-23-crossing-synchronizers.md` |
 | Host bus pin budgets | met from routed delays, host figures marked | WAIT, read data and inputs pass on the routed design of c4ab56a with a clock tree of 0 to 3.358 ns (tree delay assumed, not modelled by the tools) | `runs/2026-12-22-host-budget.md` |
 | Front-end receive budget | a margin for both front ends, assumed figures marked | front end 0: 0.213 ns each side of the 0.32 ns window at 400 MHz with a DELAYG of 11 taps (ECLK_CENTERED); front end 1 (29 taps, ECLKBRIDGE_CENTERED): not established, the bridge's delay is not characterised. The check `rx_delay` confirms the taps in the packed netlist | `runs/2026-12-23-receive-budget.md`, specification, Front-end receive timing |
 | Clock and reset crossings | every crossing synchronized and listed | the check `crossings` passes on the netlist of 462cb4f: no unlisted path, 32 list entries, 281 synchronizer first stages; routed delays not bounded | `runs/2026-12-23-crossing-check.md` |
-| Out-of-context timing, a third above each clock | 122 MHz on dp_clk, 200 MHz on fe_sclk and tx_sclk, 133 MHz on host_clk | met on two seeds by the pipelined switch (168.2 and 161.4 MHz), aligner (161.9 and 157.7), pacer (149.0 and 151.4), framer (257.9 and 245.9 at 200), lane_measure (155.1 and 146.5), lane_snr (172.1 and 169.9), lane_monitor (168.1 and 161.6), hbs_capture (154.3 and 157.2; 166.1 and 172.4 on host_clk), host_dma (227.4 and 225.7) and host_bus (149.0 and 156.7); lane_control 138.91 and 126.44 MHz (d4520b8); fe_core on four seeds, fe_sclk 211.8 to 226.7 MHz and dp_clk 163.8 to 176.1 MHz (462cb4f); the whole lane misses on seed 2 (119.8 MHz) | `runs/2026-12-22-pipelining.md`, `runs/2026-12-22-snr.md`, `runs/2026-12-22-dma.md`, `runs/2026-12-23-small-steps.md`, `runs/2026-12-23-crossing-check.md` |
-| Room | at most 80% of the combinational cells with every unit in | 76,117 of 83,640 (91.0%), 59,022 flip-flops, 172 of 208 DP16KD, 116 of 156 MULT18X18D (d4520b8; 75,499 on 462cb4f), FAIL | `make pack`, `runs/2026-12-22-room.md`, `runs/2026-12-23-small-steps.md` |
+| Out-of-context timing, a third above each clock | 122 MHz on dp_clk, 200 MHz on fe_sclk and tx_sclk, 133 MHz on host_clk | met on two seeds by the pipelined switch (168.2 and 161.4 MHz), aligner (161.9 and 157.7), pacer (149.0 and 151.4), framer (257.9 and 245.9 at 200), lane_measure (155.1 and 146.5), lane_snr (172.1 and 169.9), lane_monitor (168.1 and 161.6), hbs_capture (154.3 and 157.2; 166.1 and 172.4 on host_clk), host_dma (227.4 and 225.7) and host_bus (149.0 and 156.7); lane_control 127.63 and 129.13 MHz (9413490, below the third); fe_core on four seeds, fe_sclk 211.8 to 226.7 MHz and dp_clk 163.8 to 176.1 MHz (462cb4f); the whole lane misses on seed 2 (119.8 MHz) | `runs/2026-12-22-pipelining.md`, `runs/2026-12-22-snr.md`, `runs/2026-12-22-dma.md`, `runs/2026-12-23-steps-in-noise.md`, `runs/2026-12-23-crossing-check.md` |
+| Room | at most 80% of the combinational cells with every unit in | 78,306 of 83,640 (93.6%), 60,222 flip-flops (CI run on 9413490; 76,117 on d4520b8), FAIL | `make pack`, `runs/2026-12-22-room.md`, `runs/2026-12-23-steps-in-noise.md` |
 | Full-size place and route | every clock met with real I/O | the complete design did not route: run A (ed44080, one seed) was stopped at router2 iteration 665 with 840 overused wires, run B (039882e, four seeds) at iterations 367 to 453 with 1,989 to 3,174; placement estimates of dp_clk 70.9 to 79.3 MHz. The main path alone (5953200) routed on seed 1 with dp_clk 87.24 MHz (FAIL), host_clk 99.68 (FAIL, half-cycle I/O model), tx_sclk 193.80, fe0_sclk 173.34, fe1_sclk 169.98, no hold violation | `runs/2026-12-22-complete-design.md` |
 | Pins | every port on its pin and standard | 52 port bits placed by the pin plan, checked by `flow/check_pins.py` | `make test` |
-| CI | green, about 20 minutes | 33 passed, 0 failed, 1 known miss (`room`); 757 s on a clean clone of d84511b with an empty HOME (the checks 745 s on 15 cores), the top-level set 24 passed with the self-test and 2 known misses (`second_failure`, `steady_drift`), model and flow tests 386 passed and 1 expected failure | `.ci/run` |
+| CI | green, about 20 minutes | 33 passed, 0 failed, 1 known miss (`room`); 887 s on a clean clone of 9413490 with an empty HOME, beside a switch statistic run | `.ci/run` |
 
 ## Known issues
 
@@ -91,8 +91,8 @@ are listed in `tests/known_failures.txt` or marked as expected failures in
 the tests, and still run.
 
 1. The complete design does not fit the room target. With the monitors,
-   the capture and the DMA engine in, it packs to 76,117 of 83,640
-   combinational cells (91.0%, d4520b8) against 80%; the check
+   the capture and the DMA engine in, it packs to 78,306 of 83,640
+   combinational cells (93.6%, 9413490) against 80%; the check
    `room` is a listed miss. The cells per unit and the candidates (one refinement and
    one measurement for two lanes now that the pilot decisions are taken in
    the index domain, the aligners' sums in the DSP adders) are in
@@ -118,25 +118,26 @@ the tests, and still run.
    (`runs/2026-12-22-snr.md`). The model test of two branches above the
    floor stays an expected failure (it reads 67 where it asks for more
    than 68).
-4. A READY standby whose path delay steps by 0.06 sample or more returns
-   to the relock stage, but READY still shows from the step's arrival until
-   the status tick of the third counted frame after it (1.5 to 3.3 frames
-   in the study), and a switch in that time carries the step. Steps of 0.04
-   and 0.05 sample kept READY in 17 of 32 runs with the output up to 0.059
-   sample off, because the discriminator reads them inside 5/128 sample
-   toward the window's edges, and phase steps below 2.8 degrees keep READY.
-   Frames are counted only when the pair's pilot quality averages 19 dB, so
-   at the floor a step is not seen at all. The bound, the count and the
-   average are set by the pilots' noise (specification, lane control, READY
-   and acquisition state; `runs/2026-12-23-small-steps.md`).
+4. At the pilot SNR floor a READY standby is still switched to beyond the
+   bar after small steps: a timing step of 0.07 sample in 13 of 32 runs of
+   the study, 0.08 sample in 3 of 16 and 0.10 sample in 1 of 16, and phase
+   steps of 2 to 3 degrees in most runs, because four frames of pilots at
+   20 dB do not tell them from noise without more returns on noise (up to
+   2.3e-5 a frame now). With clean pilots READY still shows until the
+   status tick of the frame that finds the step, the third measured frame
+   at the latest, and a switch in that time carries the step. The phase sum
+   of the step test is held to 34 bits by a check in the model only
+   (specification, lane control, READY and acquisition state;
+   `runs/2026-12-23-steps-in-noise.md`).
 5. `second_failure` and `steady_drift` are listed misses. Their front-end
    clocks drift apart by 4 and 8 ppm/ms, 40 and 80 times what two front
    ends within the assumed 50 ppm/s reach, and the READY standby trails
-   such a drift by about 0.04 sample. The standby now returns to the relock
-   stage there, so `second_failure`'s switch back is a hit on lane 2 and
-   0.0427 sample off on lanes 0, 1 and 3, and `steady_drift` is not READY
-   where its read expects it. The residual check is asked per case, and
-   `ready_after_step` and `ready_small_step` ask it. Their clock starts,
+   such a drift by about 0.04 sample. The step test returns the standby to
+   the relock stage there, so `second_failure` reads HITS 1 on lanes 1 to 3
+   and switches back 0.0427 sample off on lane 3, and `steady_drift` is not
+   READY where its read expects it. The residual check is asked per case,
+   and `ready_after_step`, `ready_small_step`, `ready_floor_step` and
+   `ready_phase_step` ask it. Their clock starts,
    frame shifts and switch times were chosen to show their faults.
 6. The start and the pairing of pilots are decided in the branch index
    domain (review finding F4), but write events reach the model a link
