@@ -156,10 +156,12 @@ def _check_keys(table, allowed, where):
 
 
 BRANCH_KEYS = ("delay", "phase", "cfo", "ppm", "drift", "snr_db", "first_frame",
-               "start_ns", "skew_ps", "fades", "delay_steps", "phase_steps")
+               "start_ns", "skew_ps", "fades", "delay_steps", "phase_steps", "snr_steps")
 FADE_KEYS = ("at_us", "duration_us", "depth_db")
 DELAY_STEP_KEYS = ("at_us", "delay")
 PHASE_STEP_KEYS = ("at_us", "phase")
+SNR_STEP_KEYS = ("at_us", "snr_db")
+SNR_STEP_RANGE = (0.0, 100.0)
 FAILURE_KEYS = ("branch", "kind", "at_us", "duration_us", "count")
 HOST_KEYS = ("at", "op", "reg", "lane", "monitor", "addr", "data", "mask", "note", "count")
 CASE_KEYS = ("title", "covers", "scaling", "carrier_frame", "duration_us", "seed",
@@ -245,6 +247,23 @@ def _branch(table, default_snr, index):
             raise CaseError(f"{place}: the phase does not change")
         config.phase_steps.append(step)
         previous = step.phase
+
+    # Pilot SNR steps
+    previous = config.snr_db
+    low, high = SNR_STEP_RANGE
+    for number, row in enumerate(_take(table, "snr_steps", list, [], where)):
+        place = f"{where}.snr_steps[{number}]"
+        _check_keys(row, SNR_STEP_KEYS, place)
+        step = channel.SnrStep(time=_take(row, "at_us", float, where=place) * 1e-6,
+                               snr_db=_take(row, "snr_db", float, where=place))
+        if config.snr_steps and step.time <= config.snr_steps[-1].time:
+            raise CaseError(f"{place}: steps must come in time order")
+        if not low <= step.snr_db <= high:
+            raise CaseError(f"{place}: snr_db {step.snr_db} outside {low:g} to {high:g} dB")
+        if step.snr_db == previous:
+            raise CaseError(f"{place}: the SNR does not change")
+        config.snr_steps.append(step)
+        previous = step.snr_db
     if abs(config.ppm) > channel.CLOCK_LIMIT_PPM:
         raise CaseError(f"{where}: ppm {config.ppm} outside 20 ppm")
     skew = table.get("skew_ps", [0] * 8)

@@ -108,6 +108,17 @@ class PhaseStep:
 
 
 @dataclass
+class SnrStep:
+    """New pilot Es/N0 from the first link frame that starts at or after time.
+
+    The noise takes the new level from the first sample of that frame, as a
+    delay or phase step given the same time would, with no ramp.
+    """
+    time:   float                # s
+    snr_db: float                # dB
+
+
+@dataclass
 class BranchConfig:
     delay:         float = 0.0   # propagation delay, samples
     phase:         float = 0.0   # carrier phase at t = 0, degrees
@@ -123,6 +134,7 @@ class BranchConfig:
     failures:      list = field(default_factory=list)
     delay_steps:   list = field(default_factory=list)
     phase_steps:   list = field(default_factory=list)
+    snr_steps:     list = field(default_factory=list)
 
 
 @dataclass
@@ -234,6 +246,7 @@ class Channel:
         self.frame_span = [self._frame_span(b) for b in range(2)]
         self.delay_segments = [self._delay_segments(b) for b in range(2)]
         self.phase_segments = [self._phase_segments(b) for b in range(2)]
+        self.snr_segments = [self._snr_segments(b) for b in range(2)]
         self._build_symbols()
         self._branch_cache = {}
 
@@ -268,6 +281,23 @@ class Channel:
         for step in sorted(setting.phase_steps, key=lambda item: item.time):
             segments.append((self.step_index(branch, step.time), step.phase))
         return segments
+
+    def _snr_segments(self, branch):
+        """(first absolute index, dB) of each stretch of one pilot Es/N0."""
+        setting = self.config.branches[branch]
+        segments = [(None, setting.snr_db)]
+        for step in sorted(setting.snr_steps, key=lambda item: item.time):
+            segments.append((self.step_index(branch, step.time), step.snr_db))
+        return segments
+
+    def branch_snr_db(self, branch, index):
+        """Pilot Es/N0 in dB, before any fade, at branch sample index."""
+        index = np.asarray(index, dtype=np.float64)
+        segments = self.snr_segments[branch]
+        snr = np.full(index.shape, float(segments[0][1]))
+        for first, value in segments[1:]:
+            snr = np.where(index >= first, value, snr)
+        return snr
 
     def branch_phase(self, branch, index):
         """Carrier phase in degrees, before the per-carrier part, at branch sample index."""
@@ -336,7 +366,11 @@ class Channel:
 
     def pilot_snr_db(self, branch, time):
         """True pilot Es/N0 of branch at time, dB."""
-        return self.config.branches[branch].snr_db + self.gain_db(branch, time)
+        if len(self.snr_segments[branch]) == 1:
+            snr = self.config.branches[branch].snr_db
+        else:
+            snr = self.branch_snr_db(branch, self.index_at_time(branch, time))
+        return snr + self.gain_db(branch, time)
 
     def frame_start_position(self, carrier):
         """Transmit sample position of carrier frame 0 of carrier."""
@@ -414,7 +448,13 @@ class Channel:
         clean = self.transmitted(carrier, self.transmit_sample(branch, index))
         gain = 10.0 ** (self.gain_db(branch, time) / 20.0)
         rotation = np.exp(1j * self.carrier_phase(branch, carrier, index))
-        value = clean * gain * rotation + self._noise(branch, carrier, index.size)
+        noise = self._noise(branch, carrier, index.size)
+        if len(self.snr_segments[branch]) > 1:
+            # Scaled after the filter, so the new level holds from the step's
+            # first sample. A case without steps keeps its noise bit for bit.
+            base = self.config.branches[branch].snr_db
+            noise = noise * 10.0 ** ((base - self.branch_snr_db(branch, index)) / 20.0)
+        value = clean * gain * rotation + noise
 
         scaled = value * self.config.level
         codes = np.stack([np.round(scaled.real), np.round(scaled.imag)], axis=1)

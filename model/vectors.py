@@ -610,6 +610,9 @@ def build(name, out_dir=OUT_DIR, draw=0):
             frame = int(channel.frame_of_index(first))
             print(f"  fe{branch}: carrier phase {phase:g} degrees from frame {frame} "
                   f"(index {first})")
+        for first, snr in link.snr_segments[branch][1:]:
+            frame = int(channel.frame_of_index(first))
+            print(f"  fe{branch}: pilot SNR {snr:g} dB from frame {frame} (index {first})")
     for line in result.report:
         print(f"  {line}")
     check_residuals(switch_residuals(case, link, result), case.residual_check)
