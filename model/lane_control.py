@@ -73,6 +73,12 @@ STEP_QUALITY  = 64               # 16 dB, the least pilot quality average that i
 SPREAD_RISE   = 2                # half-to-half residual average, rising and falling
 SPREAD_FALL   = 4
 BASELINE_SHIFT = 4               # timing baseline of the step test
+STEP_GATE     = 52               # 13 dB, the least lower pilot quality of a tested sum
+SPREAD_FLOORS = ((76, 1 << 23), (68, 1 << 24), (56, 3 << 23))   # (below quality, least spread)
+PULL_BOUND    = 12               # pull from 12/16 of the step bound, in sixteenths
+PULL_GEAR     = 2                # P and THETA shift of a pulled frame
+LOCK_STEP_TIMING = 8192          # 1/4 sample, a step in LOCK
+LOCK_STEP_PHASE  = 1 << 27       # 11.25 degrees
 RETURN_SHIFT  = 8
 
 # ---- Acquisition states ----
@@ -91,6 +97,10 @@ def signed_difference(a, b, modulus=INDEX_MOD):
 
 def wrap32(value):
     return ((int(value) + (1 << 31)) & 0xFFFFFFFF) - (1 << 31)
+
+
+def wrap18(value):
+    return ((value + (1 << 17)) % (1 << 18)) - (1 << 17)
 
 
 def saturate32(value):
@@ -406,6 +416,7 @@ class LaneControl:
         self.step_quality = 80 << 2  # average of the pair's lower pilot quality, 2 fraction bits
         self.spread = 0              # average half-to-half residual of the pair
         self.recent = [(0, 0)] * 3   # last three (tau, phi) of the loop, newest first
+        self.recent_quality = [0] * 3  # their lower pilot qualities
         self.baseline = (0, 0)       # average (tau, phi) of the frames before those
         self.hist_first = -size
         self.last_lost = True
@@ -652,10 +663,10 @@ class LaneControl:
                 old.bad = 0
                 old.recover = False
                 old.step_average = 0
-                self.recent = [(0, 0)] * 3
-                # negation kept to the baselines' 18 and 32 bits
-                self.baseline = (((-self.baseline[0] + (1 << 17)) % (1 << 18)) - (1 << 17),
-                                 wrap32(-self.baseline[1]))
+                # The relative errors change sign with the roles. Negation
+                # is kept to the 18 and 32 bits of the values.
+                self.recent = [(wrap18(-t), wrap32(-f)) for t, f in self.recent]
+                self.baseline = (wrap18(-self.baseline[0]), wrap32(-self.baseline[1]))
             self.branches[active].state = TRACK
 
     def _frame_events(self, k):
@@ -940,9 +951,16 @@ class LaneControl:
         # A return from TRACK follows a step of the path delay or a hole,
         # while the rate between the branches is still known. The first
         # command after it moves P and THETA only, because gear 0 would take
-        # a whole-sample step as a rate.
+        # a whole-sample step as a rate. A frame in LOCK whose error no rate
+        # within the assumptions gives is taken the same way.
+        in_lock = standby.gear < LOCK_GEARS
         if stage == RELOCK_STAGE:
             standby.stage = LOOP_STAGE
+            delta_r = 0
+            delta_w = 0
+        elif in_lock and (abs(timing) > LOCK_STEP_TIMING or abs(phase) > LOCK_STEP_PHASE):
+            p = timing << 25
+            theta = -phase
             delta_r = 0
             delta_w = 0
 
@@ -961,13 +979,32 @@ class LaneControl:
         sum_phase = phase + sum(f for _, f in self.recent) - (self.baseline[1] << 2)
         if not -(1 << 33) <= sum_phase < (1 << 33):
             raise AssertionError(f"step test phase sum {sum_phase} beyond 34 bits")
-        if standby.gear >= LOCK_GEARS:
-            self.baseline = (self.baseline[0] + ((old_timing - self.baseline[0]) >> BASELINE_SHIFT),
-                             self.baseline[1] + ((old_phase - self.baseline[1]) >> BASELINE_SHIFT))
         self.recent = [(timing, phase)] + self.recent[:2]
-        bound_timing = max(STEP_TIMING, (self.spread >> 14) + (self.spread >> 16)
-                           + (self.spread >> 17))
-        bound_phase = max(STEP_PHASE, self.spread + (self.spread >> 2) + (self.spread >> 3))
+
+        # The spread lags a fall of either branch's SNR, which the pilot
+        # qualities of the four frames show at once. Below 13 dB the sum is
+        # not tested, and below 19 dB the spread is taken at least as large
+        # as at that quality.
+        window_quality = min([low] + self.recent_quality)
+        self.recent_quality = [low] + self.recent_quality[:2]
+        spread = self.spread
+        for below, least in SPREAD_FLOORS:
+            if window_quality < below:
+                spread = max(spread, least)
+        bound_timing = max(STEP_TIMING, (spread >> 14) + (spread >> 16) + (spread >> 17))
+        bound_phase = max(STEP_PHASE, spread + (spread >> 2) + (spread >> 3))
+        pull_timing = abs(sum_timing) << 4 > (bound_timing << 2) * PULL_BOUND
+        pull_phase = abs(sum_phase) << 4 > (bound_phase << 2) * PULL_BOUND
+
+        # A baseline holds while its sum lies beyond the pull level, so that
+        # it does not take in a step that the loop is still taking out.
+        if not in_lock:
+            timing_base, phase_base = self.baseline
+            if not pull_timing:
+                timing_base += (old_timing - timing_base) >> BASELINE_SHIFT
+            if not pull_phase:
+                phase_base += (old_phase - phase_base) >> BASELINE_SHIFT
+            self.baseline = (timing_base, phase_base)
 
         # A frequency one alias off the pilot spacing passes the phase loop
         # unseen, so the averaged half-to-half step corrects it and the
@@ -984,8 +1021,24 @@ class LaneControl:
         inside_hold = abs(timing) <= HOLD_TIMING and abs(phase) <= HOLD_PHASE
         # Pilot pairs below 16 dB on average are not tested, so a fade of
         # the active does not take the standby back.
-        clear = self.step_quality >= STEP_QUALITY << 2
-        off = clear and (abs(sum_timing) > bound_timing << 2 or abs(sum_phase) > bound_phase << 2)
+        tested = self.step_quality >= STEP_QUALITY << 2 and window_quality >= STEP_GATE
+        off = tested and (abs(sum_timing) > bound_timing << 2 or abs(sum_phase) > bound_phase << 2)
+
+        # In TRACK a tested sum beyond 12/16 of its bound pulls P or THETA
+        # in at a quarter of the error, so a step that the test cannot yet
+        # tell from noise is still taken out within a few frames.
+        if not in_lock and tested and not off:
+            if pull_timing and gains[0] > PULL_GEAR:
+                p = timing << (25 - PULL_GEAR)
+            if pull_phase and gains[2] > PULL_GEAR:
+                theta = -(phase >> PULL_GEAR)
+
+        # A frame that returns the standby, or lies outside the hold bounds,
+        # holds a step, so it leaves R and OMEGA.
+        if not in_lock and (off or not inside_hold):
+            delta_r = 0
+            delta_w = 0
+
         if standby.recover and standby.last_invalid < b - 1:
             standby.recover = False
             if inside_hold and not off:
@@ -994,7 +1047,7 @@ class LaneControl:
                 self._relock(standby, RELOCK_STAGE)
         elif standby.recover:
             pass
-        elif standby.gear < LOCK_GEARS:
+        elif in_lock:
             standby.count += 1
             standby.good = standby.good + 1 if inside_lock else 0
             last = standby.gear == LOCK_GEARS - 1

@@ -549,8 +549,13 @@ def test_relock_takes_a_timing_step_into_position_only():
     assert (d_r, d_w) == (0, 0)
     assert standby.stage == 2 and standby.gear == 0 and standby.count == 1
 
-    p, theta, d_r, d_w = loop(control, standby, measurement(), step)
+    # gear 0 terms for the error left after the step
+    tau_raw, phi = -700, -3_000_000
+    p, theta, d_r, d_w = loop(control, standby, measurement(),
+                              measurement(timing=tau_raw, phase=phi))
+    assert p == scaled(tau_raw) << 25 and theta == -phi
     assert d_r == scaled(tau_raw) << (25 - 2 - LOG2) and d_w == -(phi >> (2 + LOG2))
+    assert standby.stage == 2 and standby.gear == 0 and standby.count == 2
 
 
 def test_hole_outside_hold_bounds_relocks_for_a_position_step():
@@ -605,6 +610,9 @@ LEAST_TIMING = 768              # least step bound, 3/128 sample
 LEAST_PHASE  = 17 << 19         # least step bound, 0.75 degree
 TESTED       = 256              # least Q of a tested frame, 16 dB
 
+# least spread S' below each window quality W
+SPREAD_FLOORS = ((76, 1 << 23), (68, 1 << 24), (56, 3 << 23))
+
 # timing lag building up by 15 a frame to 900 and standing for 40 frames
 DRIFT = [min(900, 15 * n) for n in range(1, 101)]
 
@@ -616,16 +624,37 @@ def ready_standby():
     return control, standby
 
 
+def primed_standby():
+    """READY standby after three calm loop frames, so that its next frame is tested.
+
+    The earlier pilot qualities are zero after reset, which keeps the first
+    three loop frames of a lane untested.
+    """
+    control, standby = ready_standby()
+    for _ in range(3):
+        frame(control, standby)
+    return control, standby
+
+
 def frame(control, standby, tau=0, phi=0, residual=0, quality=80):
     """Loop frame of scaled timing tau, phase phi and half-to-half residual."""
     step = standby.step_average + residual
-    loop(control, standby, measurement(quality=quality),
-         measurement(timing=raw_timing(tau), phase=phi, step=step, quality=quality))
+    return loop(control, standby, measurement(quality=quality),
+                measurement(timing=raw_timing(tau), phase=phi, step=step, quality=quality))
 
 
 def spread_after(spread, residual):
     shift = 2 if residual > spread else 4
     return spread + ((residual - spread) >> shift)
+
+
+def least_spread(window):
+    return max([0] + [least for below, least in SPREAD_FLOORS if window < below])
+
+
+def timing_above(edge):
+    """Least scaled timing above edge that a raw timing difference gives."""
+    return next(t for t in range(edge + 1, edge + 5) if raw_timings(t))
 
 
 def timing_bound(spread):
@@ -668,6 +697,10 @@ def finds_step(control, standby, tau):
     standby.recover = False
     control.aligned = True
     control.step_quality = 80 << 2
+
+    # Earlier qualities of 80, so that the probe meets neither the window
+    # gate nor a least spread.
+    control.recent_quality = [80] * 3
     frame(control, standby, tau=tau)
     return relocked(control, standby)
 
@@ -753,7 +786,19 @@ def test_baseline_moves_after_the_sum_is_taken(last, found):
     for tau in (2000, 0, 0, last):
         frame(control, standby, tau=tau)
     assert relocked(control, standby) if found else held(control, standby)
-    assert baseline_reads(control, standby, 125, last)
+
+    # T4 lies beyond three bounds, so the baseline held
+    assert baseline_reads(control, standby, 0, last)
+
+
+@pytest.mark.parametrize("last", [1304, -1000])
+def test_baseline_moves_below_the_pull_level(last):
+    # T4 of 2304 or 0, within three bounds, so 1000 leaves into the baseline
+    control, standby = ready_standby()
+    for tau in (1000, 0, 0, last):
+        frame(control, standby, tau=tau)
+    assert held(control, standby)
+    assert baseline_reads(control, standby, 62, last)
 
 
 def test_timing_leaving_the_sum_moves_the_baseline_by_a_sixteenth():
@@ -827,11 +872,13 @@ def test_step_bounds_grow_with_the_spread():
     (TESTED + 4, 60, 80, False), (TESTED + 4, 80, 60, False), (TESTED - 4, 80, 80, True)])
 def test_frames_are_tested_from_the_pilot_average(average, active_quality, standby_quality,
                                                   tested):
-    control, standby = ready_standby()
+    # T4 beyond the bound of the window's least spread, where it has one
+    control, standby = primed_standby()
     control.step_quality = average
-    loop(control, standby, measurement(quality=active_quality),
-         measurement(timing=raw_timing(4 * LEAST_TIMING + 1), quality=standby_quality))
     low = min(active_quality, standby_quality)
+    tau = timing_above(4 * timing_bound(least_spread(low)))
+    loop(control, standby, measurement(quality=active_quality),
+         measurement(timing=raw_timing(tau), quality=standby_quality))
     assert control.step_quality == average + (((low << 2) - average) >> 2)
     assert relocked(control, standby) if tested else held(control, standby)
 
@@ -846,9 +893,13 @@ def test_untested_frames_update_the_spread_and_earlier_values():
         assert control.spread == spread
     assert held(control, standby)
 
-    # tested again, T4 of 3073
+    # Tested again with W of 60, so 4 Bt is 5632 and T4 reads 3000 + last.
     control.step_quality = 80 << 2
-    frame(control, standby, tau=73)
+    assert 4 * timing_bound(least_spread(FLOOR_QUALITY)) == 5632
+    below = copy.deepcopy((control, standby))
+    frame(*below, tau=2632)
+    assert held(*below)
+    frame(control, standby, tau=2633)
     assert relocked(control, standby)
 
 
@@ -868,22 +919,23 @@ def test_untested_frames_update_the_baseline():
 
 
 def test_acquisition_stages_leave_the_step_test_alone():
-    control, standby = fresh_standby()
+    # a new set in a lane whose step test has seen three loop frames
+    control, standby = primed_standby()
+    control._relock(standby, 0)
     for _ in range(2):
-        loop(control, standby, measurement(),
-             measurement(timing=raw_timing(-1500), step=1_000_000))
+        loop(control, standby, measurement(quality=40),
+             measurement(timing=raw_timing(-1500), step=1_000_000, quality=40))
     assert standby.stage == 2 and control.spread == 0
 
-    # T4 of 3073 without the stage 0 and 1 frames
+    # T4 of 3073 and W of 80 without the stage 0 and 1 frames
     standby.gear, standby.state = 4, lc.TRACK
     control.aligned = True
-    for tau in (1000, 1000, 1073):
-        frame(control, standby, tau=tau)
+    frame(control, standby, tau=3073)
     assert relocked(control, standby)
 
 
 def test_relock_and_alias_frames_update_the_step_test():
-    control, standby = ready_standby()
+    control, standby = primed_standby()
     standby.stage, standby.gear, standby.state = lc.RELOCK_STAGE, 0, lc.LOCK
     frame(control, standby, tau=1000, residual=400_000)
     assert standby.stage == 2 and control.spread == 100_000
@@ -895,7 +947,7 @@ def test_relock_and_alias_frames_update_the_step_test():
     assert relocked(control, standby)
 
     # A reaches the limit
-    control, standby = ready_standby()
+    control, standby = primed_standby()
     standby.step_average = (1 << (37 - LOG2)) - 8
     frame(control, standby, tau=1000, residual=72)
     assert standby.state == lc.LOCK and standby.stage == 1
@@ -926,7 +978,7 @@ def test_frames_without_both_pilots_found_update_q_only():
 
 @pytest.mark.parametrize("gear", [0, 1, 2, 3])
 def test_step_relocks_in_track_only(gear):
-    control, standby = fresh_standby()
+    control, standby = primed_standby()
     standby.stage, standby.gear = 2, gear
     standby.state = lc.LOCK if gear < 2 else lc.TRACK
     frame(control, standby, tau=4 * LEAST_TIMING + 1)
@@ -936,7 +988,9 @@ def test_step_relocks_in_track_only(gear):
         assert relocked(control, standby)
 
 
-def test_hitless_switch_clears_the_earlier_values_and_keeps_the_spread():
+# The earlier 1000s read -1000 after the switch, so T4 = last - 3000.
+@pytest.mark.parametrize("last, found", [(-2632, False), (-2633, True)])
+def test_hitless_switch_negates_the_earlier_values_and_keeps_the_spread(last, found):
     control = lc.LaneControl(FRAME)
     old, new = control.branches
     old.state = lc.TRACK
@@ -952,14 +1006,15 @@ def test_hitless_switch_clears_the_earlier_values_and_keeps_the_spread():
     assert old.state == lc.TRACK and old.gear == 4 and old.step_average == 0
     assert control.spread == spread
 
-    # T4 of 4000 against 4 Bt of 5632
+    # 4 Bt of 5632 from the spread kept
     assert 4 * timing_bound(spread) == 5632
-    frame(control, old, tau=4000, residual=spread)
-    assert held(control, old)
+    frame(control, old, tau=last, residual=spread)
+    assert relocked(control, old) if found else held(control, old)
 
 
-# Lt of 872 reads -872 after the switch, so T4 = total + 3488.
-@pytest.mark.parametrize("total, found", [(-416, False), (-415, True)])
+# Lt of 872 and the earlier 900s read -872 and -900 after the switch, so
+# T4 = total + 788.
+@pytest.mark.parametrize("total, found", [(2284, False), (2285, True)])
 def test_hitless_switch_negates_the_baseline(total, found):
     control = lc.LaneControl(FRAME)
     old, new = control.branches
@@ -971,7 +1026,7 @@ def test_hitless_switch_negates_the_baseline(total, found):
     assert held(control, new)
     assert baseline_reads(control, new, 872, 2700)
 
-    # READY switch, then T4 of total alone
+    # READY switch, then T4 of total + 788
     switch_to_branch_1(control)
     frame(control, old, tau=total)
     assert relocked(control, old) if found else held(control, old)

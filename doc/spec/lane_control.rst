@@ -417,6 +417,30 @@ step (below). A first measurement after a hole returns it there when it
 lies outside the hold bounds or, tested, finds a step (see `READY and
 acquisition state`_).
 
+The first measured frame at stage 3 is a gear 0 frame without rate and
+frequency terms, and the loop stage follows::
+
+    p = tau << 25,  dR = 0,  theta = -phi,  dW = 0
+
+Such a return follows a step of the standby's path delay or a hole, while
+the rate between the branches is still known from the gears before it.
+Gear 0's rate term would take a whole-sample step as a rate of a quarter
+sample per frame, and gear 1's as a sixteenth, which the later gears do
+not remove in full before READY, so the step is taken into P alone. The
+alias term still applies in that frame, and the frame counts as the first
+of gear 0's eight.
+
+A step can also come while the standby is still in LOCK, at its first
+lock or after a relock. A frame in gear 0 or 1 with \|tau\| > 8192 (1/4
+sample) or \|phi\| > 2^27 (11.25 degrees) is taken the same way, with the
+terms above, and its gear goes on. No rate within the assumptions gives
+such an error, because the rate between the branches is at most 0.08
+sample and the frequency error after stage 1 a few degrees per frame at
+*F* = 2048. In TRACK, a frame outside the hold bounds and a frame that
+finds a step keep their P and THETA terms (the gear's own, or the pull's
+below) but have dR = dW = 0, so a step reaches neither R nor OMEGA in any
+gear. The alias limit is the one exception, given below.
+
 The step test works on the sum of the relative errors of the last four
 loop frames, against bounds that follow the pilots' noise. In every frame
 at the loop stage in which both branches are found, including the relock
@@ -427,52 +451,59 @@ stage's frame and a frame that meets the alias limit, the lane forms
     S       = S + ((e - S) >>> 2)  when e > S,  else  S + ((e - S) >>> 4)
     T4      = tau + tau[-1] + tau[-2] + tau[-3] - 4 Lt                   (21 bits)
     P4      = phi + phi[-1] + phi[-2] + phi[-3] - 4 Lp                   (35 bits)
-    Lt      = Lt + ((tau[-3] - Lt) >>> 4),  after T4                     (18 bits)
-    Lp      = Lp + ((phi[-3] - Lp) >>> 4),  after P4                     (32 bits)
-    Bt      = max(768, (S >> 14) + (S >> 16) + (S >> 17))
-    Bp      = max(17 * 2^19, S + (S >> 2) + (S >> 3))
+    W       = min(q, q[-1], q[-2], q[-3])                                (unsigned)
+    S'      = max(S, the least spread of W below)
+    Bt      = max(768, (S' >> 14) + (S' >> 16) + (S' >> 17))
+    Bp      = max(17 * 2^19, S' + (S' >> 2) + (S' >> 3))
+    Lt      = Lt + ((tau[-3] - Lt) >>> 4),  unless |T4| > 3 Bt          (18 bits)
+    Lp      = Lp + ((phi[-3] - Lp) >>> 4),  unless |P4| > 3 Bp          (32 bits)
 
-where tau[-1] to tau[-3] and phi[-1] to phi[-3] are the values of the
+where *q* is the lower of the two pilot qualities of the frame, tau[-1]
+to tau[-3], phi[-1] to phi[-3] and q[-1] to q[-3] are the values of the
 three frames before it at which the same update was made, and *Lt* and
-*Lp* are averages of the frames before those, the baselines. The
-baselines are updated only in frames of a standby that was in TRACK before
-the frame, so the values of a step that returns the standby to the relock
-stage leave the sums without entering them. *S*, the
-spread, the baselines and the three earlier values belong to the lane, not
-to a branch. They are zero after reset. At a hitless switch the earlier
-values return to zero and the baselines change sign, because the relative
-errors change sign with the roles, and *S* is kept across every event. The frame finds a step when it
-is tested and \|T4\| > 4 Bt or \|P4\| > 4 Bp.
+*Lp* are averages of the frames before those, the baselines, updated after
+the sums are formed. The baselines are updated only in frames of a standby
+that was in TRACK before the frame, so the values of a step that returns
+the standby to the relock stage leave the sums without entering them. A
+baseline also holds, in every loop frame in TRACK, tested or not, while
+its sum lies beyond three times its bound, the pull level below, so that
+it does not take in a step that the loop is still taking out. The least
+spread follows the lowest quality *W* of the four frames.
 
-The half-to-half residual *e* follows the noise of both pilots, but a step
-of timing or phase leaves it unchanged, so the bounds do not grow with the
-step they must find. The baselines take out the standing offset that the
-loop holds in gear 4, which four frames would otherwise add to a step. In
-the switch statistic it reached about 0.03 sample in timing, where the
-front-end clocks drift apart, and about 0.7 degree in phase. *S* rises at a quarter and falls at a sixteenth of the
-difference per frame, so it follows a fade of either branch within a few
-frames. Per degree of *S*, *Bt* is 1,001 (0.98 times 1/32 sample) and *Bp*
-1.375 degrees, and they are never below 3/128 sample and 0.75 degree. In every
-frame in which both branches are measured, the lane also keeps an average
-*Q* of the lower of the two pilot qualities, with two fraction bits::
+=============== ===================== ===============
+*W* below       Least spread *S'*     Degrees
+=============== ===================== ===============
+76 (19 dB)      2^23                  0.70
+68 (17 dB)      2^24                  1.41
+56 (14 dB)      3 * 2^23              2.11
+=============== ===================== ===============
+
+*S*, the spread, the baselines and the three earlier values belong to the
+lane, not to a branch. They are zero after reset. At a hitless switch the
+earlier values of tau and phi and the baselines change sign, kept to 18
+and 32 bits, because the relative errors change sign with the roles. The
+earlier qualities and *S* are kept across every event.
+
+In every frame in which both branches are measured, the lane also keeps an
+average *Q* of the lower of the two pilot qualities, with two fraction
+bits::
 
     Q = Q + (((min(q_a, q_s) << 2) - Q) >>> 2),   Q = 320 after reset
 
 *Q* takes every such frame of a standby in LOCK or TRACK, found or not.
 A frame is tested when *Q*, with that frame's pilots in it, is at least
-256 (16 dB), so the standby is not returned on the noise of a branch
-below the floor. The earlier values, the baselines and *S* are updated in untested frames
-as well. The first measured frame at stage 3 is a gear 0 frame without
-rate and frequency terms, and the loop stage follows::
+256 (16 dB) and *W* is at least 52 (13 dB). The frame finds a step when it
+is tested and \|T4\| > 4 Bt or \|P4\| > 4 Bp. The earlier values, the
+baselines and *S* are updated in untested frames as well.
 
-    p = tau << 25,  dR = 0,  theta = -phi,  dW = 0
-
-Such a return follows a step of the standby's path delay or a hole, while
-the rate between the branches is still known from the gears before it.
-Gear 0's rate term would take a whole-sample step as a rate of a quarter
-sample per frame, which gears 0 to 3 do not remove in full before READY,
-so the step is taken into P alone. The alias term still applies in that
-frame, and the frame counts as the first of gear 0's eight.
+A tested frame in TRACK that finds no step pulls the standby in when a sum
+lies beyond 3/4 of its limit. With \|T4\| > 3 Bt its P term is
+``tau << 23``, and with \|P4\| > 3 Bp its THETA term is
+``-(phi >>> 2)``, a quarter of the error as in gear 2, in place of the
+gear's own term where that is smaller. The rate and frequency terms are the
+gear's own, or zero outside the hold bounds. A frame that meets the alias
+limit takes its gear's terms with the alias term and returns to stage 1,
+whatever the step test finds.
 
 Frame boundary
 ~~~~~~~~~~~~~~
@@ -539,7 +570,7 @@ first measurement whose window follows the hole  READY again if within the hold 
 two frames in a row outside the hold bounds, or  LOCK gear 0 at the relock stage, READY
 a tested frame that finds a step, in TRACK       cleared
 hitless switch                                   the old active becomes the standby in gear 4,
-                                                 the step test's earlier values are cleared
+                                                 the step test's earlier values change sign
 switch to a standby that was not READY           the old active goes to SEARCH, boundaries
                                                  resynchronized
 ================================================ ===============================================
@@ -573,35 +604,44 @@ one frame later.
 
 In noise the bounds follow *S*, and the test trades its reach against
 returns on noise. The figures below come from ``python3
-tb/lane_control/step_noise.py`` (run record READY after steps in noise),
-which runs the READY gear and the step test in the lane's integers on
+tb/lane_control/step_noise.py`` (run record Steps at the SNR floor), which
+runs the READY gear, the pull and the step test in the lane's integers on
 pilot pairs measured with the lane's fixed-point measurement at five
 positions over +-0.6 sample, drawn independently for every frame, at 0
 and 100 kHz. The discriminator is taken as exact, so a step reads in full.
 
-========================================= ================= =================
-Figure                                    20 dB (floor)     25 dB
-========================================= ================= =================
-returns on noise, per frame               up to 1.9e-5      up to 2.3e-5
-least timing step found by the 4th frame  0.10 sample       0.06 sample
-least phase step found by the 4th frame   4.0 degrees       2.5 degrees
-========================================= ================= =================
+============================================== ================= =================
+Figure                                         20 dB (floor)     25 dB
+============================================== ================= =================
+returns on noise, per frame                    up to 7.6e-6      up to 1.5e-5
+READY beyond the bar after the 5th frame,      up to 52%         up to 2%
+timing steps of 0.035 to 0.12 sample
+the same after the 8th frame                   up to 28%         0
+READY beyond the bar after the 5th frame,      up to 75%         up to 29%
+phase steps of 1.25 to 5 degrees
+the same after the 8th frame                   up to 59%         up to 6%
+============================================== ================= =================
 
-A step counts as found by the fourth frame when at most 4% (timing) or 10%
-(phase) of the runs still show READY with the standby beyond the bar from
-the fourth measured frame on. Returns on noise were at most 2.3e-5 a frame
-at any SNR from 15 to 30 dB, and 1.1% of the fades of the active from 30 to
-10 dB at 1 dB a frame returned the standby. Smaller steps cannot be told
-from the pilots' noise in four frames without more returns on noise. Gear 4
-takes a timing step of 0.08 sample below the bar within 15 frames and a
-phase step of 4 degrees within 21.
+Returns on noise were at most 1.5e-5 a frame at any SNR from 15 to 30 dB.
+Of the fades of the active from 30 to 10 dB at 0.5 or 1 dB a frame, up to
+0.25% returned the standby, and after a fall of the active at once from 30
+dB to any level from 9 to 20 dB, up to 0.5% within 30 frames. At the floor
+the relative timing and phase of one pilot pair spread by 0.017 to 0.021
+sample and 0.8 to 0.9 degree, as much as the bar, so a step of up to twice
+the bar cannot be told from noise within eight frames without more returns
+on noise. The pull takes such a step out at a quarter a frame once its sum
+passes three times the bound, and gear 4 at a sixteenth before that. A
+lower pull level takes more of these steps out but moves the standby on
+noise, which raised the switch statistic's p99 (run record Steps at the
+SNR floor).
 
 A switch decides on the READY of its boundary, which reflects the pilots
 measured before it. READY therefore still shows from the step's arrival at
 the read point until the status tick of the frame whose test finds the
 step, with clean pilots the third measured frame after the step or an
-earlier one. A switch in that time has the step, less what gear 4 has
-taken out, as its residual.
+earlier one, and at the floor often not at all, as the table gives. A
+switch in that time has the step, less what the loop has taken out, as its
+residual.
 
 Rejoin time
 ~~~~~~~~~~~
@@ -701,12 +741,18 @@ second half leaves the CORDIC, reading the four nodes through the ROM's
 two registers and using one multiplier three times, and is ready at least
 14 cycles before the quality needs it (simulation stops otherwise). After the measurement a loop sequence over one 34-bit shift
 register and one adder forms only the values that the frame's outcome can
-use, in at most 80 cycles (gear 4 with the alias term). At the relock
-stage the rate and frequency terms are loaded into the shift register as
-zero, so the sequence keeps its length. The measurement
-and the sequence together take at most 339 of the at least 486 cycles
-between the window's end and the decision, and simulation stops
-if a decision ever comes before the sequence has ended. The outcome's
+use, in at most 146 cycles (gear 4 with the alias term and a falling
+spread). Each pass of the step test forms its bound *B* first and keeps
+it, and then tests -\|sum\| against it at half scale, so that both the
+step and the pull are decided exactly within 34 bits. The least spread of
+*W* is applied as a least bound, which gives the same result because
+every bound term grows with the spread. P is shifted only after the test,
+because a pull changes its shift. At the relock stage, and in a frame
+whose rate and frequency terms are zero by the step rules, those terms are
+loaded into the shift register as zero, so the sequence keeps its length.
+The measurement and the sequence together take at most 405 of the at
+least 486 cycles between the window's end and the decision, and
+simulation stops if a decision ever comes before the sequence has ended. The outcome's
 state and counter changes are formed in three variants (no hole, hole
 with a clean window, hole in or after the window) and its command values
 once, because a hole changes only the former. The decision only selects
@@ -722,7 +768,7 @@ The correlators use adders only. The window energy takes two MULT18X18D
 shared by the branches, and the measurement takes three more (the
 quality's squares, the gain interpolation and its factor 771), five in all.
 The measurement sequence for both branches takes at most 259 cycles, and
-the loop sequence at most 80, of the 243 ticks (at least 486 cycles)
+the loop sequence at most 146, of the 243 ticks (at least 486 cycles)
 between the window's end and the decision.
 
 Synthesized alone (``synth_ecp5 -nowidelut``, Yosys 0.69) and packed by

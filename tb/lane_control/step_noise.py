@@ -13,13 +13,15 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
 
 from model import stats  # noqa: E402
-from model.lane_control import (ALIAS_SHIFT, BASELINE_SHIFT, SPREAD_FALL, SPREAD_RISE,  # noqa: E402
+from model.lane_control import (ALIAS_SHIFT, BASELINE_SHIFT, PULL_BOUND, PULL_GEAR,  # noqa: E402
+                                SPREAD_FALL, SPREAD_FLOORS, SPREAD_RISE, STEP_GATE,
                                 STEP_PHASE, STEP_QUALITY, STEP_TIMING, pilot_measurement)
 
 TURN      = 1 << 32
 BAR       = np.array([1024.0, TURN / 360.0])     # 1/32 sample and 1 degree, loop units
 SETTLE    = 40
 STEADY    = ((30, 30), (25, 25), (22, 22), (20, 20), (17, 30), (15, 30), (15, 15))
+FALLS     = (9, 11, 13, 14, 15, 16, 17, 18, 20)
 STEP_SNR  = ((90, 90), (30, 30), (25, 25), (22, 22), (20, 20))
 OFFSETS   = (0.0, 100e3)
 POSITIONS = (-0.6, -0.3, 0.0, 0.3, 0.6)
@@ -67,9 +69,9 @@ def tables(pairs, count, jobs):
 class Loop:
     """READY gear loop of many standbys, with the lane's step test in integers.
 
-    The loop moves the standby by 1/16 of each error. The discriminator is
-    taken as exact, so a step reads in full and only the pilots' noise
-    differs from frame to frame.
+    The loop moves the standby by 1/16 of each error, or by 1/4 when the
+    test pulls. The discriminator is taken as exact, so a step reads in full
+    and only the pilots' noise differs from frame to frame.
     """
 
     def __init__(self, runs):
@@ -77,6 +79,7 @@ class Loop:
         self.average = np.zeros(runs, dtype=np.int64)
         self.spread = np.zeros(runs, dtype=np.int64)
         self.recent = np.zeros((3, runs, 2), dtype=np.int64)
+        self.recent_quality = np.full((3, runs), 80, dtype=np.int64)
         self.baseline = np.zeros((runs, 2), dtype=np.int64)
         self.quality = np.full(runs, 320, dtype=np.int64)
         self.ready = np.ones(runs, dtype=bool)
@@ -86,7 +89,8 @@ class Loop:
         pick = rows[rng.integers(0, len(rows), len(self.ready))]
         measured = np.rint(self.error).astype(np.int64) + pick[:, :2]
         measured[:, 1] = wrap(measured[:, 1])
-        self.quality += ((np.minimum(pick[:, 2], pick[:, 3]) << 2) - self.quality) >> 2
+        low = np.minimum(pick[:, 2], pick[:, 3])
+        self.quality += ((low << 2) - self.quality) >> 2
 
         residual = np.abs(wrap(pick[:, 4] - self.average))
         shift = np.where(residual > self.spread, SPREAD_RISE, SPREAD_FALL)
@@ -96,16 +100,21 @@ class Loop:
         total -= self.baseline << 2
         self.baseline += (self.recent[2] - self.baseline) >> BASELINE_SHIFT
         self.recent = np.concatenate([measured[None], self.recent[:2]])
-        bound_timing = np.maximum(STEP_TIMING, (self.spread >> 14) + (self.spread >> 16)
-                                  + (self.spread >> 17))
-        bound_phase = np.maximum(STEP_PHASE, self.spread + (self.spread >> 2) + (self.spread >> 3))
-        found = ((np.abs(total[:, 0]) > bound_timing << 2)
-                 | (np.abs(total[:, 1]) > bound_phase << 2))
-        found &= self.quality >= STEP_QUALITY << 2
+
+        window = np.minimum(low, self.recent_quality.min(axis=0))
+        self.recent_quality = np.concatenate([low[None], self.recent_quality[:2]])
+        spread = self.spread.copy()
+        for below, least in SPREAD_FLOORS:
+            spread = np.where(window < below, np.maximum(spread, least), spread)
+        bound = np.stack([np.maximum(STEP_TIMING, (spread >> 14) + (spread >> 16) + (spread >> 17)),
+                          np.maximum(STEP_PHASE, spread + (spread >> 2) + (spread >> 3))], axis=1)
+        tested = (self.quality >= STEP_QUALITY << 2) & (window >= STEP_GATE)
+        found = (np.abs(total) > bound << 2).any(axis=1) & tested
+        pull = (np.abs(total) << 4 > (bound << 2) * PULL_BOUND) & (tested & ~found)[:, None]
         if test:
             self.returned[found & self.ready] = number
             self.ready &= ~found
-        self.error -= measured / 16.0
+        self.error -= measured / np.where(pull, 2.0 ** PULL_GEAR, 16.0)
 
     def over_bar(self):
         return self.ready & (np.abs(self.error) > BAR).any(axis=1)
@@ -129,18 +138,26 @@ def fade_rate(rows, offset, slope, runs, rng):
     return np.count_nonzero(loop.returned >= 0) / runs
 
 
+def fall_rate(rows, level, offset, runs, rng):
+    """Share of standbys returned in 30 frames after the active falls at once from 30 dB."""
+    loop = Loop(runs)
+    for number in range(SETTLE + 30):
+        loop.frame(number, rows[(30 if number < SETTLE else level, 30, offset)], rng,
+                   test=number >= SETTLE)
+    return np.count_nonzero(loop.returned >= 0) / runs
+
+
 def step_misses(rows, step, runs, rng):
-    """Share of standbys still READY and beyond the bar from the 3rd, 4th and 5th frame."""
+    """Share of standbys READY and beyond the bar after the 5th and the 8th frame."""
     loop = Loop(runs)
     over = []
-    for number in range(SETTLE + 40):
+    for number in range(SETTLE + 8):
         if number == SETTLE:
             loop.error += step
         loop.frame(number, rows, rng)
         if number >= SETTLE:
             over.append(loop.over_bar())
-    over = np.array(over)
-    return [float(over[first - 1:].any(axis=0).mean()) for first in (3, 4, 5)]
+    return [float(over[first - 1].mean()) for first in (5, 8)]
 
 
 def main():
@@ -166,7 +183,14 @@ def main():
             share = fade_rate(fades, offset, slope, args.runs, rng)
             print(f"{offset / 1e3:4.0f} kHz  {slope:.1f} dB a frame  {share:.4f}")
 
-    print("\nREADY and beyond the bar from the 3rd / 4th / 5th measured frame after a step")
+    falls = tables(tuple((level, 30) for level in FALLS + (30,)), args.pairs // 3, args.jobs)
+    print("\nReturns in 30 frames after the active falls at once from 30 dB, standby at 30 dB")
+    for offset in OFFSETS:
+        shares = [fall_rate(falls, level, offset, args.runs, rng) for level in FALLS]
+        print(f"{offset / 1e3:4.0f} kHz  " + "  ".join(f"{level}:{share:.4f}"
+                                                       for level, share in zip(FALLS, shares)))
+
+    print("\nREADY and beyond the bar after the 5th / 8th measured frame after a step")
     for a, s in STEP_SNR:
         for offset in OFFSETS:
             if a == 90 and offset:
