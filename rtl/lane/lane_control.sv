@@ -78,25 +78,57 @@ module lane_control #(
 
   localparam logic [1:0]  DOWN = 2'd0, SEARCH = 2'd1, LOCK = 2'd2, TRACK = 2'd3;
 
-  // Lock and hold bounds, as powers of two
-  localparam int          LOCK_TIMING_LOG2 = 10;
-  localparam int          HOLD_TIMING_LOG2 = 12;
-  localparam int          LOCK_PHASE_LOG2  = 25;
-  localparam int          HOLD_PHASE_LOG2  = 26;
+  // Lock and hold bounds, and the least step in LOCK, as powers of two
+  localparam int          LOCK_TIMING_LOG2      = 10;
+  localparam int          HOLD_TIMING_LOG2      = 12;
+  localparam int          LOCK_STEP_TIMING_LOG2 = 13;
+  localparam int          LOCK_PHASE_LOG2       = 25;
+  localparam int          HOLD_PHASE_LOG2       = 26;
+  localparam int          LOCK_STEP_PHASE_LOG2  = 27;
 
   // Step test: the least bounds (3/128 sample, 0.75 degree), the pilot
-  // quality average (16 dB) that a test needs, and the shifts of the spread
-  // and baseline averages. Above its least value a bound is the sum of
+  // quality average (16 dB) and the least quality of the four frames
+  // (13 dB) that a test needs, and the shifts of the spread and baseline
+  // averages. Above its least value a bound is the sum of
   // spread >> (k + i) over the bits i of STEP_TERMS that are set, counted
   // from the left, with k = STEP_SHIFT for timing and 0 for phase.
   localparam int          STEP_TIMING      = 768;
   localparam int          STEP_PHASE       = 17 << 19;
   localparam int          STEP_QUALITY     = 64;
+  localparam int          STEP_GATE        = 52;
   localparam int          SPREAD_RISE      = 2;
   localparam int          SPREAD_FALL      = 4;
   localparam int          BASELINE_SHIFT   = 4;
   localparam int          STEP_SHIFT       = 14;
   localparam logic [3:0]  STEP_TERMS       = 4'b1011;
+  localparam int          PULL_GEAR        = 2;
+
+  // Least spreads below the qualities 76, 68 and 56 (19, 17 and 14 dB)
+  localparam int          FLOOR_QUALITY    [3] = '{76, 68, 56};
+  localparam int          FLOOR_SPREAD     [3] = '{1 << 23, 1 << 24, 3 << 23};
+
+  // Every bound term grows with the spread, so the least spread is applied
+  // as a least bound of its own, one per floor level (the number of
+  // FLOOR_QUALITY values above the frames' least quality).
+  function automatic int least_bound(int level, int shift, int least);
+    int spread, bound;
+    spread = 0;
+    for (int i = 0; i < level; i++)
+      if (FLOOR_SPREAD[i] > spread) spread = FLOOR_SPREAD[i];
+    bound = 0;
+    for (int i = 0; i < 4; i++)
+      if (STEP_TERMS[3-i]) bound += spread >> (shift + i);
+    return (bound > least) ? bound : least;
+  endfunction
+
+  localparam int          LEAST_TIMING     [4] = '{STEP_TIMING,
+                                                   least_bound(1, STEP_SHIFT, STEP_TIMING),
+                                                   least_bound(2, STEP_SHIFT, STEP_TIMING),
+                                                   least_bound(3, STEP_SHIFT, STEP_TIMING)};
+  localparam int          LEAST_PHASE      [4] = '{STEP_PHASE,
+                                                   least_bound(1, 0, STEP_PHASE),
+                                                   least_bound(2, 0, STEP_PHASE),
+                                                   least_bound(3, 0, STEP_PHASE)};
 
   // ---- Comparisons with constants ----
 
@@ -124,9 +156,9 @@ module lane_control #(
     return v[32] ? (v & high) == high : ((v & high) == '0 || v == (33'd1 << k));
   endfunction
 
-  // v < -c of a 34-bit signed value
-  function automatic logic below_negative(logic [33:0] v, int c);
-    return v[33] && !at_least(40'(v), (40'd1 << 34) - 40'(c));
+  // the lower of two pilot qualities
+  function automatic logic [6:0] lower(logic [6:0] a, logic [6:0] b);
+    return at_least(40'(a), 40'(b)) ? b : a;
   endfunction
 
   // ---- Index arithmetic ----
@@ -501,26 +533,42 @@ module lane_control #(
   logic [1:0]          found_flags;
   logic                slip_up, slip_down;
   logic                alias_hit, inside_lock, inside_hold, outside_step;
+  logic                alias_now, lock_now, hold_now, in_lock, lock_step, pull_allowed, rate_zero;
 
   // Average of the lower pilot quality of the pair, two fraction bits
   logic [9:0]          step_quality, quality_next;
   logic [7:0]          quality_low;
 
   // Average half-to-half residual of the pair, the last three frames'
-  // timing and phase, newest first, and the averages of the frames before
-  // those
+  // timing, phase and lower pilot quality, newest first, and the averages
+  // of the frames before those
   logic [31:0]         spread, loop_spread;
-  logic signed [17:0]  recent_timing [3];
-  logic signed [31:0]  recent_phase  [3];
+  logic signed [17:0]  recent_timing  [3];
+  logic signed [31:0]  recent_phase   [3];
+  logic [6:0]          recent_quality [3];
   logic signed [17:0]  baseline;
   logic signed [31:0]  phase_baseline;
-  logic                recent_push, baseline_push, outside_least;
+  logic                recent_push, baseline_push;
+
+  // The ring of the frame's registers and the history, negated for a
+  // hitless switch
+  logic signed [17:0]  negated_timing [4];
+  logic signed [31:0]  negated_phase  [4];
+
+  // Step test of the frame: the least quality of the four frames, its
+  // floor level, the bound of the pass, the low bit of -|sum| and the pulls
+  logic [6:0]          window_quality;
+  logic [1:0]          floor_level;
+  logic                tested;
+  logic [31:0]         loop_bound;
+  logic                size_odd, pull_timing, pull_phase;
 
   // Values of the frame's commands
   logic signed [31:0]  next_r [2], next_w [2], loop_theta;
   logic signed [32:0]  loop_average;
   logic signed [56:21] loop_p;
   logic [2:0]          loop_p_count;
+  logic [4:0]          theta_shift;
 
   // ---- Loop outcome of a frame ----
 
@@ -659,14 +707,15 @@ module lane_control #(
   // The rate pass and the frequency pass share their steps, and the pass
   // bit selects R or OMEGA, as it selects timing or phase in the step test.
   // Shifts move one bit per cycle. The longest sequence (gear 4 with the
-  // alias term and a falling spread) takes 138 cycles, which must fit
+  // alias term and a falling spread) takes 148 cycles, which must fit
   // between the end of the measurement and the decision.
   typedef enum logic [5:0] {
     LOOP_IDLE, LOOP_KIND,
     AVERAGE_DELTA, AVERAGE_BASE, AVERAGE_DIFFERENCE, AVERAGE_TAKE, AVERAGE_SHIFT,
     AVERAGE_OLD, AVERAGE_SUM, AVERAGE_STORE, RESIDUAL_TAKE, RESIDUAL_SIZE, SPREAD_DIFFERENCE,
-    TEST_FIRST, TEST_ADD, TEST_LAST, TEST_TAKE, TEST_SIZE, TEST_SIZE_TAKE, TEST_QUARTER,
-    TEST_BASE, TEST_BOUND_SHIFT, TEST_BOUND, TEST_END, LOOP_FLAGS,
+    BOUND_SPREAD, BOUND_SHIFT, BOUND_FIRST, BOUND_TERM, BOUND_STORE,
+    TEST_FIRST, TEST_ADD, TEST_LAST, TEST_TAKE, TEST_SIZE, TEST_SIZE_TAKE, TEST_HALF,
+    TEST_BOUND, TEST_TWICE, TEST_OFF, TEST_PULL, TEST_END, LOOP_FLAGS,
     MIRROR_LOAD, MIRROR_FIRST, MIRROR_SHIFT, MIRROR_RETURN, MIRROR_NEGATE, MIRROR_BASE,
     TERM_SHIFT, TERM_ADD, ALIAS_SHIFT, ALIAS_SUBTRACT, PASS_STORE,
     THETA_START, THETA_RIGHT, THETA_LEFT, THETA_SUBTRACT, THETA_GEAR, THETA_STORE,
@@ -678,7 +727,7 @@ module lane_control #(
   typedef enum logic [3:0] {
     FROM_MIRROR_ACTIVE, FROM_MIRROR_STANDBY, FROM_AVERAGE, FROM_PHASE, FROM_STEP,
     FROM_TIMING, FROM_ACCUMULATOR, FROM_LOOP_AVERAGE, FROM_RESIDUAL, FROM_SPREAD,
-    FROM_LOOP_SPREAD
+    FROM_LOOP_SPREAD, FROM_BOUND
   } loop_source_t;
 
   // Operations of the shift register and the adder in a step
@@ -695,7 +744,7 @@ module lane_control #(
 
   loop_step_t         loop_step, loop_next;
   loop_kind_t         loop_kind, kind_next;
-  logic               loop_pass, pass_next, loop_relock, relock_next;
+  logic               loop_pass, pass_next, loop_relock;
   logic [4:0]         loop_count, count_next, loop_count_next;
   logic               loop_last, theta_late, term_next;
   logic signed [33:0] loop_shift, loop_sum, loop_source;
@@ -731,7 +780,46 @@ module lane_control #(
     $error("lane_control: the gear shifts need a carrier frame of 512 to 32768 samples");
   end
 
+  // BOUND_FIRST takes the first bound term whatever its bit.
+  if (!STEP_TERMS[3]) begin : terms_check
+    $error("lane_control: the first bound term must be taken");
+  end
+
   assign loop_last = loop_count == 5'd1;
+
+  // ---- Frame flags ----
+
+  // The flags are registered at LOOP_FLAGS, when the ring holds the frame's
+  // values again. In LOCK a frame whose error no rate within the assumptions
+  // gives is taken as at the relock stage. In TRACK a tested frame that
+  // finds no step may pull P or THETA in, and a frame that finds a step or
+  // lies outside the hold bounds leaves R and OMEGA, unless it meets the
+  // alias limit.
+  assign tested = at_least(40'(quality_next), 40'(STEP_QUALITY * 4))
+                  && at_least(40'(window_quality), 40'(STEP_GATE));
+
+  always_comb begin
+    floor_level = '0;
+    for (int i = 0; i < 3; i++)
+      if (!at_least(40'(window_quality), 40'(FLOOR_QUALITY[i]))) floor_level = 2'(i + 1);
+  end
+
+  always_comb begin
+    logic [32:0] tau, phi;
+    tau          = {{15{rel_timing[17]}}, rel_timing};
+    phi          = 33'(rel_phase);
+    alias_now    = size_at_least(33'(loop_average), 37 - LOG2_FRAME);
+    lock_now     = size_at_most(tau, LOCK_TIMING_LOG2) && size_at_most(phi, LOCK_PHASE_LOG2)
+                   && !size_at_least(33'(loop_average), 36 - LOG2_FRAME);
+    hold_now     = size_at_most(tau, HOLD_TIMING_LOG2) && size_at_most(phi, HOLD_PHASE_LOG2);
+    in_lock      = !at_least(40'(gear[sb]), 40'(LOCK_GEARS));
+    lock_step    = in_lock && !(size_at_most(tau, LOCK_STEP_TIMING_LOG2)
+                                && size_at_most(phi, LOCK_STEP_PHASE_LOG2));
+    pull_allowed = !in_lock && !alias_now && tested && !outside_step
+                   && at_least(40'(gear_p_shift), 40'(PULL_GEAR + 1));
+    rate_zero    = loop_relock || lock_step
+                   || (!in_lock && !alias_now && (outside_step || !hold_now));
+  end
 
   // ---- Step operations ----
 
@@ -757,25 +845,29 @@ module lane_control #(
       AVERAGE_SHIFT:      return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
       AVERAGE_OLD:        return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b1,  1'b0,  1'b0};
       AVERAGE_SUM:        return '{1'b0,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  1'b0,  1'b0};
-      AVERAGE_STORE:      return '{pass,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      BOUND_SPREAD:       return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      BOUND_SHIFT:        return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      BOUND_FIRST:        return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b1,  1'b1,  1'b0,  1'b0};
+      BOUND_TERM:         return '{1'b0,  1'b0,   1'b1,  1'b0,  term,  1'b0,  1'b0,  1'b0};
+      BOUND_STORE:        return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
       TEST_FIRST:         return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b1,  1'b0,  1'b1};
       TEST_ADD:           return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  1'b0,  1'b0};
       TEST_LAST:          return '{1'b0,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  1'b0,  1'b0};
       TEST_TAKE:          return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
       TEST_SIZE:          return '{1'b0,  1'b0,   1'b0,  1'b0,  1'b1,  1'b1,  !sign, 1'b0};
       TEST_SIZE_TAKE:     return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
-      TEST_QUARTER:       return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
-      TEST_BASE:          return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b1,  1'b0,  1'b0};
-      TEST_BOUND_SHIFT:   return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
-      TEST_BOUND:         return '{1'b0,  1'b0,   1'b1,  1'b0,  term,  1'b0,  1'b0,  1'b0};
-      TEST_END:           return '{pass,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      TEST_HALF:          return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
+      TEST_BOUND:         return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b1,  1'b0,  1'b0};
+      TEST_TWICE:         return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b1,  1'b0,  1'b0,  1'b0};
+      TEST_OFF:           return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b1,  1'b0,  1'b1,  1'b0};
+      TEST_PULL:          return '{1'b0,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  1'b0,  1'b0};
       MIRROR_LOAD:        return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
       MIRROR_FIRST:       return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b1,  1'b1,  1'b0,  1'b0};
       MIRROR_SHIFT:       return '{1'b0,  1'b0,   1'b1,  1'b0,  1'b0,  1'b0,  1'b0,  1'b0};
       MIRROR_RETURN:      return '{1'b0,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  1'b1,  1'b0};
       MIRROR_NEGATE:      return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b1,  1'b1,  1'b0};
-      // At the relock stage the dR and dW terms are loaded as zero, so the
-      // sequence keeps its length.
+      // At the relock stage, and in a frame taken as a step, the dR and dW
+      // terms are loaded as zero, so the sequence keeps its length.
       MIRROR_BASE:        return '{1'b1,  relock, 1'b0,  1'b0,  1'b1,  1'b0,  1'b0,  1'b0};
       TERM_SHIFT:         return '{1'b0,  1'b0,   pass,  !pass, 1'b0,  1'b0,  1'b0,  1'b0};
       TERM_ADD:           return '{1'b1,  1'b0,   1'b0,  1'b0,  1'b1,  1'b0,  pass,  1'b0};
@@ -795,16 +887,17 @@ module lane_control #(
   assign pass_next   = (loop_step == LOOP_KIND || loop_step == TEST_END) ? 1'b0
                      : (loop_step == AVERAGE_STORE || loop_step == PASS_STORE) ? 1'b1 : loop_pass;
   assign kind_next   = (loop_step == LOOP_KIND) ? kind_now : loop_kind;
-  assign relock_next = (loop_step == LOOP_KIND) ? stage[sb] == RELOCK_STAGE : loop_relock;
-  assign term_next   = STEP_TERMS[(loop_step == TEST_BOUND) ? 2'(loop_count - 5'd2) : 2'd3];
+  assign term_next   = STEP_TERMS[(loop_step == BOUND_TERM) ? 2'(loop_count - 5'd2) : 2'd2];
   assign count_next  = count_load ? loop_count_next : loop_count - 5'd1;
 
   // Moves to step x with the operations it runs. Each transition names its
   // step as a constant, so the operations are formed from the current step
-  // and not decoded again from the next one.
+  // and not decoded again from the next one. The relock flag is set at
+  // LOOP_KIND and LOOP_FLAGS, and MIRROR_BASE, the only step that takes it,
+  // follows neither, so the flag goes in as registered.
   function automatic void go(loop_step_t x);
     loop_next = x;
-    ops_next  = step_ops(x, pass_next, kind_next, relock_next, loop_source[33], term_next);
+    ops_next  = step_ops(x, pass_next, kind_next, loop_relock, loop_source[33], term_next);
   endfunction
 
   // ---- Step order ----
@@ -843,15 +936,31 @@ module lane_control #(
       AVERAGE_STORE: begin
         store_average = !loop_pass;
         store_spread  = loop_pass;
-        recent_rotate = loop_pass;
-        go(loop_pass ? TEST_FIRST : AVERAGE_DELTA);
+        go(loop_pass ? BOUND_SPREAD : AVERAGE_DELTA);
       end
 
-      // Step test, phase pass and then timing pass. The frame's value and
-      // the history form a ring of four, turned at each load, so the frame's
-      // register gives all four and the ring is back in order after a pass.
-      // |sum| > 4 bound is tested as (-|sum| >>> 2) + bound < 0, which keeps
-      // the phase pass within 34 bits.
+      // Step test, phase pass and then timing pass. Each pass first forms
+      // its bound B from the spread and keeps it.
+      BOUND_SPREAD: begin
+        count_load      = 1'b1;
+        loop_count_next = 5'(STEP_SHIFT);
+        go(loop_pass ? BOUND_FIRST : BOUND_SHIFT);
+      end
+      BOUND_SHIFT: if (loop_last) go(BOUND_FIRST);
+      BOUND_FIRST: begin
+        count_load      = 1'b1;
+        loop_count_next = 5'd3;
+        go(BOUND_TERM);
+      end
+      BOUND_TERM: if (loop_last) go(BOUND_STORE);
+
+      // The frame's value and the history form a ring of four, turned at
+      // each load, so the frame's register gives all four and the ring is
+      // back in order after a pass.
+      BOUND_STORE: begin
+        recent_rotate = 1'b1;
+        go(TEST_FIRST);
+      end
       TEST_FIRST: begin
         recent_rotate   = 1'b1;
         count_load      = 1'b1;
@@ -862,34 +971,22 @@ module lane_control #(
         recent_rotate = 1'b1;
         if (loop_last) go(TEST_LAST);
       end
-      TEST_LAST: go(TEST_TAKE);
-      TEST_TAKE: go(TEST_SIZE);
-      TEST_SIZE: go(TEST_SIZE_TAKE);
-      TEST_SIZE_TAKE: begin
-        count_load      = 1'b1;
-        loop_count_next = 5'd2;
-        go(TEST_QUARTER);
-      end
-      TEST_QUARTER: if (loop_last) go(TEST_BASE);
+      TEST_LAST:      go(TEST_TAKE);
+      TEST_TAKE:      go(TEST_SIZE);
+      TEST_SIZE:      go(TEST_SIZE_TAKE);
+      TEST_SIZE_TAKE: go(TEST_HALF);
 
-      // bound terms
-      TEST_BASE: begin
-        count_load      = 1'b1;
-        loop_count_next = loop_pass ? 5'd4 : 5'(STEP_SHIFT);
-        go(loop_pass ? TEST_BOUND : TEST_BOUND_SHIFT);
-      end
-      TEST_BOUND_SHIFT: begin
-        if (loop_last) begin
-          count_load      = 1'b1;
-          loop_count_next = 5'd4;
-          go(TEST_BOUND);
-        end
-      end
-      TEST_BOUND: if (loop_last) go(TEST_END);
-      TEST_END: begin
-        recent_rotate = loop_pass;
-        go(loop_pass ? TEST_FIRST : LOOP_FLAGS);
-      end
+      // With g = -|sum| >>> 1, the step is found when g + 2 B < 0, and the
+      // sum pulls when D = g + B + (B >> 1) is below -1, or is -1 unless
+      // both the bit that the halving drops and bit 0 of B are set. These
+      // are |sum| > 4 B and |sum| > 3 B exactly, within 34 bits. The bound
+      // is loaded as 2 B and halved on the way.
+      TEST_HALF:    go(TEST_BOUND);
+      TEST_BOUND:   go(TEST_TWICE);
+      TEST_TWICE:   go(TEST_OFF);
+      TEST_OFF:     go(TEST_PULL);
+      TEST_PULL:    go(TEST_END);
+      TEST_END:     go(loop_pass ? BOUND_SPREAD : LOOP_FLAGS);
       LOOP_FLAGS: go(MIRROR_LOAD);
 
       // mirror_s - (mirror_a >>> 8) + term, after mirror_a - (mirror_a >>> 8)
@@ -940,8 +1037,8 @@ module lane_control #(
             go(THETA_RIGHT);
           end
           default: begin
-            loop_count_next = gear_p_shift;
-            go((gear_p_shift == 5'd0) ? THETA_GEAR : THETA_RIGHT);
+            loop_count_next = theta_shift;
+            go((theta_shift == 5'd0) ? THETA_GEAR : THETA_RIGHT);
           end
         endcase
       end
@@ -982,6 +1079,7 @@ module lane_control #(
       FROM_RESIDUAL:       loop_source = 34'($signed(loop_sum[31:0]));
       FROM_SPREAD:         loop_source = {2'b00, spread};
       FROM_LOOP_SPREAD:    loop_source = {2'b00, loop_spread};
+      FROM_BOUND:          loop_source = {1'b0, loop_bound, 1'b0};
       default:             loop_source = 34'(loop_average);
     endcase
   end
@@ -997,17 +1095,17 @@ module lane_control #(
       AVERAGE_DELTA:       return FROM_AVERAGE;
       AVERAGE_DIFFERENCE:  return pass ? FROM_RESIDUAL : FROM_ACCUMULATOR;
       AVERAGE_SHIFT:       return pass ? FROM_SPREAD : FROM_AVERAGE;
-      AVERAGE_SUM:         return FROM_PHASE;
-      AVERAGE_STORE:       return pass ? FROM_PHASE : FROM_STEP;
+      AVERAGE_STORE:       return pass ? FROM_LOOP_SPREAD : FROM_STEP;
       RESIDUAL_TAKE:       return FROM_SPREAD;
       SPREAD_DIFFERENCE:   return FROM_ACCUMULATOR;
+      BOUND_TERM:          return pass ? FROM_PHASE : FROM_TIMING;
+      BOUND_STORE:         return pass ? FROM_PHASE : FROM_TIMING;
       TEST_FIRST:          return pass ? FROM_PHASE : FROM_TIMING;
       TEST_ADD:            return pass ? FROM_PHASE : FROM_TIMING;
       TEST_LAST:           return FROM_ACCUMULATOR;
       TEST_SIZE:           return FROM_ACCUMULATOR;
-      TEST_QUARTER:        return FROM_LOOP_SPREAD;
-      TEST_BOUND:          return FROM_TIMING;
-      TEST_END:            return FROM_TIMING;
+      TEST_HALF:           return FROM_BOUND;
+      TEST_END:            return FROM_LOOP_SPREAD;
       MIRROR_RETURN:       return FROM_MIRROR_STANDBY;
       MIRROR_NEGATE:       return !pass ? FROM_TIMING : (kind == KIND_STAGE0) ? FROM_STEP : FROM_PHASE;
       MIRROR_BASE:         return pass ? FROM_PHASE : FROM_LOOP_AVERAGE;
@@ -1074,7 +1172,12 @@ module lane_control #(
       outside_step <= 1'b0;
       quality_low  <= '0;
       quality_next <= '0;
-      outside_least   <= 1'b0;
+      window_quality  <= '0;
+      loop_bound      <= '0;
+      size_odd        <= 1'b0;
+      pull_timing     <= 1'b0;
+      pull_phase      <= 1'b0;
+      theta_shift     <= '0;
       outcome_clean   <= '0;
       outcome_recover <= '0;
       outcome_dirty   <= '0;
@@ -1084,7 +1187,8 @@ module lane_control #(
       source_ahead <= source_next;
       loop_pass    <= pass_next;
       loop_kind    <= kind_next;
-      loop_relock  <= relock_next;
+      if (loop_step == LOOP_KIND)  loop_relock <= stage[sb] == RELOCK_STAGE;
+      if (loop_step == LOOP_FLAGS) loop_relock <= rate_zero;
       loop_count   <= count_next;
 
       // measurement taken
@@ -1110,30 +1214,38 @@ module lane_control #(
       if (loop_step == LOOP_KIND) begin
         logic signed [10:0] change;
         logic signed [17:0] scaled;
-        change       = $signed({1'b0, quality_low, 2'b00}) - $signed({1'b0, step_quality});
+        change         = $signed({1'b0, quality_low, 2'b00}) - $signed({1'b0, step_quality});
         // the discriminator's slope is near 0.92, hence 1 + 1/16 + 1/32
-        scaled       = raw_timing + (raw_timing >>> 4) + (raw_timing >>> 5);
-        quality_next <= 10'($signed({1'b0, step_quality}) + (change >>> 2));
-        rel_timing   <= scaled;
-        loop_theta   <= '0;
-        loop_p       <= (kind_now == KIND_STAGE1 || kind_now == KIND_GEAR)
-                        ? {{14{scaled[17]}}, scaled, 4'd0} : '0;
-        loop_p_count <= (kind_now == KIND_GEAR) ? gear[sb] : 3'd0;
-      end else if (loop_p_count != 3'd0) begin
+        scaled         = raw_timing + (raw_timing >>> 4) + (raw_timing >>> 5);
+        quality_next   <= 10'($signed({1'b0, step_quality}) + (change >>> 2));
+        window_quality <= lower(lower(7'(quality_low), recent_quality[0]),
+                                lower(recent_quality[1], recent_quality[2]));
+        rel_timing     <= scaled;
+        loop_theta     <= '0;
+        loop_p         <= (kind_now == KIND_STAGE1 || kind_now == KIND_GEAR)
+                          ? {{14{scaled[17]}}, scaled, 4'd0} : '0;
+      end
+
+      // P is shifted once the step test has decided on a pull. The shifts
+      // of a frame end long before the next frame's LOOP_KIND.
+      if (loop_p_count != 3'd0) begin
         loop_p       <= loop_p >>> 1;
         loop_p_count <= loop_p_count - 3'd1;
       end
+      if (loop_step == LOOP_FLAGS)
+        loop_p_count <= lock_step ? 3'd0 : (pull_allowed && pull_timing) ? 3'(PULL_GEAR)
+                                                                          : 3'(gear_p_shift);
 
-      // Step test ring. A switch clears the frame's values with the
-      // history, because it may come during the turns. That frame is not
-      // steady, so nothing formed from them is used.
+      // Step test ring. A switch may come during the turns, so the frame's
+      // values change sign with the history. That frame is not steady, so a
+      // frame value loaded in the same cycle is not needed.
       if (recent_rotate) begin
         rel_timing <= recent_timing[2];
         rel_phase  <= recent_phase[2];
       end
       if (recent_clear) begin
-        rel_timing <= '0;
-        rel_phase  <= '0;
+        rel_timing <= recent_rotate ? negated_timing[3] : negated_timing[0];
+        rel_phase  <= recent_rotate ? negated_phase[3] : negated_phase[0];
       end
 
       // shift register
@@ -1167,23 +1279,38 @@ module lane_control #(
       if (store_spread)  loop_spread  <= loop_sum[31:0];
 
       // step test results
-      if (loop_step == TEST_SIZE_TAKE)
-        outside_least <= loop_pass ? below_negative(loop_sum, STEP_PHASE * 4)
-                                   : below_negative(loop_sum, STEP_TIMING * 4);
-      if (loop_step == TEST_END)
-        outside_step <= at_least(40'(quality_next), 40'(STEP_QUALITY * 4))
-                        && ((!loop_pass && outside_step) || (outside_least && loop_sum[33]));
+      if (loop_step == BOUND_STORE) begin
+        logic [31:0] least;
+        logic        above;
+        least = '0;
+        above = 1'b0;
+        for (int n = 0; n < 4; n++) begin
+          if (floor_level == 2'(n)) begin
+            least = loop_pass ? 32'(LEAST_PHASE[n]) : 32'(LEAST_TIMING[n]);
+            above = loop_pass ? at_least(40'(loop_sum), 40'(LEAST_PHASE[n]))
+                              : at_least(40'(loop_sum), 40'(LEAST_TIMING[n]));
+          end
+        end
+        loop_bound <= above ? loop_sum[31:0] : least;
+      end
+      if (loop_step == TEST_HALF) size_odd <= loop_shift[0];
+      if (loop_step == TEST_OFF)
+        outside_step <= tested && ((!loop_pass && outside_step) || loop_sum[33]);
+      if (loop_step == TEST_END) begin
+        logic pull;
+        pull = loop_sum[33] && (loop_sum != '1 || !(size_odd && loop_bound[0]));
+        if (loop_pass) pull_phase  <= pull;
+        else           pull_timing <= pull;
+      end
 
       if (loop_step == THETA_START)    theta_late <= 1'b0;
       if (loop_step == THETA_SUBTRACT) theta_late <= 1'b1;
 
       if (loop_step == LOOP_FLAGS) begin
-        alias_hit   <= size_at_least(33'(loop_average), 37 - LOG2_FRAME);
-        inside_lock <= size_at_most({{15{rel_timing[17]}}, rel_timing}, LOCK_TIMING_LOG2)
-                       && size_at_most(33'(rel_phase), LOCK_PHASE_LOG2)
-                       && !size_at_least(33'(loop_average), 36 - LOG2_FRAME);
-        inside_hold <= size_at_most({{15{rel_timing[17]}}, rel_timing}, HOLD_TIMING_LOG2)
-                       && size_at_most(33'(rel_phase), HOLD_PHASE_LOG2);
+        alias_hit   <= alias_now;
+        inside_lock <= lock_now;
+        inside_hold <= hold_now;
+        theta_shift <= lock_step ? 5'd0 : (pull_allowed && pull_phase) ? 5'(PULL_GEAR) : gear_p_shift;
       end
 
       if (loop_step == LOOP_OUTCOME) begin
@@ -1197,34 +1324,67 @@ module lane_control #(
 
   // ---- Step test history ----
 
-  // The frame's values go in the cycle after the decision. The ring's turns
-  // move the history the same way, through the frame's registers. The
-  // baselines take in the oldest values as they leave, at a push in TRACK
-  // only, and change sign at a hitless switch with the relative errors.
+  // The frame's values go in the cycle after the decision, with the pair's
+  // lower pilot quality. The ring's turns move the history the same way,
+  // through the frame's registers. The baselines take in the oldest values
+  // as they leave, at a push in TRACK only, and each holds while its sum
+  // lies beyond the pull level, so that it does not take in a step that the
+  // loop is still taking out. At a hitless switch the values and the
+  // baselines change sign with the relative errors, after a push or turn of
+  // the same cycle, and the qualities are kept.
+  always_comb begin
+    negated_timing[0] = -rel_timing;
+    negated_phase[0]  = -rel_phase;
+    for (int i = 0; i < 3; i++) begin
+      negated_timing[i+1] = -recent_timing[i];
+      negated_phase[i+1]  = -recent_phase[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       recent_timing  <= '{default: '0};
       recent_phase   <= '{default: '0};
+      recent_quality <= '{default: '0};
       baseline       <= '0;
       phase_baseline <= '0;
-    end else if (recent_clear) begin
-      recent_timing  <= '{default: '0};
-      recent_phase   <= '{default: '0};
-      baseline       <= -baseline;
-      phase_baseline <= -phase_baseline;
     end else begin
-      if (recent_push || recent_rotate) begin
-        recent_timing <= '{rel_timing, recent_timing[0], recent_timing[1]};
-        recent_phase  <= '{rel_phase, recent_phase[0], recent_phase[1]};
+      logic               turn, timing_update, phase_update;
+      logic signed [17:0] timing_before [3];
+      logic signed [31:0] phase_before  [3];
+      logic signed [18:0] change;
+      logic signed [32:0] phase_change;
+      logic signed [17:0] timing_step;
+      logic signed [31:0] phase_step;
+
+      // history, slot i taking slot i - 1 at a turn
+      turn          = recent_push || recent_rotate;
+      timing_before = '{rel_timing, recent_timing[0], recent_timing[1]};
+      phase_before  = '{rel_phase, recent_phase[0], recent_phase[1]};
+      for (int i = 0; i < 3; i++) begin
+        if (recent_clear) begin
+          recent_timing[i] <= turn ? negated_timing[i] : negated_timing[i+1];
+          recent_phase[i]  <= turn ? negated_phase[i] : negated_phase[i+1];
+        end else if (turn) begin
+          recent_timing[i] <= timing_before[i];
+          recent_phase[i]  <= phase_before[i];
+        end
       end
-      if (recent_push && baseline_push) begin
-        logic signed [18:0] change;
-        logic signed [32:0] phase_change;
-        change         = 19'(recent_timing[2]) - 19'(baseline);
-        phase_change   = 33'(recent_phase[2]) - 33'(phase_baseline);
-        baseline       <= baseline + 18'(change >>> BASELINE_SHIFT);
-        phase_baseline <= phase_baseline + 32'(phase_change >>> BASELINE_SHIFT);
-      end
+      if (recent_push) recent_quality <= '{7'(quality_low), recent_quality[0], recent_quality[1]};
+
+      // The negation of an updated baseline is that of the baseline less its
+      // change, so the change is subtracted through an inverted operand and
+      // a carry into an extra low bit.
+      timing_update = recent_push && baseline_push && !pull_timing;
+      phase_update  = recent_push && baseline_push && !pull_phase;
+      change        = 19'(recent_timing[2]) - 19'(baseline);
+      phase_change  = 33'(recent_phase[2]) - 33'(phase_baseline);
+      timing_step   = timing_update ? 18'(change >>> BASELINE_SHIFT) : '0;
+      phase_step    = phase_update ? 32'(phase_change >>> BASELINE_SHIFT) : '0;
+      baseline       <= 18'(({recent_clear ? -baseline : baseline, 1'b1}
+                             + {recent_clear ? ~timing_step : timing_step, recent_clear}) >> 1);
+      phase_baseline <= 32'(({recent_clear ? -phase_baseline : phase_baseline, 1'b1}
+                             + {recent_clear ? ~phase_step : phase_step, recent_clear}) >> 1);
     end
   end
 

@@ -125,6 +125,53 @@ CASES = {
                                  dict(delay=12.1, cfo=-35e3, ppm=-7, phase=-60,
                                       first_frame=4062)],
                        switches=[]),
+    # whole-sample steps of the standby in gear 0 and gear 1, and a step of
+    # 0.4 sample later in gear 1, each taken into P without a rate term
+    "lock_step": dict(frame=512, duration=0.5e-3, snr=30.0,
+                      branches=[dict(delay=4.7, cfo=-35e3, ppm=9, phase=-20),
+                                dict(delay=10.6, cfo=55e3, ppm=-12, phase=130,
+                                     delay_steps=[(97e-6, 11.6), (197e-6, 10.6),
+                                                  (243e-6, 10.2)])],
+                      switches=[]),
+    # a step of 0.05 sample on the READY standby, pulled in while the
+    # timing baseline holds
+    "pull_delay": dict(frame=512, duration=0.88e-3, snr=22.0,
+                       branches=[dict(delay=5.3, cfo=40e3, ppm=-7, phase=70),
+                                 dict(delay=12.4, cfo=-65e3, ppm=10, phase=-150,
+                                      delay_steps=[(0.62e-3, 12.45)])],
+                       switches=[]),
+    # the same for a carrier phase step of 2 degrees
+    "pull_phase": dict(frame=512, duration=0.8e-3, snr=23.0,
+                       branches=[dict(delay=8.6, cfo=-55e3, ppm=11, phase=15),
+                                 dict(delay=2.1, cfo=20e3, ppm=-6, phase=-95,
+                                      phase_steps=[(0.62e-3, -93.0)])],
+                       switches=[]),
+    # hitless switches every four or five frames at the SNR floor, at
+    # several points of the frame, and a phase step of 2 degrees pulled in
+    # across a switch
+    "switches": dict(frame=512, duration=1.2e-3, snr=20.0,
+                     branches=[dict(delay=7.9, cfo=-20e3, ppm=-8, phase=10),
+                               dict(delay=1.2, cfo=75e3, ppm=14, phase=170,
+                                    phase_steps=[(0.659e-3, 172.0)])],
+                     switches=[(23248, 1), (25428, 0), (27868, 1), (29724, 0), (32488, 1),
+                               (34572, 0), (37078, 1), (38880, 0), (41698, 1), (43688, 0),
+                               (46288, 1), (48468, 0), (50908, 1)]),
+    # the active falls from 30 to 11 dB between two windows as the standby
+    # steps by 0.1 sample, so the frames after it are not tested
+    "fall": dict(frame=512, duration=0.78e-3, snr=30.0,
+                 branches=[dict(delay=6.3, cfo=35e3, ppm=-9, phase=-30,
+                                snr_steps=[(0.628e-3, 11.0)]),
+                           dict(delay=13.1, cfo=-80e3, ppm=13, phase=65,
+                                delay_steps=[(0.628e-3, 13.2)])],
+                 switches=[]),
+    # the same fall to 16 dB with a step of 0.06 sample, tested against the
+    # least spreads while the spread still lags
+    "floor": dict(frame=512, duration=0.78e-3, snr=30.0,
+                  branches=[dict(delay=6.3, cfo=35e3, ppm=-9, phase=-30,
+                                 snr_steps=[(0.628e-3, 16.0)]),
+                            dict(delay=13.1, cfo=-80e3, ppm=13, phase=65,
+                                 delay_steps=[(0.628e-3, 13.16)])],
+                  switches=[]),
 }
 
 
@@ -141,6 +188,8 @@ def build(name):
                                    for time, delay in settings.get("delay_steps", [])]
         settings["phase_steps"] = [channel_model.PhaseStep(time, phase)
                                    for time, phase in settings.get("phase_steps", [])]
+        settings["snr_steps"] = [channel_model.SnrStep(time, snr)
+                                 for time, snr in settings.get("snr_steps", [])]
         config.branches[x] = channel_model.BranchConfig(snr_db=case["snr"], failures=failures,
                                                         **settings)
     return run_lane(config, delay=case.get("delay", 1024), switches=case["switches"],

@@ -27,6 +27,19 @@ spread_rise       lane_control   1      relock
 quality_gate      lane_control   1      untested
 baseline_shift    lane_control   1      relock
 request_end       lane_control   1      refused
+lock_threshold    lane_control   1      lock_step
+lock_step_rate    lane_control   1      lock_step
+track_rate        lane_control   1      floor step
+switch_clear      lane_control   4      switches
+switch_sign       lane_control   4      switches
+switch_base       lane_control   4      switches
+step_gate         lane_control   1      fall
+floor_level       lane_control   1      floor
+floor_spread      lane_control   1      floor
+pull_never        lane_control   1      pull_delay pull_phase
+pull_level        lane_control   1      pull_delay pull_phase
+pull_untested     lane_control   1      fall untested
+baseline_hold     lane_control   2      pull_delay pull_phase
 "
 
 # Timing lock bound raised to the hold bound's 1/8 sample
@@ -92,6 +105,73 @@ break_search_span() {
 # Subtracting carry cell with one wrong LUT entry
 break_carry_cell() {
   sed -e "s/: 16'h96AA;/: 16'h96AB;/" "$1"
+}
+
+# Step in LOCK only beyond half a sample
+break_lock_threshold() {
+  sed -e 's/\(LOCK_STEP_TIMING_LOG2 *= *\)13;/\114;/' "$1"
+}
+
+# Step frame in LOCK with its dR and dW terms
+break_lock_step_rate() {
+  sed -e 's/\(rate_zero *= loop_relock\) || lock_step$/\1/' "$1"
+}
+
+# TRACK frames outside the hold bounds or finding a step with their dR and
+# dW terms
+break_track_rate() {
+  sed -e "s/|| (!in_lock \&\& !alias_now \&\& (outside_step || !hold_now));/|| 1'b0;/" "$1"
+}
+
+# Earlier values cleared at a hitless switch
+break_switch_clear() {
+  sed -e "s/\(negated_\(timing\|phase\) *\[[^]]*\] *= \)-.*;/\1'0;/" "$1"
+}
+
+# Earlier values kept at a hitless switch without the change of sign
+break_switch_sign() {
+  sed -e 's/\(negated_\(timing\|phase\) *\[[^]]*\] *= \)-/\1/' "$1"
+}
+
+# Baselines kept at a hitless switch without the change of sign
+break_switch_base() {
+  sed -e 's/recent_clear ? -\(phase_baseline\|baseline\) : //' \
+      -e "s/recent_clear ? ~\(phase_step\|timing_step\) : \(phase_step\|timing_step\), recent_clear}/\2, 1'b0}/" "$1"
+}
+
+# Frames tested whatever the least quality of the four
+break_step_gate() {
+  sed -e 's/\(STEP_GATE *= *\)52;/\10;/' "$1"
+}
+
+# Largest least spread below 60 instead of 56
+break_floor_level() {
+  sed -e "s/\(FLOOR_QUALITY *\[3\] = '{76, 68, \)56};/\160};/" "$1"
+}
+
+# No least spread at any quality
+break_floor_spread() {
+  sed -e "s/floor_level = 2'(i + 1);/floor_level = 2'd0;/" "$1"
+}
+
+# Pull never taken
+break_pull_never() {
+  sed -e "s/\(pull_allowed *= \)!in_lock/\11'b0 \&\& !in_lock/" "$1"
+}
+
+# Pull from twice the bound instead of three times
+break_pull_level() {
+  sed -e "s/\(TEST_PULL: *return '{1'b0,  1'b0,   1'b0,  1'b0,  \)1'b1,/\11'b0,/" "$1"
+}
+
+# Pull in untested frames too
+break_pull_untested() {
+  sed -e 's/\(pull_allowed *= !in_lock \&\& !alias_now \&\& \)tested \&\& /\1/' "$1"
+}
+
+# Baselines updated in TRACK whatever their sums
+break_baseline_hold() {
+  sed -e 's/\(_update *= recent_push \&\& baseline_push\) \&\& !pull_\(timing\|phase\);/\1;/' "$1"
 }
 
 # ---- Arguments ----
