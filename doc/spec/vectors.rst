@@ -33,7 +33,7 @@ branches       two entries: delay (samples), phase (degrees), cfo (Hz), ppm,
                drift (ppm/s), snr_db, first_frame, start_ns, skew_ps (8 lanes),
                fades (at_us, duration_us, depth_db, a raised-cosine dip),
                delay_steps (at_us, delay, see below), phase_steps (at_us,
-               phase)
+               phase), snr_steps (at_us, snr_db)
 failures       branch, kind (clock_stop, framing_loss, crc_error, glitch,
                alarm), at_us, duration_us, count
 host           bus accesses: at (trigger), op, reg and lane, monitor or addr,
@@ -58,6 +58,14 @@ A phase step gives a branch a new carrier phase in degrees, in place of its
 the change, and the switch residual is taken from the same carrier phase. The
 new phase must lie in -360 to 360 degrees and differ from the one before by
 other than whole turns, and steps come in time order.
+
+An SNR step gives a branch a new pilot Es/N0 in dB, in place of its
+*snr_db*, from the first sample of the link frame that a delay step at
+*at_us* would start from. The noise takes the new level at that sample,
+whereas a fade is a raised-cosine dip that spends several frames near its
+bottom. The pilot SNR that the residual check compares with the floor
+follows the step. The new value must lie in 0 to 100 dB and differ from the
+one before, and steps come in time order.
 
 The carriers' transmit frames start at samples 0, 518, 1,034 and 1,552 plus
 the frame shift, so the lanes keep their offsets to each other and the host
@@ -421,6 +429,31 @@ ready_phase_step 2-degree step of front end 1's carrier phase after READY,  R2
                  with the residual checked
 ================ ========================================================== ======
 
+The cases below check the lane control after steps and fades of one
+branch and in a series of switches. They run with DELAY 512, the first two
+with ``CARRIER_FRAME`` 2,048 and the others with 1,024.
+
+====================== ================================================== ======
+Case                   Scenario                                           Covers
+====================== ================================================== ======
+lock_step_gear0        whole-sample step of front end 1's path delay      R2
+                       while the standby is in loop gear 0, manual switch
+                       at READY with the residual checked
+lock_step_gear1        the same step in loop gear 1                       R2
+ready_active_fade      front end 0's pilot SNR drops at once from 90 to   R2
+                       9 dB while it is active, quality switch to the
+                       READY standby 11 frames later
+switch_series_floor    both branches at the pilot SNR floor, eight        R2
+                       manual switches on every lane five frames apart,
+                       each at the next boundary
+ready_floor_small_step both branches at the pilot SNR floor, 0.06-sample  R2
+                       step of front end 1's path delay one frame after
+                       READY, manual switch six frames later with the
+                       residual checked
+ready_floor_phase_step the same with a 2-degree step of front end 1's     R2
+                       carrier phase
+====================== ================================================== ======
+
 The case below is long and runs only when named (``bash tb/top/run.sh
 dma_full``).
 
@@ -486,6 +519,57 @@ step. In both cases READY must fall after the step and return 36 to 40
 frames later, so every lane switches once at its next READY within the bar.
 The reads of LANE_STATE, SWITCHES and HITS come 60 frames after the first
 Go.
+
+The cases ``lock_step_gear0`` and ``lock_step_gear1`` run at the shipping
+carrier frame, whose gears are long enough to place a step inside one of
+them on every lane. Both front ends run at +15 ppm on one reference, front
+end 1 ten samples late with its clock started about 0.55 sample off front
+end 0's sampling grid, without carrier offsets or noise, and the board
+reference runs at -5 ppm. The standby is set at 107 to 142 us, and front
+end 1's path delay steps from 10 to 11 samples at 240 us, in gear 0, or at
+600 us, in gear 1. The host polls LANE_STATE for READY on every lane and
+then requests a manual switch on lanes 0 and 1 and, 14 us later, on lanes
+2 and 3. At 2,048 samples the two pairs have their boundaries half a frame
+apart, so each Go lands mid-frame on its own lanes, and the second reaches
+lanes 0 and 1 before they load the first. Every lane must switch at its
+next boundary within the bar.
+
+The case ``ready_active_fade`` runs at 90 dB with the front ends at -7 and
++3 ppm, the board reference at -19 ppm, front end 1 0.713 sample late and
+carrier offsets of +34.0 and -10.1 kHz. Once every standby is READY, the
+host turns quality switching off with HOLD 1 and MARGIN 12. Each update
+takes two Go's, for lanes 0 and 2 and then for lanes 1 and 3, because at
+1,024 samples no tick lies 256 ticks from the boundaries of all four lanes.
+At 990 us, 1.5 frames after the second Go, front end 0's pilot SNR steps
+to 9 dB (130 codes rms of noise in I and Q). Eleven frames later quality
+switching is turned on again, and every lane must switch to branch 1 at
+its next boundary without a hit. LANE_STATE is polled for branch 1 active
+4 us after the last of these boundaries, and the traffic ends 33 us later,
+long before a standby that the fade returned to LOCK could be READY again.
+
+The case ``switch_series_floor`` takes both branches at the pilot SNR
+floor of 20 dB, the front ends at +10 and -14 ppm with the board reference
+at +4 ppm, front end 1 6.829 samples late and carrier offsets of -7.3 and
++43.3 kHz. The last lane is READY at 976 us. From 1,005 us the host
+requests a manual switch on every lane eight times, five frames apart, and
+every lane must switch at its next boundary without a hit. A request writes
+lanes 0 and 2 with one Go and lanes 1 and 3 with a second 5.7 us later. The
+first Go comes 2.8 us after the boundary of lanes 1 and 3, because the
+model keeps the manual bit in the shadow and the stale bit that it commits
+there must be replaced before those lanes load it. SWITCHES and LANE_STATE
+are read after each request, and the last LANE_STATE read is a poll that a
+lane held back by a returned standby cannot meet before the traffic ends.
+
+The cases ``ready_floor_small_step`` and ``ready_floor_phase_step`` take
+both branches at the pilot SNR floor of 20 dB, the front ends at -15 and
++19 ppm with the board reference at +10 ppm, front end 1 4.46 samples late
+and carrier offsets of +16.3 and -27.1 kHz. The last lane is READY at 919
+us, and at 941.5 us front end 1's path delay steps by +0.06 sample or its
+carrier phase by +2 degrees, steps that the step test cannot tell from
+the pilots' noise at the floor within a few frames. The manual switch is written 6.0 frames after the step
+on lanes 0 and 2 and 6.4 frames after it on lanes 1 and 3. Every lane must
+switch within the bar, at once or at its next READY, and the reads come 39
+frames after the first Go. ``ready_floor_phase_step`` is a listed miss.
 
 Only cases with ``residual_check`` fail on the residual, because
 ``second_failure`` does not meet the bar. Its front-end clocks drift apart
