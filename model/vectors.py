@@ -627,14 +627,20 @@ def main():
                         help="another draw of the values given as ranges (CASE_DRAW)")
     args = parser.parse_args()
     names = cases.case_names() if args.case == "all" else [args.case]
+    # A residual beyond the bar is found after every vector file is written,
+    # so it exits with 3 and the testbench still runs the case.
     failed = 0
+    residual = 0
     for name in names:
         try:
             build(name, args.out, args.draw)
-        except (cases.CaseError, receiver.ModelError, ResidualError) as error:
+        except ResidualError as error:
+            print(f"{name}: ERROR {error}")
+            residual += 1
+        except (cases.CaseError, receiver.ModelError) as error:
             print(f"{name}: ERROR {error}")
             failed += 1
-    return 1 if failed else 0
+    return 1 if failed else 3 if residual else 0
 
 
 if __name__ == "__main__":

@@ -484,6 +484,18 @@ earlier values of tau and phi and the baselines change sign, kept to 18
 and 32 bits, because the relative errors change sign with the roles. The
 earlier qualities and *S* are kept across every event.
 
+The half-to-half residual *e* follows the noise of both pilots, but a
+step of timing or phase leaves it unchanged, so the bounds do not grow with
+the step they must find. The baselines take out the standing offset that
+the loop holds in gear 4, which four frames would otherwise add to a step.
+In the switch statistic it reached about 0.03 sample in timing, where the
+front-end clocks drift apart, and about 0.7 degree in phase. *S* rises at
+a quarter and falls at a sixteenth of the difference per frame, so it
+follows a slow fade within a few frames, and the least spread of *W*
+follows a fall from its first frame. Per degree of *S'*, *Bt* is 1,001
+(0.98 times 1/32 sample) and *Bp* 1.375 degrees, and they are never below
+3/128 sample and 0.75 degree.
+
 In every frame in which both branches are measured, the lane also keeps an
 average *Q* of the lower of the two pilot qualities, with two fraction
 bits::

@@ -289,9 +289,11 @@ to a READY standby (SWITCH without HIT). It takes the timing and phase step
 from the channel's truth at the switch tick, as the switch statistic does,
 with the interpolator's 1/64-sample steps. A case with ``residual_check``
 fails when both branches are at or above the 20 dB pilot SNR floor and a
-step exceeds 1/32 sample or 1 degree. The writer stops with an error after
-it has written every vector file, and ``tb/top/run.sh`` reports the case as
-failed with the figures and does not run the testbench on it.
+step exceeds 1/32 sample or 1 degree. The writer then exits with code 3
+after it has written every vector file. ``tb/top/run.sh`` still runs the
+testbench on the case, for the comparison with the model and for coverage,
+and reports the case as failed with the figures and the testbench's own
+result.
 
 Timing model
 ------------

@@ -134,7 +134,7 @@ else
   names="$*"
 fi
 
-rm -f "$build"/*.result "$build"/*.built
+rm -f "$build"/*.result "$build"/*.residual "$build"/*.built
 for name in $names; do
   rm -f "$build/coverage/$name.dat"
 done
@@ -169,7 +169,9 @@ builder=$!
 
 echo "$names" | tr ' ' '\n' | grep -v '^$' |
   xargs -P "$jobs" -I{} sh -c \
-    'python3 -m model.vectors {} --out '"$vectors"' > '"$build"'/{}.vectors.log 2>&1 || echo "FAIL {} (vectors, see '"$build"'/{}.vectors.log)" > '"$build"'/{}.result'
+    'python3 -m model.vectors {} --out '"$vectors"' > '"$build"'/{}.vectors.log 2>&1; rc=$?
+     if [ $rc -eq 3 ]; then touch '"$build"'/{}.residual
+     elif [ $rc -ne 0 ]; then echo "FAIL {} (vectors, see '"$build"'/{}.vectors.log)" > '"$build"'/{}.result; fi'
 wait $builder
 
 for name in $names; do
@@ -207,6 +209,16 @@ export coverage_mode=$(( ${#coverage[@]} > 0 ))
 for name in $names; do
   [ -f "$build/$name.result" ] || echo "$name"
 done | xargs -P "$jobs" -I{} bash -c 'run_case {}'
+
+# A case whose model switched beyond the bar still runs against the RTL, for
+# its comparison and its coverage, and then fails on the residual.
+for name in $names; do
+  if [ -f "$build/$name.residual" ]; then
+    rtl=$(cut -d' ' -f1 "$build/$name.result" 2>/dev/null)
+    echo "FAIL $name (residual beyond the bar, see $build/$name.vectors.log; RTL against the model: ${rtl:-no result})" \
+      > "$build/$name.result"
+  fi
+done
 
 # ---- Summary ----
 
